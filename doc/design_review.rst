@@ -1,0 +1,84 @@
+==========================
+Euanthe-XBAR design review
+==========================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported the faults they could show. The plan was fixed, and the
+specification carries every fix. Findings R1 to R11 come from the first
+review. Findings S1 to S4 come from a second reading of the fixed plan, in
+which cases were worked by hand and nothing was run.
+
+The table below gives each finding with its severity, its fix and the test
+or run that covers it. Bench runs are named by their ``+test`` argument.
+
+=====  ==========================================  ========  =====================================================  ===========================================
+Item   Failing case                                Severity  Fix                                                    Covered by
+=====  ==========================================  ========  =====================================================  ===========================================
+R1     A converter-major egress framer with M=2,   critical  A converter frame is 4 samples in one word, and        ``test=egress_s16``, ``test=egress_s32``,
+       S=16 needs four words of one bank in two              consecutive frames alternate banks, so both banks      ``test=illegal_map``
+       cycles, and reading ahead breaks the                  of a pair serve 8 samples per cycle. Legal maps keep
+       6-cycle read latency.                                 a converter's samples in one cycle within two
+                                                             consecutive frames, and an illegal map is flagged.
+R2     With M=2, S=8 an early read of the second   major     No early reads. A word that straddles two cycles is    RTL assertion on the read-to-port delay,
+       word used up a spare latency stage and                read again, so every sample sees 4 cycles with 2       and the bench's latency measurement in
+       made the delay 7 cycles.                              stages spare.                                          every run
+R3     Ingress M=2, S=32 delivers 8 samples per    major     Staging writes every whole word at once, up to two     ``test=ingress_s32``
+       cycle for four cycles and overflowed the              per cycle, so it never holds more than 11 samples.
+       16-sample staging.
+R4     M=2, S=17 gives a frame that repeats every  minor     Maps hold 32 phases.                                   ``test=ingress_s17``
+       17 cycles, beyond a 16-phase map.
+R5     A clock mux whose scan leg is released by   critical  The clock gate sits ahead of the mux, the select is    ``test=capture`` on the RTL, and the
+       a flop on scan_clk never leaves scan_clk              ``test_mode`` AND ``scan_en`` from the ports, no       capture simulation of the final netlist,
+       at capture, since the tester holds it                 flop is on scan_clk, and the tester holds scan_clk     not yet run
+       low, and then swallows two shift edges.               low around every scan_en edge.
+R6     A one-cycle ``out_rst_n`` pulse leaves the  major     A flush handshake on the pointer crossings. Pointers   ``test=reset_in``, ``test=reset_out``,
+       read pointer at 0 against a write pointer             are cleared only while the other side is stopped.      ``test=reset_ring``, each with a one-cycle
+       of 100, and a multi-bit Gray jump reaches                                                                    and a long pulse and an access in the
+       a live synchronizer.                                                                                         first cycle after
+R7     Disabling a port to rewrite its map for     major     A disable starts the flush handshake, writing          ``test=reconfig``, ``test=overflow``
+       180 ns lets the 171 ns FIFO overrun and               restarts at the next extended-multiblock marker,
+       shift every later sample.                             and a full FIFO sets a sticky status bit.
+R8     SRAM clock pins 30 to 40 ps early plus      major     An offset of about 20 ps, delay cells for the rest     the clock report, not yet run
+       30 ps of register spread exceed the 60 ps             of the 50 ps hold, skew budgeted as offset plus
+       skew limit.                                           spread.
+R9     At 87,000 placed cells the sizing rule      major     ``CONVERTERS`` stays at 8 while the first synthesis    the first synthesis record in runs/
+       would drop to 7 converters and 14 SRAMs.              fits sign-off and places within about 25 % of
+                                                             80,000 cells.
+R10    9.8 um SRAM channels leave rows too short   major     Channels at least 14 um wide, and the floorplan        the early sign-off run on the placed design
+       for the kit's tap insertion.                          script places and checks taps in every channel row.
+R11    The SRAM Liberty clock energy is about      minor     The grid over the SRAM block is sized for about        the sign-off ir check, not yet run
+       8.2 mW per macro before the 2.5 mW that               11 mW per macro.
+       sign-off adds.
+S1     A flush request could drop on a zero        major     A request is dropped only after the other side         ``test=reset_in``, ``test=reset_out``,
+       pointer alone. With the read pointer                  answers with A and shows a zero pointer                ``test=reset_ring``
+       wrapped to 0 and the write pointer at 6,              (specification, section 6).
+       a reset ends the flush while the egress
+       still reads.
+S2     Converters of one output frame could        major     The converters of one egress group start at one        ``test=reset_out``, ``test=reconfig``
+       restart a multiblock apart.                           extended-multiblock marker.
+S3     After an overflow one converter stays       major     An overflow flushes the whole egress group.            ``test=overflow``
+       out of step with the rest of its group.
+S4     Converter-major maps such as M=4, S=10      major     Open. The design flags such a map as illegal. Reading  ``test=illegal_map``
+       need three frames of one converter in one             the earlier word a cycle ahead with per-lane hold
+       egress cycle, two of them in one bank.                enables would carry it, and is not built.
+=====  ==========================================  ========  =====================================================  ===========================================
+
+Status
+======
+
+The reference model's tests in ``tests/test_model.py`` cover R1, R3, R4,
+S1, S2, S3 and S4 at model level. They run the flush handshake from each
+reset alone for the wrapped-pointer case of S1 and for an egress reset held
+1 us longer than the ingress reset, and they show that the faulty variants
+of S1 and S3 and an unflagged S4 map are caught.
+
+The bench runs named above are provided by the testbench and have not been
+run against this revision. The capture simulation of the final netlist
+(R5), the clock report (R8) and the sign-off ir check (R11) are not yet
+run. S4 stays open, with illegal maps flagged.

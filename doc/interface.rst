@@ -1,0 +1,211 @@
+================================
+Euanthe-XBAR interface
+================================
+
+.. sectnum::
+
+Ports
+=====
+
+The router ``euanthe_xbar`` carries four ingress ports, four egress ports,
+a register-ring port and a test port. Bit i of slot s on port p is bit
+128p + 16s + i of ``in_data`` or ``out_data``. Port widths do not depend on ``CONVERTERS``. The ports are listed in the
+table below.
+
+===================  =====  =====  ==========  ===============================================================
+Name                 Dir    Width  Clock       Meaning
+===================  =====  =====  ==========  ===============================================================
+``in_clk``           in     1                  ingress clock, 1.5 GHz
+``in_rst_n``         in     1                  ingress reset, low active, asserted asynchronously
+``in_data``          in     512    in_clk      8 slots of 16 bits per ingress port
+``in_valid``         in     4      in_clk      port p carries samples in all 8 slots this cycle
+``in_frame_start``   in     4      in_clk      first cycle of a frame of port p, qualified by ``in_valid``
+``in_emb_start``     in     4      in_clk      first cycle of an extended multiblock, always also a frame start
+``out_clk``          in     1                  egress clock, 1.5625 GHz
+``out_rst_n``        in     1                  egress reset, low active, asserted asynchronously
+``out_data``         out    512    out_clk     8 slots of 16 bits per egress port, 0 in an invalid slot
+``out_valid``        out    32     out_clk     slot g = 8q + s carries a sample
+``out_frame_start``  out    4      out_clk     egress port q is at phase 0 of a running frame
+``ring_clk``         in     1                  ring clock, 100 MHz
+``ring_rst_n``       in     1                  ring reset, low active, asserted asynchronously
+``ring_in_valid``    in     1      ring_clk    ``ring_in_data`` holds a flit
+``ring_in_data``     in     32     ring_clk    input flit
+``ring_out_valid``   out    1      ring_clk    ``ring_out_data`` holds a flit
+``ring_out_data``    out    32     ring_clk    output flit
+``scan_clk``         in     1                  scan shift clock, 100 MHz
+``scan_en``          in     1                  scan enable
+``test_mode``        in     1                  test mode, 0 in functional use
+``test_pulses``      in     2                  capture pulses, [0] ingress, [1] egress, 0 one pulse, 1 two
+``scan_in``          in     16     scan_clk    scan chain inputs, stitched in layout
+``scan_out``         out    16     scan_clk    scan chain outputs, tied low in the RTL
+===================  =====  =====  ==========  ===============================================================
+
+Register ring
+=============
+
+Packets
+-------
+
+Every packet is two flits, each presented with ``ring_in_valid`` high, a
+header flit followed by a data flit. Cycles with ``ring_in_valid`` low may come
+between packets and between the two flits of one packet. The header fields
+are given in the table below.
+
+=======  ===========  ================================================
+Bits     Field        Meaning
+=======  ===========  ================================================
+31:30    type         00 write request, 01 read request, 10 read or
+                      write response, 11 reserved
+29:24    hop          nodes still to pass before the addressed one
+23:12    zero         written as 0
+11:0     address      word address of the register
+=======  ===========  ================================================
+
+Each node handles a packet as the table below gives. Every input flit gives
+one output flit exactly one ring_clk cycle later, and ``ring_out_valid``
+and ``ring_out_data`` come from registers.
+
+=======================  ===============================================================
+Packet                   Output
+=======================  ===============================================================
+Request with hop not 0   header with hop reduced by 1, then the data flit unchanged
+Write with hop 0         response header {10, 0, 0, address}, then the data flit
+                         unchanged, whose value is written to the register
+Read with hop 0          response header {10, 0, 0, address}, then the register value
+Response or reserved     both flits unchanged
+=======================  ===============================================================
+
+The two routers on the bridge share one ring and are told apart by the
+hop count, so neither needs a strap.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. The map is given in the
+table below. Other addresses read 0 and ignore writes, ``CONV[c]`` for c
+at or above ``CONVERTERS`` reads 0, and unused bits read 0.
+
+=================  ====================  ======  =====  ====================================
+Address            Name                  Access  Reset  Contents
+=================  ====================  ======  =====  ====================================
+0x000 + 32p + ph   ``IN_MAP[p][ph]``     RW      none   ingress map row, port p, phase ph
+0x080 + 32q + ph   ``OUT_MAP[q][ph]``    RW      none   egress map row, port q, phase ph
+0x100 + p          ``IN_PORT[p]``        RW      0      ingress port control
+0x104 + q          ``OUT_PORT[q]``       RW      0      egress port control
+0x108 + c          ``CONV[c]``           RW      0      converter control
+0x110              ``STATUS``            RW1C    0      overflow and map status
+=================  ====================  ======  =====  ====================================
+
+A map row holds eight 4-bit entries, as the table below gives.
+
+===========  ==========  =============================================
+Bits         Field       Meaning
+===========  ==========  =============================================
+4s+3         valid       slot s carries a sample
+4s+2:4s      converter   converter whose sample slot s carries
+===========  ==========  =============================================
+
+The control registers hold the fields in the table below.
+
+==============  ======  ===========  ==================================================
+Register        Bits    Field        Meaning
+==============  ======  ===========  ==================================================
+``IN_PORT``     0       enable       port p delivers samples to its converters
+``IN_PORT``     12:8    length       frame length in cycles minus 1 (1 to 32 cycles)
+``OUT_PORT``    0       enable       port q runs its map
+``OUT_PORT``    12:8    length       frame length in cycles minus 1 (1 to 32 cycles)
+``OUT_PORT``    25:16   release      release depth in samples
+``CONV``        0       enable       converter c is in use
+``CONV``        5:4     in_port      ingress port that carries converter c
+``CONV``        9:8     out_port     egress port of converter c (its group)
+``STATUS``      7:0     overflow     bit c set when the FIFO of converter c overflowed,
+                                     cleared by writing 1
+``STATUS``      19:16   map_illegal  bit q set while the map of port q is illegal
+                                     (read only)
+==============  ======  ===========  ==================================================
+
+A converter is active when ``CONV[c].enable``, the enable of its ingress
+port and the enable of its egress port are all set. The maps, lengths,
+release depths and port fields are held data. Software must change them
+only while the enable that covers them is clear, and must disable a
+converter's egress port before it changes the membership of that port's
+group. The release depth plus the converter's samples per output frame
+must not exceed 984 samples (the specification, section 12).
+
+Order of events
+===============
+
+The table below gives the outcome wherever requests can meet on one
+address or resource.
+
+==========================================  ==========================================================
+Case                                        Outcome
+==========================================  ==========================================================
+Ring write to a map or port field while     The register takes the value at once. The fast domain
+the port is enabled                         reads the rows while it runs, so its output is undefined
+                                            from then on, and the count of samples per frame and the
+                                            illegal flag are not recomputed. Disabling the port and
+                                            enabling it again flushes its converters and restores
+                                            defined operation.
+Write, then read of one register in         The read returns the written value.
+back-to-back packets
+Read, then write of one register in         The read returns the old value.
+back-to-back packets
+Two writes of one register                  The later write holds.
+Overflow event and a ``STATUS`` write       The new event wins, so the bit stays set.
+clearing its bit in one ring_clk cycle
+Full FIFO (overflow)                        The samples of that cycle are discarded, the overflow bit
+                                            of the converter is set, and every active converter of
+                                            the same egress group is flushed. The group's egress port
+                                            abandons its current frame and goes idle, and the group
+                                            restarts together at one extended-multiblock marker.
+Illegal egress map                          ``STATUS[16+q]`` is set after the map walk, and port q
+                                            drives every slot invalid while it stays set. Its
+                                            converters are not read, so their FIFOs overflow and set
+                                            their overflow bits.
+Flush begins during a frame                 The egress port abandons the frame at once. Every slot is
+                                            invalid from that cycle until a new frame starts, and no
+                                            frame start is given for the abandoned frame's remainder.
+Converter disabled during a frame           The ingress discards its samples from the cycle that the
+                                            synchronized enable falls, and the egress treats it as
+                                            flushing, so its port abandons the frame as above. Because
+                                            membership changes need the egress port disabled, the rest
+                                            of the group is flushed with it. Disabling one ingress port
+                                            that feeds part of a group leaves the rest of that group
+                                            out of step until its egress port is disabled and enabled.
+``in_frame_start`` without ``in_valid``     Ignored. The phase counter holds.
+``in_emb_start`` without                    The marker is still taken (qualified by ``in_valid``
+``in_frame_start``                          only), so an arming converter starts there, at the current
+                                            phase. The source must not send it.
+Read request to an unmapped address         The response carries 0.
+Write request to an unmapped address        The write is ignored and a response returns as usual.
+Half packet cut by ring reset               The node forgets the header. A response header already sent
+                                            on is not recalled, and the data flit of the cut packet, if
+                                            it arrives after the reset, is decoded as a header, so
+                                            software must resend the whole packet and skip the rest.
+``in_valid`` low within a frame             No samples are taken and the phase holds. The order of
+                                            samples is kept.
+Read and write of one SRAM address in one   Never happens. The FIFO pointers keep writes at least one
+cycle                                       pair away from every word that may still be read.
+Requests of different ports or converters   The order is free. Each converter owns its bank pair, and
+to their own bank pairs                     each bank is read at most once per cycle in a legal map.
+==========================================  ==========================================================
+
+First access after each reset
+=============================
+
+The table below gives when each port accepts a transfer after its reset
+ends. No port accepts a transfer while the logic behind it is in reset.
+
+==============  =============================================================================
+Reset           First access
+==============  =============================================================================
+``in_rst_n``    Samples in the first cycle after the synchronized reset ends are discarded,
+                because every converter is in REQ. A converter takes samples again from the
+                first extended-multiblock marker after its flush handshake ends.
+``out_rst_n``   Every slot is invalid until the map walk and the flush handshake end and every
+                converter of the group holds its release depth plus one frame.
+``ring_rst_n``  A flit is accepted at any ring_clk edge at which the synchronized reset is high,
+                which is from the third rising edge after ``ring_rst_n`` rises. A flit before
+                that is ignored, so a packet must begin at or after that edge.
+==============  =============================================================================

@@ -1,0 +1,557 @@
+=====================================
+Euanthe-XBAR converter-sample router
+=====================================
+
+.. sectnum::
+
+Design
+======
+
+Euanthe-XBAR is a converter-sample crossbar router for a multi-ADC
+aggregation bridge, implemented flat as one level, ``euanthe_xbar``, on
+ASAP7. Four ingress ports from JESD204C receive deframers each deliver eight
+16-bit samples per ingress cycle. Every sample is written into the bank pair
+of its converter channel, which holds it as a two-clock FIFO. A frame
+scheduler reads the samples out through an egress crossbar to four egress
+ports of eight slots each, which feed transmit framers of another L, M, F
+and S. A register-ring node holds the link maps. Every sample leaves in its
+configured frame position, in order, with none lost or repeated.
+
+The size is set by the parameter ``CONVERTERS`` (C), planned 8 and accepted
+4 to 8. Each converter channel has one bank pair of two SRAMs and eight
+bank read lanes, so the planned size has 16 SRAMs and 64 lanes. Port widths
+and slot counts do not depend on C.
+
+The rates balance as the table below shows.
+
+=================================  ==========================  ===========
+Quantity                           Derivation                  Value
+=================================  ==========================  ===========
+Ingress rate per converter         4 samples x 1.5 GHz         6 GS/s
+Ingress rate, all converters       8 x 6 GS/s                  48 GS/s
+Egress slot capacity               32 slots x 1.5625 GHz       50 GS/s
+Egress idle share                  1 - 48 / 50                 4 %
+Sustained throughput               one word per ingress cycle  4 samples per ingress cycle per converter
+=================================  ==========================  ===========
+
+A converter frame is 4 consecutive samples of one converter, exactly one
+64-bit SRAM word. Each bank has one write and one read per cycle, so a pair
+takes up to 8 samples per ingress cycle and gives up to 8 per egress cycle.
+The egress side absorbs the 4 % surplus as idle cycles between output
+frames.
+
+Units and pipelines
+===================
+
+The block contains the units in the table below. Each module has its own
+file, and SRAMs, clock gates, clock muxes and synchronizers sit behind
+wrappers.
+
+==================  ====================  ==============  =====================================================
+Unit                Module                Clock           Contents
+==================  ====================  ==============  =====================================================
+Ingress crossbar    ``ingress_xbar``      in_clk          port registers, phase counters, gather, staging,
+                                                          SRAM write registers, write pointers, ingress flush
+Bank pairs          ``bank_pair`` (x C)   both            two ``bank_ram`` wrappers of ``fakeregfile_128x64``,
+                                                          read-data registers
+Frame scheduler     ``frame_scheduler``   out_clk         map walker, frame readiness, read planning, lane
+                                                          selects, read pointers, egress flush
+Egress crossbar     ``egress_xbar``       out_clk         transport registers, 32 slot muxes of 64:1 x 16 bits,
+                                                          egress port registers
+Ring node           ``ring_node``         ring_clk        ring protocol, map and control registers, status
+Clock controllers   ``clock_controller``  port clock and  clock gate, clock mux, synchronized pulse counter
+                    (x 2)                 scan_clk
+Crossing cells      ``reset_sync``,       own clock       reset synchronizers with test bypass, two-flop
+                    ``sync_cell``,                        synchronizers
+                    ``gray_sync``
+==================  ====================  ==============  =====================================================
+
+Ingress pipeline
+----------------
+
+The ingress pipeline has no latency limit. Its stages are given in the
+table below, and the SRAM write takes place on the edge after I4.
+
+=====  ===============================================================
+Stage  Work
+=====  ===============================================================
+I0     port registers at the west edge
+I1     map row of the current phase, per-converter slot mask
+I2     gather of up to 8 samples of one converter, packed in slot order
+I3     staging append (at most 11 samples held), whole words split off
+I4     write registers beside the SRAM pins (enable, address, data)
+=====  ===============================================================
+
+Each ingress port keeps a phase counter. On a cycle with ``in_valid[p]``,
+the phase is 0 if ``in_frame_start[p]`` is set and otherwise the previous
+phase plus one, wrapping at the frame length. Without ``in_valid[p]`` the
+port carries no samples and the phase holds. Converter c takes, in slot
+order, the slots of its own ingress port whose map entry names c. Slots
+naming a converter of another ingress port are discarded. Staging writes
+every whole word at once, up to two per cycle and never two in one bank.
+
+Egress pipeline
+---------------
+
+The egress read latency is exactly four out_clk cycles from the
+scheduler's registers to the egress port register, against a limit of six.
+The two spare stages are kept for physical design. The stages are listed
+in the table below.
+
+=====  ====================================================================
+Stage  Work
+=====  ====================================================================
+E0     scheduler registers (read enables and addresses, lane selects,
+       slot valids, frame starts)
+E1     SRAM address capture, read data valid 218 ps later (estimate,
+       typical-only SRAM view)
+E2     bank read-data registers in ``bank_pair`` (the 64 lanes)
+E3     transport registers at the egress band, selects delayed to match
+E4     slot mux output captured by the egress port register
+=====  ====================================================================
+
+Every word is read in the cycle that its samples need it. A word whose
+samples straddle two output cycles is read again in the second one, so
+every sample sees the same four cycles. An invalid slot drives 0 on its
+data bits.
+
+Memories and ordering
+=====================
+
+Each bank pair holds two ``fakeregfile_128x64`` macros (1R1W, 128 words of
+64 bits, wclk on the ingress tree, rclk on the egress tree, all pins on the
+macro's west edge on M4). Sample i of a word sits at bits [16i+15:16i]. The
+write mask is tied high because only whole words are written.
+
+Converter frame n is stored in bank n mod 2 at address (n div 2) mod 128.
+The pair therefore forms one FIFO of 256 frames (1,024 samples) per
+converter.
+
+The pointers cross between the fast domains in Gray code at the
+granularity of frame pairs, one address in both banks, so that each
+pointer moves at most one step per cycle. The write pointer is the count of
+completed pairs (frame 2a+1 written), 8 bits wide. The read pointer is the
+read sample index shifted right by 3, also 8 bits. A pointer is advanced
+only after its words are written or read, and each receiver synchronizes it
+with two flops per bit. The pointer buses, the flush signals of section 6
+and the SRAMs are the only paths between in_clk and out_clk.
+
+To write frame n, its pair a = n div 2 must satisfy a minus the
+synchronized read pointer less than 128 (8-bit arithmetic). Otherwise the
+FIFO is full, the samples of that cycle are discarded, the converter's
+overflow bit is set in ``STATUS`` and its egress group is flushed
+(section 6).
+
+Link maps
+=========
+
+Each port has a map of 32 phases of 8 slots. A map entry is 4 bits,
+{valid, converter[2:0]}, and slot s of a row sits at bits [4s+3:4s] of its
+register. A table of 32 phases holds every format with M of 1, 2, 4 or 8
+and S up to 32. A frame of F samples with 8 slots per cycle repeats after
+lcm(F, 8) / 8 cycles, which gives the frame length to program. For
+example M=2, S=17 (34 samples) needs a 17-phase table.
+
+Bit i of slot s on port p is bit 128p + 16s + i of ``in_data`` or
+``out_data``. The global slot index g = 8p + s numbers ``out_valid``.
+
+Legal egress maps
+-----------------
+
+The frame scheduler reads each bank at most once per cycle, so a
+converter's samples in one output cycle must lie within two consecutive
+frames, which sit in opposite banks. Let fs be the number of entries of the
+port's map naming converter c over phases 0 to len - 1, cum the entries
+naming c in earlier phases of the frame, and k the entries naming c in the
+current phase. A frame may begin at any offset o in {n * fs mod 4}. The map
+of egress port q is legal when every phase and every reachable offset
+satisfy
+
+   ((o + cum) mod 4) + k <= 8
+
+and every valid entry names an active converter whose egress port is q.
+Converter-major framers with M=2 and S=16 or S=32 are legal. A framer with
+M=4, S=10, L=4, F=20 is illegal, because at offset 2 its first 8 samples of
+one converter span three frames, two of them in one bank.
+
+Flagging an illegal map
+-----------------------
+
+When the synchronized enable of an egress port rises, and after an egress
+reset, the scheduler walks the port's phases at one per cycle to count fs
+for its converters and to check the rule above. The port is idle during
+the walk. An illegal map sets ``map_illegal[q]``, which ``STATUS[16+q]``
+shows, and the port drives every slot invalid while the flag is set. The
+group's FIFOs then fill and overflow (section 3), so their overflow bits
+are set as well. Software clears the flag by disabling the port, writing a
+legal map and enabling it again.
+
+Release depth and frame readiness
+=================================
+
+An output frame lasts 1 to 32 egress cycles. Each converter of the port's
+group has an available count, the synchronized write pointer times 8 less
+its read sample index (11 bits), which reads 0 while the converter is
+flushing. At phase 0 a port starts a frame only if every active converter
+of its group has an available count of at least the port's release depth
+plus its fs, and none is flushing. Otherwise the port has one idle cycle
+with every slot invalid and tries again at the next cycle. Once started, a
+frame runs all its phases unless a member starts flushing, in which case
+it is abandoned at once. The release depth is programmed in samples, so
+the FIFO fill, and with it the latency, is held within one frame of the
+release depth.
+
+Read planning takes place at E0. For converter c with k samples in the
+current phase, starting at read index r, the scheduler reads frames
+f0 = r div 4 and f1 = (r + k - 1) div 4, each from the bank of its parity
+at address (f div 2) mod 128, and enables only the banks it needs. Slot s
+of port q whose entry names c with rank j (the number of earlier slots of
+the row naming c) carries sample r + j, taken from lane
+8c + 4(((r + j) div 4) mod 2) + ((r + j) mod 4). The read index then
+advances by k, modulo 2048.
+
+The release depth plus fs must not exceed 984 samples. The derivation is
+in section 12.
+
+Flush handshake
+===============
+
+Each converter's FIFO is emptied and restarted by a handshake in which the
+ingress side is the initiator. The signals are registers, each crossed by
+a two-flop synchronizer, as the table below lists.
+
+======  ==================  ==================  ==================================
+Signal  Register            Direction           Meaning
+======  ==================  ==================  ==================================
+R       ``in_flush_req``    in_clk to out_clk   ingress requests a flush
+N       ``out_flush_need``  out_clk to in_clk   egress needs a flush
+A       ``out_flush_ack``   out_clk to in_clk   egress has stopped and cleared
+======  ==================  ==================  ==================================
+
+A converter is active when its own enable, its ingress port enable and its
+egress port enable are all set. Each fast domain synchronizes the three
+enable vectors bit by bit and computes active itself. On the ingress side,
+a cause is an inactive converter, N seen 1, or, in RUN only, an overflow in
+its egress group.
+
+The ingress side has the four states in the table below. The reset state
+is REQ with the staging empty.
+
+=====  ===  ======  ===============================================================
+State  R    Writes  Next state
+=====  ===  ======  ===============================================================
+RUN    0    yes     REQ on a cause
+REQ    1    no      DROP when no cause is present, A is seen 1 and the synchronized
+                    read pointer is 0, clearing the write pointer and the
+                    staging on this step
+DROP   0    no      REQ on a cause, otherwise ARM when A is seen 0
+ARM    0    no      REQ on a cause, otherwise RUN at the first cycle with
+                    ``in_valid`` and ``in_emb_start`` on the converter's ingress
+                    port at which ``group_ready`` is set, with frame 0 and the
+                    staging empty
+=====  ===  ======  ===============================================================
+
+``group_ready`` is a register, set when every active converter of the same
+egress group is in ARM or RUN. The converters of one group therefore start
+at one extended-multiblock marker. Samples of a converter outside RUN are
+discarded.
+
+The egress side drives N and A as follows:
+
+* N is 1 during an egress reset, while the converter is inactive, and from
+  the end of an egress reset until R is seen 1. Its reset value is 1.
+* A is set when R is seen 1. On the same edge the reader stops and clears
+  its read sample index, and so the read pointer, to 0. A is cleared when R
+  is seen 0. Its reset value is 0.
+
+A converter is flushing on the egress side while R is seen 1, A is 1 or N
+is 1. A flushing converter is never read, and its available count reads 0.
+The egress port that carries it goes idle at once, abandoning the current
+frame, until a new frame can start.
+
+Neither pointer register is reset. Each is cleared only by this handshake,
+while the other side is stopped and ignores it. The write pointer is
+cleared on the step from REQ to DROP, which needs A, and the read pointer
+when A is set, which needs R. A reset therefore never moves a pointer that the other side
+is using. Until the first handshake completes after power-up both pointers
+are unknown, which is safe because each is read only outside a flush. A
+request is dropped only after the other side has answered with A and shows
+a zero pointer, so a read pointer that has wrapped to 0 alone never ends a
+flush.
+
+An overflow of one converter sends every active converter of its egress
+group to REQ, so the whole group restarts together and stays in step.
+
+Resets
+======
+
+Each domain has its own reset input, asserted asynchronously and released
+through a two-flop ``reset_sync``. In test mode the synchronizer passes the
+raw pin. Every other functional register has a synchronous reset or none.
+No port accepts a transfer while the logic behind it is in reset. The table
+below gives the effect of each reset asserted alone.
+
+==============  ==============================================  ==============================================
+Reset           Own domain                                      Other domains
+==============  ==============================================  ==============================================
+``in_rst_n``    ports ignore input, staging clears, every       egress sees R, every egress port goes idle at
+                converter goes to REQ                           once, frames restart when data returns
+``out_rst_n``   egress port registers clear (every slot         ingress sees N, goes to REQ and discards
+                invalid, frame start 0), N = 1 for every        samples until the handshake ends
+                converter, every map walk restarts
+``ring_rst_n``  control registers clear, so every port and      both fast domains see their enables fall and
+                converter is disabled, ``ring_out_valid`` is    flush every converter, and maps keep their values
+                0 and input flits are ignored
+==============  ==============================================  ==============================================
+
+The first access after each reset is described in the interface
+description, section 4.
+
+Clocks and modes
+================
+
+The four clocks are asynchronous to each other in every mode. They are
+listed in the table below.
+
+============  ===========  ==========  ==========================  ===========================================
+Clock         Port         Period      Enters                      Reaches
+============  ===========  ==========  ==========================  ===========================================
+``in_clk``    in_clk       666 ps      west edge, middle           ingress crossbar, write registers, every
+                                                                   SRAM wclk
+``out_clk``   out_clk      640 ps      east edge, below the        scheduler, read-data registers, egress
+                                       keep-out                    crossbar, every SRAM rclk
+``ring_clk``  ring_clk     10 ns       south edge                  ring node and map registers
+``scan_clk``  scan_clk     10 ns       south edge, between the     both fast trees in shift mode
+                                       controllers
+============  ===========  ==========  ==========================  ===========================================
+
+The modes are set by the ports ``test_mode`` and ``scan_en``, as the table
+below gives.
+
+========  =============  ===========  ===========================================================
+Mode      ``test_mode``  ``scan_en``  Fast trees carry
+========  =============  ===========  ===========================================================
+func      0              0            in_clk and out_clk
+shift     1              1            scan_clk, while the ring domain shifts on ring_clk
+capture   1              0            one or two in_clk or out_clk pulses after scan_en falls
+========  =============  ===========  ===========================================================
+
+Clock controller
+----------------
+
+Each fast domain has a ``clock_controller``. A clock gate (the kit's
+``ICGx2_ASAP7_75t_R``) on the port clock feeds input 0 of a two-input
+clock mux, and scan_clk feeds input 1. The mux select is ``test_mode`` AND
+``scan_en``, taken straight from the ports, so case analysis on the ports
+sets every mode. The gate enable is NOT ``test_mode`` OR the capture
+enable flop, so the gate is open in func.
+
+For capture, scan_en is synchronized into the port clock by two flops.
+While the synchronized scan_en is 1 the pulse counter is loaded with the
+pulse count and the gate is closed. After it falls, the gate is open for
+exactly that many cycles, then closed until scan_en rises and falls again.
+``test_pulses[0]`` sets the ingress count and ``test_pulses[1]`` the egress
+count (0 for one pulse, 1 for two). No flop is clocked by scan_clk, and the
+controller's flops have no reset pin and stay off the scan chains.
+
+The tester holds scan_clk low from before each scan_en edge until after
+it. The gate is closed whenever scan_en is high, so both mux inputs are low
+whenever the select changes, and neither switch can leave a runt pulse.
+
+Floorplan
+=========
+
+The outline is a rectangle of about 1.2:1, wider east-west. The first
+estimate is 196 x 163 um. It is fixed at RTL freeze from the synthesized
+area at 56 % utilization, counted as cell and macro area over the core
+less the keep-out. The keep-out for the transmit PLL covers the northeast
+corner, a fifth of the width by a quarter of the height (about 39 x 41 um
+at the first estimate), and holds no cells, signal wires or supply straps.
+
+The floorplan follows the data flow from west to east, as the table below
+gives.
+
+=============  =========================  ===============================================
+Region         x at first estimate (um)   Contents
+=============  =========================  ===============================================
+Ingress band   0 to 58                    port registers along the west edge, gather and
+                                          staging
+SRAM block     58 to 120                  16 SRAMs in four columns of four, two channels
+Egress band    120 to 196                 scheduler, lane bus, slot muxes beside their
+                                          port pins
+=============  =========================  ===============================================
+
+Columns 1 and 2 face channel A (converters 0 to 3) and columns 3 and 4
+face channel B (converters 4 to 7). Macros are placed in MY and R0 only,
+because their pins are on M4. The two banks of one converter sit at the
+same height on both sides of their channel, which holds that converter's
+write registers, read address registers and read-data registers. Each
+channel is at least 14 um wide. The floorplan script places and checks tap
+cells in every channel row, because the kit's tap insertion skips rows
+that short beside a macro. Macro rows are about 4 um apart, so that the
+gaps carry east-west wires on M2 and M4. Over the macros only M5 to M7 are
+free.
+
+The pins are placed by side as the table below gives.
+
+=========  ====================================================================
+Side       Ports
+=========  ====================================================================
+West       in_clk, in_rst_n, in_data, in_valid, in_frame_start, in_emb_start
+East       out_clk, out_rst_n, out_data, out_valid, out_frame_start (below the
+           keep-out)
+South      ring ports, scan_clk, scan_en, test_mode, test_pulses, scan_in,
+           scan_out
+North      none
+=========  ====================================================================
+
+Power grid
+==========
+
+The grid uses M1 and M2 followpins, M5 and M6 straps, and M7 straps that
+are the block's supply pins. M5 straps run over each SRAM to reach its M4
+supply pins. Signals and supplies stay within M1 to M7. The grid over the
+SRAM block is sized for about 11 mW per macro, which is the Liberty clock
+energy (1.345 pJ per edge on each of rclk and wclk, about 8.2 mW at these
+rates, an estimate from the typical-only view) plus the 2.5 mW per SRAM
+that sign-off adds. Static IR drop is at most 3 % per rail.
+
+Clock trees
+===========
+
+Each fast tree is built from its controller's output with low-Vt clock
+buffers routed on M5 to M7 under a double-width, double-spacing rule. The
+SRAM clock pins are planned to arrive about 20 ps before the registers
+that drive the SRAM inputs, and delay cells cover the rest of the macros'
+50 ps hold (an estimate from the typical-only view). The table below gives
+the tree budgets.
+
+======================================  =====================================
+Item                                    Budget
+======================================  =====================================
+Skew per fast domain, SRAM pins in      SRAM offset plus register spread,
+                                        at most 60 ps
+Insertion from the clock port           at most 380 ps in every mode,
+                                        controller included
+Trunk and tree after the controller     about 300 ps
+======================================  =====================================
+
+Budgets
+=======
+
+Sizes
+-----
+
+The main sizes follow from the rates and pipelines, as the table below
+shows.
+
+============================  ===============================================  ==============
+Size                          Derivation                                       Value
+============================  ===============================================  ==============
+Staging per converter         at most 3 samples left after whole words, plus   11 samples
+                              8 arriving in one cycle
+Words written per cycle       11 div 4                                         2 (one per bank)
+FIFO per converter            2 banks x 128 words x 4 samples                  1,024 samples
+                                                                               (256 frames)
+FIFO time at the full rate    256 frames at one frame per ingress cycle        171 ns
+Pointer width                 128 pairs need 8 bits to tell full from empty    8 bits
+Read sample index             8-bit pair pointer x 8 samples                   11 bits
+Release depth plus fs limit   1,024 - 8 (pair granularity) - 32 (pointer       984 samples
+                              lag of 4 cycles at 8 samples per cycle)
+Map storage                   2 x 4 ports x 32 phases x 32 bits                8,192 bits
+============================  ===============================================  ==============
+
+Cells and flops
+---------------
+
+The planned synthesized size at C = 8 is about 73,000 cells, and about
+85,000 placed after scan, the trees and repair. The table below splits it
+by unit, with the main flop groups.
+
+======================  ======  ======  =========================================================
+Unit                    Cells   Flops   Main flop groups
+======================  ======  ======  =========================================================
+Ingress crossbar        22,000  4,300   ports 524, gather 1,024, staging 1,408, write 1,152
+Egress crossbar         24,000  3,100   read data 1,024, transport 1,024, ports 548, selects 684
+Frame scheduler          8,000  1,200   read index, read addresses, selects, phases, fs
+Ring node               18,000  8,500   maps 8,192, control and status
+Controllers, crossings   1,000    400   pointer and flush synchronizers, reset synchronizers
+Total                   73,000  17,500
+======================  ======  ======  =========================================================
+
+``CONVERTERS`` stays at 8 while the first synthesis fits sign-off (about
+110,000 synthesized cells) and places within about 25 % of 80,000 cells.
+
+Fast paths
+----------
+
+The fast paths are budgeted at the slow corner (SS, 0.63 V, 100 C) with a
+5 % derate and 20 ps of setup uncertainty. The table below gives the
+budget of an egress stage.
+
+===========================================  ========
+Item                                         ps
+===========================================  ========
+out_clk period                               640
+Setup uncertainty                            -20
+Derate, 5 % of 620                           -30
+Left for clock-to-output, logic, wire        590
+and setup
+SRAM read stage (E1 to E2): clock-to-output  240
+(218 plus 10 % on the typical-only view,
+an estimate)
+Slot mux stage (E3 to E4): six gate levels   about 250
+and the lane bus, as planned
+===========================================  ========
+
+The egress port registers launch at the port budget of 288 ps maximum
+output delay, so their clock must arrive early on the tree: 640 - 288 - 20
+leaves 332 ps for insertion, clock-to-output and the wire to the pin. On
+the ingress side the 25 ps minimum input delay has to cover the insertion
+of the port registers for hold, so delay cells are expected on the input
+paths in proportion to that insertion.
+
+Targets
+-------
+
+The targets of the statement of work are given in the table below, at SS,
+0.63 V, 100 C with OCV, and hold also at FF.
+
+=============================  ==============================================
+Target                         Value
+=============================  ==============================================
+Setup uncertainty              20 ps on in_clk and out_clk, 200 ps on ring_clk
+                               and scan_clk
+Hold uncertainty               8 ps
+Ingress input delay            267 ps max, 25 ps min
+Egress output delay            288 ps max, -20 ps min
+Ring and scan port delays      5.0 ns
+Skew                           60 ps per fast domain, SRAM clock pins included
+Insertion delay                380 ps from the clock port in every mode
+SLVT share                     at most 25 % of cells
+Starting utilization           56 %
+Routing layers                 M1 to M7
+Static IR drop                 within 3 % per rail, 2.5 mW per SRAM added
+Egress read latency            at most 6 egress cycles (4 used)
+Throughput                     4 samples per ingress cycle per converter
+=============================  ==============================================
+
+Sign-off names
+==============
+
+The level is ``euanthe_xbar``. Its configuration is
+``signoff/euanthe_xbar.toml``, which includes the locked
+``signoff/euanthe_xbar.limits.toml``. The names used by the constraints,
+the testbench and sign-off are listed in the table below.
+
+==================  ===========================================================
+Item                Names
+==================  ===========================================================
+Modes               ``func``, ``shift``, ``capture``
+Clocks              ``in_clk``, ``out_clk``, ``ring_clk``, ``scan_clk``
+Port prefixes       ``in_``, ``out_``, ``ring_``, ``scan_``, ``test_``
+Throughput figure   ``bench_samples_per_cycle_per_channel``, from the sustained
+                    workload run, at least 4.0
+Own measurements    utilization, skew, insertion delay, SLVT share, egress read
+                    latency, chain shift, capture pulse counts
+==================  ===========================================================

@@ -1,0 +1,390 @@
+# ----------------------------------------------------------------------
+# test_model.py
+# Checks of the reference model on the review cases
+# ----------------------------------------------------------------------
+
+import json
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests" / "cases"))
+
+import euanthe_model as model  # noqa: E402
+import generate_maps  # noqa: E402
+
+NS = 1000
+US = 1000 * NS
+
+
+# ----------------------------------------------------------------------
+# Common setup
+# ----------------------------------------------------------------------
+def two_converter_group(first_slots=4, release=40):
+    """Converters 0 and 1 on ingress port 0 and egress port 0."""
+    config = model.Config()
+    config.set_in_rows(0, [[0] * first_slots + [1] * (model.SLOTS - first_slots)])
+    config.set_out_rows(0, model.format_rows([0, 1], 4, order="sample"))
+    config.in_enable[0] = True
+    config.out_enable[0] = True
+    config.release[0] = release
+    for converter in (0, 1):
+        config.conv_enable[converter] = True
+    return config
+
+
+def disabled_copy(config):
+    copy = model.Config.from_registers(dict(config.registers()), config.converters)
+    copy.in_enable = [False] * model.PORTS
+    copy.out_enable = [False] * model.PORTS
+    copy.conv_enable = [False] * 8
+    return copy
+
+
+def check_values(system):
+    """Every sample out is the converter's own sample of that position."""
+    config = system.config
+    positions = {}
+    for _, _, _, slots in system.output:
+        for slot in slots:
+            if slot is None:
+                continue
+            converter, position, value, epoch = slot
+            positions.setdefault((converter, epoch), {})[position] = value
+    for (converter, epoch), values in positions.items():
+        start = system.starts[converter][epoch]
+        cycles = max(values) // 2 + 64
+        inputs = [system.stream(start + k) for k in range(cycles)]
+        expected = model.converter_samples(config, inputs)[converter]
+        for position, value in values.items():
+            assert expected[position] == value, (converter, epoch, position)
+    return positions
+
+
+def run_to_case_one(system, converter=0):
+    """Run until the read pointer has wrapped to 0 with write pointer 6."""
+    while system.time < 3 * US:
+        system.step()
+        read = model.from_gray(system.read_pointer[converter].value)
+        write = model.from_gray(system.write_pointer[converter].value)
+        if system.consumed[converter] >= model.SAMPLE_MODULUS and read == 0 and write == 6:
+            return
+    raise AssertionError("case 1 state never reached")
+
+
+def valid_after(system, time_ps):
+    cycle = int((time_ps - system.next_out) / model.OUT_PERIOD_PS + system.out_cycle)
+    return sum(1 for out_cycle, _, _, slots in system.output if out_cycle > cycle
+               for slot in slots if slot)
+
+
+# ----------------------------------------------------------------------
+# Egress map legality
+# ----------------------------------------------------------------------
+def check_legality_cases():
+    for samples in (16, 32):
+        config = generate_maps.egress_converter_major(samples)
+        for port in range(model.PORTS):
+            assert model.egress_map_legal(config, port)[0], (samples, port)
+    config = generate_maps.illegal_m4_s10()
+    assert not model.egress_map_legal(config, 0)[0]
+    for port in (1, 2):
+        assert model.egress_map_legal(config, port)[0]
+
+
+def test_converter_major_maps_are_legal_and_m4_s10_is_not():
+    check_legality_cases()
+
+
+def test_broken_legality_is_caught(monkeypatch):
+    def no_offsets(config, port):
+        return True, ""
+
+    monkeypatch.setattr(model, "egress_map_legal", no_offsets)
+    with pytest.raises(AssertionError):
+        check_legality_cases()
+
+
+def test_m4_s10_reads_one_bank_twice_when_not_flagged(monkeypatch):
+    config = generate_maps.illegal_m4_s10()
+    monkeypatch.setattr(model, "egress_map_legal", lambda config, port: (True, ""))
+    config.release[0] = 2
+    system = model.System(config, model.full_rate_stream(config), seed=5)
+    with pytest.raises(model.ModelError, match="read twice"):
+        system.run_until(2 * US)
+
+
+def brute_force_legal(rows, converter):
+    """Plan the reads of every reachable start offset and look for conflicts."""
+    per_frame = sum(row.count(converter) for row in rows)
+    for offset in range(model.WORD_SAMPLES):
+        if offset not in {(n * per_frame) % model.WORD_SAMPLES for n in range(4)}:
+            continue
+        index = offset
+        for row in rows:
+            here = row.count(converter)
+            if here:
+                frames = {(index + j) // model.WORD_SAMPLES for j in range(here)}
+                if len(frames) > 2:
+                    return False
+            index += here
+    return True
+
+
+def test_legality_rule_matches_read_planning():
+    import random
+    rng = random.Random(7)
+    for _ in range(300):
+        config = two_converter_group()
+        length = rng.randrange(1, 6)
+        rows = [[rng.choice([None, 0, 0, 1]) for _ in range(model.SLOTS)] for _ in range(length)]
+        config.set_out_rows(0, rows)
+        expected = all(brute_force_legal(rows, c) for c in (0, 1))
+        assert model.egress_map_legal(config, 0)[0] == expected, rows
+
+
+# ----------------------------------------------------------------------
+# Ingress staging and phase tables
+# ----------------------------------------------------------------------
+@pytest.mark.parametrize("samples", [32, 17])
+def test_ingress_staging_stays_within_eleven(samples):
+    config = generate_maps.ingress_converter_major(samples)
+    stream = model.full_rate_stream(config)
+    staging = [model.Staging() for _ in range(config.converters)]
+    for cycle in range(40 * config.in_length[0]):
+        for port, (valid, frame_start, _, data) in enumerate(stream(cycle)):
+            phase = cycle % config.in_length[port]
+            for converter, samples_here in model.gather(config, port, phase, data).items():
+                staging[converter].append(samples_here)
+    assert max(s.peak for s in staging) <= model.STAGING_LIMIT
+    assert all(s.frames >= 39 * config.in_length[0] for s in staging)
+
+
+def test_m2_s17_needs_seventeen_phases():
+    rows = model.format_rows([0, 1], 17)
+    assert len(rows) == 17
+    assert sum(row.count(0) for row in rows) == 4 * 17
+    config = generate_maps.ingress_converter_major(17)
+    assert config.in_length == [17] * model.PORTS
+
+
+def test_m2_s17_sample_order():
+    config = generate_maps.ingress_converter_major(17)
+    stream = model.full_rate_stream(config)
+    streams = model.converter_samples(config, [stream(k) for k in range(34)])
+    first = streams[0][:20]
+    flat = [v for k in range(34) for v in stream(k)[0][3]]
+    assert first == flat[0:17] + flat[34:37]
+
+
+# ----------------------------------------------------------------------
+# Steady state
+# ----------------------------------------------------------------------
+@pytest.mark.parametrize("name", ["workload", "egress_s16", "egress_s32",
+                                  "ingress_s32", "ingress_s17"])
+def test_steady_state_order_and_rate(name):
+    config = generate_maps.CASES[name]()
+    system = model.System(config, model.full_rate_stream(config, multiblock=2), seed=11)
+    system.run_until(int(0.6 * US))
+    check_values(system)
+    assert all(state == model.RUN for state in system.state)
+
+    # Rate over the last 300 ns, per converter and ingress cycle
+    window = 300 * NS
+    start_cycle = system.out_cycle - window // model.OUT_PERIOD_PS
+    count = sum(1 for cycle, _, _, slots in system.output if cycle >= start_cycle
+                for slot in slots if slot)
+    rate = count / config.converters / (window / model.IN_PERIOD_PS)
+    assert 3.9 <= rate <= 4.1
+
+
+def test_egress_stream_of_s16_frame():
+    config = generate_maps.egress_converter_major(16)
+    cycles = model.egress_stream(config, 0, frames=2)
+    assert len(cycles) == 8
+    assert cycles[0] == (True, [(0, j) for j in range(8)])
+    assert cycles[3] == (False, [(4, 8 + j) for j in range(8)])
+    assert cycles[4][1][0] == (0, 16)
+
+
+# ----------------------------------------------------------------------
+# Flush handshake
+# ----------------------------------------------------------------------
+def apply_reset(system, kind, length_ps):
+    start = system.time
+    if kind == "in":
+        system.in_rst_pin = 0
+        system.run_until(start + length_ps)
+        system.in_rst_pin = 1
+    elif kind == "out":
+        system.out_rst_pin = 0
+        system.run_until(start + length_ps)
+        system.out_rst_pin = 1
+    else:
+        system.enables = disabled_copy(system.config)
+        system.run_until(start + length_ps)
+        system.enables = system.config
+    return system.time
+
+
+PULSES = {"in": model.IN_PERIOD_PS, "out": model.OUT_PERIOD_PS, "ring": 10 * NS}
+
+
+@pytest.mark.parametrize("kind", ["in", "out", "ring"])
+@pytest.mark.parametrize("long_pulse", [False, True])
+@pytest.mark.parametrize("seed", [1])
+def test_case_one_each_reset_alone(kind, long_pulse, seed):
+    config = two_converter_group()
+    system = model.System(config, model.full_rate_stream(config, multiblock=8), seed=seed)
+    run_to_case_one(system)
+    handshakes = list(system.handshakes)
+    length = 200 * NS if long_pulse else PULSES[kind]
+    end = apply_reset(system, kind, length)
+    system.run_until(end + 1 * US)
+    assert all(n > h for n, h in zip(system.handshakes[:2], handshakes))
+    assert system.state[:2] == [model.RUN, model.RUN]
+    assert valid_after(system, end + 500 * NS) > 0
+    check_values(system)
+
+
+@pytest.mark.parametrize("seed", [1, 2])
+def test_case_two_egress_reset_held_longer(seed):
+    config = two_converter_group()
+    system = model.System(config, model.full_rate_stream(config, multiblock=8), seed=seed)
+    system.run_until(300 * NS)
+    system.in_rst_pin = 0
+    system.out_rst_pin = 0
+    system.run_until(system.time + 20 * NS)
+    system.in_rst_pin = 1
+    system.run_until(system.time + 1 * US)
+    assert system.state[:2] == [model.REQ, model.REQ]
+    system.out_rst_pin = 1
+    end = system.time
+    system.run_until(end + 600 * NS)
+    assert system.state[:2] == [model.RUN, model.RUN]
+    assert valid_after(system, end + 400 * NS) > 0
+    check_values(system)
+
+
+def test_group_starts_at_one_marker():
+    config = two_converter_group()
+    system = model.System(config, model.full_rate_stream(config, multiblock=8), seed=4)
+    system.run_until(300 * NS)
+    apply_reset(system, "out", 50 * NS)
+    system.run_until(system.time + 500 * NS)
+    last = [max(system.starts[c].items())[1] for c in (0, 1)]
+    assert last[0] == last[1]
+
+
+def test_overflow_flushes_the_group():
+    config = two_converter_group(first_slots=6)
+    system = model.System(config, model.full_rate_stream(config, multiblock=8), seed=6)
+    system.run_until(int(1.5 * US))
+    assert system.handshakes[0] >= 3
+    assert system.handshakes[0] == system.handshakes[1]
+    check_values(system)
+
+
+def test_faulty_variants_are_caught():
+    # Overflow of one converter alone leaves its partner out of step
+    config = two_converter_group(first_slots=6)
+    system = model.System(config, model.full_rate_stream(config, multiblock=8), seed=6,
+                          overflow_scope="converter")
+    with pytest.raises(model.ModelError, match="out of step"):
+        system.run_until(int(1.5 * US))
+
+    # A request dropped on a zero read pointer alone
+    config = two_converter_group(release=1023)
+    system = model.System(config, model.full_rate_stream(config, multiblock=8), seed=6,
+                          flush_rule="pointer")
+    with pytest.raises(model.ModelError, match="while the egress reads"):
+        system.run_until(int(1.5 * US))
+
+    # A reset that clears its own pointer
+    config = two_converter_group()
+    system = model.System(config, model.full_rate_stream(config, multiblock=8), seed=1,
+                          reset_clears_pointer=True)
+    run_to_case_one(system)
+    with pytest.raises(model.ModelError, match="while the egress reads"):
+        apply_reset(system, "in", 100 * NS)
+
+
+def test_overflow_with_release_beyond_fifo_keeps_flushing():
+    config = two_converter_group(release=1023)
+    system = model.System(config, model.full_rate_stream(config, multiblock=8), seed=6)
+    system.run_until(1 * US)
+    assert system.handshakes[0] >= 2
+    assert not system.output
+
+
+# ----------------------------------------------------------------------
+# Register ring
+# ----------------------------------------------------------------------
+def send(node, flits, reset_at=()):
+    out = []
+    for cycle, flit in enumerate(list(flits) + [None, None]):
+        valid, data = (0, 0) if flit is None else (1, flit)
+        got = node.cycle(valid, data, reset=cycle in reset_at)
+        if got[0]:
+            out.append(got[1])
+    return out
+
+
+def test_ring_write_then_read_back_to_back():
+    node = model.RingNode()
+    address = model.ADDRESS_OUT_PORT + 2
+    flits = [model.header(model.TYPE_WRITE, 0, address), 0xFFFFFFFF,
+             model.header(model.TYPE_READ, 0, address), 0]
+    out = send(node, flits)
+    assert out == [model.header(model.TYPE_RESPONSE, 0, address), 0xFFFFFFFF,
+                   model.header(model.TYPE_RESPONSE, 0, address), 0x03FF1F01]
+
+
+def test_ring_forwards_and_reads_unmapped_as_zero():
+    node = model.RingNode(converters=6)
+    flits = [model.header(model.TYPE_READ, 3, 0x10A), 0x1234,
+             model.header(model.TYPE_READ, 0, 0x10E), 0x5555,
+             model.header(model.TYPE_RESPONSE, 0, 0x001), 0xABCD]
+    out = send(node, flits)
+    assert out == [model.header(model.TYPE_READ, 2, 0x10A), 0x1234,
+                   model.header(model.TYPE_RESPONSE, 0, 0x10E), 0,
+                   model.header(model.TYPE_RESPONSE, 0, 0x001), 0xABCD]
+
+
+def test_ring_reset_drops_half_packet():
+    node = model.RingNode()
+    address = model.ADDRESS_CONV
+    flits = [model.header(model.TYPE_WRITE, 0, address), 0x331,
+             model.header(model.TYPE_READ, 0, address), 0]
+    out = send(node, flits, reset_at=(1,))
+    assert node.read(address) == 0
+    # The response header left before the reset, its data flit never does
+    assert out == [model.header(model.TYPE_RESPONSE, 0, address),
+                   model.header(model.TYPE_RESPONSE, 0, address), 0]
+
+
+def test_ring_status_and_config():
+    node = model.RingNode()
+    node.set_overflow(3)
+    node.map_illegal = 0b0001
+    assert node.read(model.ADDRESS_STATUS) == 0x00010008
+    node.write(model.ADDRESS_STATUS, 0x8)
+    assert node.read(model.ADDRESS_STATUS) == 0x00010000
+
+    config = generate_maps.workload()
+    for address, data in config.registers():
+        send(node, [model.header(model.TYPE_WRITE, 0, address), data])
+    assert node.config().registers() == config.registers()
+
+
+# ----------------------------------------------------------------------
+# Generated cases
+# ----------------------------------------------------------------------
+def test_generated_cases_are_current():
+    for name, build in generate_maps.CASES.items():
+        path = ROOT / "tests" / "cases" / f"{name}.json"
+        stored = json.loads(path.read_text())
+        assert stored == json.loads(json.dumps(generate_maps.describe(name, build()))), name
