@@ -1,0 +1,471 @@
+// ----------------------------------------------------------------------
+// ingress_xbar.sv
+// Ingress sample crossbar, staging and write pointers
+// ----------------------------------------------------------------------
+
+module ingress_xbar #(
+  parameter int CONVERTERS = 8
+) (
+  input  logic                      in_clk,
+  input  logic                      in_rst_n,
+
+  input  logic [511:0]              in_data,
+  input  logic [3:0]                in_valid,
+  input  logic [3:0]                in_frame_start,
+  input  logic [3:0]                in_emb_start,
+
+  input  logic [4095:0]             in_map,
+  input  logic [3:0]                in_port_enable,
+  input  logic [19:0]               in_frame_len,
+  input  logic [3:0]                out_port_enable,
+  input  logic [CONVERTERS-1:0]     conv_enable,
+  input  logic [2*CONVERTERS-1:0]   conv_in_port,
+  input  logic [2*CONVERTERS-1:0]   conv_out_port,
+
+  input  logic [8*CONVERTERS-1:0]   rd_ptr_gray,
+  input  logic [CONVERTERS-1:0]     out_flush_need,
+  input  logic [CONVERTERS-1:0]     out_flush_ack,
+
+  output logic [2*CONVERTERS-1:0]   bank_wen,
+  output logic [14*CONVERTERS-1:0]  bank_waddr,
+  output logic [128*CONVERTERS-1:0] bank_wdata,
+
+  output logic [8*CONVERTERS-1:0]   wr_ptr_gray,
+  output logic [CONVERTERS-1:0]     in_flush_req,
+  output logic [CONVERTERS-1:0]     overflow_toggle
+);
+
+  localparam int PORTS  = 4;
+  localparam int SLOTS  = 8;
+  localparam int PHASES = 32;
+  localparam int HELD   = 11;
+
+  // ARM and RUN share the upper bit, which group readiness reads
+  localparam logic [1:0] STATE_REQ  = 2'd0;
+  localparam logic [1:0] STATE_DROP = 2'd1;
+  localparam logic [1:0] STATE_ARM  = 2'd2;
+  localparam logic [1:0] STATE_RUN  = 2'd3;
+
+  // ----------------------------------------------------------------------
+  // Enable synchronizers
+  // ----------------------------------------------------------------------
+
+  logic [PORTS-1:0]      in_port_enable_sync;
+  logic [PORTS-1:0]      out_port_enable_sync;
+  logic [CONVERTERS-1:0] conv_enable_sync;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_enable
+    sync_cell u_in_enable_sync (
+      .clk (in_clk),
+      .d   (in_port_enable[p]),
+      .q   (in_port_enable_sync[p])
+    );
+
+    sync_cell u_out_enable_sync (
+      .clk (in_clk),
+      .d   (out_port_enable[p]),
+      .q   (out_port_enable_sync[p])
+    );
+  end
+
+  // ----------------------------------------------------------------------
+  // I0 port registers
+  // ----------------------------------------------------------------------
+
+  logic [511:0]     port_data;
+  logic [PORTS-1:0] port_valid;
+  logic [PORTS-1:0] port_frame_start;
+  logic [PORTS-1:0] port_emb_start;
+
+  always_ff @(posedge in_clk) begin
+    port_data <= in_data;
+    port_frame_start <= in_frame_start;
+    port_emb_start <= in_emb_start;
+    if (!in_rst_n) begin
+      port_valid <= '0;
+    end else begin
+      port_valid <= in_valid;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Phase counters and map rows
+  // ----------------------------------------------------------------------
+
+  // The phase of the next valid cycle is kept ready and decoded, so that a
+  // frame start is the only logic ahead of the row selection.
+  logic [4:0]  phase_next      [PORTS];
+  logic [4:0]  phase           [PORTS];
+  logic [31:0] phase_next_line [PORTS];
+  logic [31:0] phase_line      [PORTS];
+  logic [31:0] map_row         [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_phase
+    assign phase[p] = port_frame_start[p] ? 5'd0 : phase_next[p];
+
+    always_ff @(posedge in_clk) begin
+      if (!in_rst_n) begin
+        phase_next[p] <= 5'd0;
+      end else if (port_valid[p]) begin
+        if (phase[p] == in_frame_len[5*p +: 5]) begin
+          phase_next[p] <= 5'd0;
+        end else begin
+          phase_next[p] <= phase[p] + 5'd1;
+        end
+      end
+    end
+
+    assign phase_next_line[p] = 32'd1 << phase_next[p];
+    assign phase_line[p] = port_frame_start[p] ? 32'd1 : phase_next_line[p];
+
+    always_comb begin
+      map_row[p] = 32'd0;
+      for (int ph = 0; ph < PHASES; ph++) begin
+        map_row[p] = map_row[p] | (in_map[(p*PHASES+ph)*32 +: 32] & {32{phase_line[p][ph]}});
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // I1 slot data
+  // ----------------------------------------------------------------------
+
+  logic [511:0] row_data;
+
+  always_ff @(posedge in_clk) begin
+    row_data <= port_data;
+  end
+
+  // ----------------------------------------------------------------------
+  // Group state shared between converters
+  // ----------------------------------------------------------------------
+
+  logic [1:0]            state [CONVERTERS];
+  logic [CONVERTERS-1:0] active;
+  logic [CONVERTERS-1:0] overflow_now;
+  logic [CONVERTERS-1:0] overflow_seen;
+  logic [CONVERTERS-1:0] armed_or_running;
+
+  always_ff @(posedge in_clk) begin
+    overflow_seen <= overflow_now;
+  end
+
+  // ----------------------------------------------------------------------
+  // Converters
+  // ----------------------------------------------------------------------
+
+  for (genvar c = 0; c < CONVERTERS; c++) begin : g_converter
+
+    logic [1:0] in_port;
+    logic [1:0] out_port;
+
+    assign in_port = conv_in_port[2*c +: 2];
+    assign out_port = conv_out_port[2*c +: 2];
+
+    // Crossing cells
+    logic       need_seen;
+    logic       ack_seen;
+    logic [7:0] read_gray;
+    logic [7:0] read_pairs;
+    logic [7:0] read_binary;
+
+    sync_cell u_enable_sync (
+      .clk (in_clk),
+      .d   (conv_enable[c]),
+      .q   (conv_enable_sync[c])
+    );
+
+    sync_cell u_need_sync (
+      .clk (in_clk),
+      .d   (out_flush_need[c]),
+      .q   (need_seen)
+    );
+
+    sync_cell u_ack_sync (
+      .clk (in_clk),
+      .d   (out_flush_ack[c]),
+      .q   (ack_seen)
+    );
+
+    gray_sync #(.WIDTH(8)) u_read_pointer_sync (
+      .clk (in_clk),
+      .d   (rd_ptr_gray[8*c +: 8]),
+      .q   (read_gray)
+    );
+
+    for (genvar i = 0; i < 8; i++) begin : g_gray_to_binary
+      assign read_binary[i] = ^read_gray[7:i];
+    end
+
+    always_ff @(posedge in_clk) begin
+      read_pairs <= read_binary;
+    end
+
+    // Activity and group
+    logic [CONVERTERS-1:0] group_member;
+    logic                  group_overflow;
+    logic                  group_ready;
+    logic                  cause;
+
+    always_ff @(posedge in_clk) begin
+      active[c] <= conv_enable_sync[c] & in_port_enable_sync[in_port] & out_port_enable_sync[out_port];
+    end
+
+    for (genvar m = 0; m < CONVERTERS; m++) begin : g_member
+      assign group_member[m] = active[m] && conv_out_port[2*m +: 2] == out_port;
+    end
+
+    assign group_overflow = |(group_member & overflow_seen);
+    assign cause = !active[c] || need_seen || group_overflow;
+
+    always_ff @(posedge in_clk) begin
+      group_ready <= &(~group_member | armed_or_running);
+    end
+
+    // Start marker
+    logic marker;
+    logic start;
+    logic accept;
+
+    assign marker = port_valid[in_port] & port_emb_start[in_port];
+    assign start = state[c] == STATE_ARM && group_ready && !cause && marker;
+    assign accept = state[c] == STATE_RUN || start;
+    assign armed_or_running[c] = state[c][1];
+
+    // I1 slot mask
+    logic [SLOTS-1:0] slot_hit;
+    logic [SLOTS-1:0] slot_mask;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign slot_hit[s] = map_row[in_port][4*s+3] && map_row[in_port][4*s +: 3] == 3'(c);
+    end
+
+    always_ff @(posedge in_clk) begin
+      slot_mask <= slot_hit & {SLOTS{port_valid[in_port] & accept}};
+    end
+
+    // I2 gather
+    logic [15:0] slot_sample [SLOTS];
+    logic [2:0]  zeros_before [SLOTS];
+    logic [15:0] lane_sample [4][SLOTS];
+    logic [2:0]  lane_shift [4][SLOTS];
+    logic        lane_valid [4][SLOTS];
+    logic [3:0]  mask_count;
+    logic [15:0] gathered [SLOTS];
+    logic [3:0]  gathered_count;
+    logic [3:0]  port_line;
+
+    assign port_line = 4'd1 << in_port;
+
+    always_comb begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_sample[s] = 16'd0;
+        for (int p = 0; p < PORTS; p++) begin
+          slot_sample[s] = slot_sample[s] | (row_data[128*p + 16*s +: 16] & {16{port_line[p]}});
+        end
+      end
+    end
+
+    // Each sample moves down by the count of empty slots below it, one
+    // shift bit per level from the smallest; no two samples meet.
+    always_comb begin
+      zeros_before[0] = 3'd0;
+      for (int s = 1; s < SLOTS; s++) begin
+        zeros_before[s] = zeros_before[s-1] + {2'd0, !slot_mask[s-1]};
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        lane_sample[0][s] = slot_sample[s];
+        lane_shift[0][s] = zeros_before[s];
+        lane_valid[0][s] = slot_mask[s];
+      end
+      for (int level = 0; level < 3; level++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (s + (1 << level) < SLOTS && lane_valid[level][s + (1 << level)] && lane_shift[level][s + (1 << level)][level]) begin
+            lane_sample[level+1][s] = lane_sample[level][s + (1 << level)];
+            lane_shift[level+1][s] = lane_shift[level][s + (1 << level)];
+            lane_valid[level+1][s] = 1'b1;
+          end else begin
+            lane_sample[level+1][s] = lane_sample[level][s];
+            lane_shift[level+1][s] = lane_shift[level][s];
+            lane_valid[level+1][s] = lane_valid[level][s] && !lane_shift[level][s][level];
+          end
+        end
+      end
+      mask_count = 4'd0;
+      for (int s = 0; s < SLOTS; s++) begin
+        mask_count = mask_count + {3'd0, slot_mask[s]};
+      end
+    end
+
+    always_ff @(posedge in_clk) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        gathered[s] <= lane_sample[3][s];
+      end
+      gathered_count <= mask_count;
+    end
+
+    // I3 staging append
+    // Staging keeps at most 3 samples between cycles. Appending up to 8 gives
+    // at most 11, and every complete word leaves at once towards the banks.
+    logic [15:0] carry [3];
+    logic [1:0]  carry_count;
+    logic [3:0]  staged_count;
+    logic [15:0] staged [HELD];
+    logic [1:0]  words_out;
+    logic [8:0]  frame_count;
+    logic [8:0]  frame_after;
+    logic        full_first;
+    logic        full_second;
+    logic        write_first;
+    logic        write_second;
+    logic        running;
+    logic        clear_pointer;
+    logic [3:0]  carry_line;
+
+    assign staged_count = {2'd0, carry_count} + gathered_count;
+    assign words_out = staged_count[3:2];
+    assign running = state[c] == STATE_RUN;
+    assign carry_line = 4'd1 << carry_count;
+
+    always_comb begin
+      for (int j = 0; j < HELD; j++) begin
+        staged[j] = 16'd0;
+        for (int shift = 0; shift < 4; shift++) begin
+          if (j < shift) begin
+            staged[j] = staged[j] | (carry[j] & {16{carry_line[shift]}});
+          end else if (j - shift < SLOTS) begin
+            staged[j] = staged[j] | (gathered[j - shift] & {16{carry_line[shift]}});
+          end
+        end
+      end
+    end
+
+    // Full check
+    assign frame_after = frame_count + 9'd1;
+    assign full_first = frame_count[8:1] - read_pairs >= 8'd128;
+    assign full_second = frame_after[8:1] - read_pairs >= 8'd128;
+    assign write_first = running && words_out != 2'd0;
+    assign write_second = running && words_out[1];
+    assign overflow_now[c] = (write_first && full_first) || (write_second && full_second);
+
+    always_ff @(posedge in_clk) begin
+      for (int j = 0; j < 3; j++) begin
+        carry[j] <= staged[4*words_out + j];
+      end
+      if (running && !overflow_now[c]) begin
+        carry_count <= staged_count[1:0];
+      end else begin
+        carry_count <= 2'd0;
+      end
+    end
+
+    always_ff @(posedge in_clk) begin
+      if (clear_pointer) begin
+        frame_count <= 9'd0;
+      end else if (running && !overflow_now[c]) begin
+        frame_count <= frame_count + {7'd0, words_out};
+      end
+    end
+
+    // I4 write registers
+    logic [63:0] word_first;
+    logic [63:0] word_second;
+
+    for (genvar i = 0; i < 4; i++) begin : g_word
+      assign word_first[16*i +: 16] = staged[i];
+      assign word_second[16*i +: 16] = staged[4+i];
+    end
+
+    always_ff @(posedge in_clk) begin
+      if (frame_count[0]) begin
+        bank_wdata[128*c +: 64] <= word_second;
+        bank_wdata[128*c+64 +: 64] <= word_first;
+      end else begin
+        bank_wdata[128*c +: 64] <= word_first;
+        bank_wdata[128*c+64 +: 64] <= word_second;
+      end
+      bank_waddr[14*c +: 7] <= frame_after[7:1];
+      bank_waddr[14*c+7 +: 7] <= frame_count[7:1];
+      if (!in_rst_n || overflow_now[c]) begin
+        bank_wen[2*c +: 2] <= 2'b00;
+      end else if (frame_count[0]) begin
+        bank_wen[2*c +: 2] <= {write_first, write_second};
+      end else begin
+        bank_wen[2*c +: 2] <= {write_second, write_first};
+      end
+    end
+
+    // Write pointer
+    logic [7:0] write_pairs;
+    logic [7:0] write_pairs_next;
+
+    assign write_pairs_next = write_pairs + {7'd0, bank_wen[2*c+1]};
+
+    // The pointers have no reset. Only the handshake clears them, after the
+    // egress side has stopped reading, so a reset never moves a live pointer.
+    always_ff @(posedge in_clk) begin
+      if (clear_pointer) begin
+        write_pairs <= 8'd0;
+        wr_ptr_gray[8*c +: 8] <= 8'd0;
+      end else begin
+        write_pairs <= write_pairs_next;
+        wr_ptr_gray[8*c +: 8] <= write_pairs_next ^ (write_pairs_next >> 1);
+      end
+    end
+
+    // No reset, because clearing a toggle that stands at 1 would read as an
+    // overflow on the ring side.
+    always_ff @(posedge in_clk) begin
+      if (overflow_now[c]) begin
+        overflow_toggle[c] <= !overflow_toggle[c];
+      end
+    end
+
+    // Flush handshake
+    assign clear_pointer = state[c] == STATE_REQ && !cause && ack_seen && read_pairs == 8'd0;
+
+    always_ff @(posedge in_clk) begin
+      if (!in_rst_n) begin
+        state[c] <= STATE_REQ;
+        in_flush_req[c] <= 1'b1;
+      end else begin
+        case (state[c])
+          STATE_REQ: begin
+            if (clear_pointer) begin
+              state[c] <= STATE_DROP;
+              in_flush_req[c] <= 1'b0;
+            end
+          end
+          STATE_DROP: begin
+            if (cause) begin
+              state[c] <= STATE_REQ;
+              in_flush_req[c] <= 1'b1;
+            end else if (!ack_seen) begin
+              state[c] <= STATE_ARM;
+            end
+          end
+          STATE_ARM: begin
+            if (cause) begin
+              state[c] <= STATE_REQ;
+              in_flush_req[c] <= 1'b1;
+            end else if (start) begin
+              state[c] <= STATE_RUN;
+            end
+          end
+          default: begin
+            if (cause || overflow_now[c]) begin
+              state[c] <= STATE_REQ;
+              in_flush_req[c] <= 1'b1;
+            end
+          end
+        endcase
+      end
+    end
+
+    // Checks
+    assert property (@(posedge in_clk) disable iff (!in_rst_n) staged_count <= 4'(HELD));
+    assert property (@(posedge in_clk) disable iff (!in_rst_n) !(write_first && write_second && frame_count[0] == frame_after[0]));
+
+  end
+
+endmodule
