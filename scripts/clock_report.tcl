@@ -1,0 +1,356 @@
+# ----------------------------------------------------------------------
+# clock_report.tcl
+# Clock insertion delay and skew per mode and corner
+# ----------------------------------------------------------------------
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set design      [setting CLOCK_REPORT_DESIGN build/layout/final/euanthe_xbar.def]
+set top         [setting CLOCK_REPORT_TOP euanthe_xbar]
+set sdc_dir     [setting CLOCK_REPORT_SDC_DIR constraints]
+set modes       [setting CLOCK_REPORT_MODES "func shift capture"]
+set out_dir     [setting CLOCK_REPORT_OUT build/checks/clock]
+set skew_limit  [setting SKEW_LIMIT_PS 60]
+set insert_limit [setting INSERTION_LIMIT_PS 380]
+set corners     {slow fast}
+set fast_clocks {in_clk out_clk}
+set controllers {u_in_clock u_out_clock}
+
+# Clocks held to the insertion limit in each mode
+set insertion_clocks(func)    {in_clk out_clk}
+set insertion_clocks(capture) {in_clk out_clk}
+set insertion_clocks(shift)   {scan_clk}
+
+file mkdir $out_dir
+
+# ----------------------------------------------------------------------
+# One mode at one corner
+# ----------------------------------------------------------------------
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+
+proc statistics {values} {
+  set count [llength $values]
+  if {$count == 0} {
+    return [list 0 0 0 0]
+  }
+  set sorted [lsort -real $values]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [list $count [lindex $sorted 0] [expr {$total / $count}] [lindex $sorted end]]
+}
+
+proc group_of {pin_name} {
+  set instance [file dirname $pin_name]
+  regsub {^\\} $instance {} instance
+  return [lindex [split $instance "./"] 0]
+}
+
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e9} {
+    return ""
+  }
+  return $value
+}
+
+proc clock_pin_of {pin} {
+  set instance [get_cells -of_objects $pin]
+  foreach name {CLK wclk rclk} {
+    set found [get_pins -quiet [get_full_name $instance]/$name]
+    if {[llength $found] == 1} {
+      return $found
+    }
+  }
+  return ""
+}
+
+proc measure {mode corner} {
+  global design top sdc_dir out_dir controllers
+  set kit $::env(FLOW_HOME)/platforms/asap7
+  set libraries $kit/lib/NLDM
+
+  # Libraries of the corner
+  set process [dict get {slow SS fast FF} $corner]
+  foreach flavor {RVT LVT SLVT} {
+    foreach pattern [list asap7sc7p5t_*_${flavor}_${process}_nldm_*.lib* \
+                          asap7sc7p5t_SEQ_${flavor}_${process}_nldm_*.lib] {
+      foreach path [glob -nocomplain $libraries/$pattern] {
+        if {![string match *FAKE* $path]} {
+          read_liberty $path
+        }
+      }
+    }
+  }
+
+  # The macro has one typical view, used at both corners
+  read_liberty $libraries/fakeregfile_128x64.lib
+
+  # Design
+  switch -glob $design {
+    *.odb {
+      read_db $design
+    }
+    *.def -
+    *.v {
+      read_lef $kit/lef/asap7_tech_1x_201209.lef
+      foreach flavor {R L SL} {
+        read_lef $kit/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+      }
+      read_lef $kit/lef/fakeregfile_128x64.lef
+      if {[string match *.def $design]} {
+        read_def $design
+      } else {
+        read_verilog $design
+        link_design $top
+      }
+    }
+    default {
+      error "design $design is neither .odb, .def nor .v"
+    }
+  }
+
+  read_sdc $sdc_dir/$mode.sdc
+  set spef [setting CLOCK_REPORT_SPEF_[string toupper $corner] ""]
+  if {$spef ne ""} {
+    read_spef $spef
+  }
+  set_propagated_clock [all_clocks]
+
+  # Sinks of each clock
+  set sram_cells [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_128x64"]
+  set sram_pins {}
+  foreach cell $sram_cells {
+    foreach name {wclk rclk} {
+      lappend sram_pins [get_pins [get_full_name $cell]/$name]
+    }
+  }
+  set sinks [concat [all_registers -clock_pins] $sram_pins]
+
+  set entries {}
+  set record [dict create]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set tree {}
+    set controller {}
+    set sram {}
+    set shared 0
+    set groups [dict create]
+    foreach pin $sinks {
+      set names [lmap item [get_property $pin clocks] {get_name $item}]
+      if {[lsearch -exact $names $clock_name] < 0} {
+        continue
+      }
+      set value [arrival $pin]
+      if {$value eq ""} {
+        continue
+      }
+      if {[llength $names] > 1} {
+        incr shared
+      }
+      set group [group_of [get_full_name $pin]]
+      dict lappend groups $group $value
+      if {[lsearch -exact $controllers $group] >= 0} {
+        lappend controller $value
+      } else {
+        lappend tree $value
+        set arrivals([get_full_name $pin]) $value
+      }
+      if {[lsearch -exact $sram_pins $pin] >= 0} {
+        lappend sram $value
+      }
+    }
+    if {[llength $tree] == 0 && [llength $controller] == 0} {
+      continue
+    }
+    lassign [statistics $tree] count minimum mean maximum
+    lassign [statistics $sram] sram_count sram_min sram_mean sram_max
+    lassign [statistics $controller] controller_count controller_min controller_mean controller_max
+
+    # SRAM clock pins against the registers around them
+    set pairs [dict create]
+    foreach cell $sram_cells {
+      foreach {clock_pin kind direction inputs} {
+        wclk write_launch in {wen_in waddr_in wdata_in wmask_in}
+        rclk read_launch in {ren_in raddr_in}
+        rclk read_capture out {rdata_out}
+      } {
+        set macro_pin [get_full_name [get_pins [get_full_name $cell]/$clock_pin]]
+        if {![info exists arrivals($macro_pin)]} {
+          continue
+        }
+        set pins [get_pins -quiet [get_full_name $cell]/[lindex $inputs 0]*]
+        foreach name [lrange $inputs 1 end] {
+          set pins [concat $pins [get_pins -quiet [get_full_name $cell]/$name*]]
+        }
+        if {[llength $pins] == 0} {
+          continue
+        }
+        if {$direction eq "in"} {
+          set others [get_fanin -to $pins -flat -startpoints_only]
+        } else {
+          set others {}
+          foreach endpoint [get_fanout -from $pins -flat -endpoints_only] {
+            set found [clock_pin_of $endpoint]
+            if {$found ne ""} {
+              lappend others $found
+            }
+          }
+        }
+        foreach other $others {
+          set other_name [get_full_name $other]
+          if {![info exists arrivals($other_name)]} {
+            continue
+          }
+          # skew = capture latency - launch latency
+          if {$direction eq "in"} {
+            set skew [expr {$arrivals($macro_pin) - $arrivals($other_name)}]
+          } else {
+            set skew [expr {$arrivals($other_name) - $arrivals($macro_pin)}]
+          }
+          dict lappend pairs $kind $skew
+        }
+      }
+    }
+    set pair_entries {}
+    dict for {kind values} $pairs {
+      lassign [statistics $values] pair_count pair_min pair_mean pair_max
+      lappend pair_entries [format {"%s": {"pairs": %d, "min_ps": %.1f, "max_ps": %.1f}} \
+        $kind $pair_count $pair_min $pair_max]
+    }
+    set group_list {}
+    dict for {group values} $groups {
+      lassign [statistics $values] group_count group_min group_mean group_max
+      lappend group_list [format {%s: {"sinks": %d, "min_ps": %.1f, "mean_ps": %.1f, "max_ps": %.1f}} \
+        [json_string $group] $group_count $group_min $group_mean $group_max]
+    }
+    set pair_figures [dict create]
+    dict for {kind values} $pairs {
+      dict set pair_figures $kind max_ps [lindex [statistics $values] 3]
+    }
+    dict set record $clock_name [dict create sinks $count min_ps $minimum mean_ps $mean \
+      max_ps $maximum skew_ps [expr {$maximum - $minimum}] sram_min_ps $sram_min \
+      sram_max_ps $sram_max shared_sinks $shared \
+      insertion_ps [expr {max($maximum, $controller_max)}] sram_pairs $pair_figures]
+    lappend entries [format {"%s": {"sinks": %d, "min_ps": %.1f, "mean_ps": %.1f, "max_ps": %.1f, "skew_ps": %.1f, "sram_pins": %d, "sram_min_ps": %.1f, "sram_max_ps": %.1f, "controller_sinks": %d, "controller_max_ps": %.1f, "shared_sinks": %d, "insertion_ps": %.1f, "sram_pairs": {%s}, "groups": {%s}}} \
+      $clock_name $count $minimum $mean $maximum [expr {$maximum - $minimum}] \
+      $sram_count $sram_min $sram_max $controller_count $controller_max $shared \
+      [expr {max($maximum, $controller_max)}] [join $pair_entries ", "] [join $group_list ", "]]
+    array unset arrivals
+  }
+
+  set handle [open $out_dir/${mode}_${corner}.json w]
+  puts $handle "{\"mode\": \"$mode\", \"corner\": \"$corner\", \"clocks\": {[join $entries ", "]}}"
+  close $handle
+  set handle [open $out_dir/${mode}_${corner}.dict w]
+  puts $handle [list mode $mode corner $corner clocks $record]
+  close $handle
+
+  # Path-based skew for the record
+  sta::redirect_file_begin $out_dir/${mode}_${corner}_skew.txt
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
+  sta::redirect_file_end
+}
+
+if {[info exists ::env(CLOCK_REPORT_MODE)]} {
+  measure $::env(CLOCK_REPORT_MODE) $::env(CLOCK_REPORT_CORNER)
+  exit 0
+}
+
+# ----------------------------------------------------------------------
+# Every mode and corner, each in a session of its own
+# ----------------------------------------------------------------------
+# A session holds one mode's constraints and one corner's libraries, so
+# that no figure mixes corners or modes.
+set results {}
+set failures {}
+foreach mode $modes {
+  foreach corner $corners {
+    set ::env(CLOCK_REPORT_MODE) $mode
+    set ::env(CLOCK_REPORT_CORNER) $corner
+    set log $out_dir/${mode}_${corner}.log
+    file delete -force $out_dir/${mode}_${corner}.json $out_dir/${mode}_${corner}.dict
+    if {[catch {exec [info nameofexecutable] -threads 2 -no_init -exit [info script] >& $log}]
+        || ![file exists $out_dir/${mode}_${corner}.dict]} {
+      lappend failures "$mode $corner: the session failed, see $log"
+      continue
+    }
+    set handle [open $out_dir/${mode}_${corner}.dict]
+    lappend results [read $handle]
+    close $handle
+  }
+}
+unset ::env(CLOCK_REPORT_MODE) ::env(CLOCK_REPORT_CORNER)
+
+# ----------------------------------------------------------------------
+# Table and limits
+# ----------------------------------------------------------------------
+set table {}
+lappend table [format "%-8s %-5s %-9s %6s %7s %7s %7s %7s %7s %7s %7s %7s  %s" \
+  mode corner clock sinks min mean max skew sram_lo sram_hi wr_skew rd_skew result]
+set summary {}
+foreach result $results {
+  set mode [dict get $result mode]
+  set corner [dict get $result corner]
+  if {[dict size [dict get $result clocks]] == 0} {
+    lappend failures "$mode $corner: no clock reaches a sink"
+  }
+  dict for {clock figures} [dict get $result clocks] {
+    set verdict PASS
+    set skew [dict get $figures skew_ps]
+    set insertion [dict get $figures insertion_ps]
+    if {[lsearch -exact $fast_clocks $clock] >= 0 && $skew > $skew_limit} {
+      set verdict FAIL
+      lappend failures "$mode $corner $clock: skew $skew ps over $skew_limit ps"
+    }
+    if {[info exists insertion_clocks($mode)] && [lsearch -exact $insertion_clocks($mode) $clock] >= 0
+        && $insertion > $insert_limit} {
+      set verdict FAIL
+      lappend failures "$mode $corner $clock: insertion $insertion ps over $insert_limit ps"
+    }
+    set pairs [dict get $figures sram_pairs]
+    set write_skew -
+    set read_skew -
+    if {[dict exists $pairs write_launch]} {
+      set write_skew [format %.1f [dict get $pairs write_launch max_ps]]
+    }
+    if {[dict exists $pairs read_capture]} {
+      set read_skew [format %.1f [dict get $pairs read_capture max_ps]]
+    }
+    lappend table [format "%-8s %-5s %-9s %6d %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7s %7s  %s" \
+      $mode $corner $clock [dict get $figures sinks] [dict get $figures min_ps] \
+      [dict get $figures mean_ps] [dict get $figures max_ps] $skew \
+      [dict get $figures sram_min_ps] [dict get $figures sram_max_ps] $write_skew $read_skew $verdict]
+  }
+}
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+lappend table "" {*}$failures "clock report: $verdict"
+
+set handle [open $out_dir/clock_report.txt w]
+puts $handle [join $table "\n"]
+close $handle
+puts [join $table "\n"]
+
+set pieces {}
+foreach result $results {
+  set mode [dict get $result mode]
+  set corner [dict get $result corner]
+  set handle [open $out_dir/${mode}_${corner}.json]
+  lappend pieces [string trim [read $handle]]
+  close $handle
+}
+set handle [open $out_dir/clock_report.json w]
+puts $handle "{\"skew_limit_ps\": $skew_limit, \"insertion_limit_ps\": $insert_limit, \"result\": \"$verdict\","
+puts $handle " \"failures\": \[[join [lmap item $failures {json_string $item}] ", "]\],"
+puts $handle " \"runs\": \[\n  [join $pieces ",\n  "]\n \]}"
+close $handle
+
+exit [expr {$verdict eq "PASS" ? 0 : 1}]

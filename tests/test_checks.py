@@ -1,0 +1,140 @@
+# ----------------------------------------------------------------------
+# test_checks.py
+# Each own check passes a good case and fails a bad one
+# ----------------------------------------------------------------------
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+RTL = [ROOT / "rtl" / name for name in
+       ("sync_cell.sv", "reset_sync.sv", "clock_gate.sv", "clock_mux.sv", "clock_controller.sv")]
+CASE_SOURCES = RTL + [CASES / "check_case.sv"]
+
+
+def command(variable, **fields):
+    template = os.environ.get(variable)
+    if not template:
+        pytest.fail(f"{variable} is not set; run through tools/checks.mk")
+    words = []
+    for word in shlex.split(template):
+        if word == "{files}":
+            words += [str(path) for path in fields["files"]]
+            continue
+        for key, value in fields.items():
+            if key != "files":
+                word = word.replace("{" + key + "}", str(value))
+        words.append(word)
+    return words
+
+
+def run(arguments, environment=None):
+    result = subprocess.run(arguments, cwd=ROOT, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True,
+                            env={**os.environ, **(environment or {})})
+    print(result.stdout)
+    return result
+
+
+@pytest.fixture(scope="session")
+def netlist(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("case")
+    output = folder / "check_case.v"
+    result = run(command("CASE_SYNTHESIS", top="check_case", output=output, files=CASE_SOURCES))
+    assert result.returncode == 0 and output.is_file()
+    return output
+
+
+def check(script, *arguments):
+    return run([sys.executable, str(ROOT / "scripts" / script), *map(str, arguments)])
+
+
+# ----------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------
+def test_scan_shift_passes(netlist, tmp_path):
+    result = check("scan_shift_sim", "--top", "check_case", "--work", tmp_path,
+                   "--chains", CASES / "check_case_chains.txt", netlist)
+    assert result.returncode == 0
+    assert "scan shift: PASS" in result.stdout
+
+
+def test_scan_shift_fails_on_swapped_links(netlist, tmp_path):
+    text = netlist.read_text()
+    first = re.search(r"(\\g_in\[1\]\.u_flop\s*\(.*?\.SI\()([^)]*)\)", text, re.S)
+    second = re.search(r"(\\g_in\[2\]\.u_flop\s*\(.*?\.SI\()([^)]*)\)", text, re.S)
+    swapped = (text[:first.start(2)] + second.group(2) + text[first.end(2):second.start(2)]
+               + first.group(2) + text[second.end(2):])
+    broken = tmp_path / "swapped.v"
+    broken.write_text(swapped)
+    result = check("scan_shift_sim", "--top", "check_case", "--work", tmp_path,
+                   "--chains", CASES / "check_case_chains.txt", broken)
+    assert result.returncode == 1
+    assert re.search(r"^\s+0\s+in_clk .*FAIL", result.stdout, re.M)
+
+
+# ----------------------------------------------------------------------
+# Capture pulses
+# ----------------------------------------------------------------------
+def test_capture_passes(netlist, tmp_path):
+    result = check("capture_sim", "--top", "check_case", "--work", tmp_path, netlist)
+    assert result.returncode == 0
+    assert "capture: PASS" in result.stdout
+
+
+def test_capture_fails_with_gate_held_open(netlist, tmp_path):
+    text = netlist.read_text()
+    opened = re.sub(r"(\\u_in_clock\.u_gate\.u_icg\s*\(.*?\.ENA\()[^)]*\)", r"\g<1>1'b1)",
+                    text, count=1, flags=re.S)
+    assert opened != text
+    broken = tmp_path / "open_gate.v"
+    broken.write_text(opened)
+    result = check("capture_sim", "--top", "check_case", "--work", tmp_path, broken)
+    assert result.returncode == 1
+    assert re.search(r"^capture\s+0\s+u_in_clock\s+1\s+\d+\s+FAIL", result.stdout, re.M)
+
+
+# ----------------------------------------------------------------------
+# Unknown control outputs
+# ----------------------------------------------------------------------
+def test_xcheck_passes(tmp_path):
+    result = check("xcheck_sim", "--top", "check_case", "--outputs", "out_valid,ring_out_valid",
+                   "--work", tmp_path, *CASE_SOURCES)
+    assert result.returncode == 0
+    assert "xcheck: PASS" in result.stdout
+
+
+def test_xcheck_fails_without_reset(tmp_path):
+    result = check("xcheck_sim", "--top", "unreset_case", "--outputs", "out_valid,ring_out_valid",
+                   "--work", tmp_path, CASES / "unreset_case.sv")
+    assert result.returncode == 1
+    assert "UNKNOWN out_valid" in result.stdout
+
+
+# ----------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------
+def clock_report(netlist, folder, **limits):
+    environment = {"CLOCK_REPORT_DESIGN": str(netlist), "CLOCK_REPORT_TOP": "check_case",
+                   "CLOCK_REPORT_SDC_DIR": str(CASES / "clock_case"),
+                   "CLOCK_REPORT_OUT": str(folder), **limits}
+    return run(command("TIMING_SHELL") + [str(ROOT / "scripts" / "clock_report.tcl")], environment)
+
+
+def test_clock_report_passes(netlist, tmp_path):
+    result = clock_report(netlist, tmp_path)
+    assert result.returncode == 0
+    assert "clock report: PASS" in result.stdout
+    assert (tmp_path / "clock_report.json").is_file()
+
+
+def test_clock_report_fails_over_insertion_limit(netlist, tmp_path):
+    result = clock_report(netlist, tmp_path, INSERTION_LIMIT_PS="50", CLOCK_REPORT_MODES="func")
+    assert result.returncode == 1
+    assert "func slow in_clk: insertion" in result.stdout
