@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------
+# checks.mk
+# Tool commands of the project's own checks
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------
+CHECK_THREADS  ?= 2
+ASAP7_LIBS     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CASE_LIBS      := $(foreach name,SEQ_RVT_SS_nldm_220123.lib INVBUF_RVT_SS_nldm_220122.lib.gz \
+                    SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz \
+                    OA_RVT_SS_nldm_211120.lib.gz,--lib $(ASAP7_LIBS)/asap7sc7p5t_$(name))
+
+# The checks fill in {top}, {filelist}, {output} and {files}.
+SIMULATOR      ?= poppy sim --threads $(CHECK_THREADS) -nospecify -f {filelist} --top {top}
+CASE_SYNTHESIS ?= gatesyn --threads $(CHECK_THREADS) --same-polarity --dont-use DFFHQx4_ASAP7_75t_R \
+                    $(CASE_LIBS) --top {top} -o {output} {files}
+TIMING_SHELL   ?= laypnr -threads $(CHECK_THREADS) -no_init -exit
+
+export SIMULATOR CASE_SYNTHESIS TIMING_SHELL
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+FINAL_NETLIST  ?= build/layout/final/euanthe_xbar.v
+SYNTH_NETLIST  ?= build/synth/euanthe_xbar.v
+CHAIN_FILE     ?= build/layout/chains.txt
+CLOCK_DESIGN   ?= build/layout/final/euanthe_xbar.def
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+.PHONY: check-scan check-capture check-capture-synth check-xcheck check-clock check-tests
+
+check-scan:
+	python3 scripts/scan_shift_sim --chains $(CHAIN_FILE) $(FINAL_NETLIST)
+
+check-capture:
+	python3 scripts/capture_sim $(FINAL_NETLIST)
+
+check-capture-synth:
+	python3 scripts/capture_sim --work build/checks/capture_synth $(SYNTH_NETLIST)
+
+check-xcheck:
+	python3 scripts/xcheck_sim --design design.json
+
+check-clock:
+	CLOCK_REPORT_DESIGN=$(CLOCK_DESIGN) $(TIMING_SHELL) scripts/clock_report.tcl
+
+check-tests:
+	python3 -m pytest -q tests/test_checks.py
