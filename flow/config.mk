@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------
+# config.mk
+# Layout flow settings for euanthe_xbar
+# ----------------------------------------------------------------------
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+export PLATFORM              = asap7
+export DESIGN_NAME           = euanthe_xbar
+export DESIGN_NICKNAME       = euanthe_xbar
+export WORK_HOME             = $(PROJECT_DIR)/build/layout
+export NETLIST              ?= $(PROJECT_DIR)/build/synth/euanthe_xbar.v
+export SYNTH_NETLIST_FILES   = $(NETLIST)
+export SDC_FILE             ?= $(PROJECT_DIR)/flow/flow.sdc
+export NUM_CORES             = 8
+
+# ----------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------
+export ASAP7_USE_VT          = RVT LVT SLVT
+export ADDITIONAL_LEFS       = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNER                = WC
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The kit's register file has no layout, only an abstract.
+export GDS_ALLOW_EMPTY       = fakeregfile.*
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# Outline, keep-out and SRAM block come from flow/floorplan.py.
+-include $(WORK_HOME)/floorplan.mk
+export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/floorplan.tcl
+export PRE_MACRO_PLACE_TCL   = $(PROJECT_DIR)/flow/scan.tcl
+# Taps are placed and checked by the floorplan hook.
+export TAPCELL_TCL           = $(SCRIPTS_DIR)/noop.tcl
+export PDN_TCL               = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL          = $(PROJECT_DIR)/flow/keepout.tcl
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan.tcl
+export SCAN_CHAINS_FILE      = $(WORK_HOME)/chains.txt
+# Over 500 pins on each of the west and the shortened east edge need
+# every M4 track.
+export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY         = 0.60
+export HOLD_SLACK_MARGIN     = 20
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# Port budgets count from the built tree, so timing is repaired only
+# after the constraints are read again with clock_tree_built set.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL          = $(PROJECT_DIR)/flow/cts.tcl
+export LAYOUT_SDC            = $(SDC_FILE)

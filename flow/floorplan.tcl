@@ -1,0 +1,184 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl
+# Keep-out, SRAM block, taps and pin sides
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set die   [$block getDieArea]
+set die_x [ord::dbu_to_microns [$die xMax]]
+set die_y [ord::dbu_to_microns [$die yMax]]
+
+# ----------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------
+# The transmit PLL sits here: no cells, signal wires or supply straps.
+lassign $::env(FLOORPLAN_KEEPOUT) keep_x0 keep_y0 keep_x1 keep_y1
+set keepout [create_blockage -region [list $keep_x0 $keep_y0 $keep_x1 $keep_y1]]
+# M6 is closed by flow/keepout.tcl once the grid is built, because
+# pdngen's channel repair fails with that layer closed.
+foreach layer {M1 M2 M3 M4 M5 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [ord::microns_to_dbu $keep_x0] [ord::microns_to_dbu $keep_y0] \
+    [ord::microns_to_dbu $keep_x1] [ord::microns_to_dbu $keep_y1]
+}
+
+# Rows reaching into the keep-out end at its west edge.
+set keep_left   [ord::microns_to_dbu $keep_x0]
+set keep_bottom [ord::microns_to_dbu $keep_y0]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMax] <= $keep_bottom || [$box xMax] <= $keep_left } {
+    continue
+  }
+  lassign [$row getOrigin] x y
+  set name      [$row getName]
+  set site      [$row getSite]
+  set orient    [$row getOrient]
+  set direction [$row getDirection]
+  set spacing   [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orient $direction \
+    [expr { ($keep_left - $x) / $spacing }] $spacing
+}
+
+# ----------------------------------------------------------------------
+# SRAM block
+# ----------------------------------------------------------------------
+# Converter c has its bank 0 west and its bank 1 east of its channel,
+# in row c mod 4. Bank 0 is mirrored so that both face the channel.
+set columns $::env(FLOORPLAN_COLUMNS)
+set rows    $::env(FLOORPLAN_ROWS)
+set placed  {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "fakeregfile_128x64" } {
+    continue
+  }
+  set name [$inst getName]
+  if { ![regexp {g_bank\\?\[(\d+)\\?\]\.u_bank\.u_bank([01])\.u_ram$} $name -> converter bank] } {
+    utl::error FLW 801 "SRAM $name is not a bank of a converter"
+  }
+  set column [expr { 2 * ($converter / 4) + $bank }]
+  set x      [lindex $columns $column]
+  set y      [lindex $rows [expr { $converter % 4 }]]
+  set orient [expr { $bank == 0 ? "MY" : "R0" }]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  lappend placed "$column,[expr { $converter % 4 }]"
+  puts [format "SRAM %-36s column %d  %8.3f %8.3f  %s" $name [expr { $column + 1 }] \
+    [ord::dbu_to_microns [[$inst getBBox] xMin]] \
+    [ord::dbu_to_microns [[$inst getBBox] yMin]] $orient]
+}
+if { [llength [lsort -unique $placed]] != 16 } {
+  utl::error FLW 802 "SRAM block holds [llength [lsort -unique $placed]] of 16 macros"
+}
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+set tap_master   [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set tap_distance 25
+set halo         2
+tapcell -distance $tap_distance -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) -halo_width_x $halo -halo_width_y $halo
+
+# Rows in the channels are narrower than the stock tap step, so they
+# get no tap from tapcell. Put one at the west end of each such row.
+set taps_at {}
+foreach inst [$block getInsts] {
+  if { [$inst getMaster] eq $tap_master } {
+    dict lappend taps_at [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
+  }
+}
+set added 0
+foreach row [$block getRows] {
+  set box  [$row getBBox]
+  set taps 0
+  if { [dict exists $taps_at [$box yMin]] } {
+    foreach x [dict get $taps_at [$box yMin]] {
+      if { $x >= [$box xMin] && $x < [$box xMax] } {
+        incr taps
+      }
+    }
+  }
+  if { $taps > 0 } {
+    continue
+  }
+  set tap [odb::dbInst_create $block $tap_master "TAP_CHANNEL_$added"]
+  $tap setOrient [$row getOrient]
+  $tap setLocation [$box xMin] [$box yMin]
+  $tap setPlacementStatus FIXED
+  dict lappend taps_at [$box yMin] [$box xMin]
+  incr added
+}
+puts "Taps added in short rows: $added"
+
+# Tap check: every point of every row within 30 um of a tap in its own
+# row or a row that shares a well with it.
+set limit [ord::microns_to_dbu 30]
+set row_height [[$tap_master getSite] getHeight]
+set uncovered 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y   [$box yMin]
+  foreach neighbour [list [expr { $y - $row_height }] [expr { $y + $row_height }]] {
+    set nearby {}
+    foreach level [list $y $neighbour] {
+      if { [dict exists $taps_at $level] } {
+        lappend nearby {*}[dict get $taps_at $level]
+      }
+    }
+    for { set x [$box xMin] } { $x <= [$box xMax] } { incr x [ord::microns_to_dbu 2] } {
+      set best $limit
+      foreach tap_x $nearby {
+        set best [expr { min($best, abs($tap_x - $x)) }]
+      }
+      if { $best >= $limit } {
+        incr uncovered
+        break
+      }
+    }
+  }
+}
+if { $uncovered > 0 } {
+  utl::error FLW 803 "$uncovered row sides lie over 30 um from a tap"
+}
+puts "Tap check: every row within 30 um of a tap"
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+# Ingress on the west edge, egress on the east edge below the keep-out,
+# ring and test ports on the south edge. The three clocks are fixed.
+set ingress {}
+set egress  {}
+set ring    {}
+set test    {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  switch -glob -- $name {
+    in_*    { lappend ingress $name }
+    out_*   { lappend egress  $name }
+    ring_*  { lappend ring    $name }
+    default { lappend test    $name }
+  }
+}
+foreach clock {in_clk out_clk scan_clk} {
+  foreach group {ingress egress test} {
+    set $group [lsearch -all -inline -not -exact [set $group] $clock]
+  }
+}
+
+set core      [$block getCoreArea]
+set core_y0   [ord::dbu_to_microns [$core yMin]]
+set below     [expr { $keep_y0 - 1.0 }]
+place_pin -pin_name in_clk   -layer M4 -location [list 0 [expr { $die_y / 2 }]] -force_to_die_boundary
+place_pin -pin_name out_clk  -layer M4 -location [list $die_x $below] -force_to_die_boundary
+place_pin -pin_name scan_clk -layer M5 -location [list [expr { $die_x / 2 }] 0] -force_to_die_boundary
+
+set ring_end   [expr { 0.45 * $die_x }]
+set test_start [expr { 0.55 * $die_x }]
+set_io_pin_constraint -pin_names $ingress -region left:*
+set_io_pin_constraint -pin_names $egress  -region right:$core_y0-[expr { $below - 1.0 }]
+set_io_pin_constraint -pin_names $ring    -region bottom:$core_y0-$ring_end
+set_io_pin_constraint -pin_names $test    -region bottom:$test_start-[expr { $die_x - $core_y0 }]

@@ -1,0 +1,2 @@
+run,date,commit,stage,wns_in_ps,wns_out_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+place-01,2026-12-21,afd1792,detailed placement,-142.4,-161.9,-34775,-4.8,12078,,19594.1,109733
