@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------
+# euanthe_xbar.sdc
+# Constraints common to every mode
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+create_clock -name in_clk   -period   666 [get_ports in_clk]
+create_clock -name out_clk  -period   640 [get_ports out_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup  20 [get_clocks {in_clk out_clk}]
+set_clock_uncertainty -setup 200 [get_clocks {ring_clk scan_clk}]
+set_clock_uncertainty -hold    8 [all_clocks]
+
+# Built tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so it carries twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------
+# Register ring ports
+# ----------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+
+set ring_inputs  [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set ring         [at_mean_arrival ring_clk]
+
+set_input_delay  {*}$ring -max 5000 $ring_inputs
+set_input_delay  {*}$ring -min    0 $ring_inputs
+set_output_delay {*}$ring -max 5000 $ring_outputs
+set_output_delay {*}$ring -min    0 $ring_outputs
+
+# ----------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------
+set reset_ports [get_ports {in_rst_n out_rst_n ring_rst_n}]
+
+# Reset assertion is asynchronous and release is synchronized in
+# reset_sync, so the pin only needs to reach the pair within one period
+# of its own domain clock
+set_max_delay   666 -ignore_clock_latency -from [get_ports in_rst_n]   -to [get_pins u_in_reset.stage_*/RESETN]
+set_max_delay   640 -ignore_clock_latency -from [get_ports out_rst_n]  -to [get_pins u_out_reset.stage_*/RESETN]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_ring_reset.stage_*/RESETN]
+set_false_path -hold                      -from $reset_ports
+
+# ----------------------------------------------------------------------
+# Capture pulse count
+# ----------------------------------------------------------------------
+# The tester sets test_pulses before scan_en falls and holds it through
+# capture, so one period of the controller clock bounds the static input
+set_max_delay 666 -ignore_clock_latency -from [get_ports {test_pulses[0]}] -to [get_pins u_in_clock.pulse_count*/D]
+set_max_delay 640 -ignore_clock_latency -from [get_ports {test_pulses[1]}] -to [get_pins u_out_clock.pulse_count*/D]
+set_false_path -hold                    -from [get_ports test_pulses*]
+
+# ----------------------------------------------------------------------
+# Register ring to fast domains
+# ----------------------------------------------------------------------
+set ingress_enables_seen [get_pins {u_ingress.g_port_enable*.u_*_enable_sync.meta*/D u_ingress.g_converter*.u_enable_sync.meta*/D}]
+set egress_enables_seen  [get_pins {u_scheduler.g_port_sync*.u_*_enable.meta*/D u_scheduler.g_converter_sync*.u_enable.meta*/D}]
+set enables              [get_pins {u_ring.in_port_enable*/CLK u_ring.out_port_enable*/CLK u_ring.conv_enable*/CLK}]
+
+# Port and converter enables enter each fast domain through two-flop
+# synchronizers, so one period of the receiving clock bounds them
+set_max_delay 666 -ignore_clock_latency -from $enables -to $ingress_enables_seen
+set_max_delay 640 -ignore_clock_latency -from $enables -to $egress_enables_seen
+set_false_path -hold                    -from $enables -to [concat $ingress_enables_seen $egress_enables_seen]
+
+set held_config [get_pins {u_ring.g_map*.row_value*/CLK u_ring.in_frame_len*/CLK u_ring.out_frame_len*/CLK u_ring.out_release*/CLK
+                           u_ring.conv_in_port*/CLK u_ring.conv_out_port*/CLK}]
+
+# Maps, frame lengths, release depths and converter ports are held data.
+# Software changes them only while the covering enable is clear, and a
+# fast domain reads them only after that enable has passed its
+# synchronizer. The enable is written at least one packet (two ring_clk
+# cycles) after the last configuration write, so one ring_clk period lets
+# the held data settle before the enable even leaves the ring node
+set_max_delay 10000 -ignore_clock_latency -from $held_config -to [get_clocks {in_clk out_clk scan_clk}]
+set_false_path -hold                      -from $held_config -to [get_clocks {in_clk out_clk scan_clk}]
+
+# ----------------------------------------------------------------------
+# Fast domains to register ring
+# ----------------------------------------------------------------------
+set overflow_toggles [get_pins u_ingress.overflow_toggle*/CLK]
+set overflow_seen    [get_pins u_ring.g_overflow_sync*.u_sync.meta*/D]
+set map_errors       [get_pins u_scheduler.map_illegal*/CLK]
+set map_errors_seen  [get_pins u_ring.g_illegal_sync*.u_sync.meta*/D]
+
+# Overflow toggles and map error flags pass two-flop synchronizers on
+# ring_clk, so one period of the sending clock bounds them
+set_max_delay 666 -ignore_clock_latency -from $overflow_toggles -to $overflow_seen
+set_false_path -hold                    -from $overflow_toggles -to $overflow_seen
+set_max_delay 640 -ignore_clock_latency -from $map_errors       -to $map_errors_seen
+set_false_path -hold                    -from $map_errors       -to $map_errors_seen
