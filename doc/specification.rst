@@ -388,9 +388,49 @@ same height on both sides of their channel, which holds that converter's
 write registers, read address registers and read-data registers. Each
 channel is at least 14 um wide. The floorplan script places and checks tap
 cells in every channel row, because the kit's tap insertion skips rows
-that short beside a macro. Macro rows are about 4 um apart, so that the
-gaps carry east-west wires on M2 and M4. Over the macros only M5 to M7 are
-free.
+that short beside a macro. Macro rows are 4.32 um apart (16 cell
+rows, 90 M4 tracks), so that the gaps carry east-west wires on M2, M4 and
+M6. Over the macros only M5 to M7 are free, and M6 is the only east-west
+layer there.
+
+Every east-west wire between the bands crosses at least one macro column.
+The table below gives the tracks that cross one column, over the core
+height of the present outline (168.21 um). M6 straps take about 13 % of
+M6, and the usable tracks leave 25 % of every layer to detailed routing.
+
+=============================  ===========  =============  ======  ===========
+Part of the column             Height (um)  Layers         Tracks  Usable
+=============================  ===========  =============  ======  ===========
+Over the four macros           134.40       M6             1,830   1,370
+Three row gaps                 12.96        M2, M4, M6     730     550
+Strips north and south         20.85        M2, M4, M6     1,180   880
+Column                         168.21                      3,740   2,800
+=============================  ===========  =============  ======  ===========
+
+The traffic that the architecture needs across the block is given in the
+table below. Channel A lies between columns 1 and 2, and channel B between
+columns 3 and 4.
+
+=========================================  ======  ================
+Traffic                                    Wires   Columns crossed
+=========================================  ======  ================
+Write buses of channel A (4 x 2 x 72)      576     1
+Write buses of channel B (4 x 2 x 72)      576     1, 2, 3
+Read lanes of channel A                    512     2, 3, 4
+Read lanes of channel B                    512     4
+Read addresses and enables (8 x 8 each)    128     2, 3, 4 (A), 4 (B)
+Pointers and flush handshake (8 x 19)      152     1 to 4
+Ring configuration of the egress side      150     1 to 4
+=========================================  ======  ================
+
+Each column is crossed by about 1,450 of these wires, half of the 2,800
+tracks, so the 16.2 um channels and the 4.32 um gaps are wide enough
+when the logic of each band stays in its band. The map rows are placed
+together, west of column 2, because the first stage of the ring's
+read-back multiplexer combines rows of both halves (rows r, r + 128 and
+r + 160 of one bit). Rows 128 to 255 next to the frame scheduler would put
+about 4,000 read-back wires across every column, so that split needs the
+read-back multiplexer divided by half in the RTL first.
 
 The pins are placed by side as the table below gives.
 
@@ -398,6 +438,7 @@ The pins are placed by side as the table below gives.
 Side       Ports
 =========  ====================================================================
 West       in_clk, in_rst_n, in_data, in_valid, in_frame_start, in_emb_start
+           (port p in quarter p + 1 of the edge, counted from the south)
 East       out_clk, out_rst_n, out_data, out_valid, out_frame_start (below the
            keep-out)
 South      ring ports, scan_clk, scan_en, test_mode, test_pulses, scan_in,

@@ -11,7 +11,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export PLATFORM              = asap7
 export DESIGN_NAME           = euanthe_xbar
 export DESIGN_NICKNAME       = euanthe_xbar
-export WORK_HOME             = $(PROJECT_DIR)/build/layout
+export WORK_HOME            ?= $(PROJECT_DIR)/build/layout
 export NETLIST              ?= $(PROJECT_DIR)/build/synth/euanthe_xbar.v
 export SYNTH_NETLIST_FILES   = $(NETLIST)
 export SDC_FILE             ?= $(PROJECT_DIR)/flow/flow.sdc
@@ -65,3 +65,10 @@ export HOLD_SLACK_MARGIN     = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(PROJECT_DIR)/flow/cts.tcl
 export LAYOUT_SDC            = $(SDC_FILE)
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+# Set here and not in FASTROUTE_TCL, so that routability-driven
+# placement keeps the stock reserve and does not swell cells.
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/route_layers.tcl

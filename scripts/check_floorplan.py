@@ -6,7 +6,7 @@
 """Check a floorplan DEF, a placed DEF and the flow settings.
 
 Usage: check_floorplan.py --floorplan DEF --placed DEF --settings MK
-                          [--fragment MK] [--chains N] --lef LEF...
+                          [--fragment MK] [--chains N|FILE] --lef LEF...
 Exits 1 on any miss, and on any input that can't be read.
 """
 
@@ -123,11 +123,19 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--fragment")
-    parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--chains", default="16",
+                        help="chain count, or the chains file that the flow writes")
     parser.add_argument("--lef", nargs="+", required=True)
     options = parser.parse_args()
+    if options.chains.isdigit():
+        options.chains = int(options.chains)
+    else:
+        with open(options.chains) as handle:
+            options.chains = sum(1 for line in handle if line.startswith("chain "))
 
     misses = []
+    if options.chains < 1:
+        misses.append("no scan chain to check")
     sizes = read_lef_sizes(options.lef)
     floorplan = read_def(options.floorplan)
     placed = read_def(options.placed)

@@ -10,11 +10,12 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
 
-def run_check(definition, settings):
+def run_check(definition, settings, *extra):
     return subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
          "--floorplan", str(definition), "--placed", str(definition),
-         "--settings", str(settings), "--lef", str(CASES / "check_floorplan_cells.lef")],
+         "--settings", str(settings), "--lef", str(CASES / "check_floorplan_cells.lef"),
+         *extra],
         capture_output=True, text=True)
 
 
@@ -35,3 +36,13 @@ def test_missing_input_fails():
     result = run_check(CASES / "no_such.def", CASES / "check_floorplan_bad.mk")
     assert result.returncode == 1
     assert "FAIL" in result.stdout
+
+
+def test_chains_file_sets_the_count():
+    result = run_check(CASES / "check_floorplan_bad.def", CASES / "check_floorplan_bad.mk",
+                       "--chains", str(CASES / "check_case_chains.txt"))
+    print(result.stdout)
+    assert result.returncode == 1
+    assert "chain 0 ends" in result.stdout
+    assert "chain 2 ends" in result.stdout
+    assert "chain 3 ends" not in result.stdout
