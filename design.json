@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_controller.sv",
+    "rtl/map_bank.sv",
     "rtl/ring_node.sv",
     "rtl/ingress_xbar.sv",
     "rtl/bank_ram.sv",

@@ -87,7 +87,7 @@ set_max_delay 666 -ignore_clock_latency -from $enables -to $ingress_enables_seen
 set_max_delay 640 -ignore_clock_latency -from $enables -to $egress_enables_seen
 set_false_path -hold                    -from $enables -to [concat $ingress_enables_seen $egress_enables_seen]
 
-set held_config [get_pins {u_ring.g_map*.row_value*/CLK u_ring.in_frame_len*/CLK u_ring.out_frame_len*/CLK u_ring.out_release*/CLK
+set held_config [get_pins {u_ring.u_*_maps.g_map*.row_value*/CLK u_ring.in_frame_len*/CLK u_ring.out_frame_len*/CLK u_ring.out_release*/CLK
                            u_ring.conv_in_port*/CLK u_ring.conv_out_port*/CLK}]
 
 # Maps, frame lengths, release depths and converter ports are held data.

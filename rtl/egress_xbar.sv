@@ -76,15 +76,13 @@ module egress_xbar #(
   // ----------------------------------------------------------------------
   // Slot muxes
   // ----------------------------------------------------------------------
-  // The reset enters through the slot enables, which clears out_data on
-  // the same edge as out_valid without a gate on each data bit.
   logic [LANES-1:0] hit [SLOT_COUNT];
   logic [15:0]      slot_word [SLOT_COUNT];
 
   always_comb begin
     for (int g = 0; g < SLOT_COUNT; g++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        hit[g][lane] = rst_n & valid_e3[g] & (select_e3[6*g +: 6] == 6'(lane));
+        hit[g][lane] = valid_e3[g] & (select_e3[6*g +: 6] == 6'(lane));
       end
       for (int i = 0; i < 16; i++) begin
         slot_word[g][i] = |(hit[g] & transport[i]);
@@ -95,9 +93,15 @@ module egress_xbar #(
   // ----------------------------------------------------------------------
   // Egress port registers (E4)
   // ----------------------------------------------------------------------
+  // The reset gates each data bit behind the slot mux, which keeps the
+  // widely spread reset net out of the select decode.
   always_ff @(posedge clk) begin
     for (int g = 0; g < SLOT_COUNT; g++) begin
-      out_data[16*g +: 16] <= slot_word[g];
+      if (!rst_n) begin
+        out_data[16*g +: 16] <= '0;
+      end else begin
+        out_data[16*g +: 16] <= slot_word[g];
+      end
     end
   end
 

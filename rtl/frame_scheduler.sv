@@ -40,10 +40,12 @@ module frame_scheduler #(
   // ----------------------------------------------------------------------
   // Sizes
   // ----------------------------------------------------------------------
-  localparam int PORTS  = 4;
-  localparam int SLOTS  = 8;
-  localparam int PHASES = 32;
-  localparam int NAMES  = 8;
+  localparam int PORTS        = 4;
+  localparam int SLOTS        = 8;
+  localparam int PHASES       = 32;
+  localparam int NAMES        = 8;
+  localparam int GROUPS       = 4;
+  localparam int GROUP_PHASES = PHASES / GROUPS;
 
   typedef enum logic [1:0] {
     PORT_OFF,
@@ -102,6 +104,14 @@ module frame_scheduler #(
   // ----------------------------------------------------------------------
   port_state_t      port_state     [PORTS];
   logic [4:0]       fetch_phase    [PORTS];
+  logic [31:0]      fetch_line     [PORTS];
+  logic [PORTS-1:0] fetch_last;
+  logic [31:0]      partial_next   [PORTS][GROUPS];
+  logic [31:0]      partial_row    [PORTS][GROUPS];
+  logic [31:0]      resume_row     [PORTS];
+  logic [PORTS-1:0] advanced;
+  logic             partial_first  [PORTS];
+  logic             partial_last   [PORTS];
   logic [31:0]      row_word       [PORTS];
   logic             row_first      [PORTS];
   logic             row_last       [PORTS];
@@ -120,6 +130,7 @@ module frame_scheduler #(
   logic [NAMES-1:0] row_present    [PORTS];
   logic [NAMES-1:0] member         [PORTS];
   logic [NAMES-1:0] assigned       [PORTS];
+  logic [PORTS-1:0] egress_line    [CONVERTERS];
   logic [PORTS-1:0] running;
   logic [PORTS-1:0] walking;
   logic [PORTS-1:0] walk_active;
@@ -142,6 +153,7 @@ module frame_scheduler #(
   logic [3:0]       converter_samples [CONVERTERS];
   logic [8:0]       sample_total      [CONVERTERS];
   logic [3:0]       offset_hazard     [CONVERTERS];
+  logic [9:0]       release_depth     [CONVERTERS];
   logic [10:0]      threshold         [CONVERTERS];
   logic [10:0]      read_sample       [CONVERTERS];
   logic [7:0]       write_pairs       [CONVERTERS];
@@ -164,11 +176,19 @@ module frame_scheduler #(
     end
   end
 
+  // The egress port of each converter is held data. A local copy keeps the
+  // ring register and its fanout off the group and port selects.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONVERTERS; c++) begin
+      egress_line[c] <= 4'd1 << conv_out_port[2*c +: 2];
+    end
+  end
+
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
       assigned[q] = '0;
       for (int c = 0; c < CONVERTERS; c++) begin
-        assigned[q][c] = (conv_out_port[2*c +: 2] == 2'(q));
+        assigned[q][c] = egress_line[c][q];
       end
       member[q] = assigned[q] & active;
     end
@@ -211,7 +231,10 @@ module frame_scheduler #(
       walk_done[q] = walk_active[q] & plan_last[q];
 
       illegal_now[q] = offset_error[q] | (|(named[q] & ~member[q]));
-      group_halt[q] = |(member[q] & flushing);
+      // The halt takes the registered block, one cycle after the request is
+      // seen. The words read in that cycle are still whole, since the
+      // ingress side waits for the answer before it clears its pointer.
+      group_halt[q] = |(member[q] & NAMES'(blocked));
       group_ready[q] = &(~member[q] | usable);
       issue[q] = running[q] & ~illegal_now[q] & ~group_halt[q] & (~plan_first[q] | group_ready[q]);
       abandon[q] = running[q] & ~plan_first[q] & (illegal_now[q] | group_halt[q]);
@@ -248,26 +271,69 @@ module frame_scheduler #(
     end
   end
 
-  // The fetch, row and plan stages hold phases p+2, p+1 and p, and move
-  // together. A walk of len+2 steps leaves them primed at phases 2, 1, 0.
+  // The fetch, partial, row and plan stages hold phases p+3, p+2, p+1 and
+  // p, and move together. A walk of len+3 steps leaves them primed at
+  // phases 3, 2, 1, 0. The row select is split in two registered steps
+  // (8:1 within each group of phases, then 4:1), because the map registers
+  // are spread over the die. Only the group holding the phase gives a
+  // nonzero partial row.
+  //
+  // The partial rows follow the fetch phase without a load enable, which
+  // keeps them off the late advance, so they are right only after a cycle
+  // that advanced. A port stalls only at phase 0 (waiting to start, or
+  // after its walk), and after a stall the row stage takes phase 2 of the
+  // frame straight from the map.
+  for (genvar q = 0; q < PORTS; q++) begin : g_resume
+    assign resume_row[q] = (out_frame_len[5*q +: 5] <= 5'd1) ? map_row[q][0] : map_row[q][2];
+    assign fetch_last[q] = fetch_phase[q] == out_frame_len[5*q +: 5];
+  end
+
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        partial_next[q][g] = '0;
+        for (int k = 0; k < GROUP_PHASES; k++) begin
+          partial_next[q][g] = partial_next[q][g] | (map_row[q][GROUP_PHASES*g+k] & {32{fetch_line[q][GROUP_PHASES*g+k]}});
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    advanced <= advance;
+    partial_row <= partial_next;
+  end
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < PORTS; q++) begin
       if (enter_walk[q]) begin
         fetch_phase[q] <= '0;
+        fetch_line[q] <= 32'd1;
+        partial_first[q] <= 1'b0;
+        partial_last[q] <= 1'b0;
         row_first[q] <= 1'b0;
         row_last[q] <= 1'b0;
         plan_first[q] <= 1'b0;
         plan_last[q] <= 1'b0;
         walk_started[q] <= 1'b0;
       end else if (advance[q]) begin
-        if (fetch_phase[q] == out_frame_len[5*q +: 5]) begin
+        if (fetch_last[q]) begin
           fetch_phase[q] <= '0;
+          fetch_line[q] <= 32'd1;
         end else begin
           fetch_phase[q] <= fetch_phase[q] + 5'd1;
+          fetch_line[q] <= {fetch_line[q][30:0], fetch_line[q][31]};
         end
-        row_word[q] <= map_row[q][fetch_phase[q]];
-        row_first[q] <= (fetch_phase[q] == 5'd0);
-        row_last[q] <= (fetch_phase[q] == out_frame_len[5*q +: 5]);
+        partial_first[q] <= fetch_phase[q] == 5'd0;
+        partial_last[q] <= fetch_last[q];
+
+        if (advanced[q]) begin
+          row_word[q] <= partial_row[q][0] | partial_row[q][1] | partial_row[q][2] | partial_row[q][3];
+        end else begin
+          row_word[q] <= resume_row[q];
+        end
+        row_first[q] <= partial_first[q];
+        row_last[q] <= partial_last[q];
 
         plan_first[q] <= row_first[q];
         plan_last[q] <= row_last[q];
@@ -304,14 +370,20 @@ module frame_scheduler #(
   end
 
   for (genvar c = 0; c < CONVERTERS; c++) begin : g_walk
-    logic [1:0] port;
-    logic [8:0] total_base;
-    logic [3:0] hazard_base;
-    logic [3:0] hazard_residue;
-    logic [3:0] hazard_offset;
-    logic [3:0] count;
+    logic [PORTS-1:0] port_line;
+    logic             port_advance;
+    logic             port_walk_active;
+    logic             port_walk_first;
+    logic [SLOTS-1:0] match;
+    logic [9:0]       port_release;
+    logic [3:0]       hazard_residue;
+    logic [3:0]       hazard_offset;
+    logic [3:0]       count;
 
-    assign port = conv_out_port[2*c +: 2];
+    assign port_line = egress_line[c];
+    assign port_advance = |(advance & port_line);
+    assign port_walk_active = |(walk_active & port_line);
+    assign port_walk_first = |(walk_first & port_line);
 
     // Residue x of the start sample within its frame is unsafe when x + k > 8.
     assign hazard_residue[0] = 1'b0;
@@ -319,31 +391,50 @@ module frame_scheduler #(
     assign hazard_residue[2] = (converter_samples[c] >= 4'd7);
     assign hazard_residue[3] = (converter_samples[c] >= 4'd6);
 
-    assign total_base = walk_first[port] ? '0 : sample_total[c];
-    assign hazard_base = walk_first[port] ? '0 : offset_hazard[c];
-
     for (genvar o = 0; o < 4; o++) begin : g_offset
-      assign hazard_offset[o] = hazard_residue[2'(o) + total_base[1:0]];
+      assign hazard_offset[o] = hazard_residue[2'(o) + sample_total[c][1:0]];
     end
 
     always_comb begin
+      match = '0;
+      port_release = '0;
+      for (int q = 0; q < PORTS; q++) begin
+        match = match | (row_match[q][c] & {SLOTS{port_line[q]}});
+        port_release = port_release | (out_release[10*q +: 10] & {10{port_line[q]}});
+      end
       count = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        count = count + 4'(row_match[port][c][s]);
+        count = count + 4'(match[s]);
       end
     end
 
+    // The release depth is held data, taken a cycle early so that the
+    // port select stays off the threshold adder.
     always_ff @(posedge clk) begin
-      if (advance[port]) begin
+      release_depth[c] <= port_release;
+    end
+
+    // The first step of a walk only picks the result, so both sums are
+    // formed from registers.
+    always_ff @(posedge clk) begin
+      if (port_advance) begin
         converter_samples[c] <= count;
       end
-      if (walk_active[port]) begin
-        sample_total[c] <= total_base + 9'(converter_samples[c]);
-        offset_hazard[c] <= hazard_base | hazard_offset;
+      if (port_walk_active) begin
+        if (port_walk_first) begin
+          sample_total[c] <= 9'(converter_samples[c]);
+          offset_hazard[c] <= hazard_residue;
+        end else begin
+          sample_total[c] <= sample_total[c] + 9'(converter_samples[c]);
+          offset_hazard[c] <= offset_hazard[c] | hazard_offset;
+        end
       end
-      if (port_state[port] == PORT_CHECK) begin
-        threshold[c] <= 11'(out_release[10*port +: 10]) + 11'(sample_total[c]);
-      end
+    end
+
+    // Sample totals change only during a walk, so the threshold follows
+    // them without a load enable and is settled before the port runs.
+    always_ff @(posedge clk) begin
+      threshold[c] <= 11'(release_depth[c]) + 11'(sample_total[c]);
     end
   end
 
@@ -363,11 +454,13 @@ module frame_scheduler #(
     logic        reading;
     logic        crossing;
     logic [10:0] read_next;
+    logic [10:0] available_idle;
+    logic [10:0] available_read;
     logic [10:0] write_sample;
     logic [7:0]  read_pairs;
     logic [7:0]  pair_binary;
 
-    assign reading = issue[conv_out_port[2*c +: 2]];
+    assign reading = |(issue & egress_line[c]);
     assign read_next = read_sample[c] + 11'(converter_samples[c]);
     assign crossing = ({2'b00, read_sample[c][1:0]} + converter_samples[c]) > 4'd4;
     assign write_sample = {write_pairs[c], 3'b000};
@@ -414,12 +507,15 @@ module frame_scheduler #(
 
     // Available samples pair the current read position with a write
     // pointer one cycle older, so a late pointer can only delay a start.
+    assign available_idle = write_sample - read_sample[c];
+    assign available_read = write_sample - read_sample[c] - 11'(converter_samples[c]);
+
     always_ff @(posedge clk) begin
       write_pairs[c] <= pair_binary;
       if (reading) begin
-        available[c] <= write_sample - read_next;
+        available[c] <= available_read;
       end else begin
-        available[c] <= write_sample - read_sample[c];
+        available[c] <= available_idle;
       end
     end
 

@@ -35,10 +35,12 @@ module ingress_xbar #(
   output logic [CONVERTERS-1:0]     overflow_toggle
 );
 
-  localparam int PORTS  = 4;
-  localparam int SLOTS  = 8;
-  localparam int PHASES = 32;
-  localparam int HELD   = 11;
+  localparam int PORTS        = 4;
+  localparam int SLOTS        = 8;
+  localparam int PHASES       = 32;
+  localparam int HELD         = 11;
+  localparam int GROUPS       = 4;
+  localparam int GROUP_PHASES = PHASES / GROUPS;
 
   // ARM and RUN share the upper bit, which group readiness reads
   localparam logic [1:0] STATE_REQ  = 2'd0;
@@ -89,51 +91,96 @@ module ingress_xbar #(
   end
 
   // ----------------------------------------------------------------------
-  // Phase counters and map rows
+  // Phase counters
   // ----------------------------------------------------------------------
 
-  // The phase of the next valid cycle is kept ready and decoded, so that a
-  // frame start is the only logic ahead of the row selection.
+  // The phase of the next valid cycle is kept ready, in binary for the
+  // wrap and as a one-hot line for the row select, so that a frame start
+  // only has to pick row 0 after the selection.
   logic [4:0]  phase_next      [PORTS];
   logic [4:0]  phase           [PORTS];
   logic [31:0] phase_next_line [PORTS];
   logic [31:0] phase_line      [PORTS];
-  logic [31:0] map_row         [PORTS];
+  logic        phase_last      [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_phase
     assign phase[p] = port_frame_start[p] ? 5'd0 : phase_next[p];
+    assign phase_line[p] = port_frame_start[p] ? 32'd1 : phase_next_line[p];
+    assign phase_last[p] = phase[p] == in_frame_len[5*p +: 5];
 
     always_ff @(posedge in_clk) begin
       if (!in_rst_n) begin
         phase_next[p] <= 5'd0;
+        phase_next_line[p] <= 32'd1;
       end else if (port_valid[p]) begin
-        if (phase[p] == in_frame_len[5*p +: 5]) begin
+        if (phase_last[p]) begin
           phase_next[p] <= 5'd0;
+          phase_next_line[p] <= 32'd1;
         end else begin
           phase_next[p] <= phase[p] + 5'd1;
+          phase_next_line[p] <= {phase_line[p][30:0], phase_line[p][31]};
         end
-      end
-    end
-
-    assign phase_next_line[p] = 32'd1 << phase_next[p];
-    assign phase_line[p] = port_frame_start[p] ? 32'd1 : phase_next_line[p];
-
-    always_comb begin
-      map_row[p] = 32'd0;
-      for (int ph = 0; ph < PHASES; ph++) begin
-        map_row[p] = map_row[p] | (in_map[(p*PHASES+ph)*32 +: 32] & {32{phase_line[p][ph]}});
       end
     end
   end
 
   // ----------------------------------------------------------------------
-  // I1 slot data
+  // I1 partial rows
+  // ----------------------------------------------------------------------
+
+  // The map registers are spread over the die, so the 32-phase row select
+  // is split in two registered steps, 8:1 within each group of phases here
+  // and 4:1 ahead of the slot mask. Only the group holding the phase gives
+  // a nonzero partial row.
+  logic [31:0] partial_next [PORTS][GROUPS];
+  logic [31:0] partial_row  [PORTS][GROUPS];
+  logic [31:0] map_row      [PORTS];
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        partial_next[p][g] = 32'd0;
+        for (int k = 0; k < GROUP_PHASES; k++) begin
+          partial_next[p][g] = partial_next[p][g] | (in_map[(p*PHASES+GROUP_PHASES*g+k)*32 +: 32] & {32{phase_next_line[p][GROUP_PHASES*g+k]}});
+        end
+        if (port_frame_start[p]) begin
+          partial_next[p][g] = (g == 0) ? in_map[p*PHASES*32 +: 32] : 32'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge in_clk) begin
+    partial_row <= partial_next;
+  end
+
+  // Port data and flags
+  logic [511:0]     delay_data;
+  logic [PORTS-1:0] delay_valid;
+  logic [PORTS-1:0] delay_emb_start;
+
+  always_ff @(posedge in_clk) begin
+    delay_data <= port_data;
+    delay_emb_start <= port_emb_start;
+    if (!in_rst_n) begin
+      delay_valid <= '0;
+    end else begin
+      delay_valid <= port_valid;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // I2 map rows and slot data
   // ----------------------------------------------------------------------
 
   logic [511:0] row_data;
 
+  for (genvar p = 0; p < PORTS; p++) begin : g_row
+    assign map_row[p] = partial_row[p][0] | partial_row[p][1] | partial_row[p][2] | partial_row[p][3];
+  end
+
   always_ff @(posedge in_clk) begin
-    row_data <= port_data;
+    row_data <= delay_data;
   end
 
   // ----------------------------------------------------------------------
@@ -141,6 +188,9 @@ module ingress_xbar #(
   // ----------------------------------------------------------------------
 
   logic [1:0]            state [CONVERTERS];
+  logic [PORTS-1:0]      ingress_line [CONVERTERS];
+  logic [1:0]            egress_port [CONVERTERS];
+  logic [CONVERTERS-1:0] same_group [CONVERTERS];
   logic [CONVERTERS-1:0] active;
   logic [CONVERTERS-1:0] overflow_now;
   logic [CONVERTERS-1:0] overflow_seen;
@@ -150,17 +200,27 @@ module ingress_xbar #(
     overflow_seen <= overflow_now;
   end
 
+  // The converter ports are held data. Local copies keep the ring registers
+  // and their fanout off the port and group selects.
+  always_ff @(posedge in_clk) begin
+    for (int c = 0; c < CONVERTERS; c++) begin
+      ingress_line[c] <= 4'd1 << conv_in_port[2*c +: 2];
+      egress_port[c] <= conv_out_port[2*c +: 2];
+      for (int m = 0; m < CONVERTERS; m++) begin
+        same_group[c][m] <= conv_out_port[2*m +: 2] == conv_out_port[2*c +: 2];
+      end
+    end
+  end
+
   // ----------------------------------------------------------------------
   // Converters
   // ----------------------------------------------------------------------
 
   for (genvar c = 0; c < CONVERTERS; c++) begin : g_converter
 
-    logic [1:0] in_port;
     logic [1:0] out_port;
 
-    assign in_port = conv_in_port[2*c +: 2];
-    assign out_port = conv_out_port[2*c +: 2];
+    assign out_port = egress_port[c];
 
     // Crossing cells
     logic       need_seen;
@@ -208,11 +268,11 @@ module ingress_xbar #(
     logic                  cause;
 
     always_ff @(posedge in_clk) begin
-      active[c] <= conv_enable_sync[c] & in_port_enable_sync[in_port] & out_port_enable_sync[out_port];
+      active[c] <= conv_enable_sync[c] & |(in_port_enable_sync & ingress_line[c]) & out_port_enable_sync[out_port];
     end
 
     for (genvar m = 0; m < CONVERTERS; m++) begin : g_member
-      assign group_member[m] = active[m] && conv_out_port[2*m +: 2] == out_port;
+      assign group_member[m] = active[m] && same_group[c][m];
     end
 
     assign group_overflow = |(group_member & overflow_seen);
@@ -223,28 +283,38 @@ module ingress_xbar #(
     end
 
     // Start marker
+    logic port_valid_seen;
     logic marker;
     logic start;
     logic accept;
 
-    assign marker = port_valid[in_port] & port_emb_start[in_port];
+    assign port_valid_seen = |(delay_valid & ingress_line[c]);
+    assign marker = port_valid_seen & |(delay_emb_start & ingress_line[c]);
     assign start = state[c] == STATE_ARM && group_ready && !cause && marker;
     assign accept = state[c] == STATE_RUN || start;
     assign armed_or_running[c] = state[c][1];
 
-    // I1 slot mask
+    // I2 slot mask
+    logic [31:0]      port_row;
     logic [SLOTS-1:0] slot_hit;
     logic [SLOTS-1:0] slot_mask;
 
+    always_comb begin
+      port_row = 32'd0;
+      for (int p = 0; p < PORTS; p++) begin
+        port_row = port_row | (map_row[p] & {32{ingress_line[c][p]}});
+      end
+    end
+
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      assign slot_hit[s] = map_row[in_port][4*s+3] && map_row[in_port][4*s +: 3] == 3'(c);
+      assign slot_hit[s] = port_row[4*s+3] && port_row[4*s +: 3] == 3'(c);
     end
 
     always_ff @(posedge in_clk) begin
-      slot_mask <= slot_hit & {SLOTS{port_valid[in_port] & accept}};
+      slot_mask <= slot_hit & {SLOTS{port_valid_seen & accept}};
     end
 
-    // I2 gather
+    // I3 gather
     logic [15:0] slot_sample [SLOTS];
     logic [2:0]  zeros_before [SLOTS];
     logic [15:0] lane_sample [4][SLOTS];
@@ -255,7 +325,7 @@ module ingress_xbar #(
     logic [3:0]  gathered_count;
     logic [3:0]  port_line;
 
-    assign port_line = 4'd1 << in_port;
+    assign port_line = ingress_line[c];
 
     always_comb begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -304,7 +374,7 @@ module ingress_xbar #(
       gathered_count <= mask_count;
     end
 
-    // I3 staging append
+    // I4 staging append
     // Staging keeps at most 3 samples between cycles. Appending up to 8 gives
     // at most 11, and every complete word leaves at once towards the banks.
     logic [15:0] carry [3];
@@ -367,7 +437,7 @@ module ingress_xbar #(
       end
     end
 
-    // I4 write registers
+    // I5 write registers
     logic [63:0] word_first;
     logic [63:0] word_second;
 
@@ -416,7 +486,7 @@ module ingress_xbar #(
     // No reset, because clearing a toggle that stands at 1 would read as an
     // overflow on the ring side.
     always_ff @(posedge in_clk) begin
-      if (overflow_now[c]) begin
+      if (overflow_now[c] && !overflow_seen[c]) begin
         overflow_toggle[c] <= !overflow_toggle[c];
       end
     end
@@ -452,8 +522,11 @@ module ingress_xbar #(
               state[c] <= STATE_RUN;
             end
           end
+          // An overflow reaches the state through the registered group
+          // flush a cycle later, which keeps the full check off this path.
+          // Writes stay blocked while the FIFO is full.
           default: begin
-            if (cause || overflow_now[c]) begin
+            if (cause) begin
               state[c] <= STATE_REQ;
               in_flush_req[c] <= 1'b1;
             end

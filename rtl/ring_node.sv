@@ -118,38 +118,34 @@ module ring_node #(
   // ----------------------------------------------------------------------
   // Link maps
   // ----------------------------------------------------------------------
-  // Rows 0 to 127 are IN_MAP, rows 128 to 255 are OUT_MAP. No reset: the
-  // fast domains read a map only while its enable is set.
-  logic [255:0][31:0] map_rows;
-  logic               map_select;
+  // Rows 0 to 127 are IN_MAP and rows 128 to 255 are OUT_MAP. Each half is
+  // its own bank with its own read-back, so that the layout can place it
+  // beside the crossbar that reads it.
+  logic        map_select;
+  logic [31:0] in_map_value;
+  logic [31:0] out_map_value;
 
   assign map_select = address[11:8] == 4'h0;
 
-  // Each row has its own clock gate, which replaces a hold multiplexer on
-  // every map bit. The gates stay open in scan shift so the rows can shift.
-  for (genvar row = 0; row < 256; row++) begin : g_map
-    logic        row_write;
-    logic        row_clk;
-    logic [31:0] row_value;
+  map_bank u_in_maps (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_enable (write_strobe & map_select & ~address[7]),
+    .row_address  (address[6:0]),
+    .write_data   (ring_in_data),
+    .rows         (in_map),
+    .read_value   (in_map_value)
+  );
 
-    assign row_write = write_strobe & map_select & (address[7:0] == 8'(row));
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (row_write),
-      .test_enable (scan_en),
-      .gated_clk   (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
-      row_value <= ring_in_data;
-    end
-
-    assign map_rows[row] = row_value;
-  end
-
-  assign in_map = map_rows[127:0];
-  assign out_map = map_rows[255:128];
+  map_bank u_out_maps (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_enable (write_strobe & map_select & address[7]),
+    .row_address  (address[6:0]),
+    .write_data   (ring_in_data),
+    .rows         (out_map),
+    .read_value   (out_map_value)
+  );
 
   // ----------------------------------------------------------------------
   // Control registers
@@ -277,6 +273,6 @@ module ring_node #(
     end
   end
 
-  assign read_value = map_select ? map_rows[address[7:0]] : control_value;
+  assign read_value = map_select ? (address[7] ? out_map_value : in_map_value) : control_value;
 
 endmodule

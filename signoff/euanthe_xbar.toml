@@ -105,7 +105,7 @@ reason = "overflow toggles and map error levels into ring_clk through sync_cell"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.g_map*.row_value*", "u_ring.in_frame_len*", "u_ring.out_frame_len*", "u_ring.out_release*",
+from   = ["u_ring.u_*_maps.g_map*.row_value*", "u_ring.in_frame_len*", "u_ring.out_frame_len*", "u_ring.out_release*",
           "u_ring.conv_in_port*", "u_ring.conv_out_port*"]
 reason = "held configuration: software changes it only while the covering enable is clear, and a fast domain reads it only after that enable has passed its synchronizer"
 
