@@ -40,12 +40,23 @@ set_thread_count $threads
 
 read_rtl -top euanthe_xbar {*}$rtl_files
 
+# Each map bank keeps its own read-back tree, so that the layout can place
+# the bank beside the crossbar that reads it
+set_keep_hierarchy map_bank
+
 # Units kept apart only for the count by unit
 if {$keep_units} {
   set_keep_hierarchy {ring_node ingress_xbar bank_pair frame_scheduler egress_xbar clock_controller reset_sync}
 }
 
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Inside a kept module a pin is named after a slash until the netlist is
+# written flat, so the held-configuration bound of the constraints is
+# repeated here under the synthesis names of the map rows
+set map_rows [get_pins u_ring.u_*_maps/g_map*.row_value*/CLK]
+set_max_delay 10000 -ignore_clock_latency -from $map_rows -to [get_clocks {in_clk out_clk scan_clk}]
+set_false_path -hold                      -from $map_rows -to [get_clocks {in_clk out_clk scan_clk}]
 
 # The crossing exceptions name flat paths and match nothing inside kept
 # modules, so the count build cuts the clocks apart in their place
