@@ -132,6 +132,13 @@ converter's egress port before it changes the membership of that port's
 group. The release depth plus the converter's samples per output frame
 must not exceed 984 samples (the specification, section 12).
 
+Software writes the maps and lengths first, then the converter and
+ingress port enables, and the egress port enable last, at least one packet
+after the last configuration write. The egress port's map walk then sees
+every converter of its group active, and every member starts together.
+Scan shift passes through every map and control register, so the whole
+configuration is written again after a scan test.
+
 Order of events
 ===============
 

@@ -58,7 +58,9 @@ Frame scheduler     ``frame_scheduler``   out_clk         map walker, frame read
                                                           selects, read pointers, egress flush
 Egress crossbar     ``egress_xbar``       out_clk         transport registers, 32 slot muxes of 64:1 x 16 bits,
                                                           egress port registers
-Ring node           ``ring_node``         ring_clk        ring protocol, map and control registers, status
+Ring node           ``ring_node``         ring_clk        ring protocol, control registers, status, two
+                    with ``map_bank``                     map banks (IN_MAP and OUT_MAP, each with its
+                    (x 2)                                 own row clock gates and read-back)
 Clock controllers   ``clock_controller``  port clock and  clock gate, clock mux, synchronized pulse counter
                     (x 2)                 scan_clk
 Crossing cells      ``reset_sync``,       own clock       reset synchronizers with test bypass, two-flop
@@ -70,16 +72,20 @@ Ingress pipeline
 ----------------
 
 The ingress pipeline has no latency limit. Its stages are given in the
-table below, and the SRAM write takes place on the edge after I4.
+table below, and the SRAM write takes place on the edge after I5. The map
+row is chosen in two registered steps, because the map registers lie in
+the ring node and the selection reads 4,096 of them.
 
 =====  ===============================================================
 Stage  Work
 =====  ===============================================================
-I0     port registers at the west edge
-I1     map row of the current phase, per-converter slot mask
-I2     gather of up to 8 samples of one converter, packed in slot order
-I3     staging append (at most 11 samples held), whole words split off
-I4     write registers beside the SRAM pins (enable, address, data)
+I0     port registers at the west edge, phase counters
+I1     partial map rows (one of eight phases in each group of eight),
+       port data delayed to match
+I2     map row of the current phase, per-converter slot mask
+I3     gather of up to 8 samples of one converter, packed in slot order
+I4     staging append (at most 11 samples held), whole words split off
+I5     write registers beside the SRAM pins (enable, address, data)
 =====  ===============================================================
 
 Each ingress port keeps a phase counter. On a cycle with ``in_valid[p]``,
@@ -109,6 +115,10 @@ E2     bank read-data registers in ``bank_pair`` (the 64 lanes)
 E3     transport registers at the egress band, selects delayed to match
 E4     slot mux output captured by the egress port register
 =====  ====================================================================
+
+The scheduler fetches each port's map three phases ahead of E0, in the
+same two registered steps as the ingress side, so the fetch does not add
+to the read latency.
 
 Every word is read in the cycle that its samples need it. A word whose
 samples straddle two output cycles is read again in the second one, so
@@ -231,8 +241,9 @@ A       ``out_flush_ack``   out_clk to in_clk   egress has stopped and cleared
 A converter is active when its own enable, its ingress port enable and its
 egress port enable are all set. Each fast domain synchronizes the three
 enable vectors bit by bit and computes active itself. On the ingress side,
-a cause is an inactive converter, N seen 1, or, in RUN only, an overflow in
-its egress group.
+a cause is an inactive converter, N seen 1, or an overflow in its egress
+group, which reaches every member through a register one cycle after the
+full check fails. Writes stay blocked while the FIFO is full.
 
 The ingress side has the four states in the table below. The reset state
 is REQ with the staging empty.
@@ -265,9 +276,11 @@ The egress side drives N and A as follows:
   is seen 0. Its reset value is 0.
 
 A converter is flushing on the egress side while R is seen 1, A is 1 or N
-is 1. A flushing converter is never read, and its available count reads 0.
-The egress port that carries it goes idle at once, abandoning the current
-frame, until a new frame can start.
+is 1. A flushing converter is never read after the cycle in which R is
+first seen, and its available count reads 0. The egress port that carries
+it goes idle on the next cycle, abandoning the current frame, until a new
+frame can start. The words read in that one cycle are whole, because the
+ingress side clears its pointer only after it has seen A.
 
 Neither pointer register is reset. Each is cleared only by this handshake,
 while the other side is stopped and ignores it. The write pointer is
@@ -354,8 +367,11 @@ exactly that many cycles, then closed until scan_en rises and falls again.
 count (0 for one pulse, 1 for two). No flop is clocked by scan_clk, and the
 controller's flops have no reset pin and stay off the scan chains.
 
+Scan shift passes through every map register, so the link maps and the
+control registers must be written again after a scan test.
+
 The tester holds scan_clk low from before each scan_en edge until after
-it. The gate is closed whenever scan_en is high, so both mux inputs are low
+it, and changes ``test_mode`` only while scan_en is low. The gate is closed whenever scan_en is high, so both mux inputs are low
 whenever the select changes, and neither switch can leave a runt pulse.
 
 Floorplan
