@@ -67,6 +67,9 @@ module euanthe_xbar_tb;
   localparam real SCAN_PERIOD = 10.0;
   localparam int  RELEASE     = 32;
 
+  // Release depths per egress port, port 3 starting a frame as soon as it is covered
+  localparam int  PORT_RELEASE [4] = '{48, 16, 40, 0};
+
   string test_name;
   real   in_period;
   int    errors = 0;
@@ -102,10 +105,17 @@ module euanthe_xbar_tb;
     forever #(OUT_PERIOD / 2.0) out_clk = ~out_clk;
   end
 
+  // The tester may hold ring_clk low, as it does while the fast domains shift
+  bit ring_hold = 1'b0;
+
   initial begin
     ring_clk = 1'b0;
     #1.3;
-    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD / 2.0);
+      if (!(ring_hold && !ring_clk))
+        ring_clk = ~ring_clk;
+    end
   end
 
   // ====================================================================
@@ -117,6 +127,9 @@ module euanthe_xbar_tb;
   localparam logic [11:0] OUT_PORT_BASE = 12'h104;
   localparam logic [11:0] CONV_BASE     = 12'h108;
   localparam logic [11:0] STATUS_WORD   = 12'h110;
+  localparam logic [11:0] SCRATCH_ROW   = 12'h0ff;
+  localparam logic [11:0] EARLY_ROW     = 12'h09e;
+  localparam logic [11:0] FIRST_ROW     = 12'h09f;
 
   logic [31:0] in_map  [4][32];
   logic [31:0] out_map [4][32];
@@ -144,12 +157,9 @@ module euanthe_xbar_tb;
 
   // Converter-major frame of count converters with S samples each. The
   // frame repeats until it fills whole rows, so M=2 S=17 takes 17 rows.
-  function automatic void lay_out(bit egress, int port, int count, int first, int second,
-                                  int third, int fourth, int samples);
-    int members [4];
+  function automatic void lay_out(bit egress, int port, int count, int members [8], int samples);
     int total;
     int rows;
-    members = '{first, second, third, fourth};
     total = count * samples;
     rows = total;
     while (rows % 8 != 0)
@@ -177,21 +187,57 @@ module euanthe_xbar_tb;
     end
   endfunction
 
-  // Ports p carry converters 2p and 2p+1 on both sides
-  function automatic void setup_standard(int in_samples, int out_samples);
+  function automatic void lay_pair(bit egress, int port, int first, int second, int samples);
+    lay_out(egress, port, 2, '{first, second, 0, 0, 0, 0, 0, 0}, samples);
+  endfunction
+
+  // Nine egress rows with 35 samples of each converter, the halves of
+  // each row swapping owners. An odd count per frame walks every slot
+  // over all eight lanes of both converters.
+  function automatic void lay_split(int port, int first, int second);
+    for (int row = 0; row < 32; row++)
+      out_map[port][row] = '0;
+    for (int row = 0; row < 8; row++)
+      for (int s = 0; s < 8; s++)
+        out_map[port][row][4 * s +: 4] = {1'b1, 3'(((s < 4) == (row % 2 == 0)) ? first : second)};
+    for (int s = 0; s < 6; s++)
+      out_map[port][8][4 * s +: 4] = {1'b1, 3'((s < 3) ? first : second)};
+    out_length[port] = 9;
+  endfunction
+
+  // Ingress port p carries converters 2p and 2p+1 and egress port q
+  // carries first[q] and second[q], in the split layout if out_samples is 0
+  function automatic void setup_pairs(int in_samples, int out_samples, int first [4], int second [4]);
     for (int p = 0; p < 4; p++) begin
-      conv_enable[2 * p]       = 1'b1;
-      conv_enable[2 * p + 1]   = 1'b1;
-      conv_in_port[2 * p]      = p;
-      conv_in_port[2 * p + 1]  = p;
-      conv_out_port[2 * p]     = p;
-      conv_out_port[2 * p + 1] = p;
-      lay_out(1'b0, p, 2, 2 * p, 2 * p + 1, 0, 0, in_samples);
-      lay_out(1'b1, p, 2, 2 * p, 2 * p + 1, 0, 0, out_samples);
-      in_enable[p]   = 1'b1;
-      out_enable[p]  = 1'b1;
-      out_release[p] = RELEASE;
+      conv_enable[2 * p]      = 1'b1;
+      conv_enable[2 * p + 1]  = 1'b1;
+      conv_in_port[2 * p]     = p;
+      conv_in_port[2 * p + 1] = p;
+      lay_pair(1'b0, p, 2 * p, 2 * p + 1, in_samples);
+      in_enable[p] = 1'b1;
     end
+    for (int q = 0; q < 4; q++) begin
+      conv_out_port[first[q]]  = q;
+      conv_out_port[second[q]] = q;
+      if (out_samples == 0)
+        lay_split(q, first[q], second[q]);
+      else
+        lay_pair(1'b1, q, first[q], second[q], out_samples);
+      out_enable[q]  = 1'b1;
+      out_release[q] = PORT_RELEASE[q];
+    end
+  endfunction
+
+  // Rotation k of the split layout: over k = 0 to 3 every egress port
+  // carries every converter, each group drawing from two ingress ports
+  function automatic void setup_rotated(int in_samples, int k);
+    int first [4];
+    int second [4];
+    for (int q = 0; q < 4; q++) begin
+      first[q]  = (q + k) % 4;
+      second[q] = 4 + (q + k + 1) % 4;
+    end
+    setup_pairs(in_samples, 0, first, second);
   endfunction
 
   function automatic int frame_samples(int c);
@@ -218,6 +264,9 @@ module euanthe_xbar_tb;
   bit          ring_check         = 1'b0;
   bit          ring_in_sampled    = 1'b0;
   bit          ring_reset_sampled = 1'b0;
+  bit          ring_collect       = 1'b0;
+  logic [31:0] ring_output [$];
+  int          ring_output_cycle [$];
 
   always @(posedge ring_clk) begin
     ring_cycle++;
@@ -248,6 +297,10 @@ module euanthe_xbar_tb;
       else if (!ring_in_sampled)
         fail("ring output flit without an input flit one cycle before");
       ring_received[ring_cycle] = ring_out_data;
+      if (ring_collect) begin
+        ring_output.push_back(ring_out_data);
+        ring_output_cycle.push_back(ring_cycle);
+      end
     end
   end
 
@@ -309,6 +362,58 @@ module euanthe_xbar_tb;
                 {12'd0, illegal_mask, 8'd0, overflow_mask});
   endtask
 
+  // Back-to-back packets, every request for this node, so each answer is
+  // a response header carrying the address and then the data flit
+  task automatic ring_stream(logic [31:0] flits [$], logic [31:0] answers [$], string label);
+    ring_output.delete();
+    ring_output_cycle.delete();
+    @(negedge ring_clk);
+    ring_collect = 1'b1;
+    foreach (flits[k])
+      ring_queue.push_back(flits[k]);
+    while (ring_queue.size() > 0)
+      @(negedge ring_clk);
+    ring_cycles(3);
+    ring_collect = 1'b0;
+    if (ring_output.size() != answers.size()) begin
+      fail($sformatf("%s: %0d output flits for %0d input flits", label, ring_output.size(), answers.size()));
+      return;
+    end
+    foreach (answers[k])
+      if (ring_output[k] != answers[k])
+        fail($sformatf("%s: flit %0d reads 0x%08x, expected 0x%08x", label, k, ring_output[k], answers[k]));
+  endtask
+
+  function automatic logic [31:0] row_pattern(int row, int round);
+    logic [7:0] index;
+    index = 8'(row);
+    return {index ^ 8'(8'h5a * round), ~index, 8'(row * 37 + 11 + round), index ^ 8'hc3};
+  endfunction
+
+  task automatic map_rows_write(int round);
+    logic [31:0] flits [$];
+    logic [31:0] answers [$];
+    for (int row = 0; row < 256; row++) begin
+      flits.push_back({2'b00, 6'd0, 12'd0, 12'(row)});
+      flits.push_back(row_pattern(row, round));
+      answers.push_back({2'b10, 6'd0, 12'd0, 12'(row)});
+      answers.push_back(row_pattern(row, round));
+    end
+    ring_stream(flits, answers, "map write");
+  endtask
+
+  task automatic map_rows_check(int round, string label);
+    logic [31:0] flits [$];
+    logic [31:0] answers [$];
+    for (int row = 0; row < 256; row++) begin
+      flits.push_back({2'b01, 6'd0, 12'd0, 12'(row)});
+      flits.push_back(32'h0f0f_0000 | 32'(row));
+      answers.push_back({2'b10, 6'd0, 12'd0, 12'(row)});
+      answers.push_back(row_pattern(row, round));
+    end
+    ring_stream(flits, answers, label);
+  endtask
+
   // ====================================================================
   // Ingress traffic
   // ====================================================================
@@ -321,8 +426,10 @@ module euanthe_xbar_tb;
   bit feed         [4];
   bit stop_request [4];
   bit force_frame  [4];
+  bit marker_noise   = 1'b0;
   int in_cycle       = 0;
   int in_reset_left  = 8;
+  int release_left   = 0;
   bit window_open    = 1'b0;
   int window_cycles  = 0;
   int window_low     [8];
@@ -397,13 +504,22 @@ module euanthe_xbar_tb;
           in_phase[p] = 0;
           in_frames[p]++;
         end
+      end else if (marker_noise) begin
+        frame_start[p] = 1'b1;
+        emb_start[p]   = 1'b1;
       end
     end
 
+    // Every converter is in REQ for the first cycles after the release,
+    // so no restart may use a marker sent in them
     if (release_now)
+      release_left = 4;
+    if (release_left > 0) begin
+      release_left--;
       for (int c = 0; c < 8; c++)
         if (mark[c] < emb_count[conv_in_port[c]])
           mark[c] = emb_count[conv_in_port[c]];
+    end
 
     if (window_open && valid == 4'hf)
       window_cycles++;
@@ -439,6 +555,7 @@ module euanthe_xbar_tb;
   int  delivered       [8];
   int  delivered_window[8];
   int  first_sequence  [8];
+  int  restart_sequence[8];
 
   always @(posedge out_clk) begin
     out_cycle++;
@@ -458,6 +575,7 @@ module euanthe_xbar_tb;
       expected[c]++;
     end else if ((!started[c] || resync_allowed[c]) && head >= 0 && head >= mark[c]) begin
       expected[c]      = emb_sequence[c][value] + 1;
+      restart_sequence[c] = emb_sequence[c][value];
       started[c]       = 1'b1;
       restart_count[c]++;
       restart_emb[c]   = head;
@@ -543,15 +661,23 @@ module euanthe_xbar_tb;
         end
       end
 
-      // Converters of one group carry the same ingress frame
+      // Converters of one group carry the same frame since their common marker
       if (running[q] && out_phase[q] == out_length[q] - 1) begin
         if (!abandoned[q]) begin
-          for (int c = 0; c < 8; c++)
-            for (int d = c + 1; d < 8; d++)
+          for (int c = 0; c < 8; c++) begin
+            for (int d = c + 1; d < 8; d++) begin
               if (conv_out_port[c] == q && conv_out_port[d] == q && first_sequence[c] >= 0 &&
-                  first_sequence[d] >= 0 && first_sequence[c] != first_sequence[d])
-                fail($sformatf("egress port %0d frame starts converter %0d at %0d and %0d at %0d",
-                               q, c, first_sequence[c], d, first_sequence[d]));
+                  first_sequence[d] >= 0) begin
+                int offset_c;
+                int offset_d;
+                offset_c = first_sequence[c] - restart_sequence[c];
+                offset_d = first_sequence[d] - restart_sequence[d];
+                if (offset_c * frame_samples(d) != offset_d * frame_samples(c))
+                  fail($sformatf("egress port %0d frame starts converter %0d at %0d and %0d at %0d after the marker",
+                                 q, c, offset_c, d, offset_d));
+              end
+            end
+          end
         end
         running[q] = 1'b0;
       end
@@ -715,7 +841,9 @@ module euanthe_xbar_tb;
   task automatic run_workload();
     int          total;
     real         figure;
-    setup_standard(4, 4);
+
+    // Egress port q carries converters q-1 and q+3 (mod 4), from ingress ports two apart
+    setup_pairs(4, 4, '{3, 0, 1, 2}, '{7, 4, 5, 6});
     start_feed();
     bring_up(8'hff, 4'b0000);
     check_status(8'h00, 8'hff, 4'h0, 4'hf);
@@ -731,6 +859,19 @@ module euanthe_xbar_tb;
     ring_expect(12'h1ff, 32'h0, 32'hffff_ffff);
     ring_write(12'h120, 32'hffff_ffff);
     ring_expect(12'h120, 32'h0, 32'hffff_ffff);
+
+    // back-to-back packets on one register
+    ring_stream('{{2'b00, 6'd0, 12'd0, SCRATCH_ROW}, 32'h1111_0001,
+                  {2'b01, 6'd0, 12'd0, SCRATCH_ROW}, 32'h0,
+                  {2'b00, 6'd0, 12'd0, SCRATCH_ROW}, 32'h2222_0002,
+                  {2'b00, 6'd0, 12'd0, SCRATCH_ROW}, 32'h3333_0003,
+                  {2'b01, 6'd0, 12'd0, SCRATCH_ROW}, 32'h0},
+                '{{2'b10, 6'd0, 12'd0, SCRATCH_ROW}, 32'h1111_0001,
+                  {2'b10, 6'd0, 12'd0, SCRATCH_ROW}, 32'h1111_0001,
+                  {2'b10, 6'd0, 12'd0, SCRATCH_ROW}, 32'h2222_0002,
+                  {2'b10, 6'd0, 12'd0, SCRATCH_ROW}, 32'h3333_0003,
+                  {2'b10, 6'd0, 12'd0, SCRATCH_ROW}, 32'h3333_0003},
+                "register order");
 
     // forwarding
     ring_forward({2'b01, 6'd1, 12'd0, STATUS_WORD}, 32'h1234_5678, {2'b01, 6'd0, 12'd0, STATUS_WORD});
@@ -758,10 +899,33 @@ module euanthe_xbar_tb;
     if (window_cycles == 0 || figure < 4.0)
       fail($sformatf("throughput %0.3f samples per cycle per channel, 4.0 required", figure));
     check_status(8'h00, 8'hff, 4'h0, 4'hf);
+
+    // Each group waits for its late member
+    start_feed();
+    in_cycles(200);
+    pause_ports(4'b0011, 48);
+    pause_ports(4'b1100, 48);
+    in_cycles(300);
+    drain(8'hff);
+    check_status(8'h00, 8'hff, 4'h0, 4'hf);
   endtask
 
-  task automatic run_format(int in_samples, int out_samples);
-    setup_standard(in_samples, out_samples);
+  // in_valid low for some cycles on the given ports, phase held. Markers
+  // without in_valid are driven meanwhile and must be ignored.
+  task automatic pause_ports(logic [3:0] ports, int cycles);
+    @(negedge in_clk);
+    marker_noise = 1'b1;
+    for (int p = 0; p < 4; p++)
+      if (ports[p])
+        feed[p] = 1'b0;
+    in_cycles(cycles);
+    for (int p = 0; p < 4; p++)
+      if (ports[p])
+        feed[p] = in_enable[p];
+    marker_noise = 1'b0;
+  endtask
+
+  task automatic run_format();
     start_feed();
     bring_up(8'hff, 4'b0000);
     check_status(8'h00, 8'hff, 4'h0, 4'hf);
@@ -771,7 +935,11 @@ module euanthe_xbar_tb;
   endtask
 
   task automatic run_reset_in();
-    setup_standard(4, 4);
+    setup_rotated(4, 2);
+
+    // A marker in every cycle, so a restart takes the first one it may
+    for (int p = 0; p < 4; p++)
+      emb_frames[p] = 1;
     start_feed();
     bring_up(8'hff, 4'b0000);
     in_cycles(200);
@@ -793,7 +961,7 @@ module euanthe_xbar_tb;
   endtask
 
   task automatic run_reset_out();
-    setup_standard(4, 4);
+    setup_rotated(4, 3);
     start_feed();
     bring_up(8'hff, 4'b0000);
     in_cycles(200);
@@ -831,7 +999,24 @@ module euanthe_xbar_tb;
     while (!(ring_release_cycle > trigger && ring_cycle >= ring_release_cycle))
       @(negedge ring_clk);
 
-    // First accepted flit: three cycles after the pin rises
+    // The first flit accepted is the one at the third rising edge after the
+    // pin rises. The edge before it takes a write header that must be
+    // ignored, so the next header is the packet that gets written.
+    ring_output.delete();
+    ring_output_cycle.delete();
+    ring_collect = 1'b1;
+    ring_queue.push_back({2'b00, 6'd0, 12'd0, EARLY_ROW});
+    ring_queue.push_back({2'b00, 6'd0, 12'd0, FIRST_ROW});
+    ring_queue.push_back(32'h6000_0000 | 32'(cycles));
+    ring_cycles(6);
+    ring_collect = 1'b0;
+    if (ring_output.size() != 2 || ring_output_cycle[0] != ring_release_cycle + 3 ||
+        ring_output[0] != {2'b10, 6'd0, 12'd0, FIRST_ROW} || ring_output[1] != (32'h6000_0000 | 32'(cycles)))
+      fail($sformatf("%s: %0d output flits after the release, first at cycle %0d of %0d", label,
+                     ring_output.size(), ring_output.size() > 0 ? ring_output_cycle[0] : -1,
+                     ring_release_cycle + 3));
+    ring_expect(EARLY_ROW, row_pattern(int'(EARLY_ROW), 0), 32'hffff_ffff);
+    ring_expect(FIRST_ROW, 32'h6000_0000 | 32'(cycles), 32'hffff_ffff);
     ring_expect(12'(IN_MAP_BASE), in_map[0][0], 32'hffff_ffff);
     ring_expect(12'(IN_MAP_BASE + 5), SPARE_PATTERN, 32'hffff_ffff);
     ring_expect(12'(IN_PORT_BASE), 32'h0, 32'hffff_ffff);
@@ -846,7 +1031,29 @@ module euanthe_xbar_tb;
   endtask
 
   task automatic run_reset_ring();
-    setup_standard(4, 4);
+    int trigger;
+
+    // Every map row holds its own value through a ring reset
+    map_rows_write(0);
+    map_rows_check(0, "map read");
+    @(negedge ring_clk);
+    trigger = ring_cycle;
+    ring_reset_left = 4;
+    while (!(ring_release_cycle > trigger && ring_cycle >= ring_release_cycle + 3))
+      @(negedge ring_clk);
+    map_rows_check(0, "map read after ring reset");
+
+    // Ingress port 0 carries all eight converters (M=8 S=1) to egress port 2
+    lay_out(1'b0, 0, 8, '{0, 1, 2, 3, 4, 5, 6, 7}, 1);
+    lay_out(1'b1, 2, 8, '{3, 4, 5, 6, 7, 0, 1, 2}, 1);
+    for (int c = 0; c < 8; c++) begin
+      conv_enable[c]   = 1'b1;
+      conv_in_port[c]  = 0;
+      conv_out_port[c] = 2;
+    end
+    in_enable[0]   = 1'b1;
+    out_enable[2]  = 1'b1;
+    out_release[2] = RELEASE;
     ring_write(12'(IN_MAP_BASE + 5), SPARE_PATTERN);
     start_feed();
     bring_up(8'hff, 4'b0000);
@@ -858,21 +1065,22 @@ module euanthe_xbar_tb;
   endtask
 
   task automatic run_reconfig();
-    setup_standard(4, 4);
+    setup_pairs(4, 4, '{6, 2, 4, 0}, '{1, 7, 3, 5});
+    lay_split(0, 6, 1);
     start_feed();
     bring_up(8'hff, 4'b0000);
     in_cycles(200);
 
     // port 1 off
-    expect_flush(8'b0000_1100);
+    expect_flush(8'b1000_0100);
     out_enable[1] = 1'b0;
     ring_write(12'(OUT_PORT_BASE + 1), out_port_word(1));
     in_cycles(150);
     quiet[1] = 1'b1;
 
     // new format: S=16, converters swapped, deeper release
-    lay_out(1'b1, 1, 2, 3, 2, 0, 0, 16);
-    out_release[1] = 48;
+    lay_pair(1'b1, 1, 7, 2, 16);
+    out_release[1] = 56;
     for (int row = 0; row < out_length[1]; row++)
       ring_write(12'(OUT_MAP_BASE + 32 + row), out_map[1][row]);
     ring_write(12'(OUT_PORT_BASE + 1), out_port_word(1));
@@ -882,8 +1090,47 @@ module euanthe_xbar_tb;
     out_enable[1] = 1'b1;
     quiet[1] = 1'b0;
     ring_write(12'(OUT_PORT_BASE + 1), out_port_word(1));
-    wait_recovery(8'b0000_1100, "reconfiguration");
+    wait_recovery(8'b1000_0100, "reconfiguration");
     in_cycles(300);
+
+    // A map that names an inactive converter is illegal
+    expect_flush(8'b1000_0100);
+    conv_enable[7] = 1'b0;
+    ring_write(12'(CONV_BASE + 7), conv_word(7));
+    in_cycles(60);
+    quiet[1] = 1'b1;
+    in_cycles(40);
+    check_status(8'h00, 8'h00, 4'b0010, 4'b1111);
+
+    // so is one whose converter has its ingress port off
+    expect_flush(8'b0001_1000);
+    in_enable[1] = 1'b0;
+    ring_write(12'(IN_PORT_BASE + 1), in_port_word(1));
+    in_cycles(60);
+    quiet[2] = 1'b1;
+    in_cycles(40);
+    check_status(8'h00, 8'h00, 4'b0110, 4'b1111);
+
+    // restore through the egress enables
+    out_enable[1] = 1'b0;
+    out_enable[2] = 1'b0;
+    ring_write(12'(OUT_PORT_BASE + 1), out_port_word(1));
+    ring_write(12'(OUT_PORT_BASE + 2), out_port_word(2));
+    in_cycles(100);
+    conv_enable[7] = 1'b1;
+    in_enable[1]   = 1'b1;
+    ring_write(12'(CONV_BASE + 7), conv_word(7));
+    ring_write(12'(IN_PORT_BASE + 1), in_port_word(1));
+    out_enable[1] = 1'b1;
+    out_enable[2] = 1'b1;
+    quiet[1] = 1'b0;
+    quiet[2] = 1'b0;
+    ring_write(12'(OUT_PORT_BASE + 1), out_port_word(1));
+    ring_write(12'(OUT_PORT_BASE + 2), out_port_word(2));
+    wait_recovery(8'b1001_1100, "enables restored");
+    check_status(8'h00, 8'h00, 4'h0, 4'hf);
+    ring_write(STATUS_WORD, 32'h0000_00ff);
+    in_cycles(200);
     drain(8'hff);
     check_status(8'h00, 8'hff, 4'h0, 4'hf);
   endtask
@@ -892,20 +1139,44 @@ module euanthe_xbar_tb;
     logic [31:0] value;
     int          polls;
 
-    // Port 0 sends half its input rate, so the FIFOs of converters 0 and 1 fill
-    setup_standard(4, 4);
+    // Ingress port 0 gives converter 0 seven slots and converter 1 one, with
+    // a marker in every cycle. Egress port 2 takes four of each every
+    // other cycle, so converter 0 overflows while converter 1 paces the
+    // frames, and every restart fills converter 0 first.
+    lay_out(1'b0, 0, 2, '{0, 1, 0, 0, 0, 0, 0, 0}, 4);
+    in_map[0][0] = {4'h9, 4'h8, 4'h8, 4'h8, 4'h8, 4'h8, 4'h8, 4'h8};
+    emb_frames[0] = 1;
     for (int row = 0; row < 32; row++)
-      out_map[0][row] = '0;
-    out_map[0][0]     = {4'h9, 4'h9, 4'h9, 4'h9, 4'h8, 4'h8, 4'h8, 4'h8};
-    out_length[0]     = 2;
-    resync_sticky[0]  = 1'b1;
-    resync_sticky[1]  = 1'b1;
-    abandon_sticky[0] = 1'b1;
-    abandon_allowed[0] = 1'b1;
-    resync_allowed[0] = 1'b1;
-    resync_allowed[1] = 1'b1;
+      out_map[2][row] = '0;
+    out_map[2][0]  = {4'h9, 4'h9, 4'h9, 4'h9, 4'h8, 4'h8, 4'h8, 4'h8};
+    out_length[2]  = 2;
+    out_release[2] = 8;
+
+    // The other ports carry one converter each, M=1 S=8
+    lay_out(1'b0, 1, 1, '{3, 0, 0, 0, 0, 0, 0, 0}, 8);
+    lay_out(1'b0, 2, 1, '{6, 0, 0, 0, 0, 0, 0, 0}, 8);
+    lay_out(1'b0, 3, 1, '{4, 0, 0, 0, 0, 0, 0, 0}, 8);
+    lay_out(1'b1, 0, 1, '{3, 0, 0, 0, 0, 0, 0, 0}, 8);
+    lay_out(1'b1, 3, 1, '{6, 0, 0, 0, 0, 0, 0, 0}, 8);
+    lay_out(1'b1, 1, 1, '{4, 0, 0, 0, 0, 0, 0, 0}, 8);
+    conv_in_port  = '{0, 0, 0, 1, 3, 0, 2, 0};
+    conv_out_port = '{2, 2, 0, 0, 1, 0, 3, 0};
+    conv_enable   = '{1, 1, 0, 1, 1, 0, 1, 0};
+    for (int p = 0; p < 4; p++) begin
+      in_enable[p]  = 1'b1;
+      out_enable[p] = 1'b1;
+    end
+    out_release[0] = RELEASE;
+    out_release[1] = RELEASE;
+    out_release[3] = RELEASE;
+    resync_sticky[0]   = 1'b1;
+    resync_sticky[1]   = 1'b1;
+    abandon_sticky[2]  = 1'b1;
+    abandon_allowed[2] = 1'b1;
+    resync_allowed[0]  = 1'b1;
+    resync_allowed[1]  = 1'b1;
     start_feed();
-    bring_up(8'hff, 4'b0000);
+    bring_up(8'b0101_1011, 4'b0000);
 
     // sticky bit
     polls = 0;
@@ -937,25 +1208,46 @@ module euanthe_xbar_tb;
     @(negedge in_clk);
     feed[0] = 1'b1;
     in_cycles(600);
-    drain(8'b1111_1100);
+    drain(8'b0101_1000);
   endtask
 
   task automatic run_illegal_map();
-    setup_standard(4, 4);
+    int frames_before [4];
 
-    // Converters 4 to 7 share egress port 2 as M=4 S=10, which is illegal
-    conv_out_port[6] = 2;
-    conv_out_port[7] = 2;
-    lay_out(1'b1, 2, 4, 4, 5, 6, 7, 10);
-    out_enable[3] = 1'b0;
+    // Converters 4 to 7 share egress port 3 as M=4 S=10, which is illegal
+    setup_pairs(4, 4, '{0, 4, 2, 6}, '{1, 5, 3, 7});
+    for (int c = 4; c < 8; c++)
+      conv_out_port[c] = 3;
+    lay_out(1'b1, 3, 4, '{4, 5, 6, 7, 0, 0, 0, 0}, 10);
+    out_enable[1] = 1'b0;
     start_feed();
-    bring_up(8'b0000_1111, 4'b0100);
+    bring_up(8'b0000_1111, 4'b1000);
     in_cycles(300);
-    check_status(8'h00, 8'h0f, 4'b0100, 4'b0111);
+    check_status(8'h00, 8'h0f, 4'b1000, 4'b1101);
     in_cycles(300);
-    check_status(8'h00, 8'h0f, 4'b0100, 4'b0111);
-    if (frames_seen[2] != 0 || frames_seen[3] != 0)
+    check_status(8'h00, 8'h0f, 4'b1000, 4'b1101);
+    if (frames_seen[3] != 0 || frames_seen[1] != 0)
       fail("frames on an illegal or disabled port");
+
+    // Converters 4 and 7 fail the offset rule. Disabled and moved onto
+    // running ports, they are no members there and change nothing.
+    out_enable[3] = 1'b0;
+    ring_write(12'(OUT_PORT_BASE + 3), out_port_word(3));
+    in_cycles(100);
+    conv_enable[4] = 1'b0;
+    conv_enable[7] = 1'b0;
+    ring_write(12'(CONV_BASE + 4), conv_word(4));
+    ring_write(12'(CONV_BASE + 7), conv_word(7));
+    conv_out_port[4] = 2;
+    conv_out_port[7] = 0;
+    ring_write(12'(CONV_BASE + 4), conv_word(4));
+    ring_write(12'(CONV_BASE + 7), conv_word(7));
+    for (int q = 0; q < 4; q++)
+      frames_before[q] = frames_seen[q];
+    in_cycles(300);
+    check_status(8'h00, 8'h0f, 4'b0000, 4'b0101);
+    if (frames_seen[0] - frames_before[0] < 100 || frames_seen[2] - frames_before[2] < 100)
+      fail("running ports stalled after a disabled converter joined them");
     drain(8'b0000_1111);
   endtask
 
@@ -966,30 +1258,72 @@ module euanthe_xbar_tb;
     end
   endtask
 
-  task automatic run_capture();
+  // Egress phase of port q from its slot valids and frame start, -1 if idle
+  function automatic int capture_phase(int q);
+    case ({out_frame_start[q], out_valid[8 * q +: 8]})
+      9'h1ff:  return 0;
+      9'h03f:  return 1;
+      9'h0fc:  return 2;
+      9'h00f:  return 3;
+      default: return -1;
+    endcase
+  endfunction
+
+  // In RTL both fast domains run on scan_clk during shift, at one rate, so
+  // every port settles to frames back to back. The phase shown after the
+  // capture must then lie exactly the egress pulse count ahead.
+  task automatic capture_round(int pulses);
     logic [511:0] data_held;
     logic [31:0]  valid_held;
     logic [3:0]   start_held;
-    setup_standard(4, 4);
-    start_feed();
-    bring_up(8'hff, 4'b0000);
-    in_cycles(200);
+    int           last   [4];
+    int           steady [4];
+    int           edges;
+    bit           ready;
 
     // shift
-    @(negedge out_clk);
-    out_check = 1'b0;
-    test_pulses = 2'b10;
-    test_mode = 1'b1;
-    #20;
+    test_pulses = (pulses == 2) ? 2'b11 : 2'b00;
+    #5;
     scan_en = 1'b1;
     #5;
-    shift_cycles(8);
+    for (int q = 0; q < 4; q++) begin
+      last[q]   = -1;
+      steady[q] = 0;
+    end
+    edges = 0;
+    ready = 1'b0;
+    while (!ready && edges < 400) begin
+      #(SCAN_PERIOD / 2.0) scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      ready = 1'b1;
+      for (int q = 0; q < 4; q++) begin
+        int phase;
+        phase = capture_phase(q);
+        if (phase >= 0 && last[q] >= 0 && phase == (last[q] + 1) % 4)
+          steady[q]++;
+        else
+          steady[q] = 0;
+        last[q] = phase;
+        if (steady[q] < 12)
+          ready = 1'b0;
+      end
+      scan_clk = 1'b0;
+      edges++;
+    end
+    if (!ready)
+      fail($sformatf("egress frames not back to back after %0d shift cycles", edges));
     #5;
 
-    // capture: after its pulses the egress tree stays stopped
+    // capture
     scan_en = 1'b0;
     #12;
-    @(negedge out_clk);
+    out_cycles(20);
+    for (int q = 0; q < 4; q++)
+      if (capture_phase(q) != (last[q] + pulses) % 4)
+        fail($sformatf("egress port %0d at phase %0d after %0d capture pulses from phase %0d", q,
+                       capture_phase(q), pulses, last[q]));
+
+    // after its pulses the egress tree stays stopped
     data_held  = out_data;
     valid_held = out_valid;
     start_held = out_frame_start;
@@ -1000,6 +1334,49 @@ module euanthe_xbar_tb;
         break;
       end
     end
+  endtask
+
+  task automatic run_capture();
+    // Three samples of each converter per ingress cycle, twelve per
+    // four-cycle egress frame whose rows show distinct slot valids
+    setup_pairs(4, 4, '{2, 4, 6, 0}, '{3, 5, 7, 1});
+    for (int p = 0; p < 4; p++) begin
+      in_map[p][0] = '0;
+      for (int s = 0; s < 6; s++)
+        in_map[p][0][4 * s +: 4] = {1'b1, 3'((s < 3) ? 2 * p : 2 * p + 1)};
+    end
+    for (int q = 0; q < 4; q++) begin
+      int first;
+      int second;
+      first  = (2 * q + 2) % 8;
+      second = first + 1;
+      for (int row = 0; row < 32; row++)
+        out_map[q][row] = '0;
+      for (int s = 0; s < 8; s++)
+        out_map[q][0][4 * s +: 4] = {1'b1, 3'((s < 4) ? first : second)};
+      for (int s = 0; s < 6; s++)
+        out_map[q][1][4 * s +: 4] = {1'b1, 3'((s < 3) ? first : second)};
+      for (int s = 2; s < 8; s++)
+        out_map[q][2][4 * s +: 4] = {1'b1, 3'((s < 5) ? first : second)};
+      for (int s = 0; s < 4; s++)
+        out_map[q][3][4 * s +: 4] = {1'b1, 3'((s < 2) ? first : second)};
+      out_length[q] = 4;
+    end
+    start_feed();
+    bring_up(8'hff, 4'b0000);
+    in_cycles(200);
+
+    // Open row gates would load every map row from the idle ring input on
+    // each ring_clk edge of the shift, so ring_clk is held low meanwhile
+    @(negedge ring_clk);
+    ring_hold = 1'b1;
+    @(negedge out_clk);
+    out_check = 1'b0;
+    test_mode = 1'b1;
+    #20;
+    capture_round(1);
+    capture_round(2);
+    ring_hold = 1'b0;
 
     // shift out, back to functional mode
     scan_en = 1'b1;
@@ -1056,6 +1433,7 @@ module euanthe_xbar_tb;
       delivered[c]        = 0;
       delivered_window[c] = 0;
       first_sequence[c]   = -1;
+      restart_sequence[c] = 0;
       window_low[c]       = 0;
       window_high[c]      = 0;
       conv_enable[c]      = 1'b0;
@@ -1114,10 +1492,22 @@ module euanthe_xbar_tb;
 
     case (test_name)
       "workload":    run_workload();
-      "egress_s16":  run_format(4, 16);
-      "egress_s32":  run_format(4, 32);
-      "ingress_s32": run_format(32, 4);
-      "ingress_s17": run_format(17, 4);
+      "egress_s16": begin
+        setup_pairs(4, 16, '{0, 1, 2, 3}, '{5, 6, 7, 4});
+        run_format();
+      end
+      "egress_s32": begin
+        setup_pairs(4, 32, '{6, 7, 4, 5}, '{2, 3, 0, 1});
+        run_format();
+      end
+      "ingress_s32": begin
+        setup_rotated(32, 0);
+        run_format();
+      end
+      "ingress_s17": begin
+        setup_rotated(17, 1);
+        run_format();
+      end
       "reset_in":    run_reset_in();
       "reset_out":   run_reset_out();
       "reset_ring":  run_reset_ring();
