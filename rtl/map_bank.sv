@@ -36,11 +36,14 @@ module map_bank (
       .gated_clk   (row_clk)
     );
 
+    // The row holds the complement of the map, because the kit's flops
+    // have an inverted output alone. The map then leaves the flops without
+    // an inverter on each of the 4,096 bits.
     always_ff @(posedge row_clk) begin
-      row_value <= write_data;
+      row_value <= ~write_data;
     end
 
-    assign row_values[row] = row_value;
+    assign row_values[row] = ~row_value;
   end
 
   assign rows = row_values;
