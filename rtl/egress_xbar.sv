@@ -26,7 +26,6 @@ module egress_xbar #(
   // ----------------------------------------------------------------------
   logic [191:0] select_e1;
   logic [191:0] select_e2;
-  logic [191:0] select_e3;
   logic [31:0]  valid_e1;
   logic [31:0]  valid_e2;
   logic [31:0]  valid_e3;
@@ -37,7 +36,20 @@ module egress_xbar #(
   always_ff @(posedge clk) begin
     select_e1 <= lane_sel;
     select_e2 <= select_e1;
-    select_e3 <= select_e2;
+  end
+
+  // Select predecode (E3)
+  // Each slot's select is registered as two one-hot halves beside its mux,
+  // the converter (zero for an invalid slot) and the lane within it, so the
+  // mux needs no decode after the register.
+  logic [7:0] converter_hot_e3 [SLOT_COUNT];
+  logic [7:0] lane_hot_e3      [SLOT_COUNT];
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < SLOT_COUNT; g++) begin
+      converter_hot_e3[g] <= valid_e2[g] ? 8'd1 << select_e2[6*g+3 +: 3] : 8'd0;
+      lane_hot_e3[g] <= 8'd1 << select_e2[6*g +: 3];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -82,7 +94,7 @@ module egress_xbar #(
   always_comb begin
     for (int g = 0; g < SLOT_COUNT; g++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        hit[g][lane] = valid_e3[g] & (select_e3[6*g +: 6] == 6'(lane));
+        hit[g][lane] = converter_hot_e3[g][lane / 8] & lane_hot_e3[g][lane % 8];
       end
       for (int i = 0; i < 16; i++) begin
         slot_word[g][i] = |(hit[g] & transport[i]);
