@@ -55,7 +55,6 @@ export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY         = 0.60
-export HOLD_SLACK_MARGIN     = 20
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -65,6 +64,18 @@ export HOLD_SLACK_MARGIN     = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(PROJECT_DIR)/flow/cts.tcl
 export LAYOUT_SDC            = $(SDC_FILE)
+# Register spread of each fast tree. The SRAM lead of one buffer stage
+# comes on top, within the 60 ps skew limit.
+export CLOCK_MAX_SKEW        = 30
+# Slew aim at the slow corner. The stock aim of 33 ps gave every 32-flop
+# map row of the ring a tree of six buffers and crowded global routing.
+# Sign-off holds clock pins to 60 ps at the typical corner.
+export CLOCK_MAX_SLEW        = 50
+export SRAM_CLOCK_BUFFER     = BUFx16f_ASAP7_75t_L
+# Nine in ten hold repairs are scan links between neighbouring flops on
+# one leaf. A margin of 20 ps padded them with over 10,000 delay cells,
+# which crowded global routing.
+export HOLD_SLACK_MARGIN     = 5
 
 # ----------------------------------------------------------------------
 # Global route
@@ -72,3 +83,16 @@ export LAYOUT_SDC            = $(SDC_FILE)
 # Set here and not in FASTROUTE_TCL, so that routability-driven
 # placement keeps the stock reserve and does not swell cells.
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/route_layers.tcl
+export GLOBAL_ROUTE_ARGS     = -allow_congestion -congestion_iterations 50 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# ----------------------------------------------------------------------
+# Detailed route, fill and final views
+# ----------------------------------------------------------------------
+# Signals stay on M2 to M7, M1 is reached for pin access only.
+export ROUTE_TIME_LIMIT      = 3600
+export DETAILED_ROUTE_ARGS   = -bottom_routing_layer M2 -top_routing_layer M7 \
+                               -droute_time_limit $(ROUTE_TIME_LIMIT) \
+                               -drc_report_iter_step 5 -verbose 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export SKIP_REPORT_METRICS   = 1

@@ -19,7 +19,6 @@ UTILIZATION      = 0.56    # cells and macros over the core less the keep-out
 ASPECT           = 1.2     # width over height
 KEEPOUT_WIDTH    = 1 / 5   # share of the outline width, at the northeast corner
 KEEPOUT_HEIGHT   = 1 / 4   # share of the outline height
-INGRESS_SHARE    = 0.30    # ingress band west of the SRAM block
 CHANNEL          = 16.2    # um, each SRAM channel (at least 14)
 ROW_GAP          = 4.32    # um between macro rows (16 rows, 90 M4 tracks)
 MARGIN           = 2.16    # um, die edge to core on every side
@@ -33,6 +32,11 @@ COLUMNS          = 4
 SCAN_TWIN        = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2",
                     "DFFHQNx3": "SDFHx3", "DFFHQx4": "SDFHx4"}
 NO_SCAN          = ("u_in_clock.", "u_out_clock.")
+BANDS            = {"ingress": ("u_ingress.", "u_ring.u_in_maps."),
+                    "egress":  ("u_egress.", "u_scheduler.", "u_ring.u_out_maps."),
+                    "channels": ("g_bank[",)}
+OUTPUT_PINS      = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
+MACRO_OUTPUT     = "rdata_out"
 
 
 def snap(value, grid):
@@ -58,13 +62,78 @@ def read_lef_sizes(paths):
 
 
 def read_instances(path):
+    """Yield master, name and the nets on its input and output pins."""
     instance = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
+    connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
     keywords = {"module", "input", "output", "inout", "wire", "assign", "reg"}
+    current = None
     with open(path) as netlist:
         for line in netlist:
-            found = instance.match(line)
-            if found and found.group(1) not in keywords:
-                yield found.group(1), found.group(2).lstrip("\\")
+            if current is None:
+                found = instance.match(line)
+                if found and found.group(1) not in keywords:
+                    current = (found.group(1), found.group(2).lstrip("\\"), [], [])
+                    line = line[found.end():]
+                else:
+                    continue
+            for pin, net in connection.findall(line):
+                net = net.strip()
+                if pin in OUTPUT_PINS or pin.startswith(MACRO_OUTPUT):
+                    current[3].append(net)
+                else:
+                    current[2].append(net)
+            if ");" in line:
+                yield current
+                current = None
+
+
+def band_of(name):
+    for band, prefixes in BANDS.items():
+        if name.startswith(prefixes):
+            return band
+    return None
+
+
+def assign_bands(instances):
+    """Give each unnamed cell the band of the cells that it drives.
+
+    Synthesis names registers and kept modules only, so the logic in
+    between is counted with the registers that capture its result, and
+    where it captures into nothing named, with the cells that drive it.
+    """
+    loads = {}
+    drivers = {}
+    for index, (master, name, inputs, outputs) in enumerate(instances):
+        for net in inputs:
+            loads.setdefault(net, []).append(index)
+        for net in outputs:
+            drivers[net] = index
+    band = [band_of(name) for master, name, inputs, outputs in instances]
+    unnamed = [name.startswith("_") for master, name, inputs, outputs in instances]
+
+    def vote(index, forward):
+        _, _, inputs, outputs = instances[index]
+        tally = {}
+        if forward:
+            neighbours = (load for net in outputs for load in loads.get(net, []))
+        else:
+            neighbours = (drivers[net] for net in inputs if net in drivers)
+        for other in neighbours:
+            if band[other] is not None:
+                tally[band[other]] = tally.get(band[other], 0) + 1
+        return max(tally, key=tally.get) if tally else None
+
+    for forward in (True, False):
+        changed = True
+        while changed:
+            changed = False
+            for index in range(len(instances)):
+                if band[index] is None and unnamed[index]:
+                    found = vote(index, forward)
+                    if found is not None:
+                        band[index] = found
+                        changed = True
+    return band
 
 
 def main():
@@ -83,7 +152,10 @@ def main():
     cells = 0
     flops = 0
     missing = set()
-    for master, name in read_instances(netlist):
+    instances = list(read_instances(netlist))
+    bands = assign_bands(instances)
+    band_area = {}
+    for (master, name, inputs, outputs), band in zip(instances, bands):
         if master not in sizes:
             missing.add(master)
             continue
@@ -97,6 +169,7 @@ def main():
             flops += 1
         width, height = sizes[counted]
         cell_area += width * height
+        band_area[band] = band_area.get(band, 0.0) + width * height
         cells += 1
     if missing:
         sys.exit("floorplan.py: no LEF size for " + " ".join(sorted(missing)))
@@ -137,7 +210,20 @@ def main():
     rows = MACROS // COLUMNS
     block_width = COLUMNS * macro_width + 2 * CHANNEL
     block_height = rows * macro_height + (rows - 1) * ROW_GAP
-    block_x = core[0] + snap(INGRESS_SHARE * core_width, SITE_WIDTH)
+
+    # Both bands end at the same density: the ingress band gets the share
+    # of the core width beside the block that its units' area has of both
+    # bands' area, with the keep-out taken from the egress band.
+    ingress_area = band_area.get("ingress", 0.0)
+    egress_area = band_area.get("egress", 0.0)
+    beside_block = core_width - block_width
+    band_free = beside_block * core_height - keepout_in_core
+    ingress_width = snap(ingress_area * band_free
+                         / (core_height * (ingress_area + egress_area)), SITE_WIDTH)
+    egress_width = beside_block - ingress_width
+    ingress_free = ingress_width * core_height
+    egress_free = egress_width * core_height - keepout_in_core
+    block_x = core[0] + ingress_width
     block_y = snap_down(core[1] + (core_height - block_height) / 2,
                         MACRO_GRID_Y)
     column_x = [block_x,
@@ -149,6 +235,7 @@ def main():
              for r in range(rows)]
     channel_a = (column_x[0] + macro_width, column_x[1])
     channel_b = (column_x[2] + macro_width, column_x[3])
+    channel_area = 2 * CHANNEL * block_height
     if block_height > core_height or column_x[3] + macro_width > keepout[0]:
         sys.exit("floorplan.py: the SRAM block does not fit the core")
 
@@ -176,6 +263,23 @@ def main():
         f"({channel_a[1] - channel_a[0]:.2f} um)",
         f"channel B      {channel_b[0]:.3f}..{channel_b[1]:.3f}  "
         f"({channel_b[1] - channel_b[0]:.2f} um)",
+    ]
+    report += [
+        f"ingress units  {ingress_area:10.1f} um2  "
+        + " ".join(BANDS["ingress"]),
+        f"egress units   {egress_area:10.1f} um2  "
+        + " ".join(BANDS["egress"]),
+        f"channel units  {band_area.get('channels', 0.0):10.1f} um2  "
+        f"(bank registers, {channel_area:.1f} um2 of channel rows)",
+        f"other          {band_area.get(None, 0.0):10.1f} um2  "
+        "(ring ports, clocks, resets)",
+        f"ingress width  {ingress_width:10.3f} um  = ingress x ({beside_block:.3f}"
+        f" x {core_height:.2f} - {keepout_in_core:.1f} keep-out)"
+        f" / (ingress + egress) / {core_height:.2f}",
+        f"egress width   {egress_width:10.3f} um  "
+        f"({egress_free:.1f} um2 free less the keep-out)",
+        f"band density   ingress {100 * ingress_area / ingress_free:.1f} %  "
+        f"egress {100 * egress_area / egress_free:.1f} %",
     ]
     print("\n".join(report))
 

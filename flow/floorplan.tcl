@@ -150,35 +150,60 @@ puts "Tap check: every row within 30 um of a tap"
 # ----------------------------------------------------------------------
 # Ingress on the west edge, egress on the east edge below the keep-out,
 # ring and test ports on the south edge. The three clocks are fixed.
-set ingress {}
-set egress  {}
-set ring    {}
-set test    {}
-foreach term [$block getBTerms] {
-  set name [$term getName]
-  switch -glob -- $name {
-    in_*    { lappend ingress $name }
-    out_*   { lappend egress  $name }
-    ring_*  { lappend ring    $name }
-    default { lappend test    $name }
-  }
-}
-foreach clock {in_clk out_clk scan_clk} {
-  foreach group {ingress egress test} {
-    set $group [lsearch -all -inline -not -exact [set $group] $clock]
-  }
-}
-
 set core      [$block getCoreArea]
 set core_y0   [ord::dbu_to_microns [$core yMin]]
+set core_y1   [ord::dbu_to_microns [$core yMax]]
 set below     [expr { $keep_y0 - 1.0 }]
 place_pin -pin_name in_clk   -layer M4 -location [list 0 [expr { $die_y / 2 }]] -force_to_die_boundary
 place_pin -pin_name out_clk  -layer M4 -location [list $die_x $below] -force_to_die_boundary
 place_pin -pin_name scan_clk -layer M5 -location [list [expr { $die_x / 2 }] 0] -force_to_die_boundary
 
+# Data pins in slot order, port p in quarter p + 1 of its edge from the
+# south, so that each slot's registers and mux sit beside their pins.
+# They are fixed here, because the pin placer gathers them where the
+# placer first put their registers.
+proc place_port_pins { names x y0 y1 } {
+  set pitch [expr { ($y1 - $y0) / [llength $names] }]
+  set y [expr { $y0 + $pitch / 2 }]
+  foreach name $names {
+    place_pin -pin_name $name -layer M4 -location [list $x $y] -force_to_die_boundary
+    set y [expr { $y + $pitch }]
+  }
+}
+
+set ingress_order {}
+set egress_order  {}
+for { set port 0 } { $port < 4 } { incr port } {
+  lappend ingress_order "in_frame_start\[$port\]" "in_emb_start\[$port\]" "in_valid\[$port\]"
+  lappend egress_order "out_frame_start\[$port\]"
+  for { set slot 0 } { $slot < 8 } { incr slot } {
+    lappend egress_order "out_valid\[[expr { 8 * $port + $slot }]\]"
+    for { set bit 0 } { $bit < 16 } { incr bit } {
+      set index [expr { 128 * $port + 16 * $slot + $bit }]
+      lappend ingress_order "in_data\[$index\]"
+      lappend egress_order  "out_data\[$index\]"
+    }
+  }
+}
+place_port_pins $ingress_order 0 $core_y0 $core_y1
+place_port_pins $egress_order $die_x $core_y0 [expr { $below - 1.0 }]
+
+set ring {}
+set test {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  switch -glob -- $name {
+    in_*    -
+    out_*   { }
+    ring_*  { lappend ring $name }
+    default { lappend test $name }
+  }
+}
+set test [lsearch -all -inline -not -exact $test scan_clk]
+
 set ring_end   [expr { 0.45 * $die_x }]
 set test_start [expr { 0.55 * $die_x }]
-set_io_pin_constraint -pin_names $ingress -region left:*
-set_io_pin_constraint -pin_names $egress  -region right:$core_y0-[expr { $below - 1.0 }]
-set_io_pin_constraint -pin_names $ring    -region bottom:$core_y0-$ring_end
-set_io_pin_constraint -pin_names $test    -region bottom:$test_start-[expr { $die_x - $core_y0 }]
+set_io_pin_constraint -pin_names in_rst_n  -region left:*
+set_io_pin_constraint -pin_names out_rst_n -region right:$core_y0-[expr { $below - 1.0 }]
+set_io_pin_constraint -pin_names $ring     -region bottom:$core_y0-$ring_end
+set_io_pin_constraint -pin_names $test     -region bottom:$test_start-[expr { $die_x - $core_y0 }]

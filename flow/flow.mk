@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # flow.mk
-# Layout stages from netlist to global route
+# Layout stages from netlist to final views
 # ----------------------------------------------------------------------
 
 ifndef ROUTER_EXE
@@ -11,6 +11,9 @@ LAYOUT_DIR      ?= build/layout
 LAYOUT_FLOW     ?= flow
 LAYOUT_THREADS  ?= 8
 LAYOUT_RESULTS  := $(LAYOUT_DIR)/results/asap7/euanthe_xbar/base
+LAYOUT_LOGS     := $(LAYOUT_DIR)/logs/asap7/euanthe_xbar/base
+LAYOUT_FINAL    := $(LAYOUT_DIR)/final
+ROUTE_OVERFLOW_LIMIT ?= 100
 LAYOUT_NETLIST  ?= build/synth/euanthe_xbar.v
 LAYOUT_SDC_FILE ?= flow/flow.sdc
 LAYOUT_CONFIG   := $(LAYOUT_FLOW)/config.mk
@@ -23,14 +26,20 @@ LAYOUT_MAKE      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                      SDC_FILE=$(abspath $(LAYOUT_SDC_FILE)) \
                      WORK_HOME=$(abspath $(LAYOUT_DIR)) \
                      OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(LAYOUT_THREADS)
+LAYOUT_RUN       = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW)/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 LAYOUT_DEF       = LAYOUT_ODB=$(abspath $<) LAYOUT_DEF=$(abspath $@) \
                      $(ROUTER_EXE) -threads $(LAYOUT_THREADS) -exit $(LAYOUT_FLOW)/write_def.tcl
 
-.PHONY: floorplan place groute
+.PHONY: floorplan place groute cts grt route final handoff
 
 floorplan: $(LAYOUT_DIR)/euanthe_xbar.floorplan.def
 place: $(LAYOUT_DIR)/euanthe_xbar.floorplan.def $(LAYOUT_DIR)/euanthe_xbar.placed.def
 groute: $(LAYOUT_RESULTS)/3_6_groute.odb
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+route: $(LAYOUT_RESULTS)/5_route.odb
+final: $(addprefix $(LAYOUT_FINAL)/euanthe_xbar, .def .gds .v)
+handoff: final $(LAYOUT_FINAL)/handoff.done
 
 # ----------------------------------------------------------------------
 # Outline
@@ -87,3 +96,88 @@ $(LAYOUT_DIR)/layout_groute.png: $(LAYOUT_DIR)/euanthe_xbar.placed.def $(LAYOUT_
                                  $(LAYOUT_FLOW)/picture.py
 	python3 $(LAYOUT_FLOW)/picture.py $< $@ \
 	  $(LAYOUT_DIR)/reports/asap7/euanthe_xbar/base/3_6_groute_congestion.rpt
+
+# ----------------------------------------------------------------------
+# Clock trees, SRAM clock pins, repair on the built trees
+# ----------------------------------------------------------------------
+# The run target pipes its log, so each stage proves itself by the
+# database that it writes.
+$(LAYOUT_RESULTS)/4_1_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_CONFIG) \
+                               $(addprefix $(LAYOUT_FLOW)/, clock_tree.tcl cts.tcl)
+	rm -f $@
+	$(call LAYOUT_RUN,clock_tree,4_1_cts)
+	test -f $@
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/4_1_cts.odb
+	cp $< $@
+
+# ----------------------------------------------------------------------
+# Global route with repair on its parasitics
+# ----------------------------------------------------------------------
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_FLOW)/route_layers.tcl
+	$(LAYOUT_MAKE) do-5_1_grt
+	test -f $@
+
+# ----------------------------------------------------------------------
+# Detailed route on M2 to M7 with antenna repair
+# ----------------------------------------------------------------------
+# Detailed routing starts only where the last global route, after the
+# repairs, left less overflow than the limit.
+$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	@overflow=$$(sed -n 's/.*exceed the adjusted capacity by \([0-9]*\) tracks.*/\1/p' $(LAYOUT_LOGS)/5_1_grt.log | tail -1); \
+	echo "global route overflow $${overflow:-0} tracks, limit $(ROUTE_OVERFLOW_LIMIT)"; \
+	test $${overflow:-0} -le $(ROUTE_OVERFLOW_LIMIT)
+	$(LAYOUT_MAKE) do-5_2_route
+	test -f $@
+
+# ----------------------------------------------------------------------
+# Filler and decap cells
+# ----------------------------------------------------------------------
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_2_route.odb
+	$(LAYOUT_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+	test -f $@
+
+# ----------------------------------------------------------------------
+# Final database, DEF, netlist, parasitics and merged GDS
+# ----------------------------------------------------------------------
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_FLOW)/final.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(call LAYOUT_RUN,final,6_report)
+	test -f $(LAYOUT_RESULTS)/6_final.spef
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb
+	$(LAYOUT_MAKE) do-gds
+	test -f $@
+
+$(LAYOUT_FINAL)/euanthe_xbar.def $(LAYOUT_FINAL)/euanthe_xbar.v: $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(LAYOUT_FINAL)
+	cp $(LAYOUT_RESULTS)/6_final$(suffix $@) $@
+
+$(LAYOUT_FINAL)/euanthe_xbar.gds: $(LAYOUT_RESULTS)/6_final.gds
+	mkdir -p $(LAYOUT_FINAL)
+	cp $< $@
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+# One session a corner and mode, so that no view mixes the libraries of
+# two corners.
+LAYOUT_MODES   ?= func shift capture
+LAYOUT_CORNERS ?= slow fast
+
+$(LAYOUT_FINAL)/handoff.done: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FLOW)/handoff.tcl $(wildcard constraints/*.sdc)
+	mkdir -p $(LAYOUT_FINAL)
+	rm -f $(LAYOUT_FINAL)/timing_*.txt
+	set -e; for corner in $(LAYOUT_CORNERS); do for mode in $(LAYOUT_MODES); do \
+	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(LAYOUT_FINAL)) HANDOFF_SDC=$(abspath constraints/$$mode.sdc) \
+	    $(call LAYOUT_RUN,handoff,6_handoff_$${corner}_$${mode}) CORNERS=$$corner; \
+	  test -f $(LAYOUT_FINAL)/timing_$${corner}_$${mode}.txt; \
+	done; done
+	touch $@
+
+# ----------------------------------------------------------------------
+# Picture of the routed layout
+# ----------------------------------------------------------------------
+$(LAYOUT_DIR)/layout_routed.png: $(LAYOUT_FINAL)/euanthe_xbar.def $(LAYOUT_FLOW)/picture.py
+	python3 $(LAYOUT_FLOW)/picture.py $< $@

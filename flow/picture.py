@@ -23,39 +23,65 @@ KEEPOUT    = (90, 40, 60)
 OVERFLOW   = (255, 255, 255)
 MACROS     = {"fakeregfile_128x64": (8.36, 33.6)}
 
-# The first pattern that matches names the unit. Map rows are told
-# apart by row, given as g_map[row] of the ring or of one of its two map
-# halves, or as a flat bit index.
+# The first pattern that matches names the unit. Unnamed cells (the
+# logic between registers, and port and repair buffers) take the unit of
+# most of the cells that they drive, or else of the cells that drive them.
 UNITS = [
-    ("map_ingress", (60, 200, 255)),
-    ("map_egress",  (255, 140, 40)),
-    (r"u_ingress\.", (40, 110, 255)),
-    (r"g_bank\[",    (80, 230, 80)),
-    (r"u_scheduler\.", (255, 220, 40)),
-    (r"u_egress\.",  (240, 60, 60)),
-    (r"u_ring\.",    (200, 90, 230)),
+    (r"u_ring\.u_in_maps\.",  (60, 200, 255)),
+    (r"u_ring\.u_out_maps\.", (255, 140, 40)),
+    (r"u_ingress\.",          (40, 110, 255)),
+    (r"g_bank\[",             (80, 230, 80)),
+    (r"u_scheduler\.",        (255, 220, 40)),
+    (r"u_egress\.",           (240, 60, 60)),
+    (r"u_ring\.",             (200, 90, 230)),
 ]
 OTHER = (110, 110, 130)
+UNNAMED = ("_", "rebuffer", "load_slew", "input", "output")
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
+SKIPPED_PINS = {"SI", "SE", "CLK"}
+FANOUT_LIMIT = 64
 
 
-def unit_colour(name):
+def unit_of(name):
     plain = name.replace("\\", "")
-    row = None
-    found = re.match(r"u_ring\.g_map\[(\d+)\]\.", plain)
-    if found:
-        row = int(found.group(1))
-    found = re.match(r"u_ring\.map_rows\[(\d+)\]", plain)
-    if found:
-        row = int(found.group(1)) // 32
-    found = re.match(r"u_ring\.u_(in|out)_maps\.g_map\[(\d+)\]\.", plain)
-    if found:
-        row = int(found.group(2)) + (128 if found.group(1) == "out" else 0)
-    if row is not None:
-        return UNITS[0][1] if row < 128 else UNITS[1][1]
-    for pattern, colour in UNITS[2:]:
+    for index, (pattern, colour) in enumerate(UNITS):
         if re.match(pattern, plain):
-            return colour
-    return OTHER
+            return index
+    return None
+
+
+def assign_units(cells, nets):
+    names = [cell[0] for cell in cells]
+    position = {name: index for index, name in enumerate(names)}
+    unit = [unit_of(name) for name in names]
+    free = [found is None and name.startswith(UNNAMED) for name, found in zip(names, unit)]
+    drivers = [[] for _ in names]
+    loads = [[] for _ in names]
+    for connections in nets:
+        if len(connections) > FANOUT_LIMIT:
+            continue
+        sources = [position[c] for c, p in connections if p in OUTPUT_PINS and c in position]
+        sinks = [position[c] for c, p in connections
+                 if p not in OUTPUT_PINS and p not in SKIPPED_PINS and c in position]
+        for source in sources:
+            loads[source].extend(sinks)
+            for sink in sinks:
+                drivers[sink].append(source)
+    for neighbours in (loads, drivers):
+        changed = True
+        while changed:
+            changed = False
+            for index in range(len(names)):
+                if unit[index] is not None or not free[index]:
+                    continue
+                tally = {}
+                for other in neighbours[index]:
+                    if unit[other] is not None:
+                        tally[unit[other]] = tally.get(unit[other], 0) + 1
+                if tally:
+                    unit[index] = max(tally, key=tally.get)
+                    changed = True
+    return [OTHER if found is None else UNITS[found][1] for found in unit]
 
 
 def read_def(path):
@@ -80,13 +106,21 @@ def read_def(path):
                 box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
                 if box:
                     blockages.append([int(v) / units for v in box.groups()])
-    return die, cells, blockages
+    nets = []
+    found = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if found:
+        for item in found.group(1).split(";"):
+            if "USE CLOCK" in item:
+                continue
+            nets.append(re.findall(r"\( (\S+) (\S+) \)", item.split("+")[0]))
+    return die, cells, blockages, nets
 
 
 def main():
     if len(sys.argv) < 3:
         sys.exit(__doc__)
-    die, cells, blockages = read_def(sys.argv[1])
+    die, cells, blockages, nets = read_def(sys.argv[1])
+    colours = assign_units(cells, nets)
     width = int((die[2] - die[0]) * SCALE) + 1
     height = int((die[3] - die[1]) * SCALE) + 1
     pixels = [[BACKGROUND] * width for _ in range(height)]
@@ -99,14 +133,14 @@ def main():
 
     for box in blockages:
         fill(*box, KEEPOUT)
-    for name, master, x, y, orient in cells:
+    for (name, master, x, y, orient), colour in zip(cells, colours):
         if master in MACROS:
             fill(x, y, x + MACROS[master][0], y + MACROS[master][1], MACRO)
         elif not master.startswith("TAPCELL"):
             row = int(y * SCALE)
             column = int(x * SCALE)
             if 0 <= row < height and 0 <= column < width:
-                pixels[row][column] = unit_colour(name)
+                pixels[row][column] = colour
 
     if len(sys.argv) > 3:
         with open(sys.argv[3]) as handle:

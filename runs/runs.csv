@@ -1,3 +1,6 @@
 run,date,commit,stage,wns_in_ps,wns_out_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 place-01,2026-12-21,afd1792,detailed placement,-142.4,-161.9,-34775,-4.8,12078,,19594.1,109733
 place-02,2026-12-21,d3ba1b1,global route,-112.4,-112.7,-21450,-2.4,77,,19172.2,93570
+place-03,2026-12-21,485630b,global route,11.1,-368.1,-100779,-6.9,18417,,19435.0,100550
+route-01,2026-12-21,e487748,final (detailed route),-6.1,-82.6,-88.7,-5.6,4428,1580,20304.0,96055
+place-04,2026-12-21,3a6e8d4,global route,9.2,-200.7,-32682,-3.7,276,,19048.0,92446

@@ -221,6 +221,19 @@ def main():
         if location is None or abs(location[0] - target[0]) + abs(location[1] - target[1]) > 5:
             misses.append(f"{name} is not at its planned place")
 
+    # Data pins run in slot order from the south end of their edge, so
+    # that bit k of a data port lies above bit k - 1.
+    for port in ("in_data", "out_data"):
+        heights = {}
+        for name, (net, location) in placed["pins"].items():
+            found = re.fullmatch(rf"{port}\\?\[(\d+)\\?\]", name)
+            if found and location is not None:
+                heights[int(found.group(1))] = location[1]
+        order = [heights[index] for index in sorted(heights)]
+        turns = sum(1 for low, high in zip(order, order[1:]) if high <= low)
+        if turns:
+            misses.append(f"{port} pins out of slot order ({turns} of {len(order)})")
+
     # ------------------------------------------------------------------
     # Macros
     # ------------------------------------------------------------------

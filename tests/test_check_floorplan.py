@@ -26,6 +26,7 @@ def test_bad_layout_fails():
     for miss in ("stray lies in the keep-out",
                  "SRAM u_ram orientation W is not MY or R0",
                  "pin in_clk at 100.00 40.00 is on the wrong side",
+                 "out_data pins out of slot order (1 of 2)",
                  "MAX_ROUTING_LAYER = M9 is outside M1..M7",
                  "1 SRAMs placed, 16 planned",
                  "chain 0 ends"):

@@ -1,0 +1,258 @@
+# ----------------------------------------------------------------------
+# clock_tree.tcl
+# Clock trees from the controllers, SRAM clock pins
+# ----------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------
+# Tree roots
+# ----------------------------------------------------------------------
+# Each fast tree starts at its controller's clock mux, the one load of
+# the controller's clock gate.
+proc controller_output { controller } {
+  set gate_net [get_nets -of_objects [get_pins $controller.u_gate.u_icg/GCLK]]
+  set loads [get_pins -of_objects $gate_net -filter direction==input]
+  set muxes [lsort -unique [lmap pin $loads {get_full_name [get_cells -of_objects $pin]}]]
+  if { [llength $muxes] != 1 } {
+    error "$controller: clock gate drives [llength $muxes] cells, not one mux"
+  }
+  return [get_nets -of_objects [get_pins -of_objects [get_cells $muxes] -filter direction==output]]
+}
+
+set in_tree  [controller_output u_in_clock]
+set out_tree [controller_output u_out_clock]
+
+# The map rows of the register ring sit behind clock gates, and a net
+# behind a gate gets a tree only when it is listed.
+set ring_gates {}
+foreach pin [get_pins -of_objects [get_nets ring_clk] -filter direction==input] {
+  set cell [get_cells -of_objects $pin]
+  if { [string match ICG* [get_property $cell ref_name]] } {
+    lappend ring_gates [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]]
+  }
+}
+
+set tree_nets [concat [get_nets {in_clk out_clk scan_clk ring_clk}] $in_tree $out_tree $ring_gates]
+puts "Clock tree roots: [get_full_name $in_tree] (in_clk), [get_full_name $out_tree] (out_clk),\
+  ring_clk with [llength $ring_gates] row gates"
+
+# ----------------------------------------------------------------------
+# Controllers to the middle of their trees
+# ----------------------------------------------------------------------
+# Placement leaves both controllers beside the scan_clk pin on the south
+# edge, so each fast tree would climb the whole die from there. Each
+# controller moves to the median of its registers, which shortens the
+# tree and puts the long wire on the port's side, where it is buffered
+# as one trunk. Legalizing below finds them free sites.
+proc median { values } {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr { [llength $sorted] / 2 }]]
+}
+
+foreach {controller tree} [list u_in_clock $in_tree u_out_clock $out_tree] {
+  set xs {}
+  set ys {}
+  foreach iterm [[$block findNet [get_full_name $tree]] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { $found } {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [median $xs]
+  set y [median $ys]
+  set members [get_cells $controller.*]
+  lappend members [get_cells -of_objects [get_pins -of_objects $tree -filter direction==output]]
+  foreach cell $members {
+    [$block findInst [get_full_name $cell]] setLocation $x $y
+  }
+  puts [format "Controller %s moved to (%.1f, %.1f) um" $controller \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------
+# SRAM clock pins off the trees
+# ----------------------------------------------------------------------
+# The macros are hung on the register trees after the build, so that
+# each clock pin leads the registers that drive the macro's inputs.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "fakeregfile_128x64" } {
+    continue
+  }
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    lappend sram_clocks [list $inst $pin [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# ----------------------------------------------------------------------
+# Wire model and routing rule
+# ----------------------------------------------------------------------
+# Clock wires are estimated on M5, not on the platform's mean over all
+# layers.
+set_wire_rc -clock -layer M5
+create_ndr -name clock_double -width *2 -spacing *2
+
+# ----------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                   BUFx16f_ASAP7_75t_L}
+unset_dont_use $clock_buffers
+
+clock_tree_synthesis \
+  -clk_nets       [lmap net $tree_nets {get_full_name $net}] \
+  -buf_list       $clock_buffers \
+  -root_buf       BUFx16f_ASAP7_75t_L \
+  -max_skew       $::env(CLOCK_MAX_SKEW) \
+  -max_slew       $::env(CLOCK_MAX_SLEW) \
+  -apply_ndr      none \
+  -no_inverters \
+  -no_gate_clones
+
+set_dont_use $clock_buffers
+
+# ----------------------------------------------------------------------
+# Tree nets
+# ----------------------------------------------------------------------
+# A walk down from every root through the tree buffers splits the nets
+# into trunks, which drive tree buffers alone, and leaves.
+proc is_tree_buffer { inst } {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc walk_tree { root } {
+  set trunks {}
+  set leaves {}
+  set pending [list $root]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getIoType] ne "INPUT" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [is_tree_buffer $inst] } {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        set leaf 1
+      }
+    }
+    if { $leaf } {
+      lappend leaves $net
+    } else {
+      lappend trunks $net
+    }
+  }
+  return [list $trunks $leaves]
+}
+
+set trunks {}
+foreach net $tree_nets {
+  lassign [walk_tree [$block findNet [get_full_name $net]]] tree_trunks tree_leaves
+  set trunks [concat $trunks $tree_trunks]
+  set leaves([get_full_name $net]) $tree_leaves
+}
+
+# ----------------------------------------------------------------------
+# SRAM clock pins onto the register trees
+# ----------------------------------------------------------------------
+# Each pin gets a clock buffer of its own beside it, fed from the net
+# two stages above the nearest leaf buffer of its tree. The pin then
+# leads the registers of that leaf by one stage (about 20 ps), and their
+# load stays as the tree builder left it. Delay cells from hold repair
+# cover the rest of the macro's 50 ps.
+proc upstream { net } {
+  set driver [[$net getFirstOutput] getInst]
+  if { ![is_tree_buffer $driver] } {
+    return $net
+  }
+  return [[$driver findITerm A] getNet]
+}
+
+proc distance { inst macro pin } {
+  lassign [[$macro findITerm $pin] getAvgXY] found pin_x pin_y
+  lassign [$inst getLocation] x y
+  return [ord::dbu_to_microns [expr { abs($x - $pin_x) + abs($y - $pin_y) }]]
+}
+
+set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set index 0
+foreach entry $sram_clocks {
+  lassign $entry inst pin root
+  set nearest ""
+  set best 1e9
+  foreach net $leaves([$root getName]) {
+    set driver [[$net getFirstOutput] getInst]
+    if { ![is_tree_buffer $driver] } {
+      continue
+    }
+    set reach [distance $driver $inst $pin]
+    if { $reach < $best } {
+      set best $reach
+      set nearest $net
+    }
+  }
+  set feed $root
+  if { $nearest ne "" } {
+    set feed [upstream [upstream $nearest]]
+  }
+
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm $pin] connect $net
+  lassign [[$inst findITerm $pin] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+
+  puts [format "SRAM %-40s %s fed from %-30s nearest leaf buffer %5.1f um away" \
+    [$inst getName] $pin [$feed getName] $best]
+}
+global_connect
+
+# ----------------------------------------------------------------------
+# Routing rule on the trunks
+# ----------------------------------------------------------------------
+# Nets that reach register or macro pins keep the default rule, so that
+# pin access in the rows stays as placed.
+set ruled 0
+foreach net $trunks {
+  if { [$net getBTerms] eq "" } {
+    assign_ndr -ndr clock_double -net [$net getName]
+    incr ruled
+  }
+}
+puts "Double-width rule on $ruled tree nets"
+
+# ----------------------------------------------------------------------
+# Legalize and repair
+# ----------------------------------------------------------------------
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_latency -digits 1
+
+source_step_tcl POST CTS
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
