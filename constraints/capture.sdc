@@ -27,6 +27,16 @@ source [file join [file dirname [info script]] euanthe_xbar.sdc]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {in_rst_n out_rst_n ring_rst_n}]
 
 # ----------------------------------------------------------------------
+# Scan ports outside shift
+# ----------------------------------------------------------------------
+# The chains shift only in shift mode. Outside it the tester holds
+# scan_in and ignores scan_out, so half a scan period bounds both
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 5000 -ignore_clock_latency -to   [get_ports scan_out*]
+set_false_path -hold                     -from [get_ports scan_in*]
+set_false_path -hold                     -to   [get_ports scan_out*]
+
+# ----------------------------------------------------------------------
 # Ingress ports
 # ----------------------------------------------------------------------
 set ingress_inputs [get_ports {in_data* in_valid* in_frame_start* in_emb_start*}]

@@ -78,7 +78,11 @@ reset alone for the wrapped-pointer case of S1 and for an egress reset held
 1 us longer than the ingress reset, and they show that the faulty variants
 of S1 and S3 and an unflagged S4 map are caught.
 
-The bench runs named above are provided by the testbench and have not been
-run against this revision. The capture simulation of the final netlist
-(R5), the clock report (R8) and the sign-off ir check (R11) are not yet
-run. S4 stays open, with illegal maps flagged.
+Every bench run named above passes on the RTL, in the sign-off command's
+bench check, and the mutant check catches 30 of 30 mutants and 20 of 20 in
+control logic (runs/bench-01.rst). The read-to-port assertion
+of R2 holds in every run. The capture simulation of the final netlist (R5),
+the clock report on a routed tree (R8) and the sign-off ir check (R11) have
+run only on a first routed layout of an older netlist, which misses the
+skew and insertion limits (runs/route-01.rst), so R8 is open. S4 stays
+open, with such maps flagged illegal.

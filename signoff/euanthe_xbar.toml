@@ -67,6 +67,19 @@ output_ns = [0.0, 5.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
+# Outside shift the scan ports are held by the tester and bounded by a
+# maximum delay alone, with the scan ports' driver and load.
+[[timing.port]]
+name   = "scan_in*"
+modes  = ["func", "capture"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name    = "scan_out*"
+modes   = ["func", "capture"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # ----------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------
