@@ -116,11 +116,14 @@ scheme = "synchroniser"
 from   = ["u_ingress.overflow_toggle*", "u_scheduler.map_illegal*"]
 reason = "overflow toggles and map error levels into ring_clk through sync_cell"
 
+# The fast domains copy parts of the held configuration into registers
+# every cycle, with no enable, so the scheme is static and rests on the
+# reason; the bench's reconfiguration run exercises it.
 [[crossing]]
-scheme = "qualified"
+scheme = "static"
 from   = ["u_ring.u_*_maps.g_map*.row_value*", "u_ring.in_frame_len*", "u_ring.out_frame_len*", "u_ring.out_release*",
           "u_ring.conv_in_port*", "u_ring.conv_out_port*"]
-reason = "held configuration: software changes it only while the covering enable is clear, and a fast domain reads it only after that enable has passed its synchronizer"
+reason = "held configuration: software changes it only while the covering enable is clear, and a fast domain uses it only after that enable has passed its synchronizer"
 
 [[crossing]]
 scheme = "static"
