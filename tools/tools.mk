@@ -78,3 +78,40 @@ equiv: $(SYNTH_DIR)/$(TOP).v
 	  "log_file: equiv.log" \
 	  > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+
+# ----------------------------------------------------------------------
+# Equivalence of the final routed netlist with the RTL
+# ----------------------------------------------------------------------
+# Scan is held off and the chain outputs, which the RTL ties low, are
+# taken off both sides. The synthesis stages still name the registers,
+# since layout keeps instance names through the scan swap.
+FINAL_NETLIST   ?= build/layout/final/euanthe_xbar.v
+EQUIV_FINAL_DIR  = $(realpath build)/equiv_final
+
+.PHONY: equiv-final
+equiv-final: $(FINAL_NETLIST)
+	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	gatesyn ref --top $(TOP) --remove-port scan_out $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  -o $(EQUIV_FINAL_DIR)/in/reference.v $(RTL_FILES)
+	python3 scripts/drop_port.py scan_out $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/$(TOP).v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: $(TOP)" \
+	  "verilog_design2_top: $(TOP)" \
+	  "liberty_files: ['$(subst $(SPACE),'$(COMMA)$(SPACE)',$(strip $(EQUIV_LIBS)))']" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: [in_clk, out_clk, ring_clk, scan_clk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(SYNTH_THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: report.json" \
+	  "log_file: equiv.log" \
+	  > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $(EQUIV_FINAL_DIR) && eqcheck --config job.yaml
