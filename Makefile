@@ -10,9 +10,9 @@ SIGNOFF_CONFIG := signoff/euanthe_xbar.toml
 SIGNOFF_CORES  ?= 4
 EARLY_CORES    ?= 9
 
-.PHONY: all test bench early vt-share-placed floorplan-check ci signoff
+.PHONY: all test bench early vt-share-placed floorplan-check route-check ci signoff own-checks
 
-all: place
+all: final handoff
 
 include tools/tools.mk
 include flow/flow.mk
@@ -41,13 +41,27 @@ floorplan-check: $(LAYOUT_DIR)/euanthe_xbar.floorplan.def $(LAYOUT_DIR)/euanthe_
 	  --placed $(LAYOUT_DIR)/euanthe_xbar.placed.def --settings $(LAYOUT_CONFIG) \
 	  --fragment $(LAYOUT_DIR)/floorplan.mk --chains $(LAYOUT_DIR)/chains.txt --lef $(LAYOUT_LEFS)
 
+# Router violations and final slack, unless the pending list holds them
+route-check: $(LAYOUT_FINAL)/euanthe_xbar.def
+	python3 scripts/check_route.py --drc $(LAYOUT_DIR)/reports/asap7/euanthe_xbar/base/5_route_drc.rpt \
+	  --report $(LAYOUT_LOGS)/6_report.log --pending signoff/pending
+
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: test bench synth vt-share place groute vt-share-placed early floorplan-check
+ci: test bench synth vt-share place groute vt-share-placed early floorplan-check \
+    route final route-check equiv-final
 
 # ----------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# The own checks cover the targets that the command doesn't measure
+own-checks: final
+	$(MAKE) -k check-scan check-capture check-xcheck check-clock vt-share-placed floorplan-check route-check
+
+# The own checks run even where the command fails, and either failure fails
+signoff: synth final handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status

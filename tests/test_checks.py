@@ -138,3 +138,62 @@ def test_clock_report_fails_over_insertion_limit(netlist, tmp_path):
     result = clock_report(netlist, tmp_path, INSERTION_LIMIT_PS="50", CLOCK_REPORT_MODES="func")
     assert result.returncode == 1
     assert "func slow in_clk: insertion" in result.stdout
+
+
+# ----------------------------------------------------------------------
+# Routed block against the pending list
+# ----------------------------------------------------------------------
+ROUTE = CASES / "route_case"
+
+
+def check_route(drc, report, pending):
+    return check("check_route.py", "--drc", ROUTE / drc, "--report", ROUTE / report,
+                 "--pending", ROUTE / pending)
+
+
+def test_route_passes_clean():
+    result = check_route("drc_clean.rpt", "report_clean.log", "pending_empty")
+    assert result.returncode == 0
+    assert result.stdout.strip().endswith("PASS")
+
+
+def test_route_fails_on_violations():
+    result = check_route("drc_two.rpt", "report_clean.log", "pending_empty")
+    assert result.returncode == 1
+    assert "router violations 2" in result.stdout
+
+
+def test_route_fails_on_unlisted_setup_miss():
+    result = check_route("drc_clean.rpt", "report_setup_miss.log", "pending_empty")
+    assert result.returncode == 1
+    assert "setup missed and route_setup is not listed" in result.stdout
+
+
+def test_route_passes_listed_setup_miss():
+    result = check_route("drc_clean.rpt", "report_setup_miss.log", "pending_setup")
+    assert result.returncode == 0
+    assert "OPEN: setup missed" in result.stdout
+
+
+def test_route_fails_without_report_section():
+    result = check_route("drc_clean.rpt", "report_no_tns.log", "pending_setup")
+    assert result.returncode == 1
+    assert "lacks tns_max" in result.stdout
+
+
+# ----------------------------------------------------------------------
+# Netlist copy without the scan outputs
+# ----------------------------------------------------------------------
+def test_drop_port_makes_output_internal(tmp_path):
+    output = tmp_path / "dropped.v"
+    result = check("drop_port.py", "scan_out", CASES / "drop_port_case.v", output)
+    assert result.returncode == 0
+    text = output.read_text()
+    assert "wire [1:0] scan_out;" in text
+    assert "module top (clk,\n    scan_in);" in text
+
+
+def test_drop_port_fails_on_missing_port(tmp_path):
+    result = check("drop_port.py", "test_out", CASES / "drop_port_case.v", tmp_path / "dropped.v")
+    assert result.returncode == 1
+    assert not (tmp_path / "dropped.v").exists()
