@@ -57,7 +57,7 @@ ci: test bench synth vt-share place groute vt-share-placed early floorplan-check
 # ----------------------------------------------------------------------
 # The own checks cover the targets that the command doesn't measure
 own-checks: final
-	$(MAKE) -k check-scan check-capture check-xcheck check-clock vt-share-placed floorplan-check route-check
+	$(MAKE) -k check-scan check-capture check-xcheck check-clock vt-share-placed floorplan-check route-check ir-drop
 
 # The own checks run even where the command fails, and either failure fails
 signoff: synth final handoff

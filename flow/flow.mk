@@ -30,7 +30,7 @@ LAYOUT_RUN       = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW)/$(1).t
 LAYOUT_DEF       = LAYOUT_ODB=$(abspath $<) LAYOUT_DEF=$(abspath $@) \
                      $(ROUTER_EXE) -threads $(LAYOUT_THREADS) -exit $(LAYOUT_FLOW)/write_def.tcl
 
-.PHONY: floorplan place groute cts grt route final handoff
+.PHONY: floorplan place groute cts grt route final handoff ir-drop
 
 floorplan: $(LAYOUT_DIR)/euanthe_xbar.floorplan.def
 place: $(LAYOUT_DIR)/euanthe_xbar.floorplan.def $(LAYOUT_DIR)/euanthe_xbar.placed.def
@@ -157,6 +157,22 @@ $(LAYOUT_FINAL)/euanthe_xbar.def $(LAYOUT_FINAL)/euanthe_xbar.v: $(LAYOUT_RESULT
 $(LAYOUT_FINAL)/euanthe_xbar.gds: $(LAYOUT_RESULTS)/6_final.gds
 	mkdir -p $(LAYOUT_FINAL)
 	cp $< $@
+
+# ----------------------------------------------------------------------
+# Static drop of each rail, with the SRAMs' power added
+# ----------------------------------------------------------------------
+IR_DROP_LIMIT_PCT ?= 3
+
+$(LAYOUT_FINAL)/ir_drop.txt: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FLOW)/ir_drop.tcl
+	mkdir -p $(LAYOUT_FINAL)
+	rm -f $@
+	IR_DROP_REPORT=$(abspath $@) $(call LAYOUT_RUN,ir_drop,6_ir_drop) CORNERS=slow
+	test -s $@
+
+ir-drop: $(LAYOUT_FINAL)/ir_drop.txt
+	cat $<
+	awk 'NR > 1 { rails++ } NR > 1 && $$3 > $(IR_DROP_LIMIT_PCT) { bad = 1 } \
+	  END { if (rails != 2) bad = 1; print (bad ? "FAIL" : "PASS") ": limit $(IR_DROP_LIMIT_PCT) %"; exit bad }' $<
 
 # ----------------------------------------------------------------------
 # Hand-off views
