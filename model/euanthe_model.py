@@ -193,8 +193,17 @@ def frame_samples(config, port):
     return counts
 
 
-def egress_map_legal(config, port):
-    """Return (legal, reason) for the map of one egress port."""
+def three_frames(start, count):
+    """True when count samples from residue start span three frames."""
+    return start + count > 2 * WORD_SAMPLES
+
+
+def egress_map_legal(config, port, read_ahead=True):
+    """Return (legal, reason) for the map of one egress port.
+
+    With read_ahead False the check is the earlier rule, which takes every
+    phase that spans three frames as illegal.
+    """
     counts = frame_samples(config, port)
     for phase in range(config.out_length[port]):
         for converter in config.out_map[port][phase]:
@@ -205,16 +214,24 @@ def egress_map_legal(config, port):
             if config.conv_out[converter] != port:
                 return False, f"converter {converter} belongs to port {config.conv_out[converter]}"
 
+    length = config.out_length[port]
     for converter, per_frame in counts.items():
         offsets = {(n * per_frame) % WORD_SAMPLES for n in range(WORD_SAMPLES)}
+        here = [config.out_map[port][phase].count(converter) for phase in range(length)]
         earlier = 0
-        for phase in range(config.out_length[port]):
-            here = config.out_map[port][phase].count(converter)
+        for phase in range(length):
+            before = here[phase - 1]
             for offset in offsets:
-                if (offset + earlier) % WORD_SAMPLES + here > 2 * WORD_SAMPLES:
+                start = (offset + earlier) % WORD_SAMPLES
+                if not three_frames(start, here[phase]):
+                    continue
+                if not read_ahead:
                     return False, (f"converter {converter} phase {phase} spans three "
                                    f"frames at offset {offset}")
-            earlier += here
+                if before > start + WORD_SAMPLES:
+                    return False, (f"converter {converter} phase {phase} spans three "
+                                   f"frames at offset {offset} after {before} samples")
+            earlier += here[phase]
     return True, ""
 
 
@@ -394,21 +411,25 @@ class System:
     The ingress and egress pipelines are collapsed to one cycle each and
     the map walk is not modelled, so latencies differ from the RTL, while the order of samples, the frame
     starts, the FIFO pointers and the flush handshake follow the
-    specification.  Three faulty variants are kept to show that the checks
+    specification.  The read planning keeps the lane registers of each
+    converter, so a sample taken from a lane that does not hold its frame
+    is caught.  Four faulty variants are kept to show that the checks
     catch them: flush_rule "pointer" drops a request on a zero pointer
     alone, overflow_scope "converter" flushes only the converter that
-    overflowed, and reset_clears_pointer makes a domain reset clear its
-    own pointer register.
+    overflowed, reset_clears_pointer makes a domain reset clear its own
+    pointer register, and read_ahead False plans every word in the cycle
+    that uses it and checks maps by the earlier rule.
     """
 
     def __init__(self, config, stream, seed=1, flush_rule="handshake",
-                 overflow_scope="group", reset_clears_pointer=False):
+                 overflow_scope="group", reset_clears_pointer=False, read_ahead=True):
         self.config = config
         self.stream = stream
         self.rng = random.Random(seed)
         self.flush_rule = flush_rule
         self.overflow_scope = overflow_scope
         self.reset_clears_pointer = reset_clears_pointer
+        self.read_ahead = read_ahead
         converters = config.converters
 
         # Clocks
@@ -445,6 +466,7 @@ class System:
         self.read_pointer = [Crossing(0, 8, self.rng) for _ in range(converters)]
         self.latched = [True] * converters
         self.read_index = [0] * converters
+        self.lanes = [[None] * (2 * WORD_SAMPLES) for _ in range(converters)]
         self.consumed = [0] * converters
         self.running = [False] * PORTS
         self.out_phase = [0] * PORTS
@@ -656,18 +678,23 @@ class System:
         config = self.config
         key = (id(enables), port)
         if key not in self.port_plan:
-            self.port_plan[key] = (enables.group(port), egress_map_legal(enables, port)[0],
-                                   frame_samples(config, port))
+            legal = egress_map_legal(enables, port, self.read_ahead)[0]
+            self.port_plan[key] = (enables.group(port), legal, frame_samples(config, port))
         group, legal, counts = self.port_plan[key]
         if not enables.out_enable[port] or not legal:
             self.running[port] = False
             return
+
+        # A port waiting at phase 0 reads ahead every cycle, as it cannot
+        # know which cycle will start the frame
         if any(flushing[c] for c in group):
             self.running[port] = False
+            self._wait_at_start(port, group)
             return
         if not self.running[port]:
             ready = all(available[c] >= config.release[port] + counts.get(c, 0) for c in group)
             if not ready:
+                self._wait_at_start(port, group)
                 return
             self.running[port] = True
             self.out_phase[port] = 0
@@ -679,9 +706,30 @@ class System:
         # Read planning
         phase = self.out_phase[port]
         row = config.out_map[port][phase]
+        taken = {c: row.count(c) for c in row if c is not None}
+        reads = {}
+        held = {}
+        for converter, count in taken.items():
+            index = self.read_index[converter]
+            start = index % WORD_SAMPLES
+            first = index // WORD_SAMPLES
+            if self.read_ahead and three_frames(start, count):
+                held[(converter, first % 2)] = start
+                self._claim(reads, converter, first + 1)
+                self._claim(reads, converter, first + 2)
+            else:
+                for frame in {first, (index + count - 1) // WORD_SAMPLES}:
+                    self._claim(reads, converter, frame)
+
+        following = config.out_map[port][(phase + 1) % config.out_length[port]]
+        for converter in group:
+            index = self.read_index[converter] + taken.get(converter, 0)
+            if self.read_ahead and three_frames(index % WORD_SAMPLES, following.count(converter)):
+                self._claim(reads, converter, index // WORD_SAMPLES)
+        self._load_lanes(reads, held)
+
         slots = []
         rank = {}
-        banks = {}
         for converter in row:
             if converter is None:
                 slots.append(None)
@@ -690,15 +738,16 @@ class System:
             index = (self.read_index[converter] + rank.get(converter, 0)) % SAMPLE_MODULUS
             rank[converter] = rank.get(converter, 0) + 1
             frame = index // WORD_SAMPLES
-            bank, address = bank_address(frame)
-            word = self._read(converter, bank, address, frame)
-            if banks.setdefault((converter, bank), address) != address:
-                raise ModelError(f"converter {converter} bank {bank} read twice in one cycle")
-            slots.append((converter, position, word[index % WORD_SAMPLES],
-                          self.epoch[converter]))
-        for converter, taken in rank.items():
-            self.read_index[converter] = (self.read_index[converter] + taken) % SAMPLE_MODULUS
-            self.consumed[converter] += taken
+            lane = index % (2 * WORD_SAMPLES)
+            content = self.lanes[converter][lane]
+            expected = (self.epoch[converter], frame % FRAME_MODULUS)
+            if content is None or content[:2] != expected:
+                raise ModelError(f"converter {converter} lane {lane} holds "
+                                 f"{content[:2] if content else None}, expected {expected}")
+            slots.append((converter, position, content[2], self.epoch[converter]))
+        for converter, count in taken.items():
+            self.read_index[converter] = (self.read_index[converter] + count) % SAMPLE_MODULUS
+            self.consumed[converter] += count
             pairs = self.read_index[converter] // (2 * WORD_SAMPLES)
             self.read_pointer[converter].set(to_gray(pairs), self.time)
         self.output.append((cycle, port, phase == 0, slots))
@@ -706,13 +755,35 @@ class System:
         if self.out_phase[port] == config.out_length[port]:
             self.running[port] = False
 
-    def _read(self, converter, bank, address, frame):
-        stored = self.memory[converter].get((bank, address))
-        expected = (self.epoch[converter], frame % FRAME_MODULUS)
-        if stored is None or stored[:2] != expected:
-            raise ModelError(f"converter {converter} frame {frame} read "
-                             f"{stored[:2] if stored else None}, expected {expected}")
-        return stored[2]
+    def _wait_at_start(self, port, group):
+        if not self.read_ahead:
+            return
+        row = self.config.out_map[port][0]
+        reads = {}
+        for converter in group:
+            index = self.read_index[converter]
+            if three_frames(index % WORD_SAMPLES, row.count(converter)):
+                self._claim(reads, converter, index // WORD_SAMPLES)
+        self._load_lanes(reads, {})
+
+    @staticmethod
+    def _claim(reads, converter, frame):
+        frame %= FRAME_MODULUS
+        bank = frame % 2
+        if reads.setdefault((converter, bank), frame) != frame:
+            raise ModelError(f"converter {converter} bank {bank} read twice in one cycle")
+
+    def _load_lanes(self, reads, held):
+        """Bank reads of one cycle into the lane registers, held lanes kept."""
+        for (converter, bank), frame in reads.items():
+            address = (frame // 2) % BANK_WORDS
+            stored = self.memory[converter].get((bank, address))
+            for lane in range(held.get((converter, bank), WORD_SAMPLES)):
+                if stored is None:
+                    self.lanes[converter][WORD_SAMPLES * bank + lane] = None
+                else:
+                    self.lanes[converter][WORD_SAMPLES * bank + lane] = (
+                        stored[0], stored[1], stored[2][lane])
 
 
 # ----------------------------------------------------------------------

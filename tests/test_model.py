@@ -84,66 +84,134 @@ def valid_after(system, time_ps):
 # ----------------------------------------------------------------------
 # Egress map legality
 # ----------------------------------------------------------------------
+def two_full_rows():
+    """Converter 0 fills two rows running and has 19 samples a frame."""
+    config = two_converter_group()
+    config.set_out_rows(0, [[0] * 8, [0] * 8, [0] * 3 + [1] * 5])
+    return config
+
+
 def check_legality_cases():
     for samples in (16, 32):
         config = generate_maps.egress_converter_major(samples)
         for port in range(model.PORTS):
             assert model.egress_map_legal(config, port)[0], (samples, port)
-    config = generate_maps.illegal_m4_s10()
+    config = generate_maps.egress_m4_s10()
+    for port in (0, 1, 2):
+        assert model.egress_map_legal(config, port)[0], port
+    config = generate_maps.illegal_m4_s15()
     assert not model.egress_map_legal(config, 0)[0]
-    for port in (1, 2):
-        assert model.egress_map_legal(config, port)[0]
+    assert not model.egress_map_legal(two_full_rows(), 0)[0]
 
 
-def test_converter_major_maps_are_legal_and_m4_s10_is_not():
+def test_m4_s10_is_legal_and_two_full_rows_are_not():
     check_legality_cases()
 
 
-def test_broken_legality_is_caught(monkeypatch):
-    def no_offsets(config, port):
+def test_m4_s10_was_illegal_by_the_earlier_rule():
+    config = generate_maps.egress_m4_s10()
+    legal, reason = model.egress_map_legal(config, 0, read_ahead=False)
+    assert not legal
+    assert reason == "converter 0 phase 0 spans three frames at offset 2"
+
+
+@pytest.mark.parametrize("variant", ["earlier", "none"])
+def test_broken_legality_is_caught(monkeypatch, variant):
+    check = model.egress_map_legal
+
+    def earlier_rule(config, port, read_ahead=True):
+        return check(config, port, read_ahead=False)
+
+    def no_offsets(config, port, read_ahead=True):
         return True, ""
 
-    monkeypatch.setattr(model, "egress_map_legal", no_offsets)
+    monkeypatch.setattr(model, "egress_map_legal", earlier_rule if variant == "earlier" else no_offsets)
     with pytest.raises(AssertionError):
         check_legality_cases()
 
 
-def test_m4_s10_reads_one_bank_twice_when_not_flagged(monkeypatch):
-    config = generate_maps.illegal_m4_s10()
-    monkeypatch.setattr(model, "egress_map_legal", lambda config, port: (True, ""))
+def test_m4_s10_reads_one_bank_twice_without_read_ahead(monkeypatch):
+    config = generate_maps.egress_m4_s10()
+    monkeypatch.setattr(model, "egress_map_legal", lambda config, port, read_ahead=True: (True, ""))
     config.release[0] = 2
-    system = model.System(config, model.full_rate_stream(config), seed=5)
+    system = model.System(config, model.full_rate_stream(config), seed=5, read_ahead=False)
     with pytest.raises(model.ModelError, match="read twice"):
         system.run_until(2 * US)
 
 
-def brute_force_legal(rows, converter):
-    """Plan the reads of every reachable start offset and look for conflicts."""
-    per_frame = sum(row.count(converter) for row in rows)
-    for offset in range(model.WORD_SAMPLES):
-        if offset not in {(n * per_frame) % model.WORD_SAMPLES for n in range(4)}:
-            continue
-        index = offset
+def test_two_full_rows_fail_in_read_planning_when_not_flagged(monkeypatch):
+    config = two_full_rows()
+    monkeypatch.setattr(model, "egress_map_legal", lambda config, port, read_ahead=True: (True, ""))
+    system = model.System(config, model.full_rate_stream(config), seed=5)
+    with pytest.raises(model.ModelError, match="read twice|lane"):
+        system.run_until(2 * US)
+
+
+def cycle_needs(rows, converter, frames):
+    """Sample indices of one converter per cycle, frames back to back from 0."""
+    needs = []
+    index = 0
+    for _ in range(frames):
         for row in rows:
             here = row.count(converter)
-            if here:
-                frames = {(index + j) // model.WORD_SAMPLES for j in range(here)}
-                if len(frames) > 2:
-                    return False
+            needs.append(list(range(index, index + here)))
             index += here
+    return needs
+
+
+def plan_exists(needs):
+    """Search every plan of one read per bank and cycle and per-lane holds.
+
+    A word may be read in the cycle that uses it or in the one before, and
+    each lane either loads its bank's read or keeps its value. States keep
+    only lanes that a later cycle can still use.
+    """
+    lanes_of = range(2 * model.WORD_SAMPLES)
+    states = {(None,) * len(lanes_of)}
+    for cycle, indices in enumerate(needs):
+        later = needs[cycle + 1] if cycle + 1 < len(needs) else []
+        wanted = {i // model.WORD_SAMPLES for i in indices + later}
+        reached = set()
+        for lanes in states:
+            options = []
+            for bank in (0, 1):
+                choices = [(None, ())]
+                for frame in sorted(f for f in wanted if f % 2 == bank):
+                    for loads in range(1, 16):
+                        choices.append((frame, tuple(lane for lane in range(4) if loads >> lane & 1)))
+                options.append(choices)
+            for first, second in ((a, b) for a in options[0] for b in options[1]):
+                new = list(lanes)
+                for bank, (frame, loads) in enumerate((first, second)):
+                    for lane in loads:
+                        new[4 * bank + lane] = frame
+                if all(new[i % 8] == i // model.WORD_SAMPLES for i in indices):
+                    keep = {i % 8 for i in later}
+                    reached.add(tuple(new[lane] if lane in keep else None for lane in lanes_of))
+        if not reached:
+            return False
+        states = reached
     return True
 
 
 def test_legality_rule_matches_read_planning():
     import random
     rng = random.Random(7)
-    for _ in range(300):
+    disagreements = []
+    for _ in range(150):
         config = two_converter_group()
-        length = rng.randrange(1, 6)
-        rows = [[rng.choice([None, 0, 0, 1]) for _ in range(model.SLOTS)] for _ in range(length)]
+        length = rng.randrange(1, 5)
+        rows = [[rng.choice([None, 0, 0, 0, 1]) for _ in range(model.SLOTS)] for _ in range(length)]
         config.set_out_rows(0, rows)
-        expected = all(brute_force_legal(rows, c) for c in (0, 1))
-        assert model.egress_map_legal(config, 0)[0] == expected, rows
+        expected = all(plan_exists(cycle_needs(rows, c, 4)) for c in (0, 1))
+        if model.egress_map_legal(config, 0)[0] != expected:
+            disagreements.append(rows)
+    assert not disagreements
+
+
+def test_plan_search_fails_on_three_frames_in_one_cycle():
+    assert not plan_exists([[2, 3, 4, 5, 6, 7, 8, 9], [10, 11, 12, 13, 14, 15, 16, 17]])
+    assert plan_exists([[0, 1], [2, 3, 4, 5, 6, 7, 8, 9]])
 
 
 # ----------------------------------------------------------------------
@@ -199,6 +267,23 @@ def test_steady_state_order_and_rate(name):
                 for slot in slots if slot)
     rate = count / config.converters / (window / model.IN_PERIOD_PS)
     assert 3.9 <= rate <= 4.1
+
+
+def test_m4_s10_delivers_every_sample_in_position():
+    # Half-rate ingress rows for the four converters of egress port 0
+    config = generate_maps.egress_m4_s10()
+    config.set_in_rows(0, [[0, 0, 1, 1] + [None] * 4])
+    config.set_in_rows(2, [[4, 4, 5, 5] + [None] * 4])
+    system = model.System(config, model.full_rate_stream(config, multiblock=2), seed=11)
+    system.run_until(int(1.2 * US))
+    positions = check_values(system)
+    assert all(state == model.RUN for state in system.state)
+    assert system.handshakes == [1] * config.converters
+    frames = [slots for _, port, start, slots in system.output if port == 0 and start]
+    assert len(frames) >= 40
+    for converter in (0, 1, 4, 5):
+        assert len(positions[(converter, 1)]) >= 400
+        assert sorted(positions[(converter, 1)]) == list(range(len(positions[(converter, 1)])))
 
 
 def test_egress_stream_of_s16_frame():

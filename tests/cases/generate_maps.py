@@ -57,7 +57,7 @@ def ingress_converter_major(samples):
     return config
 
 
-def illegal_m4_s10():
+def egress_m4_s10():
     """Egress port 0 as a framer with M=4, S=10, L=4, F=20."""
     config = base()
     group = [0, 4, 1, 5]
@@ -75,13 +75,21 @@ def illegal_m4_s10():
     return config
 
 
+def illegal_m4_s15():
+    """Egress port 0 as M=4, S=15, whose first converter fills two rows."""
+    config = egress_m4_s10()
+    config.set_out_rows(0, model.format_rows([0, 4, 1, 5], 15))
+    return config
+
+
 CASES = {
     "workload":      workload,
     "egress_s16":    lambda: egress_converter_major(16),
     "egress_s32":    lambda: egress_converter_major(32),
     "ingress_s32":   lambda: ingress_converter_major(32),
     "ingress_s17":   lambda: ingress_converter_major(17),
-    "illegal_m4_s10": illegal_m4_s10,
+    "egress_m4_s10": egress_m4_s10,
+    "illegal_m4_s15": illegal_m4_s15,
 }
 
 
