@@ -12,10 +12,12 @@ module bank_pair (
   input  logic         out_clk,
   input  logic [1:0]   bank_ren,
   input  logic [13:0]  bank_raddr,
+  input  logic [7:0]   bank_hold,
   output logic [127:0] bank_rdata
 );
 
   logic [63:0] read_word [2];
+  logic [7:0]  hold_e1;
 
   // Banks
   bank_ram u_bank0 (
@@ -41,8 +43,21 @@ module bank_pair (
   );
 
   // E2 read-data registers
+  // A held lane keeps the word read one cycle earlier, while the other
+  // lanes of its bank take the next read.
   always_ff @(posedge out_clk) begin
-    bank_rdata <= {read_word[1], read_word[0]};
+    hold_e1 <= bank_hold;
+  end
+
+  always_ff @(posedge out_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!hold_e1[lane]) begin
+        bank_rdata[16*lane +: 16] <= read_word[0][16*lane +: 16];
+      end
+      if (!hold_e1[4+lane]) begin
+        bank_rdata[64+16*lane +: 16] <= read_word[1][16*lane +: 16];
+      end
+    end
   end
 
 endmodule

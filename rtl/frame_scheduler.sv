@@ -28,6 +28,7 @@ module frame_scheduler #(
   // bank reads
   output logic [2*CONVERTERS-1:0]   bank_ren,
   output logic [14*CONVERTERS-1:0]  bank_raddr,
+  output logic [8*CONVERTERS-1:0]   lane_hold,
 
   // slot plan
   output logic [191:0]              lane_sel,
@@ -113,6 +114,7 @@ module frame_scheduler #(
   logic             partial_first  [PORTS];
   logic             partial_last   [PORTS];
   logic [31:0]      row_word       [PORTS];
+  logic [31:0]      row_next       [PORTS];
   logic             row_first      [PORTS];
   logic             row_last       [PORTS];
   logic             plan_first     [PORTS];
@@ -143,6 +145,7 @@ module frame_scheduler #(
   logic [PORTS-1:0] abandon;
   logic [PORTS-1:0] enter_walk;
   logic [PORTS-1:0] advance;
+  logic [PORTS-1:0] waiting;
 
   logic [NAMES-1:0] active;
   logic [NAMES-1:0] flushing;
@@ -151,6 +154,9 @@ module frame_scheduler #(
   logic [2:0]       read_low       [NAMES];
 
   logic [3:0]       converter_samples [CONVERTERS];
+  logic [3:0]       ahead_samples     [CONVERTERS];
+  logic [3:0]       prior_samples     [CONVERTERS];
+  logic [3:0]       start_hazard      [CONVERTERS];
   logic [8:0]       sample_total      [CONVERTERS];
   logic [3:0]       offset_hazard     [CONVERTERS];
   logic [9:0]       release_depth     [CONVERTERS];
@@ -241,6 +247,7 @@ module frame_scheduler #(
 
       enter_walk[q] = out_enable[q] & ((port_state[q] == PORT_OFF) | abandon[q]);
       advance[q] = walking[q] | issue[q];
+      waiting[q] = (running[q] | (port_state[q] == PORT_CHECK)) & plan_first[q];
     end
   end
 
@@ -304,6 +311,16 @@ module frame_scheduler #(
     partial_row <= partial_next;
   end
 
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      if (advanced[q]) begin
+        row_next[q] = partial_row[q][0] | partial_row[q][1] | partial_row[q][2] | partial_row[q][3];
+      end else begin
+        row_next[q] = resume_row[q];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < PORTS; q++) begin
       if (enter_walk[q]) begin
@@ -327,11 +344,7 @@ module frame_scheduler #(
         partial_first[q] <= fetch_phase[q] == 5'd0;
         partial_last[q] <= fetch_last[q];
 
-        if (advanced[q]) begin
-          row_word[q] <= partial_row[q][0] | partial_row[q][1] | partial_row[q][2] | partial_row[q][3];
-        end else begin
-          row_word[q] <= resume_row[q];
-        end
+        row_word[q] <= row_next[q];
         row_first[q] <= partial_first[q];
         row_last[q] <= partial_last[q];
 
@@ -351,10 +364,14 @@ module frame_scheduler #(
   // ----------------------------------------------------------------------
   // Map walk and legality
   // ----------------------------------------------------------------------
+  // Phase 0 is checked after the walk, against the last phase, from the
+  // counts then left in the sample registers.
   always_comb begin
     offset_fault = '0;
     for (int c = 0; c < CONVERTERS; c++) begin
-      offset_fault[c] = offset_hazard[c][0] | ((|offset_hazard[c][3:1]) & sample_total[c][0]) | (offset_hazard[c][2] & sample_total[c][1]);
+      logic [3:0] hazard;
+      hazard = offset_hazard[c] | start_hazard[c];
+      offset_fault[c] = hazard[0] | ((|hazard[3:1]) & sample_total[c][0]) | (hazard[2] & sample_total[c][1]);
     end
   end
 
@@ -379,17 +396,23 @@ module frame_scheduler #(
     logic [3:0]       hazard_residue;
     logic [3:0]       hazard_offset;
     logic [3:0]       count;
+    logic [31:0]      ahead_row;
+    logic [3:0]       ahead_count;
 
     assign port_line = egress_line[c];
     assign port_advance = |(advance & port_line);
     assign port_walk_active = |(walk_active & port_line);
     assign port_walk_first = |(walk_first & port_line);
 
-    // Residue x of the start sample within its frame is unsafe when x + k > 8.
+    // Residue x of the start sample within its frame spans three frames
+    // when x + k > 8. The word of the first is read a cycle early, which
+    // is unsafe when the phase before has more than x + 4 samples, since
+    // that phase then needs the same bank for an older word.
     assign hazard_residue[0] = 1'b0;
-    assign hazard_residue[1] = (converter_samples[c] >= 4'd8);
-    assign hazard_residue[2] = (converter_samples[c] >= 4'd7);
-    assign hazard_residue[3] = (converter_samples[c] >= 4'd6);
+    assign hazard_residue[1] = (converter_samples[c] >= 4'd8) & (prior_samples[c] >= 4'd6);
+    assign hazard_residue[2] = (converter_samples[c] >= 4'd7) & (prior_samples[c] >= 4'd7);
+    assign hazard_residue[3] = (converter_samples[c] >= 4'd6) & (prior_samples[c] >= 4'd8);
+    assign start_hazard[c] = hazard_residue;
 
     for (genvar o = 0; o < 4; o++) begin : g_offset
       assign hazard_offset[o] = hazard_residue[2'(o) + sample_total[c][1:0]];
@@ -408,6 +431,19 @@ module frame_scheduler #(
       end
     end
 
+    // Samples of the phase after the plan stage, from the row entering
+    // the row stage, so that the read-ahead starts from registers
+    always_comb begin
+      ahead_row = '0;
+      for (int q = 0; q < PORTS; q++) begin
+        ahead_row = ahead_row | (row_next[q] & {32{port_line[q]}});
+      end
+      ahead_count = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        ahead_count = ahead_count + 4'(ahead_row[4*s+3] && ahead_row[4*s +: 3] == 3'(c));
+      end
+    end
+
     // The release depth is held data, taken a cycle early so that the
     // port select stays off the threshold adder.
     always_ff @(posedge clk) begin
@@ -419,11 +455,13 @@ module frame_scheduler #(
     always_ff @(posedge clk) begin
       if (port_advance) begin
         converter_samples[c] <= count;
+        ahead_samples[c] <= ahead_count;
       end
       if (port_walk_active) begin
+        prior_samples[c] <= converter_samples[c];
         if (port_walk_first) begin
           sample_total[c] <= 9'(converter_samples[c]);
-          offset_hazard[c] <= hazard_residue;
+          offset_hazard[c] <= '0;
         end else begin
           sample_total[c] <= sample_total[c] + 9'(converter_samples[c]);
           offset_hazard[c] <= offset_hazard[c] | hazard_offset;
@@ -453,6 +491,12 @@ module frame_scheduler #(
   for (genvar c = 0; c < CONVERTERS; c++) begin : g_read
     logic        reading;
     logic        crossing;
+    logic        three_now;
+    logic        three_ahead;
+    logic        idle_ahead;
+    logic [1:0]  ahead_start;
+    logic [1:0]  ahead_bank;
+    logic [6:0]  pair_next;
     logic [10:0] read_next;
     logic [10:0] available_idle;
     logic [10:0] available_read;
@@ -463,6 +507,18 @@ module frame_scheduler #(
     assign reading = |(issue & egress_line[c]);
     assign read_next = read_sample[c] + 11'(converter_samples[c]);
     assign crossing = ({2'b00, read_sample[c][1:0]} + converter_samples[c]) > 4'd4;
+
+    // read-ahead
+    // A phase that spans three frames takes its first word from the
+    // previous cycle's read, held in the lanes it uses, and reads the third
+    // word from the same bank. A port waiting at phase 0 reads ahead in
+    // every cycle, since only the issue cycle shows that the frame starts.
+    assign three_now = ({2'b00, read_sample[c][1:0]} + converter_samples[c]) > 4'd8;
+    assign ahead_start = read_sample[c][1:0] + converter_samples[c][1:0];
+    assign three_ahead = ({2'b00, ahead_start} + ahead_samples[c]) > 4'd8;
+    assign ahead_bank = read_next[2] ? 2'b10 : 2'b01;
+    assign idle_ahead = |(waiting & egress_line[c]) & ~flushing[c] & three_now;
+    assign pair_next = read_sample[c][9:3] + 7'd1;
     assign write_sample = {write_pairs[c], 3'b000};
     assign read_pairs = read_sample[c][10:3];
 
@@ -523,15 +579,34 @@ module frame_scheduler #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_ren[2*c +: 2] <= '0;
+        lane_hold[8*c +: 8] <= '0;
+      end else if (reading) begin
+        bank_ren[2*c] <= ((converter_samples[c] != 4'd0) & (~read_sample[c][2] | crossing)) | (three_ahead & ahead_bank[0]);
+        bank_ren[2*c+1] <= ((converter_samples[c] != 4'd0) & (read_sample[c][2] | crossing)) | (three_ahead & ahead_bank[1]);
+        for (int i = 0; i < 4; i++) begin
+          lane_hold[8*c+i] <= three_now & ~read_sample[c][2] & (2'(i) >= read_sample[c][1:0]);
+          lane_hold[8*c+4+i] <= three_now & read_sample[c][2] & (2'(i) >= read_sample[c][1:0]);
+        end
       end else begin
-        bank_ren[2*c] <= reading & (converter_samples[c] != 4'd0) & (~read_sample[c][2] | crossing);
-        bank_ren[2*c+1] <= reading & (converter_samples[c] != 4'd0) & (read_sample[c][2] | crossing);
+        bank_ren[2*c] <= idle_ahead & ~read_sample[c][2];
+        bank_ren[2*c+1] <= idle_ahead & read_sample[c][2];
+        lane_hold[8*c +: 8] <= '0;
       end
     end
 
+    // A three-frame phase reads its third word, the next pair, from the
+    // bank of its first
     always_ff @(posedge clk) begin
-      bank_raddr[14*c +: 7] <= read_sample[c][9:3] + 7'(read_sample[c][2]);
-      bank_raddr[14*c+7 +: 7] <= read_sample[c][9:3];
+      if (read_sample[c][2] | (reading & three_now)) begin
+        bank_raddr[14*c +: 7] <= pair_next;
+      end else begin
+        bank_raddr[14*c +: 7] <= read_sample[c][9:3];
+      end
+      if (read_sample[c][2] & reading & three_now) begin
+        bank_raddr[14*c+7 +: 7] <= pair_next;
+      end else begin
+        bank_raddr[14*c+7 +: 7] <= read_sample[c][9:3];
+      end
     end
   end
 
@@ -576,15 +651,28 @@ module frame_scheduler #(
   // Read alignment check
   // ----------------------------------------------------------------------
   // Every valid slot names a lane whose bank is read on the same edge, so
-  // its word reaches the slot mux with the select three cycles later.
+  // its word reaches the slot mux with the select three cycles later. A
+  // held lane takes its word from the read one edge earlier, which puts
+  // five cycles between that read address and the port register.
   logic [2*NAMES-1:0] bank_read;
+  logic [2*NAMES-1:0] bank_read_before;
+  logic [8*NAMES-1:0] lane_held;
 
   assign bank_read = (2*NAMES)'(bank_ren);
+  assign lane_held = (8*NAMES)'(lane_hold);
+
+  always_ff @(posedge clk) begin
+    bank_read_before <= bank_read;
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int g = 0; g < 32; g++) begin
-        assert (!slot_valid[g] || bank_read[{lane_sel[6*g+3 +: 3], lane_sel[6*g+2]}]);
+        if (lane_held[lane_sel[6*g +: 6]]) begin
+          assert (!slot_valid[g] || bank_read_before[{lane_sel[6*g+3 +: 3], lane_sel[6*g+2]}]);
+        end else begin
+          assert (!slot_valid[g] || bank_read[{lane_sel[6*g+3 +: 3], lane_sel[6*g+2]}]);
+        end
       end
     end
   end
