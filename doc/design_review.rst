@@ -64,25 +64,37 @@ S2     Converters of one output frame could        major     The converters of o
        restart a multiblock apart.                           extended-multiblock marker.
 S3     After an overflow one converter stays       major     An overflow flushes the whole egress group.            ``test=overflow``
        out of step with the rest of its group.
-S4     Converter-major maps such as M=4, S=10      major     Open. The design flags such a map as illegal. Reading  ``test=illegal_map``
-       need three frames of one converter in one             the earlier word a cycle ahead with per-lane hold
-       egress cycle, two of them in one bank.                enables would carry it, and is not built.
+S4     Converter-major maps such as M=4, S=10      major     The first word of a phase that spans three frames is   ``test=egress_s16``, ``test=illegal_map``
+       need three frames of one converter in one             read a cycle ahead and its lanes are held by
+       egress cycle, two of them in one bank.                per-lane enables while the third word loads. Such a
+                                                             phase is legal when the preceding phase has at most
+                                                             x + 4 samples of the converter (specification,
+                                                             section 4). M=4, S=10 is legal, and a converter
+                                                             filling two phases running stays illegal.
 =====  ==========================================  ========  =====================================================  ===========================================
 
 Status
 ======
 
-The reference model's tests in ``tests/test_model.py`` cover R1, R3, R4,
-S1, S2, S3 and S4 at model level. They run the flush handshake from each
-reset alone for the wrapped-pointer case of S1 and for an egress reset held
-1 us longer than the ingress reset, and they show that the faulty variants
-of S1 and S3 and an unflagged S4 map are caught.
+The reference model's tests cover R1, R3, R4, S1, S2, S3 and S4 at model
+level. They run the flush handshake from each reset alone for the
+wrapped-pointer case of S1 and for an egress reset held 1 us longer than
+the ingress reset. They show that the faulty variants of S1 and S3 are
+caught, that the M=4, S=10 map reads one bank twice when planned without
+the read-ahead, and that a map which stays illegal fails the read planning
+when it is not flagged. For S4 they also compare the legality rule with a
+search over every read plan.
 
-Every bench run named above passes on the RTL, in the sign-off command's
-bench check, and the mutant check catches 30 of 30 mutants and 20 of 20 in
-control logic (runs/bench-01.rst). The read-to-port assertion
-of R2 holds in every run. The capture simulation of the final netlist (R5),
-the clock report on a routed tree (R8) and the sign-off ir check (R11) have
-run only on a first routed layout of an older netlist, which misses the
-skew and insertion limits (runs/route-01.rst), so R8 is open. S4 stays
-open, with such maps flagged illegal.
+Before the read-ahead, every bench run named above passed on the RTL in
+the sign-off command's bench check, and the mutant check caught 30 of 30
+mutants and 20 of 20 in control logic (runs/bench-01.rst). The read-to-port
+assertion of R2 held in every run. The capture simulation of the final
+netlist (R5), the clock report on a routed tree (R8) and the sign-off ir
+check (R11) have run only on a first routed layout of an older netlist,
+which misses the skew and insertion limits (runs/route-01.rst), so R8 is
+open.
+
+The read-ahead of S4 is built in the scheduler and the bank pairs. The
+bench's ``test=illegal_map`` run still expects the M=4, S=10 map on egress
+port 3 to be flagged, so it fails on the present RTL until the bench case
+is changed. The other eleven runs pass.

@@ -53,7 +53,7 @@ Unit                Module                Clock           Contents
 Ingress crossbar    ``ingress_xbar``      in_clk          port registers, phase counters, gather, staging,
                                                           SRAM write registers, write pointers, ingress flush
 Bank pairs          ``bank_pair`` (x C)   both            two ``bank_ram`` wrappers of ``fakeregfile_128x64``,
-                                                          read-data registers
+                                                          read-data registers with per-lane hold
 Frame scheduler     ``frame_scheduler``   out_clk         map walker, frame readiness, read planning, lane
                                                           selects, read pointers, egress flush
 Egress crossbar     ``egress_xbar``       out_clk         transport registers, 32 slot muxes of 64:1 x 16 bits,
@@ -99,10 +99,12 @@ every whole word at once, up to two per cycle and never two in one bank.
 Egress pipeline
 ---------------
 
-The egress read latency is exactly four out_clk cycles from the
-scheduler's registers to the egress port register, against a limit of six.
-The two spare stages are kept for physical design. The stages are listed
-in the table below.
+The egress read latency is four out_clk cycles from the scheduler's
+registers to the egress port register, against a limit of six. A word
+read ahead for a phase that spans three frames (section 5) is read one
+cycle earlier and held, so its latency is five cycles. The remaining
+spare stage is kept for physical design. The stages are listed in the
+table below.
 
 =====  ====================================================================
 Stage  Work
@@ -111,7 +113,8 @@ E0     scheduler registers (read enables and addresses, lane selects,
        slot valids, frame starts)
 E1     SRAM address capture, read data valid 218 ps later (estimate,
        typical-only SRAM view)
-E2     bank read-data registers in ``bank_pair`` (the 64 lanes)
+E2     bank read-data registers in ``bank_pair`` (the 64 lanes), each
+       lane loaded unless its hold is set
 E3     transport registers at the egress band, selects delayed to match
 E4     slot mux output captured by the egress port register
 =====  ====================================================================
@@ -120,10 +123,10 @@ The scheduler fetches each port's map three phases ahead of E0, in the
 same two registered steps as the ingress side, so the fetch does not add
 to the read latency.
 
-Every word is read in the cycle that its samples need it. A word whose
-samples straddle two output cycles is read again in the second one, so
-every sample sees the same four cycles. An invalid slot drives 0 on its
-data bits.
+A word is read in the cycle that its samples need it, apart from the
+read-ahead of section 5. A word whose samples straddle two output cycles
+is read again in the second one. An invalid slot drives 0 on its data
+bits.
 
 Memories and ordering
 =====================
@@ -168,28 +171,40 @@ Bit i of slot s on port p is bit 128p + 16s + i of ``in_data`` or
 Legal egress maps
 -----------------
 
-The frame scheduler reads each bank at most once per cycle, so a
-converter's samples in one output cycle must lie within two consecutive
-frames, which sit in opposite banks. Let fs be the number of entries of the
-port's map naming converter c over phases 0 to len - 1, cum the entries
-naming c in earlier phases of the frame, and k the entries naming c in the
-current phase. A frame may begin at any offset o in {n * fs mod 4}. The map
-of egress port q is legal when every phase and every reachable offset
-satisfy
+The frame scheduler reads each bank at most once per cycle. A converter's
+samples in one output cycle lie within two consecutive frames, which sit
+in opposite banks, or span three frames, whose first is then read one
+cycle ahead (section 5). Let fs be the number of entries of the port's map
+naming converter c over phases 0 to len - 1, cum the entries naming c in
+earlier phases of the frame, k the entries naming c in the current phase
+and k' those in the preceding phase, which is phase len - 1 for phase 0.
+A frame may begin at any offset o in {n * fs mod 4}, and the phase starts
+at residue x = (o + cum) mod 4 within its first frame. The map of egress
+port q is legal when every phase and every reachable offset satisfy
 
-   ((o + cum) mod 4) + k <= 8
+   x + k <= 8, or k' <= x + 4
 
 and every valid entry names an active converter whose egress port is q.
-Converter-major framers with M=2 and S=16 or S=32 are legal. A framer with
-M=4, S=10, L=4, F=20 is illegal, because at offset 2 its first 8 samples of
-one converter span three frames, two of them in one bank.
+The phase spans three frames when x + k > 8. The second condition keeps
+the preceding phase within the first frame and the one before it, so the
+bank of the first frame is free to read it ahead, and two phases running
+never both span three frames.
+
+Converter-major framers with M=2 and S=16 or S=32 are legal, and so is a
+framer with M=4, S=10, L=4, F=20. At offset 2 its first converter's 8
+samples in phase 0 span three frames, and the preceding phase holds none
+of them. A framer with M=4, S=15 is illegal, because its first converter
+fills phases 0 and 1, so at offset 2 phase 1 spans three frames after a
+phase of 8 samples. In general a converter that fills two phases running
+and whose fs is not a multiple of 4 gives an illegal map.
 
 Flagging an illegal map
 -----------------------
 
 When the synchronized enable of an egress port rises, and after an egress
 reset, the scheduler walks the port's phases at one per cycle to count fs
-for its converters and to check the rule above. The port is idle during
+for its converters and to check the rule above. Phase 0 is checked at the
+end of the walk, when the count of phase len - 1 is known. The port is idle during
 the walk. An illegal map sets ``map_illegal[q]``, which ``STATUS[16+q]``
 shows, and the port drives every slot invalid while the flag is set. The
 group's FIFOs then fill and overflow (section 3), so their overflow bits
@@ -219,6 +234,22 @@ of port q whose entry names c with rank j (the number of earlier slots of
 the row naming c) carries sample r + j, taken from lane
 8c + 4(((r + j) div 4) mod 2) + ((r + j) mod 4). The read index then
 advances by k, modulo 2048.
+
+When the phase spans three frames (x = r mod 4 and x + k > 8), frame f0
+is read one cycle ahead, in the cycle before the phase. In the phase the
+bank of f0 reads f0 + 2, the other bank reads f0 + 1, and the read-data
+registers of lanes x to 3 of the bank of f0 hold the earlier word while
+lanes 0 to x - 1 load f0 + 2. The lanes do not overlap, because eight
+consecutive samples use eight different lanes. The scheduler takes the
+decision from registers, with the sample count of the following phase
+taken from the map row as it enters the row stage. In the cycle before a
+phase other than phase 0, the read of the bank of f0 is the one that the
+preceding phase makes anyway, or an extra read where that phase does not
+use the bank. A port waiting at phase 0 cannot know which cycle will
+start the frame, so it reads f0 ahead in every cycle that it waits, for
+each converter of its group that is not flushing. The hold enables are
+registered with the read enables at E0 and delayed one stage beside the
+SRAMs.
 
 The release depth plus fs must not exceed 984 samples. The derivation is
 in section 12.
@@ -589,7 +620,7 @@ SLVT share                     at most 25 % of cells
 Starting utilization           56 %
 Routing layers                 M1 to M7
 Static IR drop                 within 3 % per rail, 2.5 mW per SRAM added
-Egress read latency            at most 6 egress cycles (4 used)
+Egress read latency            at most 6 egress cycles (4 used, 5 for a held word)
 Throughput                     4 samples per ingress cycle per converter
 =============================  ==============================================
 
