@@ -397,6 +397,9 @@ module frame_scheduler #(
     logic [3:0]       hazard_offset;
     logic [3:0]       count;
     logic [31:0]      ahead_row;
+    logic [31:0]      resume_pick;
+    logic [3:0]       fetched_count;
+    logic [3:0]       resume_count;
     logic [3:0]       ahead_count;
 
     assign port_line = egress_line[c];
@@ -431,17 +434,26 @@ module frame_scheduler #(
       end
     end
 
-    // Samples of the phase after the plan stage, from the row entering
-    // the row stage, so that the read-ahead starts from registers
+    // Samples of the phase after the plan stage, counted from the row
+    // entering the row stage, so that the read-ahead starts from
+    // registers. Both sources are counted before the late select, and the
+    // resumed row is held data.
     always_comb begin
       ahead_row = '0;
+      resume_pick = '0;
       for (int q = 0; q < PORTS; q++) begin
-        ahead_row = ahead_row | (row_next[q] & {32{port_line[q]}});
+        for (int g = 0; g < GROUPS; g++) begin
+          ahead_row = ahead_row | (partial_row[q][g] & {32{port_line[q]}});
+        end
+        resume_pick = resume_pick | (resume_row[q] & {32{port_line[q]}});
       end
-      ahead_count = '0;
+      fetched_count = '0;
+      resume_count = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        ahead_count = ahead_count + 4'(ahead_row[4*s+3] && ahead_row[4*s +: 3] == 3'(c));
+        fetched_count = fetched_count + 4'(ahead_row[4*s+3] && ahead_row[4*s +: 3] == 3'(c));
+        resume_count = resume_count + 4'(resume_pick[4*s+3] && resume_pick[4*s +: 3] == 3'(c));
       end
+      ahead_count = (|(advanced & port_line)) ? fetched_count : resume_count;
     end
 
     // The release depth is held data, taken a cycle early so that the
