@@ -64,7 +64,7 @@ S2     Converters of one output frame could        major     The converters of o
        restart a multiblock apart.                           extended-multiblock marker.
 S3     After an overflow one converter stays       major     An overflow flushes the whole egress group.            ``test=overflow``
        out of step with the rest of its group.
-S4     Converter-major maps such as M=4, S=10      major     Open. The design flags such a map as illegal. Reading  ``test=illegal_map``
+S4     Converter-major maps such as M=4, S=10      major     Open. The design flags such a map as illegal. Reading  ``test=egress_s16``, ``test=illegal_map``
        need three frames of one converter in one             the earlier word a cycle ahead with per-lane hold
        egress cycle, two of them in one bank.                enables would carry it, and is not built.
 =====  ==========================================  ========  =====================================================  ===========================================

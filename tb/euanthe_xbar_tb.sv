@@ -240,6 +240,16 @@ module euanthe_xbar_tb;
     setup_pairs(in_samples, 0, first, second);
   endfunction
 
+  // One map row from eight converter numbers, -1 leaving the slot invalid
+  function automatic logic [31:0] map_row(int entries [8]);
+    logic [31:0] row;
+    row = '0;
+    for (int s = 0; s < 8; s++)
+      if (entries[s] >= 0)
+        row[4 * s +: 4] = {1'b1, 3'(entries[s])};
+    return row;
+  endfunction
+
   function automatic int frame_samples(int c);
     int q;
     int count;
@@ -934,6 +944,84 @@ module euanthe_xbar_tb;
     check_status(8'h00, 8'hff, 4'h0, 4'hf);
   endtask
 
+  // A port that keeps pace holds each backlog within a frame or two. An
+  // idle cycle per frame at 4 % egress margin grows it by about a quarter
+  // sample per ingress cycle, which this bound catches within 300 cycles.
+  task automatic check_pace(logic [7:0] group, int cycles, string label);
+    int start_backlog [8];
+    @(negedge in_clk);
+    for (int c = 0; c < 8; c++)
+      start_backlog[c] = sent[c] - expected[c];
+    in_cycles(cycles);
+    for (int c = 0; c < 8; c++) begin
+      if (group[c]) begin
+        int growth;
+        growth = sent[c] - expected[c] - start_backlog[c];
+        $display("%s: converter %0d backlog %0d to %0d over %0d in_clk cycles", label, c, start_backlog[c],
+                 sent[c] - expected[c], cycles);
+        if (growth > 2 * frame_samples(c) + 16)
+          fail($sformatf("%s: converter %0d backlog grew by %0d samples in %0d cycles", label, c,
+                         growth, cycles));
+      end
+    end
+  endtask
+
+  // Ports 2 and 3 carry maps in which one converter needs three frames in
+  // one egress cycle. Their converters arrive at two samples per ingress
+  // cycle, so that port 3 (M=4 S=10) runs at the 4 % egress margin.
+  task automatic run_three_frames();
+    expect_flush(8'hff);
+    for (int q = 0; q < 4; q++) begin
+      out_enable[q] = 1'b0;
+      ring_write(12'(OUT_PORT_BASE + q), out_port_word(q));
+    end
+    in_cycles(150);
+    for (int q = 0; q < 4; q++)
+      quiet[q] = 1'b1;
+    for (int p = 1; p < 4; p++) begin
+      in_enable[p] = 1'b0;
+      ring_write(12'(IN_PORT_BASE + p), in_port_word(p));
+    end
+    in_cycles(50);
+
+    // ingress: two samples per cycle on ports 1 to 3
+    for (int p = 1; p < 4; p++) begin
+      lay_pair(1'b0, p, 2 * p, 2 * p + 1, 2);
+      in_map[p][0][31:16] = '0;
+      in_enable[p] = 1'b1;
+    end
+
+    // egress port 0: M=2 S=16, port 1 off
+    lay_pair(1'b1, 0, 0, 1, 16);
+    conv_out_port[0] = 0;
+    conv_out_port[1] = 0;
+    out_enable[0] = 1'b1;
+
+    // Converter 2 takes six slots after two, from word offset 3 at frame offset 0
+    for (int row = 0; row < 32; row++)
+      out_map[2][row] = '0;
+    out_map[2][0] = map_row('{3, 2, 3, 3, 3, -1, -1, -1});
+    out_map[2][1] = map_row('{2, 3, 3, 2, 3, 3, -1, -1});
+    out_map[2][2] = map_row('{2, 2, 2, 3, 2, 2, 2, -1});
+    out_length[2] = 3;
+    conv_out_port[2] = 2;
+    conv_out_port[3] = 2;
+    out_enable[2] = 1'b1;
+
+    // egress port 3: M=4 S=10, L=4, F=20, converter-major
+    lay_out(1'b1, 3, 4, '{4, 5, 6, 7, 0, 0, 0, 0}, 10);
+    for (int c = 4; c < 8; c++)
+      conv_out_port[c] = 3;
+    out_enable[3] = 1'b1;
+
+    start_feed();
+    bring_up(8'hff, 4'b0000);
+    check_status(8'h00, 8'hff, 4'h0, 4'hf);
+    check_pace(8'hff, 600, "three frames");
+    drain(8'hff);
+    check_status(8'h00, 8'hff, 4'h0, 4'hf);
+  endtask
+
   task automatic run_reset_in();
     setup_rotated(4, 2);
 
@@ -1495,6 +1583,7 @@ module euanthe_xbar_tb;
       "egress_s16": begin
         setup_pairs(4, 16, '{0, 1, 2, 3}, '{5, 6, 7, 4});
         run_format();
+        run_three_frames();
       end
       "egress_s32": begin
         setup_pairs(4, 32, '{6, 7, 4, 5}, '{2, 3, 0, 1});
