@@ -1302,34 +1302,44 @@ module euanthe_xbar_tb;
   task automatic run_illegal_map();
     int frames_before [4];
 
-    // Converters 4 to 7 share egress port 3 as M=4 S=10, which is illegal
+    // Port 3 gives converter 6 all eight slots of phase 0 and ten samples a
+    // frame, so every other frame starts it at word offset 2. Port 1 gives
+    // converter 4 seven slots right after two, nine in two cycles.
     setup_pairs(4, 4, '{0, 4, 2, 6}, '{1, 5, 3, 7});
-    for (int c = 4; c < 8; c++)
-      conv_out_port[c] = 3;
-    lay_out(1'b1, 3, 4, '{4, 5, 6, 7, 0, 0, 0, 0}, 10);
-    out_enable[1] = 1'b0;
+    for (int row = 0; row < 32; row++) begin
+      out_map[1][row] = '0;
+      out_map[3][row] = '0;
+    end
+    out_map[3][0] = map_row('{6, 6, 6, 6, 6, 6, 6, 6});
+    out_map[3][1] = map_row('{6, 6, 7, 7, 7, 7, 7, 7});
+    out_length[3] = 2;
+    out_map[1][0] = map_row('{4, 4, 5, 5, 5, 5, 5, 5});
+    out_map[1][1] = map_row('{4, 4, 4, 4, 4, 4, 4, -1});
+    out_length[1] = 2;
     start_feed();
-    bring_up(8'b0000_1111, 4'b1000);
+    bring_up(8'b0000_1111, 4'b1010);
     in_cycles(300);
-    check_status(8'h00, 8'h0f, 4'b1000, 4'b1101);
+    check_status(8'h00, 8'h0f, 4'b1010, 4'b1111);
     in_cycles(300);
-    check_status(8'h00, 8'h0f, 4'b1000, 4'b1101);
+    check_status(8'hf0, 8'hff, 4'b1010, 4'b1111);
     if (frames_seen[3] != 0 || frames_seen[1] != 0)
-      fail("frames on an illegal or disabled port");
+      fail("frames on an illegal port");
 
-    // Converters 4 and 7 fail the offset rule. Disabled and moved onto
+    // Converters 4 and 6 fail the offset rule. Disabled and moved onto
     // running ports, they are no members there and change nothing.
+    out_enable[1] = 1'b0;
     out_enable[3] = 1'b0;
+    ring_write(12'(OUT_PORT_BASE + 1), out_port_word(1));
     ring_write(12'(OUT_PORT_BASE + 3), out_port_word(3));
     in_cycles(100);
     conv_enable[4] = 1'b0;
-    conv_enable[7] = 1'b0;
+    conv_enable[6] = 1'b0;
     ring_write(12'(CONV_BASE + 4), conv_word(4));
-    ring_write(12'(CONV_BASE + 7), conv_word(7));
+    ring_write(12'(CONV_BASE + 6), conv_word(6));
     conv_out_port[4] = 2;
-    conv_out_port[7] = 0;
+    conv_out_port[6] = 0;
     ring_write(12'(CONV_BASE + 4), conv_word(4));
-    ring_write(12'(CONV_BASE + 7), conv_word(7));
+    ring_write(12'(CONV_BASE + 6), conv_word(6));
     for (int q = 0; q < 4; q++)
       frames_before[q] = frames_seen[q];
     in_cycles(300);
