@@ -76,6 +76,7 @@ export SRAM_CLOCK_BUFFER     = BUFx16f_ASAP7_75t_L
 # one leaf. A margin of 20 ps padded them with over 10,000 delay cells,
 # which crowded global routing.
 export HOLD_SLACK_MARGIN     = 5
+export SHIFT_HOLD_MARGIN     = 5
 
 # ----------------------------------------------------------------------
 # Global route

@@ -108,7 +108,15 @@ $(LAYOUT_RESULTS)/4_1_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_CONFIG) \
 	$(call LAYOUT_RUN,clock_tree,4_1_cts)
 	test -f $@
 
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/4_1_cts.odb
+# Shift-mode hold, under the sign-off mode's own constraints
+$(LAYOUT_RESULTS)/4_2_shift_hold.odb: $(LAYOUT_RESULTS)/4_1_cts.odb $(LAYOUT_FLOW)/shift_hold.tcl \
+                                      $(wildcard constraints/*.sdc)
+	rm -f $@
+	echo "set ::clock_tree_built 1; source $(abspath constraints/shift.sdc)" > $(LAYOUT_RESULTS)/4_2_shift.sdc
+	$(call LAYOUT_RUN,shift_hold,4_2_shift_hold)
+	test -f $@
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/4_2_shift_hold.odb
 	cp $< $@
 
 # ----------------------------------------------------------------------
