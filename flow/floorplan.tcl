@@ -24,11 +24,13 @@ foreach layer {M1 M2 M3 M4 M5 M7} {
 }
 
 # Cells that abut the keep-out lose most of their pin access to its
-# obstructions, and the router gave up at its southwest corner. A strip
-# of 1.5 um along its west and south edges holds no cells.
+# obstructions, and the router gave up at its southwest corner. Global
+# placement keeps out of a strip of 1.5 um along its west and south
+# edges. The strip is soft because the row end caps stand in it.
 set keep_margin 1.5
-create_blockage -region [list [expr { $keep_x0 - $keep_margin }] [expr { $keep_y0 - $keep_margin }] \
-  $keep_x1 $keep_y1]
+create_blockage -soft -region [list [expr { $keep_x0 - $keep_margin }] [expr { $keep_y0 - $keep_margin }] \
+  $keep_x0 $keep_y1]
+create_blockage -soft -region [list $keep_x0 [expr { $keep_y0 - $keep_margin }] $keep_x1 $keep_y0]
 
 # Rows reaching into the keep-out end at its west edge.
 set keep_left   [ord::microns_to_dbu $keep_x0]
