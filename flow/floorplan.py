@@ -26,6 +26,9 @@ RAIL_CLEARANCE   = 0.036   # um, keep-out edge above the shared rail
 SITE_WIDTH       = 0.054
 ROW_HEIGHT       = 0.27
 MACRO_GRID_Y     = 2.16    # rows and M4 tracks (0.048) agree every 2.16 um
+STRAP_PITCH      = 5.40    # um, core M5 strap pairs (flow/pdn.tcl), from the core edge
+STRAP_SPAN       = (0.300, 0.612)
+PIN_CLEARANCE    = 0.35    # um, SRAM pin edge to the nearest core M5 strap pair
 MACRO_MASTER     = "fakeregfile_128x64"
 MACROS           = 16
 COLUMNS          = 4
@@ -221,9 +224,34 @@ def main():
     ingress_width = snap(ingress_area * band_free
                          / (core_height * (ingress_area + egress_area)), SITE_WIDTH)
     egress_width = beside_block - ingress_width
+    block_x = core[0] + ingress_width
+
+    # An SRAM pin edge that falls next to a core M5 strap pair leaves its
+    # M4 pins too few vias, and detailed routing failed there with the
+    # edge 0.08 um from a pair. The block moves by whole sites to the
+    # nearest place where every pin edge clears the pairs.
+    def strap_distance(x):
+        phase = (x - core[0]) % STRAP_PITCH
+        low, high = STRAP_SPAN
+        if low <= phase <= high:
+            return 0.0
+        return min((low - phase) % STRAP_PITCH, (phase - high) % STRAP_PITCH)
+
+    def pin_edges(x):
+        return (x + macro_width, x + macro_width + CHANNEL,
+                x + 3 * macro_width + CHANNEL, x + 3 * macro_width + 2 * CHANNEL)
+
+    shifts = sorted(range(-60, 61), key=abs)
+    shift = next((k for k in shifts
+                  if min(strap_distance(e) for e in pin_edges(block_x + k * SITE_WIDTH))
+                  >= PIN_CLEARANCE), None)
+    if shift is None:
+        sys.exit("floorplan.py: no SRAM block position clears the M5 straps")
+    block_x += shift * SITE_WIDTH
+    ingress_width += shift * SITE_WIDTH
+    egress_width -= shift * SITE_WIDTH
     ingress_free = ingress_width * core_height
     egress_free = egress_width * core_height - keepout_in_core
-    block_x = core[0] + ingress_width
     block_y = snap_down(core[1] + (core_height - block_height) / 2,
                         MACRO_GRID_Y)
     column_x = [block_x,
