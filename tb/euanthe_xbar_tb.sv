@@ -1302,51 +1302,85 @@ module euanthe_xbar_tb;
   task automatic run_illegal_map();
     int frames_before [4];
 
-    // Port 3 gives converter 6 all eight slots of phase 0 and ten samples a
-    // frame, so every other frame starts it at word offset 2. Port 1 gives
-    // converter 4 seven slots right after two, nine in two cycles.
+    // M=4 S=15 on port 3, port 1 off. Each converter fills phases 0 and 1
+    // or 2 and 3 with fs = 30, so at offset 2 its second phase spans three
+    // frames right after a full phase.
     setup_pairs(4, 4, '{0, 4, 2, 6}, '{1, 5, 3, 7});
-    for (int row = 0; row < 32; row++) begin
+    lay_out(1'b1, 3, 4, '{4, 5, 6, 7, 0, 0, 0, 0}, 15);
+    for (int c = 4; c < 8; c++)
+      conv_out_port[c] = 3;
+    out_enable[1] = 1'b0;
+    start_feed();
+    bring_up(8'b0000_1111, 4'b1000);
+    in_cycles(300);
+    check_status(8'h00, 8'h0f, 4'b1000, 4'b1111);
+    in_cycles(300);
+    check_status(8'hf0, 8'hff, 4'b1000, 4'b1111);
+    if (frames_seen[3] != 0)
+      fail("frames on illegal egress port 3");
+
+    // regroup converters 4 to 7
+    out_enable[3] = 1'b0;
+    ring_write(12'(OUT_PORT_BASE + 3), out_port_word(3));
+    in_enable[3] = 1'b0;
+    ring_write(12'(IN_PORT_BASE + 3), in_port_word(3));
+    in_cycles(100);
+    ring_write(STATUS_WORD, 32'h0000_00ff);
+    check_status(8'h00, 8'hff, 4'b0000, 4'b0101);
+
+    // Port 1 breaks the rule only at phase 0, against the eight samples
+    // of converter 4 in phase 2, which the map walk sees last
+    for (int row = 0; row < 32; row++)
       out_map[1][row] = '0;
+    out_map[1][0] = map_row('{4, 4, 4, 4, 4, 4, 4, 5});
+    out_map[1][1] = map_row('{5, 5, 5, 5, 5, 5, 5, 5});
+    out_map[1][2] = map_row('{4, 4, 4, 4, 4, 4, 4, 4});
+    out_length[1] = 3;
+    conv_out_port[4] = 1;
+    conv_out_port[5] = 1;
+    out_enable[1] = 1'b1;
+
+    // Port 3 gives converter 6 all of phase 0 at word offset 2 in every
+    // other frame, legal with two of its samples in phase 1. Ingress
+    // port 3 splits 5 to 3 to match the egress shares.
+    for (int row = 0; row < 32; row++)
       out_map[3][row] = '0;
-    end
     out_map[3][0] = map_row('{6, 6, 6, 6, 6, 6, 6, 6});
     out_map[3][1] = map_row('{6, 6, 7, 7, 7, 7, 7, 7});
     out_length[3] = 2;
-    out_map[1][0] = map_row('{4, 4, 5, 5, 5, 5, 5, 5});
-    out_map[1][1] = map_row('{4, 4, 4, 4, 4, 4, 4, -1});
-    out_length[1] = 2;
-    start_feed();
-    bring_up(8'b0000_1111, 4'b1010);
-    in_cycles(300);
-    check_status(8'h00, 8'h0f, 4'b1010, 4'b1111);
-    in_cycles(300);
-    check_status(8'hf0, 8'hff, 4'b1010, 4'b1111);
-    if (frames_seen[3] != 0 || frames_seen[1] != 0)
-      fail("frames on an illegal port");
+    out_enable[3] = 1'b1;
+    in_map[3][0] = map_row('{6, 6, 6, 6, 6, 7, 7, 7});
+    in_enable[3] = 1'b1;
 
-    // Converters 4 and 6 fail the offset rule. Disabled and moved onto
-    // running ports, they are no members there and change nothing.
+    expect_flush(8'b1100_0000);
+    bring_up(8'b1100_0000, 4'b0010);
+    check_pace(8'b1100_0000, 400, "phase 0 read-ahead");
+    check_status(8'h30, 8'hff, 4'b0010, 4'b1111);
+    if (frames_seen[1] != 0)
+      fail("frames on illegal egress port 1");
+
+    // Converters 4 and 5 disabled and moved onto running ports are no
+    // members there and change nothing
     out_enable[1] = 1'b0;
-    out_enable[3] = 1'b0;
     ring_write(12'(OUT_PORT_BASE + 1), out_port_word(1));
-    ring_write(12'(OUT_PORT_BASE + 3), out_port_word(3));
     in_cycles(100);
     conv_enable[4] = 1'b0;
-    conv_enable[6] = 1'b0;
+    conv_enable[5] = 1'b0;
     ring_write(12'(CONV_BASE + 4), conv_word(4));
-    ring_write(12'(CONV_BASE + 6), conv_word(6));
+    ring_write(12'(CONV_BASE + 5), conv_word(5));
     conv_out_port[4] = 2;
-    conv_out_port[6] = 0;
+    conv_out_port[5] = 3;
     ring_write(12'(CONV_BASE + 4), conv_word(4));
-    ring_write(12'(CONV_BASE + 6), conv_word(6));
+    ring_write(12'(CONV_BASE + 5), conv_word(5));
+    ring_write(STATUS_WORD, 32'h0000_00ff);
     for (int q = 0; q < 4; q++)
       frames_before[q] = frames_seen[q];
     in_cycles(300);
-    check_status(8'h00, 8'h0f, 4'b0000, 4'b0101);
-    if (frames_seen[0] - frames_before[0] < 100 || frames_seen[2] - frames_before[2] < 100)
+    check_status(8'h00, 8'hff, 4'b0000, 4'b1101);
+    if (frames_seen[0] - frames_before[0] < 100 || frames_seen[2] - frames_before[2] < 100 ||
+        frames_seen[3] - frames_before[3] < 50)
       fail("running ports stalled after a disabled converter joined them");
-    drain(8'b0000_1111);
+    drain(8'b1100_1111);
   endtask
 
   task automatic shift_cycles(int count);
