@@ -394,32 +394,32 @@ module euanthe_xbar_tb;
         fail($sformatf("%s: flit %0d reads 0x%08x, expected 0x%08x", label, k, ring_output[k], answers[k]));
   endtask
 
-  function automatic logic [31:0] row_pattern(int row, int round);
+  function automatic logic [31:0] row_pattern(int row, bit inverted);
     logic [7:0] index;
     index = 8'(row);
-    return {index ^ 8'(8'h5a * round), ~index, 8'(row * 37 + 11 + round), index ^ 8'hc3};
+    return {index, ~index, 8'(row * 37 + 11), index ^ 8'hc3} ^ {32{inverted}};
   endfunction
 
-  task automatic map_rows_write(int round);
+  task automatic map_rows_write(bit inverted);
     logic [31:0] flits [$];
     logic [31:0] answers [$];
     for (int row = 0; row < 256; row++) begin
       flits.push_back({2'b00, 6'd0, 12'd0, 12'(row)});
-      flits.push_back(row_pattern(row, round));
+      flits.push_back(row_pattern(row, inverted));
       answers.push_back({2'b10, 6'd0, 12'd0, 12'(row)});
-      answers.push_back(row_pattern(row, round));
+      answers.push_back(row_pattern(row, inverted));
     end
     ring_stream(flits, answers, "map write");
   endtask
 
-  task automatic map_rows_check(int round, string label);
+  task automatic map_rows_check(bit inverted, string label);
     logic [31:0] flits [$];
     logic [31:0] answers [$];
     for (int row = 0; row < 256; row++) begin
       flits.push_back({2'b01, 6'd0, 12'd0, 12'(row)});
       flits.push_back(32'h0f0f_0000 | 32'(row));
       answers.push_back({2'b10, 6'd0, 12'd0, 12'(row)});
-      answers.push_back(row_pattern(row, round));
+      answers.push_back(row_pattern(row, inverted));
     end
     ring_stream(flits, answers, label);
   endtask
@@ -1121,7 +1121,10 @@ module euanthe_xbar_tb;
   task automatic run_reset_ring();
     int trigger;
 
-    // Every map row holds its own value through a ring reset
+    // Every map bit holds both values, and each row its own value through
+    // a ring reset
+    map_rows_write(1);
+    map_rows_check(1, "inverted map read");
     map_rows_write(0);
     map_rows_check(0, "map read");
     @(negedge ring_clk);
@@ -1302,76 +1305,84 @@ module euanthe_xbar_tb;
   task automatic run_illegal_map();
     int frames_before [4];
 
-    // M=4 S=15 on port 3, port 1 off. Each converter fills phases 0 and 1
-    // or 2 and 3 with fs = 30, so at offset 2 its second phase spans three
+    // M=4 S=15 on port 3, port 1 off. Each converter fills two phases
+    // running with fs = 30, so at some offset its second phase spans three
     // frames right after a full phase.
-    setup_pairs(4, 4, '{0, 4, 2, 6}, '{1, 5, 3, 7});
-    lay_out(1'b1, 3, 4, '{4, 5, 6, 7, 0, 0, 0, 0}, 15);
-    for (int c = 4; c < 8; c++)
+    setup_pairs(4, 4, '{4, 6, 2, 0}, '{5, 7, 3, 1});
+    lay_out(1'b1, 3, 4, '{0, 1, 6, 7, 0, 0, 0, 0}, 15);
+    for (int c = 6; c < 8; c++)
       conv_out_port[c] = 3;
     out_enable[1] = 1'b0;
     start_feed();
-    bring_up(8'b0000_1111, 4'b1000);
+    bring_up(8'b0011_1100, 4'b1000);
     in_cycles(300);
-    check_status(8'h00, 8'h0f, 4'b1000, 4'b1111);
+    check_status(8'h00, 8'h3c, 4'b1000, 4'b1111);
     in_cycles(300);
-    check_status(8'hf0, 8'hff, 4'b1000, 4'b1111);
+    check_status(8'hc3, 8'hff, 4'b1000, 4'b1111);
     if (frames_seen[3] != 0)
       fail("frames on illegal egress port 3");
 
-    // regroup converters 4 to 7
+    // port 3 off, ingress port 0 off for its new split
     out_enable[3] = 1'b0;
     ring_write(12'(OUT_PORT_BASE + 3), out_port_word(3));
-    in_enable[3] = 1'b0;
-    ring_write(12'(IN_PORT_BASE + 3), in_port_word(3));
+    in_enable[0] = 1'b0;
+    ring_write(12'(IN_PORT_BASE + 0), in_port_word(0));
     in_cycles(100);
+
+    // Converter 7 keeps its offset fault from the walk of port 3. Disabled
+    // and moved onto running port 2, it is no member there and changes nothing.
+    conv_enable[7] = 1'b0;
+    ring_write(12'(CONV_BASE + 7), conv_word(7));
+    conv_out_port[7] = 2;
+    ring_write(12'(CONV_BASE + 7), conv_word(7));
     ring_write(STATUS_WORD, 32'h0000_00ff);
+    for (int q = 0; q < 4; q++)
+      frames_before[q] = frames_seen[q];
+    in_cycles(200);
     check_status(8'h00, 8'hff, 4'b0000, 4'b0101);
+    if (frames_seen[0] - frames_before[0] < 100 || frames_seen[2] - frames_before[2] < 100)
+      fail("running ports stalled after converter 7 joined port 2");
 
     // Port 1 breaks the rule only at phase 0, against the eight samples
-    // of converter 4 in phase 2, which the map walk sees last
+    // of converter 6 in phase 2, which the map walk sees last
     for (int row = 0; row < 32; row++)
       out_map[1][row] = '0;
-    out_map[1][0] = map_row('{4, 4, 4, 4, 4, 4, 4, 5});
-    out_map[1][1] = map_row('{5, 5, 5, 5, 5, 5, 5, 5});
-    out_map[1][2] = map_row('{4, 4, 4, 4, 4, 4, 4, 4});
+    out_map[1][0] = map_row('{6, 6, 6, 6, 6, 6, 6, -1});
+    out_map[1][2] = map_row('{6, 6, 6, 6, 6, 6, 6, 6});
     out_length[1] = 3;
-    conv_out_port[4] = 1;
-    conv_out_port[5] = 1;
+    conv_out_port[6] = 1;
     out_enable[1] = 1'b1;
 
-    // Port 3 gives converter 6 all of phase 0 at word offset 2 in every
-    // other frame, legal with two of its samples in phase 1. Ingress
-    // port 3 splits 5 to 3 to match the egress shares.
+    // Port 3 gives converter 0 seven samples in phase 0 and nine a frame,
+    // so phase 0 meets every residue and spans three frames at 2 and 3.
+    // Ingress port 0 splits 9 to 7 over two cycles to match.
     for (int row = 0; row < 32; row++)
       out_map[3][row] = '0;
-    out_map[3][0] = map_row('{6, 6, 6, 6, 6, 6, 6, 6});
-    out_map[3][1] = map_row('{6, 6, 7, 7, 7, 7, 7, 7});
+    out_map[3][0] = map_row('{0, 0, 0, 0, 0, 0, 0, 1});
+    out_map[3][1] = map_row('{0, 0, 1, 1, 1, 1, 1, 1});
     out_length[3] = 2;
     out_enable[3] = 1'b1;
-    in_map[3][0] = map_row('{6, 6, 6, 6, 6, 7, 7, 7});
-    in_enable[3] = 1'b1;
+    in_map[0][0] = map_row('{0, 0, 0, 0, 0, 1, 1, 1});
+    in_map[0][1] = map_row('{0, 0, 0, 0, 1, 1, 1, 1});
+    in_length[0]  = 2;
+    emb_frames[0] = 8;
+    in_enable[0]  = 1'b1;
 
-    expect_flush(8'b1100_0000);
-    bring_up(8'b1100_0000, 4'b0010);
-    check_pace(8'b1100_0000, 400, "phase 0 read-ahead");
-    check_status(8'h30, 8'hff, 4'b0010, 4'b1111);
+    expect_flush(8'b0000_0011);
+    bring_up(8'b0000_0011, 4'b0010);
+    check_pace(8'b0000_0011, 400, "phase 0 read-ahead");
+    check_status(8'h40, 8'hff, 4'b0010, 4'b1111);
     if (frames_seen[1] != 0)
       fail("frames on illegal egress port 1");
 
-    // Converters 4 and 5 disabled and moved onto running ports are no
-    // members there and change nothing
+    // converter 6 off and onto port 0
     out_enable[1] = 1'b0;
     ring_write(12'(OUT_PORT_BASE + 1), out_port_word(1));
     in_cycles(100);
-    conv_enable[4] = 1'b0;
-    conv_enable[5] = 1'b0;
-    ring_write(12'(CONV_BASE + 4), conv_word(4));
-    ring_write(12'(CONV_BASE + 5), conv_word(5));
-    conv_out_port[4] = 2;
-    conv_out_port[5] = 3;
-    ring_write(12'(CONV_BASE + 4), conv_word(4));
-    ring_write(12'(CONV_BASE + 5), conv_word(5));
+    conv_enable[6] = 1'b0;
+    ring_write(12'(CONV_BASE + 6), conv_word(6));
+    conv_out_port[6] = 0;
+    ring_write(12'(CONV_BASE + 6), conv_word(6));
     ring_write(STATUS_WORD, 32'h0000_00ff);
     for (int q = 0; q < 4; q++)
       frames_before[q] = frames_seen[q];
@@ -1379,8 +1390,8 @@ module euanthe_xbar_tb;
     check_status(8'h00, 8'hff, 4'b0000, 4'b1101);
     if (frames_seen[0] - frames_before[0] < 100 || frames_seen[2] - frames_before[2] < 100 ||
         frames_seen[3] - frames_before[3] < 50)
-      fail("running ports stalled after a disabled converter joined them");
-    drain(8'b1100_1111);
+      fail("running ports stalled after converter 6 joined port 0");
+    drain(8'b0011_1111);
   endtask
 
   task automatic shift_cycles(int count);
