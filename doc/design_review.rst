@@ -94,7 +94,32 @@ check (R11) have run only on a first routed layout of an older netlist,
 which misses the skew and insertion limits (runs/route-01.rst), so R8 is
 open.
 
-The read-ahead of S4 is built in the scheduler and the bank pairs. The
-bench's ``test=illegal_map`` run still expects the M=4, S=10 map on egress
-port 3 to be flagged, so it fails on the present RTL until the bench case
-is changed. The other eleven runs pass.
+The read-ahead of S4 is built in the scheduler and the bank pairs, and the
+bench covers it in two runs. ``test=egress_s16`` carries the M=4, S=10
+framer on egress port 3 and a three-phase map on port 2, and checks every
+sample and the pace of each port. ``test=illegal_map`` expects two maps to
+be flagged: M=4, S=15 on port 3, and a map on port 1 that breaks the rule
+only at phase 0, against the last phase. The same run carries a legal map
+whose phase 0 spans three frames at residues 2 and 3, with live traffic.
+
+All twelve runs pass in the sign-off command's bench check (bench run on
+branch commit 09a36df), in 4.0 s of simulation together. The table below
+gives the coverage and mutant figures of the same commit.
+
+==============================  =============  =======
+Figure                          Result         Bar
+==============================  =============  =======
+RTL lines reached               559 of 562     90 %
+RTL branches reached            170 of 171     90 %
+Mutants caught                  29 of 30       26
+Control mutants caught          20 of 20       14
+==============================  =============  =======
+
+The lines not reached are the return from the DROP state of the ingress
+flush to REQ, which needs a new flush cause while the request is being
+dropped. The surviving mutant takes the bank of converter 4 for the idle
+read-ahead of converter 6. No legal map was found that shows it at the
+outputs. A bank that is not read keeps its last word on its outputs, as
+the SRAM model does, and that word is already the first word of the
+waiting phase, so the idle read-ahead repeats a read. This was reasoned
+from the RTL and not proved, and the mutant remains a survivor.
