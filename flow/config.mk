@@ -96,4 +96,6 @@ export DETAILED_ROUTE_ARGS   = -bottom_routing_layer M2 -top_routing_layer M7 \
                                -droute_time_limit $(ROUTE_TIME_LIMIT) \
                                -drc_report_iter_step 5 -verbose 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_rounds.tcl
+export ROUTE_EXTRA_ROUNDS    = 3
 export SKIP_REPORT_METRICS   = 1

@@ -130,8 +130,9 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_FLOW)/route_
 # Detailed route on M2 to M7 with antenna repair
 # ----------------------------------------------------------------------
 # Detailed routing starts only where the last global route, after the
-# repairs, left less overflow than the limit.
-$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+# repairs, left less overflow than the limit. Violations that the first
+# call leaves get further calls (flow/route_rounds.tcl).
+$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_FLOW)/route_rounds.tcl
 	@overflow=$$(sed -n 's/.*exceed the adjusted capacity by \([0-9]*\) tracks.*/\1/p' $(LAYOUT_LOGS)/5_1_grt.log | tail -1); \
 	echo "global route overflow $${overflow:-0} tracks, limit $(ROUTE_OVERFLOW_LIMIT)"; \
 	test $${overflow:-0} -le $(ROUTE_OVERFLOW_LIMIT)
