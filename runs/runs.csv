@@ -4,3 +4,5 @@ place-02,2026-12-21,d3ba1b1,global route,-112.4,-112.7,-21450,-2.4,77,,19172.2,9
 place-03,2026-12-21,485630b,global route,11.1,-368.1,-100779,-6.9,18417,,19435.0,100550
 route-01,2026-12-21,e487748,final (detailed route),-6.1,-82.6,-88.7,-5.6,4428,1580,20304.0,96055
 place-04,2026-12-21,3a6e8d4,global route,9.2,-200.7,-32682,-3.7,276,,19048.0,92446
+route-02,2026-12-21,7db9015,final (detailed route),52.9,17.9,0,4.6,41,0,19938.0,92576
+route-03,2026-12-21,07820a9,final (detailed route),38.1,16.4,0,6.3,28,0,20638.0,97843
