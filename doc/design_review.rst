@@ -25,17 +25,18 @@ R1     A converter-major egress framer with M=2,   critical  A converter frame i
        cycles, and reading ahead breaks the                  of a pair serve 8 samples per cycle. Legal maps keep
        6-cycle read latency.                                 a converter's samples in one cycle within two
                                                              consecutive frames, and an illegal map is flagged.
-R2     With M=2, S=8 an early read of the second   major     No early reads. A word that straddles two cycles is    RTL assertion on the read-to-port delay,
-       word used up a spare latency stage and                read again, so every sample sees 4 cycles with 2       and the bench's latency measurement in
-       made the delay 7 cycles.                              stages spare.                                          every run
+R2     With M=2, S=8 an early read of the second   major     A word that straddles two cycles is read again, so     RTL assertion on the read-to-port delay,
+       word used up a spare latency stage and                a sample sees 4 cycles. Only the first word of a       and the bench's latency measurement in
+       made the delay 7 cycles.                              three-frame phase is read a cycle early (S4), and      every run
+                                                             takes 5, within the limit of 6.
 R3     Ingress M=2, S=32 delivers 8 samples per    major     Staging writes every whole word at once, up to two     ``test=ingress_s32``
        cycle for four cycles and overflowed the              per cycle, so it never holds more than 11 samples.
        16-sample staging.
 R4     M=2, S=17 gives a frame that repeats every  minor     Maps hold 32 phases.                                   ``test=ingress_s17``
        17 cycles, beyond a 16-phase map.
-R5     A clock mux whose scan leg is released by   critical  The clock gate sits ahead of the mux, the select is    ``test=capture`` on the RTL, and the
-       a flop on scan_clk never leaves scan_clk              ``test_mode`` AND ``scan_en`` from the ports, no       capture simulation of the final netlist,
-       at capture, since the tester holds it                 flop is on scan_clk, and the tester holds scan_clk     not yet run
+R5     A clock mux whose scan leg is released by   critical  The clock gate sits ahead of the mux, the select is    ``test=capture`` on the RTL and the
+       a flop on scan_clk never leaves scan_clk              ``test_mode`` AND ``scan_en`` from the ports, no       synthesized netlist, and the capture
+       at capture, since the tester holds it                 flop is on scan_clk, and the tester holds scan_clk     simulation of the final netlist (route-03)
        low, and then swallows two shift edges.               low around every scan_en edge.
 R6     A one-cycle ``out_rst_n`` pulse leaves the  major     A flush handshake on the pointer crossings. Pointers   ``test=reset_in``, ``test=reset_out``,
        read pointer at 0 against a write pointer             are cleared only while the other side is stopped.      ``test=reset_ring``, each with a one-cycle
@@ -44,16 +45,16 @@ R6     A one-cycle ``out_rst_n`` pulse leaves the  major     A flush handshake o
 R7     Disabling a port to rewrite its map for     major     A disable starts the flush handshake, writing          ``test=reconfig``, ``test=overflow``
        180 ns lets the 171 ns FIFO overrun and               restarts at the next extended-multiblock marker,
        shift every later sample.                             and a full FIFO sets a sticky status bit.
-R8     SRAM clock pins 30 to 40 ps early plus      major     An offset of about 20 ps, delay cells for the rest     the clock report, not yet run
-       30 ps of register spread exceed the 60 ps             of the 50 ps hold, skew budgeted as offset plus
+R8     SRAM clock pins 30 to 40 ps early plus      major     An offset of about 20 ps, delay cells for the rest     the clock report on the final layout
+       30 ps of register spread exceed the 60 ps             of the 50 ps hold, skew budgeted as offset plus        (route-03)
        skew limit.                                           spread.
 R9     At 87,000 placed cells the sizing rule      major     ``CONVERTERS`` stays at 8 while the first synthesis    the first synthesis record in runs/
        would drop to 7 converters and 14 SRAMs.              fits sign-off and places within about 25 % of
                                                              80,000 cells.
 R10    9.8 um SRAM channels leave rows too short   major     Channels at least 14 um wide, and the floorplan        the early sign-off run on the placed design
        for the kit's tap insertion.                          script places and checks taps in every channel row.
-R11    The SRAM Liberty clock energy is about      minor     The grid over the SRAM block is sized for about        the sign-off ir check, not yet run
-       8.2 mW per macro before the 2.5 mW that               11 mW per macro.
+R11    The SRAM Liberty clock energy is about      minor     The grid over the SRAM block is sized for about        the sign-off ir check and the flow's drop
+       8.2 mW per macro before the 2.5 mW that               11 mW per macro.                                       figure for each rail (route-03)
        sign-off adds.
 S1     A flush request could drop on a zero        major     A request is dropped only after the other side         ``test=reset_in``, ``test=reset_out``,
        pointer alone. With the read pointer                  answers with A and shows a zero pointer                ``test=reset_ring``
@@ -85,15 +86,6 @@ the read-ahead, and that a map which stays illegal fails the read planning
 when it is not flagged. For S4 they also compare the legality rule with a
 search over every read plan.
 
-Before the read-ahead, every bench run named above passed on the RTL in
-the sign-off command's bench check, and the mutant check caught 30 of 30
-mutants and 20 of 20 in control logic (runs/bench-01.rst). The read-to-port
-assertion of R2 held in every run. The capture simulation of the final
-netlist (R5), the clock report on a routed tree (R8) and the sign-off ir
-check (R11) have run only on a first routed layout of an older netlist,
-which misses the skew and insertion limits (runs/route-01.rst), so R8 is
-open.
-
 The read-ahead of S4 is built in the scheduler and the bank pairs, and the
 bench covers it in two runs. ``test=egress_s16`` carries the M=4, S=10
 framer on egress port 3 and a three-phase map on port 2, and checks every
@@ -101,10 +93,15 @@ sample and the pace of each port. ``test=illegal_map`` expects two maps to
 be flagged: M=4, S=15 on port 3, and a map on port 1 that breaks the rule
 only at phase 0, against the last phase. The same run carries a legal map
 whose phase 0 spans three frames at residues 2 and 3, with live traffic.
+A converter that fills two egress cycles running, with fs not a multiple
+of 4, still needs two reads of one bank in one cycle, so such formats
+(M=4 with S of 15 or more, for example) stay illegal and S4 stays open for
+them.
 
-All twelve runs pass in the sign-off command's bench check (bench run on
-branch commit 09a36df), in 4.0 s of simulation together. The table below
-gives the coverage and mutant figures of the same commit.
+All twelve runs pass in the sign-off command's bench check on the frozen
+RTL (runs/route-03.rst), and the read-to-port assertion of R2 holds in
+every run. The table below gives the coverage and mutant figures of the
+bench (runs/bench-02.rst).
 
 ==============================  =============  =======
 Figure                          Result         Bar
@@ -123,3 +120,14 @@ outputs. A bank that is not read keeps its last word on its outputs, as
 the SRAM model does, and that word is already the first word of the
 waiting phase, so the idle read-ahead repeats a read. This was reasoned
 from the RTL and not proved, and the mutant remains a survivor.
+
+On the final layout (runs/route-03.rst) the capture simulation of R5
+shows each controller issuing one and two pulses as programmed with no
+runt pulse. The clock report of R8 gives 45.9 ps of skew on in_clk and
+39.7 ps on out_clk with the SRAM pins included, and at most 262.7 ps of
+insertion, so R8 is closed. For R11 the sign-off ir check passed with
+1.05 % on VDD and 1.67 % on VSS at the workload's activity, and the
+flow's drop with 2.5 mW added to each SRAM is 0.83 % and 1.06 %. The bench's capture run
+fails on the final netlist, because its chains shift while the run
+expects the pipeline to keep running on scan_clk. It passes on the RTL
+and the synthesized netlist, and the miss is listed.

@@ -14,8 +14,11 @@ Run route-02: whole sign-off of the first route
 The layout of commit 7db9015 (before the read-ahead) was built from a
 clean folder with ``make synth place groute cts grt route final`` on 8
 threads in 12 minutes, and the whole sign-off ran on it with
-``signoff run signoff/euanthe_xbar.toml -j 8`` in 87 minutes. The own
-checks ran on the same final views. The figures of the flow are given in
+``signoff run signoff/euanthe_xbar.toml -j 8``. After 72 minutes, with
+the mutant check done, the run was stopped by mistake together with a
+later run of the same command line, so the checks that follow the
+mutants (among them the clock and constraint checks) did not report and
+no verdict was written. The own checks ran on the same final views. The figures of the flow are given in
 the table below.
 
 =================================  ==============================
@@ -34,7 +37,8 @@ Final cells, design area           92,576, 19,938 um2 (59 %)
 2. Sign-off
 ===========
 
-Every group passed except two. The report closed with these lines::
+Every group that reported passed except two. The report closed with
+these lines::
 
     FAIL  slack        60 of 63 items passed, 2525 s
           fail hold/shift/SS: -0.080626 ns (at least 0), scan_in[15] to
