@@ -32,6 +32,14 @@ Run      Commit    Checks                     Result
                                               171; mutants 29 of 30, control 20 of 20
 =======  ========  =========================  ======================================
 
+The sign-off command builds the bench without assertions, so the RTL's
+assertions were checked in a separate build with them on, at e7d54b6. No
+assertion fired in the 11 runs that passed or in directed runs of the
+M=4, S=10 framer at release depths 0 to 40 (6,230 samples in order for
+each converter). With the idle read-ahead removed, the alignment
+assertion fired, while the bench's data checks still passed, since the
+SRAM model keeps its read data when not read.
+
 The failure of run 1 on the RTL before the read-ahead read::
 
     BENCH FAIL at 7227.432 ns: bring-up: converter 2 did not restart (0 restarts, 2976 samples since)

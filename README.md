@@ -74,7 +74,7 @@ commit 09a36df, whose RTL and bench equal those of 07820a9.
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 07820a9, route-03 (sign-off bench) |
-| Bench runs | 12 pass, under 40 s | 12 pass, 4.0 s of simulation | 07820a9, route-03 (sign-off bench) |
+| Bench runs | 12 pass, under 40 s | 12 pass (route-03); 4.05 s of simulation (bench-02) | 07820a9, route-03; 09a36df, bench-02 |
 | Coverage | 90 % of lines and branches | lines 99.5 %, branches 99.4 % | 09a36df, bench-02; the check passed again in route-03 |
 | Mutants | the command's bars | 29 of 30, control 20 of 20 | 07820a9, route-03 |
 | Synthesized cells | at most 110,000 to fit sign-off | 77,913 | 07820a9, route-03 |
@@ -91,7 +91,7 @@ commit 09a36df, whose RTL and bench equal those of 07820a9.
 | Insertion delay | at most 380 ps | in_clk 262.7 ps, out_clk 262.7 ps, scan_clk 237.5 ps | 07820a9, route-03 |
 | SRAM clock lead | about 20 ps before the registers | in_clk pins 42.2 ps, out_clk pins 17.8 to 30.2 ps before the tree's mean, slow corner | 07820a9, route-03 |
 | Static IR drop per rail | at most 3 % | VDD 0.83 %, VSS 1.06 % (flow); VDD 1.05 %, VSS 1.67 % (sign-off, workload activity) | 07820a9, route-03 |
-| Egress read latency | at most 6 egress cycles | 4 cycles, 5 for a held word (RTL assertion) | 07820a9 |
+| Egress read latency | at most 6 egress cycles | 4 cycles, 5 for a held word; the RTL assertion held in a build with assertions on, in 11 bench runs and directed M=4, S=10 runs (the sign-off bench builds without assertions) | e7d54b6, bench-02 |
 | Equivalence, final netlist | proven | equivalent | 07820a9, route-03 (CI and sign-off) |
 | Scan chains | 16, every chain flushes | 16 pass | 07820a9, route-03 |
 | Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 07820a9, route-03 |
