@@ -35,10 +35,10 @@ Run      Commit    Checks                     Result
 The sign-off command builds the bench without assertions, so the RTL's
 assertions were checked in a separate build with them on, at e7d54b6. No
 assertion fired in the 11 runs that passed or in directed runs of the
-M=4, S=10 framer at release depths 0 to 40 (6,230 samples in order for
-each converter). With the idle read-ahead removed, the alignment
-assertion fired, while the bench's data checks still passed, since the
-SRAM model keeps its read data when not read.
+M=4, S=10 framer at release depths 0, 1, 5, 9, 13 and 40 (6,230 samples
+in order for each converter). With the idle read-ahead removed, the
+alignment assertion fired, while the bench's data checks still passed,
+since the SRAM model keeps its read data when not read.
 
 The failure of run 1 on the RTL before the read-ahead read::
 
