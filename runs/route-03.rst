@@ -156,5 +156,6 @@ simulation showed one and two pulses on each controller with no runt
 pulse, and the four-state check found no unknown control output after
 reset. The routed block had no router violation and no negative slack,
 and the final netlist was proved equal to the RTL with scan held off
-(``make equiv-final``). The clean clone's ``.ci/run`` of commit d3437ae,
-which has the same sources, passed in 42 minutes.
+(``make equiv-final``). ``.ci/run`` in a clean clone with an empty HOME
+passed on commit d3437ae in 42 minutes, beside the sign-off run, and on
+commit 4eb6d6e in 33 minutes. Both have the sources of 07820a9.
