@@ -146,3 +146,11 @@ load_ff   = 5.0
 [[goal]]
 figure = "bench_samples_per_cycle_per_channel"
 min    = 4.0
+
+# ----------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ----------------------------------------------------------------------
+# Die of 208.548 x 174.420 um, from 56 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 36375.0
