@@ -53,7 +53,7 @@ Unit                Module                Clock           Contents
 Ingress crossbar    ``ingress_xbar``      in_clk          port registers, phase counters, gather, staging,
                                                           SRAM write registers, write pointers, ingress flush
 Bank pairs          ``bank_pair`` (x C)   both            two ``bank_ram`` wrappers of ``fakeregfile_128x64``,
-                                                          read-data registers with per-lane hold
+                                                          read-data registers, carry registers
 Frame scheduler     ``frame_scheduler``   out_clk         map walker, frame readiness, read planning, lane
                                                           selects, read pointers, egress flush
 Egress crossbar     ``egress_xbar``       out_clk         transport registers, 32 slot muxes of 64:1 x 16 bits,
@@ -101,10 +101,9 @@ Egress pipeline
 
 The egress read latency is four out_clk cycles from the scheduler's
 registers to the egress port register, against a limit of six. A word
-read ahead for a phase that spans three frames (section 5) is read one
-cycle earlier and held, so its latency is five cycles. The remaining
-spare stage is kept for physical design. The stages are listed in the
-table below.
+that a phase takes from a carry register (section 5) is read one cycle
+earlier, so its latency is five cycles. The remaining spare stage is kept
+for physical design. The stages are listed in the table below.
 
 =====  ====================================================================
 Stage  Work
@@ -114,7 +113,8 @@ E0     scheduler registers (read enables and addresses, lane selects,
 E1     SRAM address capture, read data valid 218 ps later (estimate,
        typical-only SRAM view)
 E2     bank read-data registers in ``bank_pair`` (the 64 lanes), each
-       lane loaded unless its hold is set
+       loaded from its SRAM or, where its carry select is set, from its
+       bank's carry register, and the carry registers of the banks read
 E3     transport registers at the egress band, selects delayed to match
 E4     slot mux output captured by the egress port register
 =====  ====================================================================
@@ -123,10 +123,29 @@ The scheduler fetches each port's map three phases ahead of E0, in the
 same two registered steps as the ingress side, so the fetch does not add
 to the read latency.
 
+Each bank pair holds the registers in the table below.
+
+=====================  ==================================  =======================================
+Register               Width                               Loaded
+=====================  ==================================  =======================================
+Read data (E2)         8 lanes x 16 bits                   every cycle, from the SRAM or the carry
+Carry                  2 banks x lanes 1 to 3 x 16 bits    from lanes 1 to 3 of the SRAM output,
+                                                           at E2 of every read of its bank
+Read enables at E1     2 bits                              every cycle, from the E0 read enables
+Carry selects at E1    8 bits                              every cycle, from the E0 carry selects
+=====================  ==================================  =======================================
+
 A word is read in the cycle that its samples need it, apart from the
 read-ahead of section 5. A word whose samples straddle two output cycles
 is read again in the second one. An invalid slot drives 0 on its data
 bits.
+
+A carried word is addressed at E0 in the cycle before its phase. It reaches
+the carry register on the E2 edge of that read, which is one edge before
+the phase's own reads reach E2, and the phase's E2 edge moves it into the
+read-data register. It therefore takes one stage more than an ordinary
+word, five cycles from its read address to the port register, which is
+within the limit of six.
 
 Memories and ordering
 =====================
@@ -171,45 +190,74 @@ Bit i of slot s on port p is bit 128p + 16s + i of ``in_data`` or
 Legal egress maps
 -----------------
 
-The frame scheduler reads each bank at most once per cycle. A converter's
-samples in one output cycle lie within two consecutive frames, which sit
-in opposite banks, or span three frames, whose first is then read one
-cycle ahead (section 5). Let fs be the number of entries of the port's map
-naming converter c over phases 0 to len - 1, cum the entries naming c in
-earlier phases of the frame, k the entries naming c in the current phase
-and k' those in the preceding phase, which is phase len - 1 for phase 0.
-A frame may begin at any offset o in {n * fs mod 4}, and the phase starts
-at residue x = (o + cum) mod 4 within its first frame. The map of egress
-port q is legal when every phase and every reachable offset satisfy
+The map of egress port q is legal when every valid entry names an active
+converter whose egress port is q. Let fs be the number of entries of the
+map naming converter c over phases 0 to len - 1. Output frame n starts c
+at read index n x fs (modulo 2048), so the frame offset n x fs mod 4
+changes from frame to frame unless fs is a multiple of 4. Every map that
+the 8 slots can hold is read correctly by the read planning of section 5,
+whatever its M, S, slot order and frame offset, as shown below.
 
-   x + k <= 8, or k' <= x + 4
+The frame scheduler reads each bank at most once per cycle. The k samples
+of converter c in one phase start at read index r, at residue x = r mod 4
+within frame f0 = r div 4. With x + k <= 8 they lie within f0 and f0 + 1,
+which sit in opposite banks. With x + k > 8 they span f0 to f0 + 2, and x
+is at least 1. The phase then reads f0 + 1 and f0 + 2 and takes f0 from
+the carry register of its bank, which holds the word read from that bank
+in the cycle before the phase. That word is f0 in each of the three cases
+below.
 
-and every valid entry names an active converter whose egress port is q.
-The phase spans three frames when x + k > 8. The second condition keeps
-the preceding phase within the first frame and the one before it, so the
-bank of the first frame is free to read it ahead, and two phases running
-never both span three frames.
+* The preceding phase has samples of c. Its last sample, r - 1, lies in
+  f0 because x >= 1, so it reads f0 from that bank anyway, as its only or
+  last frame, or as its third frame where it spans three frames itself.
+  The read-ahead of f0 is the same read.
+* The preceding phase has no sample of c. The bank pair of c is not read
+  for that phase, and the read-ahead of f0 is an extra read.
+* The phase is phase 0 and the port waited. A waiting port reads f0 ahead
+  in every cycle that it waits, so the cycle before a frame start is a
+  waiting cycle or phase len - 1 of the previous frame, which is one of
+  the cases above.
 
-Converter-major framers with M=2 and S=16 or S=32 are legal, and so is a
-framer with M=4, S=10, L=4, F=20. At offset 2 its first converter's 8
-samples in phase 0 span three frames, and the preceding phase holds none
-of them. A framer with M=4, S=15 is illegal, because its first converter
-fills phases 0 and 1, so at offset 2 phase 1 spans three frames after a
-phase of 8 samples. In general a converter that fills two phases running
-and whose fs is not a multiple of 4 gives an illegal map.
+The read-ahead for the following phase reads frame (r + k) div 4, and
+only when that phase spans three frames, so (r + k) mod 4 is at least 1.
+The frame is then the last frame of the current phase, which the phase
+reads from the same bank, unless the phase has no sample of c. A running
+cycle therefore reads at most one word per bank, and no condition on the
+frame offset is needed.
+
+Converter-major framers with M=4, S=15 and M=2, S=19, which fill two
+phases running with samples of one converter, are legal. With M=4, S=15
+the first converter has 8 and 7 samples in phases 0 and 1, and at offset
+2 both phases span three frames. Phase 0 follows a phase without samples
+of that converter, so its f0 is an extra read, and phase 1 takes f0 from
+the carry of the word f0 + 2 that phase 0 read. The table below gives the
+reads of converter 0 for M=2, S=19 (19 phases, fs = 76) in the first
+output frame, where phases 5 and 6 both span three frames.
+
+=====  ========  ============  ============  ===============================
+Phase  Samples   Bank 0 reads  Bank 1 reads  Lanes from the carry
+=====  ========  ============  ============  ===============================
+4      19 to 20  frame 4       frame 5       none
+5      21 to 28  frame 6       frame 7       1 to 3 of bank 1 (frame 5)
+6      29 to 36  frame 8       frame 9       1 to 3 of bank 1 (frame 7)
+7      37        none          frame 9       none
+=====  ========  ============  ============  ===============================
 
 Flagging an illegal map
 -----------------------
 
 When the synchronized enable of an egress port rises, and after an egress
 reset, the scheduler walks the port's phases at one per cycle to count fs
-for its converters and to check the rule above. Phase 0 is checked at the
-end of the walk, when the count of phase len - 1 is known. The port is idle during
-the walk. An illegal map sets ``map_illegal[q]``, which ``STATUS[16+q]``
-shows, and the port drives every slot invalid while the flag is set. The
-group's FIFOs then fill and overflow (section 3), so their overflow bits
-are set as well. Software clears the flag by disabling the port, writing a
-legal map and enabling it again.
+for its converters and to collect the converters that the map names. A
+check cycle follows the walk, in which the start thresholds settle from
+the last counts. The port is idle during the walk and the check cycle. A
+map is illegal when a valid entry names a converter that is not an active
+member of the port's group, because it is inactive or belongs to another
+egress port. An illegal map sets ``map_illegal[q]``, which
+``STATUS[16+q]`` shows, and the port drives every slot invalid while the
+flag is set. The group's FIFOs then fill and overflow (section 3), so
+their overflow bits are set as well. Software clears the flag by
+disabling the port, writing a legal map and enabling it again.
 
 Release depth and frame readiness
 =================================
@@ -235,21 +283,21 @@ the row naming c) carries sample r + j, taken from lane
 8c + 4(((r + j) div 4) mod 2) + ((r + j) mod 4). The read index then
 advances by k, modulo 2048.
 
-When the phase spans three frames (x = r mod 4 and x + k > 8), frame f0
-is read one cycle ahead, in the cycle before the phase. In the phase the
-bank of f0 reads f0 + 2, the other bank reads f0 + 1, and the read-data
-registers of lanes x to 3 of the bank of f0 hold the earlier word while
-lanes 0 to x - 1 load f0 + 2. The lanes do not overlap, because eight
-consecutive samples use eight different lanes. The scheduler takes the
-decision from registers, with the sample count of the following phase
-taken from the map row as it enters the row stage. In the cycle before a
-phase other than phase 0, the read of the bank of f0 is the one that the
-preceding phase makes anyway, or an extra read where that phase does not
-use the bank. A port waiting at phase 0 cannot know which cycle will
-start the frame, so it reads f0 ahead in every cycle that it waits, for
-each converter of its group that is not flushing. The hold enables are
-registered with the read enables at E0 and delayed one stage beside the
-SRAMs.
+When the phase spans three frames (x = r mod 4 and x + k > 8), the bank
+of f0 reads f0 + 2 and the other bank reads f0 + 1. Lanes x to 3 of the
+bank of f0 take f0 from the bank's carry register, and lanes 0 to x - 1
+load f0 + 2. The lanes do not overlap, because eight consecutive samples
+use eight different lanes. The carry register holds lanes 1 to 3 of the
+last word read from its bank, and lane 0 is never carried because x is at
+least 1. In the cycle before the phase the bank of f0 reads f0 (the
+read-ahead). That read is the one that the preceding phase makes anyway,
+or an extra read where that phase has no sample of c. A port waiting at
+phase 0 cannot know which cycle will start the frame, so it reads f0
+ahead in every cycle that it waits, for each converter of its group that
+is not flushing. The scheduler takes the decision from registers, with
+the sample count of the following phase taken from the map row as it
+enters the row stage. The carry selects are registered with the read
+enables at E0 and delayed one stage beside the SRAMs.
 
 The release depth plus fs must not exceed 984 samples. The derivation is
 in section 12.
@@ -546,6 +594,7 @@ Pointer width                 128 pairs need 8 bits to tell full from empty    8
 Read sample index             8-bit pair pointer x 8 samples                   11 bits
 Release depth plus fs limit   1,024 - 8 (pair granularity) - 32 (pointer       984 samples
                               lag of 4 cycles at 8 samples per cycle)
+Carry registers               8 converters x 2 banks x 3 lanes x 16 bits       768 flops
 Map storage                   2 x 4 ports x 32 phases x 32 bits                8,192 bits
 ============================  ===============================================  ==============
 
@@ -566,6 +615,10 @@ Ring node               18,000  8,500   maps 8,192, control and status
 Controllers, crossings   1,000    400   pointer and flush synchronizers, reset synchronizers
 Total                   73,000  17,500
 ======================  ======  ======  =========================================================
+
+The carry registers add 768 flops to the egress figure, each with a load
+enable, and a two-way select in front of the 768 read-data bits of lanes
+1 to 3.
 
 ``CONVERTERS`` stays at 8 while the first synthesis fits sign-off (about
 110,000 synthesized cells) and places within about 25 % of 80,000 cells.
@@ -620,7 +673,7 @@ SLVT share                     at most 25 % of cells
 Starting utilization           56 %
 Routing layers                 M1 to M7
 Static IR drop                 within 3 % per rail, 2.5 mW per SRAM added
-Egress read latency            at most 6 egress cycles (4 used, 5 for a held word)
+Egress read latency            at most 6 egress cycles (4 used, 5 for a carried word)
 Throughput                     4 samples per ingress cycle per converter
 =============================  ==============================================
 
