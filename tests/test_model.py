@@ -99,7 +99,7 @@ def check_legality_cases():
     config = generate_maps.egress_m4_s10()
     for port in (0, 1, 2):
         assert model.egress_map_legal(config, port)[0], port
-    config = generate_maps.illegal_m4_s15()
+    config = generate_maps.illegal_other_group()
     assert not model.egress_map_legal(config, 0)[0]
     assert not model.egress_map_legal(two_full_rows(), 0)[0]
 

@@ -75,10 +75,10 @@ def egress_m4_s10():
     return config
 
 
-def illegal_m4_s15():
-    """Egress port 0 as M=4, S=15, whose first converter fills two rows."""
+def illegal_other_group():
+    """Egress port 0 as M=4, S=10, with one slot naming port 1's converter 2."""
     config = egress_m4_s10()
-    config.set_out_rows(0, model.format_rows([0, 4, 1, 5], 15))
+    config.out_map[0][4][7] = 2
     return config
 
 
@@ -89,7 +89,7 @@ CASES = {
     "ingress_s32":   lambda: ingress_converter_major(32),
     "ingress_s17":   lambda: ingress_converter_major(17),
     "egress_m4_s10": egress_m4_s10,
-    "illegal_m4_s15": illegal_m4_s15,
+    "illegal_other_group": illegal_other_group,
 }
 
 
