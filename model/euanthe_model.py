@@ -21,6 +21,7 @@ FRAME_MODULUS = SAMPLE_MODULUS // WORD_SAMPLES
 STAGING_LIMIT = 11
 IN_PERIOD_PS = 666
 OUT_PERIOD_PS = 640
+READ_LATENCY = 4
 
 # Register map
 ADDRESS_IN_MAP = 0x000
@@ -198,13 +199,13 @@ def three_frames(start, count):
     return start + count > 2 * WORD_SAMPLES
 
 
-def egress_map_legal(config, port, read_ahead=True):
+def egress_map_legal(config, port):
     """Return (legal, reason) for the map of one egress port.
 
-    With read_ahead False the check is the earlier rule, which takes every
-    phase that spans three frames as illegal.
+    The carry registers let every map that the slots can hold be read, so
+    only a valid entry naming a converter outside the port's group is
+    illegal.
     """
-    counts = frame_samples(config, port)
     for phase in range(config.out_length[port]):
         for converter in config.out_map[port][phase]:
             if converter is None:
@@ -213,25 +214,6 @@ def egress_map_legal(config, port, read_ahead=True):
                 return False, f"phase {phase} names inactive converter {converter}"
             if config.conv_out[converter] != port:
                 return False, f"converter {converter} belongs to port {config.conv_out[converter]}"
-
-    length = config.out_length[port]
-    for converter, per_frame in counts.items():
-        offsets = {(n * per_frame) % WORD_SAMPLES for n in range(WORD_SAMPLES)}
-        here = [config.out_map[port][phase].count(converter) for phase in range(length)]
-        earlier = 0
-        for phase in range(length):
-            before = here[phase - 1]
-            for offset in offsets:
-                start = (offset + earlier) % WORD_SAMPLES
-                if not three_frames(start, here[phase]):
-                    continue
-                if not read_ahead:
-                    return False, (f"converter {converter} phase {phase} spans three "
-                                   f"frames at offset {offset}")
-                if before > start + WORD_SAMPLES:
-                    return False, (f"converter {converter} phase {phase} spans three "
-                                   f"frames at offset {offset} after {before} samples")
-            earlier += here[phase]
     return True, ""
 
 
@@ -411,25 +393,30 @@ class System:
     The ingress and egress pipelines are collapsed to one cycle each and
     the map walk is not modelled, so latencies differ from the RTL, while the order of samples, the frame
     starts, the FIFO pointers and the flush handshake follow the
-    specification.  The read planning keeps the lane registers of each
-    converter, so a sample taken from a lane that does not hold its frame
-    is caught.  Four faulty variants are kept to show that the checks
-    catch them: flush_rule "pointer" drops a request on a zero pointer
-    alone, overflow_scope "converter" flushes only the converter that
-    overflowed, reset_clears_pointer makes a domain reset clear its own
-    pointer register, and read_ahead False plans every word in the cycle
-    that uses it and checks maps by the earlier rule.
+    specification.  The read planning keeps the lane and carry registers of
+    each converter, and a lane of a bank that is not read holds nothing, so
+    a sample taken from a lane that does not hold its frame is caught.
+    Each slot records the cycle in which its word was read.  Faulty
+    variants are kept to show that the checks catch them: flush_rule
+    "pointer" drops a request on a zero pointer alone, overflow_scope
+    "converter" flushes only the converter that overflowed, and
+    reset_clears_pointer makes a domain reset clear its own pointer
+    register.  Of the read variants, reads "hold" keeps the carried lanes
+    in the read-data registers instead of taking the carry, "no_ahead"
+    reads every word in the cycle that uses it, and "no_extra" leaves out
+    the read-ahead where the preceding phase has no sample of the
+    converter.
     """
 
     def __init__(self, config, stream, seed=1, flush_rule="handshake",
-                 overflow_scope="group", reset_clears_pointer=False, read_ahead=True):
+                 overflow_scope="group", reset_clears_pointer=False, reads="carry"):
         self.config = config
         self.stream = stream
         self.rng = random.Random(seed)
         self.flush_rule = flush_rule
         self.overflow_scope = overflow_scope
         self.reset_clears_pointer = reset_clears_pointer
-        self.read_ahead = read_ahead
+        self.reads = reads
         converters = config.converters
 
         # Clocks
@@ -467,6 +454,7 @@ class System:
         self.latched = [True] * converters
         self.read_index = [0] * converters
         self.lanes = [[None] * (2 * WORD_SAMPLES) for _ in range(converters)]
+        self.carry = [[None, None] for _ in range(converters)]
         self.consumed = [0] * converters
         self.running = [False] * PORTS
         self.out_phase = [0] * PORTS
@@ -652,7 +640,7 @@ class System:
                      for c in range(config.converters)]
 
         for port in range(PORTS):
-            self._schedule(enables, port, cycle, flushing, available)
+            self.schedule(enables, port, cycle, flushing, available)
 
         # Flush answers
         for converter in range(config.converters):
@@ -674,27 +662,27 @@ class System:
         self.consumed[converter] = 0
         self.read_pointer[converter].set(0, self.time)
 
-    def _schedule(self, enables, port, cycle, flushing, available):
+    def schedule(self, enables, port, cycle, flushing, available):
+        """One egress cycle of one port, from the frame start to the slots."""
         config = self.config
         key = (id(enables), port)
         if key not in self.port_plan:
-            legal = egress_map_legal(enables, port, self.read_ahead)[0]
+            legal = egress_map_legal(enables, port)[0]
             self.port_plan[key] = (enables.group(port), legal, frame_samples(config, port))
         group, legal, counts = self.port_plan[key]
         if not enables.out_enable[port] or not legal:
             self.running[port] = False
             return
 
-        # A port waiting at phase 0 reads ahead every cycle, as it cannot
-        # know which cycle will start the frame
+        # Frame start
         if any(flushing[c] for c in group):
             self.running[port] = False
-            self._wait_at_start(port, group)
+            self._wait_at_start(port, group, cycle, flushing)
             return
         if not self.running[port]:
             ready = all(available[c] >= config.release[port] + counts.get(c, 0) for c in group)
             if not ready:
-                self._wait_at_start(port, group)
+                self._wait_at_start(port, group, cycle, flushing)
                 return
             self.running[port] = True
             self.out_phase[port] = 0
@@ -708,26 +696,29 @@ class System:
         row = config.out_map[port][phase]
         taken = {c: row.count(c) for c in row if c is not None}
         reads = {}
-        held = {}
+        carried = {}
         for converter, count in taken.items():
             index = self.read_index[converter]
             start = index % WORD_SAMPLES
             first = index // WORD_SAMPLES
-            if self.read_ahead and three_frames(start, count):
-                held[(converter, first % 2)] = start
-                self._claim(reads, converter, first + 1)
-                self._claim(reads, converter, first + 2)
-            else:
-                for frame in {first, (index + count - 1) // WORD_SAMPLES}:
-                    self._claim(reads, converter, frame)
+            last = (index + count - 1) // WORD_SAMPLES
+            if self.reads != "no_ahead" and three_frames(start, count):
+                carried[(converter, first % 2)] = start
+                first += 1
+            for frame in range(first, last + 1):
+                self._claim(reads, converter, frame)
 
+        # Read-ahead for the following phase
         following = config.out_map[port][(phase + 1) % config.out_length[port]]
         for converter in group:
+            if self.reads == "no_ahead" or (self.reads == "no_extra" and converter not in taken):
+                continue
             index = self.read_index[converter] + taken.get(converter, 0)
-            if self.read_ahead and three_frames(index % WORD_SAMPLES, following.count(converter)):
+            if three_frames(index % WORD_SAMPLES, following.count(converter)):
                 self._claim(reads, converter, index // WORD_SAMPLES)
-        self._load_lanes(reads, held)
+        self._load_lanes(group, reads, carried, cycle)
 
+        # Slots
         slots = []
         rank = {}
         for converter in row:
@@ -744,7 +735,7 @@ class System:
             if content is None or content[:2] != expected:
                 raise ModelError(f"converter {converter} lane {lane} holds "
                                  f"{content[:2] if content else None}, expected {expected}")
-            slots.append((converter, position, content[2], self.epoch[converter]))
+            slots.append((converter, position, content[2], self.epoch[converter], content[3]))
         for converter, count in taken.items():
             self.read_index[converter] = (self.read_index[converter] + count) % SAMPLE_MODULUS
             self.consumed[converter] += count
@@ -755,16 +746,18 @@ class System:
         if self.out_phase[port] == config.out_length[port]:
             self.running[port] = False
 
-    def _wait_at_start(self, port, group):
-        if not self.read_ahead:
-            return
+    def _wait_at_start(self, port, group, cycle, flushing):
+        # A port waiting at phase 0 reads ahead in every cycle, as it
+        # cannot know which cycle will start the frame
         row = self.config.out_map[port][0]
         reads = {}
         for converter in group:
+            if self.reads == "no_ahead" or flushing[converter]:
+                continue
             index = self.read_index[converter]
             if three_frames(index % WORD_SAMPLES, row.count(converter)):
                 self._claim(reads, converter, index // WORD_SAMPLES)
-        self._load_lanes(reads, {})
+        self._load_lanes(group, reads, {}, cycle)
 
     @staticmethod
     def _claim(reads, converter, frame):
@@ -773,17 +766,33 @@ class System:
         if reads.setdefault((converter, bank), frame) != frame:
             raise ModelError(f"converter {converter} bank {bank} read twice in one cycle")
 
-    def _load_lanes(self, reads, held):
-        """Bank reads of one cycle into the lane registers, held lanes kept."""
-        for (converter, bank), frame in reads.items():
-            address = (frame // 2) % BANK_WORDS
-            stored = self.memory[converter].get((bank, address))
-            for lane in range(held.get((converter, bank), WORD_SAMPLES)):
-                if stored is None:
-                    self.lanes[converter][WORD_SAMPLES * bank + lane] = None
-                else:
-                    self.lanes[converter][WORD_SAMPLES * bank + lane] = (
-                        stored[0], stored[1], stored[2][lane])
+    def _load_lanes(self, group, reads, carried, cycle):
+        """One cycle of the read-data and carry registers of a group."""
+        for converter in group:
+            lanes = self.lanes[converter]
+            for bank in (0, 1):
+                word = None
+                if (converter, bank) in reads:
+                    frame = reads[(converter, bank)]
+                    stored = self.memory[converter].get((bank, (frame // 2) % BANK_WORDS))
+                    if stored is not None:
+                        word = (stored[0], stored[1], stored[2], cycle)
+                first = carried.get((converter, bank), WORD_SAMPLES)
+                carry = self.carry[converter][bank]
+                for lane in range(WORD_SAMPLES):
+                    register = WORD_SAMPLES * bank + lane
+                    if lane >= first and self.reads == "hold":
+                        continue
+                    source = carry if lane >= first else word
+                    if source is None or source[2][lane] is None:
+                        lanes[register] = None
+                    else:
+                        lanes[register] = (source[0], source[1], source[2][lane], source[3])
+
+                # Lanes 1 to 3 of the last word read
+                if (converter, bank) in reads:
+                    self.carry[converter][bank] = None if word is None else (
+                        word[0], word[1], (None,) + tuple(word[2][1:]), word[3])
 
 
 # ----------------------------------------------------------------------

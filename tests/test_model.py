@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import json
+import random
 import sys
 from pathlib import Path
 
@@ -18,6 +19,7 @@ import generate_maps  # noqa: E402
 
 NS = 1000
 US = 1000 * NS
+LATENCY_LIMIT = 5
 
 
 # ----------------------------------------------------------------------
@@ -48,15 +50,19 @@ def check_values(system):
     """Every sample out is the converter's own sample of that position."""
     config = system.config
     positions = {}
-    for _, _, _, slots in system.output:
+    for cycle, _, _, slots in system.output:
         for slot in slots:
             if slot is None:
                 continue
-            converter, position, value, epoch = slot
+            converter, position, value, epoch, read_cycle = slot
             positions.setdefault((converter, epoch), {})[position] = value
+            assert model.READ_LATENCY + cycle - read_cycle <= LATENCY_LIMIT, (converter, position)
     for (converter, epoch), values in positions.items():
         start = system.starts[converter][epoch]
-        cycles = max(values) // 2 + 64
+        port = config.conv_in[converter]
+        length = config.in_length[port]
+        per_frame = sum(row.count(converter) for row in config.in_map[port][:length])
+        cycles = (max(values) // per_frame + 2) * length + 64
         inputs = [system.stream(start + k) for k in range(cycles)]
         expected = model.converter_samples(config, inputs)[converter]
         for position, value in values.items():
@@ -86,64 +92,75 @@ def valid_after(system, time_ps):
 # ----------------------------------------------------------------------
 def two_full_rows():
     """Converter 0 fills two rows running and has 19 samples a frame."""
+    rows = [[0] * 8, [0] * 8, [0] * 3 + [1] * 5]
     config = two_converter_group()
-    config.set_out_rows(0, [[0] * 8, [0] * 8, [0] * 3 + [1] * 5])
+    config.set_in_rows(0, rows)
+    config.set_out_rows(0, rows)
     return config
 
 
-def check_legality_cases():
+def egress_m4_s15():
+    """Egress port 0 as M=4, S=15, whose first converter fills two rows."""
+    config = generate_maps.egress_m4_s10()
+    config.set_out_rows(0, model.format_rows([0, 4, 1, 5], 15))
+    return config
+
+
+def check_legality_cases(legality):
     for samples in (16, 32):
         config = generate_maps.egress_converter_major(samples)
         for port in range(model.PORTS):
-            assert model.egress_map_legal(config, port)[0], (samples, port)
-    config = generate_maps.egress_m4_s10()
-    for port in (0, 1, 2):
-        assert model.egress_map_legal(config, port)[0], port
+            assert legality(config, port)[0], (samples, port)
+    for config in (generate_maps.egress_m4_s10(), egress_m4_s15()):
+        for port in (0, 1, 2):
+            assert legality(config, port)[0], port
+    assert legality(two_full_rows(), 0)[0]
+
     config = generate_maps.illegal_other_group()
-    assert not model.egress_map_legal(config, 0)[0]
-    assert not model.egress_map_legal(two_full_rows(), 0)[0]
+    assert legality(config, 0) == (False, "converter 2 belongs to port 1")
+    config = two_converter_group()
+    config.conv_enable[1] = False
+    assert legality(config, 0) == (False, "phase 0 names inactive converter 1")
 
 
-def test_m4_s10_is_legal_and_two_full_rows_are_not():
-    check_legality_cases()
+def test_maps_naming_only_the_group_are_legal():
+    check_legality_cases(model.egress_map_legal)
 
 
-def test_m4_s10_was_illegal_by_the_earlier_rule():
-    config = generate_maps.egress_m4_s10()
-    legal, reason = model.egress_map_legal(config, 0, read_ahead=False)
-    assert not legal
-    assert reason == "converter 0 phase 0 spans three frames at offset 2"
+def two_rows_rule(config, port):
+    """Stand-in for an offset rule that flags two full rows running."""
+    rows = config.out_map[port][:config.out_length[port]]
+    full = [row[0] is not None and row.count(row[0]) == model.SLOTS for row in rows]
+    if any(full[phase] and full[phase - 1] for phase in range(len(rows))):
+        return False, "two full rows"
+    return model.egress_map_legal(config, port)
 
 
-@pytest.mark.parametrize("variant", ["earlier", "none"])
-def test_broken_legality_is_caught(monkeypatch, variant):
-    check = model.egress_map_legal
-
-    def earlier_rule(config, port, read_ahead=True):
-        return check(config, port, read_ahead=False)
-
-    def no_offsets(config, port, read_ahead=True):
-        return True, ""
-
-    monkeypatch.setattr(model, "egress_map_legal", earlier_rule if variant == "earlier" else no_offsets)
+@pytest.mark.parametrize("legality", [two_rows_rule, lambda config, port: (True, "")],
+                         ids=["two_rows", "none"])
+def test_broken_legality_is_caught(legality):
     with pytest.raises(AssertionError):
-        check_legality_cases()
+        check_legality_cases(legality)
 
 
-def test_m4_s10_reads_one_bank_twice_without_read_ahead(monkeypatch):
+def test_m4_s10_reads_one_bank_twice_without_read_ahead():
     config = generate_maps.egress_m4_s10()
-    monkeypatch.setattr(model, "egress_map_legal", lambda config, port, read_ahead=True: (True, ""))
     config.release[0] = 2
-    system = model.System(config, model.full_rate_stream(config), seed=5, read_ahead=False)
+    system = model.System(config, model.full_rate_stream(config), seed=5, reads="no_ahead")
     with pytest.raises(model.ModelError, match="read twice"):
         system.run_until(2 * US)
 
 
-def test_two_full_rows_fail_in_read_planning_when_not_flagged(monkeypatch):
+def test_two_full_rows_need_the_carry():
     config = two_full_rows()
-    monkeypatch.setattr(model, "egress_map_legal", lambda config, port, read_ahead=True: (True, ""))
-    system = model.System(config, model.full_rate_stream(config), seed=5)
-    with pytest.raises(model.ModelError, match="read twice|lane"):
+    system = model.System(config, model.full_rate_stream(config, multiblock=2), seed=5)
+    system.run_until(2 * US)
+    positions = check_values(system)
+    assert system.state[:2] == [model.RUN, model.RUN]
+    assert len(positions[(0, 1)]) >= 1000
+
+    system = model.System(config, model.full_rate_stream(config, multiblock=2), seed=5, reads="hold")
+    with pytest.raises(model.ModelError, match="lane"):
         system.run_until(2 * US)
 
 
@@ -159,18 +176,45 @@ def cycle_needs(rows, converter, frames):
     return needs
 
 
-def plan_exists(needs):
-    """Search every plan of one read per bank and cycle and per-lane holds.
+def wanted_frames(needs, cycle):
+    later = needs[cycle + 1] if cycle + 1 < len(needs) else []
+    return {i // model.WORD_SAMPLES for i in needs[cycle] + later}
 
-    A word may be read in the cycle that uses it or in the one before, and
-    each lane either loads its bank's read or keeps its value. States keep
+
+def plan_exists(needs):
+    """Search every plan of at most one read per bank and cycle.
+
+    A word is read in the cycle that uses it or in the one before. Each
+    lane takes its bank's read of the same cycle, or, for lanes 1 to 3,
+    the bank's read of the cycle before from the carry.
+    """
+    states = {(None, None)}
+    for cycle, indices in enumerate(needs):
+        wanted = wanted_frames(needs, cycle)
+        choices = [[None] + sorted(f for f in wanted if f % 2 == bank) for bank in (0, 1)]
+        reached = set()
+        for carry in states:
+            for reads in ((a, b) for a in choices[0] for b in choices[1]):
+                if all(reads[(i // 4) % 2] == i // 4 or (i % 4 and carry[(i // 4) % 2] == i // 4)
+                       for i in indices):
+                    reached.add(reads)
+        if not reached:
+            return False
+        states = reached
+    return True
+
+
+def hold_plan_exists(needs):
+    """The same search for read-data registers that hold instead of carry.
+
+    Each lane either loads its bank's read or keeps its value. States keep
     only lanes that a later cycle can still use.
     """
     lanes_of = range(2 * model.WORD_SAMPLES)
     states = {(None,) * len(lanes_of)}
     for cycle, indices in enumerate(needs):
         later = needs[cycle + 1] if cycle + 1 < len(needs) else []
-        wanted = {i // model.WORD_SAMPLES for i in indices + later}
+        wanted = wanted_frames(needs, cycle)
         reached = set()
         for lanes in states:
             options = []
@@ -195,23 +239,31 @@ def plan_exists(needs):
 
 
 def test_legality_rule_matches_read_planning():
-    import random
+    # Random maps, some naming converter 2 outside the group
     rng = random.Random(7)
     disagreements = []
-    for _ in range(150):
+    for _ in range(300):
         config = two_converter_group()
         length = rng.randrange(1, 5)
         rows = [[rng.choice([None, 0, 0, 0, 1]) for _ in range(model.SLOTS)] for _ in range(length)]
+        if rng.random() < 0.2:
+            rows[rng.randrange(length)][rng.randrange(model.SLOTS)] = 2
         config.set_out_rows(0, rows)
-        expected = all(plan_exists(cycle_needs(rows, c, 4)) for c in (0, 1))
+        named = {c for row in rows for c in row if c is not None}
+        expected = named <= {0, 1} and all(plan_exists(cycle_needs(rows, c, 4)) for c in (0, 1))
         if model.egress_map_legal(config, 0)[0] != expected:
             disagreements.append(rows)
     assert not disagreements
 
 
-def test_plan_search_fails_on_three_frames_in_one_cycle():
-    assert not plan_exists([[2, 3, 4, 5, 6, 7, 8, 9], [10, 11, 12, 13, 14, 15, 16, 17]])
-    assert plan_exists([[0, 1], [2, 3, 4, 5, 6, 7, 8, 9]])
+def test_plan_search_fails_without_an_earlier_read_or_the_carry():
+    first = [0, 1]
+    three = list(range(2, 10))
+    again = list(range(10, 18))
+    assert not plan_exists([three, again])
+    assert plan_exists([first, three, again])
+    assert hold_plan_exists([first, three])
+    assert not hold_plan_exists([first, three, again])
 
 
 # ----------------------------------------------------------------------
