@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import json
+import math
 import random
 import sys
 from pathlib import Path
@@ -251,7 +252,8 @@ def test_legality_rule_matches_read_planning():
         config.set_out_rows(0, rows)
         named = {c for row in rows for c in row if c is not None}
         expected = named <= {0, 1} and all(plan_exists(cycle_needs(rows, c, 4)) for c in (0, 1))
-        if model.egress_map_legal(config, 0)[0] != expected:
+        legal = model.egress_map_legal(config, 0)[0]
+        if legal != expected or (legal and schedule_problems(config)):
             disagreements.append(rows)
     assert not disagreements
 
@@ -264,6 +266,184 @@ def test_plan_search_fails_without_an_earlier_read_or_the_carry():
     assert plan_exists([first, three, again])
     assert hold_plan_exists([first, three])
     assert not hold_plan_exists([first, three, again])
+
+
+# ----------------------------------------------------------------------
+# Read planning of every format
+# ----------------------------------------------------------------------
+def port_config(rows, converters):
+    """Converters on ingress port 0 and egress port 0, with these egress rows."""
+    config = model.Config()
+    config.set_out_rows(0, rows)
+    config.in_enable[0] = True
+    config.out_enable[0] = True
+    for converter in converters:
+        config.conv_enable[converter] = True
+    return config
+
+
+def run_port(config, frames=16, reads="carry"):
+    """Run egress port 0 of the model from FIFOs that never run dry.
+
+    The first half of the frames wait one or two cycles at phase 0, as
+    after the check cycle or for a late group, and the second half follow
+    back to back. Eight frames each way meet every start residue of each
+    converter, bank included. The run starts near the wrap of the read
+    index, at a frame count that a group reaches after a flush.
+    """
+    counts = model.frame_samples(config, 0)
+    group = config.group(0)
+    first = max(0, model.SAMPLE_MODULUS // max(counts.values(), default=1) - frames // 2)
+    start = {c: first * counts.get(c, 0) for c in group}
+    system = model.System(config, stream=None, reads=reads)
+    for converter in group:
+        system.read_index[converter] = start[converter] % model.SAMPLE_MODULUS
+    written = {c: start[c] // model.WORD_SAMPLES for c in group}
+    flushing = [False] * config.converters
+    full = [model.SAMPLE_MODULUS] * config.converters
+    empty = [0] * config.converters
+
+    started = 0
+    waited = 0
+    limit = frames * (config.out_length[0] + 2) + 2
+    for cycle in range(limit):
+        if started == frames and not system.running[0]:
+            return system, start
+
+        # Words of the next 64 frames
+        for converter in group:
+            end = (start[converter] + system.consumed[converter]) // model.WORD_SAMPLES + 64
+            for frame in range(written[converter], end):
+                samples = tuple(range(4 * frame, 4 * frame + 4))
+                system.memory[converter][model.bank_address(frame)] = (
+                    0, frame % model.FRAME_MODULUS, samples)
+            written[converter] = max(written[converter], end)
+
+        gap = 1 + started % 2 if started < frames // 2 else 0
+        go = started < frames and waited >= gap
+        issued = len(system.output)
+        system.schedule(config, 0, cycle, flushing, full if go else empty)
+        if len(system.output) > issued and system.output[-1][2]:
+            started += 1
+            waited = 0
+        elif len(system.output) == issued:
+            waited += 1
+    raise model.ModelError(f"{started} of {frames} frames started in {limit} cycles")
+
+
+def output_problems(output, start, counts, frames):
+    """Samples out of order, lost, repeated or read too early."""
+    problems = []
+    values = {converter: [] for converter in start}
+    for cycle, _, _, slots in output:
+        for slot in slots:
+            if slot is None:
+                continue
+            converter, _, value, _, read_cycle = slot
+            values[converter].append(value)
+            latency = model.READ_LATENCY + cycle - read_cycle
+            if latency > LATENCY_LIMIT:
+                problems.append(f"converter {converter} sample {value} read {latency} cycles "
+                                "before its port register")
+    for converter, got in values.items():
+        expected = list(range(start[converter], start[converter] + frames * counts.get(converter, 0)))
+        if got != expected:
+            wrong = next((i for i, pair in enumerate(zip(got, expected)) if pair[0] != pair[1]),
+                         min(len(got), len(expected)))
+            problems.append(f"converter {converter} sends {got[wrong:wrong + 2]} "
+                            f"where {expected[wrong:wrong + 2]} is due")
+    return problems
+
+
+def schedule_problems(config, reads="carry", frames=16):
+    try:
+        system, start = run_port(config, frames, reads)
+    except model.ModelError as error:
+        return [str(error)]
+    return output_problems(system.output, start, model.frame_samples(config, 0), frames)
+
+
+def format_sizes(converters):
+    """S of every format whose map fits the 32 phases."""
+    return [samples for samples in range(1, 8 * model.PHASES + 1)
+            if math.lcm(converters * samples, model.SLOTS) // model.SLOTS <= model.PHASES]
+
+
+def format_failures(converters, order, sizes, reads="carry", legality=model.egress_map_legal):
+    failures = []
+    for samples in sizes:
+        rows = model.format_rows(list(range(converters)), samples, order)
+        config = port_config(rows, range(converters))
+        problems = schedule_problems(config, reads)
+        legal = legality(config, 0)[0]
+        if not legal or legal != (not problems):
+            failures.append((samples, legal, problems[:3]))
+    return failures
+
+
+def test_format_sizes():
+    assert [len(format_sizes(m)) for m in (1, 2, 4, 8)] == [80, 64, 48, 32]
+    assert format_sizes(8) == list(range(1, 33))
+    assert max(format_sizes(1)) == 256
+
+
+@pytest.mark.parametrize("order", ["converter", "sample"])
+@pytest.mark.parametrize("converters", [1, 2, 4, 8])
+def test_every_format_is_legal_and_read_in_order(converters, order):
+    assert not format_failures(converters, order, format_sizes(converters))
+
+
+def test_one_converter_filling_every_slot():
+    for length in (1, 7, model.PHASES):
+        config = port_config([[0] * model.SLOTS] * length, [0])
+        assert model.egress_map_legal(config, 0)[0]
+        assert not schedule_problems(config), length
+
+
+def test_map_wrapping_from_phase_31_to_0():
+    # Converter 0 fills phases 31 and 0 and has 17 samples a frame
+    rows = [[1] * model.SLOTS for _ in range(model.PHASES)]
+    rows[0] = [0] * model.SLOTS
+    rows[31] = [0] * model.SLOTS
+    rows[15][0] = 0
+    config = port_config(rows, [0, 1])
+    counts = model.frame_samples(config, 0)
+    assert counts[0] == 17
+
+    # Phase 31 of frame 0 and phase 0 of frame 1 both span three frames
+    last = (counts[0] - model.SLOTS) % 4
+    next_first = counts[0] % 4
+    assert last + model.SLOTS > 8 and next_first + model.SLOTS > 8
+    assert model.egress_map_legal(config, 0)[0]
+    assert not schedule_problems(config)
+
+
+@pytest.mark.parametrize("reads, samples, message", [
+    ("hold", 15, "lane"),
+    ("no_ahead", 10, "read twice"),
+    ("no_extra", 10, "cycles before its port register"),
+])
+def test_format_check_fails_on_faulty_read_planning(reads, samples, message):
+    failures = format_failures(4, "converter", [samples], reads=reads)
+    assert failures and failures[0][1]
+    assert message in failures[0][2][0]
+
+
+def test_format_check_fails_on_a_rule_that_flags_m4_s15():
+    failures = format_failures(4, "converter", [15], legality=two_rows_rule)
+    assert failures == [(15, False, [])]
+
+
+def test_output_check_fails_on_a_lost_repeated_or_early_sample():
+    start = {0: 100}
+    counts = {0: 2}
+    good = [(10, 0, True, [(0, 0, 100, 0, 9), (0, 1, 101, 0, 10)])]
+    assert not output_problems(good, start, counts, 1)
+    for slots, message in (([(0, 0, 100, 0, 9), (0, 1, 100, 0, 10)], "sends [100]"),
+                           ([(0, 0, 100, 0, 9), None], "sends []"),
+                           ([(0, 0, 100, 0, 8), (0, 1, 101, 0, 10)], "read 6 cycles")):
+        problems = output_problems([(10, 0, True, slots)], start, counts, 1)
+        assert problems and message in problems[0], slots
 
 
 # ----------------------------------------------------------------------
@@ -321,9 +501,10 @@ def test_steady_state_order_and_rate(name):
     assert 3.9 <= rate <= 4.1
 
 
-def test_m4_s10_delivers_every_sample_in_position():
+@pytest.mark.parametrize("build", [generate_maps.egress_m4_s10, egress_m4_s15], ids=["s10", "s15"])
+def test_m4_framer_delivers_every_sample_in_position(build):
     # Half-rate ingress rows for the four converters of egress port 0
-    config = generate_maps.egress_m4_s10()
+    config = build()
     config.set_in_rows(0, [[0, 0, 1, 1] + [None] * 4])
     config.set_in_rows(2, [[4, 4, 5, 5] + [None] * 4])
     system = model.System(config, model.full_rate_stream(config, multiblock=2), seed=11)
