@@ -27,11 +27,14 @@ FINAL_NETLIST  ?= build/layout/final/euanthe_xbar.v
 SYNTH_NETLIST  ?= build/synth/euanthe_xbar.v
 CHAIN_FILE     ?= build/layout/chains.txt
 CLOCK_DESIGN   ?= build/layout/final/euanthe_xbar.def
+FINAL_DEF      ?= build/layout/final/euanthe_xbar.def
+SLOW_SPEF      ?= build/layout/final/euanthe_xbar_slow.spef
+FAST_SPEF      ?= build/layout/final/euanthe_xbar_fast.spef
 
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
-.PHONY: check-scan check-capture check-capture-synth check-xcheck check-clock check-tests
+.PHONY: check-scan check-capture check-capture-synth check-xcheck check-clock check-scan-enable check-tests
 
 check-scan:
 	python3 scripts/scan_shift_sim --chains $(CHAIN_FILE) $(FINAL_NETLIST)
@@ -47,6 +50,10 @@ check-xcheck:
 
 check-clock:
 	CLOCK_REPORT_DESIGN=$(CLOCK_DESIGN) $(TIMING_SHELL) scripts/clock_report.tcl
+
+check-scan-enable:
+	SCAN_ENABLE_DESIGN=$(FINAL_DEF) SCAN_ENABLE_SPEF_SLOW=$(SLOW_SPEF) SCAN_ENABLE_SPEF_FAST=$(FAST_SPEF) \
+	  $(TIMING_SHELL) scripts/scan_enable_report.tcl
 
 check-tests:
 	python3 -m pytest -q tests/test_checks.py
