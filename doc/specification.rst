@@ -405,6 +405,49 @@ The tester holds scan_clk low from before each scan_en edge until after
 it, and changes ``test_mode`` only while scan_en is low. The gate is closed whenever scan_en is high, so both mux inputs are low
 whenever the select changes, and neither switch can leave a runt pulse.
 
+Scan enable at capture
+----------------------
+
+The first capture pulse of a domain comes on the third fast edge after
+the edge at which the first synchronizer flop takes the fall of scan_en.
+The synchronizer passes the fall on the next edge, the counter sets the
+capture enable on the one after, and the gate latch, open while the
+clock is low, passes the third. Every scan flop of the domain must see
+scan_en low a setup time before that edge, or the first pulse shifts
+instead of capturing. The clock mux select must also have fallen before
+the gated edge reaches the mux.
+
+The mode constraints hold scan_en constant, so its fall is timed by a
+separate run on the final layout (``make check-scan-enable``). The shortest
+delay from the fall at the synchronizer's D pin to the first capture
+edge at a scan flop is three periods, less the setup uncertainty, plus
+the flop's early clock arrival, less the synchronizer's late clock
+arrival, plus the synchronizer's setup time. The margin is that delay
+less the late scan_en arrival at the SE pin beyond its early arrival at
+the synchronizer, less the SE setup time, and it must not be negative.
+The table below gives the figures of run scan-enable-01
+(runs/scan-enable-01.rst) on the layout of 07820a9, in ps from the
+scan_en port, at SS unless marked.
+
+=================================  ==============  ==============
+Figure                             in_clk          out_clk
+=================================  ==============  ==============
+Scan flops                         5,512           6,128
+Latest SE arrival                  1,892.9         1,907.2
+Synchronizer D arrival, early      378.4           242.1
+Synchronizer clock, late           66.4            92.9
+Scan flop clock, early             298.8 to 323.8  336.0 to 364.0
+Shortest delay, worst flop         2,242.0         2,172.8
+SE setup, worst flop               77.4            72.0
+Margin                             +650.8          +435.7
+Margin at FF                       +1,332.5        +1,196.5
+Clock mux select margin            +1,976.2        +1,749.3
+=================================  ==============  ==============
+
+A fall inside the first synchronizer flop's setup and hold window (about
+30 ps) that still resolves low shortens the delay by at most that
+window, which the margin covers.
+
 Floorplan
 =========
 
