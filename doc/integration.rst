@@ -56,6 +56,18 @@ rule keeps both of its inputs low while it switches. ``ring_clk`` must run
 during shift. The 16 scan chains are stitched in layout and never mix
 clocks.
 
+After scan_en falls, each controller gives its first capture pulse on
+the third edge of its fast clock after the fall has passed the first
+synchronizer flop, so the tester needs no wait of its own before
+capture. Inside the router scan_en reaches the last scan flop of a fast
+domain 1.9 ns after the port at SS, and the margin to that first pulse
+is still 651 ps on in_clk and 436 ps on out_clk (run scan-enable-01,
+runs/scan-enable-01.rst, on the layout of 07820a9). The ring domain
+captures on ring_clk without a controller. scan_en reaches its last scan
+flop 1.74 ns after the port at SS, so the tester must let scan_en settle
+that long, plus the flop's setup, before the ring_clk edge that
+captures. No run times this against ring_clk.
+
 Port timing
 ===========
 
