@@ -117,11 +117,19 @@ proc measure {mode corner} {
     }
   }
 
-  read_sdc $sdc_dir/$mode.sdc
-  set spef [setting CLOCK_REPORT_SPEF_[string toupper $corner] ""]
+  # A DEF is timed with its corner's extracted parasitics, which the
+  # hand-off writes beside it. They come before the constraints, because
+  # the port budgets count from the mean arrival of the built tree.
+  set spef ""
+  if {[string match *.def $design]} {
+    set spef [file rootname $design]_$corner.spef
+  }
+  set spef [setting CLOCK_REPORT_SPEF_[string toupper $corner] $spef]
   if {$spef ne ""} {
     read_spef $spef
   }
+  set ::clock_tree_built 1
+  read_sdc $sdc_dir/$mode.sdc
   set_propagated_clock [all_clocks]
 
   # Sinks of each clock
@@ -247,10 +255,11 @@ proc measure {mode corner} {
   }
 
   set handle [open $out_dir/${mode}_${corner}.json w]
-  puts $handle "{\"mode\": \"$mode\", \"corner\": \"$corner\", \"clocks\": {[join $entries ", "]}}"
+  set parasitics [expr {$spef eq "" ? "none" : $spef}]
+  puts $handle "{\"mode\": \"$mode\", \"corner\": \"$corner\", \"parasitics\": [json_string $parasitics], \"clocks\": {[join $entries ", "]}}"
   close $handle
   set handle [open $out_dir/${mode}_${corner}.dict w]
-  puts $handle [list mode $mode corner $corner clocks $record]
+  puts $handle [list mode $mode corner $corner parasitics $parasitics clocks $record]
   close $handle
 
   # Path-based skew for the record
@@ -331,6 +340,15 @@ foreach result $results {
       [dict get $figures sram_min_ps] [dict get $figures sram_max_ps] $write_skew $read_skew $verdict]
   }
 }
+set read {}
+foreach result $results {
+  dict set read [dict get $result corner] [dict get $result parasitics]
+}
+lappend table ""
+dict for {corner parasitics} $read {
+  lappend table "parasitics $corner: $parasitics"
+}
+
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 lappend table "" {*}$failures "clock report: $verdict"
 
