@@ -19,6 +19,7 @@ set insert_limit [setting INSERTION_LIMIT_PS 380]
 set corners     {slow fast}
 set fast_clocks {in_clk out_clk}
 set controllers {u_in_clock u_out_clock}
+set pair_kinds  {reg_reg reg_sram sram_reg port_reg reg_port}
 
 # Clocks held to the insertion limit in each mode
 set insertion_clocks(func)    {in_clk out_clk}
@@ -72,8 +73,96 @@ proc clock_pin_of {pin} {
   return ""
 }
 
+proc clock_name {object} {
+  if {$object eq "" || [catch {get_name $object} name]} {
+    return ""
+  }
+  return $name
+}
+
+proc path_figures {end} {
+  sta::redirect_string_begin
+  set failed [catch {sta::report_path_end $end} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error $message
+  }
+
+  # Launch clock lines come before the data arrival, capture lines after it
+  set side launch
+  set latency(launch) 0.0
+  set latency(capture) 0.0
+  set network(launch) 0
+  set network(capture) 0
+  set crpr 0.0
+  foreach line [split $text "\n"] {
+    if {[string match "*data arrival time*" $line]} {
+      set side capture
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock (source latency|network delay)} $line -> value part]} {
+      set latency($side) [expr {$latency($side) + $value}]
+      if {$part eq "network delay"} {
+        incr network($side)
+      }
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $line -> value]} {
+      set crpr $value
+    }
+  }
+  set from [get_full_name [get_property $end startpoint]]
+  set to [get_full_name [get_property $end endpoint]]
+  foreach side {launch capture} {
+    if {$network($side) != 1} {
+      error "the path from $from to $to has $network($side) $side clock network delays, not one"
+    }
+  }
+
+  # Skew is counted with the reconvergence credit, as the check sees it
+  return [dict create launch_ps $latency(launch) capture_ps $latency(capture) crpr_ps $crpr \
+    skew_ps [expr {$latency(capture) + $crpr - $latency(launch)}] \
+    slack_ps [get_property $end slack] from $from to $to]
+}
+
+proc worst_path {clock from to delay} {
+  if {[llength $from] == 0 || [llength $to] == 0} {
+    return {}
+  }
+  set limit 100
+  set ends [find_timing_paths -from $from -to $to -path_delay $delay \
+    -group_path_count $limit -endpoint_path_count 1 -sort_by_slack]
+
+  # Maximum delays and recovery checks ignore the launch and capture
+  # latencies, and a path group full of other clocks' checks can hide the
+  # worst one, which is then an error.
+  set others [dict create]
+  foreach end $ends {
+    if {[$end is_path_delay] || [$end check_role] ni {setup hold "output setup" "output hold"}} {
+      continue
+    }
+    if {[clock_name [get_property $end startpoint_clock]] eq $clock
+        && [clock_name [get_property $end endpoint_clock]] eq $clock} {
+      return [path_figures $end]
+    }
+    dict incr others [$end path_group_name]
+  }
+  dict for {group count} $others {
+    if {$count >= $limit} {
+      error "the worst $limit $delay paths of group $group are none of them timed on $clock alone"
+    }
+  }
+  return {}
+}
+
+proc path_json {figures} {
+  if {[dict size $figures] == 0} {
+    return null
+  }
+  dict with figures {
+    return [format {{"launch_ps": %.1f, "capture_ps": %.1f, "crpr_ps": %.1f, "skew_ps": %.1f, "slack_ps": %.1f, "from": %s, "to": %s}} \
+      $launch_ps $capture_ps $crpr_ps $skew_ps $slack_ps [json_string $from] [json_string $to]]
+  }
+}
+
 proc measure {mode corner} {
-  global design top sdc_dir out_dir controllers
+  global design top sdc_dir out_dir controllers pair_kinds insertion_clocks
   set kit $::env(FLOW_HOME)/platforms/asap7
   set libraries $kit/lib/NLDM
 
@@ -141,6 +230,64 @@ proc measure {mode corner} {
     }
   }
   set sinks [concat [all_registers -clock_pins] $sram_pins]
+
+  # Launch and capture pins of each pair kind
+  set register_clock [dict create]
+  set register_data [dict create]
+  set sram_clock [dict create]
+  foreach clock [all_clocks] {
+    dict set register_clock [get_name $clock] {}
+    dict set register_data [get_name $clock] {}
+    dict set sram_clock [get_name $clock] {}
+  }
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "fakeregfile_128x64"} {
+      continue
+    }
+    set data [lsearch -all -inline -exact -not [get_pins -of_objects $cell -filter "direction == input"] $pin]
+    foreach clock [get_property $pin clocks] {
+      dict lappend register_clock [get_name $clock] $pin
+      dict lappend register_data [get_name $clock] {*}$data
+    }
+  }
+  set sram_inputs {}
+  foreach cell $sram_cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[lsearch -exact $sram_pins $pin] < 0} {
+        lappend sram_inputs $pin
+      }
+    }
+  }
+  foreach pin $sram_pins {
+    foreach clock [get_property $pin clocks] {
+      dict lappend sram_clock [get_name $clock] $pin
+    }
+  }
+
+  # Worst setup and hold path of each pair kind
+  set worst [dict create]
+  set measured {}
+  if {[info exists insertion_clocks($mode)]} {
+    set measured $insertion_clocks($mode)
+  }
+  foreach clock_name $measured {
+    set registers [dict get $register_clock $clock_name]
+    set data [dict get $register_data $clock_name]
+    set macros [dict get $sram_clock $clock_name]
+    set kinds [dict create \
+      reg_reg  [list $registers $data] \
+      reg_sram [list $registers $sram_inputs] \
+      sram_reg [list $macros $data] \
+      port_reg [list [all_inputs -no_clocks] $data] \
+      reg_port [list $registers [all_outputs]]]
+    foreach kind $pair_kinds {
+      lassign [dict get $kinds $kind] from to
+      foreach {check delay} {setup max hold min} {
+        dict set worst $clock_name $kind $check [worst_path $clock_name $from $to $delay]
+      }
+    }
+  }
 
   set entries {}
   set record [dict create]
@@ -254,12 +401,22 @@ proc measure {mode corner} {
     array unset arrivals
   }
 
+  set path_entries {}
+  dict for {clock_name kinds} $worst {
+    set kind_entries {}
+    dict for {kind checks} $kinds {
+      lappend kind_entries [format {"%s": {"setup": %s, "hold": %s}} $kind \
+        [path_json [dict get $checks setup]] [path_json [dict get $checks hold]]]
+    }
+    lappend path_entries "\"$clock_name\": {[join $kind_entries ", "]}"
+  }
+
   set handle [open $out_dir/${mode}_${corner}.json w]
   set parasitics [expr {$spef eq "" ? "none" : $spef}]
-  puts $handle "{\"mode\": \"$mode\", \"corner\": \"$corner\", \"parasitics\": [json_string $parasitics], \"clocks\": {[join $entries ", "]}}"
+  puts $handle "{\"mode\": \"$mode\", \"corner\": \"$corner\", \"parasitics\": [json_string $parasitics], \"clocks\": {[join $entries ", "]}, \"worst_paths\": {[join $path_entries ", "]}}"
   close $handle
   set handle [open $out_dir/${mode}_${corner}.dict w]
-  puts $handle [list mode $mode corner $corner parasitics $parasitics clocks $record]
+  puts $handle [list mode $mode corner $corner parasitics $parasitics clocks $record worst_paths $worst]
   close $handle
 
   # Path-based skew for the record
@@ -340,11 +497,41 @@ foreach result $results {
       [dict get $figures sram_min_ps] [dict get $figures sram_max_ps] $write_skew $read_skew $verdict]
   }
 }
+
+# Worst paths by launch and capture pair
+lappend table ""
+lappend table [format "%-8s %-5s %-9s %-8s  %8s %8s %7s %7s  %8s %8s %7s %7s" \
+  mode corner clock pair su_launch su_capt su_skew su_slack ho_launch ho_capt ho_skew ho_slack]
+foreach result $results {
+  set mode [dict get $result mode]
+  set corner [dict get $result corner]
+  dict for {clock kinds} [dict get $result worst_paths] {
+    dict for {kind checks} $kinds {
+      set columns {}
+      foreach check {setup hold} {
+        set path [dict get $checks $check]
+        if {[dict size $path] == 0} {
+          lappend columns - - - -
+          if {$kind eq "reg_reg"} {
+            lappend failures "$mode $corner $clock: no register-to-register $check path"
+          }
+          continue
+        }
+        foreach name {launch_ps capture_ps skew_ps slack_ps} {
+          lappend columns [format %.1f [dict get $path $name]]
+        }
+      }
+      lappend table [format "%-8s %-5s %-9s %-8s  %8s %8s %7s %7s  %8s %8s %7s %7s" \
+        $mode $corner $clock $kind {*}$columns]
+    }
+  }
+}
+
 set read {}
 foreach result $results {
   dict set read [dict get $result corner] [dict get $result parasitics]
 }
-lappend table ""
+lappend table "" "limits: skew $skew_limit ps per fast domain, insertion $insert_limit ps"
 dict for {corner parasitics} $read {
   lappend table "parasitics $corner: $parasitics"
 }
