@@ -524,6 +524,45 @@ Insertion from the clock port           at most 380 ps in every mode,
 Trunk and tree after the controller     about 300 ps
 ======================================  =====================================
 
+The clock report reads each fast tree by launch and capture pairs. For
+the worst setup path and the worst hold path of each pair kind it gives
+the launch latency, the capture latency and their skew, which is the
+capture latency less the launch latency after the reconvergence credit.
+The table below gives these figures in ps at the slow corner, from run
+clock-01 on the routed block of 07820a9 with its extracted parasitics,
+beside the skew and insertion of each domain. in_clk and out_clk are
+timed in func, where capture gives the same figures, and scan_clk in
+shift. A pair that a domain does not have is marked none, because no
+output is timed on in_clk, the SRAM write port launches no path, and no
+input is timed on out_clk.
+
+=========  ====================  ====================  ====================  ======  =========
+Clock      Pair                  Setup launch,         Hold launch,          Domain  Insertion
+                                 capture, skew         capture, skew         skew
+=========  ====================  ====================  ====================  ======  =========
+in_clk     register to register  365.1, 308.2, -18.2   306.4, 375.3, +30.1   85.8    392.5
+in_clk     register to SRAM      386.0, 269.9, -77.4   319.5, 326.4, -31.8
+in_clk     SRAM to register      none                  none
+in_clk     port to register      375.0, 312.0, -63.0   309.0, 387.7, +78.7
+in_clk     register to port      none                  none
+out_clk    register to register  422.9, 341.0, -39.8   350.8, 418.8, +25.9   58.0    433.9
+out_clk    register to SRAM      419.4, 321.8, -55.5   352.2, 376.0, -26.6
+out_clk    SRAM to register      381.2, 338.4, +7.5    321.8, 433.9, +60.7
+out_clk    port to register      none                  none
+out_clk    register to port      404.5, 349.5, -12.9   339.4, 414.4, +32.9
+scan_clk   register to register  379.1, 302.6, -16.2   302.1, 400.1, +85.6   97.1    418.3
+scan_clk   register to SRAM      400.5, 262.8, -77.4   312.4, 340.9, -31.8
+scan_clk   SRAM to register      365.6, 303.4, +7.6    286.8, 418.2, +60.7
+scan_clk   port to register      393.2, 312.0, -81.3   310.1, 402.1, +92.0
+scan_clk   register to port      401.0, 310.1, -78.3   311.8, 393.2, +68.9
+Limit                                                                        60      380
+=========  ====================  ====================  ====================  ======  =========
+
+The skew limit applies to in_clk and out_clk, so the scan_clk skew is
+given for information. At the slow corner this layout misses both limits. The in_clk
+skew is 25.8 ps over its limit, and the insertion is over by 12.5 ps on
+in_clk, 53.9 ps on out_clk and 38.3 ps on scan_clk.
+
 Budgets
 =======
 
