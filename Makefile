@@ -56,8 +56,11 @@ ci: test bench synth vt-share place groute vt-share-placed early floorplan-check
 # Whole sign-off
 # ----------------------------------------------------------------------
 # The own checks cover the targets that the command doesn't measure
-own-checks: final
-	$(MAKE) -k check-scan check-capture check-xcheck check-clock vt-share-placed floorplan-check route-check ir-drop
+# The clock and scan-enable reports read the extracted parasitics that the
+# hand-off writes.
+own-checks: final handoff
+	$(MAKE) -k check-scan check-capture check-xcheck check-clock check-scan-enable vt-share-placed \
+	  floorplan-check route-check ir-drop
 
 # The own checks run even where the command fails, and either failure fails
 signoff: synth final handoff
