@@ -186,19 +186,53 @@ ir-drop: $(LAYOUT_FINAL)/ir_drop.txt
 # ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
-# One session a corner and mode, so that no view mixes the libraries of
-# two corners.
-LAYOUT_MODES   ?= func shift capture
-LAYOUT_CORNERS ?= slow fast
+HANDOFF_MODES   ?= func shift capture
+HANDOFF_CORNERS ?= slow typical fast
+HANDOFF_WORK     = $(LAYOUT_DIR)/handoff
+HANDOFF_SDC_DIR  = $(HANDOFF_WORK)/constraints
+HANDOFF_VIEWS    = $(addprefix $(LAYOUT_FINAL)/euanthe_xbar, .lef \
+                     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+                     $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-$(LAYOUT_FINAL)/handoff.done: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FLOW)/handoff.tcl $(wildcard constraints/*.sdc)
+# The layout runs the slow and fast corners only. The typical one takes
+# the kit's TT libraries and the SRAM's only view.
+HANDOFF_RUN      = $(call LAYOUT_RUN,$(1),$(2)) HANDOFF_DIR=$(abspath $(LAYOUT_FINAL)) \
+                     TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+# The model is written from a copy of the constraints without port
+# drivers, so that a top counts its own driver once.
+$(HANDOFF_SDC_DIR)/func.sdc: $(wildcard constraints/*.sdc)
+	rm -rf $(HANDOFF_SDC_DIR) && mkdir -p $(HANDOFF_SDC_DIR)
+	cp constraints/*.sdc $(HANDOFF_SDC_DIR)/
+	sed -i '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_SDC_DIR)/*.sdc
+	! grep -n set_driving_cell $(HANDOFF_SDC_DIR)/*.sdc
+
+# Each run pipes its log, so each view proves itself by its file. One
+# session a corner for the slack by clock and the model, so that no view
+# mixes the libraries of two corners. The constraints of each mode are
+# written with every corner loaded.
+$(LAYOUT_FINAL)/handoff.done: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_SDC_DIR)/func.sdc \
+                              $(wildcard constraints/*.sdc) \
+                              $(addprefix $(LAYOUT_FLOW)/, handoff.tcl handoff_model.tcl handoff_views.tcl)
 	mkdir -p $(LAYOUT_FINAL)
-	rm -f $(LAYOUT_FINAL)/timing_*.txt
-	set -e; for corner in $(LAYOUT_CORNERS); do for mode in $(LAYOUT_MODES); do \
-	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(LAYOUT_FINAL)) HANDOFF_SDC=$(abspath constraints/$$mode.sdc) \
-	    $(call LAYOUT_RUN,handoff,6_handoff_$${corner}_$${mode}) CORNERS=$$corner; \
-	  test -f $(LAYOUT_FINAL)/timing_$${corner}_$${mode}.txt; \
-	done; done
+	rm -f $@ $(HANDOFF_VIEWS) $(LAYOUT_FINAL)/timing_*.txt
+	set -e; for corner in $(HANDOFF_CORNERS); do \
+	  cp $(LAYOUT_RESULTS)/6_final.spef $(LAYOUT_FINAL)/euanthe_xbar_$$corner.spef; \
+	  HANDOFF_SDC=$(abspath $(HANDOFF_SDC_DIR)/func.sdc) \
+	    $(call HANDOFF_RUN,handoff_model,6_handoff_model_$$corner) CORNERS=$$corner; \
+	  test -s $(LAYOUT_FINAL)/euanthe_xbar_$$corner.lib; \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints/$$mode.sdc) \
+	      $(call HANDOFF_RUN,handoff,6_handoff_$${corner}_$${mode}) CORNERS=$$corner; \
+	    test -s $(LAYOUT_FINAL)/timing_$${corner}_$${mode}.txt; \
+	  done; \
+	done
+	set -e; for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints/$$mode.sdc) \
+	    $(call HANDOFF_RUN,handoff_views,6_handoff_views_$$mode) CORNERS='$(HANDOFF_CORNERS)'; \
+	  test -s $(LAYOUT_FINAL)/euanthe_xbar_$$mode.sdc; \
+	done
+	test -s $(LAYOUT_FINAL)/euanthe_xbar.lef
 	touch $@
 
 # ----------------------------------------------------------------------

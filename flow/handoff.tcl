@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # handoff.tcl
-# Timing and views of the final block
+# Slack by clock of the final block
 # ----------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -33,39 +33,17 @@ proc slack_line { clock delay } {
 }
 
 set lines {}
-lappend lines [format "%-8s %-5s %-10s %10s %10s" mode corner group setup_ps hold_ps]
+lappend lines [format "%-8s %-7s %-10s %10s %10s" mode corner group setup_ps hold_ps]
 foreach group {in_clk out_clk ring_clk scan_clk} {
-  lappend lines [format "%-8s %-5s %-10s %10s %10s" $mode $corner $group \
+  lappend lines [format "%-8s %-7s %-10s %10s %10s" $mode $corner $group \
     [slack_line $group max] [slack_line $group min]]
 }
-lappend lines [format "%-8s %-5s %-10s %10.1f %10.1f" $mode $corner worst \
+lappend lines [format "%-8s %-7s %-10s %10.1f %10.1f" $mode $corner worst \
   [worst_slack -max] [worst_slack -min]]
-lappend lines [format "%-8s %-5s %-10s %10.1f %10.1f" $mode $corner total \
+lappend lines [format "%-8s %-7s %-10s %10.1f %10.1f" $mode $corner total \
   [total_negative_slack -max] [total_negative_slack -min]]
 
 set handle [open $out/timing_${corner}_${mode}.txt w]
 puts $handle [join $lines "\n"]
 close $handle
 puts [join $lines "\n"]
-
-# ----------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------
-# The constraints are written flat, so the hand-off needs nothing of the
-# project's own procedures.
-if { $corner eq "slow" } {
-  write_sdc $out/euanthe_xbar_${mode}.sdc
-}
-
-if { $mode eq "func" } {
-  file copy -force $::env(RESULTS_DIR)/6_final.spef $out/euanthe_xbar_${corner}.spef
-
-  # The port driver would be counted into every arc of the model, so the
-  # model is written with ideal input drive.
-  set_drive 0 [all_inputs]
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name euanthe_xbar_${corner} $out/euanthe_xbar_${corner}.lib
-  if { $corner eq "slow" } {
-    write_abstract_lef -bloat_occupied_layers $out/euanthe_xbar.lef
-  }
-}
