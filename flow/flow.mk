@@ -240,7 +240,8 @@ $(LAYOUT_FINAL)/handoff.done: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_SDC_DIR)/f
 # ----------------------------------------------------------------------
 # The model is timed in a top of its own against the routed block with
 # its parasitics. It is written in func mode, so shift, whose ports run
-# on scan_clk, is left out.
+# on scan_clk, is timed on the block alone, which still reads its
+# constraints at every corner.
 HANDOFF_CHECK_DIR    ?= $(HANDOFF_WORK)/readback
 HANDOFF_CHECK_VIEWS  ?= $(LAYOUT_FINAL)
 HANDOFF_CHECK_MODES  ?= func capture
@@ -249,12 +250,15 @@ HANDOFF_TOLERANCE_PS ?= 2
 .PHONY: handoff-check
 handoff-check: $(LAYOUT_FINAL)/handoff.done scripts/handoff_readback.tcl scripts/handoff_readback.py
 	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
-	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_CHECK_MODES); do for side in block model; do \
-	  READBACK_SIDE=$$side READBACK_CORNER=$$corner READBACK_MODE=$$mode \
-	  READBACK_VIEWS=$(HANDOFF_CHECK_VIEWS) READBACK_OUT=$(HANDOFF_CHECK_DIR) \
-	    $(TIMING_SHELL) scripts/handoff_readback.tcl > $(HANDOFF_CHECK_DIR)/$${corner}_$${mode}.$$side.log 2>&1 \
-	    || echo "$$corner $$mode $$side: the session failed, see its log"; \
-	done; done; done
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  sides=block; case " $(HANDOFF_CHECK_MODES) " in *" $$mode "*) sides="block model";; esac; \
+	  for side in $$sides; do \
+	    READBACK_SIDE=$$side READBACK_CORNER=$$corner READBACK_MODE=$$mode \
+	    READBACK_VIEWS=$(HANDOFF_CHECK_VIEWS) READBACK_OUT=$(HANDOFF_CHECK_DIR) \
+	      $(TIMING_SHELL) scripts/handoff_readback.tcl > $(HANDOFF_CHECK_DIR)/$${corner}_$${mode}.$$side.log 2>&1 \
+	      || echo "$$corner $$mode $$side: the session failed, see its log"; \
+	  done; \
+	done; done
 	python3 scripts/handoff_readback.py --figures $(HANDOFF_CHECK_DIR) --views $(HANDOFF_CHECK_VIEWS) \
 	  --kit $(FLOW_HOME)/platforms/asap7 --floorplan $(LAYOUT_DIR)/floorplan.mk \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_CHECK_MODES) --sdc-modes $(HANDOFF_MODES) \

@@ -38,6 +38,21 @@ def read_figures(path, problems):
     return figures
 
 
+def block_only(folder, corners, modes, problems):
+    notes = []
+    for corner in corners:
+        for mode in modes:
+            block = read_figures(folder / f"{corner}_{mode}.block.txt", problems)
+            worst = {}
+            for (form, group, check), (slack, _, _) in block.items():
+                if form == "budget":
+                    worst[check] = min(slack, worst.get(check, slack))
+            if worst:
+                notes.append(f"{corner} {mode}: constraints read, worst port setup {worst.get('setup', 0):.2f} ps, "
+                             f"hold {worst.get('hold', 0):.2f} ps, not modelled")
+    return notes
+
+
 def compare_timing(folder, corners, modes, tolerance, problems):
     rows = []
     for corner in corners:
@@ -278,13 +293,17 @@ def main():
         problems.append("no SRAM placed in euanthe_xbar.def")
 
     rows = compare_timing(arguments.figures, arguments.corners, arguments.modes, arguments.tolerance_ps, problems)
-    notes, lef_pins = check_lef(arguments.views, keepout, sram, problems) if keepout and sram else ([], {})
+    lef_notes, lef_pins = check_lef(arguments.views, keepout, sram, problems) if keepout and sram else ([], {})
     check_liberty(arguments.views, arguments.kit, arguments.corners, lef_pins, problems)
     check_sdc(arguments.views, arguments.sdc_modes, problems)
 
+    unmodelled = [mode for mode in arguments.sdc_modes if mode not in arguments.modes]
+    notes = [f"abstract: {note}" for note in lef_notes]
+    notes += [f"SRAM block of {count} macros"] if sram else []
+    notes += block_only(arguments.figures, arguments.corners, unmodelled, problems)
+
     report = [table(rows, arguments.tolerance_ps), ""]
-    report += [f"abstract: {note}" for note in notes]
-    report += [f"SRAM block of {count} macros"] if sram else []
+    report += notes
     report += [f"FAIL: {problem}" for problem in problems]
     report.append(f"hand-off read-back: {'FAIL' if problems else 'PASS'}")
     text = "\n".join(report)
