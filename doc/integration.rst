@@ -87,17 +87,172 @@ wires or supply straps of the router. The outline is fixed at RTL freeze.
 Hand-off views
 ==============
 
-The Makefile builds the views in the table below.
+``make handoff`` writes the views of the block from the final database of
+the layout flow into ``build/layout/final``, as the table below gives.
+The figures of this section come from run handoff-01, on the layout of
+commit 07820a9.
 
-===========  ===================================================================
-View         Contents
-===========  ===================================================================
-GDS          layout of ``euanthe_xbar``, macros merged
-LEF          abstract with pins, the PLL keep-out as an obstruction, M7 supply
-             straps as pins
-Liberty      timing model of the router at the sign-off corners
-Netlist      final Verilog netlist
-SPEF         extracted parasitics of the final layout
-SDC          one file per mode (``func``, ``shift``, ``capture``) over a common
-             file
-===========  ===================================================================
+===========  ====================================  ===============================================
+View         Files                                 Contents
+===========  ====================================  ===============================================
+GDS          ``euanthe_xbar.gds``                  layout with the cells merged, the 16 SRAMs as
+                                                   empty cells
+Netlist      ``euanthe_xbar.v``                    final Verilog netlist, without fill, tap and
+                                                   decap cells
+SPEF         ``euanthe_xbar_slow.spef``,           parasitics of the final layout, one file for
+             ``_typical.spef``, ``_fast.spef``     each corner
+LEF          ``euanthe_xbar.lef``                  abstract with pins, supply straps and
+                                                   obstructions
+Liberty      ``euanthe_xbar_slow.lib``,            timing model of the block in func mode, one
+             ``_typical.lib``, ``_fast.lib``       file for each corner
+SDC          ``euanthe_xbar_func.sdc``,            constraints of each mode with every value
+             ``_shift.sdc``, ``_capture.sdc``      resolved
+===========  ====================================  ===============================================
+
+The kit's register file has an abstract and a typical Liberty view but no
+layout, so the SRAMs in the GDS hold no shapes. The kit has one set of
+extraction rules, so the three SPEF files hold the same extraction. They
+are named for the corners so that a top can read one for each corner.
+
+Abstract
+--------
+
+The abstract has the outline of the block, 208.548 x 174.420 um, and no
+symmetry, so the block is placed unrotated and the keep-out stays in the
+northeast corner. The pins lie on the edges that the specification gives,
+as the table below shows.
+
+====================================================  =====  ==============================
+Ports                                                 Layer  Edge
+====================================================  =====  ==============================
+``in_clk``, ``in_rst_n``, ingress ports               M4     west
+``out_clk``, ``out_rst_n``, egress ports              M4     east, below the keep-out
+ring, scan and test ports                             M5     south
+``VDD``, ``VSS`` (19 straps each)                     M7     inside the outline
+====================================================  =====  ==============================
+
+M1 to M7 are obstructed over the whole outline, because the block routes
+signals on M2 to M7 throughout. The keep-out, from (166.860, 130.716) um
+to the northeast corner, and the SRAM block, from (59.616, 12.960) um to
+(125.456, 160.320) um, are therefore obstructed on every one of these
+layers. A top can route over the block on M8 and M9 only.
+
+Timing models
+-------------
+
+Each model is written by the router in a session with only its corner
+loaded, from the func constraints without the port drivers, so that a top
+counts its own driver once. The corners are given in the table below.
+
+=========  ===================  ========  ============
+Corner     Kit libraries        Supply    Temperature
+=========  ===================  ========  ============
+slow       SS, RVT, LVT, SLVT   0.63 V    100 C
+typical    TT, RVT, LVT, SLVT   0.70 V    25 C
+fast       FF, RVT, LVT, SLVT   0.77 V    0 C
+=========  ===================  ========  ============
+
+The SRAM has a typical view only. At the slow and fast corners its arcs
+are that view with a derate of 10 %, so every entry of the model that rests
+on an SRAM path, such as the minimum period where the worst path of a
+clock passes an SRAM, is an estimate there.
+
+A model holds setup and hold checks of the ingress and ring inputs,
+clock-to-output arcs of the egress and ring outputs, the latency of each
+clock tree, and the minimum period and pulse width of each clock.
+``scan_clk`` has no arc, because it is held low in func mode, so shift
+timing at the ports comes from the shift constraints with the netlist
+and SPEF. A model carries no timing exception, so the resets,
+``test_pulses`` and ``scan_in`` appear with plain setup checks against
+their clocks. Their bounds stand in the SDC views.
+
+The setup and hold tables of a model include the 5 % derates of the
+block, but its clock-to-output arcs do not. A top must therefore apply
+the same derates on cells and nets, as the block's constraints do. Without
+them the egress setup slack of the model reads 31.6 ps high at the slow
+corner.
+
+Constraints
+-----------
+
+The SDC of each mode is written by the router from the project's
+constraints with all three corners loaded. It is flat and holds only
+plain commands with resolved values, so it needs no procedure, variable
+or sourced file. Each port budget counts from the mean clock arrival at the
+registers, which the file gives as the arrival at one register with
+``-reference_pin``. That register is the one nearest the mean at all
+three corners, as the table below gives for func mode.
+
+==================  =========  ==========================================================
+Ports               Clock      Reference register
+==================  =========  ==========================================================
+ingress             in_clk     ``u_ingress.g_converter[5].gathered[3][10]``
+egress              out_clk    ``u_egress.lane_hot_e3[16][1]``
+ring                ring_clk   ``u_ring.u_in_maps.g_map[50].row_value[11]``
+==================  =========  ==========================================================
+
+View read-back
+==============
+
+``make handoff-check`` reads the views back. The model of each corner is
+placed in a top of its own, with its abstract, and timed under the port
+constraints of the mode's SDC view. The routed netlist is timed with the
+SPEF of the same corner under the same constraints. A model has no
+register clock pin to count a budget from, so each budget is turned into
+a delay from the clock port by the reference register's arrival at that
+corner, and the block is timed under both forms. The model and the block
+must then agree within 2 ps on setup and hold of every port group. The
+check also holds each model to the supply and temperature of its corner
+and to the pins of the abstract, each SDC view to resolved values, and
+the abstract to the pins and obstructions of section 6.1.
+
+The table below gives the slack of run handoff-01 in func mode, in ps.
+"Budget" is the block under the SDC view as written, which is how
+sign-off counts. "Block" and "Model" are the routed block and the model
+under the delays from the clock port. Capture mode gave the same figures
+in every row. No worst path of the table passes an SRAM, so none of them
+is an estimate.
+
+=========  ==============  ======  =========  =========  =========  =============
+Corner     Ports           Check      Budget      Block      Model  Model - block
+=========  ==============  ======  =========  =========  =========  =============
+slow       ingress inputs  setup       86.26      86.26      86.21          -0.05
+slow       ingress inputs  hold        68.02      68.02      68.04          +0.02
+slow       egress outputs  setup       59.16       9.11       8.69          -0.42
+slow       egress outputs  hold        98.09      55.99      55.44          -0.55
+slow       ring inputs     setup     3797.28    3797.28    3797.20          -0.08
+slow       ring inputs     hold        46.87      46.87      46.94          +0.07
+slow       ring outputs    setup     4437.34    4417.07    4416.82          -0.25
+slow       ring outputs    hold       104.31      84.04      83.96          -0.08
+typical    ingress inputs  setup      187.59     187.60     187.53          -0.07
+typical    ingress inputs  hold        44.91      44.91      44.88          -0.03
+typical    egress outputs  setup      148.77     113.41     113.17          -0.24
+typical    egress outputs  hold        53.08      23.80      23.84          +0.04
+typical    ring inputs     setup     4127.78    4127.78    4127.75          -0.03
+typical    ring inputs     hold        33.10      33.10      33.05          -0.05
+typical    ring outputs    setup     4572.46    4557.26    4557.04          -0.22
+typical    ring outputs    hold        60.50      45.30      45.24          -0.06
+fast       ingress inputs  setup      237.72     237.72     237.72          +0.00
+fast       ingress inputs  hold        30.02      30.02      29.96          -0.06
+fast       egress outputs  setup      200.32     173.04     172.73          -0.31
+fast       egress outputs  hold        26.50       4.39       4.28          -0.11
+fast       ring inputs     setup     4310.58    4310.58    4310.60          +0.02
+fast       ring inputs     hold        17.40      17.40      17.33          -0.07
+fast       ring outputs    setup     4646.38    4634.25    4634.03          -0.22
+fast       ring outputs    hold        34.65      22.52      22.54          +0.02
+=========  ==============  ======  =========  =========  =========  =============
+
+On the inputs both forms of the constraints give the same slack. On the
+outputs the budget form is higher by the clock path that the launching
+register shares with the reference register, which the timer credits
+there (22 to 50 ps on the egress ports). A top that times the model from
+its own clock port gets no such credit, and should allow for it.
+
+Shift mode is not in the model. Its SDC view was read and timed on the
+block at each corner, and the worst port hold at the fast corner was
+-6.16 ps, from ``in_frame_start[2]`` to its port register. Sign-off read
++1.3 ps on the same path (run route-03). With the reference register
+that sign-off chose at that corner, the router's timer reads -4.56 ps, so
+most of the gap lies between the two timers, and 1.6 ps in a register
+chosen for all three corners. A top that times shift with these views in
+the router's timer sees this miss.
