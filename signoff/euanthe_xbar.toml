@@ -138,3 +138,23 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout; the RTL leaves scan_in open and ties scan_out low"
+
+# ----------------------------------------------------------------------
+# Planted faults of the own checks
+# ----------------------------------------------------------------------
+# Each build damages the copy that the faults check makes, through
+# relative paths. The needs keep the damaged files and the databases
+# behind their make targets in a copy of a full build.
+[[fault]]
+name    = "cut_scan_link"
+build   = "python3 tests/faults/damage.py cut-scan-link"
+command = "make check-scan"
+says    = "scan_out follows no shift of scan_in"
+needs   = ["build/layout/final/euanthe_xbar.v", "build/layout/chains.txt"]
+
+[[fault]]
+name    = "tie_pulse_count"
+build   = "python3 tests/faults/damage.py tie-pulse-count"
+command = "make check-capture"
+says    = "capture: FAIL"
+needs   = ["build/layout/final/euanthe_xbar.v"]
