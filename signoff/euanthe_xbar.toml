@@ -158,3 +158,31 @@ build   = "python3 tests/faults/damage.py tie-pulse-count"
 command = "make check-capture"
 says    = "capture: FAIL"
 needs   = ["build/layout/final/euanthe_xbar.v"]
+
+[[fault]]
+name    = "slow_clock_leaf"
+build   = "python3 tests/faults/damage.py slow-clock-leaf"
+command = "make check-clock"
+says    = "in_clk: skew"
+needs   = ["build/layout/final/euanthe_xbar.def", "build/layout/chains.txt"]
+
+[[fault]]
+name    = "turn_sram"
+build   = "python3 tests/faults/damage.py turn-sram"
+command = "make floorplan-check"
+says    = "is not MY or R0"
+needs   = ["build/layout/euanthe_xbar.floorplan.def", "build/layout/euanthe_xbar.placed.def",
+           "build/layout/chains.txt",
+           "build/layout/results/asap7/euanthe_xbar/base/1_synth.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/2_floorplan.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/3_place.odb"]
+
+[[fault]]
+name    = "swap_to_slvt"
+build   = "python3 tests/faults/damage.py swap-to-slvt"
+command = "make vt-share-placed"
+says    = "FAIL: SLVT"
+needs   = ["build/layout/euanthe_xbar.placed.def",
+           "build/layout/results/asap7/euanthe_xbar/base/1_synth.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/2_floorplan.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/3_place.odb"]

@@ -15,6 +15,13 @@ import sys
 from pathlib import Path
 
 
+def def_section(text, name):
+    found = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}\n", text, re.S | re.M)
+    if not found:
+        raise SystemExit(f"error: no {name} section")
+    return found.start(1), found.end(1)
+
+
 def read_chains(path):
     chains = []
     for line in Path(path).read_text().splitlines():
@@ -67,6 +74,72 @@ def tie_pulse_count(arguments):
     print(f"test_pulses[1] replaced by 1'b0 at {count} pins")
 
 
+# ----------------------------------------------------------------------
+# Slow clock buffer
+# ----------------------------------------------------------------------
+def slow_clock_leaf(arguments):
+    chain = next((chain for chain in read_chains(arguments.chains)
+                  if chain["domain"] == arguments.clock), None)
+    if chain is None:
+        raise SystemExit(f"error: no chain on {arguments.clock}")
+    flop = chain["flops"][0]
+    path = Path(arguments.design)
+    text = path.read_text()
+
+    # Driver of the flop's clock net
+    start, end = def_section(text, "NETS")
+    pin = text.find(f"( {flop} CLK )", start, end)
+    if pin < 0:
+        raise SystemExit(f"error: no clock net at {flop}")
+    statement = text[text.rindex("\n", start, text.rindex(" - ", start, pin)):text.index(";", pin)]
+    net = statement.split()[1]
+    drivers = re.findall(r"\( (\S+) Y \)", statement)
+    if len(drivers) != 1:
+        raise SystemExit(f"error: clock net {net} has {len(drivers)} buffer outputs")
+
+    # Its master becomes the hold buffer of the same threshold
+    start, end = def_section(text, "COMPONENTS")
+    line = re.compile(rf"^(\s*- {re.escape(drivers[0])} )(\S+)_ASAP7_75t_(\w+) ", re.M)
+    found = line.search(text, start, end)
+    if not found:
+        raise SystemExit(f"error: no component {drivers[0]}")
+    slow = f"HB1xp67_ASAP7_75t_{found.group(3)}"
+    text = text[:found.start(2)] + slow + text[found.end(3):]
+    path.write_text(text)
+    print(f"{drivers[0]} ({arguments.clock}, net {net}): "
+          f"{found.group(2)}_ASAP7_75t_{found.group(3)} replaced by {slow}")
+
+
+# ----------------------------------------------------------------------
+# SRAM turned over
+# ----------------------------------------------------------------------
+def turn_sram(arguments):
+    path = Path(arguments.design)
+    text = path.read_text()
+    start, end = def_section(text, "COMPONENTS")
+    found = re.compile(r"^(\s*- (\S+) fakeregfile_128x64 .*\) )(F?)N ;", re.M).search(text, start, end)
+    if not found:
+        raise SystemExit(f"error: no SRAM in {path}")
+    turned = found.group(3) + "S"
+    path.write_text(text[:found.end(1)] + turned + " ;" + text[found.end():])
+    print(f"SRAM {found.group(2)} turned from {found.group(3)}N to {turned}")
+
+
+# ----------------------------------------------------------------------
+# Threshold swap
+# ----------------------------------------------------------------------
+def swap_to_slvt(arguments):
+    path = Path(arguments.design)
+    text = path.read_text()
+    start, end = def_section(text, "COMPONENTS")
+    swapped, count = re.subn(r"(^\s*- \S+ \w+)_ASAP7_75t_R ", r"\1_ASAP7_75t_SL ",
+                             text[start:end], flags=re.M)
+    if count == 0:
+        raise SystemExit(f"error: no RVT cell in {path}")
+    path.write_text(text[:start] + swapped + text[end:])
+    print(f"{count} RVT cells replaced by their SLVT versions")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
@@ -80,6 +153,20 @@ def main():
     command = commands.add_parser("tie-pulse-count", help="tie the egress pulse count input low")
     command.add_argument("--netlist", default="build/layout/final/euanthe_xbar.v")
     command.set_defaults(run=tie_pulse_count)
+
+    command = commands.add_parser("slow-clock-leaf", help="put a hold buffer into a clock tree")
+    command.add_argument("--design", default="build/layout/final/euanthe_xbar.def")
+    command.add_argument("--chains", default="build/layout/chains.txt")
+    command.add_argument("--clock", default="in_clk")
+    command.set_defaults(run=slow_clock_leaf)
+
+    command = commands.add_parser("turn-sram", help="turn one SRAM upside down")
+    command.add_argument("--design", default="build/layout/euanthe_xbar.placed.def")
+    command.set_defaults(run=turn_sram)
+
+    command = commands.add_parser("swap-to-slvt", help="make every RVT cell SLVT")
+    command.add_argument("--design", default="build/layout/euanthe_xbar.placed.def")
+    command.set_defaults(run=swap_to_slvt)
 
     arguments = parser.parse_args()
     for value in vars(arguments).values():
