@@ -160,6 +160,11 @@ says    = "capture: FAIL"
 needs   = ["build/layout/final/euanthe_xbar.v"]
 
 [[fault]]
+patch   = "tests/faults/unreset_out_valid.patch"
+command = "make check-xcheck"
+says    = "UNKNOWN out_valid"
+
+[[fault]]
 name    = "slow_clock_leaf"
 build   = "python3 tests/faults/damage.py slow-clock-leaf"
 command = "make check-clock"
@@ -186,3 +191,7 @@ needs   = ["build/layout/euanthe_xbar.placed.def",
            "build/layout/results/asap7/euanthe_xbar/base/1_synth.odb",
            "build/layout/results/asap7/euanthe_xbar/base/2_floorplan.odb",
            "build/layout/results/asap7/euanthe_xbar/base/3_place.odb"]
+
+[[fault]]
+patch   = "tests/faults/late_bank_read.patch"
+fails   = "bench"
