@@ -192,6 +192,25 @@ needs   = ["build/layout/euanthe_xbar.placed.def",
            "build/layout/results/asap7/euanthe_xbar/base/2_floorplan.odb",
            "build/layout/results/asap7/euanthe_xbar/base/3_place.odb"]
 
+# The final database and every database that make finds behind it
+[[fault]]
+name    = "cut_straps"
+build   = "make -f Makefile -f tests/faults/faults.mk cut-straps LAYOUT_THREADS=2"
+command = "make ir-drop LAYOUT_THREADS=2"
+says    = "FAIL: limit 3 %"
+needs   = ["build/layout/results/asap7/euanthe_xbar/base/1_synth.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/2_floorplan.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/3_place.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/4_1_cts.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/4_2_shift_hold.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/4_cts.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/5_1_grt.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/5_2_route.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/5_route.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/6_final.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/6_final.sdc",
+           "build/layout/results/asap7/euanthe_xbar/base/6_final.spef"]
+
 [[fault]]
 patch   = "tests/faults/late_bank_read.patch"
 fails   = "bench"
