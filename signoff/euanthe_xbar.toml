@@ -138,3 +138,79 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout; the RTL leaves scan_in open and ties scan_out low"
+
+# ----------------------------------------------------------------------
+# Planted faults of the own checks
+# ----------------------------------------------------------------------
+# Each build damages the copy that the faults check makes, through
+# relative paths. The needs keep the damaged files and the databases
+# behind their make targets in a copy of a full build.
+[[fault]]
+name    = "cut_scan_link"
+build   = "python3 tests/faults/damage.py cut-scan-link"
+command = "make check-scan"
+says    = "scan_out follows no shift of scan_in"
+needs   = ["build/layout/final/euanthe_xbar.v", "build/layout/chains.txt"]
+
+[[fault]]
+name    = "tie_pulse_count"
+build   = "python3 tests/faults/damage.py tie-pulse-count"
+command = "make check-capture"
+says    = "capture: FAIL"
+needs   = ["build/layout/final/euanthe_xbar.v"]
+
+[[fault]]
+patch   = "tests/faults/unreset_out_valid.patch"
+command = "make check-xcheck"
+says    = "UNKNOWN out_valid"
+
+[[fault]]
+name    = "slow_clock_leaf"
+build   = "python3 tests/faults/damage.py slow-clock-leaf"
+command = "make check-clock"
+says    = "in_clk: skew"
+needs   = ["build/layout/final/euanthe_xbar.def", "build/layout/chains.txt"]
+
+[[fault]]
+name    = "turn_sram"
+build   = "python3 tests/faults/damage.py turn-sram"
+command = "make floorplan-check"
+says    = "is not MY or R0"
+needs   = ["build/layout/euanthe_xbar.floorplan.def", "build/layout/euanthe_xbar.placed.def",
+           "build/layout/chains.txt",
+           "build/layout/results/asap7/euanthe_xbar/base/1_synth.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/2_floorplan.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/3_place.odb"]
+
+[[fault]]
+name    = "swap_to_slvt"
+build   = "python3 tests/faults/damage.py swap-to-slvt"
+command = "make vt-share-placed"
+says    = "FAIL: SLVT"
+needs   = ["build/layout/euanthe_xbar.placed.def",
+           "build/layout/results/asap7/euanthe_xbar/base/1_synth.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/2_floorplan.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/3_place.odb"]
+
+# The final database and every database that make finds behind it
+[[fault]]
+name    = "cut_straps"
+build   = "make -f Makefile -f tests/faults/faults.mk cut-straps LAYOUT_THREADS=2"
+command = "make ir-drop LAYOUT_THREADS=2"
+says    = "FAIL: limit 3 %"
+needs   = ["build/layout/results/asap7/euanthe_xbar/base/1_synth.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/2_floorplan.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/3_place.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/4_1_cts.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/4_2_shift_hold.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/4_cts.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/5_1_grt.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/5_2_route.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/5_route.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/6_final.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/6_final.sdc",
+           "build/layout/results/asap7/euanthe_xbar/base/6_final.spef"]
+
+[[fault]]
+patch   = "tests/faults/late_bank_read.patch"
+fails   = "bench"
