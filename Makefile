@@ -60,7 +60,7 @@ ci: test bench synth vt-share place groute vt-share-placed early floorplan-check
 # hand-off writes.
 own-checks: final handoff
 	$(MAKE) -k check-scan check-capture check-xcheck check-clock check-scan-enable vt-share-placed \
-	  floorplan-check route-check ir-drop
+	  floorplan-check route-check ir-drop handoff-check
 
 # The own checks run even where the command fails, and either failure fails
 signoff: synth final handoff
