@@ -388,13 +388,18 @@ Reset           Own domain                                      Other domains
 ==============  ==============================================  ==============================================
 ``in_rst_n``    ports ignore input, staging clears, every       egress sees R, every egress port goes idle at
                 converter goes to REQ                           once, frames restart when data returns
-``out_rst_n``   egress port registers clear (every slot         ingress sees N, goes to REQ and discards
-                invalid, frame start 0), N = 1 for every        samples until the handshake ends
+``out_rst_n``   slot valids and frame starts clear at every     ingress sees N, goes to REQ and discards
+                stage, port data clears, N = 1 for every        samples until the handshake ends
                 converter, every map walk restarts
 ``ring_rst_n``  control registers clear, so every port and      both fast domains see their enables fall and
                 converter is disabled, ``ring_out_valid`` is    flush every converter, and maps keep their values
                 0 and input flits are ignored
 ==============  ==============================================  ==============================================
+
+An egress reset clears the slot valids and frame starts of every egress
+stage, in the scheduler (E0), the transport registers (E1 to E3) and the
+port register (E4). A pulse shorter than the pipeline therefore lets no
+slot that was planned before the reset leave after it.
 
 The first access after each reset is described in the interface
 description, section 4.
