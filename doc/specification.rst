@@ -132,7 +132,7 @@ Read data (E2)         8 lanes x 16 bits                   every cycle, from the
 Carry                  2 banks x lanes 1 to 3 x 16 bits    from lanes 1 to 3 of the SRAM output,
                                                            at E2 of every read of its bank
 Read enables at E1     2 bits                              every cycle, from the E0 read enables
-Carry selects at E1    8 bits                              every cycle, from the E0 carry selects
+Carry selects at E1    2 banks x lanes 1 to 3              every cycle, from the E0 carry selects
 =====================  ==================================  =======================================
 
 A word is read in the cycle that its samples need it, apart from the
@@ -296,8 +296,10 @@ phase 0 cannot know which cycle will start the frame, so it reads f0
 ahead in every cycle that it waits, for each converter of its group that
 is not flushing. The scheduler takes the decision from registers, with
 the sample count of the following phase taken from the map row as it
-enters the row stage. The carry selects are registered with the read
-enables at E0 and delayed one stage beside the SRAMs.
+enters the row stage. The carry selects, one for each of lanes 1 to 3 of
+each bank, are registered with the read enables at E0 and delayed one
+stage beside the SRAMs. The RTL carries eight select bits per bank pair,
+and synthesis removes the two of lane 0, which drive nothing.
 
 The release depth plus fs must not exceed 984 samples. The derivation is
 in section 12.
@@ -562,18 +564,20 @@ Write buses of channel B (4 x 2 x 72)      576     1, 2, 3
 Read lanes of channel A                    512     2, 3, 4
 Read lanes of channel B                    512     4
 Read addresses and enables (8 x 8 each)    128     2, 3, 4 (A), 4 (B)
+Carry selects (8 x 6)                      48      2, 3, 4 (A), 4 (B)
 Pointers and flush handshake (8 x 19)      152     1 to 4
 Ring configuration of the egress side      150     1 to 4
 =========================================  ======  ================
 
-Each column is crossed by about 1,450 of these wires, half of the 2,800
-tracks, so the 16.2 um channels and the 4.32 um gaps are wide enough
-when the logic of each band stays in its band. The map rows are placed
-together, west of column 2, because the first stage of the ring's
-read-back multiplexer combines rows of both halves (rows r, r + 128 and
-r + 160 of one bit). Rows 128 to 255 next to the frame scheduler would put
-about 4,000 read-back wires across every column, so that split needs the
-read-back multiplexer divided by half in the RTL first.
+Column 1 is crossed by 1,454 of these wires, columns 2 and 3 by 1,478 and
+column 4 by 1,502, just over half of the 2,800 usable tracks. The 16.2 um
+channels and the 4.32 um gaps are therefore wide enough when the logic of
+each band stays in its band. The map rows are placed together, west of
+column 2, because the first stage of the ring's read-back multiplexer
+combines rows of both halves (rows r, r + 128 and r + 160 of one bit).
+Rows 128 to 255 next to the frame scheduler would put about 4,000
+read-back wires across every column, so that split needs the read-back
+multiplexer divided by half in the RTL first.
 
 The pins are placed by side as the table below gives.
 
@@ -688,24 +692,29 @@ Map storage                   2 x 4 ports x 32 phases x 32 bits                8
 Cells and flops
 ---------------
 
-The planned synthesized size at C = 8 is about 73,000 cells, and about
-85,000 placed after scan, the trees and repair. The table below splits it
-by unit, with the main flop groups.
+The planned synthesized size at C = 8 is about 75,500 cells, and about
+87,500 placed after scan, the trees and repair. The table below splits it
+by unit, with the main flop groups. The registers of the bank pairs count
+in the egress row.
 
 ======================  ======  ======  =========================================================
 Unit                    Cells   Flops   Main flop groups
 ======================  ======  ======  =========================================================
 Ingress crossbar        22,000  4,300   ports 524, gather 1,024, staging 1,408, write 1,152
-Egress crossbar         24,000  3,100   read data 1,024, transport 1,024, ports 548, selects 684
-Frame scheduler          8,000  1,200   read index, read addresses, selects, phases, fs
+Egress crossbar         26,400  4,112   read data 1,024, carry 768, transport 1,024, ports 548,
+                                        selects 684, read enables and carry selects at E1 64
+Frame scheduler          8,100  1,250   read index, read addresses and enables, carry selects,
+                                        lane selects, phases, fs
 Ring node               18,000  8,500   maps 8,192, control and status
 Controllers, crossings   1,000    400   pointer and flush synchronizers, reset synchronizers
-Total                   73,000  17,500
+Total                   75,500  18,562
 ======================  ======  ======  =========================================================
 
-The carry registers add 768 flops to the egress figure, each with a load
-enable, and a two-way select in front of the 768 read-data bits of lanes
-1 to 3.
+Each carry bit needs a multiplexer to hold its value, because the kit has
+no flop with an enable, and a two-way select in front of its read-data
+bit. With its flop that is three cells a bit, so the 768 carry bits add
+about 2,300 cells to the egress row. The first synthesis of the RTL with
+the carry registers (c4ea8ef) gave 78,786 cells, 20,748 of them registers.
 
 ``CONVERTERS`` stays at 8 while the first synthesis fits sign-off (about
 110,000 synthesized cells) and places within about 25 % of 80,000 cells.
