@@ -246,18 +246,33 @@ Phase  Samples   Bank 0 reads  Bank 1 reads  Lanes from the carry
 Flagging an illegal map
 -----------------------
 
-When the synchronized enable of an egress port rises, and after an egress
-reset, the scheduler walks the port's phases at one per cycle to count fs
-for its converters and to collect the converters that the map names. A
-check cycle follows the walk, in which the start thresholds settle from
-the last counts. The port is idle during the walk and the check cycle. A
-map is illegal when a valid entry names a converter that is not an active
-member of the port's group, because it is inactive or belongs to another
-egress port. An illegal map sets ``map_illegal[q]``, which
-``STATUS[16+q]`` shows, and the port drives every slot invalid while the
-flag is set. The group's FIFOs then fill and overflow (section 3), so
-their overflow bits are set as well. Software clears the flag by
-disabling the port, writing a legal map and enabling it again.
+When the synchronized enable of an egress port rises, after an egress
+reset and after every abandoned frame, the scheduler walks the port's
+phases at one per cycle to count fs for its converters and to collect the
+converters that the map names. A check cycle follows the walk, in which
+the start thresholds settle from the last counts. The port is idle during
+the walk and the check cycle. Only the walk reads the map and the frame
+length, so fs and the named converters hold until the next walk.
+
+A map is illegal when a valid entry names a converter that is not an
+active member of the port's group, because it is inactive or belongs to
+another egress port. In every cycle that the port runs, the scheduler
+compares the converters named at the walk with the active members of the
+group. While a named converter is missing, ``map_illegal[q]`` is set,
+which ``STATUS[16+q]`` shows, and the port abandons any frame and drives
+every slot invalid. The group's FIFOs then fill and overflow (section 3),
+so their overflow bits are set as well. The flag is clear during a walk.
+A flag raised by the map itself clears when software disables the port,
+writes a legal map and enables the port again.
+
+The flag reflects the map alone only while software keeps to the
+programming order of the Euanthe-XBAR interface, section 2.2. Software
+writes the maps and lengths first, then the converter and ingress port
+enables, and the egress port enable last, at least one packet after the
+last configuration write. It disables an egress port before it changes
+the membership of the port's group. Out of that order the flag shows
+while the converters are still being enabled, and a port whose converter
+is moved to another port stops with its flag set.
 
 Release depth and frame readiness
 =================================
