@@ -289,6 +289,24 @@ it is abandoned at once. The release depth is programmed in samples, so
 the FIFO fill, and with it the latency, is held within one frame of the
 release depth.
 
+Readiness keeps the members of a group in step because every flush that
+reaches one member reaches them all. An overflow flushes the whole group
+(section 6), a reset flushes every converter, and disabling the egress
+port makes every member inactive. Software must therefore disable a
+converter's egress port before it changes the converter's enable, its
+egress port or the enable of its ingress port (Euanthe-XBAR interface,
+section 2.2). The port is walked again whenever it is enabled, and every
+member, flushed by the disable, restarts from read index 0.
+
+If a named converter leaves the group while its port runs, the port
+abandons its frame and flags its map while the converter is not an
+active member (section 4.2). The other members are not read, and they
+keep the read indices of the abandoned frame until their FIFOs overflow.
+A converter that returns then restarts alone, so the group can run out of
+step, with the other members' fill and latency more than one frame above
+the release depth, until software disables the egress port and enables it
+again.
+
 Read planning takes place at E0. For converter c with k samples in the
 current phase, starting at read index r, the scheduler reads frames
 f0 = r div 4 and f1 = (r + k - 1) div 4, each from the bank of its parity
