@@ -151,9 +151,11 @@ Case                                        Outcome
 Ring write to a map or port field while     The register takes the value at once. The fast domain
 the port is enabled                         reads the rows while it runs, so its output is undefined
                                             from then on, and the count of samples per frame and the
-                                            illegal flag are not recomputed. Disabling the port and
-                                            enabling it again flushes its converters and restores
-                                            defined operation.
+                                            converters that the map names are not recomputed. A
+                                            converter moved to another port stops this port with its
+                                            illegal flag set (the specification, section 4.2).
+                                            Disabling the port and enabling it again flushes its
+                                            converters and restores defined operation.
 Write, then read of one register in         The read returns the written value.
 back-to-back packets
 Read, then write of one register in         The read returns the old value.
@@ -175,11 +177,13 @@ Flush begins during a frame                 The egress port abandons the frame a
                                             frame start is given for the abandoned frame's remainder.
 Converter disabled during a frame           The ingress discards its samples from the cycle that the
                                             synchronized enable falls, and the egress treats it as
-                                            flushing, so its port abandons the frame as above. Because
-                                            membership changes need the egress port disabled, the rest
-                                            of the group is flushed with it. Disabling one ingress port
-                                            that feeds part of a group leaves the rest of that group
-                                            out of step until its egress port is disabled and enabled.
+                                            flushing, so its port abandons the frame as above.
+                                            Software must disable the egress port first, which
+                                            flushes the rest of the group with it. If the port still
+                                            runs, it also flags its map, and the group can restart
+                                            out of step until its egress port is disabled and enabled
+                                            (the specification, section 5). Disabling one ingress
+                                            port that feeds part of a group has the same outcome.
 ``in_frame_start`` without ``in_valid``     Ignored. The phase counter holds.
 ``in_emb_start`` without                    The marker is still taken (qualified by ``in_valid``
 ``in_frame_start``                          only), so an arming converter starts there, at the current
