@@ -14,8 +14,28 @@ specification carries every fix. Findings R1 to R11 come from the first
 review. Findings S1 to S4 come from a second reading of the fixed plan, in
 which cases were worked by hand and nothing was run.
 
-The table below gives each finding with its severity, its fix and the test
-or run that covers it. Bench runs are named by their ``+test`` argument.
+The carry registers that close S4 were reviewed as the plan was, by a
+reviewer who had only the requirements and the changed specification. The
+cases below were worked through it and held.
+
+* M=4 with S=15 and S=17, converter-major, at frame offsets 0 and 2
+* M=2 with S=19, whose table in the specification was recomputed, and
+  M=2 with S=31, which has three three-frame phases running
+* maps of one and two phases
+* runs of one converter that end and start in one phase
+* the wrap from phase len - 1 to phase 0, with and without waiting cycles
+* a read-ahead and a carry in one cycle
+* the first frame after each reset and after reconfiguration, which
+  starts at residue 0, and the first phase 0 after a frame abandoned
+  part-way, whose waiting cycles read f0 again
+* the read latency of 4 cycles, and 5 for a carried word, against the
+  limit of 6
+
+Findings C1 to C4 come from that review.
+
+The table below gives each finding with its severity, its fix or the
+reason for none, and the test or run that covers it. Bench runs are named
+by their ``+test`` argument.
 
 =====  ==========================================  ========  =====================================================  ===========================================
 Item   Failing case                                Severity  Fix                                                    Covered by
@@ -72,6 +92,35 @@ S4     Converter-major maps such as M=4, S=10      major     The first word of a
                                                              x + 4 samples of the converter (specification,
                                                              section 4). M=4, S=10 is legal, and a converter
                                                              filling two phases running stays illegal.
+C1     With M=4, S=15 on port 0, clearing the      major     No RTL change. Software disables a converter's egress  ``test=reconfig``, which disables the
+       enable of converter 3 while the port runs             port before it changes the converter's enable or       egress port around each change of a group,
+       leaves converter 0 four samples off                   egress port, which flushes the whole group, and the    and disables converter 7 under running port
+       converters 1 and 2, or no restart while               port is walked again when it is enabled (Euanthe-XBAR  1 and expects its map flagged
+       converter 3 is off. Enabled again,                    interface, section 2.2). The specification states
+       converter 3 restarts alone, more than a               this rule where readiness relies on it, and the
+       frame above the release depth.                        outcome of breaking it (section 5).
+C2     The illegal-map flag was specified as       major     No RTL change. The programming order of the interface  ``test=reconfig`` (a converter or ingress
+       taken once at the walk. Enabling the                  (maps and lengths, then converter and ingress port     port disabled under a running port flags
+       egress port before its converters then                enables, the egress port enable last, and a port       its map), ``test=illegal_map``
+       leaves a false flag set, and moving                   disabled before its group changes) excludes both
+       converter 0 from running port 0 to port 1             cases. The specification now says what the walk
+       misses the flag, so both ports read one               takes, that the named converters are compared with
+       bank pair.                                            the active group in every running cycle, and names
+                                                             that order (section 4.2). As the RTL is written, the
+                                                             false flag clears once the converters are active and
+                                                             a moved converter flags the port it left. This was
+                                                             read from the RTL, and the move was not run.
+C3     The specification cleared only the egress   minor     Specification fixed (section 7). The RTL already       ``test=reset_out`` (a one-cycle pulse), and
+       port registers on an egress reset, so a               resets the slot valids and frame starts of every       the egress assertion that ``out_valid``
+       pulse shorter than a cycle could let two              stage from E0 to E4 on the egress reset.               equals the slot valids four cycles earlier
+       cycles of stale valid slots out after it.
+C4     The egress flop groups summed to 3,280,     minor     Specification fixed (sections 9 and 12.2). The rows    the first synthesis of the carry RTL
+       not 3,100. The egress and total rows and              are recounted with six carry selects per pair, since   (c4ea8ef), 78,786 cells and 20,748
+       the cell estimate left out the 768 carry              lane 0 is never carried, to 4,112 egress and 18,562    registers
+       flops and the E1 read-enable and                      total flops and about 75,500 cells. The traffic table
+       carry-select registers, and the column                gains the selects, and a column now carries at most
+       traffic left out the 48 carry-select                  1,502 wires.
+       wires.
 =====  ==========================================  ========  =====================================================  ===========================================
 
 Status
