@@ -41,10 +41,10 @@ by their ``+test`` argument.
 Item   Failing case                                Severity  Fix                                                    Covered by
 =====  ==========================================  ========  =====================================================  ===========================================
 R1     A converter-major egress framer with M=2,   critical  A converter frame is 4 samples in one word, and        ``test=egress_s16``, ``test=egress_s32``,
-       S=16 needs four words of one bank in two              consecutive frames alternate banks, so both banks      ``test=illegal_map``
-       cycles, and reading ahead breaks the                  of a pair serve 8 samples per cycle. Legal maps keep
-       6-cycle read latency.                                 a converter's samples in one cycle within two
-                                                             consecutive frames, and an illegal map is flagged.
+       S=16 needs four words of one bank in two              consecutive frames alternate banks, so both banks of   ``test=illegal_map``
+       cycles, and reading ahead breaks the                  a pair serve 8 samples per cycle. A phase that spans
+       6-cycle read latency.                                 three frames takes its first from a carry register
+                                                             (S4), and an illegal map is flagged.
 R2     With M=2, S=8 an early read of the second   major     A word that straddles two cycles is read again, so     RTL assertion on the read-to-port delay,
        word used up a spare latency stage and                a sample sees 4 cycles. Only the first word of a       and the bench's latency measurement in
        made the delay 7 cycles.                              three-frame phase is read a cycle early (S4), and      every run
@@ -85,13 +85,12 @@ S2     Converters of one output frame could        major     The converters of o
        restart a multiblock apart.                           extended-multiblock marker.
 S3     After an overflow one converter stays       major     An overflow flushes the whole egress group.            ``test=overflow``
        out of step with the rest of its group.
-S4     Converter-major maps such as M=4, S=10      major     The first word of a phase that spans three frames is   ``test=egress_s16``, ``test=illegal_map``
-       need three frames of one converter in one             read a cycle ahead and its lanes are held by
-       egress cycle, two of them in one bank.                per-lane enables while the third word loads. Such a
-                                                             phase is legal when the preceding phase has at most
-                                                             x + 4 samples of the converter (specification,
-                                                             section 4). M=4, S=10 is legal, and a converter
-                                                             filling two phases running stays illegal.
+S4     Converter-major maps such as M=4, S=10      major     The first frame of a phase that spans three frames is  ``test=egress_s16``, ``test=egress_s32``,
+       need three frames of one converter in one             read in the cycle before and taken from a carry        ``test=illegal_map``, and the model's sweep
+       egress cycle, two of them in one bank.                register of its bank, while the phase reads the other  of every M and S
+                                                             two. Every map that the slots can hold is then legal,
+                                                             and only a map naming a converter outside the port's
+                                                             group is flagged (specification, section 4.1).
 C1     With M=4, S=15 on port 0, clearing the      major     No RTL change. Software disables a converter's egress  ``test=reconfig``, which disables the
        enable of converter 3 while the port runs             port before it changes the converter's enable or       egress port around each change of a group,
        leaves converter 0 four samples off                   egress port, which flushes the whole group, and the    and disables converter 7 under running port
@@ -129,28 +128,37 @@ Status
 The reference model's tests cover R1, R3, R4, S1, S2, S3 and S4 at model
 level. They run the flush handshake from each reset alone for the
 wrapped-pointer case of S1 and for an egress reset held 1 us longer than
-the ingress reset. They show that the faulty variants of S1 and S3 are
-caught, that the M=4, S=10 map reads one bank twice when planned without
-the read-ahead, and that a map which stays illegal fails the read planning
-when it is not flagged. For S4 they also compare the legality rule with a
-search over every read plan.
+the ingress reset, and they show that the faulty variants of S1 and S3
+are caught.
 
-The read-ahead of S4 is built in the scheduler and the bank pairs, and the
-bench covers it in two runs. ``test=egress_s16`` carries the M=4, S=10
-framer on egress port 3 and a three-phase map on port 2, and checks every
-sample and the pace of each port. ``test=illegal_map`` expects two maps to
-be flagged: M=4, S=15 on port 3, and a map on port 1 that breaks the rule
-only at phase 0, against the last phase. The same run carries a legal map
-whose phase 0 spans three frames at residues 2 and 3, with live traffic.
-A converter that fills two egress cycles running, with fs not a multiple
-of 4, still needs two reads of one bank in one cycle, so such formats
-(M=4 with S of 15 or more, for example) stay illegal and S4 stays open for
-them.
+S4 is closed by the carry registers (specification, section 4.1). The
+model keeps a carry register per bank, and its tests run the read planning
+of one egress port over every format with M of 1, 2, 4 or 8 and every S
+whose map fits 32 phases, in both slot orders (448 formats), and over one
+converter filling every slot and a map that wraps from phase 31 to 0.
+Every format is legal, and every sample leaves in order, none lost or
+repeated, with no word read more than five cycles before its port
+register. The tests also compare the legality rule with a search over
+every read plan. They are seen to fail on the earlier per-lane hold
+(M=4, S=15), on planning without the read-ahead or without the extra read
+(M=4, S=10), and on a rule that flags M=4, S=15. All 52 model tests pass
+(``make test``).
+
+The carry registers are built in the scheduler and the bank pairs
+(c4ea8ef). The bench runs for them are ``test=egress_s16`` and
+``test=egress_s32``, extended to carry M=4 with S=15 and S=17, M=2 with
+S=19 and S=31, and one converter filling every slot, and
+``test=illegal_map``, which expects a map naming a converter outside its
+group to be flagged. No bench or sign-off result of the RTL with the
+carry registers is recorded yet, so until those runs pass S4 rests on the
+model's tests. C1 to C3 rest on the runs of the frozen RTL below, because
+the carry change left the membership check, the flush and the egress
+resets as they were.
 
 All twelve runs pass in the sign-off command's bench check on the frozen
-RTL (runs/route-03.rst), and the read-to-port assertion of R2 holds in
-every run. The table below gives the coverage and mutant figures of the
-bench (runs/bench-02.rst).
+RTL of 07820a9, before the carry registers (runs/route-03.rst), and the
+read-to-port assertion of R2 holds in every run. The table below gives
+the coverage and mutant figures of the bench (runs/bench-02.rst).
 
 ==============================  =============  =======
 Figure                          Result         Bar
