@@ -43,8 +43,8 @@ Item   Failing case                                Severity  Fix                
 R1     A converter-major egress framer with M=2,   critical  A converter frame is 4 samples in one word, and        ``test=egress_s16``, ``test=egress_s32``,
        S=16 needs four words of one bank in two              consecutive frames alternate banks, so both banks of   ``test=illegal_map``
        cycles, and reading ahead breaks the                  a pair serve 8 samples per cycle. A phase that spans
-       6-cycle read latency.                                 three frames takes its first from a carry register
-                                                             (S4), and an illegal map is flagged.
+       6-cycle read latency.                                 three frames takes the first of them from a carry
+                                                             register (S4), and an illegal map is flagged.
 R2     With M=2, S=8 an early read of the second   major     A word that straddles two cycles is read again, so     RTL assertion on the read-to-port delay,
        word used up a spare latency stage and                a sample sees 4 cycles. Only the first word of a       and the bench's latency measurement in
        made the delay 7 cycles.                              three-frame phase is read a cycle early (S4), and      every run
