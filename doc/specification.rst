@@ -132,7 +132,7 @@ Read data (E2)         8 lanes x 16 bits                   every cycle, from the
 Carry                  2 banks x lanes 1 to 3 x 16 bits    from lanes 1 to 3 of the SRAM output,
                                                            at E2 of every read of its bank
 Read enables at E1     2 bits                              every cycle, from the E0 read enables
-Carry selects at E1    8 bits                              every cycle, from the E0 carry selects
+Carry selects at E1    2 banks x lanes 1 to 3              every cycle, from the E0 carry selects
 =====================  ==================================  =======================================
 
 A word is read in the cycle that its samples need it, apart from the
@@ -246,18 +246,33 @@ Phase  Samples   Bank 0 reads  Bank 1 reads  Lanes from the carry
 Flagging an illegal map
 -----------------------
 
-When the synchronized enable of an egress port rises, and after an egress
-reset, the scheduler walks the port's phases at one per cycle to count fs
-for its converters and to collect the converters that the map names. A
-check cycle follows the walk, in which the start thresholds settle from
-the last counts. The port is idle during the walk and the check cycle. A
-map is illegal when a valid entry names a converter that is not an active
-member of the port's group, because it is inactive or belongs to another
-egress port. An illegal map sets ``map_illegal[q]``, which
-``STATUS[16+q]`` shows, and the port drives every slot invalid while the
-flag is set. The group's FIFOs then fill and overflow (section 3), so
-their overflow bits are set as well. Software clears the flag by
-disabling the port, writing a legal map and enabling it again.
+When the synchronized enable of an egress port rises, after an egress
+reset and after every abandoned frame, the scheduler walks the port's
+phases at one per cycle to count fs for its converters and to collect the
+converters that the map names. A check cycle follows the walk, in which
+the start thresholds settle from the last counts. The port is idle during
+the walk and the check cycle. Only the walk reads the map and the frame
+length, so fs and the named converters hold until the next walk.
+
+A map is illegal when a valid entry names a converter that is not an
+active member of the port's group, because it is inactive or belongs to
+another egress port. In every cycle that the port runs, the scheduler
+compares the converters named at the walk with the active members of the
+group. While a named converter is missing, ``map_illegal[q]`` is set,
+which ``STATUS[16+q]`` shows, and the port abandons any frame and drives
+every slot invalid. The group's FIFOs then fill and overflow (section 3),
+so their overflow bits are set as well. The flag is clear during a walk.
+A flag raised by the map itself clears when software disables the port,
+writes a legal map and enables the port again.
+
+The flag reflects the map alone only while software keeps to the
+programming order of the Euanthe-XBAR interface, section 2.2. Software
+writes the maps and lengths first, then the converter and ingress port
+enables, and the egress port enable last, at least one packet after the
+last configuration write. It disables an egress port before it changes
+the membership of the port's group. Out of that order the flag shows
+while the converters are still being enabled, and a port whose converter
+is moved to another port stops with its flag set.
 
 Release depth and frame readiness
 =================================
@@ -273,6 +288,24 @@ frame runs all its phases unless a member starts flushing, in which case
 it is abandoned at once. The release depth is programmed in samples, so
 the FIFO fill, and with it the latency, is held within one frame of the
 release depth.
+
+Readiness keeps the members of a group in step because every flush that
+reaches one member reaches them all. An overflow flushes the whole group
+(section 6), a reset flushes every converter, and disabling the egress
+port makes every member inactive. Software must therefore disable a
+converter's egress port before it changes the converter's enable, its
+egress port or the enable of its ingress port (Euanthe-XBAR interface,
+section 2.2). The port is walked again whenever it is enabled, and every
+member, flushed by the disable, restarts from read index 0.
+
+If a named converter leaves the group while its port runs, the port
+abandons its frame and flags its map while the converter is not an
+active member (section 4.2). The other members are not read, and they
+keep the read indices of the abandoned frame until their FIFOs overflow.
+A converter that returns then restarts alone, so the group can run out of
+step, with the other members' fill and latency more than one frame above
+the release depth, until software disables the egress port and enables it
+again.
 
 Read planning takes place at E0. For converter c with k samples in the
 current phase, starting at read index r, the scheduler reads frames
@@ -296,8 +329,10 @@ phase 0 cannot know which cycle will start the frame, so it reads f0
 ahead in every cycle that it waits, for each converter of its group that
 is not flushing. The scheduler takes the decision from registers, with
 the sample count of the following phase taken from the map row as it
-enters the row stage. The carry selects are registered with the read
-enables at E0 and delayed one stage beside the SRAMs.
+enters the row stage. The carry selects, one for each of lanes 1 to 3 of
+each bank, are registered with the read enables at E0 and delayed one
+stage beside the SRAMs. The RTL carries eight select bits per bank pair,
+and synthesis removes the two of lane 0, which drive nothing.
 
 The release depth plus fs must not exceed 984 samples. The derivation is
 in section 12.
@@ -388,13 +423,18 @@ Reset           Own domain                                      Other domains
 ==============  ==============================================  ==============================================
 ``in_rst_n``    ports ignore input, staging clears, every       egress sees R, every egress port goes idle at
                 converter goes to REQ                           once, frames restart when data returns
-``out_rst_n``   egress port registers clear (every slot         ingress sees N, goes to REQ and discards
-                invalid, frame start 0), N = 1 for every        samples until the handshake ends
+``out_rst_n``   slot valids and frame starts clear at every     ingress sees N, goes to REQ and discards
+                stage, port data clears, N = 1 for every        samples until the handshake ends
                 converter, every map walk restarts
 ``ring_rst_n``  control registers clear, so every port and      both fast domains see their enables fall and
                 converter is disabled, ``ring_out_valid`` is    flush every converter, and maps keep their values
                 0 and input flits are ignored
 ==============  ==============================================  ==============================================
+
+An egress reset clears the slot valids and frame starts of every egress
+stage, in the scheduler (E0), the transport registers (E1 to E3) and the
+port register (E4). A pulse shorter than the pipeline therefore lets no
+slot that was planned before the reset leave after it.
 
 The first access after each reset is described in the interface
 description, section 4.
@@ -557,18 +597,20 @@ Write buses of channel B (4 x 2 x 72)      576     1, 2, 3
 Read lanes of channel A                    512     2, 3, 4
 Read lanes of channel B                    512     4
 Read addresses and enables (8 x 8 each)    128     2, 3, 4 (A), 4 (B)
+Carry selects (8 x 6)                      48      2, 3, 4 (A), 4 (B)
 Pointers and flush handshake (8 x 19)      152     1 to 4
 Ring configuration of the egress side      150     1 to 4
 =========================================  ======  ================
 
-Each column is crossed by about 1,450 of these wires, half of the 2,800
-tracks, so the 16.2 um channels and the 4.32 um gaps are wide enough
-when the logic of each band stays in its band. The map rows are placed
-together, west of column 2, because the first stage of the ring's
-read-back multiplexer combines rows of both halves (rows r, r + 128 and
-r + 160 of one bit). Rows 128 to 255 next to the frame scheduler would put
-about 4,000 read-back wires across every column, so that split needs the
-read-back multiplexer divided by half in the RTL first.
+Column 1 is crossed by 1,454 of these wires, columns 2 and 3 by 1,478 and
+column 4 by 1,502, just over half of the 2,800 usable tracks. The 16.2 um
+channels and the 4.32 um gaps are therefore wide enough when the logic of
+each band stays in its band. The map rows are placed together, west of
+column 2, because the first stage of the ring's read-back multiplexer
+combines rows of both halves (rows r, r + 128 and r + 160 of one bit).
+Rows 128 to 255 next to the frame scheduler would put about 4,000
+read-back wires across every column, so that split needs the read-back
+multiplexer divided by half in the RTL first.
 
 The pins are placed by side as the table below gives.
 
@@ -683,24 +725,29 @@ Map storage                   2 x 4 ports x 32 phases x 32 bits                8
 Cells and flops
 ---------------
 
-The planned synthesized size at C = 8 is about 73,000 cells, and about
-85,000 placed after scan, the trees and repair. The table below splits it
-by unit, with the main flop groups.
+The planned synthesized size at C = 8 is about 75,500 cells, and about
+87,500 placed after scan, the trees and repair. The table below splits it
+by unit, with the main flop groups. The registers of the bank pairs count
+in the egress row.
 
 ======================  ======  ======  =========================================================
 Unit                    Cells   Flops   Main flop groups
 ======================  ======  ======  =========================================================
 Ingress crossbar        22,000  4,300   ports 524, gather 1,024, staging 1,408, write 1,152
-Egress crossbar         24,000  3,100   read data 1,024, transport 1,024, ports 548, selects 684
-Frame scheduler          8,000  1,200   read index, read addresses, selects, phases, fs
+Egress crossbar         26,400  4,112   read data 1,024, carry 768, transport 1,024, ports 548,
+                                        selects 684, read enables and carry selects at E1 64
+Frame scheduler          8,100  1,250   read index, read addresses and enables, carry selects,
+                                        lane selects, phases, fs
 Ring node               18,000  8,500   maps 8,192, control and status
 Controllers, crossings   1,000    400   pointer and flush synchronizers, reset synchronizers
-Total                   73,000  17,500
+Total                   75,500  18,562
 ======================  ======  ======  =========================================================
 
-The carry registers add 768 flops to the egress figure, each with a load
-enable, and a two-way select in front of the 768 read-data bits of lanes
-1 to 3.
+Each carry bit needs a multiplexer to hold its value, because the kit has
+no flop with an enable, and a two-way select in front of its read-data
+bit. With its flop that is three cells a bit, so the 768 carry bits add
+about 2,300 cells to the egress row. The first synthesis of the RTL with
+the carry registers (c4ea8ef) gave 78,786 cells, 20,748 of them registers.
 
 ``CONVERTERS`` stays at 8 while the first synthesis fits sign-off (about
 110,000 synthesized cells) and places within about 25 % of 80,000 cells.
