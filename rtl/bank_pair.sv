@@ -12,12 +12,11 @@ module bank_pair (
   input  logic         out_clk,
   input  logic [1:0]   bank_ren,
   input  logic [13:0]  bank_raddr,
-  input  logic [7:0]   bank_hold,
+  input  logic [7:0]   bank_carry,
   output logic [127:0] bank_rdata
 );
 
   logic [63:0] read_word [2];
-  logic [7:0]  hold_e1;
 
   // Banks
   bank_ram u_bank0 (
@@ -42,19 +41,43 @@ module bank_pair (
     .read_data     (read_word[1])
   );
 
-  // E2 read-data registers
-  // A held lane keeps the word read one cycle earlier, while the other
-  // lanes of its bank take the next read.
-  always_ff @(posedge out_clk) begin
-    hold_e1 <= bank_hold;
-  end
+  // Read-side control at E1
+  logic [1:0]   read_e1;
+  logic [7:0]   carry_e1;
+  logic [63:16] carry_word [2];
 
   always_ff @(posedge out_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (!hold_e1[lane]) begin
+    read_e1 <= bank_ren;
+    carry_e1 <= bank_carry;
+  end
+
+  // Carry registers
+  // Each keeps lanes 1 to 3 of the last word read from its bank. A frame
+  // that a phase takes from the carry starts at residue 1 or more, so
+  // lane 0 is never carried.
+  always_ff @(posedge out_clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (read_e1[bank]) begin
+        carry_word[bank] <= read_word[bank][63:16];
+      end
+    end
+  end
+
+  // E2 read-data registers
+  // A carried lane takes the word read from its bank one cycle earlier,
+  // while the other lanes of the bank take the current read.
+  always_ff @(posedge out_clk) begin
+    bank_rdata[15:0] <= read_word[0][15:0];
+    bank_rdata[79:64] <= read_word[1][15:0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (carry_e1[lane]) begin
+        bank_rdata[16*lane +: 16] <= carry_word[0][16*lane +: 16];
+      end else begin
         bank_rdata[16*lane +: 16] <= read_word[0][16*lane +: 16];
       end
-      if (!hold_e1[4+lane]) begin
+      if (carry_e1[4+lane]) begin
+        bank_rdata[64+16*lane +: 16] <= carry_word[1][16*lane +: 16];
+      end else begin
         bank_rdata[64+16*lane +: 16] <= read_word[1][16*lane +: 16];
       end
     end

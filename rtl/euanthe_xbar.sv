@@ -173,7 +173,7 @@ module euanthe_xbar #(
   // ----------------------------------------------------------------------
   logic [BANKS-1:0]    bank_ren;
   logic [7*BANKS-1:0]  bank_raddr;
-  logic [LANES-1:0]    lane_hold;
+  logic [LANES-1:0]    lane_carry;
   logic [16*LANES-1:0] lanes;
 
   for (genvar converter = 0; converter < CONVERTERS; converter++) begin : g_bank
@@ -185,7 +185,7 @@ module euanthe_xbar #(
       .bank_wdata (bank_wdata[128*converter +: 128]),
       .bank_ren   (bank_ren[2*converter +: 2]),
       .bank_raddr (bank_raddr[14*converter +: 14]),
-      .bank_hold  (lane_hold[8*converter +: 8]),
+      .bank_carry (lane_carry[8*converter +: 8]),
       .bank_rdata (lanes[128*converter +: 128])
     );
   end
@@ -217,7 +217,7 @@ module euanthe_xbar #(
     .out_flush_ack   (out_flush_ack),
     .bank_ren        (bank_ren),
     .bank_raddr      (bank_raddr),
-    .lane_hold       (lane_hold),
+    .lane_carry      (lane_carry),
     .lane_sel        (lane_sel),
     .slot_valid      (slot_valid),
     .frame_start     (frame_start),

@@ -28,7 +28,7 @@ module frame_scheduler #(
   // bank reads
   output logic [2*CONVERTERS-1:0]   bank_ren,
   output logic [14*CONVERTERS-1:0]  bank_raddr,
-  output logic [8*CONVERTERS-1:0]   lane_hold,
+  output logic [8*CONVERTERS-1:0]   lane_carry,
 
   // slot plan
   output logic [191:0]              lane_sel,
@@ -125,7 +125,6 @@ module frame_scheduler #(
   logic [NAMES-1:0] plan_present   [PORTS];
   logic             walk_started   [PORTS];
   logic [NAMES-1:0] named          [PORTS];
-  logic             offset_error   [PORTS];
 
   logic [SLOTS-1:0] row_match      [PORTS][NAMES];
   logic [2:0]       row_rank       [PORTS][SLOTS];
@@ -150,15 +149,11 @@ module frame_scheduler #(
   logic [NAMES-1:0] active;
   logic [NAMES-1:0] flushing;
   logic [NAMES-1:0] usable;
-  logic [NAMES-1:0] offset_fault;
   logic [2:0]       read_low       [NAMES];
 
   logic [3:0]       converter_samples [CONVERTERS];
   logic [3:0]       ahead_samples     [CONVERTERS];
-  logic [3:0]       prior_samples     [CONVERTERS];
-  logic [3:0]       start_hazard      [CONVERTERS];
   logic [8:0]       sample_total      [CONVERTERS];
-  logic [3:0]       offset_hazard     [CONVERTERS];
   logic [9:0]       release_depth     [CONVERTERS];
   logic [10:0]      threshold         [CONVERTERS];
   logic [10:0]      read_sample       [CONVERTERS];
@@ -236,7 +231,7 @@ module frame_scheduler #(
       walk_first[q] = walking[q] & plan_first[q] & ~walk_started[q];
       walk_done[q] = walk_active[q] & plan_last[q];
 
-      illegal_now[q] = offset_error[q] | (|(named[q] & ~member[q]));
+      illegal_now[q] = |(named[q] & ~member[q]);
       // The halt takes the registered block, one cycle after the request is
       // seen. The words read in that cycle are still whole, since the
       // ingress side waits for the answer before it clears its pointer.
@@ -251,6 +246,8 @@ module frame_scheduler #(
     end
   end
 
+  // The check cycle after a walk lets the start thresholds settle from the
+  // last sample totals before the port can start a frame.
   always_ff @(posedge clk) begin
     for (int q = 0; q < PORTS; q++) begin
       if (!rst_n) begin
@@ -364,24 +361,10 @@ module frame_scheduler #(
   // ----------------------------------------------------------------------
   // Map walk and legality
   // ----------------------------------------------------------------------
-  // Phase 0 is checked after the walk, against the last phase, from the
-  // counts then left in the sample registers.
-  always_comb begin
-    offset_fault = '0;
-    for (int c = 0; c < CONVERTERS; c++) begin
-      logic [3:0] hazard;
-      hazard = offset_hazard[c] | start_hazard[c];
-      offset_fault[c] = hazard[0] | ((|hazard[3:1]) & sample_total[c][0]) | (hazard[2] & sample_total[c][1]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int q = 0; q < PORTS; q++) begin
       if (walk_active[q]) begin
         named[q] <= (walk_first[q] ? '0 : named[q]) | plan_present[q];
-      end
-      if (port_state[q] == PORT_CHECK) begin
-        offset_error[q] <= |(assigned[q] & offset_fault);
       end
     end
   end
@@ -393,8 +376,6 @@ module frame_scheduler #(
     logic             port_walk_first;
     logic [SLOTS-1:0] match;
     logic [9:0]       port_release;
-    logic [3:0]       hazard_residue;
-    logic [3:0]       hazard_offset;
     logic [3:0]       count;
     logic [31:0]      ahead_row;
     logic [31:0]      resume_pick;
@@ -406,20 +387,6 @@ module frame_scheduler #(
     assign port_advance = |(advance & port_line);
     assign port_walk_active = |(walk_active & port_line);
     assign port_walk_first = |(walk_first & port_line);
-
-    // Residue x of the start sample within its frame spans three frames
-    // when x + k > 8. The word of the first is read a cycle early, which
-    // is unsafe when the phase before has more than x + 4 samples, since
-    // that phase then needs the same bank for an older word.
-    assign hazard_residue[0] = 1'b0;
-    assign hazard_residue[1] = (converter_samples[c] >= 4'd8) & (prior_samples[c] >= 4'd6);
-    assign hazard_residue[2] = (converter_samples[c] >= 4'd7) & (prior_samples[c] >= 4'd7);
-    assign hazard_residue[3] = (converter_samples[c] >= 4'd6) & (prior_samples[c] >= 4'd8);
-    assign start_hazard[c] = hazard_residue;
-
-    for (genvar o = 0; o < 4; o++) begin : g_offset
-      assign hazard_offset[o] = hazard_residue[2'(o) + sample_total[c][1:0]];
-    end
 
     always_comb begin
       match = '0;
@@ -470,13 +437,10 @@ module frame_scheduler #(
         ahead_samples[c] <= ahead_count;
       end
       if (port_walk_active) begin
-        prior_samples[c] <= converter_samples[c];
         if (port_walk_first) begin
           sample_total[c] <= 9'(converter_samples[c]);
-          offset_hazard[c] <= '0;
         end else begin
           sample_total[c] <= sample_total[c] + 9'(converter_samples[c]);
-          offset_hazard[c] <= offset_hazard[c] | hazard_offset;
         end
       end
     end
@@ -521,10 +485,12 @@ module frame_scheduler #(
     assign crossing = ({2'b00, read_sample[c][1:0]} + converter_samples[c]) > 4'd4;
 
     // read-ahead
-    // A phase that spans three frames takes its first word from the
-    // previous cycle's read, held in the lanes it uses, and reads the third
-    // word from the same bank. A port waiting at phase 0 reads ahead in
-    // every cycle, since only the issue cycle shows that the frame starts.
+    // A phase that spans three frames takes its first word from the carry
+    // of the previous cycle's read and reads the third word from the same
+    // bank. That read is the preceding phase's own last word, or an extra
+    // read where the preceding phase has no sample of the converter. A
+    // port waiting at phase 0 reads ahead in every cycle, since only the
+    // issue cycle shows that the frame starts.
     assign three_now = ({2'b00, read_sample[c][1:0]} + converter_samples[c]) > 4'd8;
     assign ahead_start = read_sample[c][1:0] + converter_samples[c][1:0];
     assign three_ahead = ({2'b00, ahead_start} + ahead_samples[c]) > 4'd8;
@@ -591,18 +557,18 @@ module frame_scheduler #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_ren[2*c +: 2] <= '0;
-        lane_hold[8*c +: 8] <= '0;
+        lane_carry[8*c +: 8] <= '0;
       end else if (reading) begin
         bank_ren[2*c] <= ((converter_samples[c] != 4'd0) & (~read_sample[c][2] | crossing)) | (three_ahead & ahead_bank[0]);
         bank_ren[2*c+1] <= ((converter_samples[c] != 4'd0) & (read_sample[c][2] | crossing)) | (three_ahead & ahead_bank[1]);
         for (int i = 0; i < 4; i++) begin
-          lane_hold[8*c+i] <= three_now & ~read_sample[c][2] & (2'(i) >= read_sample[c][1:0]);
-          lane_hold[8*c+4+i] <= three_now & read_sample[c][2] & (2'(i) >= read_sample[c][1:0]);
+          lane_carry[8*c+i] <= three_now & ~read_sample[c][2] & (2'(i) >= read_sample[c][1:0]);
+          lane_carry[8*c+4+i] <= three_now & read_sample[c][2] & (2'(i) >= read_sample[c][1:0]);
         end
       end else begin
         bank_ren[2*c] <= idle_ahead & ~read_sample[c][2];
         bank_ren[2*c+1] <= idle_ahead & read_sample[c][2];
-        lane_hold[8*c +: 8] <= '0;
+        lane_carry[8*c +: 8] <= '0;
       end
     end
 
@@ -664,14 +630,14 @@ module frame_scheduler #(
   // ----------------------------------------------------------------------
   // Every valid slot names a lane whose bank is read on the same edge, so
   // its word reaches the slot mux with the select three cycles later. A
-  // held lane takes its word from the read one edge earlier, which puts
+  // carried lane takes its word from the read one edge earlier, which puts
   // five cycles between that read address and the port register.
   logic [2*NAMES-1:0] bank_read;
   logic [2*NAMES-1:0] bank_read_before;
-  logic [8*NAMES-1:0] lane_held;
+  logic [8*NAMES-1:0] lane_carried;
 
   assign bank_read = (2*NAMES)'(bank_ren);
-  assign lane_held = (8*NAMES)'(lane_hold);
+  assign lane_carried = (8*NAMES)'(lane_carry);
 
   always_ff @(posedge clk) begin
     bank_read_before <= bank_read;
@@ -680,7 +646,7 @@ module frame_scheduler #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int g = 0; g < 32; g++) begin
-        if (lane_held[lane_sel[6*g +: 6]]) begin
+        if (lane_carried[lane_sel[6*g +: 6]]) begin
           assert (!slot_valid[g] || bank_read_before[{lane_sel[6*g+3 +: 3], lane_sel[6*g+2]}]);
         end else begin
           assert (!slot_valid[g] || bank_read[{lane_sel[6*g+3 +: 3], lane_sel[6*g+2]}]);
