@@ -455,6 +455,18 @@ module frame_scheduler #(
   // ----------------------------------------------------------------------
   // Converter read side
   // ----------------------------------------------------------------------
+  // A phase of k samples from residue x spans three frames when x + k > 8.
+  // A count is at most 8, so the test decodes it per residue instead of
+  // adding, which keeps an adder off the read-ahead enables.
+  function automatic logic spans_three(input logic [1:0] residue, input logic [3:0] count);
+    case (residue)
+      2'd1:    spans_three = count[3];
+      2'd2:    spans_three = count[3] | (count[2:0] == 3'd7);
+      2'd3:    spans_three = count[3] | (count[2] & count[1]);
+      default: spans_three = 1'b0;
+    endcase
+  endfunction
+
   always_comb begin
     flushing = '0;
     usable = '1;
@@ -491,9 +503,9 @@ module frame_scheduler #(
     // read where the preceding phase has no sample of the converter. A
     // port waiting at phase 0 reads ahead in every cycle, since only the
     // issue cycle shows that the frame starts.
-    assign three_now = ({2'b00, read_sample[c][1:0]} + converter_samples[c]) > 4'd8;
+    assign three_now = spans_three(read_sample[c][1:0], converter_samples[c]);
     assign ahead_start = read_sample[c][1:0] + converter_samples[c][1:0];
-    assign three_ahead = ({2'b00, ahead_start} + ahead_samples[c]) > 4'd8;
+    assign three_ahead = spans_three(ahead_start, ahead_samples[c]);
     assign ahead_bank = read_next[2] ? 2'b10 : 2'b01;
     assign idle_ahead = |(waiting & egress_line[c]) & ~flushing[c] & three_now;
     assign pair_next = read_sample[c][9:3] + 7'd1;
