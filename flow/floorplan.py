@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # floorplan.py
-# Derives the outline and SRAM block from netlist area
+# Places the SRAM block and bands in the outline
 # ----------------------------------------------------------------------
-"""Derive the outline, keep-out, SRAM block and pin regions.
+"""Derive the keep-out, SRAM block and pin regions in the frozen outline.
 
 Usage: floorplan.py NETLIST OUTPUT_MK LEF...
 """
@@ -17,6 +17,7 @@ import sys
 # ----------------------------------------------------------------------
 UTILIZATION      = 0.56    # cells and macros over the core less the keep-out
 ASPECT           = 1.2     # width over height
+FROZEN_CORE      = (204.228, 170.100)   # um, outline frozen at RTL freeze
 KEEPOUT_WIDTH    = 1 / 5   # share of the outline width, at the northeast corner
 KEEPOUT_HEIGHT   = 1 / 4   # share of the outline height
 CHANNEL          = 16.2    # um, each SRAM channel (at least 14)
@@ -187,10 +188,12 @@ def main():
     # ------------------------------------------------------------------
     # The keep-out is a fifth by a quarter of the outline, so the core
     # loses about 1/20 of its area to it.
+    # The outline was derived from the netlist up to RTL freeze and is
+    # fixed since. The derived target is still reported, so that the
+    # utilization of each new netlist can be read against it.
     free_share = 1 - KEEPOUT_WIDTH * KEEPOUT_HEIGHT
     core_area = (cell_area + macro_area) / (UTILIZATION * free_share)
-    core_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
-    core_height = snap(core_area / core_width, ROW_HEIGHT)
+    core_width, core_height = FROZEN_CORE
     die_width = core_width + 2 * MARGIN
     die_height = core_height + 2 * MARGIN
     core = (MARGIN, MARGIN, MARGIN + core_width, MARGIN + core_height)
