@@ -82,6 +82,26 @@ if { [llength [lsort -unique $placed]] != 16 } {
   utl::error FLW 802 "SRAM block holds [llength [lsort -unique $placed]] of 16 macros"
 }
 
+# Strips beside the block
+# Wires between the bands cross the strips south and north of the block
+# on M2 and M4, which the macros close. The placer filled the south strip
+# with map rows, and global routing overflowed there, so global
+# placement keeps out of both strips. The blockages are soft, because
+# taps and row end caps stand in them.
+set macro       [[ord::get_db] findMaster fakeregfile_128x64]
+set macro_w     [ord::dbu_to_microns [$macro getWidth]]
+set macro_h     [ord::dbu_to_microns [$macro getHeight]]
+set block_x0    [lindex $columns 0]
+set block_x1    [expr { [lindex $columns end] + $macro_w }]
+set block_y0    [lindex $rows 0]
+set block_y1    [expr { [lindex $rows end] + $macro_h }]
+set core_box    [$block getCoreArea]
+set strip_south [list $block_x0 [ord::dbu_to_microns [$core_box yMin]] $block_x1 $block_y0]
+set strip_north [list $block_x0 $block_y1 $block_x1 [ord::dbu_to_microns [$core_box yMax]]]
+foreach strip [list $strip_south $strip_north] {
+  create_blockage -soft -region $strip
+}
+
 # ----------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------
