@@ -107,14 +107,17 @@ create_ndr -name clock_double -width *2 -spacing *2
 # ----------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-                   BUFx16f_ASAP7_75t_L}
+# SLVT buffers keep the insertion delay within its limit at the slow
+# corner with extracted wires. They are a few hundred cells, so the SLVT
+# share hardly moves.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                   BUFx16f_ASAP7_75t_SL}
 unset_dont_use $clock_buffers
 
 clock_tree_synthesis \
   -clk_nets       [lmap net $tree_nets {get_full_name $net}] \
   -buf_list       $clock_buffers \
-  -root_buf       BUFx16f_ASAP7_75t_L \
+  -root_buf       BUFx16f_ASAP7_75t_SL \
   -max_skew       $::env(CLOCK_MAX_SKEW) \
   -max_slew       $::env(CLOCK_MAX_SLEW) \
   -apply_ndr      none \
@@ -171,10 +174,11 @@ foreach net $tree_nets {
 # SRAM clock pins onto the register trees
 # ----------------------------------------------------------------------
 # Each pin gets a clock buffer of its own beside it, fed from the net
-# two stages above the nearest leaf buffer of its tree. The pin then
-# leads the registers of that leaf by one stage (about 20 ps), and their
-# load stays as the tree builder left it. Delay cells from hold repair
-# cover the rest of the macro's 50 ps.
+# above the nearest leaf buffer of its tree, so that the pin and the
+# registers of that leaf see the same number of stages, and their load
+# stays as the tree builder left it. Fed two stages up, the pins led the
+# registers by up to 100 ps with extracted wires, beyond the skew limit.
+# Delay cells from hold repair cover the macro's 50 ps.
 proc upstream { net } {
   set driver [[$net getFirstOutput] getInst]
   if { ![is_tree_buffer $driver] } {
@@ -208,7 +212,7 @@ foreach entry $sram_clocks {
   }
   set feed $root
   if { $nearest ne "" } {
-    set feed [upstream [upstream $nearest]]
+    set feed [upstream $nearest]
   }
 
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]

@@ -71,12 +71,12 @@ export CLOCK_MAX_SKEW        = 30
 # map row of the ring a tree of six buffers and crowded global routing.
 # Sign-off holds clock pins to 60 ps at the typical corner.
 export CLOCK_MAX_SLEW        = 50
-export SRAM_CLOCK_BUFFER     = BUFx16f_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER     = BUFx16f_ASAP7_75t_SL
 # Nine in ten hold repairs are scan links between neighbouring flops on
 # one leaf. A margin of 20 ps padded them with over 10,000 delay cells,
 # which crowded global routing.
 export HOLD_SLACK_MARGIN     = 5
-export SHIFT_HOLD_MARGIN     = 5
+export SHIFT_HOLD_MARGIN     = 10
 
 # ----------------------------------------------------------------------
 # Global route
