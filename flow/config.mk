@@ -75,8 +75,8 @@ export SRAM_CLOCK_BUFFER     = BUFx16f_ASAP7_75t_SL
 # Nine in ten hold repairs are scan links between neighbouring flops on
 # one leaf. A margin of 20 ps padded them with over 10,000 delay cells,
 # which crowded global routing.
-export HOLD_SLACK_MARGIN     = 5
-export SHIFT_HOLD_MARGIN     = 10
+export HOLD_SLACK_MARGIN     = 10
+export SHIFT_HOLD_MARGIN     = 20
 
 # ----------------------------------------------------------------------
 # Global route
