@@ -293,6 +293,8 @@ def main():
 
     # Repair can also leave inverter pairs on a chain net, so the search
     # goes through inverters too, and looks for the port before an SI.
+    # Repair also takes clock inverters (CKINVDC) and delay cells (HB) as
+    # data buffers.
     def next_net(start):
         for wanted in ("PIN", "SI"):
             level = [start]
@@ -304,7 +306,7 @@ def main():
                         if wanted == "PIN" and inst == "PIN" and pin.startswith("scan_out"):
                             return pin, None
                 level = [drives.get(inst) for net in level for inst, pin in loads.get(net, [])
-                         if pin == "A" and components.get(inst, ("",))[0].startswith(("BUF", "INV"))]
+                         if pin == "A" and components.get(inst, ("",))[0].startswith(("BUF", "INV", "CKINV", "HB"))]
         return None, None
 
     chains = 0
