@@ -27,9 +27,18 @@ module fakeregfile_128x64 (
   // Read port
   // A read of the word being written at the same instant returns the old
   // word, as nonblocking updates on both clocks land after the read.
+  //
+  // The macro's timing view gives rdata_out an arc from every rising rclk
+  // edge, read or not, and no view says what the pins show after an edge
+  // without a read. The model therefore turns out a new word at each such
+  // edge, so that logic relying on held read data fails in simulation. The
+  // word is rotated and one bit inverted instead of drawn at random, so
+  // that two-state and four-state simulators see the same values.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= {~rdata_out[0], rdata_out[63:1]};
     end
   end
 
