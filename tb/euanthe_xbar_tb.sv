@@ -607,96 +607,107 @@ module euanthe_xbar_tb;
       first_sequence[c] = expected[c] - 1;
   endfunction
 
-  function automatic void check_egress();
-    for (int q = 0; q < 4; q++) begin
-      logic [7:0] valid_row;
-      logic [7:0] expected_row;
-      bit         start;
-      valid_row = out_valid[8 * q +: 8];
-      start     = out_frame_start[q];
+  function automatic void check_port(int q);
+    logic [7:0] valid_row;
+    logic [7:0] expected_row;
+    bit         start;
+    valid_row = out_valid[8 * q +: 8];
+    start     = out_frame_start[q];
 
-      // reset acts on the next edge
-      if (!out_reset_sampled) begin
-        if (valid_row != 0 || start)
-          fail($sformatf("egress port %0d transfers during out reset", q));
-        running[q] = 1'b0;
-        continue;
+    // reset acts on the next edge
+    if (!out_reset_sampled) begin
+      if (valid_row != 0 || start)
+        fail($sformatf("egress port %0d transfers during out reset", q));
+      running[q] = 1'b0;
+      return;
+    end
+
+    // frame structure
+    if (start) begin
+      if (quiet[q]) begin
+        fail($sformatf("frame start on idle egress port %0d", q));
+      end else begin
+        if (running[q] && !abandoned[q])
+          fail($sformatf("frame start inside a running frame on egress port %0d (phase %0d)", q, out_phase[q]));
+        running[q]   = 1'b1;
+        abandoned[q] = 1'b0;
+        out_phase[q] = 0;
+        frames_seen[q]++;
+        for (int c = 0; c < 8; c++)
+          if (conv_out_port[c] == q)
+            first_sequence[c] = -1;
       end
+    end else if (running[q]) begin
+      out_phase[q]++;
+    end
 
-      // frame structure
-      if (start) begin
-        if (quiet[q]) begin
-          fail($sformatf("frame start on idle egress port %0d", q));
-        end else begin
-          if (running[q] && !abandoned[q])
-            fail($sformatf("frame start inside a running frame on egress port %0d (phase %0d)", q, out_phase[q]));
-          running[q]   = 1'b1;
-          abandoned[q] = 1'b0;
-          out_phase[q] = 0;
-          frames_seen[q]++;
-          for (int c = 0; c < 8; c++)
-            if (conv_out_port[c] == q)
-              first_sequence[c] = -1;
-        end
-      end else if (running[q]) begin
-        out_phase[q]++;
-      end
+    expected_row = '0;
+    if (running[q] && !abandoned[q])
+      for (int s = 0; s < 8; s++)
+        expected_row[s] = out_map[q][out_phase[q]][4 * s + 3];
+    if (valid_row != expected_row) begin
+      if (running[q] && !abandoned[q] && valid_row == 0 && abandon_allowed[q])
+        abandoned[q] = 1'b1;
+      else
+        fail($sformatf("egress port %0d valid %b, expected %b (phase %0d%s)", q, valid_row,
+                       expected_row, out_phase[q], running[q] ? "" : ", no frame"));
+    end
 
-      expected_row = '0;
-      if (running[q] && !abandoned[q])
-        for (int s = 0; s < 8; s++)
-          expected_row[s] = out_map[q][out_phase[q]][4 * s + 3];
-      if (valid_row != expected_row) begin
-        if (running[q] && !abandoned[q] && valid_row == 0 && abandon_allowed[q])
-          abandoned[q] = 1'b1;
+    // samples
+    for (int s = 0; s < 8; s++) begin
+      logic [15:0] word;
+      logic [3:0]  entry;
+      word  = out_data[128 * q + 16 * s +: 16];
+      entry = running[q] ? out_map[q][out_phase[q]][4 * s +: 4] : 4'd0;
+      if (valid_row[s] && expected_row[s]) begin
+        if (word[15:13] != entry[2:0])
+          fail($sformatf("egress port %0d slot %0d carries converter %0d, map names %0d", q, s,
+                         word[15:13], entry[2:0]));
         else
-          fail($sformatf("egress port %0d valid %b, expected %b (phase %0d%s)", q, valid_row,
-                         expected_row, out_phase[q], running[q] ? "" : ", no frame"));
+          accept_sample(int'(entry[2:0]), word[12:0]);
+      end else if (!valid_row[s] && word != 0) begin
+        fail($sformatf("egress port %0d slot %0d invalid with data 0x%04x", q, s, word));
       end
+    end
 
-      // samples
-      for (int s = 0; s < 8; s++) begin
-        logic [15:0] word;
-        logic [3:0]  entry;
-        word  = out_data[128 * q + 16 * s +: 16];
-        entry = running[q] ? out_map[q][out_phase[q]][4 * s +: 4] : 4'd0;
-        if (valid_row[s] && expected_row[s]) begin
-          if (word[15:13] != entry[2:0])
-            fail($sformatf("egress port %0d slot %0d carries converter %0d, map names %0d", q, s,
-                           word[15:13], entry[2:0]));
-          else
-            accept_sample(int'(entry[2:0]), word[12:0]);
-        end else if (!valid_row[s] && word != 0) begin
-          fail($sformatf("egress port %0d slot %0d invalid with data 0x%04x", q, s, word));
-        end
-      end
-
-      // Converters of one group carry the same frame since their common marker
-      if (running[q] && out_phase[q] == out_length[q] - 1) begin
-        if (!abandoned[q]) begin
-          for (int c = 0; c < 8; c++) begin
-            for (int d = c + 1; d < 8; d++) begin
-              if (conv_out_port[c] == q && conv_out_port[d] == q && first_sequence[c] >= 0 &&
-                  first_sequence[d] >= 0) begin
-                int offset_c;
-                int offset_d;
-                offset_c = first_sequence[c] - restart_sequence[c];
-                offset_d = first_sequence[d] - restart_sequence[d];
-                if (offset_c * frame_samples(d) != offset_d * frame_samples(c))
-                  fail($sformatf("egress port %0d frame starts converter %0d at %0d and %0d at %0d after the marker",
-                                 q, c, offset_c, d, offset_d));
-              end
+    // Converters of one group carry the same frame since their common marker
+    if (running[q] && out_phase[q] == out_length[q] - 1) begin
+      if (!abandoned[q]) begin
+        for (int c = 0; c < 8; c++) begin
+          for (int d = c + 1; d < 8; d++) begin
+            if (conv_out_port[c] == q && conv_out_port[d] == q && first_sequence[c] >= 0 &&
+                first_sequence[d] >= 0) begin
+              int offset_c;
+              int offset_d;
+              offset_c = first_sequence[c] - restart_sequence[c];
+              offset_d = first_sequence[d] - restart_sequence[d];
+              if (offset_c * frame_samples(d) != offset_d * frame_samples(c))
+                fail($sformatf("egress port %0d frame starts converter %0d at %0d and %0d at %0d after the marker",
+                               q, c, offset_c, d, offset_d));
             end
           end
         end
-        running[q] = 1'b0;
       end
+      running[q] = 1'b0;
     end
   endfunction
 
+  // While the fast trees are stopped for capture, a port is checked only
+  // in the cycles in which its outputs move, and each move is counted
+  bit           capture_watch = 1'b0;
+  int           port_moves [4] = '{0, 0, 0, 0};
+  logic [136:0] port_last  [4];
+
   always @(negedge out_clk) begin
-    if (out_check)
-      check_egress();
+    for (int q = 0; q < 4; q++) begin
+      logic [136:0] port_now;
+      port_now = {out_frame_start[q], out_valid[8 * q +: 8], out_data[128 * q +: 128]};
+      if (out_check && (!capture_watch || port_now !== port_last[q])) begin
+        check_port(q);
+        port_moves[q]++;
+      end
+      port_last[q] = port_now;
+    end
   end
 
   // ====================================================================
@@ -1401,93 +1412,55 @@ module euanthe_xbar_tb;
     end
   endtask
 
-  // Egress phase of port q from its slot valids and frame start, -1 if idle
-  function automatic int capture_phase(int q);
-    case ({out_frame_start[q], out_valid[8 * q +: 8]})
-      9'h1ff:  return 0;
-      9'h03f:  return 1;
-      9'h0fc:  return 2;
-      9'h00f:  return 3;
-      default: return -1;
-    endcase
-  endfunction
+  // A scan_en pulse with scan_clk held low shifts no register. Each egress
+  // port must then move exactly its pulse count, one frame phase a pulse,
+  // and stand still afterwards.
+  task automatic capture_round(logic [1:0] pulses);
+    int count;
+    int moves  [4];
+    int phases [4];
 
-  // In RTL both fast domains run on scan_clk during shift, at one rate, so
-  // every port settles to frames back to back. The phase shown after the
-  // capture must then lie exactly the egress pulse count ahead.
-  task automatic capture_round(int pulses);
-    logic [511:0] data_held;
-    logic [31:0]  valid_held;
-    logic [3:0]   start_held;
-    int           last   [4];
-    int           steady [4];
-    int           edges;
-    bit           ready;
-
-    // shift
-    test_pulses = (pulses == 2) ? 2'b11 : 2'b00;
-    #5;
-    scan_en = 1'b1;
+    count = pulses[1] ? 2 : 1;
+    test_pulses = pulses;
     #5;
     for (int q = 0; q < 4; q++) begin
-      last[q]   = -1;
-      steady[q] = 0;
+      moves[q]  = port_moves[q];
+      phases[q] = out_phase[q];
     end
-    edges = 0;
-    ready = 1'b0;
-    while (!ready && edges < 400) begin
-      #(SCAN_PERIOD / 2.0) scan_clk = 1'b1;
-      #(SCAN_PERIOD / 2.0);
-      ready = 1'b1;
-      for (int q = 0; q < 4; q++) begin
-        int phase;
-        phase = capture_phase(q);
-        if (phase >= 0 && last[q] >= 0 && phase == (last[q] + 1) % 4)
-          steady[q]++;
-        else
-          steady[q] = 0;
-        last[q] = phase;
-        if (steady[q] < 12)
-          ready = 1'b0;
-      end
-      scan_clk = 1'b0;
-      edges++;
-    end
-    if (!ready)
-      fail($sformatf("egress frames not back to back after %0d shift cycles", edges));
-    #5;
 
-    // capture
-    scan_en = 1'b0;
-    #12;
-    out_cycles(20);
+    // scan_en pulse
+    scan_en = 1'b1;
+    #(SCAN_PERIOD);
     for (int q = 0; q < 4; q++)
-      if (capture_phase(q) != (last[q] + pulses) % 4)
-        fail($sformatf("egress port %0d at phase %0d after %0d capture pulses from phase %0d", q,
-                       capture_phase(q), pulses, last[q]));
+      if (port_moves[q] != moves[q])
+        fail($sformatf("egress port %0d moves while scan_en is high", q));
+    scan_en = 1'b0;
 
-    // after its pulses the egress tree stays stopped
-    data_held  = out_data;
-    valid_held = out_valid;
-    start_held = out_frame_start;
-    repeat (60) begin
-      @(negedge out_clk);
-      if (out_data != data_held || out_valid != valid_held || out_frame_start != start_held) begin
-        fail("egress outputs change after the capture pulses");
-        break;
-      end
+    // capture pulses
+    out_cycles(20);
+    for (int q = 0; q < 4; q++) begin
+      if (port_moves[q] - moves[q] != count || out_phase[q] != (phases[q] + count) % out_length[q])
+        fail($sformatf("egress port %0d moved %0d times, from phase %0d to %0d, on test_pulses %b",
+                       q, port_moves[q] - moves[q], phases[q], out_phase[q], pulses));
+      moves[q] = port_moves[q];
     end
+
+    // stopped again
+    out_cycles(60);
+    for (int q = 0; q < 4; q++)
+      if (port_moves[q] != moves[q])
+        fail($sformatf("egress port %0d moves after its capture pulses", q));
   endtask
 
   task automatic run_capture();
-    // Three samples of each converter per ingress cycle, twelve per
-    // four-cycle egress frame whose rows show distinct slot valids
+    int moves [4];
+
+    // Three samples of each converter per ingress cycle and eleven per
+    // four-cycle egress frame, so the backlog grows and every port runs
+    // its frames back to back
     setup_pairs(4, 4, '{2, 4, 6, 0}, '{3, 5, 7, 1});
-    for (int p = 0; p < 4; p++) begin
-      in_map[p][0] = '0;
-      for (int s = 0; s < 6; s++)
-        in_map[p][0][4 * s +: 4] = {1'b1, 3'((s < 3) ? 2 * p : 2 * p + 1)};
-    end
+    for (int p = 0; p < 4; p++)
+      in_map[p][0] = map_row('{2 * p, 2 * p, 2 * p, 2 * p + 1, 2 * p + 1, 2 * p + 1, -1, -1});
     for (int q = 0; q < 4; q++) begin
       int first;
       int second;
@@ -1495,33 +1468,46 @@ module euanthe_xbar_tb;
       second = first + 1;
       for (int row = 0; row < 32; row++)
         out_map[q][row] = '0;
-      for (int s = 0; s < 8; s++)
-        out_map[q][0][4 * s +: 4] = {1'b1, 3'((s < 4) ? first : second)};
-      for (int s = 0; s < 6; s++)
-        out_map[q][1][4 * s +: 4] = {1'b1, 3'((s < 3) ? first : second)};
-      for (int s = 2; s < 8; s++)
-        out_map[q][2][4 * s +: 4] = {1'b1, 3'((s < 5) ? first : second)};
-      for (int s = 0; s < 4; s++)
-        out_map[q][3][4 * s +: 4] = {1'b1, 3'((s < 2) ? first : second)};
+      out_map[q][0] = map_row('{first, first, first, first, second, second, second, second});
+      out_map[q][1] = map_row('{first, first, first, second, second, second, -1, -1});
+      out_map[q][2] = map_row('{-1, -1, first, first, second, second, -1, -1});
+      out_map[q][3] = map_row('{first, first, second, second, -1, -1, -1, -1});
       out_length[q] = 4;
     end
     start_feed();
     bring_up(8'hff, 4'b0000);
-    in_cycles(200);
+    in_cycles(300);
+    check_status(8'h00, 8'hff, 4'h0, 4'hf);
 
     // Open row gates would load every map row from the idle ring input on
-    // each ring_clk edge of the shift, so ring_clk is held low meanwhile
+    // each ring_clk edge while scan_en is high, so ring_clk is held low
     @(negedge ring_clk);
     ring_hold = 1'b1;
-    @(negedge out_clk);
-    out_check = 1'b0;
-    test_mode = 1'b1;
-    #20;
-    capture_round(1);
-    capture_round(2);
-    ring_hold = 1'b0;
 
-    // shift out, back to functional mode
+    // test_mode stops both fast trees while traffic runs
+    @(negedge out_clk);
+    capture_watch = 1'b1;
+    test_mode = 1'b1;
+    out_cycles(10);
+    for (int q = 0; q < 4; q++)
+      moves[q] = port_moves[q];
+    out_cycles(30);
+    for (int q = 0; q < 4; q++)
+      if (port_moves[q] != moves[q])
+        fail($sformatf("egress port %0d moves with test_mode set", q));
+
+    // Both counts on each controller, and each count with both of the other
+    capture_round(2'b00);
+    capture_round(2'b11);
+    capture_round(2'b01);
+    capture_round(2'b10);
+
+    // Shift out, back to functional mode. The ring domain shifts too, so
+    // its outputs are not checked until its reset.
+    out_check = 1'b0;
+    capture_watch = 1'b0;
+    ring_check = 1'b0;
+    ring_hold = 1'b0;
     scan_en = 1'b1;
     #5;
     shift_cycles(4);
@@ -1545,6 +1531,7 @@ module euanthe_xbar_tb;
       running[q] = 1'b0;
     out_check = 1'b1;
     ring_cycles(6);
+    ring_check = 1'b1;
     check_status(8'h00, 8'hff, 4'h0, 4'hf);
     write_maps();
     write_enables(4'b0000);
