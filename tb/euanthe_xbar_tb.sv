@@ -1033,6 +1033,88 @@ module euanthe_xbar_tb;
     check_status(8'h00, 8'hff, 4'h0, 4'hf);
   endtask
 
+  // Ports 2 and 3 carry M=4 with S=15 and S=17, which the carry register
+  // makes legal. Each converter fills two or three phases running at
+  // residues that walk with the frame offset, and arrives at two samples
+  // per ingress cycle, so that both ports run at the 4 % egress margin.
+  task automatic run_four_converters();
+    expect_flush(8'hff);
+    for (int q = 0; q < 4; q++) begin
+      out_enable[q] = 1'b0;
+      ring_write(12'(OUT_PORT_BASE + q), out_port_word(q));
+    end
+    in_cycles(150);
+    for (int q = 0; q < 4; q++)
+      quiet[q] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      in_enable[p] = 1'b0;
+      ring_write(12'(IN_PORT_BASE + p), in_port_word(p));
+    end
+    in_cycles(50);
+
+    for (int p = 0; p < 4; p++) begin
+      lay_pair(1'b0, p, 2 * p, 2 * p + 1, 2);
+      in_map[p][0][31:16] = '0;
+      in_enable[p] = 1'b1;
+    end
+    lay_out(1'b1, 2, 4, '{0, 1, 2, 3, 0, 0, 0, 0}, 15);
+    lay_out(1'b1, 3, 4, '{4, 5, 6, 7, 0, 0, 0, 0}, 17);
+    for (int c = 0; c < 8; c++)
+      conv_out_port[c] = 2 + c / 4;
+    out_enable[2] = 1'b1;
+    out_enable[3] = 1'b1;
+
+    start_feed();
+    bring_up(8'hff, 4'b0000);
+    check_status(8'h00, 8'hff, 4'h0, 4'hf);
+    check_pace(8'hff, 600, "M=4 S=15 and S=17");
+    drain(8'hff);
+    check_status(8'h00, 8'hff, 4'h0, 4'hf);
+  endtask
+
+  // Ports 0 and 1 carry M=2 with S=19 and S=31, each converter filling
+  // two or three phases running at all four residues, from converters at
+  // four samples per ingress cycle. Converters 4 and 6 fill every slot of
+  // ports 2 and 3, each taking a whole ingress port.
+  task automatic run_wide_frames();
+    expect_flush(8'hff);
+    for (int q = 0; q < 4; q++) begin
+      out_enable[q] = 1'b0;
+      ring_write(12'(OUT_PORT_BASE + q), out_port_word(q));
+    end
+    in_cycles(150);
+    for (int q = 0; q < 4; q++)
+      quiet[q] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      in_enable[p] = 1'b0;
+      ring_write(12'(IN_PORT_BASE + p), in_port_word(p));
+    end
+    in_cycles(50);
+
+    lay_pair(1'b0, 0, 0, 1, 4);
+    lay_pair(1'b0, 1, 2, 3, 4);
+    lay_out(1'b0, 2, 1, '{4, 0, 0, 0, 0, 0, 0, 0}, 8);
+    lay_out(1'b0, 3, 1, '{6, 0, 0, 0, 0, 0, 0, 0}, 8);
+    lay_pair(1'b1, 0, 0, 1, 19);
+    lay_pair(1'b1, 1, 2, 3, 31);
+    lay_out(1'b1, 2, 1, '{4, 0, 0, 0, 0, 0, 0, 0}, 8);
+    lay_out(1'b1, 3, 1, '{6, 0, 0, 0, 0, 0, 0, 0}, 24);
+    conv_enable   = '{1, 1, 1, 1, 1, 0, 1, 0};
+    conv_in_port  = '{0, 0, 1, 1, 2, 2, 3, 3};
+    conv_out_port = '{0, 0, 1, 1, 2, 2, 3, 3};
+    for (int p = 0; p < 4; p++) begin
+      in_enable[p]  = 1'b1;
+      out_enable[p] = 1'b1;
+    end
+
+    start_feed();
+    bring_up(8'b0101_1111, 4'b0000);
+    check_status(8'h00, 8'hff, 4'h0, 4'hf);
+    check_pace(8'b0101_1111, 600, "M=2 S=19 and S=31, M=1");
+    drain(8'b0101_1111);
+    check_status(8'h00, 8'hff, 4'h0, 4'hf);
+  endtask
+
   task automatic run_reset_in();
     setup_rotated(4, 2);
 
@@ -1316,32 +1398,53 @@ module euanthe_xbar_tb;
   task automatic run_illegal_map();
     int frames_before [4];
 
-    // M=4 S=15 on port 3, port 1 off. Each converter fills two phases
-    // running with fs = 30, so at some offset its second phase spans three
-    // frames right after a full phase.
+    // Port 3 carries M=4 S=15 from converters that arrive at two samples
+    // per ingress cycle. Each converter fills two or three phases running
+    // in each half of the 15-row map, and at frame offset 2 two of them
+    // span three frames. Port 2's map names converter 4 of port 0's group
+    // beside its own converter 2.
     setup_pairs(4, 4, '{4, 6, 2, 0}, '{5, 7, 3, 1});
     lay_out(1'b1, 3, 4, '{0, 1, 6, 7, 0, 0, 0, 0}, 15);
     for (int c = 6; c < 8; c++)
       conv_out_port[c] = 3;
+    for (int p = 0; p < 4; p += 3) begin
+      lay_pair(1'b0, p, 2 * p, 2 * p + 1, 2);
+      in_map[p][0][31:16] = '0;
+    end
+    lay_pair(1'b1, 2, 2, 4, 4);
     out_enable[1] = 1'b0;
     start_feed();
-    bring_up(8'b0011_1100, 4'b1000);
-    in_cycles(300);
-    check_status(8'h00, 8'h3c, 4'b1000, 4'b1111);
-    in_cycles(300);
-    check_status(8'hc3, 8'hff, 4'b1000, 4'b1111);
-    if (frames_seen[3] != 0)
-      fail("frames on illegal egress port 3");
+    bring_up(8'b1111_0011, 4'b0100);
+    check_pace(8'b1111_0011, 600, "M=4 S=15");
+    check_status(8'h0c, 8'hff, 4'b0100, 4'b1111);
+    if (frames_seen[2] != 0)
+      fail("frames on illegal egress port 2");
+
+    // A legal map written while port 2 is off clears the flag
+    expect_flush(8'b0000_1100);
+    out_enable[2] = 1'b0;
+    ring_write(12'(OUT_PORT_BASE + 2), out_port_word(2));
+    in_cycles(100);
+    lay_pair(1'b1, 2, 2, 3, 4);
+    ring_write(12'(OUT_MAP_BASE + 64), out_map[2][0]);
+    ring_write(STATUS_WORD, 32'h0000_00ff);
+    out_enable[2] = 1'b1;
+    quiet[2] = 1'b0;
+    ring_write(12'(OUT_PORT_BASE + 2), out_port_word(2));
+    wait_recovery(8'b0000_1100, "legal map on port 2");
+    check_status(8'h00, 8'hff, 4'b0000, 4'b1111);
 
     // port 3 off, ingress port 0 off for its new split
+    expect_flush(8'b1100_0011);
     out_enable[3] = 1'b0;
     ring_write(12'(OUT_PORT_BASE + 3), out_port_word(3));
     in_enable[0] = 1'b0;
     ring_write(12'(IN_PORT_BASE + 0), in_port_word(0));
     in_cycles(100);
+    quiet[3] = 1'b1;
 
-    // Converter 7 keeps its offset fault from the walk of port 3. Disabled
-    // and moved onto running port 2, it is no member there and changes nothing.
+    // Converter 7, disabled and moved onto running port 2, is no member
+    // there and changes nothing
     conv_enable[7] = 1'b0;
     ring_write(12'(CONV_BASE + 7), conv_word(7));
     conv_out_port[7] = 2;
@@ -1350,16 +1453,16 @@ module euanthe_xbar_tb;
     for (int q = 0; q < 4; q++)
       frames_before[q] = frames_seen[q];
     in_cycles(200);
-    check_status(8'h00, 8'hff, 4'b0000, 4'b0101);
+    check_status(8'h00, 8'hff, 4'b0000, 4'b1111);
     if (frames_seen[0] - frames_before[0] < 100 || frames_seen[2] - frames_before[2] < 100)
       fail("running ports stalled after converter 7 joined port 2");
 
-    // Port 1 breaks the rule only at phase 0, against the eight samples
-    // of converter 6 in phase 2, which the map walk sees last
+    // Port 1 names converter 5 of port 0's group only in its last phase,
+    // which the map walk sees last
     for (int row = 0; row < 32; row++)
       out_map[1][row] = '0;
     out_map[1][0] = map_row('{6, 6, 6, 6, 6, 6, 6, -1});
-    out_map[1][2] = map_row('{6, 6, 6, 6, 6, 6, 6, 6});
+    out_map[1][2] = map_row('{6, 6, 6, 6, 6, 6, 6, 5});
     out_length[1] = 3;
     conv_out_port[6] = 1;
     out_enable[1] = 1'b1;
@@ -1381,7 +1484,10 @@ module euanthe_xbar_tb;
 
     expect_flush(8'b0000_0011);
     bring_up(8'b0000_0011, 4'b0010);
-    check_pace(8'b0000_0011, 400, "phase 0 read-ahead");
+    check_pace(8'b0000_0011, 400, "three-frame phase 0");
+
+    // Converter 6 fills its FIFO at two samples per cycle
+    in_cycles(300);
     check_status(8'h40, 8'hff, 4'b0010, 4'b1111);
     if (frames_seen[1] != 0)
       fail("frames on illegal egress port 1");
@@ -1398,7 +1504,7 @@ module euanthe_xbar_tb;
     for (int q = 0; q < 4; q++)
       frames_before[q] = frames_seen[q];
     in_cycles(300);
-    check_status(8'h00, 8'hff, 4'b0000, 4'b1101);
+    check_status(8'h00, 8'hff, 4'b0000, 4'b1111);
     if (frames_seen[0] - frames_before[0] < 100 || frames_seen[2] - frames_before[2] < 100 ||
         frames_seen[3] - frames_before[3] < 50)
       fail("running ports stalled after converter 6 joined port 0");
@@ -1626,10 +1732,12 @@ module euanthe_xbar_tb;
         setup_pairs(4, 16, '{0, 1, 2, 3}, '{5, 6, 7, 4});
         run_format();
         run_three_frames();
+        run_four_converters();
       end
       "egress_s32": begin
         setup_pairs(4, 32, '{6, 7, 4, 5}, '{2, 3, 0, 1});
         run_format();
+        run_wide_frames();
       end
       "ingress_s32": begin
         setup_rotated(32, 0);
