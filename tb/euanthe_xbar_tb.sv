@@ -427,6 +427,17 @@ module euanthe_xbar_tb;
   // ====================================================================
   // Ingress traffic
   // ====================================================================
+  // A sample carries its converter and the low 13 bits of its sequence
+  // number. The converter field is XORed with bits 5:3 of the number, so
+  // the top three bits of a lane take both values for every converter.
+  function automatic logic [15:0] sample_word(int c, int number);
+    return {3'(c) ^ 3'(number >> 3), 13'(number)};
+  endfunction
+
+  function automatic logic [2:0] word_converter(logic [15:0] word);
+    return word[15:13] ^ word[5:3];
+  endfunction
+
   int emb_index    [8][8192];
   int emb_sequence [8][8192];
   int sent         [8];
@@ -505,7 +516,7 @@ module euanthe_xbar_tb;
           entry = in_map[p][in_phase[p]][4 * s +: 4];
           c = int'(entry[2:0]);
           if (entry[3] && conv_in_port[c] == p) begin
-            data[128 * p + 16 * s +: 16] = {3'(c), 13'(sent[c])};
+            data[128 * p + 16 * s +: 16] = sample_word(c, sent[c]);
             sent[c]++;
           end
         end
@@ -660,9 +671,9 @@ module euanthe_xbar_tb;
       word  = out_data[128 * q + 16 * s +: 16];
       entry = running[q] ? out_map[q][out_phase[q]][4 * s +: 4] : 4'd0;
       if (valid_row[s] && expected_row[s]) begin
-        if (word[15:13] != entry[2:0])
+        if (word_converter(word) != entry[2:0])
           fail($sformatf("egress port %0d slot %0d carries converter %0d, map names %0d", q, s,
-                         word[15:13], entry[2:0]));
+                         word_converter(word), entry[2:0]));
         else
           accept_sample(int'(entry[2:0]), word[12:0]);
       end else if (!valid_row[s] && word != 0) begin
