@@ -1044,6 +1044,49 @@ module euanthe_xbar_tb;
     check_status(8'h00, 8'hff, 4'h0, 4'hf);
   endtask
 
+  // After a drain the ports are fed one ingress cycle at a time. A port
+  // must start one frame in exactly the step after which every member's
+  // available count, in whole pairs, reaches the release depth plus fs,
+  // and none in the other steps.
+  task automatic check_release(logic [7:0] group, int steps, string label);
+    for (int step = 0; step < steps; step++) begin
+      int frames_before [4];
+      bit ready         [4];
+      bit member        [4];
+
+      // one ingress cycle
+      @(negedge in_clk);
+      for (int p = 0; p < 4; p++)
+        feed[p] = in_enable[p];
+      @(negedge in_clk);
+      for (int p = 0; p < 4; p++)
+        feed[p] = 1'b0;
+
+      for (int q = 0; q < 4; q++) begin
+        frames_before[q] = frames_seen[q];
+        ready[q]  = 1'b1;
+        member[q] = 1'b0;
+      end
+      for (int c = 0; c < 8; c++) begin
+        if (group[c]) begin
+          int q;
+          int available;
+          q = conv_out_port[c];
+          available = 8 * ((sent[c] - restart_sequence[c]) / 8) - (expected[c] - restart_sequence[c]);
+          member[q] = 1'b1;
+          if (available < out_release[q] + frame_samples(c))
+            ready[q] = 1'b0;
+        end
+      end
+
+      in_cycles(60);
+      for (int q = 0; q < 4; q++)
+        if (member[q] && frames_seen[q] - frames_before[q] != int'(ready[q]))
+          fail($sformatf("%s: egress port %0d started %0d frames in step %0d, %0d expected", label, q,
+                         frames_seen[q] - frames_before[q], step, int'(ready[q])));
+    end
+  endtask
+
   // Ports 2 and 3 carry M=4 with S=15 and S=17, which the carry register
   // makes legal. Each converter fills two or three phases running at
   // residues that walk with the frame offset, and arrives at two samples
@@ -1080,13 +1123,15 @@ module euanthe_xbar_tb;
     check_status(8'h00, 8'hff, 4'h0, 4'hf);
     check_pace(8'hff, 600, "M=4 S=15 and S=17");
     drain(8'hff);
+    check_release(8'hff, 40, "M=4 release");
     check_status(8'h00, 8'hff, 4'h0, 4'hf);
   endtask
 
   // Ports 0 and 1 carry M=2 with S=19 and S=31, each converter filling
   // two or three phases running at all four residues, from converters at
-  // four samples per ingress cycle. Converters 4 and 6 fill every slot of
-  // ports 2 and 3, each taking a whole ingress port.
+  // four samples per ingress cycle. Converters 4 and 7 fill every slot of
+  // ports 2 and 3, each taking a whole ingress port. Converter 6 moves
+  // from port 0 to port 1, whose walk must start its frame count afresh.
   task automatic run_wide_frames();
     expect_flush(8'hff);
     for (int q = 0; q < 4; q++) begin
@@ -1103,26 +1148,27 @@ module euanthe_xbar_tb;
     in_cycles(50);
 
     lay_pair(1'b0, 0, 0, 1, 4);
-    lay_pair(1'b0, 1, 2, 3, 4);
+    lay_pair(1'b0, 1, 6, 3, 4);
     lay_out(1'b0, 2, 1, '{4, 0, 0, 0, 0, 0, 0, 0}, 8);
-    lay_out(1'b0, 3, 1, '{6, 0, 0, 0, 0, 0, 0, 0}, 8);
+    lay_out(1'b0, 3, 1, '{7, 0, 0, 0, 0, 0, 0, 0}, 8);
     lay_pair(1'b1, 0, 0, 1, 19);
-    lay_pair(1'b1, 1, 2, 3, 31);
+    lay_pair(1'b1, 1, 6, 3, 31);
     lay_out(1'b1, 2, 1, '{4, 0, 0, 0, 0, 0, 0, 0}, 8);
-    lay_out(1'b1, 3, 1, '{6, 0, 0, 0, 0, 0, 0, 0}, 24);
-    conv_enable   = '{1, 1, 1, 1, 1, 0, 1, 0};
-    conv_in_port  = '{0, 0, 1, 1, 2, 2, 3, 3};
-    conv_out_port = '{0, 0, 1, 1, 2, 2, 3, 3};
+    lay_out(1'b1, 3, 1, '{7, 0, 0, 0, 0, 0, 0, 0}, 24);
+    conv_enable   = '{1, 1, 0, 1, 1, 0, 1, 1};
+    conv_in_port  = '{0, 0, 1, 1, 2, 2, 1, 3};
+    conv_out_port = '{0, 0, 1, 1, 2, 2, 1, 3};
     for (int p = 0; p < 4; p++) begin
       in_enable[p]  = 1'b1;
       out_enable[p] = 1'b1;
     end
 
     start_feed();
-    bring_up(8'b0101_1111, 4'b0000);
+    bring_up(8'b1101_1011, 4'b0000);
     check_status(8'h00, 8'hff, 4'h0, 4'hf);
-    check_pace(8'b0101_1111, 600, "M=2 S=19 and S=31, M=1");
-    drain(8'b0101_1111);
+    check_pace(8'b1101_1011, 600, "M=2 S=19 and S=31, M=1");
+    drain(8'b1101_1011);
+    check_release(8'b1101_1011, 40, "M=2 and M=1 release");
     check_status(8'h00, 8'hff, 4'h0, 4'hf);
   endtask
 
