@@ -1091,6 +1091,8 @@ module euanthe_xbar_tb;
   // makes legal. Each converter fills two or three phases running at
   // residues that walk with the frame offset, and arrives at two samples
   // per ingress cycle, so that both ports run at the 4 % egress margin.
+  // Converters 4 and 6 lead the two ports, so each waits at a phase 0
+  // that spans three frames while the other's read position moves.
   task automatic run_four_converters();
     expect_flush(8'hff);
     for (int q = 0; q < 4; q++) begin
@@ -1111,10 +1113,9 @@ module euanthe_xbar_tb;
       in_map[p][0][31:16] = '0;
       in_enable[p] = 1'b1;
     end
-    lay_out(1'b1, 2, 4, '{0, 1, 2, 3, 0, 0, 0, 0}, 15);
-    lay_out(1'b1, 3, 4, '{4, 5, 6, 7, 0, 0, 0, 0}, 17);
-    for (int c = 0; c < 8; c++)
-      conv_out_port[c] = 2 + c / 4;
+    lay_out(1'b1, 2, 4, '{4, 0, 1, 2, 0, 0, 0, 0}, 15);
+    lay_out(1'b1, 3, 4, '{6, 7, 3, 5, 0, 0, 0, 0}, 17);
+    conv_out_port = '{2, 2, 2, 3, 2, 3, 3, 3};
     out_enable[2] = 1'b1;
     out_enable[3] = 1'b1;
 
