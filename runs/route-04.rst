@@ -1,0 +1,130 @@
+..
+   ----------------------------------------------------------------------
+   route-04.rst
+   Carry netlist to GDS, outline frozen
+   ----------------------------------------------------------------------
+
+===================================================
+Runs route-04 to route-07: carry netlist to GDS
+===================================================
+
+1. Runs
+=======
+
+The carry registers of review finding S4 (commit 0fb3e33) changed the
+scheduler and the bank pairs after RTL freeze. The new netlist was taken
+through the flow five times, each time on 8 threads from a clean build
+folder with ``make synth place groute cts grt route final handoff``
+(about 10 to 12 minutes a run). Each run changed what the one before it
+showed to be wrong. The table below gives the figures of the flow's own
+timing, at the slow corner for setup and the fast corner for hold.
+
+========  =============================  ========  =========  ========  ==========  ======
+Run       Change                         Placed    Global     Overflow  Router      Final
+                                         WNS out   route WNS  after     violations  setup,
+                                         (ps)      in, out    tree                  hold
+========  =============================  ========  =========  ========  ==========  ======
+route-04  carry RTL, outline derived     -31.5     -21.0,     51 (1)    3,643       none
+          from the netlist                         -83.4
+place-05  outline frozen, shift hold     -18.0     -2.0,      172       not run     none
+          margin 10 ps                             -42.4
+route-05  soft blockages in the strips,  -49.4     +8.0,      74        0           +5.9,
+          SLVT trees, SRAM clocks one              -134.9                           +8.0
+          stage lower
+route-06  three-frame test decoded       -42.2     -4.5,      74        0           +14.0,
+          (commit 64ff2aa)                         -76.8                            +0.8
+route-07  hold margins 10 ps (func) and  -42.2     -4.5,      48        0           +22.5,
+          20 ps (shift), commit 59df4c4            -76.8                            +5.9
+========  =============================  ========  =========  ========  ==========  ======
+
+(1) Overflow of the global route before the tree; the stage after the
+tree was not reached.
+
+2. Outline
+==========
+
+The first run let ``flow/floorplan.py`` derive the outline from the new
+netlist, as it had up to RTL freeze. The 873 new cells grew the die to
+209.952 x 175.770 um, over the locked die area of 36,375 um2, and moved
+the SRAM block 0.162 um east. Detailed routing then stopped with 3,643
+violations on M4, at x = 84.3 and 101.0 um, the pin edges of columns 2
+and 3::
+
+    1697 Metal Spacing, 582 Lef58EolKeepOut, 532 Short,
+    528 Lef58SpacingEndOfLine, 196 Corner Spacing, 117 Cut Spacing
+
+The script now keeps the core at the frozen 204.228 x 170.100 um and
+places the block and bands inside it. The block returned to
+x = 59.616 um, where route-03 routed clean, and the carry netlist fills
+the outline to 56.64 % (56.78 % after the decoding of route-06), inside
+the floorplan check's band of 55 to 57 %.
+
+3. Strips beside the SRAM block
+===============================
+
+In place-05 the global route after the tree overflowed by 172 tracks,
+over the limit of 100, so detailed routing was not started. The
+congestion report put 130 of them on horizontal edges of the strip under
+the SRAM block between x = 100 and 130 um, where the placer had put
+about 480 cells of the ring's egress maps. The wires between the bands
+cross the block on M2 and M4 only in the strips south and north of it,
+because the macros close those layers. A partial blockage of a third of
+the strips stopped detailed placement (DPL-0033), since taps and row end
+caps stand there. Soft blockages, which keep global placement out, cut
+the overflow after the tree to 74 tracks, and detailed routing ended
+with no violation.
+
+4. Clock trees
+==============
+
+The clock report, now timed with the extracted parasitics (run
+clock-01), showed that the trees of route-03 missed the insertion limit
+of 380 ps at the slow corner on all three trees and the 60 ps skew limit
+on in_clk, because the SRAM clock pins led their registers by up to
+100 ps. Route-05 built the trees of SLVT buffers and fed each SRAM clock
+buffer from the net above the nearest leaf buffer, one stage lower than
+before. The table below gives the slow-corner figures in ps.
+
+==========  =================  =================
+Clock       route-03 skew,     route-06 skew,
+            insertion          insertion
+==========  =================  =================
+in_clk      85.8, 392.5        38.7, 301.3
+out_clk     58.0, 433.9        15.7, 321.8
+scan_clk    97.1, 418.3        48.6, 327.5
+==========  =================  =================
+
+The SLVT share of the placed netlist is 7.3 %.
+
+5. Placed out_clk slack
+=======================
+
+The worst placed path of route-05 ran from the scheduler's sample count
+through two full adders of the three-frame test to a read enable, at
+-49.4 ps::
+
+    u_scheduler.converter_samples[3][1] -> FAx1 -> FAx1 -> OA332x1
+      -> u_scheduler.bank_ren[6]/D          -49.4 ps (placed)
+
+A count is at most 8, so the test of x + k > 8 became a decode of the
+count for each residue (commit 64ff2aa). In route-06 no scheduler path is
+among the 12 worst placed out_clk endpoints. The worst placed paths are
+now the slot muxes, from a transport register through its fanout of 32
+slot muxes to an egress port register, at -42.2 ps. The router's repair
+recovers them: the same paths end at +22.5 ps after routing in route-07.
+
+6. Hold margins
+===============
+
+Route-06 met setup and routed clean, but sign-off's slack check on its
+views (``signoff run --only slack,electrical``) read the worst shift hold
+at -5.3 ps at the fast corner, on a scan link into
+``g_bank[0].u_bank.bank_rdata[3]``, and the worst func hold at +4.5 ps::
+
+    shift/FF  min  -5.3 ps  g_bank[0].u_bank.bank_rdata[3]$_DFF_P_/SI
+    func/FF   min  +4.5 ps  u_ring.u_out_maps.g_map[10].row_value[11]$_DFF_P_/SI
+
+The flow left 5 ps (func) and 10 ps (shift) of hold to its repairs.
+Route-07 raised them to 10 and 20 ps. The shift stage then inserted
+6,224 hold cells in place of 788, the design area rose from 20,810 to
+21,137 um2, and setup at the slow corner rose from +14.0 to +22.5 ps.
