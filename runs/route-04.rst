@@ -16,7 +16,10 @@ scheduler and the bank pairs after RTL freeze. The new netlist was taken
 through the flow five times, each time on 8 threads from a clean build
 folder with ``make synth place groute cts grt route final handoff``
 (about 10 to 12 minutes a run). Each run changed what the one before it
-showed to be wrong. The table below gives the figures of the flow's own
+showed to be wrong. Route-04 ran commit 0fb3e33, place-05 the same with
+the frozen outline of commit 9cc6ab1 and a shift hold margin of 10 ps,
+route-05 the sources of commit f869a86 without commit 64ff2aa, route-06
+commit f869a86, and route-07 commit 59df4c4. The table below gives the figures of the flow's own
 timing, at the slow corner for setup and the fast corner for hold.
 
 ========  =============================  ========  =========  ========  ==========  ======

@@ -6,3 +6,8 @@ route-01,2026-12-21,e487748,final (detailed route),-6.1,-82.6,-88.7,-5.6,4428,15
 place-04,2026-12-21,3a6e8d4,global route,9.2,-200.7,-32682,-3.7,276,,19048.0,92446
 route-02,2026-12-21,7db9015,final (detailed route),52.9,17.9,0,4.6,41,0,19938.0,92576
 route-03,2026-12-21,07820a9,final (detailed route),38.1,16.4,0,6.3,28,0,20638.0,97843
+route-04,2026-12-21,0fb3e33,detailed route (stopped),-21.0,-83.4,,,51,3643,,
+place-05,2026-12-21,0fb3e33 with 9cc6ab1,global route after the tree (stopped),-2.0,-42.4,,,172,,,
+route-05,2026-12-21,f869a86 less 64ff2aa,final (detailed route),40.7,5.9,0,8.0,74,0,,
+route-06,2026-12-21,f869a86,final (detailed route),35.6,14.0,0,0.8,74,0,20810.0,
+route-07,2026-12-21,59df4c4,final (detailed route),34.0,22.5,0,5.9,48,0,21137.0,
