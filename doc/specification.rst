@@ -329,10 +329,13 @@ phase 0 cannot know which cycle will start the frame, so it reads f0
 ahead in every cycle that it waits, for each converter of its group that
 is not flushing. The scheduler takes the decision from registers, with
 the sample count of the following phase taken from the map row as it
-enters the row stage. The carry selects, one for each of lanes 1 to 3 of
-each bank, are registered with the read enables at E0 and delayed one
-stage beside the SRAMs. The RTL carries eight select bits per bank pair,
-and synthesis removes the two of lane 0, which drive nothing.
+enters the row stage. Because a count is at most 8, the test x + k > 8
+is decoded for each residue (k = 8 at x = 1, k of 7 or more at x = 2, k
+of 6 or more at x = 3), which keeps an adder off the read enables. The
+carry selects, one for each of lanes 1 to 3 of each bank, are registered
+with the read enables at E0 and delayed one stage beside the SRAMs. The
+RTL carries eight select bits per bank pair, and synthesis removes the
+two of lane 0, which drive nothing.
 
 The release depth plus fs must not exceed 984 samples. The derivation is
 in section 12.
