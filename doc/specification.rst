@@ -516,28 +516,34 @@ the flop's early clock arrival, less the synchronizer's late clock
 arrival, plus the synchronizer's setup time. The margin is that delay
 less the late scan_en arrival at the SE pin beyond its early arrival at
 the synchronizer, less the SE setup time, and it must not be negative.
-The table below gives the figures of run scan-enable-01
-(runs/scan-enable-01.rst) on the layout of 07820a9, in ps from the
-scan_en port, at SS unless marked.
+The table below gives the figures of the built block (run route-07) in
+ps from the scan_en port, at SS unless marked. On the layout of 07820a9
+run scan-enable-01 gave margins of +650.8 and +435.7 ps. They are larger
+now because the scan_en network of route-07 reaches both synchronizers
+over 900 ps later, while its latest SE arrival moved by about 250 ps.
+The clock mux select margins fell from +1,976.2 and +1,749.3 ps, because
+the select pins now see the fall about 600 ps after the synchronizer.
 
 =================================  ==============  ==============
 Figure                             in_clk          out_clk
 =================================  ==============  ==============
-Scan flops                         5,512           6,128
-Latest SE arrival                  1,892.9         1,907.2
-Synchronizer D arrival, early      378.4           242.1
-Synchronizer clock, late           66.4            92.9
-Scan flop clock, early             298.8 to 323.8  336.0 to 364.0
-Shortest delay, worst flop         2,242.0         2,172.8
-SE setup, worst flop               77.4            72.0
-Margin                             +650.8          +435.7
-Margin at FF                       +1,332.5        +1,196.5
-Clock mux select margin            +1,976.2        +1,749.3
+Scan flops                         5,512           6,812
+Latest SE arrival                  2,167.1         2,150.5
+Synchronizer D arrival, early      1,304.7         1,218.0
+Synchronizer clock, late           56.9            71.3
+Scan flop clock, early             212.3 to 245.0  254.9 to 266.7
+Shortest delay, worst flop         2,157.7         2,102.0
+SE setup, worst flop               75.6            76.6
+Margin                             +1,224.2        +1,092.8
+Margin at FF                       +1,569.1        +1,480.6
+Clock mux select margin            +1,414.0        +1,345.4
 =================================  ==============  ==============
 
-A fall inside the first synchronizer flop's setup and hold window (about
-30 ps) that still resolves low shortens the delay by at most that
-window, which the margin covers.
+The worst flops are ``u_ingress.ingress_line[0][0]`` on in_clk and the
+carry register bit ``g_bank[1].u_bank.carry_word[0][53]`` on out_clk. A
+fall inside the first synchronizer flop's setup and hold window (31.1 ps
+on in_clk and 26.0 ps on out_clk at SS) that still resolves low shortens
+the delay by at most that window, which the margin covers.
 
 Floorplan
 =========
