@@ -548,55 +548,105 @@ the delay by at most that window, which the margin covers.
 Floorplan
 =========
 
-The outline is a rectangle of about 1.2:1, wider east-west. The first
-estimate is 196 x 163 um. It is fixed at RTL freeze from the synthesized
-area at 56 % utilization, counted as cell and macro area over the core
-less the keep-out. The keep-out for the transmit PLL covers the northeast
-corner, a fifth of the width by a quarter of the height (about 39 x 41 um
-at the first estimate), and holds no cells, signal wires or supply straps.
+The outline was derived from the synthesized area at 56 % utilization up
+to RTL freeze and has been frozen since. The die is 208.548 x 174.420 um.
+The core lies 2.16 um inside every die edge and measures 204.228 x
+170.100 um, about 1.2:1 and wider east-west. Utilization is the area of
+the cells, with flops counted at the size of their scan twins, and of the
+macros, over the core less the keep-out. The netlist of the built block
+(run route-07) fills the outline to 56.78 %.
 
-The floorplan follows the data flow from west to east, as the table below
-gives.
+The keep-out for the transmit PLL covers the northeast corner from
+(166.860, 130.716) um, a fifth of the die width by a quarter of its
+height (41.688 x 43.704 um). It holds no cells, signal wires or supply
+straps, and every layer from M1 to M7 is closed over it. Its south edge
+lies just above a row boundary, so that the supply rail shared with the
+row below is not cut. Global placement keeps out of a 1.5 um strip along
+its west and south edges, because cells that abut it lose most of their
+pin access.
 
-=============  =========================  ===============================================
-Region         x at first estimate (um)   Contents
-=============  =========================  ===============================================
-Ingress band   0 to 58                    port registers along the west edge, gather and
-                                          staging
-SRAM block     58 to 120                  16 SRAMs in four columns of four, two channels
-Egress band    120 to 196                 scheduler, lane bus, slot muxes beside their
-                                          port pins
-=============  =========================  ===============================================
+The floorplan follows the data flow from west to east, as the table
+below gives with the figures of the floorplan report of route-07. The
+band widths are set so that both bands reach the same density, which is
+the area of their units in the synthesized netlist over their free area.
+The SRAM block then moves by whole sites to where every SRAM pin edge
+lies at least 0.35 um from a pair of core M5 straps, because detailed
+routing failed on M4 with a pin edge 0.08 um from a pair (run route-03).
 
-Columns 1 and 2 face channel A (converters 0 to 3) and columns 3 and 4
-face channel B (converters 4 to 7). Macros are placed in MY and R0 only,
-because their pins are on M4. The two banks of one converter sit at the
-same height on both sides of their channel, which holds that converter's
-write registers, read address registers and read-data registers. Each
-channel is at least 14 um wide. The floorplan script places and checks tap
-cells in every channel row, because the kit's tap insertion skips rows
-that short beside a macro. Macro rows are 4.32 um apart (16 cell
-rows, 90 M4 tracks), so that the gaps carry east-west wires on M2, M4 and
-M6. Over the macros only M5 to M7 are free, and M6 is the only east-west
-layer there.
+=============  ==================  ======  =======  =============================================
+Region         x (um)              Width   Density  Contents
+                                   (um)
+=============  ==================  ======  =======  =============================================
+Ingress band   2.160 to 59.616     57.456  60.6 %   port registers along the west edge, gather,
+                                                    staging, ingress maps
+SRAM block     59.616 to 125.456   65.840           16 SRAMs in four columns of four, bank
+                                                    registers in two channels
+Egress band    125.456 to 206.388  80.932  60.9 %   scheduler, lane bus, slot muxes beside their
+                                                    port pins, egress maps, keep-out
+=============  ==================  ======  =======  =============================================
+
+The port registers are fenced into strips along their own edges at half
+density, because the placer pulled them up to 150 um inwards towards
+their logic. In route-07 the ingress strip holds 520 flops in 2.268 um
+beside the west edge, and the egress strip holds 548 flops in 3.186 um
+beside the east edge below the keep-out.
+
+SRAM block
+----------
+
+The SRAM block spans y = 12.960 to 160.320 um. The table below gives the
+columns and channels of route-07. The macro rows start at y = 12.960,
+50.880, 88.800 and 126.720 um, and converter c uses row c mod 4.
+
+==========  =====================  ===============================================
+Part        x (um)                 Contents
+==========  =====================  ===============================================
+Column 1    59.616 to 67.976       bank 0 of converters 0 to 3, mirrored (MY)
+Channel A   67.976 to 84.176       registers of converters 0 to 3
+Column 2    84.176 to 92.536       bank 1 of converters 0 to 3 (R0)
+Column 3    92.536 to 100.896      bank 0 of converters 4 to 7, mirrored (MY)
+Channel B   100.896 to 117.096     registers of converters 4 to 7
+Column 4    117.096 to 125.456     bank 1 of converters 4 to 7 (R0)
+==========  =====================  ===============================================
+
+Macros are placed in MY and R0 only, because their pins are on M4, and
+both banks of a converter face its channel at the same height. Columns 2
+and 3 stand back to back, because neither has pins on that side. Each
+channel holds its converters' write registers, read address registers,
+read-data registers and carry registers. The channels are 16.2 um wide,
+because the kit's tap insertion leaves rows shorter than 14 um beside a
+macro without taps. The floorplan script adds a tap at the west end of
+any row that the tap insertion skips (none in route-07) and checks that
+every row lies within 30 um of a tap. Macro rows are 4.32 um apart (16
+cell rows, 90 M4 tracks), so that the gaps carry east-west wires on M2,
+M4 and M6. Over the macros only M5 to M7 are free, and M6 is the only
+east-west layer there.
+
+The strips south (y = 2.160 to 12.960 um) and north (y = 160.320 to
+172.260 um) of the block carry the wires between the bands on M2 and M4.
+Global placement keeps out of both strips by soft blockages, because the
+placer had filled the south strip with about 480 cells of the egress maps
+and global routing overflowed there (run place-05, recorded with
+route-04). The blockages are soft because taps and row end caps stand in
+the strips.
 
 Every east-west wire between the bands crosses at least one macro column.
-The table below gives the tracks that cross one column, over the core
-height of the present outline (168.21 um). M6 straps take about 13 % of
-M6, and the usable tracks leave 25 % of every layer to detailed routing.
+The table below gives the tracks that cross one column over the core
+height of 170.10 um. M6 straps take about 13 % of M6, the strips carry
+tracks at the rate of the row gaps, and the usable tracks leave 25 % of
+every layer to detailed routing.
 
 =============================  ===========  =============  ======  ===========
 Part of the column             Height (um)  Layers         Tracks  Usable
 =============================  ===========  =============  ======  ===========
 Over the four macros           134.40       M6             1,830   1,370
 Three row gaps                 12.96        M2, M4, M6     730     550
-Strips north and south         20.85        M2, M4, M6     1,180   880
-Column                         168.21                      3,740   2,800
+Strips north and south         22.74        M2, M4, M6     1,280   960
+Column                         170.10                      3,840   2,880
 =============================  ===========  =============  ======  ===========
 
 The traffic that the architecture needs across the block is given in the
-table below. Channel A lies between columns 1 and 2, and channel B between
-columns 3 and 4.
+table below.
 
 =========================================  ======  ================
 Traffic                                    Wires   Columns crossed
@@ -612,28 +662,37 @@ Ring configuration of the egress side      150     1 to 4
 =========================================  ======  ================
 
 Column 1 is crossed by 1,454 of these wires, columns 2 and 3 by 1,478 and
-column 4 by 1,502, just over half of the 2,800 usable tracks. The 16.2 um
+column 4 by 1,502, just over half of the 2,880 usable tracks. The 16.2 um
 channels and the 4.32 um gaps are therefore wide enough when the logic of
-each band stays in its band. The map rows are placed together, west of
-column 2, because the first stage of the ring's read-back multiplexer
-combines rows of both halves (rows r, r + 128 and r + 160 of one bit).
-Rows 128 to 255 next to the frame scheduler would put about 4,000
-read-back wires across every column, so that split needs the read-back
-multiplexer divided by half in the RTL first.
+each band stays in its band. The map rows of each direction form a bank
+of their own with its own read-back (``u_in_maps`` and ``u_out_maps``),
+so the ingress maps are counted with the ingress band and the egress maps
+with the egress band, and no map row bus crosses the block. In the placed
+layout of route-07, 6,373 of the 6,393 named cells of the ingress maps
+lie in the ingress band, and 5,160 of the 6,393 of the egress maps lie
+east of the SRAM block.
 
-The pins are placed by side as the table below gives.
+Pins
+----
 
-=========  ====================================================================
-Side       Ports
-=========  ====================================================================
-West       in_clk, in_rst_n, in_data, in_valid, in_frame_start, in_emb_start
-           (port p in quarter p + 1 of the edge, counted from the south)
-East       out_clk, out_rst_n, out_data, out_valid, out_frame_start (below the
-           keep-out)
-South      ring ports, scan_clk, scan_en, test_mode, test_pulses, scan_in,
-           scan_out
-North      none
-=========  ====================================================================
+The pins are placed by side as the table below gives, with the positions
+of route-07. Data pins are fixed in slot order, so that each slot's
+registers and mux sit beside their pins.
+
+=========  =====  ===================================================================
+Side       Layer  Ports
+=========  =====  ===================================================================
+West       M4     in_clk at y = 87.228 um (the middle of the edge), in_rst_n, and
+                  in_data, in_valid, in_frame_start and in_emb_start from y = 2.316
+                  to 172.092 um, port p in quarter p + 1 of the edge from the south
+East       M4     out_clk at y = 129.708 um, 1 um below the keep-out, out_rst_n,
+                  and out_data, out_valid and out_frame_start from y = 2.268 to
+                  128.604 um
+South      M5     ring ports from x = 33.708 to 91.836 um, scan_clk at x =
+                  104.268 um, and scan_en, test_mode, test_pulses, scan_in and
+                  scan_out from x = 114.732 to 202.764 um
+North             none
+=========  =====  ===================================================================
 
 Power grid
 ==========
