@@ -697,13 +697,36 @@ North             none
 Power grid
 ==========
 
-The grid uses M1 and M2 followpins, M5 and M6 straps, and M7 straps that
-are the block's supply pins. M5 straps run over each SRAM to reach its M4
-supply pins. Signals and supplies stay within M1 to M7. The grid over the
-SRAM block is sized for about 11 mW per macro, which is the Liberty clock
-energy (1.345 pJ per edge on each of rclk and wclk, about 8.2 mW at these
-rates, an estimate from the typical-only view) plus the 2.5 mW per SRAM
-that sign-off adds. Static IR drop is at most 3 % per rail.
+The grid is built as the table below gives. The M7 straps are the block's
+supply pins, and signals and supplies stay within M1 to M7.
+
+=====  ============================  ==========  ==========  ==========================================
+Layer  Shapes                        Width (um)  Pitch (um)  Use
+=====  ============================  ==========  ==========  ==========================================
+M1     followpins                    0.018       0.54        rails of every cell row
+M2     followpins                    0.018       0.54        over the M1 rails
+M5     strap pairs                   0.120       5.40        core
+M5     straps over each SRAM         0.120       1.08        cross the macro's M4 supply rails
+M6     strap pairs                   0.288       5.40        east-west, over the macros as well
+M7     strap pairs                   0.544       10.80       supply pins, 19 per net, three of each
+                                                             ending at the keep-out
+=====  ============================  ==========  ==========  ==========================================
+
+The M6 to M7 vias are arrays at a cut pitch of 0.078 um, because the
+stock arrays break the deck's cut spacing. The grid over the SRAM block
+is sized for about 11 mW per macro, which is the Liberty clock energy
+(1.345 pJ per edge on each of rclk and wclk, about 8.2 mW at these rates,
+an estimate from the typical-only view) plus the 2.5 mW per SRAM that
+sign-off adds.
+
+Static IR drop is at most 3 % per rail. The flow measures it on the final
+layout with the slow-corner libraries, the default activity, 2.5 mW added
+to each SRAM and the supply fed at the M7 straps. In route-07 it read
+6.98 mV (1.00 %) on VDD and 8.01 mV (1.14 %) on VSS at 0.70 V, for 137 mW
+in all. On the layout of 07820a9 the flow read 0.83 % and 1.06 %, while
+sign-off, with the workload's activity at the typical corner, read 1.05 %
+and 1.67 % (run route-03). No sign-off figure of route-07 is recorded
+yet.
 
 Clock trees
 ===========
