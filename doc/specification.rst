@@ -731,61 +731,80 @@ yet.
 Clock trees
 ===========
 
-Each fast tree is built from its controller's output with low-Vt clock
-buffers routed on M5 to M7 under a double-width, double-spacing rule. The
-SRAM clock pins are planned to arrive about 20 ps before the registers
-that drive the SRAM inputs, and delay cells cover the rest of the macros'
-50 ps hold (an estimate from the typical-only view). The table below gives
-the tree budgets.
+Each fast tree starts at its controller's clock mux. Before the build
+each controller moves to the median of its registers, so that the long
+wire from the clock port becomes one buffered trunk. In route-07
+``u_in_clock`` stands at (36.4, 114.9) um and ``u_out_clock`` at (136.8,
+77.9) um. The trees are built of SLVT clock buffers, BUFx4 to BUFx16f
+with a BUFx16f root, a register spread aim of 30 ps and a slew aim of
+50 ps at the slow corner. Nets that drive tree buffers alone take a
+double-width, double-spacing rule (601 nets in route-07). The tree wires
+are estimated on M5, but no layer range is set for them, and the router
+put the trunks on every layer from M1 to M7. The ring tree reaches the
+map rows through their 256 row clock gates.
 
-======================================  =====================================
-Item                                    Budget
-======================================  =====================================
-Skew per fast domain, SRAM pins in      SRAM offset plus register spread,
-                                        at most 60 ps
-Insertion from the clock port           at most 380 ps in every mode,
-                                        controller included
-Trunk and tree after the controller     about 300 ps
-======================================  =====================================
+Each SRAM clock pin is hung on its register tree after the build. It gets
+a ``BUFx16f_ASAP7_75t_SL`` of its own beside the pin, fed from the net
+above the nearest leaf buffer, so that the pin sees as many stages as
+the registers of that leaf. Fed one stage higher, as in route-03, the
+pins led their registers by up to 100 ps with extracted wires (run
+clock-01). The macros' 50 ps hold (an estimate from the typical-only
+view) is left to the delay cells of hold repair. The table below gives
+the tree budgets beside the figures of route-07 at SS.
+
+======================================  ==============  ===========================================
+Item                                    Budget          Route-07, SS
+======================================  ==============  ===========================================
+Skew per fast domain, SRAM pins in      at most 60 ps   in_clk 39.4 ps, out_clk 14.7 ps
+Insertion from the clock port,          at most 380 ps  in_clk 300.0 ps, out_clk 321.8 ps,
+controller included, every mode                         scan_clk 328.4 ps
+SRAM wclk after its write registers     in the skew     -9.2 to +36.9 ps
+SRAM rclk after its read address        in the skew     -5.4 to +11.2 ps
+registers
+Read-data registers after their rclk    in the skew     -10.7 to +9.2 ps
+======================================  ==============  ===========================================
 
 The clock report reads each fast tree by launch and capture pairs. For
 the worst setup path and the worst hold path of each pair kind it gives
 the launch latency, the capture latency and their skew, which is the
 capture latency less the launch latency after the reconvergence credit.
-The table below gives these figures in ps at the slow corner, from run
-clock-01 on the routed block of 07820a9 with its extracted parasitics,
-beside the skew and insertion of each domain. in_clk and out_clk are
-timed in func, where capture gives the same figures, and scan_clk in
-shift. A pair that a domain does not have is marked none, because no
-output is timed on in_clk, the SRAM write port launches no path, and no
-input is timed on out_clk.
+The table below gives these figures in ps at the slow corner for the
+built block (run route-07), with its extracted parasitics, beside the
+skew and insertion of each domain. in_clk and out_clk are timed in func,
+where capture gives the same figures, and scan_clk in shift. A pair that
+a domain does not have is marked none, because no output is timed on
+in_clk, the SRAM write port launches no path, and no input is timed on
+out_clk.
 
 =========  ====================  ====================  ====================  ======  =========
 Clock      Pair                  Setup launch,         Hold launch,          Domain  Insertion
                                  capture, skew         capture, skew         skew
 =========  ====================  ====================  ====================  ======  =========
-in_clk     register to register  365.1, 308.2, -18.2   306.4, 375.3, +30.1   85.8    392.5
-in_clk     register to SRAM      386.0, 269.9, -77.4   319.5, 326.4, -31.8
+in_clk     register to register  269.4, 217.6, -11.7   220.8, 271.3, +0.4    39.4    300.0
+in_clk     register to SRAM      280.3, 234.1, -5.2    235.5, 283.6, +6.6
 in_clk     SRAM to register      none                  none
-in_clk     port to register      375.0, 312.0, -63.0   309.0, 387.7, +78.7
+in_clk     port to register      273.0, 228.1, -44.9   223.1, 262.1, +39.0
 in_clk     register to port      none                  none
-out_clk    register to register  422.9, 341.0, -39.8   350.8, 418.8, +25.9   58.0    433.9
-out_clk    register to SRAM      419.4, 321.8, -55.5   352.2, 376.0, -26.6
-out_clk    SRAM to register      381.2, 338.4, +7.5    321.8, 433.9, +60.7
+out_clk    register to register  317.1, 260.6, -21.6   259.9, 316.4, +16.0   14.7    321.8
+out_clk    register to SRAM      311.4, 261.5, -14.9   261.1, 310.0, +8.6
+out_clk    SRAM to register      316.0, 260.0, -21.0   263.3, 320.4, +22.2
 out_clk    port to register      none                  none
-out_clk    register to port      404.5, 349.5, -12.9   339.4, 414.4, +32.9
-scan_clk   register to register  379.1, 302.6, -16.2   302.1, 400.1, +85.6   97.1    418.3
-scan_clk   register to SRAM      400.5, 262.8, -77.4   312.4, 340.9, -31.8
-scan_clk   SRAM to register      365.6, 303.4, +7.6    286.8, 418.2, +60.7
-scan_clk   port to register      393.2, 312.0, -81.3   310.1, 402.1, +92.0
-scan_clk   register to port      401.0, 310.1, -78.3   311.8, 393.2, +68.9
+out_clk    register to port      314.4, 259.2, -15.1   260.0, 312.6, +17.6
+scan_clk   register to register  323.6, 247.3, -21.6   246.7, 323.0, +16.0   47.5    328.4
+scan_clk   register to SRAM      300.5, 233.5, -5.2    234.9, 303.8, +6.6
+scan_clk   SRAM to register      322.6, 246.8, -21.1   250.1, 327.0, +22.2
+scan_clk   port to register      308.8, 227.5, -81.3   234.6, 282.3, +47.7
+scan_clk   register to port      321.0, 234.6, -75.2   246.4, 308.8, +51.2
 Limit                                                                        60      380
 =========  ====================  ====================  ====================  ======  =========
 
 The skew limit applies to in_clk and out_clk, so the scan_clk skew is
-given for information. At the slow corner this layout misses both limits. The in_clk
-skew is 25.8 ps over its limit, and the insertion is over by 12.5 ps on
-in_clk, 53.9 ps on out_clk and 38.3 ps on scan_clk.
+given for information. Both limits are met at both corners. At the fast
+corner the skew is 40.5 ps on in_clk and 14.8 ps on out_clk, and the
+insertion is at most 208.9 ps. The ring tree, which has no limit, has
+164.3 ps of skew and 322.1 ps of insertion at SS. The trees of route-03
+missed both limits at SS (run clock-01), with 85.8 ps of skew on in_clk
+and up to 433.9 ps of insertion.
 
 Budgets
 =======
