@@ -837,21 +837,25 @@ Cells and flops
 
 The planned synthesized size at C = 8 is about 75,500 cells, and about
 87,500 placed after scan, the trees and repair. The table below splits it
-by unit, with the main flop groups. The registers of the bank pairs count
-in the egress row.
+by unit, with the main flop groups, beside the registers that synthesis
+kept in each unit of the built block (commit 522c559). The registers of
+the bank pairs count in the egress row. The pointer, flush and enable
+synchronizers are built in the unit that receives them, so the last
+built figure holds only the controllers and the reset synchronizers.
 
-======================  ======  ======  =========================================================
-Unit                    Cells   Flops   Main flop groups
-======================  ======  ======  =========================================================
-Ingress crossbar        22,000  4,300   ports 524, gather 1,024, staging 1,408, write 1,152
-Egress crossbar         26,400  4,112   read data 1,024, carry 768, transport 1,024, ports 548,
-                                        selects 684, read enables and carry selects at E1 64
-Frame scheduler          8,100  1,250   read index, read addresses and enables, carry selects,
-                                        lane selects, phases, fs
-Ring node               18,000  8,500   maps 8,192, control and status
-Controllers, crossings   1,000    400   pointer and flush synchronizers, reset synchronizers
-Total                   75,500  18,562
-======================  ======  ======  =========================================================
+======================  ======  ======  ======  =========================================================
+Unit                    Cells   Flops   Flops   Main flop groups
+                                        built
+======================  ======  ======  ======  =========================================================
+Ingress crossbar        22,000  4,300   5,512   ports 524, gather 1,024, staging 1,408, write 1,152
+Egress crossbar         26,400  4,112   4,432   read data 1,024, carry 768, transport 1,024, ports 548,
+                                                selects 684, read enables and carry selects at E1 64
+Frame scheduler          8,100  1,250   2,380   read index, read addresses and enables, carry selects,
+                                                lane selects, phases, fs
+Ring node               18,000  8,500   8,408   maps 8,192, control and status
+Controllers, crossings   1,000    400      16   pointer and flush synchronizers, reset synchronizers
+Total                   75,500  18,562  20,748
+======================  ======  ======  ======  =========================================================
 
 Each carry bit needs a multiplexer to hold its value, because the kit has
 no flop with an enable, and a two-way select in front of its read-data
@@ -859,8 +863,14 @@ bit. With its flop that is three cells a bit, so the 768 carry bits add
 about 2,300 cells to the egress row. The first synthesis of the RTL with
 the carry registers (c4ea8ef) gave 78,786 cells, 20,748 of them registers.
 
+The built block has 79,231 synthesized cells, 16 of them SRAMs, 91,635
+placed cells and 103,765 final cells (run route-07). Tap, fill and decap
+cells and the SRAMs are not counted in the last two. The SLVT share is
+5.4 % synthesized, 7.3 % placed and 9.9 % final.
+
 ``CONVERTERS`` stays at 8 while the first synthesis fits sign-off (about
 110,000 synthesized cells) and places within about 25 % of 80,000 cells.
+The built block meets both.
 
 Fast paths
 ----------
@@ -884,12 +894,37 @@ Slot mux stage (E3 to E4): six gate levels   about 250
 and the lane bus, as planned
 ===========================================  ========
 
-The egress port registers launch at the port budget of 288 ps maximum
-output delay, so their clock must arrive early on the tree: 640 - 288 - 20
-leaves 332 ps for insertion, clock-to-output and the wire to the pin. On
-the ingress side the 25 ps minimum input delay has to cover the insertion
-of the port registers for hold, so delay cells are expected on the input
-paths in proportion to that insertion.
+The port budgets count from the mean clock arrival at the registers of
+their clock. An egress port register therefore has 640 - 288 - 20 =
+332 ps, less the derate, for the lateness of its clock over that mean,
+its clock-to-output and the wire to its pin. On the ingress side the
+25 ps minimum input delay, counted from the same mean, has to cover for
+hold how far a port register's clock lies above the mean, so delay cells
+are expected on the input paths whose registers are clocked late.
+
+Hold repair aims at 10 ps of slack in func and 20 ps in shift, above the
+8 ps hold uncertainty. On route-06, whose repair aimed at 5 and 10 ps,
+the flow read +0.8 ps of worst hold where sign-off read -5.3 ps in shift
+at FF, so the aims were raised to cover the gap between the two timers.
+The table below gives the worst slack of each clock of the built block
+(run route-07) in ps, from the flow's timing of the final layout with its
+extracted parasitics. Capture gives the func figures.
+
+==========  =====  ==========  ========
+Clock       Mode   Setup, SS   Hold, FF
+==========  =====  ==========  ========
+in_clk      func   +34.0       +12.7
+out_clk     func   +22.5       +17.8
+ring_clk    func   +3,540.3    +10.8
+scan_clk    shift  +4,447.7    +5.9
+==========  =====  ==========  ========
+
+The worst out_clk setup path is the slot mux stage, from a transport
+register through its fanout of 32 slot muxes to an egress port register.
+It read -42.2 ps after placement and is recovered by the router's repair.
+The worst shift hold is a port-to-register path, which the repair left
+below its 20 ps aim. The SRAM read stage has 110.6 ps of setup slack at
+SS, an estimate because it rests on the typical-only SRAM view.
 
 Targets
 -------
