@@ -11,29 +11,46 @@ The router takes four clocks, asynchronous to each other, as the table
 below gives. Each fast clock enters its own clock controller, which drives
 the whole tree of that domain, so the chip provides only the port clock.
 
-============  ==========  ============================================  ==========================
+============  ==========  ============================================  ================================
 Clock         Frequency   Source                                        Enters
-============  ==========  ============================================  ==========================
-``in_clk``    1.5 GHz     receive device clock, 6 GS/s / 4              west edge, middle
-``out_clk``   1.5625 GHz  transmit PLL, 25 Gb/s lane payload / 16       east edge, below the
-                                                                        keep-out
-``ring_clk``  100 MHz     register ring                                 south edge
-``scan_clk``  100 MHz     tester, shift only                            south edge
-============  ==========  ============================================  ==========================
+============  ==========  ============================================  ================================
+``in_clk``    1.5 GHz     receive device clock, 6 GS/s / 4              west edge, y = 87.228 um
+``out_clk``   1.5625 GHz  transmit PLL, 25 Gb/s lane payload / 16       east edge, y = 129.708 um, below
+                                                                        the keep-out
+``ring_clk``  100 MHz     register ring                                 south edge, x = 33.708 um
+``scan_clk``  100 MHz     tester, shift only                            south edge, x = 104.268 um
+============  ==========  ============================================  ================================
 
 The insertion delay from each clock port to the registers is at most
-380 ps in every mode, controller included.
+380 ps in every mode, controller included. In the built block (run
+route-07) it is at most 300.0 ps on in_clk, 321.8 ps on out_clk and
+328.4 ps on scan_clk at SS. The ring tree, which has no limit, reaches
+322.1 ps. ``scan_clk`` should be held low outside shift, because the func
+and capture constraints stop it at its port.
 
 Resets
 ======
 
 ``in_rst_n``, ``out_rst_n`` and ``ring_rst_n`` are low active, asserted
-asynchronously and released inside the router through two flops on the own
-clock, so each may be driven from any source. Each may be asserted alone in
-mid-traffic. The router flushes the affected converters and restarts them
-at the next extended-multiblock marker, as the specification, section 7,
-gives. After ``ring_rst_n`` the ring software must write the control
-registers again, because they reset to 0. The maps keep their values.
+asynchronously and released inside the router through two flops on the
+clock of its domain, so each may be driven from any source. In test mode the
+synchronizers pass the raw pins. A reset pin must reach its synchronizer
+within one period of its own clock, and no hold is timed on it.
+
+Each reset may be asserted alone in mid-traffic. The router then flushes
+the affected converters and restarts them at the next extended-multiblock
+marker, as the specification, section 7, gives. After ``ring_rst_n`` the
+ring software must write the control registers again, because they reset
+to 0. The maps keep their values.
+
+Resets asserted together, as at power-up, each act as they do alone. A
+converter's flush handshake completes only when both fast domains are out
+of reset and the converter is active again, so the order in which the
+resets are released is free. No sample is taken and every slot is invalid
+until then. The testbench asserts all three together at the start of every
+run, and each one alone in mid-traffic with an access in the first cycle
+after it ends (``test=reset_in``, ``test=reset_out``, ``test=reset_ring``).
+No run asserts two of them together in mid-traffic.
 
 Test modes
 ==========
@@ -50,29 +67,48 @@ capture   1              0            one or two full-rate pulses per fast domai
                                       by ``test_pulses``
 ========  =============  ===========  =================================================
 
-The tester must hold scan_clk low from before each edge of ``scan_en``
-until after it. The clock mux switches exactly at those edges, and this
-rule keeps both of its inputs low while it switches. ``ring_clk`` must run
-during shift. The 16 scan chains are stitched in layout and never mix
-clocks.
+The 16 scan chains are stitched in layout and never mix clocks. The
+table below gives them for the built block (run route-07), in which the
+scan shift simulation flushed every chain at its length.
+
+==========  ======  =======================
+Clock       Chains  Length (flops)
+==========  ======  =======================
+in_clk      4       1,378
+out_clk     5       1,363 (four), 1,360
+ring_clk    7       1,202 (six), 1,196
+==========  ======  =======================
+
+The tester must keep to the following rules.
+
+* scan_clk is held low from before each edge of ``scan_en`` until after
+  it. The clock mux switches exactly at those edges, and this rule keeps
+  both of its inputs low while it switches.
+* ``test_mode`` changes only while ``scan_en`` is low.
+* ``test_pulses`` is set before ``scan_en`` falls and held through
+  capture.
+* ``ring_clk`` runs during shift, because the ring domain shifts on it.
+* After a scan test the maps and control registers are written again,
+  because shift passes through all of them.
 
 After scan_en falls, each controller gives its first capture pulse on
 the third edge of its fast clock after the fall has passed the first
 synchronizer flop, so the tester needs no wait of its own before
 capture. Inside the router scan_en reaches the last scan flop of a fast
-domain 1.9 ns after the port at SS, and the margin to that first pulse
-is still 651 ps on in_clk and 436 ps on out_clk (run scan-enable-01,
-runs/scan-enable-01.rst, on the layout of 07820a9). The ring domain
-captures on ring_clk without a controller. scan_en reaches its last scan
-flop 1.74 ns after the port at SS, so the tester must let scan_en settle
-that long, plus the flop's setup, before the ring_clk edge that
-captures. No run times this against ring_clk.
+domain 2.17 ns after the port at SS, and the margin to that first pulse
+is still 1,224 ps on in_clk and 1,093 ps on out_clk (run route-07). The
+ring domain captures on ring_clk without a controller. scan_en reaches
+its last scan flop 2.15 ns after the port at SS, so the tester must let
+scan_en settle that long, plus the flop's setup, before the ring_clk edge
+that captures. The rise of scan_en before the first shift edge is not
+timed either, and the same settling time should be allowed for it.
 
 Port timing
 ===========
 
 The port budgets are given in the table below, relative to the clock of
-each port at the router's pins.
+each port at the router's pins. Each budget counts from the mean clock
+arrival at the registers of its clock (section 6.3).
 
 ==================================================  ===========  =============  ===========
 Ports                                               Clock        Max            Min
@@ -86,7 +122,9 @@ Ports                                               Clock        Max            
 ==================================================  ===========  =============  ===========
 
 The deframers abut the west edge. Ports are driven and loaded as a
-``BUFx2_ASAP7_75t_R`` with 5 fF.
+``BUFx2_ASAP7_75t_R`` with 5 fF. The resets and ``test_pulses`` are
+bounded by one period of the clock that takes them, and ``test_mode`` is
+static.
 
 Keep-out
 ========
