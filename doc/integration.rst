@@ -126,13 +126,46 @@ The deframers abut the west edge. Ports are driven and loaded as a
 bounded by one period of the clock that takes them, and ``test_mode`` is
 static.
 
-Keep-out
-========
+Outline, pins and supplies
+==========================
 
-The northeast corner is reserved for the transmit PLL. The keep-out is a
-fifth of the router's width by a quarter of its height (about 39 x 41 um
-at the first outline estimate of 196 x 163 um) and holds no cells, signal
-wires or supply straps of the router. The outline is fixed at RTL freeze.
+The outline is 208.548 x 174.420 um and is frozen. The northeast corner
+is reserved for the transmit PLL. The keep-out runs from (166.860,
+130.716) um to that corner (41.688 x 43.704 um, a fifth of the width by a
+quarter of the height) and holds no cells, signal wires or supply straps
+of the router. The pins lie on three edges, as the table below gives
+with the positions of route-07.
+
+=========  =====  ===================================================================
+Edge       Layer  Ports
+=========  =====  ===================================================================
+West       M4     ``in_clk``, ``in_rst_n`` and the ingress ports, from y = 2.316 to
+                  172.092 um in slot order, port p in quarter p + 1 of the edge
+                  from the south
+East       M4     egress ports from y = 2.268 to 128.604 um in slot order,
+                  ``out_clk`` at y = 129.708 um and ``out_rst_n``, all below the
+                  keep-out
+South      M5     ring ports from x = 33.708 to 91.836 um, ``scan_clk`` at
+                  x = 104.268 um, test and scan ports from x = 114.732 to
+                  202.764 um
+North             none
+=========  =====  ===================================================================
+
+The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, 19 of each,
+0.544 um wide at a pitch of 10.80 um, running north-south from y = 2.151
+to 172.269 um. The three of each that cross the keep-out's x range stop
+at y = 130.644 um, below it. A top connects to them from M8.
+
+The static drop is limited to 3 % per rail, shared between the block and
+the top, because their drops add. The block's own drop, measured from its
+M7 pins with 2.5 mW added to each SRAM, is 1.00 % on VDD and 1.14 % on VSS
+in the flow (run route-07), which leaves the top 2.00 % and 1.86 % for its
+grid down to these pins. **Sign-off figure: not yet recorded for route-07.
+The flow figure of route-07 stands here until the sign-off ir check of the
+built block is recorded.** The flow takes the default activity. On the
+layout of 07820a9 it read 0.83 % and 1.06 %, where sign-off, with the
+workload's activity, read 1.05 % and 1.67 % (run route-03), so the top
+should not count on the flow figure alone.
 
 Hand-off views
 ==============
