@@ -170,18 +170,20 @@ should not count on the flow figure alone.
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the block from the final database of
-the layout flow into ``build/layout/final``, as the table below gives.
-The figures of this section come from run handoff-01, on the layout of
-commit 07820a9.
+The views are written from the final layout into ``build/layout/final``,
+as the table below gives. ``make final`` writes the DEF, the netlist and
+the merged GDS. ``make handoff`` then writes the rest, and
+``make handoff-check`` reads them back (section 7). The figures of this
+section come from run route-07, the built block (commit 522c559).
 
 ===========  ====================================  ===============================================
 View         Files                                 Contents
 ===========  ====================================  ===============================================
 GDS          ``euanthe_xbar.gds``                  layout with the cells merged, the 16 SRAMs as
                                                    empty cells
-Netlist      ``euanthe_xbar.v``                    final Verilog netlist, without fill, tap and
-                                                   decap cells
+Netlist      ``euanthe_xbar.v``                    final Verilog netlist with 103,781 instances,
+                                                   without fill, tap and decap cells
+DEF          ``euanthe_xbar.def``                  final layout with every cell and wire
 SPEF         ``euanthe_xbar_slow.spef``,           parasitics of the final layout, one file for
              ``_typical.spef``, ``_fast.spef``     each corner
 LEF          ``euanthe_xbar.lef``                  abstract with pins, supply straps and
@@ -192,40 +194,45 @@ SDC          ``euanthe_xbar_func.sdc``,            constraints of each mode with
              ``_shift.sdc``, ``_capture.sdc``      resolved
 ===========  ====================================  ===============================================
 
-The kit's register file has an abstract and a typical Liberty view but no
-layout, so the SRAMs in the GDS hold no shapes. The kit has one set of
-extraction rules, so the three SPEF files hold the same extraction. They
-are named for the corners so that a top can read one for each corner.
+``make handoff`` runs the router on the final database in one session
+for each step, so that no view mixes the libraries of two corners. For
+each corner it copies the final extraction under the corner's name,
+writes the model (``flow/handoff_model.tcl``) and writes the slack by
+clock of each mode (``flow/handoff.tcl``) into
+``timing_<corner>_<mode>.txt``. For each mode it then writes the SDC view
+with all three corners loaded (``flow/handoff_views.tcl``), and in func
+the abstract. The kit's register file has an abstract and a typical
+Liberty view but no layout, so the SRAMs in the GDS hold no shapes. The
+kit has one set of extraction rules, so the three SPEF files hold the same
+extraction. They are named for the corners so that a top can read one for
+each corner.
+
+The rows of each clock in the timing files are the block's slack. In shift
+the worst and total rows also hold the clock gating checks at the clock
+muxes, which the router times against the stopped fast clocks. At SS
+these read -204.2 ps of setup and -5,031.4 ps of hold, and a separate
+timing session on the same layout found both at the in_clk mux. The shift
+slack of sign-off on the layout of 07820a9 held no such check (run
+route-03).
 
 Abstract
 --------
 
-The abstract has the outline of the block, 208.548 x 174.420 um, and no
-symmetry, so the block is placed unrotated and the keep-out stays in the
-northeast corner. The pins lie on the edges that the specification gives,
-as the table below shows.
-
-====================================================  =====  ==============================
-Ports                                                 Layer  Edge
-====================================================  =====  ==============================
-``in_clk``, ``in_rst_n``, ingress ports               M4     west
-``out_clk``, ``out_rst_n``, egress ports              M4     east, below the keep-out
-ring, scan and test ports                             M5     south
-``VDD``, ``VSS`` (19 straps each)                     M7     inside the outline
-====================================================  =====  ==============================
-
-M1 to M7 are obstructed over the whole outline, because the block routes
-signals on M2 to M7 throughout. The keep-out, from (166.860, 130.716) um
-to the northeast corner, and the SRAM block, from (59.616, 12.960) um to
-(125.456, 160.320) um, are therefore obstructed on every one of these
-layers. A top can route over the block on M8 and M9 only.
+The abstract has the outline of the block and no symmetry, so the block
+is placed unrotated and the keep-out stays in the northeast corner. Its
+1,183 pins lie on the edges of section 5. M1 to M7 are obstructed over the
+whole outline, because the block routes signals on M2 to M7 throughout.
+The keep-out and the SRAM block, from (59.616, 12.960) um to (125.456,
+160.320) um, are therefore obstructed on every one of these layers. A top
+can route over the block on M8 and M9 only.
 
 Timing models
 -------------
 
 Each model is written by the router in a session with only its corner
 loaded, from the func constraints without the port drivers, so that a top
-counts its own driver once. The corners are given in the table below.
+counts its own driver once. The clock source latency is set to 0, so it
+belongs to the top as well. The corners are given in the table below.
 
 =========  ===================  ========  ============
 Corner     Kit libraries        Supply    Temperature
@@ -251,9 +258,9 @@ their clocks. Their bounds stand in the SDC views.
 
 The setup and hold tables of a model include the 5 % derates of the
 block, but its clock-to-output arcs do not. A top must therefore apply
-the same derates on cells and nets, as the block's constraints do. Without
-them the egress setup slack of the model reads 31.6 ps high at the slow
-corner.
+the same derates on cells and nets, as the block's constraints do. On the
+layout of 07820a9 the egress setup slack of the model read 31.6 ps high
+at the slow corner without them (run handoff-01).
 
 Constraints
 -----------
@@ -264,78 +271,86 @@ plain commands with resolved values, so it needs no procedure, variable
 or sourced file. Each port budget counts from the mean clock arrival at the
 registers, which the file gives as the arrival at one register with
 ``-reference_pin``. That register is the one nearest the mean at all
-three corners, as the table below gives for func mode.
+three corners, as the table below gives for route-07.
 
-==================  =========  ==========================================================
-Ports               Clock      Reference register
-==================  =========  ==========================================================
-ingress             in_clk     ``u_ingress.g_converter[5].gathered[3][10]``
-egress              out_clk    ``u_egress.lane_hot_e3[16][1]``
-ring                ring_clk   ``u_ring.u_in_maps.g_map[50].row_value[11]``
-==================  =========  ==========================================================
+==================  =========  ==========  ==========================================================
+Ports               Clock      Modes       Reference register
+==================  =========  ==========  ==========================================================
+ingress             in_clk     func,       ``u_ingress.port_data[232]``
+                               capture
+egress              out_clk    func,       ``u_egress.start_e3[3]``
+                               capture
+ring                ring_clk   all         ``u_ring.u_out_maps.g_map[48].row_value[22]``
+scan, ingress and   scan_clk   shift       ``u_ingress.wr_ptr_gray[43]``
+egress
+==================  =========  ==========  ==========================================================
 
 View read-back
 ==============
 
-``make handoff-check`` reads the views back. The model of each corner is
-placed in a top of its own, with its abstract, and timed under the port
-constraints of the mode's SDC view. The routed netlist is timed with the
-SPEF of the same corner under the same constraints. A model has no
-register clock pin to count a budget from, so each budget is turned into
-a delay from the clock port by the reference register's arrival at that
-corner, and the block is timed under both forms. The model and the block
-must then agree within 2 ps on setup and hold of every port group. The
-check also holds each model to the supply and temperature of its corner
-and to the pins of the abstract, each SDC view to resolved values, and
-the abstract to the pins and obstructions of section 6.1.
+``make handoff-check`` reads the views back in the router's timing shell
+(``scripts/handoff_readback.tcl``) and compares the figures with
+``scripts/handoff_readback.py``. The model of each corner is placed in a
+top of its own, with its abstract, and timed under the port constraints
+of the mode's SDC view. The routed netlist is timed with the SPEF of the
+same corner under the same constraints. A model has no register clock
+pin to count a budget from, so each budget is turned into a delay from
+the clock port by the reference register's arrival at that corner, and
+the block is timed under both forms. The model and the block must then
+agree within 2 ps on setup and hold of every port group. The check also
+holds each model to the supply and temperature of its corner and to the
+pins of the abstract, each SDC view to resolved values, and the abstract
+to the pins and obstructions of section 6.1.
 
-The table below gives the slack of run handoff-01 in func mode, in ps.
-"Budget" is the block under the SDC view as written, which is how
-sign-off counts. "Block" and "Model" are the routed block and the model
-under the delays from the clock port. Capture mode gave the same figures
-in every row. No worst path of the table passes an SRAM, so none of them
-is an estimate.
+The read-back of route-07 passed. The table below gives its slack in func
+mode, in ps. "Budget" is the block under the SDC view as written, which
+is how sign-off counts. "Block" and "Model" are the routed block and the
+model under the delays from the clock port. Capture mode gave the same
+figures in every row. No worst path of the table passes an SRAM, so none
+of them is an estimate.
 
 =========  ==============  ======  =========  =========  =========  =============
 Corner     Ports           Check      Budget      Block      Model  Model - block
 =========  ==============  ======  =========  =========  =========  =============
-slow       ingress inputs  setup       86.26      86.26      86.21          -0.05
-slow       ingress inputs  hold        68.02      68.02      68.04          +0.02
-slow       egress outputs  setup       59.16       9.11       8.69          -0.42
-slow       egress outputs  hold        98.09      55.99      55.44          -0.55
-slow       ring inputs     setup     3797.28    3797.28    3797.20          -0.08
-slow       ring inputs     hold        46.87      46.87      46.94          +0.07
-slow       ring outputs    setup     4437.34    4417.07    4416.82          -0.25
-slow       ring outputs    hold       104.31      84.04      83.96          -0.08
-typical    ingress inputs  setup      187.59     187.60     187.53          -0.07
-typical    ingress inputs  hold        44.91      44.91      44.88          -0.03
-typical    egress outputs  setup      148.77     113.41     113.17          -0.24
-typical    egress outputs  hold        53.08      23.80      23.84          +0.04
-typical    ring inputs     setup     4127.78    4127.78    4127.75          -0.03
-typical    ring inputs     hold        33.10      33.10      33.05          -0.05
-typical    ring outputs    setup     4572.46    4557.26    4557.04          -0.22
-typical    ring outputs    hold        60.50      45.30      45.24          -0.06
-fast       ingress inputs  setup      237.72     237.72     237.72          +0.00
-fast       ingress inputs  hold        30.02      30.02      29.96          -0.06
-fast       egress outputs  setup      200.32     173.04     172.73          -0.31
-fast       egress outputs  hold        26.50       4.39       4.28          -0.11
-fast       ring inputs     setup     4310.58    4310.58    4310.60          +0.02
-fast       ring inputs     hold        17.40      17.40      17.33          -0.07
-fast       ring outputs    setup     4646.38    4634.25    4634.03          -0.22
-fast       ring outputs    hold        34.65      22.52      22.54          +0.02
+slow       ingress inputs  setup      102.48     102.49     102.41          -0.08
+slow       ingress inputs  hold        61.74      61.74      61.80          +0.06
+slow       egress outputs  setup       45.77       0.14      -0.50          -0.64
+slow       egress outputs  hold       108.46      70.03      69.91          -0.12
+slow       ring inputs     setup     3542.96    3542.96    3542.88          -0.08
+slow       ring inputs     hold        48.66      48.66      48.66          +0.00
+slow       ring outputs    setup     4560.14    4545.25    4544.95          -0.30
+slow       ring outputs    hold        61.09      51.34      51.29          -0.05
+typical    ingress inputs  setup      202.99     202.99     202.98          -0.01
+typical    ingress inputs  hold        49.40      49.40      49.41          +0.01
+typical    egress outputs  setup      143.32     111.07     110.51          -0.56
+typical    egress outputs  hold        60.04      34.68      34.63          -0.05
+typical    ring inputs     setup     3960.07    3960.07    3960.03          -0.04
+typical    ring inputs     hold        39.96      39.96      39.91          -0.05
+typical    ring outputs    setup     4648.00    4636.80    4636.61          -0.19
+typical    ring outputs    hold        25.85      18.78      18.74          -0.04
+fast       ingress inputs  setup      251.21     251.21     250.85          -0.36
+fast       ingress inputs  hold        39.49      39.49      39.44          -0.05
+fast       egress outputs  setup      196.30     170.93     170.67          -0.26
+fast       egress outputs  hold        31.51      12.86      12.65          -0.21
+fast       ring inputs     setup     4187.02    4187.02    4187.03          +0.01
+fast       ring inputs     hold        28.68      28.68      28.59          -0.09
+fast       ring outputs    setup     4699.24    4690.04    4689.72          -0.32
+fast       ring outputs    hold         3.65      -1.93      -1.90          +0.03
 =========  ==============  ======  =========  =========  =========  =============
 
 On the inputs both forms of the constraints give the same slack. On the
 outputs the budget form is higher by the clock path that the launching
 register shares with the reference register, which the timer credits
-there (22 to 50 ps on the egress ports). A top that times the model from
-its own clock port gets no such credit, and should allow for it.
+there (19 to 46 ps on the egress ports, 6 to 15 ps on the ring ports). A
+top that times the model from its own clock port gets no such credit.
+With these views it reads -0.50 ps of egress setup at the slow corner
+and -1.90 ps of ring output hold at the fast corner, and must allow for
+both. The read-back compares the model with the block only, so it passes
+with these figures.
 
 Shift mode is not in the model. Its SDC view was read and timed on the
 block at each corner, and the worst port hold at the fast corner was
--6.16 ps, from ``in_frame_start[2]`` to its port register. Sign-off read
-+1.3 ps on the same path (run route-03). With the reference register
-that sign-off chose at that corner, the router's timer reads -4.56 ps, so
-most of the gap lies between the two timers, and 1.6 ps in a register
-chosen for all three corners. A top that times shift with these views in
-the router's timer sees this miss.
++0.93 ps, against -6.16 ps on the layout of 07820a9 (run handoff-01). The
+clock report, which times the project's constraints with the reference
+register of that corner alone, reads +5.9 ps on the same layout (run
+route-07).
