@@ -354,3 +354,26 @@ block at each corner, and the worst port hold at the fast corner was
 clock report, which times the project's constraints with the reference
 register of that corner alone, reads +5.9 ps on the same layout (run
 route-07).
+
+Not run
+=======
+
+The following was not run or not checked on the built block.
+
+* The SRAM has no layout, so its cells in the GDS are empty, and no slow
+  or fast view, so every figure that rests on an SRAM path at those
+  corners is an estimate.
+* The three SPEF files hold one extraction, and no corner has parasitics
+  of its own.
+* Shift is not in the Liberty model, whose func constraints hold
+  ``scan_clk`` low. Its SDC view is only read and timed on the block.
+* The models were read by the router only, not by another timer.
+* The read-back does not open the GDS.
+* No sign-off result of route-07 is recorded yet, so the static drop and
+  the port slack of this section are the router's. On the layout of
+  07820a9 the router read less port slack than sign-off (run handoff-01).
+* The scan_en fall is not timed against ring_clk, and its rise before the
+  first shift edge is not timed at all.
+* No testbench run asserts two resets together in mid-traffic.
+* ``make handoff-check`` runs among the own checks of ``make signoff``,
+  not in CI.
