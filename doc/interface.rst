@@ -37,7 +37,7 @@ Name                 Dir    Width  Clock       Meaning
 ``test_mode``        in     1                  test mode, 0 in functional use
 ``test_pulses``      in     2                  capture pulses, [0] ingress, [1] egress, 0 one pulse, 1 two
 ``scan_in``          in     16     scan_clk    scan chain inputs, stitched in layout
-``scan_out``         out    16     scan_clk    scan chain outputs, tied low in the RTL
+``scan_out``         out    16     scan_clk    scan chain outputs, stitched in layout, tied low in the RTL
 ===================  =====  =====  ==========  ===============================================================
 
 Register ring
@@ -119,9 +119,11 @@ Register        Bits    Field        Meaning
 ``CONV``        5:4     in_port      ingress port that carries converter c
 ``CONV``        9:8     out_port     egress port of converter c (its group)
 ``STATUS``      7:0     overflow     bit c set when the FIFO of converter c overflowed,
-                                     cleared by writing 1
-``STATUS``      19:16   map_illegal  bit q set while the map of port q is illegal
-                                     (read only)
+                                     cleared by writing 1, kept by writing 0
+``STATUS``      19:16   map_illegal  bit q set while egress port q runs and its map
+                                     names a converter that is not an active member
+                                     of its group, clear during a map walk (read
+                                     only, writes ignored)
 ==============  ======  ===========  ==================================================
 
 A converter is active when ``CONV[c].enable``, the enable of its ingress
@@ -163,15 +165,25 @@ back-to-back packets
 Two writes of one register                  The later write holds.
 Overflow event and a ``STATUS`` write       The new event wins, so the bit stays set.
 clearing its bit in one ring_clk cycle
+Overflow event and the data flit of a       The read returns the bit as it was before the event. The
+``STATUS`` read in one ring_clk cycle       next read shows it set.
+Overflows of several converters in one      Every overflow bit is set, and every group with an
+cycle                                       overflowing member is flushed.
 Full FIFO (overflow)                        The samples of that cycle are discarded, the overflow bit
                                             of the converter is set, and every active converter of
                                             the same egress group is flushed. The group's egress port
                                             abandons its current frame and goes idle, and the group
                                             restarts together at one extended-multiblock marker.
-Illegal egress map                          ``STATUS[16+q]`` is set after the map walk, and port q
-                                            drives every slot invalid while it stays set. Its
-                                            converters are not read, so their FIFOs overflow and set
-                                            their overflow bits.
+Illegal egress map                          A map is illegal while a valid entry names a converter
+                                            that is not an active member of port q's group, because
+                                            the converter or its ingress port is disabled or the
+                                            converter belongs to another egress port. Every format
+                                            that the eight slots can hold is otherwise legal. While
+                                            port q runs with an illegal map, ``STATUS[16+q]`` is set
+                                            and the port abandons any frame, drives every slot invalid
+                                            and takes no sample. The FIFOs of its group then fill and
+                                            overflow and set their overflow bits. The flag is clear
+                                            during a map walk.
 Flush begins during a frame                 The egress port abandons the frame at once. Every slot is
                                             invalid from that cycle until a new frame starts, and no
                                             frame start is given for the abandoned frame's remainder.
@@ -185,6 +197,15 @@ Converter disabled during a frame           The ingress discards its samples fro
                                             (the specification, section 5). Disabling one ingress
                                             port that feeds part of a group has the same outcome.
 ``in_frame_start`` without ``in_valid``     Ignored. The phase counter holds.
+``in_frame_start`` before the frame         The phase restarts at 0 in that cycle. Samples already
+length has run out                          taken from the cut frame stay in the FIFO.
+No ``in_frame_start`` after the last        The phase wraps to 0 after the last phase of the
+phase of a frame                            programmed length, so a port keeps its frames without a
+                                            marker on each.
+Slots of one ingress row naming one         The converter takes them in slot order, as consecutive
+converter                                   samples.
+Slots of two ingress ports naming one       Only the slots of the port in ``CONV[c].in_port`` are
+converter                                   taken. The slots of the other port are discarded.
 ``in_emb_start`` without                    The marker is still taken (qualified by ``in_valid``
 ``in_frame_start``                          only), so an arming converter starts there, at the current
                                             phase. The source must not send it.
@@ -198,8 +219,14 @@ Half packet cut by ring reset               The node forgets the header. A respo
                                             samples is kept.
 Read and write of one SRAM address in one   Never happens. The FIFO pointers keep writes at least one
 cycle                                       pair away from every word that may still be read.
-Requests of different ports or converters   The order is free. Each converter owns its bank pair, and
-to their own bank pairs                     each bank is read at most once per cycle in a legal map.
+Reads of the bank pairs by the four egress  The order is free. A converter's bank pair is read only by
+ports                                       the egress port of its group, and the read planning reads
+                                            each bank at most once per cycle whatever the map's
+                                            format. A port whose map names a converter of another
+                                            group never reads that converter's bank pair (illegal
+                                            egress map).
+Writes of different converters              The order is free. Each converter writes only its own bank
+                                            pair, at most one word per bank per cycle.
 ==========================================  ==========================================================
 
 First access after each reset
