@@ -21,12 +21,12 @@ Clock         Frequency   Source                                        Enters
 ``scan_clk``  100 MHz     tester, shift only                            south edge, x = 104.268 um
 ============  ==========  ============================================  ================================
 
-The insertion delay from each clock port to the registers is at most
-380 ps in every mode, controller included. In the built block (run
-route-07) it is at most 300.0 ps on in_clk, 321.8 ps on out_clk and
-328.4 ps on scan_clk at SS. The ring tree, which has no limit, reaches
-322.1 ps. ``scan_clk`` should be held low outside shift, because the func
-and capture constraints stop it at its port.
+The insertion delay from each clock port to the registers is at most 380
+ps in every mode, controller included. In the built block (run route-07)
+it is at most 300.0 ps on in_clk, 321.8 ps on out_clk and 328.4 ps on
+scan_clk at SS, and 322.1 ps on ring_clk. ``scan_clk`` should be held
+low outside shift, because the func and capture constraints stop it at
+its port.
 
 Resets
 ======

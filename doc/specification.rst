@@ -801,10 +801,10 @@ Limit                                                                        60 
 The skew limit applies to in_clk and out_clk, so the scan_clk skew is
 given for information. Both limits are met at both corners. At the fast
 corner the skew is 40.5 ps on in_clk and 14.8 ps on out_clk, and the
-insertion is at most 208.9 ps. The ring tree, which has no limit, has
-164.3 ps of skew and 322.1 ps of insertion at SS. The trees of route-03
-missed both limits at SS (run clock-01), with 85.8 ps of skew on in_clk
-and up to 433.9 ps of insertion.
+insertion is at most 208.9 ps. The ring tree, which the report holds to
+neither limit, has 164.3 ps of skew and 322.1 ps of insertion at SS. The
+trees of route-03 missed both limits at SS (run clock-01), with 85.8 ps
+of skew on in_clk and up to 433.9 ps of insertion.
 
 Budgets
 =======
