@@ -8,7 +8,7 @@ Clocks
 ======
 
 The router takes four clocks, asynchronous to each other, as the table
-below gives. Each fast clock enters its own clock controller, which drives
+below gives with the pin positions of route-07. Each fast clock enters its own clock controller, which drives
 the whole tree of that domain, so the chip provides only the port clock.
 
 ============  ==========  ============================================  ================================
@@ -33,9 +33,10 @@ Resets
 
 ``in_rst_n``, ``out_rst_n`` and ``ring_rst_n`` are low active, asserted
 asynchronously and released inside the router through two flops on the
-clock of its domain, so each may be driven from any source. In test mode the
-synchronizers pass the raw pins. A reset pin must reach its synchronizer
-within one period of its own clock, and no hold is timed on it.
+clock of its domain, so each may be driven from any source. In test mode
+the synchronizers pass the raw pins. A reset pin must reach its
+synchronizer within one period of its own clock, and no hold is timed on
+it.
 
 Each reset may be asserted alone in mid-traffic. The router then flushes
 the affected converters and restarts them at the next extended-multiblock
@@ -100,8 +101,8 @@ is still 1,224 ps on in_clk and 1,093 ps on out_clk (run route-07). The
 ring domain captures on ring_clk without a controller. scan_en reaches
 its last scan flop 2.15 ns after the port at SS, so the tester must let
 scan_en settle that long, plus the flop's setup, before the ring_clk edge
-that captures. The rise of scan_en before the first shift edge is not
-timed either, and the same settling time should be allowed for it.
+that captures. No run times this, nor the rise of scan_en before the
+first shift edge, for which the same settling time should be allowed.
 
 Port timing
 ===========
