@@ -8,32 +8,50 @@ Clocks
 ======
 
 The router takes four clocks, asynchronous to each other, as the table
-below gives. Each fast clock enters its own clock controller, which drives
+below gives with the pin positions of route-07. Each fast clock enters its own clock controller, which drives
 the whole tree of that domain, so the chip provides only the port clock.
 
-============  ==========  ============================================  ==========================
+============  ==========  ============================================  ================================
 Clock         Frequency   Source                                        Enters
-============  ==========  ============================================  ==========================
-``in_clk``    1.5 GHz     receive device clock, 6 GS/s / 4              west edge, middle
-``out_clk``   1.5625 GHz  transmit PLL, 25 Gb/s lane payload / 16       east edge, below the
-                                                                        keep-out
-``ring_clk``  100 MHz     register ring                                 south edge
-``scan_clk``  100 MHz     tester, shift only                            south edge
-============  ==========  ============================================  ==========================
+============  ==========  ============================================  ================================
+``in_clk``    1.5 GHz     receive device clock, 6 GS/s / 4              west edge, y = 87.228 um
+``out_clk``   1.5625 GHz  transmit PLL, 25 Gb/s lane payload / 16       east edge, y = 129.708 um, below
+                                                                        the keep-out
+``ring_clk``  100 MHz     register ring                                 south edge, x = 33.708 um
+``scan_clk``  100 MHz     tester, shift only                            south edge, x = 104.268 um
+============  ==========  ============================================  ================================
 
-The insertion delay from each clock port to the registers is at most
-380 ps in every mode, controller included.
+The insertion delay from each clock port to the registers is at most 380
+ps in every mode, controller included. In the built block (run route-07)
+it is at most 300.0 ps on in_clk, 321.8 ps on out_clk and 328.4 ps on
+scan_clk at SS, and 322.1 ps on ring_clk. ``scan_clk`` should be held
+low outside shift, because the func and capture constraints stop it at
+its port.
 
 Resets
 ======
 
 ``in_rst_n``, ``out_rst_n`` and ``ring_rst_n`` are low active, asserted
-asynchronously and released inside the router through two flops on the own
-clock, so each may be driven from any source. Each may be asserted alone in
-mid-traffic. The router flushes the affected converters and restarts them
-at the next extended-multiblock marker, as the specification, section 7,
-gives. After ``ring_rst_n`` the ring software must write the control
-registers again, because they reset to 0. The maps keep their values.
+asynchronously and released inside the router through two flops on the
+clock of its domain, so each may be driven from any source. In test mode
+the synchronizers pass the raw pins. A reset pin must reach its
+synchronizer within one period of its own clock, and no hold is timed on
+it.
+
+Each reset may be asserted alone in mid-traffic. The router then flushes
+the affected converters and restarts them at the next extended-multiblock
+marker, as the specification, section 7, gives. After ``ring_rst_n`` the
+ring software must write the control registers again, because they reset
+to 0. The maps keep their values.
+
+Resets asserted together, as at power-up, each act as they do alone. A
+converter's flush handshake completes only when both fast domains are out
+of reset and the converter is active again, so the order in which the
+resets are released is free. No sample is taken and every slot is invalid
+until then. The testbench asserts all three together at the start of every
+run, and each one alone in mid-traffic with an access in the first cycle
+after it ends (``test=reset_in``, ``test=reset_out``, ``test=reset_ring``).
+No run asserts two of them together in mid-traffic.
 
 Test modes
 ==========
@@ -50,29 +68,48 @@ capture   1              0            one or two full-rate pulses per fast domai
                                       by ``test_pulses``
 ========  =============  ===========  =================================================
 
-The tester must hold scan_clk low from before each edge of ``scan_en``
-until after it. The clock mux switches exactly at those edges, and this
-rule keeps both of its inputs low while it switches. ``ring_clk`` must run
-during shift. The 16 scan chains are stitched in layout and never mix
-clocks.
+The 16 scan chains are stitched in layout and never mix clocks. The
+table below gives them for the built block (run route-07), in which the
+scan shift simulation flushed every chain at its length.
+
+==========  ======  =======================
+Clock       Chains  Length (flops)
+==========  ======  =======================
+in_clk      4       1,378
+out_clk     5       1,363 (four), 1,360
+ring_clk    7       1,202 (six), 1,196
+==========  ======  =======================
+
+The tester must keep to the following rules.
+
+* scan_clk is held low from before each edge of ``scan_en`` until after
+  it. The clock mux switches exactly at those edges, and this rule keeps
+  both of its inputs low while it switches.
+* ``test_mode`` changes only while ``scan_en`` is low.
+* ``test_pulses`` is set before ``scan_en`` falls and held through
+  capture.
+* ``ring_clk`` runs during shift, because the ring domain shifts on it.
+* After a scan test the maps and control registers are written again,
+  because shift passes through all of them.
 
 After scan_en falls, each controller gives its first capture pulse on
 the third edge of its fast clock after the fall has passed the first
 synchronizer flop, so the tester needs no wait of its own before
 capture. Inside the router scan_en reaches the last scan flop of a fast
-domain 1.9 ns after the port at SS, and the margin to that first pulse
-is still 651 ps on in_clk and 436 ps on out_clk (run scan-enable-01,
-runs/scan-enable-01.rst, on the layout of 07820a9). The ring domain
-captures on ring_clk without a controller. scan_en reaches its last scan
-flop 1.74 ns after the port at SS, so the tester must let scan_en settle
-that long, plus the flop's setup, before the ring_clk edge that
-captures. No run times this against ring_clk.
+domain 2.17 ns after the port at SS, and the margin to that first pulse
+is still 1,224 ps on in_clk and 1,093 ps on out_clk (run route-07). The
+ring domain captures on ring_clk without a controller. scan_en reaches
+its last scan flop 2.15 ns after the port at SS, so the tester must let
+scan_en settle that long, plus the flop's setup, before the ring_clk edge
+that captures. No run times this, nor the rise of scan_en before the
+first shift edge, for which the same settling time should be allowed.
 
 Port timing
 ===========
 
 The port budgets are given in the table below, relative to the clock of
-each port at the router's pins.
+each port at the router's pins. Each budget counts from the mean clock
+arrival at the registers of its clock (section 6.3).
 
 ==================================================  ===========  =============  ===========
 Ports                                               Clock        Max            Min
@@ -86,31 +123,68 @@ Ports                                               Clock        Max            
 ==================================================  ===========  =============  ===========
 
 The deframers abut the west edge. Ports are driven and loaded as a
-``BUFx2_ASAP7_75t_R`` with 5 fF.
+``BUFx2_ASAP7_75t_R`` with 5 fF. The resets and ``test_pulses`` are
+bounded by one period of the clock that takes them, and ``test_mode`` is
+static.
 
-Keep-out
-========
+Outline, pins and supplies
+==========================
 
-The northeast corner is reserved for the transmit PLL. The keep-out is a
-fifth of the router's width by a quarter of its height (about 39 x 41 um
-at the first outline estimate of 196 x 163 um) and holds no cells, signal
-wires or supply straps of the router. The outline is fixed at RTL freeze.
+The outline is 208.548 x 174.420 um and is frozen. The northeast corner
+is reserved for the transmit PLL. The keep-out runs from (166.860,
+130.716) um to that corner (41.688 x 43.704 um, a fifth of the width by a
+quarter of the height) and holds no cells, signal wires or supply straps
+of the router. The pins lie on three edges, as the table below gives
+with the positions of route-07.
+
+=========  =====  ===================================================================
+Edge       Layer  Ports
+=========  =====  ===================================================================
+West       M4     ``in_clk``, ``in_rst_n`` and the ingress ports, from y = 2.316 to
+                  172.092 um in slot order, port p in quarter p + 1 of the edge
+                  from the south
+East       M4     egress ports from y = 2.268 to 128.604 um in slot order,
+                  ``out_clk`` at y = 129.708 um and ``out_rst_n``, all below the
+                  keep-out
+South      M5     ring ports from x = 33.708 to 91.836 um, ``scan_clk`` at
+                  x = 104.268 um, test and scan ports from x = 114.732 to
+                  202.764 um
+North             none
+=========  =====  ===================================================================
+
+The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, 19 of each,
+0.544 um wide at a pitch of 10.80 um, running north-south from y = 2.151
+to 172.269 um. The three of each that cross the keep-out's x range stop
+at y = 130.644 um, below it. A top connects to them from M8.
+
+The static drop is limited to 3 % per rail, shared between the block and
+the top, because their drops add. The block's own drop, measured from its
+M7 pins with 2.5 mW added to each SRAM, is 1.00 % on VDD and 1.14 % on VSS
+in the flow (run route-07), which leaves the top 2.00 % and 1.86 % for its
+grid down to these pins. **Sign-off figure: not yet recorded for route-07.
+The flow figure of route-07 stands here until the sign-off ir check of the
+built block is recorded.** The flow takes the default activity. On the
+layout of 07820a9 it read 0.83 % and 1.06 %, where sign-off, with the
+workload's activity, read 1.05 % and 1.67 % (run route-03), so the top
+should not count on the flow figure alone.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the block from the final database of
-the layout flow into ``build/layout/final``, as the table below gives.
-The figures of this section come from run handoff-01, on the layout of
-commit 07820a9.
+The views are written from the final layout into ``build/layout/final``,
+as the table below gives. ``make final`` writes the DEF, the netlist and
+the merged GDS. ``make handoff`` then writes the rest, and
+``make handoff-check`` reads them back (section 7). The figures of this
+section come from run route-07, the built block (commit 522c559).
 
 ===========  ====================================  ===============================================
 View         Files                                 Contents
 ===========  ====================================  ===============================================
 GDS          ``euanthe_xbar.gds``                  layout with the cells merged, the 16 SRAMs as
                                                    empty cells
-Netlist      ``euanthe_xbar.v``                    final Verilog netlist, without fill, tap and
-                                                   decap cells
+Netlist      ``euanthe_xbar.v``                    final Verilog netlist with 103,781 instances,
+                                                   without fill, tap and decap cells
+DEF          ``euanthe_xbar.def``                  final layout with every cell and wire
 SPEF         ``euanthe_xbar_slow.spef``,           parasitics of the final layout, one file for
              ``_typical.spef``, ``_fast.spef``     each corner
 LEF          ``euanthe_xbar.lef``                  abstract with pins, supply straps and
@@ -121,40 +195,45 @@ SDC          ``euanthe_xbar_func.sdc``,            constraints of each mode with
              ``_shift.sdc``, ``_capture.sdc``      resolved
 ===========  ====================================  ===============================================
 
-The kit's register file has an abstract and a typical Liberty view but no
-layout, so the SRAMs in the GDS hold no shapes. The kit has one set of
-extraction rules, so the three SPEF files hold the same extraction. They
-are named for the corners so that a top can read one for each corner.
+``make handoff`` runs the router on the final database in one session
+for each step, so that no view mixes the libraries of two corners. For
+each corner it copies the final extraction under the corner's name,
+writes the model (``flow/handoff_model.tcl``) and writes the slack by
+clock of each mode (``flow/handoff.tcl``) into
+``timing_<corner>_<mode>.txt``. For each mode it then writes the SDC view
+with all three corners loaded (``flow/handoff_views.tcl``), and in func
+the abstract. The kit's register file has an abstract and a typical
+Liberty view but no layout, so the SRAMs in the GDS hold no shapes. The
+kit has one set of extraction rules, so the three SPEF files hold the same
+extraction. They are named for the corners so that a top can read one for
+each corner.
+
+The rows of each clock in the timing files are the block's slack. In shift
+the worst and total rows also hold the clock gating checks at the clock
+muxes, which the router times against the stopped fast clocks. At SS
+these read -204.2 ps of setup and -5,031.4 ps of hold, and a separate
+timing session on the same layout found both at the in_clk mux. The shift
+slack of sign-off on the layout of 07820a9 held no such check (run
+route-03).
 
 Abstract
 --------
 
-The abstract has the outline of the block, 208.548 x 174.420 um, and no
-symmetry, so the block is placed unrotated and the keep-out stays in the
-northeast corner. The pins lie on the edges that the specification gives,
-as the table below shows.
-
-====================================================  =====  ==============================
-Ports                                                 Layer  Edge
-====================================================  =====  ==============================
-``in_clk``, ``in_rst_n``, ingress ports               M4     west
-``out_clk``, ``out_rst_n``, egress ports              M4     east, below the keep-out
-ring, scan and test ports                             M5     south
-``VDD``, ``VSS`` (19 straps each)                     M7     inside the outline
-====================================================  =====  ==============================
-
-M1 to M7 are obstructed over the whole outline, because the block routes
-signals on M2 to M7 throughout. The keep-out, from (166.860, 130.716) um
-to the northeast corner, and the SRAM block, from (59.616, 12.960) um to
-(125.456, 160.320) um, are therefore obstructed on every one of these
-layers. A top can route over the block on M8 and M9 only.
+The abstract has the outline of the block and no symmetry, so the block
+is placed unrotated and the keep-out stays in the northeast corner. Its
+1,183 pins lie on the edges of section 5. M1 to M7 are obstructed over the
+whole outline, because the block routes signals on M2 to M7 throughout.
+The keep-out and the SRAM block, from (59.616, 12.960) um to (125.456,
+160.320) um, are therefore obstructed on every one of these layers. A top
+can route over the block on M8 and M9 only.
 
 Timing models
 -------------
 
 Each model is written by the router in a session with only its corner
 loaded, from the func constraints without the port drivers, so that a top
-counts its own driver once. The corners are given in the table below.
+counts its own driver once. The clock source latency is set to 0, so it
+belongs to the top as well. The corners are given in the table below.
 
 =========  ===================  ========  ============
 Corner     Kit libraries        Supply    Temperature
@@ -180,9 +259,9 @@ their clocks. Their bounds stand in the SDC views.
 
 The setup and hold tables of a model include the 5 % derates of the
 block, but its clock-to-output arcs do not. A top must therefore apply
-the same derates on cells and nets, as the block's constraints do. Without
-them the egress setup slack of the model reads 31.6 ps high at the slow
-corner.
+the same derates on cells and nets, as the block's constraints do. On the
+layout of 07820a9 the egress setup slack of the model read 31.6 ps high
+at the slow corner without them (run handoff-01).
 
 Constraints
 -----------
@@ -193,78 +272,109 @@ plain commands with resolved values, so it needs no procedure, variable
 or sourced file. Each port budget counts from the mean clock arrival at the
 registers, which the file gives as the arrival at one register with
 ``-reference_pin``. That register is the one nearest the mean at all
-three corners, as the table below gives for func mode.
+three corners, as the table below gives for route-07.
 
-==================  =========  ==========================================================
-Ports               Clock      Reference register
-==================  =========  ==========================================================
-ingress             in_clk     ``u_ingress.g_converter[5].gathered[3][10]``
-egress              out_clk    ``u_egress.lane_hot_e3[16][1]``
-ring                ring_clk   ``u_ring.u_in_maps.g_map[50].row_value[11]``
-==================  =========  ==========================================================
+==================  =========  ==========  ==========================================================
+Ports               Clock      Modes       Reference register
+==================  =========  ==========  ==========================================================
+ingress             in_clk     func,       ``u_ingress.port_data[232]``
+                               capture
+egress              out_clk    func,       ``u_egress.start_e3[3]``
+                               capture
+ring                ring_clk   all         ``u_ring.u_out_maps.g_map[48].row_value[22]``
+scan, ingress and   scan_clk   shift       ``u_ingress.wr_ptr_gray[43]``
+egress
+==================  =========  ==========  ==========================================================
 
 View read-back
 ==============
 
-``make handoff-check`` reads the views back. The model of each corner is
-placed in a top of its own, with its abstract, and timed under the port
-constraints of the mode's SDC view. The routed netlist is timed with the
-SPEF of the same corner under the same constraints. A model has no
-register clock pin to count a budget from, so each budget is turned into
-a delay from the clock port by the reference register's arrival at that
-corner, and the block is timed under both forms. The model and the block
-must then agree within 2 ps on setup and hold of every port group. The
-check also holds each model to the supply and temperature of its corner
-and to the pins of the abstract, each SDC view to resolved values, and
-the abstract to the pins and obstructions of section 6.1.
+``make handoff-check`` reads the views back in the router's timing shell
+(``scripts/handoff_readback.tcl``) and compares the figures with
+``scripts/handoff_readback.py``. The model of each corner is placed in a
+top of its own, with its abstract, and timed under the port constraints
+of the mode's SDC view. The routed netlist is timed with the SPEF of the
+same corner under the same constraints. A model has no register clock
+pin to count a budget from, so each budget is turned into a delay from
+the clock port by the reference register's arrival at that corner, and
+the block is timed under both forms. The model and the block must then
+agree within 2 ps on setup and hold of every port group. The check also
+holds each model to the supply and temperature of its corner and to the
+pins of the abstract, each SDC view to resolved values, and the abstract
+to the pins and obstructions of section 6.1.
 
-The table below gives the slack of run handoff-01 in func mode, in ps.
-"Budget" is the block under the SDC view as written, which is how
-sign-off counts. "Block" and "Model" are the routed block and the model
-under the delays from the clock port. Capture mode gave the same figures
-in every row. No worst path of the table passes an SRAM, so none of them
-is an estimate.
+The read-back of route-07 passed. The table below gives its slack in func
+mode, in ps. "Budget" is the block under the SDC view as written, which
+is how sign-off counts. "Block" and "Model" are the routed block and the
+model under the delays from the clock port. Capture mode gave the same
+figures in every row. No worst path of the table passes an SRAM, so none
+of them is an estimate.
 
 =========  ==============  ======  =========  =========  =========  =============
 Corner     Ports           Check      Budget      Block      Model  Model - block
 =========  ==============  ======  =========  =========  =========  =============
-slow       ingress inputs  setup       86.26      86.26      86.21          -0.05
-slow       ingress inputs  hold        68.02      68.02      68.04          +0.02
-slow       egress outputs  setup       59.16       9.11       8.69          -0.42
-slow       egress outputs  hold        98.09      55.99      55.44          -0.55
-slow       ring inputs     setup     3797.28    3797.28    3797.20          -0.08
-slow       ring inputs     hold        46.87      46.87      46.94          +0.07
-slow       ring outputs    setup     4437.34    4417.07    4416.82          -0.25
-slow       ring outputs    hold       104.31      84.04      83.96          -0.08
-typical    ingress inputs  setup      187.59     187.60     187.53          -0.07
-typical    ingress inputs  hold        44.91      44.91      44.88          -0.03
-typical    egress outputs  setup      148.77     113.41     113.17          -0.24
-typical    egress outputs  hold        53.08      23.80      23.84          +0.04
-typical    ring inputs     setup     4127.78    4127.78    4127.75          -0.03
-typical    ring inputs     hold        33.10      33.10      33.05          -0.05
-typical    ring outputs    setup     4572.46    4557.26    4557.04          -0.22
-typical    ring outputs    hold        60.50      45.30      45.24          -0.06
-fast       ingress inputs  setup      237.72     237.72     237.72          +0.00
-fast       ingress inputs  hold        30.02      30.02      29.96          -0.06
-fast       egress outputs  setup      200.32     173.04     172.73          -0.31
-fast       egress outputs  hold        26.50       4.39       4.28          -0.11
-fast       ring inputs     setup     4310.58    4310.58    4310.60          +0.02
-fast       ring inputs     hold        17.40      17.40      17.33          -0.07
-fast       ring outputs    setup     4646.38    4634.25    4634.03          -0.22
-fast       ring outputs    hold        34.65      22.52      22.54          +0.02
+slow       ingress inputs  setup      102.48     102.49     102.41          -0.08
+slow       ingress inputs  hold        61.74      61.74      61.80          +0.06
+slow       egress outputs  setup       45.77       0.14      -0.50          -0.64
+slow       egress outputs  hold       108.46      70.03      69.91          -0.12
+slow       ring inputs     setup     3542.96    3542.96    3542.88          -0.08
+slow       ring inputs     hold        48.66      48.66      48.66          +0.00
+slow       ring outputs    setup     4560.14    4545.25    4544.95          -0.30
+slow       ring outputs    hold        61.09      51.34      51.29          -0.05
+typical    ingress inputs  setup      202.99     202.99     202.98          -0.01
+typical    ingress inputs  hold        49.40      49.40      49.41          +0.01
+typical    egress outputs  setup      143.32     111.07     110.51          -0.56
+typical    egress outputs  hold        60.04      34.68      34.63          -0.05
+typical    ring inputs     setup     3960.07    3960.07    3960.03          -0.04
+typical    ring inputs     hold        39.96      39.96      39.91          -0.05
+typical    ring outputs    setup     4648.00    4636.80    4636.61          -0.19
+typical    ring outputs    hold        25.85      18.78      18.74          -0.04
+fast       ingress inputs  setup      251.21     251.21     250.85          -0.36
+fast       ingress inputs  hold        39.49      39.49      39.44          -0.05
+fast       egress outputs  setup      196.30     170.93     170.67          -0.26
+fast       egress outputs  hold        31.51      12.86      12.65          -0.21
+fast       ring inputs     setup     4187.02    4187.02    4187.03          +0.01
+fast       ring inputs     hold        28.68      28.68      28.59          -0.09
+fast       ring outputs    setup     4699.24    4690.04    4689.72          -0.32
+fast       ring outputs    hold         3.65      -1.93      -1.90          +0.03
 =========  ==============  ======  =========  =========  =========  =============
 
 On the inputs both forms of the constraints give the same slack. On the
 outputs the budget form is higher by the clock path that the launching
 register shares with the reference register, which the timer credits
-there (22 to 50 ps on the egress ports). A top that times the model from
-its own clock port gets no such credit, and should allow for it.
+there (19 to 46 ps on the egress ports, 6 to 15 ps on the ring ports). A
+top that times the model from its own clock port gets no such credit.
+With these views it reads -0.50 ps of egress setup at the slow corner
+and -1.90 ps of ring output hold at the fast corner, and must allow for
+both. The read-back compares the model with the block only, so it passes
+with these figures.
 
 Shift mode is not in the model. Its SDC view was read and timed on the
 block at each corner, and the worst port hold at the fast corner was
--6.16 ps, from ``in_frame_start[2]`` to its port register. Sign-off read
-+1.3 ps on the same path (run route-03). With the reference register
-that sign-off chose at that corner, the router's timer reads -4.56 ps, so
-most of the gap lies between the two timers, and 1.6 ps in a register
-chosen for all three corners. A top that times shift with these views in
-the router's timer sees this miss.
++0.93 ps, against -6.16 ps on the layout of 07820a9 (run handoff-01). The
+clock report, which times the project's constraints with the reference
+register of that corner alone, reads +5.9 ps on the same layout (run
+route-07).
+
+Not run
+=======
+
+The following was not run or not checked on the built block.
+
+* The SRAM has no layout, so its cells in the GDS are empty, and no slow
+  or fast view, so every figure that rests on an SRAM path at those
+  corners is an estimate.
+* The three SPEF files hold one extraction, and no corner has parasitics
+  of its own.
+* Shift is not in the Liberty model, whose func constraints hold
+  ``scan_clk`` low. Its SDC view is only read and timed on the block.
+* The models were read by the router only, not by another timer.
+* The read-back does not open the GDS.
+* No sign-off result of route-07 is recorded yet, so the static drop and
+  the port slack of this section are the router's. On the layout of
+  07820a9 the router read less port slack than sign-off (run handoff-01).
+* The scan_en fall is not timed against ring_clk, and its rise before the
+  first shift edge is not timed at all.
+* No testbench run asserts two resets together in mid-traffic.
+* ``make handoff-check`` runs among the own checks of ``make signoff``,
+  not in CI.

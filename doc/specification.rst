@@ -329,10 +329,13 @@ phase 0 cannot know which cycle will start the frame, so it reads f0
 ahead in every cycle that it waits, for each converter of its group that
 is not flushing. The scheduler takes the decision from registers, with
 the sample count of the following phase taken from the map row as it
-enters the row stage. The carry selects, one for each of lanes 1 to 3 of
-each bank, are registered with the read enables at E0 and delayed one
-stage beside the SRAMs. The RTL carries eight select bits per bank pair,
-and synthesis removes the two of lane 0, which drive nothing.
+enters the row stage. Because a count is at most 8, the test x + k > 8
+is decoded for each residue (k = 8 at x = 1, k of 7 or more at x = 2, k
+of 6 or more at x = 3), which keeps an adder off the read enables. The
+carry selects, one for each of lanes 1 to 3 of each bank, are registered
+with the read enables at E0 and delayed one stage beside the SRAMs. The
+RTL carries eight select bits per bank pair, and synthesis removes the
+two of lane 0, which drive nothing.
 
 The release depth plus fs must not exceed 984 samples. The derivation is
 in section 12.
@@ -513,81 +516,137 @@ the flop's early clock arrival, less the synchronizer's late clock
 arrival, plus the synchronizer's setup time. The margin is that delay
 less the late scan_en arrival at the SE pin beyond its early arrival at
 the synchronizer, less the SE setup time, and it must not be negative.
-The table below gives the figures of run scan-enable-01
-(runs/scan-enable-01.rst) on the layout of 07820a9, in ps from the
-scan_en port, at SS unless marked.
+The table below gives the figures of the built block (run route-07) in
+ps from the scan_en port, at SS unless marked. On the layout of 07820a9
+run scan-enable-01 gave margins of +650.8 and +435.7 ps. They are larger
+now because the scan_en network of route-07 reaches both synchronizers
+over 900 ps later, while its latest SE arrival moved by about 250 ps.
+The clock mux select margins fell from +1,976.2 and +1,749.3 ps, because
+the select pins now see the fall about 600 ps after the synchronizer.
 
 =================================  ==============  ==============
 Figure                             in_clk          out_clk
 =================================  ==============  ==============
-Scan flops                         5,512           6,128
-Latest SE arrival                  1,892.9         1,907.2
-Synchronizer D arrival, early      378.4           242.1
-Synchronizer clock, late           66.4            92.9
-Scan flop clock, early             298.8 to 323.8  336.0 to 364.0
-Shortest delay, worst flop         2,242.0         2,172.8
-SE setup, worst flop               77.4            72.0
-Margin                             +650.8          +435.7
-Margin at FF                       +1,332.5        +1,196.5
-Clock mux select margin            +1,976.2        +1,749.3
+Scan flops                         5,512           6,812
+Latest SE arrival                  2,167.1         2,150.5
+Synchronizer D arrival, early      1,304.7         1,218.0
+Synchronizer clock, late           56.9            71.3
+Scan flop clock, early             212.3 to 245.0  254.9 to 266.7
+Shortest delay, worst flop         2,157.7         2,102.0
+SE setup, worst flop               75.6            76.6
+Margin                             +1,224.2        +1,092.8
+Margin at FF                       +1,569.1        +1,480.6
+Clock mux select margin            +1,414.0        +1,345.4
 =================================  ==============  ==============
 
-A fall inside the first synchronizer flop's setup and hold window (about
-30 ps) that still resolves low shortens the delay by at most that
-window, which the margin covers.
+The worst flops are ``u_ingress.ingress_line[0][0]`` on in_clk and the
+carry register bit ``g_bank[1].u_bank.carry_word[0][53]`` on out_clk. A
+fall inside the first synchronizer flop's setup and hold window (31.1 ps
+on in_clk and 26.0 ps on out_clk at SS) that still resolves low shortens
+the delay by at most that window, which the margin covers.
 
 Floorplan
 =========
 
-The outline is a rectangle of about 1.2:1, wider east-west. The first
-estimate is 196 x 163 um. It is fixed at RTL freeze from the synthesized
-area at 56 % utilization, counted as cell and macro area over the core
-less the keep-out. The keep-out for the transmit PLL covers the northeast
-corner, a fifth of the width by a quarter of the height (about 39 x 41 um
-at the first estimate), and holds no cells, signal wires or supply straps.
+The outline was derived from the synthesized area at 56 % utilization up
+to RTL freeze and has been frozen since. The die is 208.548 x 174.420 um.
+The core lies 2.16 um inside every die edge and measures 204.228 x
+170.100 um, about 1.2:1 and wider east-west. Utilization is the area of
+the cells, with flops counted at the size of their scan twins, and of the
+macros, over the core less the keep-out. The netlist of the built block
+(run route-07) fills the outline to 56.78 %.
 
-The floorplan follows the data flow from west to east, as the table below
-gives.
+The keep-out for the transmit PLL covers the northeast corner from
+(166.860, 130.716) um, a fifth of the die width by a quarter of its
+height (41.688 x 43.704 um). It holds no cells, signal wires or supply
+straps, and every layer from M1 to M7 is closed over it. Its south edge
+lies just above a row boundary, so that the supply rail shared with the
+row below is not cut. Global placement keeps out of a 1.5 um strip along
+its west and south edges, because cells that abut it lose most of their
+pin access.
 
-=============  =========================  ===============================================
-Region         x at first estimate (um)   Contents
-=============  =========================  ===============================================
-Ingress band   0 to 58                    port registers along the west edge, gather and
-                                          staging
-SRAM block     58 to 120                  16 SRAMs in four columns of four, two channels
-Egress band    120 to 196                 scheduler, lane bus, slot muxes beside their
-                                          port pins
-=============  =========================  ===============================================
+The floorplan follows the data flow from west to east, as the table
+below gives with the figures of the floorplan report of route-07. The
+band widths are set so that both bands reach the same density, which is
+the area of their units in the synthesized netlist over their free area.
+The SRAM block then moves by whole sites to where every SRAM pin edge
+lies at least 0.35 um from a pair of core M5 straps, because detailed
+routing failed on M4 with a pin edge 0.08 um from a pair (run route-03).
 
-Columns 1 and 2 face channel A (converters 0 to 3) and columns 3 and 4
-face channel B (converters 4 to 7). Macros are placed in MY and R0 only,
-because their pins are on M4. The two banks of one converter sit at the
-same height on both sides of their channel, which holds that converter's
-write registers, read address registers and read-data registers. Each
-channel is at least 14 um wide. The floorplan script places and checks tap
-cells in every channel row, because the kit's tap insertion skips rows
-that short beside a macro. Macro rows are 4.32 um apart (16 cell
-rows, 90 M4 tracks), so that the gaps carry east-west wires on M2, M4 and
-M6. Over the macros only M5 to M7 are free, and M6 is the only east-west
-layer there.
+=============  ==================  ======  =======  =============================================
+Region         x (um)              Width   Density  Contents
+                                   (um)
+=============  ==================  ======  =======  =============================================
+Ingress band   2.160 to 59.616     57.456  60.6 %   port registers along the west edge, gather,
+                                                    staging, ingress maps
+SRAM block     59.616 to 125.456   65.840           16 SRAMs in four columns of four, bank
+                                                    registers in two channels
+Egress band    125.456 to 206.388  80.932  60.9 %   scheduler, lane bus, slot muxes beside their
+                                                    port pins, egress maps, keep-out
+=============  ==================  ======  =======  =============================================
+
+The port registers are fenced into strips along their own edges at half
+density, because the placer pulled them up to 150 um inwards towards
+their logic. In route-07 the ingress strip holds 520 flops in 2.268 um
+beside the west edge, and the egress strip holds 548 flops in 3.186 um
+beside the east edge below the keep-out.
+
+SRAM block
+----------
+
+The SRAM block spans y = 12.960 to 160.320 um. The table below gives the
+columns and channels of route-07. The macro rows start at y = 12.960,
+50.880, 88.800 and 126.720 um, and converter c uses row c mod 4.
+
+==========  =====================  ===============================================
+Part        x (um)                 Contents
+==========  =====================  ===============================================
+Column 1    59.616 to 67.976       bank 0 of converters 0 to 3, mirrored (MY)
+Channel A   67.976 to 84.176       registers of converters 0 to 3
+Column 2    84.176 to 92.536       bank 1 of converters 0 to 3 (R0)
+Column 3    92.536 to 100.896      bank 0 of converters 4 to 7, mirrored (MY)
+Channel B   100.896 to 117.096     registers of converters 4 to 7
+Column 4    117.096 to 125.456     bank 1 of converters 4 to 7 (R0)
+==========  =====================  ===============================================
+
+Macros are placed in MY and R0 only, because their pins are on M4, and
+both banks of a converter face its channel at the same height. Columns 2
+and 3 stand back to back, because neither has pins on that side. Each
+channel holds its converters' write registers, read address registers,
+read-data registers and carry registers. The channels are 16.2 um wide,
+because the kit's tap insertion leaves rows shorter than 14 um beside a
+macro without taps. The floorplan script adds a tap at the west end of
+any row that the tap insertion skips (none in route-07) and checks that
+every row lies within 30 um of a tap. Macro rows are 4.32 um apart (16
+cell rows, 90 M4 tracks), so that the gaps carry east-west wires on M2,
+M4 and M6. Over the macros only M5 to M7 are free, and M6 is the only
+east-west layer there.
+
+The strips south (y = 2.160 to 12.960 um) and north (y = 160.320 to
+172.260 um) of the block carry the wires between the bands on M2 and M4.
+Global placement keeps out of both strips by soft blockages, because the
+placer had filled the south strip with about 480 cells of the egress maps
+and global routing overflowed there (run place-05, recorded with
+route-04). The blockages are soft because taps and row end caps stand in
+the strips.
 
 Every east-west wire between the bands crosses at least one macro column.
-The table below gives the tracks that cross one column, over the core
-height of the present outline (168.21 um). M6 straps take about 13 % of
-M6, and the usable tracks leave 25 % of every layer to detailed routing.
+The table below gives the tracks that cross one column over the core
+height of 170.10 um. M6 straps take about 13 % of M6, the strips carry
+tracks at the rate of the row gaps, and the usable tracks leave 25 % of
+every layer to detailed routing.
 
 =============================  ===========  =============  ======  ===========
 Part of the column             Height (um)  Layers         Tracks  Usable
 =============================  ===========  =============  ======  ===========
 Over the four macros           134.40       M6             1,830   1,370
 Three row gaps                 12.96        M2, M4, M6     730     550
-Strips north and south         20.85        M2, M4, M6     1,180   880
-Column                         168.21                      3,740   2,800
+Strips north and south         22.74        M2, M4, M6     1,280   960
+Column                         170.10                      3,840   2,880
 =============================  ===========  =============  ======  ===========
 
 The traffic that the architecture needs across the block is given in the
-table below. Channel A lies between columns 1 and 2, and channel B between
-columns 3 and 4.
+table below.
 
 =========================================  ======  ================
 Traffic                                    Wires   Columns crossed
@@ -603,98 +662,149 @@ Ring configuration of the egress side      150     1 to 4
 =========================================  ======  ================
 
 Column 1 is crossed by 1,454 of these wires, columns 2 and 3 by 1,478 and
-column 4 by 1,502, just over half of the 2,800 usable tracks. The 16.2 um
+column 4 by 1,502, just over half of the 2,880 usable tracks. The 16.2 um
 channels and the 4.32 um gaps are therefore wide enough when the logic of
-each band stays in its band. The map rows are placed together, west of
-column 2, because the first stage of the ring's read-back multiplexer
-combines rows of both halves (rows r, r + 128 and r + 160 of one bit).
-Rows 128 to 255 next to the frame scheduler would put about 4,000
-read-back wires across every column, so that split needs the read-back
-multiplexer divided by half in the RTL first.
+each band stays in its band. The map rows of each direction form a bank
+of their own with its own read-back (``u_in_maps`` and ``u_out_maps``),
+so the ingress maps are counted with the ingress band and the egress maps
+with the egress band, and no map row bus crosses the block. In the placed
+layout of route-07, 6,373 of the 6,393 named cells of the ingress maps
+lie in the ingress band, and 5,160 of the 6,393 of the egress maps lie
+east of the SRAM block.
 
-The pins are placed by side as the table below gives.
+Pins
+----
 
-=========  ====================================================================
-Side       Ports
-=========  ====================================================================
-West       in_clk, in_rst_n, in_data, in_valid, in_frame_start, in_emb_start
-           (port p in quarter p + 1 of the edge, counted from the south)
-East       out_clk, out_rst_n, out_data, out_valid, out_frame_start (below the
-           keep-out)
-South      ring ports, scan_clk, scan_en, test_mode, test_pulses, scan_in,
-           scan_out
-North      none
-=========  ====================================================================
+The pins are placed by side as the table below gives, with the positions
+of route-07. Data pins are fixed in slot order, so that each slot's
+registers and mux sit beside their pins.
+
+=========  =====  ===================================================================
+Side       Layer  Ports
+=========  =====  ===================================================================
+West       M4     in_clk at y = 87.228 um (the middle of the edge), in_rst_n, and
+                  in_data, in_valid, in_frame_start and in_emb_start from y = 2.316
+                  to 172.092 um, port p in quarter p + 1 of the edge from the south
+East       M4     out_clk at y = 129.708 um, 1 um below the keep-out, out_rst_n,
+                  and out_data, out_valid and out_frame_start from y = 2.268 to
+                  128.604 um
+South      M5     ring ports from x = 33.708 to 91.836 um, scan_clk at x =
+                  104.268 um, and scan_en, test_mode, test_pulses, scan_in and
+                  scan_out from x = 114.732 to 202.764 um
+North             none
+=========  =====  ===================================================================
 
 Power grid
 ==========
 
-The grid uses M1 and M2 followpins, M5 and M6 straps, and M7 straps that
-are the block's supply pins. M5 straps run over each SRAM to reach its M4
-supply pins. Signals and supplies stay within M1 to M7. The grid over the
-SRAM block is sized for about 11 mW per macro, which is the Liberty clock
-energy (1.345 pJ per edge on each of rclk and wclk, about 8.2 mW at these
-rates, an estimate from the typical-only view) plus the 2.5 mW per SRAM
-that sign-off adds. Static IR drop is at most 3 % per rail.
+The grid is built as the table below gives. The M7 straps are the block's
+supply pins, and signals and supplies stay within M1 to M7.
+
+=====  ============================  ==========  ==========  ==========================================
+Layer  Shapes                        Width (um)  Pitch (um)  Use
+=====  ============================  ==========  ==========  ==========================================
+M1     followpins                    0.018       0.54        rails of every cell row
+M2     followpins                    0.018       0.54        over the M1 rails
+M5     strap pairs                   0.120       5.40        core
+M5     straps over each SRAM         0.120       1.08        cross the macro's M4 supply rails
+M6     strap pairs                   0.288       5.40        east-west, over the macros as well
+M7     strap pairs                   0.544       10.80       supply pins, 19 per net, three of each
+                                                             ending at the keep-out
+=====  ============================  ==========  ==========  ==========================================
+
+The M6 to M7 vias are arrays at a cut pitch of 0.078 um, because the
+stock arrays break the deck's cut spacing. The grid over the SRAM block
+is sized for about 11 mW per macro, which is the Liberty clock energy
+(1.345 pJ per edge on each of rclk and wclk, about 8.2 mW at these rates,
+an estimate from the typical-only view) plus the 2.5 mW per SRAM that
+sign-off adds.
+
+Static IR drop is at most 3 % per rail. The flow measures it on the final
+layout with the slow-corner libraries, the default activity, 2.5 mW added
+to each SRAM and the supply fed at the M7 straps. In route-07 it read
+6.98 mV (1.00 %) on VDD and 8.01 mV (1.14 %) on VSS at 0.70 V, for 137 mW
+in all. On the layout of 07820a9 the flow read 0.83 % and 1.06 %, while
+sign-off, with the workload's activity at the typical corner, read 1.05 %
+and 1.67 % (run route-03). No sign-off figure of route-07 is recorded
+yet.
 
 Clock trees
 ===========
 
-Each fast tree is built from its controller's output with low-Vt clock
-buffers routed on M5 to M7 under a double-width, double-spacing rule. The
-SRAM clock pins are planned to arrive about 20 ps before the registers
-that drive the SRAM inputs, and delay cells cover the rest of the macros'
-50 ps hold (an estimate from the typical-only view). The table below gives
-the tree budgets.
+Each fast tree starts at its controller's clock mux. Before the build
+each controller moves to the median of its registers, so that the long
+wire from the clock port becomes one buffered trunk. In route-07
+``u_in_clock`` stands at (36.4, 114.9) um and ``u_out_clock`` at (136.8,
+77.9) um. The trees are built of SLVT clock buffers, BUFx4 to BUFx16f
+with a BUFx16f root, a register spread aim of 30 ps and a slew aim of
+50 ps at the slow corner. Nets that drive tree buffers alone take a
+double-width, double-spacing rule (601 nets in route-07). The tree wires
+are estimated on M5, but no layer range is set for them, and the router
+put the trunks on every layer from M1 to M7. The ring tree reaches the
+map rows through their 256 row clock gates.
 
-======================================  =====================================
-Item                                    Budget
-======================================  =====================================
-Skew per fast domain, SRAM pins in      SRAM offset plus register spread,
-                                        at most 60 ps
-Insertion from the clock port           at most 380 ps in every mode,
-                                        controller included
-Trunk and tree after the controller     about 300 ps
-======================================  =====================================
+Each SRAM clock pin is hung on its register tree after the build. It gets
+a ``BUFx16f_ASAP7_75t_SL`` of its own beside the pin, fed from the net
+above the nearest leaf buffer, so that the pin sees as many stages as
+the registers of that leaf. Fed one stage higher, as in route-03, the
+pins led their registers by up to 100 ps with extracted wires (run
+clock-01). The macros' 50 ps hold (an estimate from the typical-only
+view) is left to the delay cells of hold repair. The table below gives
+the tree budgets beside the figures of route-07 at SS.
+
+======================================  ==============  ===========================================
+Item                                    Budget          Route-07, SS
+======================================  ==============  ===========================================
+Skew per fast domain, SRAM pins in      at most 60 ps   in_clk 39.4 ps, out_clk 14.7 ps
+Insertion from the clock port,          at most 380 ps  in_clk 300.0 ps, out_clk 321.8 ps,
+controller included, every mode                         scan_clk 328.4 ps
+SRAM wclk after its write registers     in the skew     -9.2 to +36.9 ps
+SRAM rclk after its read address        in the skew     -5.4 to +11.2 ps
+registers
+Read-data registers after their rclk    in the skew     -10.7 to +9.2 ps
+======================================  ==============  ===========================================
 
 The clock report reads each fast tree by launch and capture pairs. For
 the worst setup path and the worst hold path of each pair kind it gives
 the launch latency, the capture latency and their skew, which is the
 capture latency less the launch latency after the reconvergence credit.
-The table below gives these figures in ps at the slow corner, from run
-clock-01 on the routed block of 07820a9 with its extracted parasitics,
-beside the skew and insertion of each domain. in_clk and out_clk are
-timed in func, where capture gives the same figures, and scan_clk in
-shift. A pair that a domain does not have is marked none, because no
-output is timed on in_clk, the SRAM write port launches no path, and no
-input is timed on out_clk.
+The table below gives these figures in ps at the slow corner for the
+built block (run route-07), with its extracted parasitics, beside the
+skew and insertion of each domain. in_clk and out_clk are timed in func,
+where capture gives the same figures, and scan_clk in shift. A pair that
+a domain does not have is marked none, because no output is timed on
+in_clk, the SRAM write port launches no path, and no input is timed on
+out_clk.
 
 =========  ====================  ====================  ====================  ======  =========
 Clock      Pair                  Setup launch,         Hold launch,          Domain  Insertion
                                  capture, skew         capture, skew         skew
 =========  ====================  ====================  ====================  ======  =========
-in_clk     register to register  365.1, 308.2, -18.2   306.4, 375.3, +30.1   85.8    392.5
-in_clk     register to SRAM      386.0, 269.9, -77.4   319.5, 326.4, -31.8
+in_clk     register to register  269.4, 217.6, -11.7   220.8, 271.3, +0.4    39.4    300.0
+in_clk     register to SRAM      280.3, 234.1, -5.2    235.5, 283.6, +6.6
 in_clk     SRAM to register      none                  none
-in_clk     port to register      375.0, 312.0, -63.0   309.0, 387.7, +78.7
+in_clk     port to register      273.0, 228.1, -44.9   223.1, 262.1, +39.0
 in_clk     register to port      none                  none
-out_clk    register to register  422.9, 341.0, -39.8   350.8, 418.8, +25.9   58.0    433.9
-out_clk    register to SRAM      419.4, 321.8, -55.5   352.2, 376.0, -26.6
-out_clk    SRAM to register      381.2, 338.4, +7.5    321.8, 433.9, +60.7
+out_clk    register to register  317.1, 260.6, -21.6   259.9, 316.4, +16.0   14.7    321.8
+out_clk    register to SRAM      311.4, 261.5, -14.9   261.1, 310.0, +8.6
+out_clk    SRAM to register      316.0, 260.0, -21.0   263.3, 320.4, +22.2
 out_clk    port to register      none                  none
-out_clk    register to port      404.5, 349.5, -12.9   339.4, 414.4, +32.9
-scan_clk   register to register  379.1, 302.6, -16.2   302.1, 400.1, +85.6   97.1    418.3
-scan_clk   register to SRAM      400.5, 262.8, -77.4   312.4, 340.9, -31.8
-scan_clk   SRAM to register      365.6, 303.4, +7.6    286.8, 418.2, +60.7
-scan_clk   port to register      393.2, 312.0, -81.3   310.1, 402.1, +92.0
-scan_clk   register to port      401.0, 310.1, -78.3   311.8, 393.2, +68.9
+out_clk    register to port      314.4, 259.2, -15.1   260.0, 312.6, +17.6
+scan_clk   register to register  323.6, 247.3, -21.6   246.7, 323.0, +16.0   47.5    328.4
+scan_clk   register to SRAM      300.5, 233.5, -5.2    234.9, 303.8, +6.6
+scan_clk   SRAM to register      322.6, 246.8, -21.1   250.1, 327.0, +22.2
+scan_clk   port to register      308.8, 227.5, -81.3   234.6, 282.3, +47.7
+scan_clk   register to port      321.0, 234.6, -75.2   246.4, 308.8, +51.2
 Limit                                                                        60      380
 =========  ====================  ====================  ====================  ======  =========
 
 The skew limit applies to in_clk and out_clk, so the scan_clk skew is
-given for information. At the slow corner this layout misses both limits. The in_clk
-skew is 25.8 ps over its limit, and the insertion is over by 12.5 ps on
-in_clk, 53.9 ps on out_clk and 38.3 ps on scan_clk.
+given for information. Both limits are met at both corners. At the fast
+corner the skew is 40.5 ps on in_clk and 14.8 ps on out_clk, and the
+insertion is at most 208.9 ps. The ring tree, which the report holds to
+neither limit, has 164.3 ps of skew and 322.1 ps of insertion at SS. The
+trees of route-03 missed both limits at SS (run clock-01), with 85.8 ps
+of skew on in_clk and up to 433.9 ps of insertion.
 
 Budgets
 =======
@@ -727,21 +837,25 @@ Cells and flops
 
 The planned synthesized size at C = 8 is about 75,500 cells, and about
 87,500 placed after scan, the trees and repair. The table below splits it
-by unit, with the main flop groups. The registers of the bank pairs count
-in the egress row.
+by unit, with the main flop groups, beside the registers that synthesis
+kept in each unit of the built block (commit 522c559). The registers of
+the bank pairs count in the egress row. The pointer, flush and enable
+synchronizers are built in the unit that receives them, so the last
+built figure holds only the controllers and the reset synchronizers.
 
-======================  ======  ======  =========================================================
-Unit                    Cells   Flops   Main flop groups
-======================  ======  ======  =========================================================
-Ingress crossbar        22,000  4,300   ports 524, gather 1,024, staging 1,408, write 1,152
-Egress crossbar         26,400  4,112   read data 1,024, carry 768, transport 1,024, ports 548,
-                                        selects 684, read enables and carry selects at E1 64
-Frame scheduler          8,100  1,250   read index, read addresses and enables, carry selects,
-                                        lane selects, phases, fs
-Ring node               18,000  8,500   maps 8,192, control and status
-Controllers, crossings   1,000    400   pointer and flush synchronizers, reset synchronizers
-Total                   75,500  18,562
-======================  ======  ======  =========================================================
+======================  ======  ======  ======  =========================================================
+Unit                    Cells   Flops   Flops   Main flop groups
+                                        built
+======================  ======  ======  ======  =========================================================
+Ingress crossbar        22,000  4,300   5,512   ports 524, gather 1,024, staging 1,408, write 1,152
+Egress crossbar         26,400  4,112   4,432   read data 1,024, carry 768, transport 1,024, ports 548,
+                                                selects 684, read enables and carry selects at E1 64
+Frame scheduler          8,100  1,250   2,380   read index, read addresses and enables, carry selects,
+                                                lane selects, phases, fs
+Ring node               18,000  8,500   8,408   maps 8,192, control and status
+Controllers, crossings   1,000    400      16   pointer and flush synchronizers, reset synchronizers
+Total                   75,500  18,562  20,748
+======================  ======  ======  ======  =========================================================
 
 Each carry bit needs a multiplexer to hold its value, because the kit has
 no flop with an enable, and a two-way select in front of its read-data
@@ -749,8 +863,14 @@ bit. With its flop that is three cells a bit, so the 768 carry bits add
 about 2,300 cells to the egress row. The first synthesis of the RTL with
 the carry registers (c4ea8ef) gave 78,786 cells, 20,748 of them registers.
 
+The built block has 79,231 synthesized cells, 16 of them SRAMs, 91,635
+placed cells and 103,765 final cells (run route-07). Tap, fill and decap
+cells and the SRAMs are not counted in the last two. The SLVT share is
+5.4 % synthesized, 7.3 % placed and 9.9 % final.
+
 ``CONVERTERS`` stays at 8 while the first synthesis fits sign-off (about
 110,000 synthesized cells) and places within about 25 % of 80,000 cells.
+The built block meets both.
 
 Fast paths
 ----------
@@ -774,12 +894,37 @@ Slot mux stage (E3 to E4): six gate levels   about 250
 and the lane bus, as planned
 ===========================================  ========
 
-The egress port registers launch at the port budget of 288 ps maximum
-output delay, so their clock must arrive early on the tree: 640 - 288 - 20
-leaves 332 ps for insertion, clock-to-output and the wire to the pin. On
-the ingress side the 25 ps minimum input delay has to cover the insertion
-of the port registers for hold, so delay cells are expected on the input
-paths in proportion to that insertion.
+The port budgets count from the mean clock arrival at the registers of
+their clock. An egress port register therefore has 640 - 288 - 20 =
+332 ps, less the derate, for the lateness of its clock over that mean,
+its clock-to-output and the wire to its pin. On the ingress side the
+25 ps minimum input delay, counted from the same mean, has to cover for
+hold how far a port register's clock lies above the mean, so delay cells
+are expected on the input paths whose registers are clocked late.
+
+Hold repair aims at 10 ps of slack in func and 20 ps in shift, above the
+8 ps hold uncertainty. On route-06, whose repair aimed at 5 and 10 ps,
+the flow read +0.8 ps of worst hold where sign-off read -5.3 ps in shift
+at FF, so the aims were raised to cover the gap between the two timers.
+The table below gives the worst slack of each clock of the built block
+(run route-07) in ps, from the flow's timing of the final layout with its
+extracted parasitics. Capture gives the func figures.
+
+==========  =====  ==========  ========
+Clock       Mode   Setup, SS   Hold, FF
+==========  =====  ==========  ========
+in_clk      func   +34.0       +12.7
+out_clk     func   +22.5       +17.8
+ring_clk    func   +3,540.3    +10.8
+scan_clk    shift  +4,447.7    +5.9
+==========  =====  ==========  ========
+
+The worst out_clk setup path is the slot mux stage, from a transport
+register through its fanout of 32 slot muxes to an egress port register.
+It read -42.2 ps after placement and is recovered by the router's repair.
+The worst shift hold is a port-to-register path, which the repair left
+below its 20 ps aim. The SRAM read stage has 110.6 ps of setup slack at
+SS, an estimate because it rests on the typical-only SRAM view.
 
 Targets
 -------
