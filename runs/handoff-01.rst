@@ -164,4 +164,4 @@ pending.
 - The GDS was opened only to check its top cell, its outline and that the
   SRAM cells are empty. The SPEF files were not compared with sign-off's
   extraction beyond the figures of section 6.
-- ``make handoff-check`` is not part of CI or of ``make signoff``.
+- ``make handoff-check`` was not part of CI or of ``make signoff`` when this run was made. Commit c9c060b added it to the own checks that ``make signoff`` runs; it is still not part of CI.
