@@ -169,7 +169,8 @@ name    = "slow_clock_leaf"
 build   = "python3 tests/faults/damage.py slow-clock-leaf"
 command = "make check-clock"
 says    = "in_clk: skew"
-needs   = ["build/layout/final/euanthe_xbar.def", "build/layout/chains.txt"]
+needs   = ["build/layout/final/euanthe_xbar.def", "build/layout/chains.txt",
+           "build/layout/final/euanthe_xbar_slow.spef", "build/layout/final/euanthe_xbar_fast.spef"]
 
 [[fault]]
 name    = "turn_sram"
