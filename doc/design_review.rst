@@ -54,9 +54,9 @@ R3     Ingress M=2, S=32 delivers 8 samples per    major     Staging writes ever
        16-sample staging.
 R4     M=2, S=17 gives a frame that repeats every  minor     Maps hold 32 phases.                                   ``test=ingress_s17``
        17 cycles, beyond a 16-phase map.
-R5     A clock mux whose scan leg is released by   critical  The clock gate sits ahead of the mux, the select is    ``test=capture`` on the RTL and the
-       a flop on scan_clk never leaves scan_clk              ``test_mode`` AND ``scan_en`` from the ports, no       synthesized netlist, and the capture
-       at capture, since the tester holds it                 flop is on scan_clk, and the tester holds scan_clk     simulation of the final netlist (route-03)
+R5     A clock mux whose scan leg is released by   critical  The clock gate sits ahead of the mux, the select is    ``test=capture`` on the RTL and both
+       a flop on scan_clk never leaves scan_clk              ``test_mode`` AND ``scan_en`` from the ports, no       netlists, and the capture simulation of
+       at capture, since the tester holds it                 flop is on scan_clk, and the tester holds scan_clk     the final netlist (route-07)
        low, and then swallows two shift edges.               low around every scan_en edge.
 R6     A one-cycle ``out_rst_n`` pulse leaves the  major     A flush handshake on the pointer crossings. Pointers   ``test=reset_in``, ``test=reset_out``,
        read pointer at 0 against a write pointer             are cleared only while the other side is stopped.      ``test=reset_ring``, each with a one-cycle
@@ -65,16 +65,16 @@ R6     A one-cycle ``out_rst_n`` pulse leaves the  major     A flush handshake o
 R7     Disabling a port to rewrite its map for     major     A disable starts the flush handshake, writing          ``test=reconfig``, ``test=overflow``
        180 ns lets the 171 ns FIFO overrun and               restarts at the next extended-multiblock marker,
        shift every later sample.                             and a full FIFO sets a sticky status bit.
-R8     SRAM clock pins 30 to 40 ps early plus      major     An offset of about 20 ps, delay cells for the rest     the clock report on the final layout
-       30 ps of register spread exceed the 60 ps             of the 50 ps hold, skew budgeted as offset plus        (route-03)
-       skew limit.                                           spread.
+R8     SRAM clock pins 30 to 40 ps early plus      major     SRAM clock buffers fed from the net above the          the clock report on the final layout,
+       30 ps of register spread exceed the 60 ps             nearest leaf buffer, delay cells for the 50 ps of      with extracted parasitics (route-07)
+       skew limit.                                           hold, skew budgeted as the spread of all sinks.
 R9     At 87,000 placed cells the sizing rule      major     ``CONVERTERS`` stays at 8 while the first synthesis    the first synthesis record in runs/
        would drop to 7 converters and 14 SRAMs.              fits sign-off and places within about 25 % of
                                                              80,000 cells.
 R10    9.8 um SRAM channels leave rows too short   major     Channels at least 14 um wide, and the floorplan        the early sign-off run on the placed design
        for the kit's tap insertion.                          script places and checks taps in every channel row.
 R11    The SRAM Liberty clock energy is about      minor     The grid over the SRAM block is sized for about        the sign-off ir check and the flow's drop
-       8.2 mW per macro before the 2.5 mW that               11 mW per macro.                                       figure for each rail (route-03)
+       8.2 mW per macro before the 2.5 mW that               11 mW per macro.                                       figure for each rail (route-07)
        sign-off adds.
 S1     A flush request could drop on a zero        major     A request is dropped only after the other side         ``test=reset_in``, ``test=reset_out``,
        pointer alone. With the read pointer                  answers with A and shows a zero pointer                ``test=reset_ring``
@@ -145,26 +145,27 @@ every read plan. They are seen to fail on the earlier per-lane hold
 (``make test``).
 
 The carry registers are built in the scheduler and the bank pairs
-(c4ea8ef). The bench runs for them are ``test=egress_s16`` and
+(commit 0fb3e33). The bench runs for them are ``test=egress_s16`` and
 ``test=egress_s32``, extended to carry M=4 with S=15 and S=17, M=2 with
-S=19 and S=31, and one converter filling every slot, and
+S=19 and S=31, and one converter filling every slot of a port, and
 ``test=illegal_map``, which expects a map naming a converter outside its
-group to be flagged. No bench or sign-off result of the RTL with the
-carry registers is recorded yet, so until those runs pass S4 rests on the
-model's tests. C1 to C3 rest on the runs of the frozen RTL below, because
-the carry change left the membership check, the flush and the egress
-resets as they were.
+group to be flagged (runs/bench-03.rst). In the whole sign-off of commit
+522c559 (runs/route-04.rst, section 7) all twelve runs passed the bench
+check on the RTL and the gate-level check on the synthesized and the
+final netlist from every start, so S4 is closed. A build with assertions
+on passed all twelve runs, and the read-to-port assertion of R2 held in
+each (runs/bench-03.rst). C1 to C3 rest on the same runs, because the
+carry change left the membership check, the flush and the egress resets
+as they were.
 
-All twelve runs pass in the sign-off command's bench check on the frozen
-RTL of 07820a9, before the carry registers (runs/route-03.rst), and the
-read-to-port assertion of R2 holds in every run. The table below gives
-the coverage and mutant figures of the bench (runs/bench-02.rst).
+The table below gives the coverage and mutant figures of the bench on
+the RTL of commit 522c559, from its whole sign-off.
 
 ==============================  =============  =======
 Figure                          Result         Bar
 ==============================  =============  =======
-RTL lines reached               559 of 562     90 %
-RTL branches reached            170 of 171     90 %
+RTL lines reached               565 of 568     90 %
+RTL branches reached            174 of 175     90 %
 Mutants caught                  29 of 30       26
 Control mutants caught          20 of 20       14
 ==============================  =============  =======
@@ -172,19 +173,23 @@ Control mutants caught          20 of 20       14
 The lines not reached are the return from the DROP state of the ingress
 flush to REQ, which needs a new flush cause while the request is being
 dropped. The surviving mutant takes the bank of converter 4 for the idle
-read-ahead of converter 6. No legal map was found that shows it at the
-outputs. A bank that is not read keeps its last word on its outputs, as
-the SRAM model does, and that word is already the first word of the
-waiting phase, so the idle read-ahead repeats a read. This was reasoned
-from the RTL and not proved, and the mutant remains a survivor.
+read-ahead of converter 6. The SRAM model now changes its output at every
+clock edge without a read, as the macro's views promise nothing else. The
+carry register loads only on a read, so it already holds the word that a
+waiting phase needs, and the mutant changes no output. Side-by-side runs
+of the mutated and the plain RTL found no output difference in the
+twelve runs and in a probe of 48 abandoned frames. Only the read-to-port
+assertion catches it, and the mutant check runs without assertions, so
+the mutant remains a survivor and is listed.
 
-On the final layout (runs/route-03.rst) the capture simulation of R5
-shows each controller issuing one and two pulses as programmed with no
-runt pulse. The clock report of R8 gives 45.9 ps of skew on in_clk and
-39.7 ps on out_clk with the SRAM pins included, and at most 262.7 ps of
-insertion, so R8 is closed. For R11 the sign-off ir check passed with
-1.05 % on VDD and 1.67 % on VSS at the workload's activity, and the
-flow's drop with 2.5 mW added to each SRAM is 0.83 % and 1.06 %. The bench's capture run
-fails on the final netlist, because its chains shift while the run
-expects the pipeline to keep running on scan_clk. It passes on the RTL
-and the synthesized netlist, and the miss is listed.
+On the final layout of commit 522c559 (run route-07, the build of the
+whole sign-off) the capture simulation of R5 shows each controller
+issuing one and two pulses as programmed with no runt pulse, and the
+bench's capture run passes on the final netlist. The clock report of R8,
+timed with the extracted parasitics, gives 39.4 ps of skew on in_clk,
+14.7 ps on out_clk and 47.5 ps on scan_clk at the slow corner with the
+SRAM pins included, and at most 328.4 ps of insertion, so R8 is closed.
+The figures of route-03 that closed R8 earlier were timed without wire
+parasitics and are void (runs/clock-01.rst). For R11 the flow's drop
+with 2.5 mW added to each SRAM is 1.00 % on VDD and 1.14 % on VSS, and
+the sign-off ir check passed (runs/route-04.rst, section 7).

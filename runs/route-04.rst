@@ -131,3 +131,101 @@ The flow left 5 ps (func) and 10 ps (shift) of hold to its repairs.
 Route-07 raised them to 10 and 20 ps. The shift stage then inserted
 6,224 hold cells in place of 788, the design area rose from 20,810 to
 21,137 um2, and setup at the slow corner rose from +14.0 to +22.5 ps.
+
+7. Whole sign-off
+=================
+
+Commit 522c559 was built from an empty build folder with ``make synth
+place groute cts grt route final handoff`` on 8 threads (12 min 30 s),
+and the build reproduced route-07 file for file (the same final DEF).
+The whole sign-off then ran on it with ``signoff run
+signoff/euanthe_xbar.toml --record -j 8`` and took 125 minutes. It
+wrote ``runs/signoff.csv`` and ended in ``SIGNOFF FAIL``::
+
+    PASS  crossings    12 of 12 items passed, 891 s
+    PASS  lvs          7 of 7 items passed, 1291 s
+    PASS  equiv        6 of 6 items passed, 1490 s
+    PASS  bench        18 of 18 items passed, 1705 s
+    PASS  slack        63 of 63 items passed, 2618 s
+    PASS  coverage     3 of 3 items passed, 2916 s
+    PASS  gatesim      24 of 24 items passed, 4200 s
+    PASS  ir           2 of 2 items passed, 4251 s
+    PASS  drc          3 of 3 items passed, 4540 s
+    PASS  mutants      2 of 2 items passed, 4679 s
+          note: survivor 14 (all): rtl/frame_scheduler.sv:582: bit 1 of a
+          constant inverted in 'read_sample[c]', in the logic of u_scheduler.bank_ren
+    FAIL  rtl          5 of 6 items passed, 5476 s
+          fail registers: 1280 of 20522 registers' next states differ from the
+          RTL: g_bank[0].u_bank.bank_rdata[100], ...
+    PASS  clocks       30 of 30 items passed, 7034 s
+    PASS  sdc          32 of 32 items passed, 7038 s
+    ERROR faults       7 of 8 items passed, 435 s
+          error slow_clock_leaf: the command fails without the fault
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL euanthe_xbar (not signed off): 27 passed; failed: rtl, faults;
+          not applicable: frozen, antenna, rebuilt, levels, record
+
+Lock, placement, design, size, grid, structure, macros, electrical,
+parasitics, corners, power, routing, constrained, exceptions and goals
+passed as well. The gate-level check passed the bench's new capture run
+on both netlists, which closes the capture row of route-03. The worst
+slack of each mode and corner is given in the table below in ps.
+
+=========  ===============  ===============  ===============
+Mode       SS setup, hold   TT setup, hold   FF setup, hold
+=========  ===============  ===============  ===============
+func       +29.2, +38.6     +150.5, +26.4    +201.4, +10.1
+shift      +166.5, +38.6    +315.8, +26.0    +385.5, +1.3
+capture    +29.2, +38.6     +150.5, +26.4    +201.4, +10.1
+=========  ===============  ===============  ===============
+
+The worst hold, +1.3 ps in shift at FF, is again the thinnest margin,
+now on the link from ``scan_in[11]`` to the first flop of chain 11, a
+register of the ring's egress maps on ring_clk, whose input budget
+counts from the mean arrival of scan_clk. The higher margins of route-07
+moved the route-03 path and the shift scan link of route-06 (-5.3 ps)
+clear, but not this port path. The static drop at the workload's
+activity was 1.68 % on VDD and 1.91 % on VSS, against 3 %, at 240.1 mW
+in all (typical corner). The bench coverage was 565 of 568 lines and 174
+of 175 branches, and 29 of 30 mutants and 20 of 20 control mutants were
+caught.
+
+Two checks failed, and neither is a fault of the block's function.
+
+* rtl: the check's reader turns ``carry_word`` of ``bank_pair``, an
+  unpacked array of ``logic [63:16]``, into a memory and names its bits
+  0 to 47, while synthesis keeps the declared 16 to 63. Its bits 48 to 63
+  are then found only in the netlist, the others are paired with
+  different bits, and the read-data lanes that they feed differ too
+  (768 differing, 512 unmatched, 314 undecided registers downstream).
+  The equivalence check of the same run proves the synthesized and the
+  final netlist equal to the RTL. The item is listed with a reason that
+  starts with 'tool:', with eqcheck of the final netlist standing in. A
+  zero-based declaration avoids the misreading and comes with the next
+  change of the netlist, which needs a new layout and a new whole run.
+* faults: the entry ``slow_clock_leaf`` was written before the clock
+  report read the extracted parasitics, so its copy of the build lacked
+  the SPEF files, which are over 1 MB, and the clock report failed on
+  the clean copy too. The entry now names them in its needs.
+
+8. Checks run again
+===================
+
+After the faults entry and the pending list were changed (commits
+d20026f and 1998e92), the two checks ran alone on the same build with
+``signoff run signoff/euanthe_xbar.toml --only rtl,faults -j 4`` in 40
+minutes::
+
+    OPEN  rtl          5 of 6 items passed, 1886 s
+          fail registers: 1024 of 20796 registers' next states differ from
+          the RTL: g_bank[0].u_bank.bank_rdata[100], ...
+          note: 256 registers of the final netlist have no partner:
+          g_bank[0].u_bank.carry_word[0][48], ...
+    PASS  faults       8 of 8 items passed, 483 s
+
+All eight planted faults were caught, and the rtl item is now listed.
+The counts differ from those of the whole run (1,280 of 20,522
+registers), for a cause that was not traced. Both runs name the carry
+words and the read-data lanes behind them, and both find the netlist's
+carry bits 48 to 63 without a partner. No whole run has been made since, so
+the verdict of record stays the ``SIGNOFF FAIL`` of section 7.

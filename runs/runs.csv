@@ -10,4 +10,5 @@ route-04,2026-12-21,0fb3e33,detailed route (stopped),-21.0,-83.4,,,51,3643,,
 place-05,2026-12-21,0fb3e33 with 9cc6ab1,global route after the tree (stopped),-2.0,-42.4,,,172,,,
 route-05,2026-12-21,f869a86 less 64ff2aa,final (detailed route),40.7,5.9,0,8.0,74,0,,
 route-06,2026-12-21,f869a86,final (detailed route),35.6,14.0,0,0.8,74,0,20810.0,
-route-07,2026-12-21,59df4c4,final (detailed route),34.0,22.5,0,5.9,48,0,21137.0,
+route-07,2026-12-21,59df4c4,final (detailed route),34.0,22.5,0,5.9,48,0,21137.0,103765
+signoff-04,2026-12-22,522c559,whole sign-off (worst setup of all clocks +29.2 ps),,,0,1.3,,0,21137.0,103765

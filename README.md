@@ -8,93 +8,122 @@ converter's bank pair, two two-clock 128 x 64 SRAMs that form a FIFO, and
 a frame scheduler reads it out through a 64-lane egress crossbar to four
 egress ports of eight slots each, in its configured frame position. A
 register-ring node holds the link maps. The block has 8 converter
-channels, 16 SRAMs and about 91,000 placed cells, and runs in three
+channels, 16 SRAMs and about 92,000 placed cells, and runs in three
 modes (func, shift, capture).
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed block of commit 07820a9 with each cell
-coloured by its unit: ingress crossbar (blue), ingress maps (light
-blue), bank-pair registers in the SRAM channels (green), frame scheduler
-(yellow), egress crossbar (red), egress maps (orange). The SRAMs are
-grey and the keep-out is in the northeast corner. The specification, the
-interface, the integration notes and the review table are in `doc/`.
+The picture shows the routed block of commit 522c559 (run route-07) with
+each cell coloured by its unit: ingress crossbar (blue), ingress maps
+(light blue), bank-pair registers in the SRAM channels (green), frame
+scheduler (yellow), egress crossbar (red), egress maps (orange). The
+SRAMs are grey, the keep-out is in the northeast corner, and the strips
+south and north of the SRAM block are kept free of cells for the wires
+that cross it. The specification, the interface, the integration notes
+and the review table are in `doc/`.
 
 ## Status
 
-The design is not signed off. The whole sign-off of commit 07820a9
-(`runs/route-03.rst`) ended in SIGNOFF FAIL with 27 checks passed,
-timing among them in all three modes at the slow, typical and fast
-corners. Two checks did not pass: the gate-level capture run, which is
-listed, and the record check, because `runs/signoff.csv` has no row yet.
-That file is written only by a whole run with `--record` (2 h 9 min
-here), which was not repeated, so the record check is listed as well.
+The design is not signed off. The whole sign-off of commit 522c559
+(run signoff-04, `runs/route-04.rst`, section 7) ended in SIGNOFF FAIL
+with 27 checks passed, timing among them in func, shift and capture at
+the slow, typical and fast corners, and the gate-level check of the
+bench on both netlists. It wrote the record of the sign-off figures
+(`runs/signoff.csv`). Two checks failed:
+
+- rtl: the check's reader numbers the bits of the carry registers,
+  declared `logic [63:16]`, from 0, while synthesis keeps 16 to 63, so it
+  pairs different bits and reports 1,280 registers as differing or
+  unmatched. The equivalence check of the same run proves both netlists
+  equal to the RTL. The item is listed with a 'tool:' reason, and eqcheck
+  of the final netlist stands in. A zero-based declaration avoids the
+  misreading at the next change of the netlist.
+- faults: one planted fault, a slow clock leaf, did not get the
+  extracted parasitics into its copy of the build, so the clock report
+  failed on the clean copy as well. Its entry now names them.
+
+A run of the two checks alone on the same build after these changes
+(`signoff run --only rtl,faults`, runs/route-04.rst, section 8) passed
+all 8 planted faults and showed the rtl item as listed (OPEN). A whole
+run with every item passed or listed has not been made yet.
 
 The items that stay open are listed in `signoff/pending`:
 
-- The record of the sign-off figures (`runs/signoff.csv`) is missing.
-- The bench's capture run fails on the final netlist, because it expects
-  the pipeline to keep running on scan_clk while the chains shift. The
-  pulse counts on the final netlist are checked by the project's capture
-  simulation, which passes.
-- The placed out_clk slack is -37.9 ps, 5.9 ps short of about 5 % of the
-  period. The routed block meets setup with +16.4 ps.
-- Converter-major formats in which one converter fills two egress cycles
-  running, with fs not a multiple of 4 (M=4 with S of 15 or more, for
-  example), are still flagged illegal. The read-ahead of one word carries
-  M=4, S=10 and the other three-frame phases (review finding S4).
-- Mutant 14 of the mutant check survives. It changes only a read that
-  repeats the word that the SRAM model already shows, and the macro's
-  views do not say whether the macro holds its read data.
+- The rtl check's misreading above (a fault of the command, with eqcheck
+  standing in).
+- The placed out_clk slack is -42.2 ps against -32 ps, on the slot muxes.
+  The scheduler path that missed before was decoded in the RTL, and the
+  routed block meets setup with +29.2 ps at sign-off.
+- Mutant 14 of the mutant check survives. It changes no output: the
+  carry register already holds the word that its idle read-ahead
+  repeats. Only the read-to-port assertion catches it, and the mutant
+  check runs without assertions.
+
+The thinnest margin is the shift-mode hold of +1.3 ps at the fast
+corner, on the link from `scan_in[11]` to the first flop of chain 11.
+It passes, but it is the same size as in route-03, and the flow's own
+timing reads this port path differently from sign-off. An ECO stage on
+the routed database for such port paths is the next work. Release 1.0
+(a fresh-clone `make signoff` with `--release`) has not been run.
 
 ## RTL freeze
 
-The RTL is frozen at commit 07820a9. It last changed in e7d54b6, with
-the read-ahead of review finding S4. After freeze an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
-The outline that 56 % utilization gives for the frozen netlist is listed
-below.
+The RTL was frozen at commit 07820a9 and changed after freeze at
+commit 0fb3e33, for review finding S4: carry registers in the bank pairs
+let a phase that spans three frames take its first frame from the last
+word read from that bank, so every egress map that names members of the
+port's group is carried (`runs/route-04.rst`, `doc/design_review.rst`).
+Commit 64ff2aa then decoded the three-frame test, for a placed path of
+-49.4 ps through it (`runs/route-04.rst`, section 5). RTL freeze now
+stands at commit 64ff2aa. The outline stays as frozen at 07820a9, and is
+locked as a goal.
 
 | Item | Value |
 |---|---|
-| Die | 208.548 x 174.420 um |
+| Die | 208.548 x 174.420 um (36,375 um2) |
 | Core | 204.228 x 170.100 um, 2.16 um from each die edge |
 | Keep-out | from (166.860, 130.716) um to the northeast corner |
-| Utilization at floorplan | 55.88 % (cells and SRAMs over the core less the keep-out) |
+| Utilization at floorplan | 56.78 % by the floorplan script, 56.98 % by the floorplan check (after the scan swap) |
 | SRAM columns | x = 59.616, 84.176, 92.536, 117.096 um; channels 16.2 um |
 
 ## Targets and measured results
 
 Each figure names the commit of the sources and the run that measured
 it. The runs are recorded in `runs/`, with their table in
-`runs/runs.csv`. Run route-03 is the flow and the whole sign-off of
-commit 07820a9, and bench-02 is the bench, coverage and mutant checks of
-commit 09a36df, whose RTL and bench equal those of 07820a9.
+`runs/runs.csv`. Run route-07 is the flow of commit 59df4c4, whose
+layout the build of commit 522c559 reproduced file for file, and
+signoff-04 is the whole sign-off of commit 522c559 on that build
+(`runs/route-04.rst`, section 7). Bench-03 is the bench, coverage and
+mutant record of the bench changes (`runs/bench-03.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 07820a9, route-03 (sign-off bench) |
-| Bench runs | 12 pass, under 40 s | 12 pass (route-03); 4.05 s of simulation (bench-02) | 07820a9, route-03; 09a36df, bench-02 |
-| Coverage | 90 % of lines and branches | lines 99.5 %, branches 99.4 % | 09a36df, bench-02; the check passed again in route-03 |
-| Mutants | the command's bars | 29 of 30, control 20 of 20 | 07820a9, route-03 |
-| Synthesized cells | at most 110,000 to fit sign-off | 77,913 | 07820a9, route-03 |
-| Placed cells | about 80,000, within 25 % | 90,753 | 07820a9, route-03 |
-| SLVT share | at most 25 % of cells | 5.4 % synthesized, 8.6 % placed, 12.1 % final | 07820a9, route-03 |
-| Utilization at floorplan | 56 % | 55.88 % | 07820a9, route-03 |
-| Setup slack at placement, in_clk | at least -33 ps | +42.8 ps | 07820a9, route-03 |
-| Setup slack at placement, out_clk | at least -32 ps | -37.9 ps (open) | 07820a9, route-03 |
-| Global-route overflow | none over the tracks | 28 tracks over the derated capacity, none over the tracks | 07820a9, route-03 |
-| Router violations | none | 0 | 07820a9, route-03 |
-| Final setup and hold (flow, slow and fast) | no negative slack | setup +16.39 ps, hold +6.27 ps | 07820a9, route-03 |
-| Setup and hold, three modes, three corners | no negative slack | worst setup +23.2 ps (func, SS), worst hold +1.3 ps (shift, FF) | 07820a9, route-03 (sign-off) |
-| Clock skew per fast domain | at most 60 ps, SRAM pins included | in_clk 45.9 ps, out_clk 39.7 ps, scan_clk 39.7 ps | 07820a9, route-03 |
-| Insertion delay | at most 380 ps | in_clk 262.7 ps, out_clk 262.7 ps, scan_clk 237.5 ps | 07820a9, route-03 |
-| SRAM clock lead | about 20 ps before the registers | in_clk pins 42.2 ps, out_clk pins 17.8 to 30.2 ps before the tree's mean, slow corner | 07820a9, route-03 |
-| Static IR drop per rail | at most 3 % | VDD 0.83 %, VSS 1.06 % (flow); VDD 1.05 %, VSS 1.67 % (sign-off, workload activity) | 07820a9, route-03 |
-| Egress read latency | at most 6 egress cycles | 4 cycles, 5 for a held word; the RTL assertion held in a build with assertions on, in 11 bench runs and directed M=4, S=10 runs (the sign-off bench builds without assertions) | e7d54b6, bench-02 |
-| Equivalence, final netlist | proven | equivalent | 07820a9, route-03 (CI and sign-off) |
-| Scan chains | 16, every chain flushes | 16 pass | 07820a9, route-03 |
-| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 07820a9, route-03 |
+| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 522c559, signoff-04 (bench) |
+| Bench runs | 12 pass, under 40 s | 12 pass, 6.37 s of simulation; 24 of 24 gate-level items | 522c559, signoff-04 |
+| Coverage | 90 % of lines and branches | lines 565 of 568 (99.5 %), branches 174 of 175 (99.4 %) | 522c559, signoff-04 |
+| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20 | 522c559, signoff-04 |
+| Synthesized cells | at most 110,000 to fit sign-off | 79,215 (79,021 without buffers and ties) | 522c559, signoff-04 |
+| Placed cells | about 80,000, within 25 % | 91,635 placed, 103,765 final | 522c559, route-07 and signoff-04 |
+| SLVT share | at most 25 % of cells | 5.4 % synthesized, 7.3 % placed, 9.9 % final | 522c559, route-07 |
+| Die area | at most 36,375 um2, frozen | 36,374.9 um2 | 522c559, signoff-04 (goals) |
+| Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 522c559, route-07 |
+| Setup slack at placement, in_clk | at least -33 ps | +15.1 ps | 522c559, route-07 |
+| Setup slack at placement, out_clk | at least -32 ps | -42.2 ps (open) | 522c559, route-07 |
+| Global-route overflow after the tree | at most 100 tracks over the derated capacity | 48 tracks | 522c559, route-07 |
+| Router violations | none | 0 | 522c559, route-07 and signoff-04 |
+| Final setup and hold (flow, slow and fast) | no negative slack | setup +22.4 ps, hold +12.2 ps | 522c559, route-07 (route check) |
+| Setup and hold, three modes, three corners | no negative slack | worst setup +29.2 ps (func, SS), worst hold +1.3 ps (shift, FF) | 522c559, signoff-04 |
+| Clock skew per fast domain | at most 60 ps, SRAM pins included | in_clk 39.4 ps, out_clk 14.7 ps, scan_clk 47.5 ps (slow corner, extracted) | 522c559, route-07 (clock report) |
+| Insertion delay | at most 380 ps, controller included | in_clk 300.0 ps, out_clk 321.8 ps, scan_clk 328.4 ps (slow corner, extracted) | 522c559, route-07 (clock report) |
+| Scan enable before the first capture pulse | positive margin | in_clk +1,224 ps, out_clk +1,093 ps (slow corner) | 522c559, route-07 (scan-enable report) |
+| Static IR drop per rail | at most 3 % | VDD 1.68 %, VSS 1.91 % (sign-off, workload activity); VDD 1.00 %, VSS 1.14 % (flow) | 522c559, signoff-04 and route-07 |
+| Power | none set | 240.1 mW (typical corner, workload; the SRAM figures are estimates) | 522c559, signoff-04 |
+| Egress read latency | at most 6 egress cycles | 4 cycles, 5 for a carried word; the read-to-port assertion held in a build with assertions on in all 12 runs | 3eb4582, bench-03 |
+| Equivalence, final netlist | proven | equivalent | 522c559, signoff-04 (equiv) and route-07 (make equiv-final) |
+| Scan chains | 16, every chain flushes | 16 pass | 522c559, route-07 |
+| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 522c559, route-07 |
+| Hand-off views read back | within 2 ps | pass | 522c559, route-07 (make handoff-check) |
+| Continuous integration | about 30 minutes, at most 180 | exit 0 in 47.5 minutes from a clean clone with an empty HOME, beside the whole sign-off | 522c559 |
 
 ## Building and testing
 
@@ -110,10 +139,12 @@ of the routed block against the pending list, and the equivalence of the
 final netlist with the RTL. `make signoff` builds the block and its
 hand-off views from a clean checkout, runs the whole sign-off and then
 the project's own checks (scan shift, capture pulses, four-state reset,
-clock skew and insertion, SLVT share, floorplan, routed slack, static
-drop per rail). `make handoff` writes the hand-off views (GDS, LEF,
-Liberty and SPEF for each corner, netlist, and SDC for each mode) into
-`build/layout/final`.
+clock skew and insertion, scan enable at the first capture pulse, SLVT
+share, floorplan, routed slack, static drop per rail, and the read-back
+of the hand-off views). `make handoff` writes the hand-off views (merged
+GDS, abstract LEF, Liberty, SPEF and SDC per corner and mode, netlist)
+into `build/layout/final`, and `make handoff-check` reads them back
+against the routed block.
 
 The project needs the `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with its ASAP7 platform, KLayout,
@@ -130,10 +161,10 @@ and the step that each one runs, are listed in `tools/README.rst`.
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model |
 | `constraints/` | SDC per mode over a common file |
-| `flow/` | floorplan, power grid, scan, placement, clock-tree, routing and final-stage scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock-tree, routing, final-stage and hand-off scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `tools/` | tool commands and their notes |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | table and records of the runs |
-| `tests/` | unit tests, test inputs and fixtures |
+| `tests/` | unit tests, test inputs, planted faults and fixtures |
