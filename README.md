@@ -59,6 +59,19 @@ The items that stay open are listed in `signoff/pending`:
   repeats. Only the read-to-port assertion catches it, and the mutant
   check runs without assertions.
 
+Weaknesses found on the way, which no check fails:
+
+- A four-state gate-level capture run from unknown values fails,
+  because the capture pulse counters have no reset and the clock-gate
+  enable is unknown when test_mode rises (`runs/bench-03.rst`). The
+  sign-off gate-level runs start from defined values and pass.
+- Timed from the clock port, the hand-off Liberty model reads -0.50 ps
+  of egress output setup at SS and -1.90 ps of ring output hold at FF,
+  which a top must allow for (`doc/integration.rst`).
+- The bench's idle read-ahead and the carry register's load enable each
+  make the other redundant, so a fault in either one is seen only by the
+  read-to-port assertion (`runs/bench-03.rst`).
+
 The thinnest margin is the shift-mode hold of +1.3 ps at the fast
 corner, on the link from `scan_in[11]` to the first flop of chain 11.
 It passes, but it is the same size as in route-03, and the flow's own
