@@ -68,7 +68,7 @@ Weaknesses found on the way, which no check fails:
 - Timed from the clock port, the hand-off Liberty model reads -0.50 ps
   of egress output setup at SS and -1.90 ps of ring output hold at FF,
   which a top must allow for (`doc/integration.rst`).
-- The bench's idle read-ahead and the carry register's load enable each
+- The scheduler's idle read-ahead and the carry register's load enable each
   make the other redundant, so a fault in either one is seen only by the
   read-to-port assertion (`runs/bench-03.rst`).
 
