@@ -44,7 +44,7 @@ module bank_pair (
   // Read-side control at E1
   logic [1:0]   read_e1;
   logic [7:0]   carry_e1;
-  logic [63:16] carry_word [2];
+  logic [47:0]  carry_word [2];
 
   always_ff @(posedge out_clk) begin
     read_e1 <= bank_ren;
@@ -52,9 +52,9 @@ module bank_pair (
   end
 
   // Carry registers
-  // Each keeps lanes 1 to 3 of the last word read from its bank. A frame
-  // that a phase takes from the carry starts at residue 1 or more, so
-  // lane 0 is never carried.
+  // Each keeps lanes 1 to 3 of the last word read from its bank, lane 1
+  // at bit 0. A frame that a phase takes from the carry starts at residue
+  // 1 or more, so lane 0 is never carried.
   always_ff @(posedge out_clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       if (read_e1[bank]) begin
@@ -71,12 +71,12 @@ module bank_pair (
     bank_rdata[79:64] <= read_word[1][15:0];
     for (int lane = 1; lane < 4; lane++) begin
       if (carry_e1[lane]) begin
-        bank_rdata[16*lane +: 16] <= carry_word[0][16*lane +: 16];
+        bank_rdata[16*lane +: 16] <= carry_word[0][16*(lane-1) +: 16];
       end else begin
         bank_rdata[16*lane +: 16] <= read_word[0][16*lane +: 16];
       end
       if (carry_e1[4+lane]) begin
-        bank_rdata[64+16*lane +: 16] <= carry_word[1][16*lane +: 16];
+        bank_rdata[64+16*lane +: 16] <= carry_word[1][16*(lane-1) +: 16];
       end else begin
         bank_rdata[64+16*lane +: 16] <= read_word[1][16*lane +: 16];
       end
