@@ -98,4 +98,9 @@ export DETAILED_ROUTE_ARGS   = -bottom_routing_layer M2 -top_routing_layer M7 \
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_rounds.tcl
 export ROUTE_EXTRA_ROUNDS    = 3
+# The hold ECO on the routed block reads the extracted parasitics, as
+# sign-off does. Its margin stays under the 10 ps that the scan links
+# keep from placement repair, so that it takes the few port and crossing
+# paths that routing left short and not the thousands of links.
+export ECO_HOLD_MARGIN       = 8
 export SKIP_REPORT_METRICS   = 1

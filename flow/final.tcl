@@ -28,7 +28,12 @@ write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_ma
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
 write_spef $::env(RESULTS_DIR)/6_final.spef
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Each corner reads the file by name. One plain read left the fast
+# corner's hold a few ps off sign-off's.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 
 report_worst_slack -max
 report_worst_slack -min

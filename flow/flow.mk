@@ -30,7 +30,7 @@ LAYOUT_RUN       = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW)/$(1).t
 LAYOUT_DEF       = LAYOUT_ODB=$(abspath $<) LAYOUT_DEF=$(abspath $@) \
                      $(ROUTER_EXE) -threads $(LAYOUT_THREADS) -exit $(LAYOUT_FLOW)/write_def.tcl
 
-.PHONY: floorplan place groute cts grt route final handoff handoff-check ir-drop
+.PHONY: floorplan place groute cts grt route eco final handoff handoff-check ir-drop
 
 floorplan: $(LAYOUT_DIR)/euanthe_xbar.floorplan.def
 place: $(LAYOUT_DIR)/euanthe_xbar.floorplan.def $(LAYOUT_DIR)/euanthe_xbar.placed.def
@@ -38,6 +38,7 @@ groute: $(LAYOUT_RESULTS)/3_6_groute.odb
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_RESULTS)/5_route.odb
+eco: $(LAYOUT_RESULTS)/5_2_route.odb
 final: $(addprefix $(LAYOUT_FINAL)/euanthe_xbar, .def .gds .v)
 handoff: final $(LAYOUT_FINAL)/handoff.done
 
@@ -71,10 +72,15 @@ $(LAYOUT_DIR)/euanthe_xbar.floorplan.def: $(LAYOUT_RESULTS)/2_floorplan.odb
 	$(LAYOUT_DEF)
 
 # ----------------------------------------------------------------------
-# Placement: chains, pins, timing-driven placement, repair, legalizing
+# Placement: chains, pins, timing-driven placement, repair, legalizing,
+# setup repair
 # ----------------------------------------------------------------------
-$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_FLOW)/scan.tcl
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_FLOW)/scan.tcl \
+                               $(LAYOUT_FLOW)/place_repair.tcl
+	rm -f $(LAYOUT_RESULTS)/3_6_place_repair.odb
 	$(LAYOUT_MAKE) do-place
+	$(call LAYOUT_RUN,place_repair,3_6_place_repair)
+	cp $(LAYOUT_RESULTS)/3_6_place_repair.odb $@
 
 $(LAYOUT_DIR)/euanthe_xbar.placed.def: $(LAYOUT_RESULTS)/3_place.odb
 	$(LAYOUT_DEF)
@@ -132,11 +138,24 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_FLOW)/route_
 # Detailed routing starts only where the last global route, after the
 # repairs, left less overflow than the limit. Violations that the first
 # call leaves get further calls (flow/route_rounds.tcl).
-$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_FLOW)/route_rounds.tcl
+$(LAYOUT_RESULTS)/5_2_1_droute.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_FLOW)/route_rounds.tcl
 	@overflow=$$(sed -n 's/.*exceed the adjusted capacity by \([0-9]*\) tracks.*/\1/p' $(LAYOUT_LOGS)/5_1_grt.log | tail -1); \
 	echo "global route overflow $${overflow:-0} tracks, limit $(ROUTE_OVERFLOW_LIMIT)"; \
 	test $${overflow:-0} -le $(ROUTE_OVERFLOW_LIMIT)
+	rm -f $(LAYOUT_RESULTS)/5_2_route.odb
 	$(LAYOUT_MAKE) do-5_2_route
+	mv $(LAYOUT_RESULTS)/5_2_route.odb $@
+
+# ----------------------------------------------------------------------
+# Hold ECO on the routed block
+# ----------------------------------------------------------------------
+# Shift-mode hold read on the extracted wires, repaired, and the touched
+# nets routed again (flow/eco_hold.tcl).
+$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_2_1_droute.odb $(LAYOUT_FLOW)/eco_hold.tcl \
+                                 $(wildcard constraints/*.sdc)
+	rm -f $@
+	echo "set ::clock_tree_built 1; source $(abspath constraints/shift.sdc)" > $(LAYOUT_RESULTS)/5_2_eco.sdc
+	$(call LAYOUT_RUN,eco_hold,5_2_2_eco_hold)
 	test -f $@
 
 # ----------------------------------------------------------------------

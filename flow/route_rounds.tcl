@@ -19,7 +19,9 @@ proc count_route_violations { report } {
   return $count
 }
 
-set ::route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![info exists ::route_report]} {
+  set ::route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+}
 set ::route_round 0
 while { [count_route_violations $::route_report] > 0 && $::route_round < $::env(ROUTE_EXTRA_ROUNDS) } {
   incr ::route_round
