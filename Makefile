@@ -7,7 +7,7 @@ FLOW_HOME      ?= /opt/orfs/flow
 export FLOW_HOME
 
 SIGNOFF_CONFIG := signoff/euanthe_xbar.toml
-SIGNOFF_CORES  ?= 4
+SIGNOFF_CORES  ?= 8
 EARLY_CORES    ?= 9
 
 .PHONY: all test bench early vt-share-placed floorplan-check route-check ci signoff own-checks
@@ -62,9 +62,11 @@ own-checks: final handoff
 	$(MAKE) -k check-scan check-capture check-xcheck check-clock check-scan-enable vt-share-placed \
 	  floorplan-check route-check ir-drop handoff-check
 
-# The own checks run even where the command fails, and either failure fails
+# The release run applies the release bars and compares its figures with
+# runs/signoff.csv. The own checks run even where the command fails, and
+# either failure fails.
 signoff: synth final handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
