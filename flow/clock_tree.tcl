@@ -127,6 +127,26 @@ clock_tree_synthesis \
 set_dont_use $clock_buffers
 
 # ----------------------------------------------------------------------
+# Root buffers beside the clock muxes
+# ----------------------------------------------------------------------
+# The tree builder puts the root buffer of each fast tree at the middle
+# of the tree, and the clock mux, a small OA222, then drives the wire to
+# it. At 10 fF that cost 26 ps of insertion on out_clk. The root buffer
+# is moved beside the mux, so that it drives the trunk in its place.
+foreach tree [list $in_tree $out_tree] {
+  set mux_net [$block findNet [get_full_name $tree]]
+  set mux [[$mux_net getFirstOutput] getInst]
+  lassign [$mux getLocation] mux_x mux_y
+  foreach iterm [$mux_net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+      $inst setLocation $mux_x $mux_y
+      puts [format "Root buffer %s moved beside %s" [$inst getName] [$mux getName]]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
 # Tree nets
 # ----------------------------------------------------------------------
 # A walk down from every root through the tree buffers splits the nets
