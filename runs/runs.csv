@@ -12,3 +12,6 @@ route-05,2026-12-21,f869a86 less 64ff2aa,final (detailed route),40.7,5.9,0,8.0,7
 route-06,2026-12-21,f869a86,final (detailed route),35.6,14.0,0,0.8,74,0,20810.0,
 route-07,2026-12-21,59df4c4,final (detailed route),34.0,22.5,0,5.9,48,0,21137.0,103765
 signoff-04,2026-12-22,522c559,whole sign-off (worst setup of all clocks +29.2 ps),,,0,1.3,,0,21137.0,103765
+route-08,2026-12-22,c421b39 with the hold ECO of b72fa37,final (detailed route; worst setup +12.1 ps; placed out_clk -96.2 ps),,,0,17.7,34,0,,
+route-09,2026-12-22,b72fa37,final (detailed route; worst setup +25.5 ps; clock report failed),,,0,17.0,14,0,20931.0,
+route-10,2026-12-22,44758fd,final (detailed route),50.8,18.3,0,16.7,46,0,20988.0,
