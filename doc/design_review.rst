@@ -56,7 +56,7 @@ R4     M=2, S=17 gives a frame that repeats every  minor     Maps hold 32 phases
        17 cycles, beyond a 16-phase map.
 R5     A clock mux whose scan leg is released by   critical  The clock gate sits ahead of the mux, the select is    ``test=capture`` on the RTL and both
        a flop on scan_clk never leaves scan_clk              ``test_mode`` AND ``scan_en`` from the ports, no       netlists, and the capture simulation of
-       at capture, since the tester holds it                 flop is on scan_clk, and the tester holds scan_clk     the final netlist (route-07)
+       at capture, since the tester holds it                 flop is on scan_clk, and the tester holds scan_clk     the final netlist (route-10)
        low, and then swallows two shift edges.               low around every scan_en edge.
 R6     A one-cycle ``out_rst_n`` pulse leaves the  major     A flush handshake on the pointer crossings. Pointers   ``test=reset_in``, ``test=reset_out``,
        read pointer at 0 against a write pointer             are cleared only while the other side is stopped.      ``test=reset_ring``, each with a one-cycle
@@ -66,16 +66,16 @@ R7     Disabling a port to rewrite its map for     major     A disable starts th
        180 ns lets the 171 ns FIFO overrun and               restarts at the next extended-multiblock marker,
        shift every later sample.                             and a full FIFO sets a sticky status bit.
 R8     SRAM clock pins 30 to 40 ps early plus      major     SRAM clock buffers fed from the net above the          the clock report on the final layout,
-       30 ps of register spread exceed the 60 ps             nearest leaf buffer, delay cells for the 50 ps of      with extracted parasitics (route-07)
+       30 ps of register spread exceed the 60 ps             nearest leaf buffer, delay cells for the 50 ps of      with extracted parasitics (route-10)
        skew limit.                                           hold, skew budgeted as the spread of all sinks.
 R9     At 87,000 placed cells the sizing rule      major     ``CONVERTERS`` stays at 8 while the first synthesis    the first synthesis record in runs/
        would drop to 7 converters and 14 SRAMs.              fits sign-off and places within about 25 % of
                                                              80,000 cells.
 R10    9.8 um SRAM channels leave rows too short   major     Channels at least 14 um wide, and the floorplan        the early sign-off run on the placed design
        for the kit's tap insertion.                          script places and checks taps in every channel row.
-R11    The SRAM Liberty clock energy is about      minor     The grid over the SRAM block is sized for about        the sign-off ir check and the flow's drop
-       8.2 mW per macro before the 2.5 mW that               11 mW per macro.                                       figure for each rail (route-07)
-       sign-off adds.
+R11    The SRAM Liberty clock energy is about      minor     The grid over the SRAM block is sized for about        the sign-off ir check (route-07) and the
+       8.2 mW per macro before the 2.5 mW that               11 mW per macro.                                       flow's drop figure for each rail
+       sign-off adds.                                                                                               (route-10)
 S1     A flush request could drop on a zero        major     A request is dropped only after the other side         ``test=reset_in``, ``test=reset_out``,
        pointer alone. With the read pointer                  answers with A and shows a zero pointer                ``test=reset_ring``
        wrapped to 0 and the write pointer at 6,              (specification, section 6).

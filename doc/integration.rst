@@ -8,8 +8,9 @@ Clocks
 ======
 
 The router takes four clocks, asynchronous to each other, as the table
-below gives with the pin positions of route-07. Each fast clock enters its own clock controller, which drives
-the whole tree of that domain, so the chip provides only the port clock.
+below gives with the pin positions of route-10. Each fast clock enters
+its own clock controller, which drives the whole tree of that domain, so
+the chip provides only the port clock.
 
 ============  ==========  ============================================  ================================
 Clock         Frequency   Source                                        Enters
@@ -17,14 +18,14 @@ Clock         Frequency   Source                                        Enters
 ``in_clk``    1.5 GHz     receive device clock, 6 GS/s / 4              west edge, y = 87.228 um
 ``out_clk``   1.5625 GHz  transmit PLL, 25 Gb/s lane payload / 16       east edge, y = 129.708 um, below
                                                                         the keep-out
-``ring_clk``  100 MHz     register ring                                 south edge, x = 33.708 um
+``ring_clk``  100 MHz     register ring                                 south edge, x = 36.780 um
 ``scan_clk``  100 MHz     tester, shift only                            south edge, x = 104.268 um
 ============  ==========  ============================================  ================================
 
 The insertion delay from each clock port to the registers is at most 380
-ps in every mode, controller included. In the built block (run route-07)
-it is at most 300.0 ps on in_clk, 321.8 ps on out_clk and 328.4 ps on
-scan_clk at SS, and 322.1 ps on ring_clk. ``scan_clk`` should be held
+ps in every mode, controller included. In the built block (run route-10)
+it is at most 309.4 ps on in_clk, 342.1 ps on out_clk and 324.9 ps on
+scan_clk at SS, and 294.2 ps on ring_clk. ``scan_clk`` should be held
 low outside shift, because the func and capture constraints stop it at
 its port.
 
@@ -69,7 +70,7 @@ capture   1              0            one or two full-rate pulses per fast domai
 ========  =============  ===========  =================================================
 
 The 16 scan chains are stitched in layout and never mix clocks. The
-table below gives them for the built block (run route-07), in which the
+table below gives them for the built block (run route-10), in which the
 scan shift simulation flushed every chain at its length.
 
 ==========  ======  =======================
@@ -96,10 +97,10 @@ After scan_en falls, each controller gives its first capture pulse on
 the third edge of its fast clock after the fall has passed the first
 synchronizer flop, so the tester needs no wait of its own before
 capture. Inside the router scan_en reaches the last scan flop of a fast
-domain 2.17 ns after the port at SS, and the margin to that first pulse
-is still 1,224 ps on in_clk and 1,093 ps on out_clk (run route-07). The
+domain 1.66 ns after the port at SS, and the margin to that first pulse
+is still 802.5 ps on in_clk and 720.6 ps on out_clk (run route-10). The
 ring domain captures on ring_clk without a controller. scan_en reaches
-its last scan flop 2.15 ns after the port at SS, so the tester must let
+its last scan flop 1.32 ns after the port at SS, so the tester must let
 scan_en settle that long, plus the flop's setup, before the ring_clk edge
 that captures. No run times this, nor the rise of scan_en before the
 first shift edge, for which the same settling time should be allowed.
@@ -135,7 +136,7 @@ is reserved for the transmit PLL. The keep-out runs from (166.860,
 130.716) um to that corner (41.688 x 43.704 um, a fifth of the width by a
 quarter of the height) and holds no cells, signal wires or supply straps
 of the router. The pins lie on three edges, as the table below gives
-with the positions of route-07.
+with the positions of route-10.
 
 =========  =====  ===================================================================
 Edge       Layer  Ports
@@ -146,9 +147,9 @@ West       M4     ``in_clk``, ``in_rst_n`` and the ingress ports, from y = 2.316
 East       M4     egress ports from y = 2.268 to 128.604 um in slot order,
                   ``out_clk`` at y = 129.708 um and ``out_rst_n``, all below the
                   keep-out
-South      M5     ring ports from x = 33.708 to 91.836 um, ``scan_clk`` at
+South      M5     ring ports from x = 36.780 to 87.756 um, ``scan_clk`` at
                   x = 104.268 um, test and scan ports from x = 114.732 to
-                  202.764 um
+                  189.228 um
 North             none
 =========  =====  ===================================================================
 
@@ -159,10 +160,10 @@ at y = 130.644 um, below it. A top connects to them from M8.
 
 The static drop is limited to 3 % per rail, shared between the block and
 the top, because their drops add. The block's own drop, measured from its
-M7 pins with 2.5 mW added to each SRAM, is 1.00 % on VDD and 1.14 % on VSS
-in the flow (run route-07), which leaves the top 2.00 % and 1.86 % for its
-grid down to these pins. **Sign-off figure: not yet recorded for route-07.
-The flow figure of route-07 stands here until the sign-off ir check of the
+M7 pins with 2.5 mW added to each SRAM, is 1.01 % on VDD and 1.26 % on VSS
+in the flow (run route-10), which leaves the top 1.99 % and 1.74 % for its
+grid down to these pins. **Sign-off figure: not yet recorded for route-10.
+The flow figure of route-10 stands here until the sign-off ir check of the
 built block is recorded.** The flow takes the default activity. On the
 layout of 07820a9 it read 0.83 % and 1.06 %, where sign-off, with the
 workload's activity, read 1.05 % and 1.67 % (run route-03), so the top
@@ -175,14 +176,14 @@ The views are written from the final layout into ``build/layout/final``,
 as the table below gives. ``make final`` writes the DEF, the netlist and
 the merged GDS. ``make handoff`` then writes the rest, and
 ``make handoff-check`` reads them back (section 7). The figures of this
-section come from run route-07, the built block (commit 522c559).
+section come from run route-10, the built block (commit 44758fd).
 
 ===========  ====================================  ===============================================
 View         Files                                 Contents
 ===========  ====================================  ===============================================
 GDS          ``euanthe_xbar.gds``                  layout with the cells merged, the 16 SRAMs as
                                                    empty cells
-Netlist      ``euanthe_xbar.v``                    final Verilog netlist with 103,781 instances,
+Netlist      ``euanthe_xbar.v``                    final Verilog netlist with 103,471 instances,
                                                    without fill, tap and decap cells
 DEF          ``euanthe_xbar.def``                  final layout with every cell and wire
 SPEF         ``euanthe_xbar_slow.spef``,           parasitics of the final layout, one file for
@@ -211,8 +212,9 @@ each corner.
 The rows of each clock in the timing files are the block's slack. In shift
 the worst and total rows also hold the clock gating checks at the clock
 muxes, which the router times against the stopped fast clocks. At SS
-these read -204.2 ps of setup and -5,031.4 ps of hold, and a separate
-timing session on the same layout found both at the in_clk mux. The shift
+these read -217.0 ps of setup and -5,017.6 ps of hold in route-10. A
+separate timing session on the layout of route-07, where they read
+-204.2 and -5,031.4 ps, found both at the in_clk mux. The shift
 slack of sign-off on the layout of 07820a9 held no such check (run
 route-03).
 
@@ -272,17 +274,17 @@ plain commands with resolved values, so it needs no procedure, variable
 or sourced file. Each port budget counts from the mean clock arrival at the
 registers, which the file gives as the arrival at one register with
 ``-reference_pin``. That register is the one nearest the mean at all
-three corners, as the table below gives for route-07.
+three corners, as the table below gives for route-10.
 
 ==================  =========  ==========  ==========================================================
 Ports               Clock      Modes       Reference register
 ==================  =========  ==========  ==========================================================
-ingress             in_clk     func,       ``u_ingress.port_data[232]``
+ingress             in_clk     func,       ``u_ingress.partial_row[3][3][29]``
                                capture
-egress              out_clk    func,       ``u_egress.start_e3[3]``
+egress              out_clk    func,       ``u_egress.converter_hot_e3[12][3]``
                                capture
-ring                ring_clk   all         ``u_ring.u_out_maps.g_map[48].row_value[22]``
-scan, ingress and   scan_clk   shift       ``u_ingress.wr_ptr_gray[43]``
+ring                ring_clk   all         ``u_ring.u_out_maps.g_map[1].row_value[13]``
+scan, ingress and   scan_clk   shift       ``g_bank[4].u_bank.carry_word[1][23]``
 egress
 ==================  =========  ==========  ==========================================================
 
@@ -303,7 +305,7 @@ holds each model to the supply and temperature of its corner and to the
 pins of the abstract, each SDC view to resolved values, and the abstract
 to the pins and obstructions of section 6.1.
 
-The read-back of route-07 passed. The table below gives its slack in func
+The read-back of route-10 passed. The table below gives its slack in func
 mode, in ps. "Budget" is the block under the SDC view as written, which
 is how sign-off counts. "Block" and "Model" are the routed block and the
 model under the delays from the clock port. Capture mode gave the same
@@ -313,48 +315,47 @@ of them is an estimate.
 =========  ==============  ======  =========  =========  =========  =============
 Corner     Ports           Check      Budget      Block      Model  Model - block
 =========  ==============  ======  =========  =========  =========  =============
-slow       ingress inputs  setup      102.48     102.49     102.41          -0.08
-slow       ingress inputs  hold        61.74      61.74      61.80          +0.06
-slow       egress outputs  setup       45.77       0.14      -0.50          -0.64
-slow       egress outputs  hold       108.46      70.03      69.91          -0.12
-slow       ring inputs     setup     3542.96    3542.96    3542.88          -0.08
-slow       ring inputs     hold        48.66      48.66      48.66          +0.00
-slow       ring outputs    setup     4560.14    4545.25    4544.95          -0.30
-slow       ring outputs    hold        61.09      51.34      51.29          -0.05
-typical    ingress inputs  setup      202.99     202.99     202.98          -0.01
-typical    ingress inputs  hold        49.40      49.40      49.41          +0.01
-typical    egress outputs  setup      143.32     111.07     110.51          -0.56
-typical    egress outputs  hold        60.04      34.68      34.63          -0.05
-typical    ring inputs     setup     3960.07    3960.07    3960.03          -0.04
-typical    ring inputs     hold        39.96      39.96      39.91          -0.05
-typical    ring outputs    setup     4648.00    4636.80    4636.61          -0.19
-typical    ring outputs    hold        25.85      18.78      18.74          -0.04
-fast       ingress inputs  setup      251.21     251.21     250.85          -0.36
-fast       ingress inputs  hold        39.49      39.49      39.44          -0.05
-fast       egress outputs  setup      196.30     170.93     170.67          -0.26
-fast       egress outputs  hold        31.51      12.86      12.65          -0.21
-fast       ring inputs     setup     4187.02    4187.02    4187.03          +0.01
-fast       ring inputs     hold        28.68      28.68      28.59          -0.09
-fast       ring outputs    setup     4699.24    4690.04    4689.72          -0.32
-fast       ring outputs    hold         3.65      -1.93      -1.90          +0.03
+slow       ingress inputs  setup       74.90      74.91      74.80          -0.11
+slow       ingress inputs  hold       108.02     108.02     108.06          +0.04
+slow       egress outputs  setup       46.65       5.10       4.92          -0.18
+slow       egress outputs  hold        88.00      46.44      46.40          -0.04
+slow       ring inputs     setup     3801.75    3801.75    3801.67          -0.08
+slow       ring inputs     hold        61.89      61.89      61.90          +0.01
+slow       ring outputs    setup     4529.51    4519.70    4519.30          -0.40
+slow       ring outputs    hold       111.61     101.81     101.81          +0.00
+typical    ingress inputs  setup      181.89     181.89     181.84          -0.05
+typical    ingress inputs  hold        75.62      75.62      75.64          +0.02
+typical    egress outputs  setup      141.82     110.08     109.83          -0.25
+typical    egress outputs  hold        54.45      24.69      24.63          -0.06
+typical    ring inputs     setup     4133.66    4133.66    4133.63          -0.03
+typical    ring inputs     hold        41.57      41.57      41.54          -0.03
+typical    ring outputs    setup     4634.06    4627.02    4626.85          -0.17
+typical    ring outputs    hold        63.14      56.10      56.02          -0.08
+fast       ingress inputs  setup      236.01     236.01     236.01          +0.00
+fast       ingress inputs  hold        55.39      55.39      55.39          +0.00
+fast       egress outputs  setup      193.54     167.12     166.89          -0.23
+fast       egress outputs  hold        34.51      10.81      10.67          -0.14
+fast       ring inputs     setup     4313.54    4313.54    4313.57          +0.03
+fast       ring inputs     hold        25.89      25.89      25.81          -0.08
+fast       ring outputs    setup     4691.17    4685.72    4685.52          -0.20
+fast       ring outputs    hold        35.04      29.59      29.43          -0.16
 =========  ==============  ======  =========  =========  =========  =============
 
-On the inputs both forms of the constraints give the same slack. On the
-outputs the budget form is higher by the clock path that the launching
-register shares with the reference register, which the timer credits
-there (19 to 46 ps on the egress ports, 6 to 15 ps on the ring ports). A
-top that times the model from its own clock port gets no such credit.
-With these views it reads -0.50 ps of egress setup at the slow corner
-and -1.90 ps of ring output hold at the fast corner, and must allow for
-both. The read-back compares the model with the block only, so it passes
-with these figures.
+On the inputs both forms of the constraints give the same slack, to
+within 0.01 ps. On the outputs the budget form is higher by the clock
+path that the launching register shares with the reference register,
+which the timer credits there (24 to 42 ps on the egress ports, 5 to
+10 ps on the ring ports). A top that times the model from its own clock
+port gets no such credit. With these views its least slack is +4.92 ps
+of egress setup at the slow corner and +10.67 ps of egress hold at the
+fast corner. The read-back compares the model with the block only.
 
 Shift mode is not in the model. Its SDC view was read and timed on the
 block at each corner, and the worst port hold at the fast corner was
-+0.93 ps, against -6.16 ps on the layout of 07820a9 (run handoff-01). The
-clock report, which times the project's constraints with the reference
-register of that corner alone, reads +5.9 ps on the same layout (run
-route-07).
++22.47 ps, against -6.16 ps on the layout of 07820a9 (run handoff-01).
+The clock report, which times the project's constraints with the
+reference register of that corner alone, reads +22.1 ps on the same
+layout (run route-10).
 
 Not run
 =======
@@ -370,7 +371,7 @@ The following was not run or not checked on the built block.
   ``scan_clk`` low. Its SDC view is only read and timed on the block.
 * The models were read by the router only, not by another timer.
 * The read-back does not open the GDS.
-* No sign-off result of route-07 is recorded yet, so the static drop and
+* No sign-off result of route-10 is recorded yet, so the static drop and
   the port slack of this section are the router's. On the layout of
   07820a9 the router read less port slack than sign-off (run handoff-01).
 * The scan_en fall is not timed against ring_clk, and its rise before the

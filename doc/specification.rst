@@ -516,34 +516,38 @@ the flop's early clock arrival, less the synchronizer's late clock
 arrival, plus the synchronizer's setup time. The margin is that delay
 less the late scan_en arrival at the SE pin beyond its early arrival at
 the synchronizer, less the SE setup time, and it must not be negative.
-The table below gives the figures of the built block (run route-07) in
+The table below gives the figures of the built block (run route-10) in
 ps from the scan_en port, at SS unless marked. On the layout of 07820a9
 run scan-enable-01 gave margins of +650.8 and +435.7 ps. They are larger
-now because the scan_en network of route-07 reaches both synchronizers
-over 900 ps later, while its latest SE arrival moved by about 250 ps.
-The clock mux select margins fell from +1,976.2 and +1,749.3 ps, because
-the select pins now see the fall about 600 ps after the synchronizer.
+now because the latest SE arrival of route-10 is 231 ps earlier on in_clk
+and 245 ps earlier on out_clk, while the fall reaches the in_clk
+synchronizer about as early as then and the out_clk synchronizer 106 ps
+later. The clock mux select margins are lower than the +1,976.2 and
++1,749.3 ps of that run, because the select pins see the fall about
+300 ps after the synchronizer.
 
 =================================  ==============  ==============
 Figure                             in_clk          out_clk
 =================================  ==============  ==============
 Scan flops                         5,512           6,812
-Latest SE arrival                  2,167.1         2,150.5
-Synchronizer D arrival, early      1,304.7         1,218.0
-Synchronizer clock, late           56.9            71.3
-Scan flop clock, early             212.3 to 245.0  254.9 to 266.7
-Shortest delay, worst flop         2,157.7         2,102.0
-SE setup, worst flop               75.6            76.6
-Margin                             +1,224.2        +1,092.8
-Margin at FF                       +1,569.1        +1,480.6
-Clock mux select margin            +1,414.0        +1,345.4
+Latest SE arrival                  1,661.9         1,661.9
+Synchronizer D arrival, early      371.2           348.4
+Synchronizer clock, late           59.5            80.3
+Scan flop clock, early             223.3 to 252.3  260.9 to 285.2
+Shortest delay, worst flop         2,168.8         2,105.5
+SE setup, worst flop               75.7            71.8
+Margin                             +802.5          +720.6
+Margin at FF                       +1,431.0        +1,357.3
+Clock mux select margin            +1,695.0        +1,651.7
 =================================  ==============  ==============
 
-The worst flops are ``u_ingress.ingress_line[0][0]`` on in_clk and the
-carry register bit ``g_bank[1].u_bank.carry_word[0][53]`` on out_clk. A
-fall inside the first synchronizer flop's setup and hold window (31.1 ps
-on in_clk and 26.0 ps on out_clk at SS) that still resolves low shortens
-the delay by at most that window, which the margin covers.
+The worst flops are the read pointer synchronizer flop
+``u_ingress.g_converter[7].u_read_pointer_sync.g_bit[1].u_sync.q`` on
+in_clk and the read pointer bit ``u_scheduler.rd_ptr_gray[60]`` on
+out_clk. A fall inside the first synchronizer flop's setup and hold
+window (35.8 ps on in_clk and 31.3 ps on out_clk at SS) that still
+resolves low shortens the delay by at most that window, which the margin
+covers.
 
 Floorplan
 =========
@@ -554,7 +558,7 @@ The core lies 2.16 um inside every die edge and measures 204.228 x
 170.100 um, about 1.2:1 and wider east-west. Utilization is the area of
 the cells, with flops counted at the size of their scan twins, and of the
 macros, over the core less the keep-out. The netlist of the built block
-(run route-07) fills the outline to 56.78 %.
+(run route-10) fills the outline to 56.78 %.
 
 The keep-out for the transmit PLL covers the northeast corner from
 (166.860, 130.716) um, a fifth of the die width by a quarter of its
@@ -566,7 +570,7 @@ its west and south edges, because cells that abut it lose most of their
 pin access.
 
 The floorplan follows the data flow from west to east, as the table
-below gives with the figures of the floorplan report of route-07. The
+below gives with the figures of the floorplan report of route-10. The
 band widths are set so that both bands reach the same density, which is
 the area of their units in the synthesized netlist over their free area.
 The SRAM block then moves by whole sites to where every SRAM pin edge
@@ -587,7 +591,7 @@ Egress band    125.456 to 206.388  80.932  60.9 %   scheduler, lane bus, slot mu
 
 The port registers are fenced into strips along their own edges at half
 density, because the placer pulled them up to 150 um inwards towards
-their logic. In route-07 the ingress strip holds 520 flops in 2.268 um
+their logic. In route-10 the ingress strip holds 520 flops in 2.268 um
 beside the west edge, and the egress strip holds 548 flops in 3.186 um
 beside the east edge below the keep-out.
 
@@ -595,7 +599,7 @@ SRAM block
 ----------
 
 The SRAM block spans y = 12.960 to 160.320 um. The table below gives the
-columns and channels of route-07. The macro rows start at y = 12.960,
+columns and channels of route-10. The macro rows start at y = 12.960,
 50.880, 88.800 and 126.720 um, and converter c uses row c mod 4.
 
 ==========  =====================  ===============================================
@@ -616,7 +620,7 @@ channel holds its converters' write registers, read address registers,
 read-data registers and carry registers. The channels are 16.2 um wide,
 because the kit's tap insertion leaves rows shorter than 14 um beside a
 macro without taps. The floorplan script adds a tap at the west end of
-any row that the tap insertion skips (none in route-07) and checks that
+any row that the tap insertion skips (none in route-10) and checks that
 every row lies within 30 um of a tap. Macro rows are 4.32 um apart (16
 cell rows, 90 M4 tracks), so that the gaps carry east-west wires on M2,
 M4 and M6. Over the macros only M5 to M7 are free, and M6 is the only
@@ -668,15 +672,15 @@ each band stays in its band. The map rows of each direction form a bank
 of their own with its own read-back (``u_in_maps`` and ``u_out_maps``),
 so the ingress maps are counted with the ingress band and the egress maps
 with the egress band, and no map row bus crosses the block. In the placed
-layout of route-07, 6,373 of the 6,393 named cells of the ingress maps
-lie in the ingress band, and 5,160 of the 6,393 of the egress maps lie
+layout of route-10, 6,375 of the 6,385 named cells of the ingress maps
+lie in the ingress band, and 6,187 of the 6,382 of the egress maps lie
 east of the SRAM block.
 
 Pins
 ----
 
 The pins are placed by side as the table below gives, with the positions
-of route-07. Data pins are fixed in slot order, so that each slot's
+of route-10. Data pins are fixed in slot order, so that each slot's
 registers and mux sit beside their pins.
 
 =========  =====  ===================================================================
@@ -688,9 +692,9 @@ West       M4     in_clk at y = 87.228 um (the middle of the edge), in_rst_n, an
 East       M4     out_clk at y = 129.708 um, 1 um below the keep-out, out_rst_n,
                   and out_data, out_valid and out_frame_start from y = 2.268 to
                   128.604 um
-South      M5     ring ports from x = 33.708 to 91.836 um, scan_clk at x =
+South      M5     ring ports from x = 36.780 to 87.756 um, scan_clk at x =
                   104.268 um, and scan_en, test_mode, test_pulses, scan_in and
-                  scan_out from x = 114.732 to 202.764 um
+                  scan_out from x = 114.732 to 189.228 um
 North             none
 =========  =====  ===================================================================
 
@@ -721,11 +725,11 @@ sign-off adds.
 
 Static IR drop is at most 3 % per rail. The flow measures it on the final
 layout with the slow-corner libraries, the default activity, 2.5 mW added
-to each SRAM and the supply fed at the M7 straps. In route-07 it read
-6.98 mV (1.00 %) on VDD and 8.01 mV (1.14 %) on VSS at 0.70 V, for 137 mW
+to each SRAM and the supply fed at the M7 straps. In route-10 it read
+7.05 mV (1.01 %) on VDD and 8.84 mV (1.26 %) on VSS at 0.70 V, for 138 mW
 in all. On the layout of 07820a9 the flow read 0.83 % and 1.06 %, while
 sign-off, with the workload's activity at the typical corner, read 1.05 %
-and 1.67 % (run route-03). No sign-off figure of route-07 is recorded
+and 1.67 % (run route-03). No sign-off figure of route-10 is recorded
 yet.
 
 Clock trees
@@ -733,15 +737,22 @@ Clock trees
 
 Each fast tree starts at its controller's clock mux. Before the build
 each controller moves to the median of its registers, so that the long
-wire from the clock port becomes one buffered trunk. In route-07
-``u_in_clock`` stands at (36.4, 114.9) um and ``u_out_clock`` at (136.8,
-77.9) um. The trees are built of SLVT clock buffers, BUFx4 to BUFx16f
-with a BUFx16f root, a register spread aim of 30 ps and a slew aim of
-50 ps at the slow corner. Nets that drive tree buffers alone take a
-double-width, double-spacing rule (601 nets in route-07). The tree wires
-are estimated on M5, but no layer range is set for them, and the router
-put the trunks on every layer from M1 to M7. The ring tree reaches the
-map rows through their 256 row clock gates.
+wire from the clock port becomes one buffered trunk. In route-10
+``u_in_clock`` stands at (36.4, 115.4) um and ``u_out_clock`` at (114.0,
+80.3) um, in channel B of the SRAM block. The trees are built of SLVT
+clock buffers, BUFx4 to BUFx16f with a BUFx16f root, a register spread
+aim of 30 ps and a slew aim of 50 ps at the slow corner. The root buffer
+of each fast tree is then moved beside its clock mux, so that the mux
+drives a short wire and the root buffer drives the trunk. In route-09
+the root buffers stood in the middle of their trees, and the slow edge
+from the mux took the out_clk insertion to 380.4 ps at SS. Nets that
+drive tree buffers alone take a double-width, double-spacing rule (522
+nets in route-10). In route-10 the router wrote 22,819 um of their wire
+as taper, at the least width and without the rule's spacing, on every
+layer from M2 to M7. The tree wires are estimated on M5, but no layer
+range is set for them, and the router put the trunks on every layer from
+M1 to M7. The ring tree reaches the map rows through their 256 row clock
+gates.
 
 Each SRAM clock pin is hung on its register tree after the build. It gets
 a ``BUFx16f_ASAP7_75t_SL`` of its own beside the pin, fed from the net
@@ -750,18 +761,18 @@ the registers of that leaf. Fed one stage higher, as in route-03, the
 pins led their registers by up to 100 ps with extracted wires (run
 clock-01). The macros' 50 ps hold (an estimate from the typical-only
 view) is left to the delay cells of hold repair. The table below gives
-the tree budgets beside the figures of route-07 at SS.
+the tree budgets beside the figures of route-10 at SS.
 
 ======================================  ==============  ===========================================
-Item                                    Budget          Route-07, SS
+Item                                    Budget          Route-10, SS
 ======================================  ==============  ===========================================
-Skew per fast domain, SRAM pins in      at most 60 ps   in_clk 39.4 ps, out_clk 14.7 ps
-Insertion from the clock port,          at most 380 ps  in_clk 300.0 ps, out_clk 321.8 ps,
-controller included, every mode                         scan_clk 328.4 ps
-SRAM wclk after its write registers     in the skew     -9.2 to +36.9 ps
-SRAM rclk after its read address        in the skew     -5.4 to +11.2 ps
+Skew per fast domain, SRAM pins in      at most 60 ps   in_clk 36.5 ps, out_clk 31.4 ps
+Insertion from the clock port,          at most 380 ps  in_clk 309.4 ps, out_clk 342.1 ps,
+controller included, every mode                         scan_clk 324.9 ps
+SRAM wclk after its write registers     in the skew     -19.3 to +15.2 ps
+SRAM rclk after its read address        in the skew     -20.2 to +2.7 ps
 registers
-Read-data registers after their rclk    in the skew     -10.7 to +9.2 ps
+Read-data registers after their rclk    in the skew     -7.7 to +22.2 ps
 ======================================  ==============  ===========================================
 
 The clock report reads each fast tree by launch and capture pairs. For
@@ -769,7 +780,7 @@ the worst setup path and the worst hold path of each pair kind it gives
 the launch latency, the capture latency and their skew, which is the
 capture latency less the launch latency after the reconvergence credit.
 The table below gives these figures in ps at the slow corner for the
-built block (run route-07), with its extracted parasitics, beside the
+built block (run route-10), with its extracted parasitics, beside the
 skew and insertion of each domain. in_clk and out_clk are timed in func,
 where capture gives the same figures, and scan_clk in shift. A pair that
 a domain does not have is marked none, because no output is timed on
@@ -780,31 +791,35 @@ out_clk.
 Clock      Pair                  Setup launch,         Hold launch,          Domain  Insertion
                                  capture, skew         capture, skew         skew
 =========  ====================  ====================  ====================  ======  =========
-in_clk     register to register  269.4, 217.6, -11.7   220.8, 271.3, +0.4    39.4    300.0
-in_clk     register to SRAM      280.3, 234.1, -5.2    235.5, 283.6, +6.6
+in_clk     register to register  285.6, 234.9, -10.3   49.9, 59.5, +0.1      36.5    309.4
+in_clk     register to SRAM      287.8, 237.3, -17.2   235.5, 286.6, +17.7
 in_clk     SRAM to register      none                  none
-in_clk     port to register      273.0, 228.1, -44.9   223.1, 262.1, +39.0
+in_clk     port to register      286.5, 238.2, -48.3   234.5, 282.9, +48.4
 in_clk     register to port      none                  none
-out_clk    register to register  317.1, 260.6, -21.6   259.9, 316.4, +16.0   14.7    321.8
-out_clk    register to SRAM      311.4, 261.5, -14.9   261.1, 310.0, +8.6
-out_clk    SRAM to register      316.0, 260.0, -21.0   263.3, 320.4, +22.2
+out_clk    register to register  340.0, 271.6, -32.5   263.7, 322.5, +13.5   31.4    342.1
+out_clk    register to SRAM      329.2, 260.9, -32.5   276.9, 312.7, -5.3
+out_clk    SRAM to register      323.6, 268.2, -15.3   271.7, 341.8, +34.3
 out_clk    port to register      none                  none
-out_clk    register to port      314.4, 259.2, -15.1   260.0, 312.6, +17.6
-scan_clk   register to register  323.6, 247.3, -21.6   246.7, 323.0, +16.0   47.5    328.4
-scan_clk   register to SRAM      300.5, 233.5, -5.2    234.9, 303.8, +6.6
-scan_clk   SRAM to register      322.6, 246.8, -21.1   250.1, 327.0, +22.2
-scan_clk   port to register      308.8, 227.5, -81.3   234.6, 282.3, +47.7
-scan_clk   register to port      321.0, 234.6, -75.2   246.4, 308.8, +51.2
+out_clk    register to port      322.3, 273.0, -3.4    275.6, 328.2, +11.1
+scan_clk   register to register  322.8, 238.0, -32.5   230.0, 305.2, +13.5   48.9    324.9
+scan_clk   register to SRAM      290.9, 222.0, -17.2   220.3, 289.7, +17.7
+scan_clk   SRAM to register      306.4, 234.5, -15.2   238.0, 324.6, +34.3
+scan_clk   port to register      301.2, 222.9, -78.3   231.0, 292.7, +61.7
+scan_clk   register to port      305.1, 231.0, -21.8   221.1, 301.2, +69.5
 Limit                                                                        60      380
 =========  ====================  ====================  ====================  ======  =========
 
 The skew limit applies to in_clk and out_clk, so the scan_clk skew is
 given for information. Both limits are met at both corners. At the fast
-corner the skew is 40.5 ps on in_clk and 14.8 ps on out_clk, and the
-insertion is at most 208.9 ps. The ring tree, which the report holds to
-neither limit, has 164.3 ps of skew and 322.1 ps of insertion at SS. The
-trees of route-03 missed both limits at SS (run clock-01), with 85.8 ps
-of skew on in_clk and up to 433.9 ps of insertion.
+corner the skew is 27.3 ps on in_clk and 21.5 ps on out_clk, and the
+insertion is at most 213.0 ps. The ring tree, which the report holds to
+neither limit, has 165.4 ps of skew and 294.2 ps of insertion at SS. The
+worst in_clk hold path between registers runs between the two flops of
+the controller's scan_en synchronizer, which are clocked from the port
+ahead of the mux, so its latencies are those of the controller and not
+of the tree. The trees of route-03 missed both limits at SS (run
+clock-01), with 85.8 ps of skew on in_clk and up to 433.9 ps of
+insertion.
 
 Budgets
 =======
@@ -838,7 +853,7 @@ Cells and flops
 The planned synthesized size at C = 8 is about 75,500 cells, and about
 87,500 placed after scan, the trees and repair. The table below splits it
 by unit, with the main flop groups, beside the registers that synthesis
-kept in each unit of the built block (commit 522c559). The registers of
+kept in each unit of the built block (commit 44758fd). The registers of
 the bank pairs count in the egress row. The pointer, flush and enable
 synchronizers are built in the unit that receives them, so the last
 built figure holds only the controllers and the reset synchronizers.
@@ -863,10 +878,10 @@ bit. With its flop that is three cells a bit, so the 768 carry bits add
 about 2,300 cells to the egress row. The first synthesis of the RTL with
 the carry registers (c4ea8ef) gave 78,786 cells, 20,748 of them registers.
 
-The built block has 79,231 synthesized cells, 16 of them SRAMs, 91,635
-placed cells and 103,765 final cells (run route-07). Tap, fill and decap
+The built block has 79,231 synthesized cells, 16 of them SRAMs, 90,675
+placed cells and 103,455 final cells (run route-10). Tap, fill and decap
 cells and the SRAMs are not counted in the last two. The SLVT share is
-5.4 % synthesized, 7.3 % placed and 9.9 % final.
+5.4 % synthesized, 5.3 % placed and 11.3 % final.
 
 ``CONVERTERS`` stays at 8 while the first synthesis fits sign-off (about
 110,000 synthesized cells) and places within about 25 % of 80,000 cells.
@@ -902,29 +917,65 @@ its clock-to-output and the wire to its pin. On the ingress side the
 hold how far a port register's clock lies above the mean, so delay cells
 are expected on the input paths whose registers are clocked late.
 
+Placement repairs only slew and load, which leaves the buffer chains of
+that repair on the long nets from the slot muxes to the egress port
+registers. A setup repair on the placement estimates therefore follows
+placement, before the trees are built. On the placement of route-10,
+which route-09 made and route-10 kept, it raised the worst slack from
+-96.2 ps at an egress port register to +43.0 ps on in_clk and +18.3 ps
+on out_clk.
+
 Hold repair aims at 10 ps of slack in func and 20 ps in shift, above the
 8 ps hold uncertainty. On route-06, whose repair aimed at 5 and 10 ps,
 the flow read +0.8 ps of worst hold where sign-off read -5.3 ps in shift
 at FF, so the aims were raised to cover the gap between the two timers.
+
+That repair works on placement estimates, and the routed wires take part
+of its margin. A hold ECO therefore runs on the routed block. It extracts
+the routed wires, reads the parasitics at each corner, repairs the
+shift-mode hold paths below 8 ps of slack and routes again only the nets
+of the new, resized and moved cells. The margin stays under the 10 ps
+that the scan links keep from the repair after the trees, so that the
+ECO is aimed at the few paths that routing left short. The repair does
+not stop at its margin, however, and in route-10 it went on inserting
+cells after its second pass had lifted the worst hold to +13.2 ps. The
+table below gives the ECO of route-10.
+
+======================================  ==============================================
+Item                                    Route-10
+======================================  ==============================================
+Endpoints under 8 ps                    2, both at the fast corner
+Worst shift hold before                 -5.4 ps, from ``scan_in[0]`` to the first flop
+                                        of its chain
+Hold cells inserted, cells resized      852, 12
+Nets routed again                       1,699
+Router violations after                 0
+Worst shift hold after                  +16.7 ps
+======================================  ==============================================
+
 The table below gives the worst slack of each clock of the built block
-(run route-07) in ps, from the flow's timing of the final layout with its
+(run route-10) in ps, from the flow's timing of the final layout with its
 extracted parasitics. Capture gives the func figures.
 
 ==========  =====  ==========  ========
 Clock       Mode   Setup, SS   Hold, FF
 ==========  =====  ==========  ========
-in_clk      func   +34.0       +12.7
-out_clk     func   +22.5       +17.8
-ring_clk    func   +3,540.3    +10.8
-scan_clk    shift  +4,447.7    +5.9
+in_clk      func   +18.0       +16.7
+out_clk     func   +18.3       +17.6
+ring_clk    func   +3,801.7    +17.8
+scan_clk    shift  +4,465.5    +16.7
 ==========  =====  ==========  ========
 
-The worst out_clk setup path is the slot mux stage, from a transport
-register through its fanout of 32 slot muxes to an egress port register.
-It read -42.2 ps after placement and is recovered by the router's repair.
-The worst shift hold is a port-to-register path, which the repair left
-below its 20 ps aim. The SRAM read stage has 110.6 ps of setup slack at
-SS, an estimate because it rests on the typical-only SRAM view.
+The worst setup paths are the gather on in_clk, from a slot mask
+register to a gathered sample register, and the readiness count of the
+scheduler on out_clk, from a start threshold register to an available
+count register. The slot mux stage, from a transport register through
+its fanout of 32 slot muxes to an egress port register, was the worst
+path before the setup repair of placement. The worst shift hold is a
+scan link between two partial map row registers of the ingress crossbar,
+below the 20 ps aim of the shift repair. The SRAM read stage has
+182.4 ps of setup slack at SS, an estimate because it rests on the
+typical-only SRAM view.
 
 Targets
 -------
