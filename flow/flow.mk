@@ -146,6 +146,11 @@ $(LAYOUT_RESULTS)/5_2_1_droute.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_FLOW)
 	$(LAYOUT_MAKE) do-5_2_route
 	mv $(LAYOUT_RESULTS)/5_2_route.odb $@
 
+# The first route's database is kept while it lasts, but a copy of the
+# build without it (the planted faults of sign-off copy only the files
+# that they name) must not route the block again.
+.SECONDARY: $(LAYOUT_RESULTS)/5_2_1_droute.odb
+
 # ----------------------------------------------------------------------
 # Hold ECO on the routed block
 # ----------------------------------------------------------------------

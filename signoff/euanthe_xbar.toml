@@ -206,6 +206,7 @@ needs   = ["build/layout/results/asap7/euanthe_xbar/base/1_synth.odb",
            "build/layout/results/asap7/euanthe_xbar/base/4_2_shift_hold.odb",
            "build/layout/results/asap7/euanthe_xbar/base/4_cts.odb",
            "build/layout/results/asap7/euanthe_xbar/base/5_1_grt.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/5_2_1_droute.odb",
            "build/layout/results/asap7/euanthe_xbar/base/5_2_route.odb",
            "build/layout/results/asap7/euanthe_xbar/base/5_route.odb",
            "build/layout/results/asap7/euanthe_xbar/base/6_final.odb",
