@@ -8,12 +8,12 @@ converter's bank pair, two two-clock 128 x 64 SRAMs that form a FIFO, and
 a frame scheduler reads it out through a 64-lane egress crossbar to four
 egress ports of eight slots each, in its configured frame position. A
 register-ring node holds the link maps. The block has 8 converter
-channels, 16 SRAMs and about 92,000 placed cells, and runs in three
+channels, 16 SRAMs and about 91,000 placed cells, and runs in three
 modes (func, shift, capture).
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed block of commit 522c559 (run route-07) with
+The picture shows the routed block of commit 44758fd (run route-10) with
 each cell coloured by its unit: ingress crossbar (blue), ingress maps
 (light blue), bank-pair registers in the SRAM channels (green), frame
 scheduler (yellow), egress crossbar (red), egress maps (orange). The
@@ -24,40 +24,34 @@ and the review table are in `doc/`.
 
 ## Status
 
-The design is not signed off. The whole sign-off of commit 522c559
-(run signoff-04, `runs/route-04.rst`, section 7) ended in SIGNOFF FAIL
-with 27 checks passed, timing among them in func, shift and capture at
-the slow, typical and fast corners, and the gate-level check of the
-bench on both netlists. It wrote the record of the sign-off figures
-(`runs/signoff.csv`). Two checks failed:
+The design is not signed off yet. The last whole sign-off, of commit
+522c559 (run signoff-04, `runs/route-04.rst`, section 7), ended in
+SIGNOFF FAIL with 27 checks passed; its rtl check misread the carry
+registers and one planted fault lacked its parasitics. Since then
+(`runs/route-08.rst`):
 
-- rtl: the check's reader numbers the bits of the carry registers,
-  declared `logic [63:16]`, from 0, while synthesis keeps 16 to 63, so it
-  pairs different bits and reports 1,280 registers as differing or
-  unmatched. The equivalence check of the same run proves both netlists
-  equal to the RTL. The item is listed with a 'tool:' reason, and eqcheck
-  of the final netlist stands in. A zero-based declaration avoids the
-  misreading at the next change of the netlist.
-- faults: one planted fault, a slow clock leaf, did not get the
-  extracted parasitics into its copy of the build, so the clock report
-  failed on the clean copy as well. Its entry now names them.
+- The carry registers are numbered from bit 0 (commit c421b39), so the
+  rtl check's misreading cannot recur, and its 'tool:' row is dropped.
+- A hold ECO on the routed block (flow stage `5_2_2_eco_hold`) reads the
+  extracted parasitics at each corner and repairs shift-mode hold under
+  8 ps. In route-10 it found the worst shift hold at -5.4 ps, inserted
+  852 hold cells, routed them with no violation and left +16.7 ps.
+- A setup repair after placement takes the placed out_clk slack from
+  -96.2 ps to +18.3 ps, so the placed-slack row is dropped.
+- Each fast tree's root buffer stands beside its clock mux, which brought
+  out_clk insertion from 380.4 ps back to 342.1 ps.
 
-A run of the two checks alone on the same build after these changes
-(`signoff run --only rtl,faults`, runs/route-04.rst, section 8) passed
-all 8 planted faults and showed the rtl item as listed (OPEN). A whole
-run with every item passed or listed has not been made yet.
+All own checks pass on route-10, and a clean clone built the same
+placed and final DEF, file for file, in continuous integration. A whole
+run on route-10 was stopped after 43 minutes with 13 checks passed,
+because the fault copies would have routed the block again (commit
+7cb2097). Release 1.0 (`make signoff`, which now runs the whole sign-off
+with `--release --record` from a fresh clone) is the next run.
 
-The items that stay open are listed in `signoff/pending`:
-
-- The rtl check's misreading above (a fault of the command, with eqcheck
-  standing in).
-- The placed out_clk slack is -42.2 ps against -32 ps, on the slot muxes.
-  The scheduler path that missed before was decoded in the RTL, and the
-  routed block meets setup with +29.2 ps at sign-off.
-- Mutant 14 of the mutant check survives. It changes no output: the
-  carry register already holds the word that its idle read-ahead
-  repeats. Only the read-to-port assertion catches it, and the mutant
-  check runs without assertions.
+The item that stays open in `signoff/pending` is mutant 14 of the mutant
+check, which changes no output: the carry register already holds the
+word that its idle read-ahead repeats. Only the read-to-port assertion
+catches it, and the mutant check runs without assertions.
 
 Weaknesses found on the way, which no check fails:
 
@@ -65,19 +59,15 @@ Weaknesses found on the way, which no check fails:
   because the capture pulse counters have no reset and the clock-gate
   enable is unknown when test_mode rises (`runs/bench-03.rst`). The
   sign-off gate-level runs start from defined values and pass.
-- Timed from the clock port, the hand-off Liberty model reads -0.50 ps
-  of egress output setup at SS and -1.90 ps of ring output hold at FF,
-  which a top must allow for (`doc/integration.rst`).
-- The scheduler's idle read-ahead and the carry register's load enable each
-  make the other redundant, so a fault in either one is seen only by the
-  read-to-port assertion (`runs/bench-03.rst`).
-
-The thinnest margin is the shift-mode hold of +1.3 ps at the fast
-corner, on the link from `scan_in[11]` to the first flop of chain 11.
-It passes, but it is the same size as in route-03, and the flow's own
-timing reads this port path differently from sign-off. An ECO stage on
-the routed database for such port paths is the next work. Release 1.0
-(a fresh-clone `make signoff` with `--release`) has not been run.
+- The scheduler's idle read-ahead and the carry register's load enable
+  each make the other redundant, so a fault in either one is seen only by
+  the read-to-port assertion (`runs/bench-03.rst`).
+- The router's hold repair does not stop at its margin: the ECO of
+  route-10 had lifted the worst shift hold to +13.2 ps after 17 cells and
+  went on to 852 (`tools/README.rst`, section 5).
+- The router writes the double-width clock rule as taper on 22,819 um of
+  the 522 ruled trunk nets, at the least width and without the rule's
+  spacing (`doc/specification.rst`).
 
 ## RTL freeze
 
@@ -87,26 +77,29 @@ let a phase that spans three frames take its first frame from the last
 word read from that bank, so every egress map that names members of the
 port's group is carried (`runs/route-04.rst`, `doc/design_review.rst`).
 Commit 64ff2aa then decoded the three-frame test, for a placed path of
--49.4 ps through it (`runs/route-04.rst`, section 5). RTL freeze now
-stands at commit 64ff2aa. The outline stays as frozen at 07820a9, and is
-locked as a goal.
+-49.4 ps through it (`runs/route-04.rst`, section 5). Commit c421b39
+numbered the carry registers from bit 0, for the rtl check of the whole
+sign-off signoff-04, which had misread the declared bits 63 to 16
+(`runs/route-08.rst`, section 2). RTL freeze now stands at commit
+c421b39. The outline stays as frozen at 07820a9, and is locked as a
+goal.
 
 | Item | Value |
 |---|---|
 | Die | 208.548 x 174.420 um (36,375 um2) |
 | Core | 204.228 x 170.100 um, 2.16 um from each die edge |
 | Keep-out | from (166.860, 130.716) um to the northeast corner |
-| Utilization at floorplan | 56.78 % by the floorplan script, 56.98 % by the floorplan check (after the scan swap) |
+| Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 44758fd, route-10 |
 | SRAM columns | x = 59.616, 84.176, 92.536, 117.096 um; channels 16.2 um |
 
 ## Targets and measured results
 
 Each figure names the commit of the sources and the run that measured
 it. The runs are recorded in `runs/`, with their table in
-`runs/runs.csv`. Run route-07 is the flow of commit 59df4c4, whose
-layout the build of commit 522c559 reproduced file for file, and
-signoff-04 is the whole sign-off of commit 522c559 on that build
-(`runs/route-04.rst`, section 7). Bench-03 is the bench, coverage and
+`runs/runs.csv`. Run route-10 is the flow of commit 44758fd
+(`runs/route-08.rst`), and signoff-04 is the whole sign-off of the
+earlier layout of commit 522c559 (`runs/route-04.rst`, section 7), whose
+figures stand until the release run. Bench-03 is the bench, coverage and
 mutant record of the bench changes (`runs/bench-03.rst`).
 
 | Target | Limit | Measured | Commit, run |
@@ -116,27 +109,27 @@ mutant record of the bench changes (`runs/bench-03.rst`).
 | Coverage | 90 % of lines and branches | lines 565 of 568 (99.5 %), branches 174 of 175 (99.4 %) | 522c559, signoff-04 |
 | Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20 | 522c559, signoff-04 |
 | Synthesized cells | at most 110,000 to fit sign-off | 79,215 (79,021 without buffers and ties) | 522c559, signoff-04 |
-| Placed cells | about 80,000, within 25 % | 91,635 placed, 103,765 final | 522c559, route-07 and signoff-04 |
-| SLVT share | at most 25 % of cells | 5.4 % synthesized, 7.3 % placed, 9.9 % final | 522c559, route-07 |
+| Placed cells | about 80,000, within 25 % | 90,675 placed, 103,455 final | 44758fd, route-10 |
+| SLVT share | at most 25 % of cells | 5.4 % synthesized, 5.3 % placed, 11.3 % final | 44758fd, route-10 |
 | Die area | at most 36,375 um2, frozen | 36,374.9 um2 | 522c559, signoff-04 (goals) |
-| Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 522c559, route-07 |
-| Setup slack at placement, in_clk | at least -33 ps | +15.1 ps | 522c559, route-07 |
-| Setup slack at placement, out_clk | at least -32 ps | -42.2 ps (open) | 522c559, route-07 |
-| Global-route overflow after the tree | at most 100 tracks over the derated capacity | 48 tracks | 522c559, route-07 |
-| Router violations | none | 0 | 522c559, route-07 and signoff-04 |
-| Final setup and hold (flow, slow and fast) | no negative slack | setup +22.4 ps, hold +12.2 ps | 522c559, route-07 (route check) |
+| Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 44758fd, route-10 |
+| Setup slack at placement, in_clk | at least -33 ps | +43.0 ps | 44758fd, route-10 |
+| Setup slack at placement, out_clk | at least -32 ps | +18.3 ps | 44758fd, route-10 |
+| Global-route overflow after the tree | at most 100 tracks over the derated capacity | 46 tracks | 44758fd, route-10 |
+| Router violations | none | 0 (after the hold ECO) | 44758fd, route-10 |
+| Final setup and hold (flow, slow and fast) | no negative slack | setup +18.3 ps, hold +16.7 ps | 44758fd, route-10 (route check) |
 | Setup and hold, three modes, three corners | no negative slack | worst setup +29.2 ps (func, SS), worst hold +1.3 ps (shift, FF) | 522c559, signoff-04 |
-| Clock skew per fast domain | at most 60 ps, SRAM pins included | in_clk 39.4 ps, out_clk 14.7 ps, scan_clk 47.5 ps (slow corner, extracted) | 522c559, route-07 (clock report) |
-| Insertion delay | at most 380 ps, controller included | in_clk 300.0 ps, out_clk 321.8 ps, scan_clk 328.4 ps (slow corner, extracted) | 522c559, route-07 (clock report) |
-| Scan enable before the first capture pulse | positive margin | in_clk +1,224 ps, out_clk +1,093 ps (slow corner) | 522c559, route-07 (scan-enable report) |
-| Static IR drop per rail | at most 3 % | VDD 1.68 %, VSS 1.91 % (sign-off, workload activity); VDD 1.00 %, VSS 1.14 % (flow) | 522c559, signoff-04 and route-07 |
+| Clock skew per fast domain | at most 60 ps, SRAM pins included | in_clk 36.5 ps, out_clk 31.4 ps (scan_clk 48.9 ps, not held to the limit), slow corner, extracted | 44758fd, route-10 (clock report) |
+| Insertion delay | at most 380 ps, controller included | in_clk 309.4 ps, out_clk 342.1 ps, scan_clk 324.9 ps (slow corner, extracted) | 44758fd, route-10 (clock report) |
+| Scan enable before the first capture pulse | positive margin | in_clk +802.5 ps, out_clk +720.6 ps (slow corner) | 44758fd, route-10 (scan-enable report) |
+| Static IR drop per rail | at most 3 % | VDD 1.01 %, VSS 1.26 % (flow); VDD 1.68 %, VSS 1.91 % at sign-off on the earlier layout | 44758fd, route-10; 522c559, signoff-04 |
 | Power | none set | 240.1 mW (typical corner, workload; the SRAM figures are estimates) | 522c559, signoff-04 |
 | Egress read latency | at most 6 egress cycles | 4 cycles, 5 for a carried word; the read-to-port assertion held in a build with assertions on in all 12 runs | 3eb4582, bench-03 |
-| Equivalence, final netlist | proven | equivalent | 522c559, signoff-04 (equiv) and route-07 (make equiv-final) |
-| Scan chains | 16, every chain flushes | 16 pass | 522c559, route-07 |
-| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 522c559, route-07 |
-| Hand-off views read back | within 2 ps | pass | 522c559, route-07 (make handoff-check) |
-| Continuous integration | about 30 minutes, at most 180 | exit 0 in 47.5 minutes from a clean clone with an empty HOME, beside the whole sign-off | 522c559 |
+| Equivalence, final netlist | proven | equivalent | 44758fd, continuous integration (make equiv-final, same final DEF as route-10) |
+| Scan chains | 16, every chain flushes | 16 pass | 44758fd, route-10 |
+| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 44758fd, route-10 |
+| Hand-off views read back | within 2 ps | pass | 44758fd, route-10 (make handoff-check) |
+| Continuous integration | about 30 minutes, at most 180 | exit 0 in 39.6 minutes from a clean clone with an empty HOME | 44758fd |
 
 ## Building and testing
 
