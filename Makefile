@@ -62,11 +62,12 @@ own-checks: final handoff
 	$(MAKE) -k check-scan check-capture check-xcheck check-clock check-scan-enable vt-share-placed \
 	  floorplan-check route-check ir-drop handoff-check
 
-# The release run applies the release bars and writes its figures to
-# runs/signoff.csv, which later runs are compared with. The own checks run
-# even where the command fails, and either failure fails.
+# The release run applies the release bars and compares its figures with
+# runs/signoff.csv, which a run of its own must have written (the command
+# refuses --record with --release). The own checks run even where the
+# command fails, and either failure fails.
 signoff: synth final handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release --record -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
