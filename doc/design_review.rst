@@ -182,14 +182,14 @@ twelve runs and in a probe of 48 abandoned frames. Only the read-to-port
 assertion catches it, and the mutant check runs without assertions, so
 the mutant remains a survivor and is listed.
 
-On the final layout of commit 522c559 (run route-07, the build of the
-whole sign-off) the capture simulation of R5 shows each controller
-issuing one and two pulses as programmed with no runt pulse, and the
-bench's capture run passes on the final netlist. The clock report of R8,
-timed with the extracted parasitics, gives 39.4 ps of skew on in_clk,
-14.7 ps on out_clk and 47.5 ps on scan_clk at the slow corner with the
-SRAM pins included, and at most 328.4 ps of insertion, so R8 is closed.
-The figures of route-03 that closed R8 earlier were timed without wire
+On the final layout of commit 44758fd (run route-10) the capture
+simulation of R5 shows each controller issuing one and two pulses as
+programmed with no runt pulse. The clock report of R8, timed with the
+extracted parasitics, gives 36.5 ps of skew on in_clk, 31.4 ps on
+out_clk and 48.9 ps on scan_clk at the slow corner with the SRAM pins
+included, and at most 342.1 ps of insertion, so R8 is closed. The
+figures of route-03 that closed R8 earlier were timed without wire
 parasitics and are void (runs/clock-01.rst). For R11 the flow's drop
-with 2.5 mW added to each SRAM is 1.00 % on VDD and 1.14 % on VSS, and
-the sign-off ir check passed (runs/route-04.rst, section 7).
+with 2.5 mW added to each SRAM is 1.01 % on VDD and 1.26 % on VSS in
+route-10. On the layout of commit 522c559 the sign-off ir check passed
+with 1.68 % and 1.91 % (runs/route-04.rst, section 7).
