@@ -143,8 +143,9 @@ synthesis, the layout flow at full size through detailed routing, the
 early sign-off check on the placed design, the floorplan check, the check
 of the routed block against the pending list, and the equivalence of the
 final netlist with the RTL. `make signoff` builds the block and its
-hand-off views from a clean checkout, runs the whole sign-off and then
-the project's own checks (scan shift, capture pulses, four-state reset,
+hand-off views from a clean checkout, runs the whole sign-off with the
+release bars, which compares its figures with `runs/signoff.csv`, and
+then the project's own checks (scan shift, capture pulses, four-state reset,
 clock skew and insertion, scan enable at the first capture pulse, SLVT
 share, floorplan, routed slack, static drop per rail, and the read-back
 of the hand-off views). `make handoff` writes the hand-off views (merged
