@@ -151,7 +151,38 @@ check (56.98 %), the route check, the static drop of the flow (VDD
 scan-enable margins are smaller than in route-07 (+1,224.2 and
 +1,092.8 ps) and still far from zero.
 
-7. Not done or not checked
+7. Whole sign-off and the release attempt
+=========================================
+
+The first whole run on route-10 (``signoff run signoff/euanthe_xbar.toml
+--record -j 8`` on commit 44758fd) was stopped after 43 minutes, with 13
+checks passed (lock, design, placement, size, grid, structure, macros,
+equiv, crossings, coverage, lvs, bench), because its faults check would
+have failed: the cut_straps fault copies only the databases that it
+names, and without ``5_2_1_droute.odb`` ``make ir-drop`` in the copy
+would have routed the block again over the damaged final database.
+Commit 7cb2097 makes that database a secondary target and names it in
+the fault. ``signoff run --only faults`` then passed 8 of 8 faults on
+route-10 (516 s).
+
+``make signoff`` from a fresh clone of commit b5e57b7 with an empty build
+folder then built the block in 17 min 57 s to the same final DEF as
+route-10 (same checksum), and all own checks passed on it. The sign-off
+command stopped at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``make signoff`` had been given ``--release --record``, and the release
+run can only compare. Commit 9472d7d drops ``--record`` from it. A run of
+the checks that give the recorded figures (``--only
+bench,size,placement,power,routing,slack,exceptions,constrained,sdc
+--record``) passed bench, size, placement, slack (63 of 63 items),
+routing and power, but its timing audits were still running after 47
+minutes, and it writes the record only at its end. It was stopped, and
+the whole run with ``--record`` (run signoff-05) was started in its
+place, so that one whole run on the layout would end within the session.
+
+8. Not done or not checked
 ==========================
 
 Route-08 and route-09 ran no whole sign-off. The trials of the sink
