@@ -182,10 +182,55 @@ minutes, and it writes the record only at its end. It was stopped, and
 the whole run with ``--record`` (run signoff-05) was started in its
 place, so that one whole run on the layout would end within the session.
 
+Run signoff-05 (``signoff run signoff/euanthe_xbar.toml --record -j 8``
+on the build of route-10, sources of commit a4bcdd3, whose layout
+sources equal those of 44758fd) took 107 min 42 s and ended::
+
+    PASS  rtl          7 of 7 items passed, 2268 s
+    PASS  slack        63 of 63 items passed, 2694 s
+    PASS  ir           2 of 2 items passed, 3512 s
+    PASS  gatesim      24 of 24 items passed, 3606 s
+    PASS  drc          3 of 3 items passed, 3855 s
+    PASS  mutants      2 of 2 items passed, 4131 s
+    PASS  faults       8 of 8 items passed, 348 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_samples_per_cycle_per_channel=4 bench_cycles=6173 synth_cells=79215
+      die_area_um2=36375 core_area_um2=34739 cell_area_um2=16314 wire_length_um=1.11e+06
+      power_mw=240.69 period_ns=0.666 setup_slack_ns=0.020823 hold_slack_ns=0.015712 ...
+    SIGNOFF PASS euanthe_xbar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The table below compares the figures that changed with signoff-04.
+
+================================  ==============================  ==============================
+Figure                            signoff-04 (522c559, route-07)  signoff-05 (route-10)
+================================  ==============================  ==============================
+Verdict                           FAIL (rtl, faults)              PASS, 29 checks
+rtl registers                     1,280 reported as differing     20,750 of 20,778 proved, 28 by
+                                                                  64 random runs of 20,000 cycles
+Worst setup (func, SS)            +29.2 ps                        +20.8 ps (scheduler threshold to
+                                                                  available count)
+Worst hold (FF)                   +1.3 ps (shift, scan_in[11])    +15.7 ps (a scan link in the
+                                                                  ingress crossbar)
+Static drop VDD, VSS              1.68 %, 1.91 %                  1.77 %, 2.13 %
+Power (TT, workload)              240.1 mW                        240.7 mW
+Cell area                         16,462 um2                      16,314 um2
+Wire length                       1.138 m                         1.110 m
+Planted faults                    7 of 8 (one lacked its SPEF)    8 of 8
+================================  ==============================  ==============================
+
+The rtl check proved 20,750 of the 20,778 register next states and
+left 28 registers of the scheduler's plan ranks to 64 random runs of
+20,000 cycles, which showed no difference. The equivalence check of the
+same run proved all 20,750 register next states of the final netlist
+equal to the synthesized netlist.
+
 8. Not done or not checked
 ==========================
 
-Route-08 and route-09 ran no whole sign-off. The trials of the sink
+Route-08 and route-09 ran no whole sign-off. The release run of
+``make signoff`` from a fresh clone, which compares with the record of
+signoff-05, was not run in this session, because a whole run takes about
+two hours and could not end within it. The trials of the sink
 cluster size and of the ECO on the old database were run on 4 threads
 in scratch folders, and their figures only guided the change. No second
 placement seed was tried.

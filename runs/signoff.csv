@@ -1,16 +1,16 @@
 name,figure,value
 euanthe_xbar,bench_cycles,6173
 euanthe_xbar,bench_samples_per_cycle_per_channel,4
-euanthe_xbar,cell_area_um2,16462.3
+euanthe_xbar,cell_area_um2,16313.6
 euanthe_xbar,core_area_um2,34739.2
 euanthe_xbar,die_area_um2,36374.9
-euanthe_xbar,excepted_endpoints,17334
+euanthe_xbar,excepted_endpoints,17332
 euanthe_xbar,exceptions,56
-euanthe_xbar,hold_slack_ns,0.001295
+euanthe_xbar,hold_slack_ns,0.015712
 euanthe_xbar,max_delays_ns,16.306
 euanthe_xbar,period_ns,0.666
-euanthe_xbar,power_mw,240.134
-euanthe_xbar,setup_slack_ns,0.029154
+euanthe_xbar,power_mw,240.689
+euanthe_xbar,setup_slack_ns,0.020823
 euanthe_xbar,synth_cells,79215
 euanthe_xbar,timed_endpoints,130822
-euanthe_xbar,wire_length_um,1.13821e+06
+euanthe_xbar,wire_length_um,1.11002e+06
