@@ -24,37 +24,43 @@ and the review table are in `doc/`.
 
 ## Status
 
-The design is not signed off yet. The last whole sign-off, of commit
-522c559 (run signoff-04, `runs/route-04.rst`, section 7), ended in
-SIGNOFF FAIL with 27 checks passed; its rtl check misread the carry
-registers and one planted fault lacked its parasitics. Since then
-(`runs/route-08.rst`):
+The block is signed off. The whole sign-off of the build of route-10
+(run signoff-05, `signoff run signoff/euanthe_xbar.toml --record -j 8`,
+`runs/route-08.rst`, section 7) ended in SIGNOFF PASS with 29 checks
+passed and frozen, antenna, rebuilt, levels and record not applicable.
+It passed timing in func, shift and capture at the slow, typical and
+fast corners (worst setup +20.8 ps, worst hold +15.7 ps), the bench on
+the RTL and the gate-level runs on both netlists, coverage, mutants,
+rtl and equivalence, crossings, DRC, LVS, routing, static drop (VDD
+1.77 %, VSS 2.13 %) and all 8 planted faults. Its figures are in
+`runs/signoff.csv`. All own checks pass on the same layout, and a clean
+clone built the same placed and final DEF, file for file.
 
-- The carry registers are numbered from bit 0 (commit c421b39), so the
-  rtl check's misreading cannot recur, and its 'tool:' row is dropped.
-- A hold ECO on the routed block (flow stage `5_2_2_eco_hold`) reads the
-  extracted parasitics at each corner and repairs shift-mode hold under
-  8 ps. In route-10 it found the worst shift hold at -5.4 ps, inserted
-  852 hold cells, routed them with no violation and left +16.7 ps.
-- A setup repair after placement takes the placed out_clk slack from
-  -96.2 ps to +18.3 ps, so the placed-slack row is dropped.
-- Each fast tree's root buffer stands beside its clock mux, which brought
-  out_clk insertion from 380.4 ps back to 342.1 ps.
+Since the whole run of commit 522c559 (signoff-04, SIGNOFF FAIL), the
+carry registers are numbered from bit 0 (commit c421b39), a hold ECO on
+the routed block repairs shift-mode hold on the extracted wires, a setup
+repair follows placement, and each fast tree's root buffer stands beside
+its clock mux (`runs/route-08.rst`).
 
-All own checks pass on route-10, and a clean clone built the same
-placed and final DEF, file for file, in continuous integration. A whole
-run on route-10 was stopped after 43 minutes with 13 checks passed,
-because the fault copies would have routed the block again (commit
-7cb2097). Release 1.0 (`make signoff`, which now runs the whole sign-off
-with `--release --record` from a fresh clone) is the next run.
+Release 1.0 is not made yet. `make signoff` from a fresh clone of
+commit b5e57b7 built the block to the same final DEF in 18 minutes and
+passed the own checks, but the sign-off command refused `--record` with
+`--release` (fixed in commit 9472d7d). The release run, which compares
+its figures with `runs/signoff.csv`, takes about two and a half hours
+with the build and has not been run since.
 
-The item that stays open in `signoff/pending` is mutant 14 of the mutant
-check, which changes no output: the carry register already holds the
+The pending list (`signoff/pending`) holds one row, which no check
+fails: mutant 14 of the mutant check survives (29 of 30 caught, above the
+bar). It changes no output, because the carry register already holds the
 word that its idle read-ahead repeats. Only the read-to-port assertion
 catches it, and the mutant check runs without assertions.
 
 Weaknesses found on the way, which no check fails:
 
+- The rtl check proved 20,750 of 20,778 register next states, and left 28
+  registers of the scheduler's plan ranks to 64 random runs of 20,000
+  cycles, which found no difference. The equivalence check proves the
+  final netlist equal to the synthesized one.
 - A four-state gate-level capture run from unknown values fails,
   because the capture pulse counters have no reset and the clock-gate
   enable is unknown when test_mode rises (`runs/bench-03.rst`). The
@@ -96,40 +102,40 @@ goal.
 
 Each figure names the commit of the sources and the run that measured
 it. The runs are recorded in `runs/`, with their table in
-`runs/runs.csv`. Run route-10 is the flow of commit 44758fd
-(`runs/route-08.rst`), and signoff-04 is the whole sign-off of the
-earlier layout of commit 522c559 (`runs/route-04.rst`, section 7), whose
-figures stand until the release run. Bench-03 is the bench, coverage and
-mutant record of the bench changes (`runs/bench-03.rst`).
+`runs/runs.csv`. Run route-10 is the flow of commit 44758fd, and
+signoff-05 is the whole sign-off of its build from the sources of
+commit a4bcdd3, whose layout sources are those of 44758fd
+(`runs/route-08.rst`). Bench-03 is the bench, coverage and mutant record
+of the bench changes (`runs/bench-03.rst`).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 522c559, signoff-04 (bench) |
-| Bench runs | 12 pass, under 40 s | 12 pass, 6.37 s of simulation; 24 of 24 gate-level items | 522c559, signoff-04 |
-| Coverage | 90 % of lines and branches | lines 565 of 568 (99.5 %), branches 174 of 175 (99.4 %) | 522c559, signoff-04 |
-| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20 | 522c559, signoff-04 |
-| Synthesized cells | at most 110,000 to fit sign-off | 79,215 (79,021 without buffers and ties) | 522c559, signoff-04 |
+| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | a4bcdd3, signoff-05 (bench) |
+| Bench runs | 12 pass, under 40 s | 12 pass in 4.66 s of simulator wall time (sum of the runs' own reports), and 24 of 24 gate-level items (synthesized and final netlist, four starts each) | a4bcdd3, signoff-05 |
+| Coverage | 90 % of lines and branches | lines 565 of 568 (99.5 %), branches 174 of 175 (99.4 %) | a4bcdd3, signoff-05 |
+| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20 | a4bcdd3, signoff-05 |
+| Synthesized cells | at most 110,000 to fit sign-off | 79,215 by the size check (79,231 in the synthesis report) | a4bcdd3, signoff-05 |
 | Placed cells | about 80,000, within 25 % | 90,675 placed, 103,455 final | 44758fd, route-10 |
 | SLVT share | at most 25 % of cells | 5.4 % synthesized, 5.3 % placed, 11.3 % final | 44758fd, route-10 |
-| Die area | at most 36,375 um2, frozen | 36,374.9 um2 | 522c559, signoff-04 (goals) |
+| Die area | at most 36,375 um2, frozen | 36,374.9 um2 | a4bcdd3, signoff-05 (goals) |
 | Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 44758fd, route-10 |
 | Setup slack at placement, in_clk | at least -33 ps | +43.0 ps | 44758fd, route-10 |
 | Setup slack at placement, out_clk | at least -32 ps | +18.3 ps | 44758fd, route-10 |
 | Global-route overflow after the tree | at most 100 tracks over the derated capacity | 46 tracks | 44758fd, route-10 |
-| Router violations | none | 0 (after the hold ECO) | 44758fd, route-10 |
+| Router violations | none | 0 (after the hold ECO); DRC and LVS pass at sign-off | 44758fd, route-10; a4bcdd3, signoff-05 |
 | Final setup and hold (flow, slow and fast) | no negative slack | setup +18.3 ps, hold +16.7 ps | 44758fd, route-10 (route check) |
-| Setup and hold, three modes, three corners | no negative slack | worst setup +29.2 ps (func, SS), worst hold +1.3 ps (shift, FF) | 522c559, signoff-04 |
+| Setup and hold, three modes, three corners | no negative slack | worst setup +20.8 ps (func, SS), worst hold +15.7 ps (FF) | a4bcdd3, signoff-05 |
 | Clock skew per fast domain | at most 60 ps, SRAM pins included | in_clk 36.5 ps, out_clk 31.4 ps (scan_clk 48.9 ps, not held to the limit), slow corner, extracted | 44758fd, route-10 (clock report) |
 | Insertion delay | at most 380 ps, controller included | in_clk 309.4 ps, out_clk 342.1 ps, scan_clk 324.9 ps (slow corner, extracted) | 44758fd, route-10 (clock report) |
 | Scan enable before the first capture pulse | positive margin | in_clk +802.5 ps, out_clk +720.6 ps (slow corner) | 44758fd, route-10 (scan-enable report) |
-| Static IR drop per rail | at most 3 % | VDD 1.01 %, VSS 1.26 % (flow); VDD 1.68 %, VSS 1.91 % at sign-off on the earlier layout | 44758fd, route-10; 522c559, signoff-04 |
-| Power | none set | 240.1 mW (typical corner, workload; the SRAM figures are estimates) | 522c559, signoff-04 |
+| Static IR drop per rail | at most 3 % | VDD 1.77 %, VSS 2.13 % (sign-off, workload activity); VDD 1.01 %, VSS 1.26 % (flow) | a4bcdd3, signoff-05; 44758fd, route-10 |
+| Power | none set | 240.7 mW (typical corner, workload; the SRAM figures are estimates) | a4bcdd3, signoff-05 |
 | Egress read latency | at most 6 egress cycles | 4 cycles, 5 for a carried word; the read-to-port assertion held in a build with assertions on in all 12 runs | 3eb4582, bench-03 |
 | Equivalence, final netlist | proven | equivalent | 44758fd, continuous integration (make equiv-final, same final DEF as route-10) |
 | Scan chains | 16, every chain flushes | 16 pass | 44758fd, route-10 |
 | Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 44758fd, route-10 |
 | Hand-off views read back | within 2 ps | pass | 44758fd, route-10 (make handoff-check) |
-| Continuous integration | about 30 minutes, at most 180 | exit 0 in 39.6 minutes from a clean clone with an empty HOME | 44758fd |
+| Continuous integration | about 30 minutes, at most 180 | exit 0 in 35.9 minutes from a clean clone with an empty HOME | d233bb6 |
 
 ## Building and testing
 
