@@ -149,17 +149,18 @@ The carry registers are built in the scheduler and the bank pairs
 ``test=egress_s32``, extended to carry M=4 with S=15 and S=17, M=2 with
 S=19 and S=31, and one converter filling every slot of a port, and
 ``test=illegal_map``, which expects a map naming a converter outside its
-group to be flagged (runs/bench-03.rst). In the whole sign-off of commit
-522c559 (runs/route-04.rst, section 7) all twelve runs passed the bench
-check on the RTL and the gate-level check on the synthesized and the
-final netlist from every start, so S4 is closed. A build with assertions
+group to be flagged (runs/bench-03.rst). In the whole sign-off of the
+layout of route-10 (run signoff-05, runs/route-08.rst, section 7) all
+twelve runs passed the bench check on the RTL and the gate-level check on
+the synthesized and the final netlist from every start, so S4 is
+closed. A build with assertions
 on passed all twelve runs, and the read-to-port assertion of R2 held in
 each (runs/bench-03.rst). C1 to C3 rest on the same runs, because the
 carry change left the membership check, the flush and the egress resets
 as they were.
 
 The table below gives the coverage and mutant figures of the bench on
-the RTL of commit 522c559, from its whole sign-off.
+the RTL of commit a4bcdd3, from its whole sign-off (run signoff-05).
 
 ==============================  =============  =======
 Figure                          Result         Bar
@@ -191,5 +192,5 @@ included, and at most 342.1 ps of insertion, so R8 is closed. The
 figures of route-03 that closed R8 earlier were timed without wire
 parasitics and are void (runs/clock-01.rst). For R11 the flow's drop
 with 2.5 mW added to each SRAM is 1.01 % on VDD and 1.26 % on VSS in
-route-10. On the layout of commit 522c559 the sign-off ir check passed
-with 1.68 % and 1.91 % (runs/route-04.rst, section 7).
+route-10, and the sign-off ir check passed with 1.77 % and 2.13 % on
+the same layout (run signoff-05).

@@ -159,15 +159,13 @@ to 172.269 um. The three of each that cross the keep-out's x range stop
 at y = 130.644 um, below it. A top connects to them from M8.
 
 The static drop is limited to 3 % per rail, shared between the block and
-the top, because their drops add. The block's own drop, measured from its
-M7 pins with 2.5 mW added to each SRAM, is 1.01 % on VDD and 1.26 % on VSS
-in the flow (run route-10), which leaves the top 1.99 % and 1.74 % for its
-grid down to these pins. **Sign-off figure: not yet recorded for route-10.
-The flow figure of route-10 stands here until the sign-off ir check of the
-built block is recorded.** The flow takes the default activity. On the
-layout of 07820a9 it read 0.83 % and 1.06 %, where sign-off, with the
-workload's activity, read 1.05 % and 1.67 % (run route-03), so the top
-should not count on the flow figure alone.
+the top, because their drops add. Sign-off measures the block's own drop
+from its M7 pins with the workload's activity at the typical corner and
+2.5 mW added to each SRAM. It is 1.77 % on VDD and 2.13 % on VSS (run
+signoff-05, on the layout of route-10), which leaves the top 1.23 % and
+0.87 % for its grid down to these pins. The flow, with the default
+activity, reads 1.01 % and 1.26 % on the same layout (run route-10), so
+the top should not count on the flow figure.
 
 Hand-off views
 ==============
@@ -371,9 +369,9 @@ The following was not run or not checked on the built block.
   ``scan_clk`` low. Its SDC view is only read and timed on the block.
 * The models were read by the router only, not by another timer.
 * The read-back does not open the GDS.
-* No sign-off result of route-10 is recorded yet, so the static drop and
-  the port slack of this section are the router's. On the layout of
-  07820a9 the router read less port slack than sign-off (run handoff-01).
+* The port slack of this section is the router's. On the layout of
+  07820a9 the router read less port slack than sign-off (run
+  handoff-01). Sign-off's own port timing passed in run signoff-05.
 * The scan_en fall is not timed against ring_clk, and its rise before the
   first shift edge is not timed at all.
 * No testbench run asserts two resets together in mid-traffic.

@@ -729,8 +729,8 @@ to each SRAM and the supply fed at the M7 straps. In route-10 it read
 7.05 mV (1.01 %) on VDD and 8.84 mV (1.26 %) on VSS at 0.70 V, for 138 mW
 in all. On the layout of 07820a9 the flow read 0.83 % and 1.06 %, while
 sign-off, with the workload's activity at the typical corner, read 1.05 %
-and 1.67 % (run route-03). No sign-off figure of route-10 is recorded
-yet.
+and 1.67 % (run route-03). On the layout of route-10 sign-off read
+1.77 % on VDD and 2.13 % on VSS (run signoff-05).
 
 Clock trees
 ===========
