@@ -22,6 +22,45 @@ south and north of the SRAM block are kept free of cells for the wires
 that cross it. The specification, the interface, the integration notes
 and the review table are in `doc/`.
 
+## Targets and measured results
+
+Each figure names the commit of the sources and the run that measured
+it. The runs are recorded in `runs/`, with their table in
+`runs/runs.csv`. Run route-10 is the flow of commit 44758fd, and
+signoff-05 is the whole sign-off of its build from the sources of
+commit a4bcdd3, whose layout sources are those of 44758fd
+(`runs/route-08.rst`). Bench-03 is the bench, coverage and mutant record
+of the bench changes (`runs/bench-03.rst`).
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | a4bcdd3, signoff-05 (bench) |
+| Bench runs | 12 pass, under 40 s | 12 pass in 4.66 s of simulator wall time (sum of the runs' own reports), and 24 of 24 gate-level items (synthesized and final netlist, four starts each) | a4bcdd3, signoff-05 |
+| Coverage | 90 % of lines and branches | lines 565 of 568 (99.5 %), branches 174 of 175 (99.4 %) | a4bcdd3, signoff-05 |
+| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20 | a4bcdd3, signoff-05 |
+| Synthesized cells | at most 110,000 to fit sign-off | 79,215 by the size check (79,231 in the synthesis report) | a4bcdd3, signoff-05 |
+| Placed cells | about 80,000, within 25 % | 90,675 placed, 103,455 final | 44758fd, route-10 |
+| SLVT share | at most 25 % of cells | 5.4 % synthesized, 5.3 % placed, 11.3 % final | 44758fd, route-10 |
+| Die area | at most 36,375 um2, frozen | 36,374.9 um2 | a4bcdd3, signoff-05 (goals) |
+| Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 44758fd, route-10 |
+| Setup slack at placement, in_clk | at least -33 ps | +43.0 ps | 44758fd, route-10 |
+| Setup slack at placement, out_clk | at least -32 ps | +18.3 ps | 44758fd, route-10 |
+| Global-route overflow after the tree | at most 100 tracks over the derated capacity | 46 tracks | 44758fd, route-10 |
+| Router violations | none | 0 (after the hold ECO); DRC and LVS pass at sign-off | 44758fd, route-10; a4bcdd3, signoff-05 |
+| Final setup and hold (flow, slow and fast) | no negative slack | setup +18.3 ps, hold +16.7 ps | 44758fd, route-10 (route check) |
+| Setup and hold, three modes, three corners | no negative slack | worst setup +20.8 ps (func, SS), worst hold +15.7 ps (FF) | a4bcdd3, signoff-05 |
+| Clock skew per fast domain | at most 60 ps, SRAM pins included | in_clk 36.5 ps, out_clk 31.4 ps (scan_clk 48.9 ps, not held to the limit), slow corner, extracted | 44758fd, route-10 (clock report) |
+| Insertion delay | at most 380 ps, controller included | in_clk 309.4 ps, out_clk 342.1 ps, scan_clk 324.9 ps (slow corner, extracted) | 44758fd, route-10 (clock report) |
+| Scan enable before the first capture pulse | positive margin | in_clk +802.5 ps, out_clk +720.6 ps (slow corner) | 44758fd, route-10 (scan-enable report) |
+| Static IR drop per rail | at most 3 % | VDD 1.77 %, VSS 2.13 % (sign-off, workload activity); VDD 1.01 %, VSS 1.26 % (flow) | a4bcdd3, signoff-05; 44758fd, route-10 |
+| Power | none set | 240.7 mW (typical corner, workload; the SRAM figures are estimates) | a4bcdd3, signoff-05 |
+| Egress read latency | at most 6 egress cycles | 4 cycles, 5 for a carried word; the read-to-port assertion held in a build with assertions on in all 12 runs | 3eb4582, bench-03 |
+| Equivalence, final netlist | proven | equivalent | 44758fd, continuous integration (make equiv-final, same final DEF as route-10) |
+| Scan chains | 16, every chain flushes | 16 pass | 44758fd, route-10 |
+| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 44758fd, route-10 |
+| Hand-off views read back | within 2 ps | pass | 44758fd, route-10 (make handoff-check) |
+| Continuous integration | about 30 minutes, at most 180 | exit 0 in 35.9 minutes from a clean clone with an empty HOME | d233bb6 |
+
 ## Status
 
 The block is signed off. The whole sign-off of the build of route-10
@@ -95,47 +134,8 @@ goal.
 | Die | 208.548 x 174.420 um (36,375 um2) |
 | Core | 204.228 x 170.100 um, 2.16 um from each die edge |
 | Keep-out | from (166.860, 130.716) um to the northeast corner |
-| Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 44758fd, route-10 |
+| Utilization at floorplan | 56.78 % by the floorplan script, 56.98 % by the floorplan check (after the scan swap) |
 | SRAM columns | x = 59.616, 84.176, 92.536, 117.096 um; channels 16.2 um |
-
-## Targets and measured results
-
-Each figure names the commit of the sources and the run that measured
-it. The runs are recorded in `runs/`, with their table in
-`runs/runs.csv`. Run route-10 is the flow of commit 44758fd, and
-signoff-05 is the whole sign-off of its build from the sources of
-commit a4bcdd3, whose layout sources are those of 44758fd
-(`runs/route-08.rst`). Bench-03 is the bench, coverage and mutant record
-of the bench changes (`runs/bench-03.rst`).
-
-| Target | Limit | Measured | Commit, run |
-|---|---|---|---|
-| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | a4bcdd3, signoff-05 (bench) |
-| Bench runs | 12 pass, under 40 s | 12 pass in 4.66 s of simulator wall time (sum of the runs' own reports), and 24 of 24 gate-level items (synthesized and final netlist, four starts each) | a4bcdd3, signoff-05 |
-| Coverage | 90 % of lines and branches | lines 565 of 568 (99.5 %), branches 174 of 175 (99.4 %) | a4bcdd3, signoff-05 |
-| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20 | a4bcdd3, signoff-05 |
-| Synthesized cells | at most 110,000 to fit sign-off | 79,215 by the size check (79,231 in the synthesis report) | a4bcdd3, signoff-05 |
-| Placed cells | about 80,000, within 25 % | 90,675 placed, 103,455 final | 44758fd, route-10 |
-| SLVT share | at most 25 % of cells | 5.4 % synthesized, 5.3 % placed, 11.3 % final | 44758fd, route-10 |
-| Die area | at most 36,375 um2, frozen | 36,374.9 um2 | a4bcdd3, signoff-05 (goals) |
-| Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 44758fd, route-10 |
-| Setup slack at placement, in_clk | at least -33 ps | +43.0 ps | 44758fd, route-10 |
-| Setup slack at placement, out_clk | at least -32 ps | +18.3 ps | 44758fd, route-10 |
-| Global-route overflow after the tree | at most 100 tracks over the derated capacity | 46 tracks | 44758fd, route-10 |
-| Router violations | none | 0 (after the hold ECO); DRC and LVS pass at sign-off | 44758fd, route-10; a4bcdd3, signoff-05 |
-| Final setup and hold (flow, slow and fast) | no negative slack | setup +18.3 ps, hold +16.7 ps | 44758fd, route-10 (route check) |
-| Setup and hold, three modes, three corners | no negative slack | worst setup +20.8 ps (func, SS), worst hold +15.7 ps (FF) | a4bcdd3, signoff-05 |
-| Clock skew per fast domain | at most 60 ps, SRAM pins included | in_clk 36.5 ps, out_clk 31.4 ps (scan_clk 48.9 ps, not held to the limit), slow corner, extracted | 44758fd, route-10 (clock report) |
-| Insertion delay | at most 380 ps, controller included | in_clk 309.4 ps, out_clk 342.1 ps, scan_clk 324.9 ps (slow corner, extracted) | 44758fd, route-10 (clock report) |
-| Scan enable before the first capture pulse | positive margin | in_clk +802.5 ps, out_clk +720.6 ps (slow corner) | 44758fd, route-10 (scan-enable report) |
-| Static IR drop per rail | at most 3 % | VDD 1.77 %, VSS 2.13 % (sign-off, workload activity); VDD 1.01 %, VSS 1.26 % (flow) | a4bcdd3, signoff-05; 44758fd, route-10 |
-| Power | none set | 240.7 mW (typical corner, workload; the SRAM figures are estimates) | a4bcdd3, signoff-05 |
-| Egress read latency | at most 6 egress cycles | 4 cycles, 5 for a carried word; the read-to-port assertion held in a build with assertions on in all 12 runs | 3eb4582, bench-03 |
-| Equivalence, final netlist | proven | equivalent | 44758fd, continuous integration (make equiv-final, same final DEF as route-10) |
-| Scan chains | 16, every chain flushes | 16 pass | 44758fd, route-10 |
-| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 44758fd, route-10 |
-| Hand-off views read back | within 2 ps | pass | 44758fd, route-10 (make handoff-check) |
-| Continuous integration | about 30 minutes, at most 180 | exit 0 in 35.9 minutes from a clean clone with an empty HOME | d233bb6 |
 
 ## Building and testing
 
