@@ -65,8 +65,10 @@ own-checks: final handoff
 # The release run applies the release bars and compares its figures with
 # runs/signoff.csv, which a run of its own must have written (the command
 # refuses --record with --release). The own checks run even where the
-# command fails, and either failure fails.
-signoff: synth final handoff
+# command fails, and either failure fails. The planted faults copy the
+# floorplan and placed DEF (needs = in the sign-off configuration), so
+# `place` writes them before the command runs, not the own checks after it.
+signoff: synth place final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
