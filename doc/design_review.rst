@@ -149,13 +149,15 @@ The carry registers are built in the scheduler and the bank pairs
 ``test=egress_s32``, extended to carry M=4 with S=15 and S=17, M=2 with
 S=19 and S=31, and one converter filling every slot of a port, and
 ``test=illegal_map``, which expects a map naming a converter outside its
-group to be flagged (runs/bench-03.rst). In the whole sign-off of the
-layout of route-10 (run signoff-05, runs/route-08.rst, section 7) all
+group to be flagged (run record *Run bench-03: capture run, SRAM read
+port and carried formats*). In the whole sign-off of the
+layout of route-10 (run signoff-05, run record *Runs route-08 to route-10: closing the
+routed block*, section 7) all
 twelve runs passed the bench check on the RTL and the gate-level check on
 the synthesized and the final netlist from every start, so S4 is
 closed. A build with assertions
 on passed all twelve runs, and the read-to-port assertion of R2 held in
-each (runs/bench-03.rst). C1 to C3 rest on the same runs, because the
+each (run record of bench-03). C1 to C3 rest on the same runs, because the
 carry change left the membership check, the flush and the egress resets
 as they were.
 
@@ -190,7 +192,8 @@ extracted parasitics, gives 36.5 ps of skew on in_clk, 31.4 ps on
 out_clk and 48.9 ps on scan_clk at the slow corner with the SRAM pins
 included, and at most 342.1 ps of insertion, so R8 is closed. The
 figures of route-03 that closed R8 earlier were timed without wire
-parasitics and are void (runs/clock-01.rst). For R11 the flow's drop
+parasitics and are void (run record *Run clock-01: clock report by launch and capture
+pair*). For R11 the flow's drop
 with 2.5 mW added to each SRAM is 1.01 % on VDD and 1.26 % on VSS in
 route-10, and the sign-off ir check passed with 1.77 % and 2.13 % on
 the same layout (run signoff-05).

@@ -115,4 +115,5 @@ abcc4b7         further router calls         0
 
 The whole sign-off was not repeated on this netlist after the fixes. The
 two mutant survivors of this run belong to the RTL before the read-ahead,
-whose bench was then extended (runs/route-03.rst).
+whose bench was then extended (run record *Run route-03: read-ahead netlist, route and
+sign-off*).

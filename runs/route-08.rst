@@ -11,8 +11,8 @@ Runs route-08 to route-10: closing the routed block
 1. Runs
 =======
 
-The whole sign-off of commit 522c559 (run signoff-04, runs/route-04.rst,
-section 7) left three things to close on the layout: the rtl check's
+The whole sign-off of commit 522c559 (run signoff-04, run record *Runs route-04 to route-07: carry netlist
+to GDS*, section 7) left three things to close on the layout: the rtl check's
 misreading of the carry registers, a worst shift hold of +1.3 ps at the
 fast corner, and the placed out_clk slack of -42.2 ps against -32 ps.
 Each run below was made on 8 threads with ``make place groute final``
