@@ -303,7 +303,8 @@ holds each model to the supply and temperature of its corner and to the
 pins of the abstract, each SDC view to resolved values, and the abstract
 to the pins and obstructions of section 6.1.
 
-The read-back of route-10 passed. The table below gives its slack in func
+The read-back of route-10 passed, and the release run release-1.0
+(commit 41b12c9, same final DEF) gave the same figures in every row. The table below gives its slack in func
 mode, in ps. "Budget" is the block under the SDC view as written, which
 is how sign-off counts. "Block" and "Model" are the routed block and the
 model under the delays from the clock port. Capture mode gave the same

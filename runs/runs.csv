@@ -16,3 +16,5 @@ route-08,2026-12-22,c421b39 with the hold ECO of b72fa37,final (detailed route; 
 route-09,2026-12-22,b72fa37,final (detailed route; worst setup +25.5 ps; clock report failed),,,0,17.0,14,0,20931.0,
 route-10,2026-12-22,44758fd,final (detailed route),50.8,18.3,0,16.7,46,0,20988.0,
 signoff-05,2026-12-22,a4bcdd3 (layout of 44758fd),whole sign-off SIGNOFF PASS (worst setup +20.8 ps),,,0,15.7,,0,20988.0,103455
+release-1a,2026-12-22,16fbc20,release run make signoff: SIGNOFF FAIL (faults 6 of 8: placed DEF not yet built),,,0,15.7,,0,20988.0,103455
+release-1.0,2026-12-22,41b12c9,release run make signoff: SIGNOFF PASS with 30 checks (worst setup +20.8 ps),,,0,15.7,,0,20988.0,103455

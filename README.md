@@ -26,67 +26,73 @@ and the review table are in `doc/`.
 
 Each figure names the commit of the sources and the run that measured
 it. The runs are recorded in `runs/`, with their table in
-`runs/runs.csv`. Run route-10 is the flow of commit 44758fd, and
-signoff-05 is the whole sign-off of its build from the sources of
-commit a4bcdd3, whose layout sources are those of 44758fd
-(`runs/route-08.rst`). Bench-03 is the bench, coverage and mutant record
-of the bench changes (`runs/bench-03.rst`).
+`runs/runs.csv`. Run release-1.0 is the release run of commit 41b12c9
+(`make signoff` from a fresh clone with an empty build folder; run record
+*Release 1.0: the release run*): it rebuilt the final DEF of route-10 file
+for file, ended in SIGNOFF PASS with the release bars, and ran every own
+check. Run route-10 is the flow of commit 44758fd, whose layout sources
+release 1.0 keeps (run record *Runs route-08 to route-10: closing the
+routed block*); flow figures that the release run does not print stand
+with route-10. Bench-03 is the bench, coverage and mutant record of the
+bench changes (run record *Run bench-03: capture run, SRAM read port and
+carried formats*).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | a4bcdd3, signoff-05 (bench) |
-| Bench runs | 12 pass, under 40 s | 12 pass in 4.66 s of simulator wall time (sum of the runs' own reports), and 24 of 24 gate-level items (synthesized and final netlist, four starts each) | a4bcdd3, signoff-05 |
-| Coverage | 90 % of lines and branches | lines 565 of 568 (99.5 %), branches 174 of 175 (99.4 %) | a4bcdd3, signoff-05 |
-| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20 | a4bcdd3, signoff-05 |
-| Synthesized cells | at most 110,000 to fit sign-off | 79,215 by the size check (79,231 in the synthesis report) | a4bcdd3, signoff-05 |
+| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 41b12c9, release-1.0 (bench) |
+| Bench runs | 12 pass, under 40 s | 12 pass in 4.66 s of simulator wall time (sum of the runs' own reports), and 24 of 24 gate-level items (synthesized and final netlist, four starts each) | 41b12c9, release-1.0 |
+| Coverage | 90 % of lines and branches | lines 565 of 568 (99.5 %), branches 174 of 175 (99.4 %) | 41b12c9, release-1.0 |
+| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20 | 41b12c9, release-1.0 |
+| Synthesized cells | at most 110,000 to fit sign-off | 79,215 by the size check (79,231 in the synthesis report) | 41b12c9, release-1.0 |
 | Placed cells | about 80,000, within 25 % | 90,675 placed, 103,455 final | 44758fd, route-10 |
-| SLVT share | at most 25 % of cells | 5.4 % synthesized, 5.3 % placed, 11.3 % final | 44758fd, route-10 |
-| Die area | at most 36,375 um2, frozen | 36,374.9 um2 | a4bcdd3, signoff-05 (goals) |
-| Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 44758fd, route-10 |
+| SLVT share | at most 25 % of cells | 5.4 % synthesized, 5.3 % placed, 11.3 % final | 44758fd, route-10; placed share again in 41b12c9, release-1.0 |
+| Die area | at most 36,375 um2, frozen | 36,374.9 um2 | 41b12c9, release-1.0 (goals) |
+| Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 44758fd, route-10; floorplan check again in 41b12c9, release-1.0 |
 | Setup slack at placement, in_clk | at least -33 ps | +43.0 ps | 44758fd, route-10 |
 | Setup slack at placement, out_clk | at least -32 ps | +18.3 ps | 44758fd, route-10 |
 | Global-route overflow after the tree | at most 100 tracks over the derated capacity | 46 tracks | 44758fd, route-10 |
-| Router violations | none | 0 (after the hold ECO); DRC and LVS pass at sign-off | 44758fd, route-10; a4bcdd3, signoff-05 |
-| Final setup and hold (flow, slow and fast) | no negative slack | setup +18.3 ps, hold +16.7 ps | 44758fd, route-10 (route check) |
-| Setup and hold, three modes, three corners | no negative slack | worst setup +20.8 ps (func, SS), worst hold +15.7 ps (FF) | a4bcdd3, signoff-05 |
-| Clock skew per fast domain | at most 60 ps, SRAM pins included | in_clk 36.5 ps, out_clk 31.4 ps (scan_clk 48.9 ps, not held to the limit), slow corner, extracted | 44758fd, route-10 (clock report) |
-| Insertion delay | at most 380 ps, controller included | in_clk 309.4 ps, out_clk 342.1 ps, scan_clk 324.9 ps (slow corner, extracted) | 44758fd, route-10 (clock report) |
-| Scan enable before the first capture pulse | positive margin | in_clk +802.5 ps, out_clk +720.6 ps (slow corner) | 44758fd, route-10 (scan-enable report) |
-| Static IR drop per rail | at most 3 % | VDD 1.77 %, VSS 2.13 % (sign-off, workload activity); VDD 1.01 %, VSS 1.26 % (flow) | a4bcdd3, signoff-05; 44758fd, route-10 |
-| Power | none set | 240.7 mW (typical corner, workload; the SRAM figures are estimates) | a4bcdd3, signoff-05 |
+| Router violations | none | 0 (after the hold ECO); DRC and LVS pass at sign-off | 41b12c9, release-1.0 (route check, drc, lvs) |
+| Final setup and hold (flow, slow and fast) | no negative slack | setup +18.3 ps, hold +16.7 ps | 41b12c9, release-1.0 (route check) |
+| Setup and hold, three modes, three corners | no negative slack | worst setup +20.8 ps (func, SS), worst hold +15.7 ps (FF) | 41b12c9, release-1.0 |
+| Clock skew per fast domain | at most 60 ps, SRAM pins included | in_clk 36.5 ps, out_clk 31.4 ps (scan_clk 48.9 ps, not held to the limit), slow corner, extracted | 41b12c9, release-1.0 (clock report) |
+| Insertion delay | at most 380 ps, controller included | in_clk 309.4 ps, out_clk 342.1 ps, scan_clk 324.9 ps (slow corner, extracted) | 41b12c9, release-1.0 (clock report) |
+| Scan enable before the first capture pulse | positive margin | in_clk +802.5 ps, out_clk +720.6 ps (slow corner) | 41b12c9, release-1.0 (scan-enable report) |
+| Static IR drop per rail | at most 3 % | VDD 1.77 %, VSS 2.13 % (sign-off, workload activity); VDD 1.01 %, VSS 1.26 % (flow) | 41b12c9, release-1.0 |
+| Power | none set | 240.7 mW (typical corner, workload; the SRAM figures are estimates) | 41b12c9, release-1.0 |
 | Egress read latency | at most 6 egress cycles | 4 cycles, 5 for a carried word; the read-to-port assertion held in a build with assertions on in all 12 runs | 3eb4582, bench-03 |
-| Equivalence, final netlist | proven | equivalent | 44758fd, continuous integration (make equiv-final, same final DEF as route-10) |
-| Scan chains | 16, every chain flushes | 16 pass | 44758fd, route-10 |
-| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 44758fd, route-10 |
-| Hand-off views read back | within 2 ps | pass | 44758fd, route-10 (make handoff-check) |
+| Equivalence, final netlist | proven | equivalent (final netlist to synthesized, and the sign-off equiv check) | 41b12c9, release-1.0 (equiv); 44758fd, continuous integration (make equiv-final) |
+| Scan chains | 16, every chain flushes | 16 pass | 41b12c9, release-1.0 |
+| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 41b12c9, release-1.0 |
+| Hand-off views read back | within 2 ps | pass, model within 0.40 ps of the block | 41b12c9, release-1.0 (make handoff-check) |
 | Continuous integration | about 30 minutes, at most 180 | exit 0 in 35.9 minutes from a clean clone with an empty HOME | d233bb6 |
 
 ## Status
 
-The block is signed off. The whole sign-off of the build of route-10
-(run signoff-05, `signoff run signoff/euanthe_xbar.toml --record -j 8`,
-`runs/route-08.rst`, section 7) ended in SIGNOFF PASS with 29 checks
-passed and frozen, antenna, rebuilt, levels and record not applicable.
-It passed timing in func, shift and capture at the slow, typical and
-fast corners (worst setup +20.8 ps, worst hold +15.7 ps), the bench on
-the RTL and the gate-level runs on both netlists, coverage, mutants,
-rtl and equivalence, crossings, DRC, LVS, routing, static drop (VDD
-1.77 %, VSS 2.13 %) and all 8 planted faults. Its figures are in
-`runs/signoff.csv`. All own checks pass on the same layout, and a clean
-clone built the same placed and final DEF, file for file.
+Release 1.0 is commit 41b12c9, SIGNOFF PASS. Its release run
+(release-1.0, `time make signoff` from a fresh clone with an empty build
+folder, 49 min 24 s, make exit 0) rebuilt the block to the same final DEF
+as route-10, wrote the hand-off views, and ran
+`signoff run signoff/euanthe_xbar.toml --release -j 8`, which ended in
+SIGNOFF PASS with 30 checks passed (lock and record included) and
+frozen, antenna, rebuilt and levels not applicable. All 17 recorded
+figures equalled `runs/signoff.csv`, and every figure of the table above
+equalled the README's earlier figures from signoff-05 and route-10. All
+own checks then passed on the same build (run record *Release 1.0: the
+release run*).
 
-Since the whole run of commit 522c559 (signoff-04, SIGNOFF FAIL), the
-carry registers are numbered from bit 0 (commit c421b39), a hold ECO on
-the routed block repairs shift-mode hold on the extracted wires, a setup
-repair follows placement, and each fast tree's root buffer stands beside
-its clock mux (`runs/route-08.rst`).
+The first release attempt (release-1a, commit 16fbc20) failed only the
+planted faults, 6 of 8: two faults copy the placed DEF, which
+`make signoff` then built after the command. Commit 41b12c9 builds the
+floorplan and placed DEF before the command, and the release run passed
+all 8 faults.
 
-Release 1.0 is not made yet. `make signoff` from a fresh clone of
-commit b5e57b7 built the block to the same final DEF in 18 minutes and
-passed the own checks, but the sign-off command refused `--record` with
-`--release` (fixed in commit 9472d7d). The release run, which compares
-its figures with `runs/signoff.csv`, takes about two and a half hours
-with the build and has not been run since.
+The whole sign-off with `--record` (signoff-05, on the same layout) had
+written the record that the release run compares with. Since the whole
+run of commit 522c559 (signoff-04, SIGNOFF FAIL), the carry registers are
+numbered from bit 0 (commit c421b39), a hold ECO on the routed block
+repairs shift-mode hold on the extracted wires, a setup repair follows
+placement, and each fast tree's root buffer stands beside its clock mux
+(run record *Runs route-08 to route-10: closing the routed block*).
 
 The pending list (`signoff/pending`) holds one row, which no check
 fails: mutant 14 of the mutant check survives (29 of 30 caught, above the
@@ -102,17 +108,18 @@ Weaknesses found on the way, which no check fails:
   final netlist equal to the synthesized one.
 - A four-state gate-level capture run from unknown values fails,
   because the capture pulse counters have no reset and the clock-gate
-  enable is unknown when test_mode rises (`runs/bench-03.rst`). The
+  enable is unknown when test_mode rises (run record of bench-03). The
   sign-off gate-level runs start from defined values and pass.
 - The scheduler's idle read-ahead and the carry register's load enable
   each make the other redundant, so a fault in either one is seen only by
-  the read-to-port assertion (`runs/bench-03.rst`).
+  the read-to-port assertion (run record of bench-03).
 - The router's hold repair does not stop at its margin: the ECO of
   route-10 had lifted the worst shift hold to +13.2 ps after 17 cells and
-  went on to 852 (`tools/README.rst`, section 5).
+  went on to 852 (*Tools*, section 5, "Known tool behaviour").
 - The router writes the double-width clock rule as taper on 22,819 um of
   the 522 ruled trunk nets, at the least width and without the rule's
-  spacing (`doc/specification.rst`).
+  spacing (specification, *Euanthe-XBAR converter-sample router*, section
+  "Clock trees").
 
 ## RTL freeze
 
@@ -120,12 +127,14 @@ The RTL was frozen at commit 07820a9 and changed after freeze at
 commit 0fb3e33, for review finding S4: carry registers in the bank pairs
 let a phase that spans three frames take its first frame from the last
 word read from that bank, so every egress map that names members of the
-port's group is carried (`runs/route-04.rst`, `doc/design_review.rst`).
+port's group is carried (run record *Runs route-04 to route-07: carry
+netlist to GDS*; *Euanthe-XBAR design review*).
 Commit 64ff2aa then decoded the three-frame test, for a placed path of
--49.4 ps through it (`runs/route-04.rst`, section 5). Commit c421b39
+-49.4 ps through it (same run record, section 5). Commit c421b39
 numbered the carry registers from bit 0, for the rtl check of the whole
 sign-off signoff-04, which had misread the declared bits 63 to 16
-(`runs/route-08.rst`, section 2). RTL freeze now stands at commit
+(run record *Runs route-08 to route-10: closing the routed block*,
+section 2). RTL freeze now stands at commit
 c421b39. The outline stays as frozen at 07820a9, and is locked as a
 goal.
 
@@ -163,7 +172,7 @@ The project needs the `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with its ASAP7 platform, KLayout,
 Verilator and Python 3 with pytest. The tools that run synthesis,
 placement and routing, simulation and equivalence, with their versions
-and the step that each one runs, are listed in `tools/README.rst`.
+and the step that each one runs, are listed in *Tools* in `tools/`.
 
 ## Contents
 
