@@ -57,3 +57,31 @@ check-scan-enable:
 
 check-tests:
 	python3 -m pytest -q tests/test_checks.py
+
+# ----------------------------------------------------------------------
+# Capture from power-up, on the ECO's views
+# ----------------------------------------------------------------------
+POWER_UP_DESIGN ?= $(or $(ECO_DESIGN),build/eco/design.json)
+POWER_UP_SYNTH  ?= $(or $(ECO_SYNTH_DIR),build/eco/synth)/euanthe_xbar.v
+POWER_UP_FINAL  ?= $(or $(ECO_FINAL),build/eco/layout/final)/euanthe_xbar.v
+
+.PHONY: check-power-up check-power-up-rtl check-power-up-synth check-power-up-final
+
+# One view at a time, and every view even after a failure
+check-power-up:
+	status=0; \
+	for view in rtl synth final; do \
+	  $(MAKE) --no-print-directory check-power-up-$$view || status=1; \
+	done; \
+	exit $$status
+
+# The RTL is read where it stands, with no prerequisite, so that make never
+# copies and patches it again (run eco1-source first).
+check-power-up-rtl:
+	python3 scripts/power_up_capture_sim --work build/checks/power_up_rtl --design $(POWER_UP_DESIGN)
+
+check-power-up-synth:
+	python3 scripts/power_up_capture_sim --work build/checks/power_up_synth $(POWER_UP_SYNTH)
+
+check-power-up-final:
+	python3 scripts/power_up_capture_sim --work build/checks/power_up_final $(POWER_UP_FINAL)
