@@ -17,6 +17,9 @@ all: final handoff
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
+include eco/eco.mk
+include flow/eco1.mk
+include tools/eco.mk
 
 # ----------------------------------------------------------------------
 # Unit tests of the model and of the project's own checks
