@@ -118,6 +118,64 @@ def test_xcheck_fails_without_reset(tmp_path):
 
 
 # ----------------------------------------------------------------------
+# Capture from power-up
+# ----------------------------------------------------------------------
+POWER_UP_SOURCES = RTL[:4] + [CASES / "power_up_case.sv"]
+
+
+@pytest.fixture(scope="session")
+def power_up_netlist(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("power_up")
+    output = folder / "power_up_case.v"
+    result = run(command("CASE_SYNTHESIS", top="power_up_case", output=output,
+                         files=POWER_UP_SOURCES))
+    assert result.returncode == 0 and output.is_file()
+    return output
+
+
+def test_power_up_passes_with_controller_reset(tmp_path):
+    result = check("power_up_capture_sim", "--top", "power_up_case", "--work", tmp_path,
+                   *POWER_UP_SOURCES)
+    assert result.returncode == 0
+    assert "power-up capture: PASS" in result.stdout
+
+
+def test_power_up_fails_without_controller_reset(tmp_path):
+    result = check("power_up_capture_sim", "--top", "check_case", "--work", tmp_path,
+                   *CASE_SOURCES)
+    assert result.returncode == 1
+    assert re.search(r"^LEVEL u_in_clock\.pulse_count xx when test_mode rose", result.stdout, re.M)
+    assert "power-up capture: FAIL" in result.stdout
+
+
+def test_power_up_netlist_passes_with_controller_reset(power_up_netlist, tmp_path):
+    result = check("power_up_capture_sim", "--top", "power_up_case", "--work", tmp_path,
+                   power_up_netlist)
+    assert result.returncode == 0
+    assert re.search(r"^u_out_clock flop g_out\[0\]\.u_flop +0 +0 +PASS", result.stdout, re.M)
+    assert "power-up capture: PASS" in result.stdout
+
+
+def test_power_up_netlist_fails_without_controller_reset(netlist, tmp_path):
+    result = check("power_up_capture_sim", "--top", "check_case", "--work", tmp_path, netlist)
+    assert result.returncode == 1
+    assert re.search(r"^UNKNOWN u_in_clock at [\d.]+ before the first shift", result.stdout, re.M)
+    assert "power-up capture: FAIL" in result.stdout
+
+
+def test_power_up_fails_on_gate_open_before_shift(power_up_netlist, tmp_path):
+    text = power_up_netlist.read_text()
+    opened = re.sub(r"(\\u_in_clock\.u_gate\.u_icg\s*\(.*?\.ENA\()[^)]*\)", r"\g<1>1'b1)",
+                    text, count=1, flags=re.S)
+    assert opened != text
+    broken = tmp_path / "open_gate.v"
+    broken.write_text(opened)
+    result = check("power_up_capture_sim", "--top", "power_up_case", "--work", tmp_path, broken)
+    assert result.returncode == 1
+    assert re.search(r"^EDGE u_in_clock to 1 at [\d.]+ before the first shift", result.stdout, re.M)
+
+
+# ----------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------
 def clock_report(netlist, folder, **limits):
@@ -138,6 +196,35 @@ def test_clock_report_fails_over_insertion_limit(netlist, tmp_path):
     result = clock_report(netlist, tmp_path, INSERTION_LIMIT_PS="50", CLOCK_REPORT_MODES="func")
     assert result.returncode == 1
     assert "func slow in_clk: insertion" in result.stdout
+
+
+# ----------------------------------------------------------------------
+# Scan enable report
+# ----------------------------------------------------------------------
+def scan_enable_report(netlist, folder, **limits):
+    environment = {"SCAN_ENABLE_DESIGN": str(netlist), "SCAN_ENABLE_TOP": "check_case",
+                   "SCAN_ENABLE_SDC": str(CASES / "clock_case" / "capture.sdc"),
+                   "SCAN_ENABLE_SPEF_SLOW": "none", "SCAN_ENABLE_SPEF_FAST": "none",
+                   "SCAN_ENABLE_OUT": str(folder), **limits}
+    return run(command("TIMING_SHELL") + [str(ROOT / "scripts" / "scan_enable_report.tcl")],
+               environment)
+
+
+def test_scan_enable_passes(netlist, tmp_path):
+    result = scan_enable_report(netlist, tmp_path)
+    assert result.returncode == 0
+    assert re.search(r"^SE pins +2 +9 +2 +9$", result.stdout, re.M)
+    assert "scan enable: PASS" in result.stdout
+
+
+def test_scan_enable_fails_over_settling_time(netlist, tmp_path):
+    result = scan_enable_report(netlist, tmp_path, SCAN_ENABLE_SETTLE_PS="50")
+    assert result.returncode == 1
+    assert re.search(r"^slow ring_clk fall: settling needed [\d.]+ ps over the tester's 50 ps",
+                     result.stdout, re.M)
+    assert re.search(r"^slow rise: settling needed [\d.]+ ps over the tester's 50 ps",
+                     result.stdout, re.M)
+    assert "scan enable: FAIL" in result.stdout
 
 
 # ----------------------------------------------------------------------

@@ -140,6 +140,22 @@ def swap_to_slvt(arguments):
     print(f"{count} RVT cells replaced by their SLVT versions")
 
 
+# ----------------------------------------------------------------------
+# Controller reset removed
+# ----------------------------------------------------------------------
+def drop_controller_reset(arguments):
+    path = Path(arguments.source)
+    if not path.is_file():
+        raise SystemExit(f"error: no file {path}")
+    branch = re.compile(r"if \(!rst_n\) begin\s*pulse_count <= 2'd0;\s*"
+                        r"capture_enable <= 1'b0;\s*end else (if \(scan_en_sync\))")
+    text, count = branch.subn(r"\1", path.read_text())
+    if count != 1:
+        raise SystemExit(f"error: {path} has {count} reset branches of the pulse counter, not 1")
+    path.write_text(text)
+    print(f"reset branch of pulse_count and capture_enable removed from {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
@@ -167,6 +183,11 @@ def main():
     command = commands.add_parser("swap-to-slvt", help="make every RVT cell SLVT")
     command.add_argument("--design", default="build/layout/euanthe_xbar.placed.def")
     command.set_defaults(run=swap_to_slvt)
+
+    command = commands.add_parser("drop-controller-reset",
+                                  help="take the reset out of the patched clock controller")
+    command.add_argument("--source", default="build/eco/rtl/clock_controller.sv")
+    command.set_defaults(run=drop_controller_reset)
 
     arguments = parser.parse_args()
     for value in vars(arguments).values():
