@@ -30,6 +30,7 @@ CLOCK_DESIGN   ?= build/layout/final/euanthe_xbar.def
 FINAL_DEF      ?= build/layout/final/euanthe_xbar.def
 SLOW_SPEF      ?= build/layout/final/euanthe_xbar_slow.spef
 FAST_SPEF      ?= build/layout/final/euanthe_xbar_fast.spef
+XCHECK_DESIGN  ?= design.json
 
 # ----------------------------------------------------------------------
 # Checks
@@ -46,7 +47,7 @@ check-capture-synth:
 	python3 scripts/capture_sim --work build/checks/capture_synth $(SYNTH_NETLIST)
 
 check-xcheck:
-	python3 scripts/xcheck_sim --design design.json
+	python3 scripts/xcheck_sim --design $(XCHECK_DESIGN)
 
 check-clock:
 	CLOCK_REPORT_DESIGN=$(CLOCK_DESIGN) $(TIMING_SHELL) scripts/clock_report.tcl
