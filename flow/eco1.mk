@@ -25,7 +25,7 @@ ECO_MAKE          = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
                      FINAL_NETLIST=$(ECO_FINAL)/$(TOP).v SYNTH_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v \
                      CHAIN_FILE=$(ECO_LAYOUT_DIR)/chains.txt CLOCK_DESIGN=$(ECO_FINAL)/$(TOP).def \
                      FINAL_DEF=$(ECO_FINAL)/$(TOP).def SLOW_SPEF=$(ECO_FINAL)/$(TOP)_slow.spef \
-                     FAST_SPEF=$(ECO_FINAL)/$(TOP)_fast.spef \
+                     FAST_SPEF=$(ECO_FINAL)/$(TOP)_fast.spef XCHECK_DESIGN=$(ECO_DESIGN) \
                      -o $(ECO_RESULTS)/5_route.odb \
                      -o $(ECO_LAYOUT_DIR)/$(TOP).floorplan.def -o $(ECO_LAYOUT_DIR)/$(TOP).placed.def
 
@@ -33,10 +33,31 @@ ECO_MAKE          = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
 
 eco1-cones: $(ECO_CONES)
 eco1-route: $(ECO_RESULTS)/5_route.odb
+
+# The ECO's placement is its final layout, which the placement checks read
 eco1-final: eco1-route
 	$(ECO_MAKE) final
-eco1-handoff: eco1-route
+	cp $(ECO_FINAL)/$(TOP).def $(ECO_LAYOUT_DIR)/$(TOP).placed.def
+
+eco1-handoff: eco1-final
 	$(ECO_MAKE) handoff
+
+# ----------------------------------------------------------------------
+# Own checks on the ECO's views
+# ----------------------------------------------------------------------
+# Each block check has an eco1- twin that reads the ECO's views. The
+# four-state reset run reads the patched copy, made again if the block's
+# RTL or the patch changed.
+ECO_OWN_CHECKS := check-scan check-capture check-power-up check-xcheck check-clock check-scan-enable                   vt-share-placed floorplan-check route-check ir-drop handoff-check
+.PHONY: $(addprefix eco1-,$(ECO_OWN_CHECKS))
+
+$(addprefix eco1-,$(ECO_OWN_CHECKS)): eco1-%:
+	$(ECO_MAKE) $*
+
+eco1-check-xcheck: $(ECO_DESIGN)
+
+eco1-own-checks: eco1-handoff $(ECO_DESIGN)
+	$(ECO_MAKE) -k $(ECO_OWN_CHECKS)
 
 # ----------------------------------------------------------------------
 # Changed cones
