@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # scan_enable_report.tcl
-# Scan enable against the first capture pulse
+# Scan enable at the capture and shift edges
 # ----------------------------------------------------------------------
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -19,7 +19,13 @@ set parasitics   [dict create \
   slow [setting SCAN_ENABLE_SPEF_SLOW build/layout/final/euanthe_xbar_slow.spef] \
   fast [setting SCAN_ENABLE_SPEF_FAST build/layout/final/euanthe_xbar_fast.spef]]
 set fast_clocks  {in_clk out_clk}
+set ring_clock   ring_clk
 set enable_port  scan_en
+
+# The tester lets each scan_en edge settle for half a period of scan_clk
+# and ring_clk before the next edge that shifts or captures on them. This
+# is the 5.0 ns budget that the port timing gives the scan ports.
+set settle_limit [setting SCAN_ENABLE_SETTLE_PS 5000]
 
 # Fast edges from the fall at the first synchronizer flop to the first
 # capture edge. The fall is taken at edge 0, leaves the synchronizer at
@@ -40,6 +46,53 @@ proc picoseconds {seconds} {
 proc port_to_end {path_end} {
   set points [get_property $path_end points]
   return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+}
+
+# Checks that one edge of scan_en reaches, by clock and kind
+proc time_edge {edge port loads} {
+  set items {}
+  set ends [find_timing_paths -${edge}_from $port -to $loads -path_delay max -endpoint_path_count 1 \
+    -group_path_count [llength $loads] -unique_paths_to_endpoint]
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    set clock [get_name [get_property $end endpoint_clock]]
+    set clock_pin [get_full_name [get_property $end endpoint_clock_pin]]
+    set role [$end check_role]
+    set port_name [get_name [get_property $pin liberty_port]]
+    set arrival [port_to_end $end]
+    set setup [picoseconds [$end margin]]
+    set uncertainty [picoseconds [expr {[$end target_clk_arrival] - [$end margin] + [$end check_crpr]
+                                       - [$end data_required_time]}]]
+    set uncertainty [expr {round($uncertainty * 10) / 10.0}]
+    if {$role eq "setup" && $port_name eq "SE"} {
+      set kind flop
+    } elseif {$role eq "setup"} {
+      set kind sync
+    } elseif {$role eq "clock gating setup"} {
+      set kind select
+    } else {
+      set kind other
+    }
+    lappend items [list $clock $kind [get_full_name $pin] $arrival $setup $clock_pin $uncertainty [$end end_transition]]
+  }
+  return $items
+}
+
+# Latest settling, SE or select arrival plus setup, over one edge's items
+proc settling {items} {
+  set worst ""
+  set latest ""
+  foreach item $items {
+    lassign $item clock kind pin arrival setup
+    set need [expr {$arrival + $setup}]
+    if {$worst eq "" || $need > [dict get $worst need]} {
+      set worst [dict create pin $pin arrival $arrival setup $setup need $need]
+    }
+    if {$latest eq "" || $arrival > [dict get $latest arrival]} {
+      set latest [dict create pin $pin arrival $arrival]
+    }
+  }
+  return [dict create worst $worst latest $latest]
 }
 
 proc write_path {handle title path_end} {
@@ -63,7 +116,7 @@ proc write_path {handle title path_end} {
 }
 
 proc measure {corner} {
-  global design top sdc out_dir fast_clocks enable_port capture_cycles parasitics
+  global design top sdc out_dir fast_clocks ring_clock enable_port capture_cycles parasitics
   set kit $::env(FLOW_HOME)/platforms/asap7
   set libraries $kit/lib/NLDM
 
@@ -147,35 +200,14 @@ proc measure {corner} {
   set_input_delay 0 -clock scan_en_fall $port
   suppress_message STA 1010
 
-  set ends [find_timing_paths -fall_from $port -to $loads -path_delay max -endpoint_path_count 1 \
-    -group_path_count [llength $loads] -unique_paths_to_endpoint]
-
   array set found {}
   set problems {}
   set timed [dict create]
-  foreach end $ends {
-    set pin [get_property $end endpoint]
-    set pin_name [get_full_name $pin]
+  set falls [time_edge fall $port $loads]
+  foreach item $falls {
+    lassign $item clock kind pin_name
     dict set timed $pin_name 1
-    set clock [get_name [get_property $end endpoint_clock]]
-    set clock_pin [get_full_name [get_property $end endpoint_clock_pin]]
-    set role [$end check_role]
-    set port_name [get_name [get_property $pin liberty_port]]
-    set arrival [port_to_end $end]
-    set setup [picoseconds [$end margin]]
-    set uncertainty [picoseconds [expr {[$end target_clk_arrival] - [$end margin] + [$end check_crpr]
-                                       - [$end data_required_time]}]]
-    set uncertainty [expr {round($uncertainty * 10) / 10.0}]
-    if {$role eq "setup" && $port_name eq "SE"} {
-      set kind flop
-    } elseif {$role eq "setup"} {
-      set kind sync
-    } elseif {$role eq "clock gating setup"} {
-      set kind select
-    } else {
-      set kind other
-    }
-    lappend found($clock,$kind) [list $pin_name $arrival $setup $clock_pin $uncertainty [$end end_transition]]
+    lappend found($clock,$kind) [lrange $item 2 end]
   }
   foreach load $loads {
     if {![dict exists $timed [get_full_name $load]]} {
@@ -259,19 +291,77 @@ proc measure {corner} {
       period $period cycles $capture_cycles worst $worst select $select_worst]
   }
 
-  # Other domains, arrival only
-  set others [dict create]
-  foreach key [lsort [array names found *,flop]] {
-    set clock [lindex [split $key ,] 0]
-    if {[lsearch -exact $fast_clocks $clock] >= 0} {
+  # ----------------------------------------------------------------------
+  # Settling before the ring_clk capture edge
+  # ----------------------------------------------------------------------
+  # The ring domain has no controller, so the tester times its capture
+  # edge and must let the fall settle at every SE pin of the domain.
+  set ring_items {}
+  foreach item $falls {
+    lassign $item clock kind pin arrival setup clock_pin uncertainty transition
+    if {$clock ne $ring_clock} {
       continue
     }
-    set arrivals [lsort -real [lmap item $found($key) {lindex $item 1}]]
-    dict set others $clock [list [llength $arrivals] [lindex $arrivals end]]
+    if {$kind ne "flop"} {
+      lappend problems "$corner $clock: $enable_port reaches $pin, which is no scan enable"
+      continue
+    }
+    if {$transition ne "v"} {
+      lappend problems "$corner $clock: $pin rises when $enable_port falls"
+    }
+    lappend ring_items $item
+  }
+  set settle [dict create]
+  if {[llength $ring_items] == 0} {
+    lappend problems "$corner $ring_clock: $enable_port reaches no scan enable"
+  } else {
+    dict set settle "$ring_clock fall" [dict merge [settling $ring_items] \
+      [dict create pins [llength $ring_items] selects 0]]
+  }
+
+  # ----------------------------------------------------------------------
+  # Settling before the first shift edge
+  # ----------------------------------------------------------------------
+  # The rise must settle at every SE pin of the three domains, and at the
+  # clock mux selects, before scan_clk and ring_clk shift. Its setup times
+  # are read against the capture clocks, on the same trees, and a pin
+  # timed against two clocks keeps its later settling.
+  set rise_items [dict create]
+  foreach item [time_edge rise $port $loads] {
+    lassign $item clock kind pin arrival setup clock_pin uncertainty transition
+    if {$kind ne "flop" && $kind ne "select"} {
+      continue
+    }
+    if {$kind eq "flop" && $transition ne "^"} {
+      lappend problems "$corner $clock: $pin falls when $enable_port rises"
+    }
+    if {![dict exists $rise_items $pin]
+        || $arrival + $setup > [lindex [dict get $rise_items $pin] 3] + [lindex [dict get $rise_items $pin] 4]} {
+      dict set rise_items $pin $item
+    }
+  }
+  set shift_items [dict values $rise_items]
+
+  set fall_pins [dict create]
+  foreach key [array names found *,flop] {
+    foreach item $found($key) {
+      dict set fall_pins [lindex $item 0] 1
+    }
+  }
+  set rise_pins [lsearch -all -inline -index 1 $shift_items flop]
+  if {[llength $rise_pins] != [dict size $fall_pins]} {
+    lappend problems "$corner: the rise of $enable_port reaches [llength $rise_pins] SE pins, the fall [dict size $fall_pins]"
+  }
+  if {[llength $rise_pins] == 0} {
+    lappend problems "$corner: the rise of $enable_port reaches no scan enable"
+  } else {
+    set selects [expr {[llength $shift_items] - [llength $rise_pins]}]
+    dict set settle "rise" [dict merge [settling $shift_items] \
+      [dict create pins [llength $rise_pins] selects $selects]]
   }
 
   set handle [open $out_dir/$corner.dict w]
-  puts $handle [list corner $corner domains $record others $others problems $problems]
+  puts $handle [list corner $corner domains $record settle $settle problems $problems]
   close $handle
 
   # Worst paths for the record
@@ -286,6 +376,12 @@ proc measure {corner} {
     set pin [get_pins [dict get $figures select pin]]
     write_path $handle "$corner $clock: clock mux select, late" \
       [lindex [find_timing_paths -fall_from $port -to $pin -path_delay max] 0]
+  }
+  dict for {name figures} $settle {
+    set edge [expr {$name eq "rise" ? "rise" : "fall"}]
+    set pin [get_pins [dict get $figures worst pin]]
+    write_path $handle "$corner $name: settling, late" \
+      [lindex [find_timing_paths -${edge}_from $port -to $pin -path_delay max] 0]
   }
   close $handle
 }
@@ -359,10 +455,32 @@ set rows {
   s.margin    "mux select: margin"                   %.1f
 }
 
+set settle_rows {
+  pins        "SE pins"                              %.0f
+  selects     "clock mux selects"                    %.0f
+  l.arrival   "latest arrival"                       %.1f
+  w.arrival   "settling pin: arrival"                %.1f
+  w.setup     "settling pin: setup"                  %.1f
+  w.need      "settling needed"                      %.1f
+  settle      "tester settling time"                 %.1f
+  margin      "settling margin"                      %.1f
+}
+
 set columns {}
+set settle_columns {}
 foreach result $results {
   set corner [dict get $result corner]
   lappend failures {*}[dict get $result problems]
+  dict for {name figures} [dict get $result settle] {
+    set margin [expr {$settle_limit - [dict get $figures worst need]}]
+    dict set figures settle $settle_limit
+    dict set figures margin $margin
+    lappend settle_columns [list "$corner $name" $figures]
+    if {$margin < 0} {
+      lappend failures [format "%s %s: settling needed %.1f ps over the tester's %s ps at %s" \
+        $corner $name [dict get $figures worst need] $settle_limit [dict get $figures worst pin]]
+    }
+  }
   dict for {clock figures} [dict get $result domains] {
     lappend columns [list "$corner $clock" $figures]
     foreach {kind label} {worst "SE margin" select "mux select margin"} {
@@ -409,13 +527,36 @@ foreach column $columns {
   lappend lines "[lindex $column 0]: synchronizer [dict get $figures sync_pin]"
   lappend lines "[lindex $column 0]: mux select [dict get $figures select pin]"
 }
-foreach result $results {
-  dict for {clock entry} [dict get $result others] {
-    lappend lines [format "%s %s: %d SE pins, latest arrival %.1f ps (no controller, not checked)" \
-      [dict get $result corner] $clock {*}$entry]
+
+lappend lines "" "scan_en settling before the ring_clk capture edge (fall) and the first shift edge (rise)"
+lappend lines "Figures in ps, from the scan_en port to the clock port, tester settling time $settle_limit ps"
+if {[llength $settle_columns]} {
+  set header [format "%-36s" figure]
+  foreach column $settle_columns {
+    append header [format " %18s" [lindex $column 0]]
   }
+  lappend lines "" $header
+  foreach {key label form} $settle_rows {
+    set line [format "%-36s" $label]
+    foreach column $settle_columns {
+      set figures [lindex $column 1]
+      switch -glob $key {
+        w.* {set value [dict get $figures worst [string range $key 2 end]]}
+        l.* {set value [dict get $figures latest [string range $key 2 end]]}
+        default {set value [dict get $figures $key]}
+      }
+      append line [format " %18s" [format $form $value]]
+    }
+    lappend lines $line
+  }
+  lappend lines ""
 }
-if {[llength $columns] == 0 && [llength $failures] == 0} {
+foreach column $settle_columns {
+  set figures [lindex $column 1]
+  lappend lines "[lindex $column 0]: settling pin [dict get $figures worst pin]"
+  lappend lines "[lindex $column 0]: latest pin [dict get $figures latest pin]"
+}
+if {([llength $columns] == 0 || [llength $settle_columns] == 0) && [llength $failures] == 0} {
   lappend failures "no domain was measured"
 }
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
