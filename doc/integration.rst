@@ -39,6 +39,10 @@ the synchronizers pass the raw pins. A reset pin must reach its
 synchronizer within one period of its own clock, and no hold is timed on
 it.
 
+From release 1.1 (ECO 1), ``in_rst_n`` and ``out_rst_n`` also clear the
+clock controller of their domain, on edges of its port clock (section
+3.1). In release 1.0 the controllers had no reset.
+
 Each reset may be asserted alone in mid-traffic. The router then flushes
 the affected converters and restarts them at the next extended-multiblock
 marker, as the specification, section 7, gives. After ``ring_rst_n`` the
@@ -92,18 +96,95 @@ The tester must keep to the following rules.
 * ``ring_clk`` runs during shift, because the ring domain shifts on it.
 * After a scan test the maps and control registers are written again,
   because shift passes through all of them.
+* The resets stay released during shift and capture. A domain reset
+  asserted in test mode holds its clock controller clear and stops the
+  capture pulses of that domain.
+
+Power-up for scan test
+----------------------
+
+Before the first shift the tester brings the router up in the order
+below, so that both clock controllers start cleared.
+
+1. ``in_clk``, ``out_clk`` and ``ring_clk`` run. ``test_mode``,
+   ``scan_en`` and ``scan_clk`` are low, and the three resets are
+   asserted.
+2. The resets stay asserted for at least 16 cycles of each of the three
+   clocks.
+3. ``test_mode`` rises while the resets are still asserted.
+4. The resets are released.
+5. Shift may begin. ``scan_en`` rises, and the first ``scan_clk`` edge
+   follows after the settling time of section 3.2.
+
+Each ``reset_sync`` asserts its output as soon as its pin falls,
+because its flops are reset asynchronously, but the controller and the
+other registers of a domain are cleared only on an edge of its clock.
+A domain therefore needs two cycles, one period for the reset pin to
+reach its synchronizer and one clearing edge. The controller's scan_en
+synchronizer reads 0 after two edges with scan_en low, within the same
+time. The count of 16 is one count for every clock and leaves a wide
+margin over two. ring_clk sets the time, 160 ns.
+
+While ``test_mode`` rises with the resets asserted, each ``reset_sync``
+switches its output from its flops to its pin, both low, so the
+controllers stay clear through the rise and their gates close. Released
+in test mode, the reset reaches each controller straight from its pin,
+asynchronously to the fast clock. That needs no synchronizer, because
+with scan_en low the count and the enable stay 0 whether or not an edge
+sees the release. From the rise of ``test_mode`` until the first
+scan_en pulse each gate passes nothing.
+
+In release 1.0 the controllers had no reset. A tester that raised
+``test_mode`` straight from power-up could see stray pulses on either
+fast domain before the first shift. ECO 1 (release 1.1) removes that.
+With the sequence above the gates pass nothing from the rise of
+``test_mode`` to the first shift.
+
+Scan enable timing
+------------------
 
 After scan_en falls, each controller gives its first capture pulse on
 the third edge of its fast clock after the fall has passed the first
-synchronizer flop, so the tester needs no wait of its own before
+synchronizer flop, so the tester needs no wait of its own before a fast
 capture. Inside the router scan_en reaches the last scan flop of a fast
 domain 1.66 ns after the port at SS, and the margin to that first pulse
-is still 802.5 ps on in_clk and 720.6 ps on out_clk (run route-10). The
-ring domain captures on ring_clk without a controller. scan_en reaches
-its last scan flop 1.32 ns after the port at SS, so the tester must let
-scan_en settle that long, plus the flop's setup, before the ring_clk edge
-that captures. No run times this, nor the rise of scan_en before the
-first shift edge, for which the same settling time should be allowed.
+is still 802.5 ps on in_clk and 720.6 ps on out_clk (run route-10).
+
+The ring domain captures on ring_clk without a controller, and shift
+starts on scan_clk and ring_clk, so the tester must let each scan_en
+edge settle inside the router before the next rising edge of those
+clocks. The tester allows 5.0 ns, half the 10 ns period of both clocks,
+from each scan_en edge at the port to that clock edge at its port. This
+is the budget that section 4 gives the scan ports. The scan-enable
+report (``make check-scan-enable``) gives the settling needed, which is
+the latest arrival of the edge at a pin plus that pin's setup time, and
+fails when it exceeds the tester's settling time. The fall is taken at
+the 8,664 SE pins of the ring_clk domain (8,408 scan flops and 256 row
+clock gates), and the rise at the 20,988 SE pins of all three domains
+and the four clock mux select pins. The table below gives the figures at
+SS, in ps from the scan_en port, from run scan-enable-02 (release 1.0
+views, commit 41b12c9).
+
+==========================  ===================  ===================
+Figure                      Fall, before the     Rise, before the
+                            ring_clk capture     first shift edge
+                            edge
+==========================  ===================  ===================
+Latest arrival              1,318.5              1,684.3
+Setup at the settling pin   82.8                 58.1
+Settling needed             1,401.2              1,742.4
+Tester settling time        5,000                5,000
+Margin                      +3,598.8             +3,257.6
+==========================  ===================  ===================
+
+The settling pins are
+``u_ring.u_in_maps.g_map[94].row_value[28]`` for the fall and
+``u_ingress.g_converter[7].read_pairs[2]`` for the rise. At FF the
+settling needed is 679.3 ps for the fall and 844.6 ps for the rise. The
+figures count from port to port and take no credit for the clock's
+insertion delay to the flop. The rise's setup times are read against
+the fast clocks of capture mode, which reach the flops through the same
+trees as scan_clk.
 
 Port timing
 ===========
@@ -373,8 +454,10 @@ The following was not run or not checked on the built block.
 * The port slack of this section is the router's. On the layout of
   07820a9 the router read less port slack than sign-off (run
   handoff-01). Sign-off's own port timing passed in run signoff-05.
-* The scan_en fall is not timed against ring_clk, and its rise before the
-  first shift edge is not timed at all.
+* The scan_en settling figures of section 3.2 come from release 1.0's
+  views. They charge none of the 200 ps setup uncertainty of ring_clk and
+  scan_clk, which their margins cover, and the rise is not timed in shift
+  mode against scan_clk itself.
 * No testbench run asserts two resets together in mid-traffic.
 * ``make handoff-check`` runs among the own checks of ``make signoff``,
   not in CI.

@@ -247,3 +247,30 @@ Reset           First access
                 which is from the third rising edge after ``ring_rst_n`` rises. A flit before
                 that is ignored, so a packet must begin at or after that edge.
 ==============  =============================================================================
+
+Clock controllers
+=================
+
+Each fast clock reaches its domain through a clock controller, whose
+registers are listed in the table below. They are clocked by the port
+clock, are not reached from the register ring and are not on the scan
+chains. The reset values hold from release 1.1 (ECO 1). In release 1.0
+neither register had a reset.
+
+===============  ==================  =====  =====  ===============
+Controller       Register            Width  Reset  Cleared by
+===============  ==================  =====  =====  ===============
+``u_in_clock``   ``pulse_count``     2      0      ``in_rst_n``
+``u_in_clock``   ``capture_enable``  1      0      ``in_rst_n``
+``u_out_clock``  ``pulse_count``     2      0      ``out_rst_n``
+``u_out_clock``  ``capture_enable``  1      0      ``out_rst_n``
+===============  ==================  =====  =====  ===============
+
+The clear comes from the domain's synchronized reset in func mode and
+from the reset pin itself in test mode. It acts on the edges of the port
+clock, so that clock must run while the reset is asserted. With both
+registers clear and ``test_mode`` high, the controller passes no pulse
+of its fast clock until ``scan_en`` has risen and fallen. A domain reset
+asserted in test mode holds its controller clear and so stops the
+capture pulses of that domain. ``ring_rst_n`` has no controller to
+clear.

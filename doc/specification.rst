@@ -62,7 +62,7 @@ Ring node           ``ring_node``         ring_clk        ring protocol, control
                     with ``map_bank``                     map banks (IN_MAP and OUT_MAP, each with its
                     (x 2)                                 own row clock gates and read-back)
 Clock controllers   ``clock_controller``  port clock and  clock gate, clock mux, synchronized pulse counter
-                    (x 2)                 scan_clk
+                    (x 2)                 scan_clk        cleared by the domain reset
 Crossing cells      ``reset_sync``,       own clock       reset synchronizers with test bypass, two-flop
                     ``sync_cell``,                        synchronizers
                     ``gray_sync``
@@ -425,10 +425,13 @@ below gives the effect of each reset asserted alone.
 Reset           Own domain                                      Other domains
 ==============  ==============================================  ==============================================
 ``in_rst_n``    ports ignore input, staging clears, every       egress sees R, every egress port goes idle at
-                converter goes to REQ                           once, frames restart when data returns
+                converter goes to REQ, the pulse count and      once, frames restart when data returns
+                capture enable of ``u_in_clock`` clear
 ``out_rst_n``   slot valids and frame starts clear at every     ingress sees N, goes to REQ and discards
                 stage, port data clears, N = 1 for every        samples until the handshake ends
-                converter, every map walk restarts
+                converter, every map walk restarts, the pulse
+                count and capture enable of ``u_out_clock``
+                clear
 ``ring_rst_n``  control registers clear, so every port and      both fast domains see their enables fall and
                 converter is disabled, ``ring_out_valid`` is    flush every converter, and maps keep their values
                 0 and input flits are ignored
@@ -438,6 +441,10 @@ An egress reset clears the slot valids and frame starts of every egress
 stage, in the scheduler (E0), the transport registers (E1 to E3) and the
 port register (E4). A pulse shorter than the pipeline therefore lets no
 slot that was planned before the reset leave after it.
+
+The clear of a clock controller (section 8.1) is new in release 1.1
+(ECO 1). In func mode it has no effect on the domain's clock, because
+the gate is held open. In release 1.0 the controllers had no reset.
 
 The first access after each reset is described in the interface
 description, section 4.
@@ -487,7 +494,28 @@ pulse count and the gate is closed. After it falls, the gate is open for
 exactly that many cycles, then closed until scan_en rises and falls again.
 ``test_pulses[0]`` sets the ingress count and ``test_pulses[1]`` the egress
 count (0 for one pulse, 1 for two). No flop is clocked by scan_clk, and the
-controller's flops have no reset pin and stay off the scan chains.
+controller's flops stay off the scan chains.
+
+From release 1.1 (ECO 1) the count (``pulse_count``) and the capture
+enable (``capture_enable``) are cleared by the synchronized reset of the
+domain, ``in_rst_n_sync`` for ``u_in_clock`` and ``out_rst_n_sync`` for
+``u_out_clock``. In func mode that is the output of the domain's
+two-flop ``reset_sync``. In test mode, in shift and capture alike, the
+synchronizer passes the raw pin, so the controller is cleared by the
+reset pin itself. The clear is synchronous to the port clock, which must
+run while the reset is asserted, and it takes priority over the
+synchronized scan_en. A controller cleared before test_mode rises holds
+its gate closed from that rise until the first scan_en pulse, so its
+domain sees no clock edge before the first shift. The release of the
+reset needs no synchronization in test mode, because with scan_en low
+the count and the enable stay 0 whether or not an edge sees it. The
+power-up sequence of the tester is given in the integration notes,
+section 3.1. In release 1.0 neither register had a reset. Each took an
+arbitrary value at power-up, and in test mode a count other than 0 ran
+down with the gate open, so a tester that raised test_mode straight from power-up
+could see stray pulses on either fast domain before the first shift. A
+four-state simulation holds both registers unknown until the first
+scan_en pulse.
 
 Scan shift passes through every map register, so the link maps and the
 control registers must be written again after a scan test.
@@ -516,6 +544,9 @@ the flop's early clock arrival, less the synchronizer's late clock
 arrival, plus the synchronizer's setup time. The margin is that delay
 less the late scan_en arrival at the SE pin beyond its early arrival at
 the synchronizer, less the SE setup time, and it must not be negative.
+The same report gives the settling that the tester must allow before the
+ring_clk capture edge and before the first shift edge, which the
+integration notes, section 3.2, compare with the tester's settling time.
 The table below gives the figures of the built block (run route-10) in
 ps from the scan_en port, at SS unless marked. On the layout of 07820a9
 run scan-enable-01 gave margins of +650.8 and +435.7 ps. They are larger

@@ -67,9 +67,11 @@ passed on the same build. Commit 41b12c9 makes ``make signoff`` build
 3. Release run
 ==============
 
-Run release-1.0 cloned commit 41b12c9 into a fresh folder beside the
-project's shared documents, linked ``build`` to an empty folder and ran
-``time make signoff``. It started at 11:36:56 UTC on 2026-12-22 and ended
+Run release-1.0 cloned commit 41b12c9 into a fresh folder, linked
+``build`` to an empty folder and ran ``time make signoff``. In that folder
+the sign-off command found the locked limits, the locked copy of the
+specification's limits with which its lock check compares the project's
+``signoff/`` files. The run started at 11:36:56 UTC on 2026-12-22 and ended
 with make's exit status 0 after 49 min 24 s (real time). The build before the command took about 6 minutes, far
 less than a layout run from scratch: the log shows the detailed router's
 passes ending in seconds. The cause (the tools' reuse of results for
@@ -117,8 +119,8 @@ frozen), antenna (the kit has no antenna rules).
 
 The verdict is SIGNOFF PASS, with the release bars applied.
 
-An earlier start of the same commit, cloned into a folder without the
-project's shared documents beside it, reported the lock check as not
+An earlier start of the same commit, cloned into a folder in which the
+command found no locked limits, reported the lock check as not
 applicable ("nothing was compared") and was stopped after 11 minutes,
 before any verdict, so that the release run compares the lock. A start
 of 41b12c9 in an earlier session ended when the machine was shut down,
