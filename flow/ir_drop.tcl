@@ -8,6 +8,13 @@ load_design 6_final.odb 6_final.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
+# In func mode each controller's gate enable is held high. Activity is
+# propagated without case analysis, so the enable is set high here, or
+# each fast tree would run at the guessed probability of its enable (0.65
+# on release 1.0, 0.54 once ECO 1 changed the enable's logic).
+set_power_activity -pins [get_pins {u_in_clock.u_gate.u_icg/ENA u_out_clock.u_gate.u_icg/ENA}] \
+  -activity 0 -duty 1
+
 # The macro view carries no power, so each SRAM gets the specification's
 # 2.5 mW on top of the cells' own at the default activity.
 foreach inst [get_cells -filter "ref_name == fakeregfile_128x64"] {
