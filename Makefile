@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/euanthe_xbar.toml
 SIGNOFF_CORES  ?= 8
 EARLY_CORES    ?= 9
 
-.PHONY: all test bench early vt-share-placed floorplan-check route-check ci signoff own-checks
+.PHONY: all test bench early vt-share-placed floorplan-check route-check ci signoff own-checks handoff
 
 all: final handoff
 
@@ -53,7 +53,8 @@ route-check: $(LAYOUT_FINAL)/euanthe_xbar.def
 # Continuous integration
 # ----------------------------------------------------------------------
 ci: test bench synth vt-share place groute vt-share-placed early floorplan-check \
-    route final route-check equiv-final
+    route final route-check equiv-final \
+    eco1-bench eco1-final eco1-route-check eco1-equiv-final
 
 # ----------------------------------------------------------------------
 # Whole sign-off
@@ -61,18 +62,26 @@ ci: test bench synth vt-share place groute vt-share-placed early floorplan-check
 # The own checks cover the targets that the command doesn't measure
 # The clock and scan-enable reports read the extracted parasitics that the
 # hand-off writes.
-own-checks: final handoff
+own-checks: final layout-handoff
 	$(MAKE) -k check-scan check-capture check-xcheck check-clock check-scan-enable vt-share-placed \
 	  floorplan-check route-check ir-drop handoff-check
 
-# The release run applies the release bars and compares its figures with
-# runs/signoff.csv, which a run of its own must have written (the command
-# refuses --record with --release). The own checks run even where the
-# command fails, and either failure fails. The planted faults copy the
-# floorplan and placed DEF (needs = in the sign-off configuration), so
-# `place` writes them before the command runs, not the own checks after it.
-signoff: synth place final handoff
+# ----------------------------------------------------------------------
+# Hand-off views of release 1.1, from the database of ECO 1
+# ----------------------------------------------------------------------
+handoff: eco1-handoff
+
+# The release run builds release 1.0's database, applies ECO 1 to it and
+# writes the views, then runs the command with the release bars on both
+# configurations and the own checks on the ECO's views. Each run compares
+# its figures with runs/signoff.csv, which a run of its own must have
+# written (the command refuses --record with --release). The own checks
+# run even where a command fails, and any failure fails. The planted
+# faults copy the floorplan and placed DEF (needs = in the sign-off
+# configurations), so `place` writes them before the command runs.
+signoff: synth place final eco1-handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k eco1-own-checks || status=1; \
 	exit $$status

@@ -29,7 +29,12 @@ ECO_MAKE          = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
                      -o $(ECO_RESULTS)/5_route.odb \
                      -o $(ECO_LAYOUT_DIR)/$(TOP).floorplan.def -o $(ECO_LAYOUT_DIR)/$(TOP).placed.def
 
-.PHONY: eco1-cones eco1-route eco1-final eco1-handoff eco1-own-checks
+.PHONY: eco1-cones eco1-route eco1-final eco1-handoff eco1-own-checks eco1-bench
+
+# Sign-off groups of the ECO's configuration that CI runs
+eco1-bench: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1-bench \
+	  -j $(SIGNOFF_CORES)
 
 eco1-cones: $(ECO_CONES)
 eco1-route: $(ECO_RESULTS)/5_route.odb
@@ -40,7 +45,7 @@ eco1-final: eco1-route
 	cp $(ECO_FINAL)/$(TOP).def $(ECO_LAYOUT_DIR)/$(TOP).placed.def
 
 eco1-handoff: eco1-final
-	$(ECO_MAKE) handoff
+	$(ECO_MAKE) layout-handoff
 
 # ----------------------------------------------------------------------
 # Own checks on the ECO's views
@@ -48,7 +53,8 @@ eco1-handoff: eco1-final
 # Each block check has an eco1- twin that reads the ECO's views. The
 # four-state reset run reads the patched copy, made again if the block's
 # RTL or the patch changed.
-ECO_OWN_CHECKS := check-scan check-capture check-power-up check-xcheck check-clock check-scan-enable                   vt-share-placed floorplan-check route-check ir-drop handoff-check
+ECO_OWN_CHECKS := check-scan check-capture check-power-up check-xcheck check-clock check-scan-enable \
+                  vt-share-placed floorplan-check route-check ir-drop handoff-check
 .PHONY: $(addprefix eco1-,$(ECO_OWN_CHECKS))
 
 $(addprefix eco1-,$(ECO_OWN_CHECKS)): eco1-%:

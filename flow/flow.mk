@@ -30,7 +30,7 @@ LAYOUT_RUN       = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW)/$(1).t
 LAYOUT_DEF       = LAYOUT_ODB=$(abspath $<) LAYOUT_DEF=$(abspath $@) \
                      $(ROUTER_EXE) -threads $(LAYOUT_THREADS) -exit $(LAYOUT_FLOW)/write_def.tcl
 
-.PHONY: floorplan place groute cts grt route eco final handoff handoff-check ir-drop
+.PHONY: floorplan place groute cts grt route eco final layout-handoff handoff-check ir-drop
 
 floorplan: $(LAYOUT_DIR)/euanthe_xbar.floorplan.def
 place: $(LAYOUT_DIR)/euanthe_xbar.floorplan.def $(LAYOUT_DIR)/euanthe_xbar.placed.def
@@ -40,7 +40,7 @@ grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_RESULTS)/5_route.odb
 eco: $(LAYOUT_RESULTS)/5_2_route.odb
 final: $(addprefix $(LAYOUT_FINAL)/euanthe_xbar, .def .gds .v)
-handoff: final $(LAYOUT_FINAL)/handoff.done
+layout-handoff: final $(LAYOUT_FINAL)/handoff.done
 
 # ----------------------------------------------------------------------
 # Outline
