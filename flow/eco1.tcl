@@ -10,6 +10,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 
+set flow_dir [file dirname [file normalize [info script]]]
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -204,19 +205,14 @@ proc is_filler { inst } {
   return [expr {[string match FILLER* $master] || [string match DECAP* $master]}]
 }
 
-set fillers {}
-foreach inst [$block getInsts] {
-  if {[is_filler $inst]} {
-    lappend fillers $inst
-  }
-}
-dict for {name inst} $new_cells {
+proc start_on_filler { inst } {
+  global block
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
   set best "NULL"
   set best_distance -1
-  foreach filler $fillers {
-    if {[[$filler getMaster] getWidth] < $width} {
+  foreach filler [$block getInsts] {
+    if {![is_filler $filler] || [[$filler getMaster] getWidth] < $width} {
       continue
     }
     lassign [$filler getLocation] filler_x filler_y
@@ -228,19 +224,21 @@ dict for {name inst} $new_cells {
   }
   $inst setLocation {*}[$best getLocation]
   $inst setOrient [$best getOrient]
+  $inst setPlacementStatus PLACED
 }
 
-# Where a spot has too few fillers, the room is widened and the legalizer
-# tries again.
-proc take_fillers { room_x room_y } {
-  global block new_cells
+# Filler cells around the cells to place make room. Where a spot has too
+# few, the room is widened and the legalizer tries again. Every other cell
+# is locked.
+proc take_fillers { cells room_x room_y } {
+  global block
   set count 0
   foreach inst [$block getInsts] {
     if {![is_filler $inst]} {
       continue
     }
     set box [$inst getBBox]
-    dict for {name cell} $new_cells {
+    dict for {name cell} $cells {
       lassign [$cell getLocation] x y
       if {[$box xMax] > $x - $room_x && [$box xMin] < $x + $room_x
           && [$box yMax] > $y - $room_y && [$box yMin] < $y + $room_y} {
@@ -253,36 +251,63 @@ proc take_fillers { room_x room_y } {
   return $count
 }
 
-set removed_fillers 0
-set legal 0
-foreach scale {4 8 16} {
-  incr removed_fillers [take_fillers [expr {$scale * $site_height}] [expr {$scale / 2 * $site_height}]]
-  puts "ECO: $removed_fillers filler cells taken out around the new cells"
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+proc legalize { cells } {
+  global block site_height removed_fillers
+  foreach scale {4 8 16} {
+    incr removed_fillers [take_fillers $cells [expr {$scale * $site_height}] [expr {$scale / 2 * $site_height}]]
+    puts "ECO: $removed_fillers filler cells taken out around the new cells"
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if {!$failed} {
+      check_placement -verbose
+      dict for {name inst} $cells {
+        puts "ECO: $name [[$inst getMaster] getName] at [$inst getLocation]"
+      }
+      return
+    }
+    puts "ECO: legalizing failed ($message), more room"
   }
-  set failed [catch {detailed_placement} message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if {!$failed} {
-    set legal 1
-    break
-  }
-  puts "ECO: legalizing failed ($message), more room"
-}
-if {!$legal} {
   error "ECO: the new cells found no legal place"
 }
-check_placement -verbose
 
-dict for {name inst} $new_cells {
-  puts "ECO: $name [[$inst getMaster] getName] at [$inst getLocation]"
+proc route_again { names } {
+  global block flow_dir
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [llength $names] nets to route again: [lsort $names]"
+  global_route -end_incremental
+
+  set ::route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  detailed_route -output_drc $::route_report {*}$::env(DETAILED_ROUTE_ARGS)
+  source [file join $flow_dir route_rounds.tcl]
+  if {![design_is_routed]} {
+    error "ECO: nets left unrouted"
+  }
 }
+
+set removed_fillers 0
+dict for {name inst} $new_cells {
+  start_on_filler $inst
+}
+legalize $new_cells
 
 # Cells that moved or changed master, new ones aside
 set moved 0
@@ -307,26 +332,87 @@ global_connect
 # Routing of the touched nets
 # ----------------------------------------------------------------------
 set_propagated_clock [all_clocks]
-global_route -start_incremental
-dict for {name -} $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+route_again [dict keys $touched]
+
+# ----------------------------------------------------------------------
+# Slew of the nets that the new cells read
+# ----------------------------------------------------------------------
+# A joined net can now run far from its driver. Where an input pin of a
+# new cell exceeds the cells' 320 ps slew limit at the slow corner, a
+# buffer is put beside the net's driver and the net is routed again.
+proc read_parasitics { name } {
+  define_process_corner -ext_model_index 0 rules
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
 }
-puts "ECO: [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
-global_route -end_incremental
 
-set ::route_report $::env(REPORTS_DIR)/5_route_drc.rpt
-detailed_route -output_drc $::route_report {*}$::env(DETAILED_ROUTE_ARGS)
-source [file join [file dirname [info script]] route_rounds.tcl]
+read_parasitics 5_eco1_routed
+report_check_types -max_slew -violators
 
-if {![design_is_routed]} {
-  error "ECO: nets left unrouted"
+set slew_limit 320.0
+set slow_nets {}
+dict for {name inst} $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set slew [get_property [get_pins $name/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew > $slew_limit && [lsearch -exact $slow_nets [$net getName]] < 0} {
+      lappend slow_nets [$net getName]
+      puts "ECO: $name/[[$iterm getMTerm] getName] slew $slew ps on [$net getName]"
+    }
+  }
+}
+
+set buffers [dict create]
+set microns [$block getDbUnitsPerMicron]
+foreach name $slow_nets {
+  set net [$block findNet $name]
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "ECO: net $name has no driving cell"
+  }
+  lassign [$driver getLocation] x y
+  set buffer [insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+    -buffer_name eco1_slew_buffer -net_name eco1_slew_net]
+  set buffer [$block findInst [get_full_name $buffer]]
+  dict set buffers [$buffer getName] $buffer
+}
+
+if {[dict size $buffers] > 0} {
+  dict for {name inst} $buffers {
+    start_on_filler $inst
+  }
+  legalize $buffers
+  global_connect
+  set buffer_nets {}
+  dict for {name inst} $buffers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend buffer_nets [$net getName]
+      }
+    }
+  }
+  route_again $buffer_nets
+  read_parasitics 5_eco1_buffered
+  report_check_types -max_slew -violators
+}
+puts "ECO: [dict size $buffers] slew buffers"
+
+set violations [sta::max_slew_violation_count]
+if {$violations > 0} {
+  error "ECO: $violations pins over their slew limit"
 }
 
 # ----------------------------------------------------------------------
@@ -335,21 +421,13 @@ if {![design_is_routed]} {
 filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
 check_placement
 
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
-write_spef $::env(RESULTS_DIR)/5_eco1.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco1.spef
-}
 report_worst_slack -max
 report_worst_slack -min
 set eco_registers [get_pins {u_in_clock.pulse_count*/D u_in_clock.capture_enable*/D
                              u_out_clock.pulse_count*/D u_out_clock.capture_enable*/D}]
 foreach corner $::env(CORNERS) {
-  report_checks -path_delay max -corner $corner \
-    -to $eco_registers
-  report_checks -path_delay min -corner $corner \
-    -to $eco_registers
+  report_checks -path_delay max -corner $corner -to $eco_registers
+  report_checks -path_delay min -corner $corner -to $eco_registers
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -16,7 +16,8 @@ gds   = "build/eco/layout/final/euanthe_xbar.gds"
 # ----------------------------------------------------------------------
 # Frozen layout of release 1.0
 # ----------------------------------------------------------------------
-# The ECO adds 13 cells (eco1_cell_*), which placement doesn't list. The
+# The ECO adds 13 cells (eco1_cell_*) and a slew buffer, which placement
+# doesn't list. The
 # cells below are the old next-state logic of the six changed registers
 # and its repair buffers and inverters: the registers' D pins moved to the
 # new cones, so these drive nothing and are taken out.
@@ -33,12 +34,14 @@ reason = "old next-state cones of the six capture controller registers, left wit
 # Targets of the ECO
 # ----------------------------------------------------------------------
 # Bounds from the patch: the new cones hold 13 cells and the old ones 19
-# that drive nothing else. No cell of the block moves or changes size.
-# 25 nets change pins, and the router may rip up about as many
-# neighbours again.
+# that drive nothing else. One buffer more drives the port net that the
+# ingress cone reads over 100 um, where the slew limit called for it. No
+# cell of the block moves or changes size. 25 nets change pins, two more
+# for the buffer, and the router may rip up about as many neighbours
+# again.
 [[goal]]
 figure = "cells_added"
-max    = 13
+max    = 14
 
 [[goal]]
 figure = "cells_removed"
