@@ -18,3 +18,5 @@ route-10,2026-12-22,44758fd,final (detailed route),50.8,18.3,0,16.7,46,0,20988.0
 signoff-05,2026-12-22,a4bcdd3 (layout of 44758fd),whole sign-off SIGNOFF PASS (worst setup +20.8 ps),,,0,15.7,,0,20988.0,103455
 release-1a,2026-12-22,16fbc20,release run make signoff: SIGNOFF FAIL (faults 6 of 8: placed DEF not yet built),,,0,15.7,,0,20988.0,103455
 release-1.0,2026-12-22,41b12c9,release run make signoff: SIGNOFF PASS with 30 checks (worst setup +20.8 ps),,,0,15.7,,0,20988.0,103455
+eco1-a,2026-12-22,1279a79,ECO 1 whole sign-off --record: SIGNOFF FAIL (electrical: slew 328.4 ps on the port net that the ingress cone reads),,,0,15.7,,0,,103449
+eco1-b,2026-12-22,f5662cf,ECO 1 whole sign-off --record: SIGNOFF PASS with 30 checks (worst setup +20.5 ps),,,0,15.7,,0,,103450
