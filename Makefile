@@ -77,9 +77,10 @@ handoff: eco1-handoff
 # its figures with runs/signoff.csv, which a run of its own must have
 # written (the command refuses --record with --release). The own checks
 # run even where a command fails, and any failure fails. The planted
-# faults copy the floorplan and placed DEF (needs = in the sign-off
-# configurations), so `place` writes them before the command runs.
-signoff: synth place final eco1-handoff
+# faults copy the floorplan and placed DEF and the block's extracted
+# parasitics (needs = in the sign-off configurations), so `place` and the
+# block's hand-off write them before the command runs.
+signoff: synth place final layout-handoff eco1-handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_CORES) || status=1; \
