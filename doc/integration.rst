@@ -148,7 +148,8 @@ the third edge of its fast clock after the fall has passed the first
 synchronizer flop, so the tester needs no wait of its own before a fast
 capture. Inside the router scan_en reaches the last scan flop of a fast
 domain 1.66 ns after the port at SS, and the margin to that first pulse
-is still 802.5 ps on in_clk and 720.6 ps on out_clk (run route-10).
+is still 801.6 ps on in_clk and 719.6 ps on out_clk on release 1.1
+(run eco1-own-b; 802.5 and 720.6 ps on release 1.0, run route-10).
 
 The ring domain captures on ring_clk without a controller, and shift
 starts on scan_clk and ring_clk, so the tester must let each scan_en
@@ -162,25 +163,28 @@ fails when it exceeds the tester's settling time. The fall is taken at
 the 8,664 SE pins of the ring_clk domain (8,408 scan flops and 256 row
 clock gates), and the rise at the 20,988 SE pins of all three domains
 and the four clock mux select pins. The table below gives the figures at
-SS, in ps from the scan_en port, from run scan-enable-02 (release 1.0
-views, commit 41b12c9).
+SS, in ps from the scan_en port, on release 1.1's views (run
+eco1-own-b, commit f5662cf).
 
 ==========================  ===================  ===================
 Figure                      Fall, before the     Rise, before the
                             ring_clk capture     first shift edge
                             edge
 ==========================  ===================  ===================
-Latest arrival              1,318.5              1,684.3
+Latest arrival              1,312.0              1,685.0
 Setup at the settling pin   82.8                 58.1
-Settling needed             1,401.2              1,742.4
+Settling needed             1,394.8              1,743.1
 Tester settling time        5,000                5,000
-Margin                      +3,598.8             +3,257.6
+Margin                      +3,605.2             +3,256.9
 ==========================  ===================  ===================
+
+On release 1.0's views (run scan-enable-02, commit 41b12c9) the settling
+needed was 1,401.2 ps for the fall and 1,742.4 ps for the rise.
 
 The settling pins are
 ``u_ring.u_in_maps.g_map[94].row_value[28]`` for the fall and
 ``u_ingress.g_converter[7].read_pairs[2]`` for the rise. At FF the
-settling needed is 679.3 ps for the fall and 844.6 ps for the rise. The
+settling needed is 676.5 ps for the fall and 845.1 ps for the rise. The
 figures count from port to port and take no credit for the clock's
 insertion delay to the flop. The rise's setup times are read against
 the fast clocks of capture mode, which reach the flops through the same
@@ -454,10 +458,9 @@ The following was not run or not checked on the built block.
 * The port slack of this section is the router's. On the layout of
   07820a9 the router read less port slack than sign-off (run
   handoff-01). Sign-off's own port timing passed in run signoff-05.
-* The scan_en settling figures of section 3.2 come from release 1.0's
-  views. They charge none of the 200 ps setup uncertainty of ring_clk and
-  scan_clk, which their margins cover, and the rise is not timed in shift
-  mode against scan_clk itself.
+* The scan_en settling figures of section 3.2 charge none of the 200 ps
+  setup uncertainty of ring_clk and scan_clk, which their margins cover,
+  and the rise is not timed in shift mode against scan_clk itself.
 * No testbench run asserts two resets together in mid-traffic.
 * ``make handoff-check`` runs among the own checks of ``make signoff``,
   not in CI.

@@ -176,27 +176,27 @@ to ``runs/signoff.csv``::
     SIGNOFF PASS euanthe_xbar_eco1: 30 passed; not applicable: antenna,
     rebuilt, levels, record
 
-The table below gives the worst slack of each mode and corner in ps, from
-the slack check of eco1-b. Release 1.0's whole run (release-1.0) recorded
-+20.8 ps of setup (func, SS) and +15.7 ps of hold (FF) as its worst,
-against +20.5 and +15.7 ps here. The setup paths that bind are the
-scheduler's, which the ECO did not touch. Shift-mode setup is bound by
-the egress controller's capture enable into its clock gate (+130.6 ps).
+The table below gives the worst slack of each mode and corner in ps,
+before the ECO from the slack check of release 1.0's database in run
+release-1.1 (block configuration) and after it from run eco1-b. The
+setup paths that bind are the scheduler's, which the ECO did not touch.
+Shift-mode setup is bound by the egress controller's capture enable into
+its clock gate, which gained 6.4 ps at SS.
 
-=======  ======  ========  ======  ======
-Mode     Corner  Setup     Hold    Pulse
-                                   width
-=======  ======  ========  ======  ======
-func     SS      +20.5     +42.7   +227.9
-func     TT      +181.5    +28.6   +262.0
-func     FF      +239.7    +15.7   +269.6
-shift    SS      +130.6    +42.7   +256.4
-shift    TT      +281.4    +28.6   +278.5
-shift    FF      +371.6    +15.7   +288.6
-capture  SS      +20.5     +42.7   +227.9
-capture  TT      +181.5    +28.6   +262.0
-capture  FF      +239.7    +15.7   +269.5
-=======  ======  ========  ======  ======
+=======  ======  ================  ================  ================
+Mode     Corner  Setup before,     Hold before,      Pulse width
+                 after             after             before, after
+=======  ======  ================  ================  ================
+func     SS      +20.8, +20.5      +42.6, +42.7      +227.9, +227.9
+func     TT      +181.7, +181.5    +28.6, +28.6      +262.0, +262.0
+func     FF      +239.7, +239.7    +15.7, +15.7      +269.6, +269.6
+shift    SS      +124.2, +130.6    +42.6, +42.7      +256.4, +256.4
+shift    TT      +277.9, +281.4    +28.6, +28.6      +278.5, +278.5
+shift    FF      +369.0, +371.6    +15.7, +15.7      +288.6, +288.6
+capture  SS      +20.8, +20.5      +42.6, +42.7      +227.9, +227.9
+capture  TT      +181.7, +181.5    +28.6, +28.6      +262.0, +262.0
+capture  FF      +239.7, +239.7    +15.7, +15.7      +269.5, +269.5
+=======  ======  ================  ================  ================
 
 The own checks then ran on the ECO's views (``make eco1-own-checks``,
 run eco1-own-b) and all passed: scan shift through the 16 chains,

@@ -20,3 +20,5 @@ release-1a,2026-12-22,16fbc20,release run make signoff: SIGNOFF FAIL (faults 6 o
 release-1.0,2026-12-22,41b12c9,release run make signoff: SIGNOFF PASS with 30 checks (worst setup +20.8 ps),,,0,15.7,,0,20988.0,103455
 eco1-a,2026-12-22,1279a79,ECO 1 whole sign-off --record: SIGNOFF FAIL (electrical: slew 328.4 ps on the port net that the ingress cone reads),,,0,15.7,,0,,103449
 eco1-b,2026-12-22,f5662cf,ECO 1 whole sign-off --record: SIGNOFF PASS with 30 checks (worst setup +20.5 ps),,,0,15.7,,0,,103450
+release-1.1,2026-12-22,d6a3103,release run make signoff: block SIGNOFF FAIL (faults 7 of 8: block hand-off not built) and ECO SIGNOFF PASS with 31 checks,,,0,15.7,,0,,103450
+release-1.1-faults,2026-12-22,d6a3103,block faults check alone after make layout-handoff in the release build: 8 of 8 passed,,,,,,,,

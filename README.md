@@ -9,7 +9,8 @@ a frame scheduler reads it out through a 64-lane egress crossbar to four
 egress ports of eight slots each, in its configured frame position. A
 register-ring node holds the link maps. The block has 8 converter
 channels, 16 SRAMs and about 91,000 placed cells, and runs in three
-modes (func, shift, capture).
+modes (func, shift, capture). Release 1.1 is the routed block of release
+1.0 with ECO 1, which gives the two capture clock controllers a reset.
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -26,47 +27,86 @@ and the review table are in `doc/`.
 
 Each figure names the commit of the sources and the run that measured
 it. The runs are recorded in `runs/`, with their table in
-`runs/runs.csv`. Run release-1.0 is the release run of commit 41b12c9
-(`make signoff` from a fresh clone with an empty build folder; run record
-*Release 1.0: the release run*): it rebuilt the final DEF of route-10 file
-for file, ended in SIGNOFF PASS with the release bars, and ran every own
-check. Run route-10 is the flow of commit 44758fd, whose layout sources
-release 1.0 keeps (run record *Runs route-08 to route-10: closing the
-routed block*); flow figures that the release run does not print stand
-with route-10. Bench-03 is the bench, coverage and mutant record of the
+`runs/runs.csv`. Release 1.1 is release 1.0's routed database with ECO 1
+applied as a scripted stage (run record *Run eco-1: reset of the capture
+pulse counters by ECO*). Run eco1-b is the whole sign-off of the ECO's
+configuration with `--record`, and eco1-own-b the own checks on the ECO's
+views, both of commit f5662cf. Run release-1.1 is the release run of
+commit d6a3103 (`make signoff` from a fresh clone with an empty build
+folder; run record *Release 1.1: the release run*). Figures of the
+layout that the ECO kept (placement, global route, utilization) stand
+with route-10, the flow of commit 44758fd whose layout sources release
+1.0 and 1.1 keep (run record *Runs route-08 to route-10: closing the
+routed block*). Bench-03 is the bench, coverage and mutant record of the
 bench changes (run record *Run bench-03: capture run, SRAM read port and
 carried formats*).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 41b12c9, release-1.0 (bench) |
-| Bench runs | 12 pass, under 40 s | 12 pass in 4.66 s of simulator wall time (sum of the runs' own reports), and 24 of 24 gate-level items (synthesized and final netlist, four starts each) | 41b12c9, release-1.0 |
-| Coverage | 90 % of lines and branches | lines 565 of 568 (99.5 %), branches 174 of 175 (99.4 %) | 41b12c9, release-1.0 |
-| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20 | 41b12c9, release-1.0 |
-| Synthesized cells | at most 110,000 to fit sign-off | 79,215 by the size check (79,231 in the synthesis report) | 41b12c9, release-1.0 |
-| Placed cells | about 80,000, within 25 % | 90,675 placed, 103,455 final | 44758fd, route-10 |
-| SLVT share | at most 25 % of cells | 5.4 % synthesized, 5.3 % placed, 11.3 % final | 44758fd, route-10; placed share again in 41b12c9, release-1.0 |
-| Die area | at most 36,375 um2, frozen | 36,374.9 um2 | 41b12c9, release-1.0 (goals) |
-| Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 44758fd, route-10; floorplan check again in 41b12c9, release-1.0 |
+| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | f5662cf, eco1-b (bench) |
+| Bench runs | 12 pass, under 40 s | 12 pass, and 24 of 24 gate-level items (synthesized and final netlist, four starts each) | f5662cf, eco1-b |
+| Coverage | 90 % of lines and branches | lines 568 of 571 (99.5 %), branches 175 of 176 (99.4 %) | f5662cf, eco1-b |
+| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20 | f5662cf, eco1-b |
+| Synthesized cells | at most 110,000 to fit sign-off | 79,030 by the record (78,864 by the size check, buffers and ties aside; 79,046 in the synthesis report of the patched RTL) | f5662cf, eco1-b |
+| Placed cells | about 80,000, within 25 % | 90,675 placed, 103,450 final after the ECO | 44758fd, route-10; f5662cf, eco1-own-b |
+| SLVT share | at most 25 % of cells | 5.4 % synthesized, 5.3 % placed, 11.3 % final | 44758fd, route-10; final share f5662cf, eco1-own-b |
+| Die area | at most 36,375 um2, frozen | 36,374.9 um2 | f5662cf, eco1-b (goals, frozen outline) |
+| Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 44758fd, route-10; floorplan check again in f5662cf, eco1-own-b |
 | Setup slack at placement, in_clk | at least -33 ps | +43.0 ps | 44758fd, route-10 |
 | Setup slack at placement, out_clk | at least -32 ps | +18.3 ps | 44758fd, route-10 |
 | Global-route overflow after the tree | at most 100 tracks over the derated capacity | 46 tracks | 44758fd, route-10 |
-| Router violations | none | 0 (after the hold ECO); DRC and LVS pass at sign-off | 41b12c9, release-1.0 (route check, drc, lvs) |
-| Final setup and hold (flow, slow and fast) | no negative slack | setup +18.3 ps, hold +16.7 ps | 41b12c9, release-1.0 (route check) |
-| Setup and hold, three modes, three corners | no negative slack | worst setup +20.8 ps (func, SS), worst hold +15.7 ps (FF) | 41b12c9, release-1.0 |
-| Clock skew per fast domain | at most 60 ps, SRAM pins included | in_clk 36.5 ps, out_clk 31.4 ps (scan_clk 48.9 ps, not held to the limit), slow corner, extracted | 41b12c9, release-1.0 (clock report) |
-| Insertion delay | at most 380 ps, controller included | in_clk 309.4 ps, out_clk 342.1 ps, scan_clk 324.9 ps (slow corner, extracted) | 41b12c9, release-1.0 (clock report) |
-| Scan enable before the first capture pulse | positive margin | in_clk +802.5 ps, out_clk +720.6 ps (slow corner) | 41b12c9, release-1.0 (scan-enable report) |
-| Static IR drop per rail | at most 3 % | VDD 1.77 %, VSS 2.13 % (sign-off, workload activity); VDD 1.01 %, VSS 1.26 % (flow) | 41b12c9, release-1.0 |
-| Power | none set | 240.7 mW (typical corner, workload; the SRAM figures are estimates) | 41b12c9, release-1.0 |
+| Router violations | none | 0 after the ECO's route; DRC and LVS pass at sign-off | f5662cf, eco1-own-b (route check); eco1-b (drc, lvs) |
+| Final setup and hold (flow, slow and fast) | no negative slack | setup +18.0 ps, hold +16.7 ps | f5662cf, eco1-own-b (route check) |
+| Setup and hold, three modes, three corners | no negative slack | worst setup +20.5 ps (func and capture, SS), worst hold +15.7 ps (FF) | f5662cf, eco1-b |
+| Frozen layout of the ECO | ports, pins, pin order, outline, clock tree and placement kept; figures within the patch's bounds | all kept (19 removed cone cells excepted); 14 cells added (bound 14), 19 removed (19), 0 resized (0), 0 moved (0), 48 nets rerouted (50) | f5662cf, eco1-b (frozen, goals) |
+| Clock skew per fast domain | at most 60 ps, SRAM pins included | in_clk 36.5 ps, out_clk 31.4 ps (scan_clk 48.9 ps, not held to the limit), slow corner, extracted | f5662cf, eco1-own-b (clock report) |
+| Insertion delay | at most 380 ps, controller included | in_clk 309.4 ps, out_clk 342.2 ps, scan_clk 324.9 ps (slow corner, extracted) | f5662cf, eco1-own-b (clock report) |
+| Scan enable before the first capture pulse | positive margin | in_clk +801.6 ps, out_clk +719.6 ps (slow corner) | f5662cf, eco1-own-b (scan-enable report) |
+| Scan enable settling, ring_clk capture and first shift | within the tester's 5.0 ns | 1,394.8 ps for the fall, 1,743.1 ps for the rise (slow corner) | f5662cf, eco1-own-b (scan-enable report) |
+| Static IR drop per rail | at most 3 % | VDD 1.77 %, VSS 2.13 % (sign-off, workload activity); VDD 1.54 %, VSS 1.98 % (flow, gate enables held high) | f5662cf, eco1-b; eco1-own-b |
+| Power | none set | 240.7 mW (typical corner, workload; the SRAM figures are estimates) | f5662cf, eco1-b |
 | Egress read latency | at most 6 egress cycles | 4 cycles, 5 for a carried word; the read-to-port assertion held in a build with assertions on in all 12 runs | 3eb4582, bench-03 |
-| Equivalence, final netlist | proven | equivalent (final netlist to synthesized, and the sign-off equiv check) | 41b12c9, release-1.0 (equiv); 44758fd, continuous integration (make equiv-final) |
-| Scan chains | 16, every chain flushes | 16 pass | 41b12c9, release-1.0 |
-| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 41b12c9, release-1.0 |
-| Hand-off views read back | within 2 ps | pass, model within 0.40 ps of the block | 41b12c9, release-1.0 (make handoff-check) |
-| Continuous integration | about 30 minutes, at most 180 | exit 0 in 35.9 minutes from a clean clone with an empty HOME | d233bb6 |
+| Equivalence, final netlist | proven | the ECO's final netlist equals the patched RTL (make eco1-equiv-final) and its resynthesized netlist (sign-off equiv) | f5662cf, eco1-b (equiv); eco1-equiv-final on the same build |
+| Scan chains | 16, every chain flushes | 16 pass | f5662cf, eco1-own-b |
+| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | f5662cf, eco1-own-b |
+| Capture from power-up, four states | no unknown or edge on a fast clock before the first shift, programmed counts | pass on the ECO's RTL, synthesized and final netlist; fails on all three of release 1.0 | f5662cf, eco1-own-b; cdc1e2d on release 1.0's views |
+| Hand-off views read back | within 2 ps | pass, model within 0.41 ps of the block | f5662cf, eco1-own-b (make eco1-handoff-check) |
+| Continuous integration | about 30 minutes, at most 180 | exit 0 in 35.9 minutes from a clean clone with an empty HOME, before the ECO's stages were added; with them not yet timed | d233bb6 |
 
 ## Status
+
+Release 1.1 is commit d6a3103, and it is not signed off. Its release run
+(release-1.1, `time make signoff` from a fresh clone with an empty build
+folder) ended in SIGNOFF FAIL for the block's configuration on one item
+of the faults check: the clean run of the planted fault slow_clock_leaf
+found no extracted parasitics of release 1.0's layout, because
+`make signoff` at d6a3103 wrote only the ECO's hand-off views. The
+block's other 29 checks passed and its 17 recorded figures equalled
+`runs/signoff.csv`. The ECO's configuration ended in SIGNOFF PASS
+with 31 checks (frozen, goals and record included), and every own
+check passed on the ECO's views. Commit 1c86952 makes `make signoff` write
+the block's hand-off as well. With those views in the same build folder
+the block's faults check alone passed 8 of 8 (run release-1.1-faults). A
+release run of commit 1c86952 was not made. Release 1.0 (commit 41b12c9)
+stays the signed-off release. The whole sign-off of the ECO with
+`--record` (eco1-b, commit f5662cf) ended in SIGNOFF PASS with 30 checks
+(run record *Release 1.1: the release run*).
+
+Since release 1.0 the changes are these. ECO 1 (`eco/controller_reset.patch`)
+clears each controller's pulse count and capture enable from its
+domain's synchronized reset, which in test mode is the reset pin, so the
+clock gates pass nothing from the rise of test_mode to the first scan_en
+pulse. It was applied to release 1.0's routed database as a scripted
+stage (`flow/eco1.tcl`): 13 cells of the new cones and one slew buffer
+added, 19 cells of the old cones removed, no cell of the block moved or
+resized, 48 nets routed again. `rtl/` and the layout scripts of release
+1.0 are unchanged, so `make` still rebuilds its database. A four-state
+capture check from power-up was added and fails on release 1.0's views.
+The scan-enable report now also times scan_en settling before the
+ring_clk capture edge and the first shift edge. The flow's drop analysis
+holds the clock gate enables high, and reads 1.54 % and 1.98 % on both
+layouts where release 1.0's record gave 1.01 % and 1.26 % (run record
+*Run eco-1*, section 5).
 
 Release 1.0 is commit 41b12c9, SIGNOFF PASS. Its release run
 (release-1.0, `time make signoff` from a fresh clone with an empty build
@@ -95,7 +135,7 @@ placement, and each fast tree's root buffer stands beside its clock mux
 (run record *Runs route-08 to route-10: closing the routed block*).
 
 The pending list (`signoff/pending`) holds one row, which no check
-fails: mutant 14 of the mutant check survives (29 of 30 caught, above the
+fails, in either configuration: mutant 14 of the mutant check survives (29 of 30 caught, above the
 bar). It changes no output, because the carry register already holds the
 word that its idle read-ahead repeats. Only the read-to-port assertion
 catches it, and the mutant check runs without assertions.
@@ -106,10 +146,18 @@ Weaknesses found on the way, which no check fails:
   registers of the scheduler's plan ranks to 64 random runs of 20,000
   cycles, which found no difference. The equivalence check proves the
   final netlist equal to the synthesized one.
-- A four-state gate-level capture run from unknown values fails,
-  because the capture pulse counters have no reset and the clock-gate
-  enable is unknown when test_mode rises (run record of bench-03). The
-  sign-off gate-level runs start from defined values and pass.
+- The ECO's cones are matched to the routed netlist by structure and by
+  function over at most eight register outputs and ports. Each new cell
+  starts on the nearest free filler to the mean of its neighbours, which
+  left one joined port net 100 um long and took a slew buffer (run record
+  *Run eco-1*, section 3).
+- Release 1.0's flow drop (1.01 % and 1.26 %) was read with each fast
+  tree at the guessed activity of its gate enable. Read with the enables
+  held high it is 1.54 % and 1.98 %. Sign-off's drop with the workload's
+  activity was not affected.
+- The power-up capture check releases the three resets together and
+  raises test_mode only in the low phase of both fast clocks, without
+  delays.
 - The scheduler's idle read-ahead and the carry register's load enable
   each make the other redundant, so a fault in either one is seen only by
   the read-to-port assertion (run record of bench-03).
@@ -157,16 +205,27 @@ sign-off command's lock, design, bench, coverage and mutant checks,
 synthesis, the layout flow at full size through detailed routing, the
 early sign-off check on the placed design, the floorplan check, the check
 of the routed block against the pending list, and the equivalence of the
-final netlist with the RTL. `make signoff` builds the block and its
-hand-off views from a clean checkout, runs the whole sign-off with the
-release bars, which compares its figures with `runs/signoff.csv`, and
-then the project's own checks (scan shift, capture pulses, four-state reset,
-clock skew and insertion, scan enable at the first capture pulse, SLVT
-share, floorplan, routed slack, static drop per rail, and the read-back
-of the hand-off views). `make handoff` writes the hand-off views (merged
-GDS, abstract LEF, Liberty, SPEF and SDC per corner and mode, netlist)
-into `build/layout/final`, and `make handoff-check` reads them back
-against the routed block.
+final netlist with the RTL. It then runs the same sign-off groups on the
+ECO's configuration, applies ECO 1 to the routed block through its final
+views, checks the ECO's routed block against the pending list and proves
+its final netlist equal to the patched RTL.
+
+`make signoff` builds release 1.0's database from a clean checkout,
+applies ECO 1 and writes the ECO's hand-off views, runs the whole
+sign-off with the release bars on both configurations
+(`signoff/euanthe_xbar.toml` on release 1.0's database,
+`signoff/euanthe_xbar_eco1.toml` on the ECO's), each of which compares its
+figures with `runs/signoff.csv`, and then the project's own checks on the
+ECO's views (`make eco1-own-checks`: scan shift, capture pulses, capture
+from power-up on the RTL, synthesized and final netlist, four-state reset,
+clock skew and insertion, scan enable at the first capture pulse and its
+settling, SLVT share, floorplan, routed slack, static drop per rail, and
+the read-back of the hand-off views). `make handoff` writes release 1.1's
+hand-off views (merged GDS, abstract LEF, Liberty, SPEF and SDC per corner
+and mode, netlist) from the ECO's database into `build/eco/layout/final`,
+and `make eco1-handoff-check` reads them back against the routed block.
+`make layout-handoff` and `make own-checks` do the same for release 1.0's
+database in `build/layout/final`.
 
 The project needs the `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with its ASAP7 platform, KLayout,
@@ -183,9 +242,10 @@ and the step that each one runs, are listed in *Tools* in `tools/`.
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model |
 | `constraints/` | SDC per mode over a common file |
-| `flow/` | floorplan, power grid, scan, placement, clock-tree, routing, final-stage and hand-off scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock-tree, routing, ECO, final-stage and hand-off scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `signoff/` | sign-off configurations of the block and of ECO 1, locked limits and pending items |
+| `eco/` | RTL patch of ECO 1 and the make include that applies it to a copy |
 | `tools/` | tool commands and their notes |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | table and records of the runs |
