@@ -152,7 +152,10 @@ def test_power_up_netlist_passes_with_controller_reset(power_up_netlist, tmp_pat
     result = check("power_up_capture_sim", "--top", "power_up_case", "--work", tmp_path,
                    power_up_netlist)
     assert result.returncode == 0
-    assert re.search(r"^u_out_clock flop g_out\[0\]\.u_flop +0 +0 +PASS", result.stdout, re.M)
+    assert re.search(r"^u_out_clock flop g_out\[0\]\.u_flop +0 +0 +no +PASS", result.stdout, re.M)
+    # Raised in the high phase, each output falls once as its gate closes
+    assert re.search(r"^u_out_clock flop g_out\[0\]\.u_flop +0 +0 +yes +PASS", result.stdout, re.M)
+    assert "sequences passed: 4 of 4" in result.stdout
     assert "power-up capture: PASS" in result.stdout
 
 
@@ -173,6 +176,9 @@ def test_power_up_fails_on_gate_open_before_shift(power_up_netlist, tmp_path):
     result = check("power_up_capture_sim", "--top", "power_up_case", "--work", tmp_path, broken)
     assert result.returncode == 1
     assert re.search(r"^EDGE u_in_clock to 1 at [\d.]+ before the first shift", result.stdout, re.M)
+    # The fall allowed at a rise in the high phase hides no later edge
+    assert re.search(r"^sequence staggered: FAIL", result.stdout, re.M)
+    assert "sequences passed: 0 of 4" in result.stdout
 
 
 # ----------------------------------------------------------------------
