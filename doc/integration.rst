@@ -140,6 +140,14 @@ fast domain before the first shift. ECO 1 (release 1.1) removes that.
 With the sequence above the gates pass nothing from the rise of
 ``test_mode`` to the first shift.
 
+The project's four-state power-up check runs this sequence with every
+register and memory unknown at the start, four times: with ``test_mode``
+rising in each of the four phase pairs of ``in_clk`` and ``out_clk``, and
+with the resets released together or one at a time in three orders. A
+gate output that is high when ``test_mode`` rises (the clock's high
+phase, with the gate open in func mode) falls once at that clock's
+falling edge and then stays low. The check runs without cell delays.
+
 Scan enable timing
 ------------------
 

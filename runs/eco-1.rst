@@ -223,5 +223,10 @@ equiv and rtl checks.
 - The power-up capture check raises ``test_mode`` only in the low phase
   of both fast clocks and releases the three resets together. It runs
   without delays.
+  From commit 53b8c1c it runs four sequences, with ``test_mode`` raised
+  in each phase pair of the fast clocks and the resets released together
+  or one at a time; run power-up-01 passed all four on the ECO's views and
+  failed all four on release 1.0's (run record *Release 1.1: the release
+  run*, section 6). It still runs without delays.
 - No spare cells were used. The new cells went into filler space, which
   changes the base layers, so the ECO is not a metal-only change.

@@ -14,7 +14,8 @@ modes (func, shift, capture). Release 1.1 is the routed block of release
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture shows the routed block of commit 44758fd (run route-10) with
+The picture, drawn by `flow/picture.py` from the ECO's final DEF of run
+release-1.1b (commit 4428ec1), shows the routed block of release 1.1 with
 each cell coloured by its unit: ingress crossbar (blue), ingress maps
 (light blue), bank-pair registers in the SRAM channels (green), frame
 scheduler (yellow), egress crossbar (red), egress maps (orange). The
@@ -29,68 +30,78 @@ Each figure names the commit of the sources and the run that measured
 it. The runs are recorded in `runs/`, with their table in
 `runs/runs.csv`. Release 1.1 is release 1.0's routed database with ECO 1
 applied as a scripted stage (run record *Run eco-1: reset of the capture
-pulse counters by ECO*). Run eco1-b is the whole sign-off of the ECO's
-configuration with `--record`, and eco1-own-b the own checks on the ECO's
-views, both of commit f5662cf. Run release-1.1 is the release run of
-commit d6a3103 (`make signoff` from a fresh clone with an empty build
-folder; run record *Release 1.1: the release run*). Figures of the
-layout that the ECO kept (placement, global route, utilization) stand
-with route-10, the flow of commit 44758fd whose layout sources release
-1.0 and 1.1 keep (run record *Runs route-08 to route-10: closing the
-routed block*). Bench-03 is the bench, coverage and mutant record of the
-bench changes (run record *Run bench-03: capture run, SRAM read port and
-carried formats*).
+pulse counters by ECO*). Run release-1.1b is its release run: `time make
+signoff` from a fresh clone of commit 4428ec1 with an empty build
+folder, which rebuilt release 1.0 and the ECO, ran the whole sign-off
+with the release bars on both configurations and then the own checks on
+the ECO's views ("release-1.1b own checks"; run record *Release 1.1:
+the release run*). Its figures equal those of runs eco1-b and
+eco1-own-b (commit f5662cf), the ECO's whole sign-off with `--record`
+and its own checks, which wrote the record. Figures of the layout that
+the ECO kept (placement, global route, utilization) stand with route-10,
+the flow of commit 44758fd whose layout sources release 1.0 and 1.1 keep
+(run record *Runs route-08 to route-10: closing the routed block*).
+Bench-03 is the bench, coverage and mutant record of the bench changes
+(run record *Run bench-03: capture run, SRAM read port and carried
+formats*).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | f5662cf, eco1-b (bench) |
-| Bench runs | 12 pass, under 40 s | 12 pass, and 24 of 24 gate-level items (synthesized and final netlist, four starts each) | f5662cf, eco1-b |
-| Coverage | 90 % of lines and branches | lines 568 of 571 (99.5 %), branches 175 of 176 (99.4 %) | f5662cf, eco1-b |
-| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20 | f5662cf, eco1-b |
-| Synthesized cells | at most 110,000 to fit sign-off | 79,030 by the record (78,864 by the size check, buffers and ties aside; 79,046 in the synthesis report of the patched RTL) | f5662cf, eco1-b |
-| Placed cells | about 80,000, within 25 % | 90,675 placed, 103,450 final after the ECO | 44758fd, route-10; f5662cf, eco1-own-b |
-| SLVT share | at most 25 % of cells | 5.4 % synthesized, 5.3 % placed, 11.3 % final | 44758fd, route-10; final share f5662cf, eco1-own-b |
-| Die area | at most 36,375 um2, frozen | 36,374.9 um2 | f5662cf, eco1-b (goals, frozen outline) |
-| Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 44758fd, route-10; floorplan check again in f5662cf, eco1-own-b |
+| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 4428ec1, release-1.1b (bench) |
+| Bench runs | 12 pass, under 40 s | 12 pass, and 24 of 24 gate-level items (synthesized and final netlist, four starts each) | 4428ec1, release-1.1b |
+| Coverage | 90 % of lines and branches | lines 568 of 571 (99.5 %), branches 175 of 176 (99.4 %) | 4428ec1, release-1.1b |
+| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20 | 4428ec1, release-1.1b |
+| Synthesized cells | at most 110,000 to fit sign-off | 79,030 by the record (78,864 by the size check, buffers and ties aside; 79,046 in the synthesis report of the patched RTL) | 4428ec1, release-1.1b |
+| Placed cells | about 80,000, within 25 % | 90,675 placed, 103,450 final after the ECO | 44758fd, route-10; 4428ec1, release-1.1b own checks |
+| SLVT share | at most 25 % of cells | 5.4 % synthesized, 5.3 % placed, 11.3 % final | 44758fd, route-10; final share 4428ec1, release-1.1b own checks |
+| Die area | at most 36,375 um2, frozen | 36,374.9 um2 | 4428ec1, release-1.1b (goals, frozen outline) |
+| Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 44758fd, route-10; floorplan check again in 4428ec1, release-1.1b own checks |
 | Setup slack at placement, in_clk | at least -33 ps | +43.0 ps | 44758fd, route-10 |
 | Setup slack at placement, out_clk | at least -32 ps | +18.3 ps | 44758fd, route-10 |
 | Global-route overflow after the tree | at most 100 tracks over the derated capacity | 46 tracks | 44758fd, route-10 |
-| Router violations | none | 0 after the ECO's route; DRC and LVS pass at sign-off | f5662cf, eco1-own-b (route check); eco1-b (drc, lvs) |
-| Final setup and hold (flow, slow and fast) | no negative slack | setup +18.0 ps, hold +16.7 ps | f5662cf, eco1-own-b (route check) |
-| Setup and hold, three modes, three corners | no negative slack | worst setup +20.5 ps (func and capture, SS), worst hold +15.7 ps (FF) | f5662cf, eco1-b |
-| Frozen layout of the ECO | ports, pins, pin order, outline, clock tree and placement kept; figures within the patch's bounds | all kept (19 removed cone cells excepted); 14 cells added (bound 14), 19 removed (19), 0 resized (0), 0 moved (0), 48 nets rerouted (50) | f5662cf, eco1-b (frozen, goals) |
-| Clock skew per fast domain | at most 60 ps, SRAM pins included | in_clk 36.5 ps, out_clk 31.4 ps (scan_clk 48.9 ps, not held to the limit), slow corner, extracted | f5662cf, eco1-own-b (clock report) |
-| Insertion delay | at most 380 ps, controller included | in_clk 309.4 ps, out_clk 342.2 ps, scan_clk 324.9 ps (slow corner, extracted) | f5662cf, eco1-own-b (clock report) |
-| Scan enable before the first capture pulse | positive margin | in_clk +801.6 ps, out_clk +719.6 ps (slow corner) | f5662cf, eco1-own-b (scan-enable report) |
-| Scan enable settling, ring_clk capture and first shift | within the tester's 5.0 ns | 1,394.8 ps for the fall, 1,743.1 ps for the rise (slow corner) | f5662cf, eco1-own-b (scan-enable report) |
-| Static IR drop per rail | at most 3 % | VDD 1.77 %, VSS 2.13 % (sign-off, workload activity); VDD 1.54 %, VSS 1.98 % (flow, gate enables held high) | f5662cf, eco1-b; eco1-own-b |
-| Power | none set | 240.7 mW (typical corner, workload; the SRAM figures are estimates) | f5662cf, eco1-b |
+| Router violations | none | 0 after the ECO's route; DRC and LVS pass at sign-off | 4428ec1, release-1.1b own checks (route check); release-1.1b (drc, lvs) |
+| Final setup and hold (flow, slow and fast) | no negative slack | setup +18.0 ps, hold +16.7 ps | 4428ec1, release-1.1b own checks (route check) |
+| Setup and hold, three modes, three corners | no negative slack | worst setup +20.5 ps (func and capture, SS), worst hold +15.7 ps (FF) | 4428ec1, release-1.1b |
+| Frozen layout of the ECO | ports, pins, pin order, outline, clock tree and placement kept; figures within the patch's bounds | all kept (19 removed cone cells excepted); 14 cells added (bound 14), 19 removed (19), 0 resized (0), 0 moved (0), 48 nets rerouted (50) | 4428ec1, release-1.1b (frozen, goals) |
+| Clock skew per fast domain | at most 60 ps, SRAM pins included | in_clk 36.5 ps, out_clk 31.4 ps (scan_clk 48.9 ps, not held to the limit), slow corner, extracted | 4428ec1, release-1.1b own checks (clock report) |
+| Insertion delay | at most 380 ps, controller included | in_clk 309.4 ps, out_clk 342.2 ps, scan_clk 324.9 ps (slow corner, extracted) | 4428ec1, release-1.1b own checks (clock report) |
+| Scan enable before the first capture pulse | positive margin | in_clk +801.6 ps, out_clk +719.6 ps (slow corner) | 4428ec1, release-1.1b own checks (scan-enable report) |
+| Scan enable settling, ring_clk capture and first shift | within the tester's 5.0 ns | 1,394.8 ps for the fall, 1,743.1 ps for the rise (slow corner) | 4428ec1, release-1.1b own checks (scan-enable report) |
+| Static IR drop per rail | at most 3 % | VDD 1.77 %, VSS 2.13 % (sign-off, workload activity); VDD 1.54 %, VSS 1.98 % (flow, gate enables held high) | 4428ec1, release-1.1b; release-1.1b own checks |
+| Power | none set | 240.7 mW (typical corner, workload; the SRAM figures are estimates) | 4428ec1, release-1.1b |
 | Egress read latency | at most 6 egress cycles | 4 cycles, 5 for a carried word; the read-to-port assertion held in a build with assertions on in all 12 runs | 3eb4582, bench-03 |
-| Equivalence, final netlist | proven | the ECO's final netlist equals the patched RTL (make eco1-equiv-final) and its resynthesized netlist (sign-off equiv) | f5662cf, eco1-b (equiv); eco1-equiv-final on the same build |
-| Scan chains | 16, every chain flushes | 16 pass | f5662cf, eco1-own-b |
-| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | f5662cf, eco1-own-b |
-| Capture from power-up, four states | no unknown or edge on a fast clock before the first shift, programmed counts | pass on the ECO's RTL, synthesized and final netlist; fails on all three of release 1.0 | f5662cf, eco1-own-b; cdc1e2d on release 1.0's views |
-| Hand-off views read back | within 2 ps | pass, model within 0.41 ps of the block | f5662cf, eco1-own-b (make eco1-handoff-check) |
-| Continuous integration | about 30 minutes, at most 180 | exit 0 in 35.9 minutes from a clean clone with an empty HOME, before the ECO's stages were added; with them not yet timed | d233bb6 |
+| Equivalence, final netlist | proven | the ECO's final netlist equals the patched RTL (make eco1-equiv-final) and its resynthesized netlist (sign-off equiv) | 4428ec1, release-1.1b (equiv, rtl); make eco1-equiv-final in the continuous-integration run of 4428ec1 |
+| Scan chains | 16, every chain flushes | 16 pass | 4428ec1, release-1.1b own checks |
+| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 4428ec1, release-1.1b own checks |
+| Capture from power-up, four states | no unknown or edge on a fast clock before the first shift, programmed counts | four tester sequences (test_mode raised in each phase pair of the fast clocks, resets released together or one at a time): all four pass on the ECO's RTL, synthesized and final netlist, and all four fail on each of release 1.0's | 53b8c1c, power-up-01 on release-1.1b's views; the one sequence of 4428ec1 passed in release-1.1b own checks |
+| Hand-off views read back | within 2 ps | pass, model within 0.41 ps of the block | 4428ec1, release-1.1b own checks (make eco1-handoff-check) |
+| Continuous integration | about 30 minutes, at most 180 | exit 0 in 1,361 s (22.7 minutes) on a clean checkout with an empty HOME, the ECO's stages included | 4428ec1, its continuous-integration run |
 
 ## Status
 
-Release 1.1 is commit d6a3103, and it is not signed off. Its release run
-(release-1.1, `time make signoff` from a fresh clone with an empty build
-folder) ended in SIGNOFF FAIL for the block's configuration on one item
-of the faults check: the clean run of the planted fault slow_clock_leaf
-found no extracted parasitics of release 1.0's layout, because
-`make signoff` at d6a3103 wrote only the ECO's hand-off views. The
-block's other 29 checks passed and its 17 recorded figures equalled
-`runs/signoff.csv`. The ECO's configuration ended in SIGNOFF PASS
-with 31 checks (frozen, goals and record included), and every own
-check passed on the ECO's views. Commit 1c86952 makes `make signoff` write
-the block's hand-off as well. With those views in the same build folder
-the block's faults check alone passed 8 of 8 (run release-1.1-faults). A
-release run of commit 1c86952 was not made. Release 1.0 (commit 41b12c9)
-stays the signed-off release. The whole sign-off of the ECO with
-`--record` (eco1-b, commit f5662cf) ended in SIGNOFF PASS with 30 checks
-(run record *Release 1.1: the release run*).
+Release 1.1 is commit 4428ec1, SIGNOFF PASS on both configurations.
+Its release run (release-1.1b, `time make signoff` from a fresh clone
+with an empty build folder, 108 min 2 s, make exit 0) rebuilt release
+1.0's routed block and the ECO to the same final DEFs as the working
+build, and ran the command with the release bars on both: the block's
+configuration on release 1.0's database gave SIGNOFF PASS with 30 checks,
+and the ECO's configuration on the ECO's database SIGNOFF PASS with 31
+(frozen 7 of 7, goals 7 of 7, faults 9 of 9, record 17 of 17). Each
+command's 17 recorded figures equalled `runs/signoff.csv`, and every own
+check then passed on the ECO's views (run record *Release 1.1: the
+release run*).
+
+The first release run (release-1.1, commit d6a3103) had failed the
+block's faults check on one item, because `make signoff` at that commit
+did not write the block's hand-off views that the clean run of the
+planted fault slow_clock_leaf reads; commit 1c86952 mended the recipe.
+Commit 4428ec1 adds only documents to 1c86952. Release 1.0 (commit
+41b12c9) stays signed off as well.
+
+Since the release, commit 53b8c1c runs the power-up capture check over
+four tester sequences instead of one (run power-up-01, on the views of
+release-1.1b's build: all pass on the ECO's views and all fail on
+release 1.0's). No design, layout or sign-off file changed.
 
 Since release 1.0 the changes are these. ECO 1 (`eco/controller_reset.patch`)
 clears each controller's pulse count and capture enable from its
@@ -155,9 +166,13 @@ Weaknesses found on the way, which no check fails:
   tree at the guessed activity of its gate enable. Read with the enables
   held high it is 1.54 % and 1.98 %. Sign-off's drop with the workload's
   activity was not affected.
-- The power-up capture check releases the three resets together and
-  raises test_mode only in the low phase of both fast clocks, without
-  delays.
+- The power-up capture check runs without delays: the cell models carry
+  no timing, so it judges the order of events, not the widths of pulses
+  near the rise of test_mode. It raises test_mode only while the resets
+  are asserted, as the integration notes' sequence requires, and its
+  four sequences are fixed, not drawn at random (since commit 53b8c1c;
+  before it, one sequence released the three resets together and raised
+  test_mode in the low phase of both fast clocks only).
 - The scheduler's idle read-ahead and the carry register's load enable
   each make the other redundant, so a fault in either one is seen only by
   the read-to-port assertion (run record of bench-03).
