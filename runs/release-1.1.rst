@@ -228,6 +228,13 @@ staggered)::
     sequences passed: 0 of 4
     power-up capture: FAIL
 
+The ECO configuration's planted fault eco_without_reset runs this check
+on the patched RTL without its reset, and must find the line ``LEVEL
+u_in_clock.pulse_count xx when test_mode rose``. With the four-sequence
+script the ECO configuration's faults check alone (``signoff run
+signoff/euanthe_xbar_eco1.toml --only faults``, run faults-02, on the
+working build of commit fa58ed2) passed 9 of 9 items.
+
 7. Not done or not checked
 ==========================
 
