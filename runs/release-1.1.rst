@@ -239,7 +239,9 @@ working build of commit fa58ed2) passed 9 of 9 items.
 ==========================
 
 - ``make ci`` with the ECO's stages ran as the continuous-integration
-  run of commit 4428ec1 (exit 0, 1,361 s); it was not run by hand.
+  run of commit 4428ec1 (exit 0, 1,361 s), and as run ci-01: ``.ci/run``
+  from a fresh clone of commit fa58ed2 with an empty build folder and an
+  empty HOME, exit 0 in 1,206.8 s.
 - The power-up check of release-1.1b's own checks ran the one sequence
   of commit 4428ec1; the four sequences ran afterwards as power-up-01,
   on the same views, not inside a release run.
