@@ -200,9 +200,10 @@ Two checks failed, and neither is a fault of the block's function.
   (768 differing, 512 unmatched, 314 undecided registers downstream).
   The equivalence check of the same run proves the synthesized and the
   final netlist equal to the RTL. The item is listed with a reason that
-  starts with 'tool:', with eqcheck of the final netlist standing in. A
-  zero-based declaration avoids the misreading and comes with the next
-  change of the netlist, which needs a new layout and a new whole run.
+  starts with 'tool:', with the equivalence checker's proof of the
+  final netlist standing in. A zero-based declaration avoids the
+  misreading and comes with the next change of the netlist, which needs
+  a new layout and a new whole run.
 * faults: the entry ``slow_clock_leaf`` was written before the clock
   report read the extracted parasitics, so its copy of the build lacked
   the SPEF files, which are over 1 MB, and the clock report failed on

@@ -75,7 +75,7 @@ formats*).
 | Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 4428ec1, release-1.1b own checks |
 | Capture from power-up, four states | no unknown or edge on a fast clock before the first shift, programmed counts | four tester sequences (test_mode raised in each phase pair of the fast clocks, resets released together or one at a time): all four pass on the ECO's RTL, synthesized and final netlist, and all four fail on each of release 1.0's | 53b8c1c, power-up-01 on release-1.1b's views; the one sequence of 4428ec1 passed in release-1.1b own checks |
 | Hand-off views read back | within 2 ps | pass, model within 0.41 ps of the block | 4428ec1, release-1.1b own checks (make eco1-handoff-check) |
-| Continuous integration | about 30 minutes, at most 180 | exit 0 in 1,361 s (22.7 minutes) on a clean checkout with an empty HOME, the ECO's stages included; 1,206.8 s for `.ci/run` from a fresh clone on the build machine | 4428ec1, its continuous-integration run; fa58ed2, ci-01 |
+| Continuous integration | about 30 minutes, at most 180 | exit 0 in 1,286 s (21.4 minutes) on a clean checkout with an empty HOME, the ECO's stages included (1,361 s for 4428ec1); 1,206.8 s for `.ci/run` from a fresh clone on the build machine | 5808884 and 4428ec1, their continuous-integration runs; fa58ed2, ci-01 |
 
 ## Status
 
