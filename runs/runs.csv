@@ -26,3 +26,4 @@ release-1.1b,2026-12-23,4428ec1,release run make signoff: block SIGNOFF PASS wit
 power-up-01,2026-12-23,53b8c1c,power-up capture check over four sequences on release-1.1b's views: ECO's three views 4 of 4 pass; release 1.0's three views 0 of 4,,,,,,,,
 faults-02,2026-12-23,fa58ed2,ECO configuration faults check alone (--only faults) on the working build with 53b8c1c's power-up check: 9 of 9 passed,,,,,,,,
 ci-01,2026-12-23,fa58ed2,.ci/run from a fresh clone with an empty build folder and an empty HOME: make ci exit 0 in 1206.8 s,,,,,,,,
+power-01,2026-12-23,4428ec1,sign-off power check alone (--only power) on release 1.1's database: 240.69 mW; SRAM clock pins 131.87 mW of it,,,,,,,,
