@@ -52,6 +52,7 @@ module euanthe_xbar #(
 
   clock_controller u_in_clock (
     .fast_clk  (in_clk),
+    .rst_n     (in_rst_n_sync),
     .scan_clk  (scan_clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
@@ -61,6 +62,7 @@ module euanthe_xbar #(
 
   clock_controller u_out_clock (
     .fast_clk  (out_clk),
+    .rst_n     (out_rst_n_sync),
     .scan_clk  (scan_clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
