@@ -80,21 +80,33 @@ foreach {controller tree} [list u_in_clock $in_tree u_out_clock $out_tree] {
 detailed_placement
 
 # ----------------------------------------------------------------------
-# SRAM clock pins off the trees
+# SRAM clock gates off the trees
 # ----------------------------------------------------------------------
-# The macros are hung on the register trees after the build, so that
-# each clock pin leads the registers that drive the macro's inputs.
-set sram_clocks {}
+# Each macro clock pin is driven by its access gate (u_wclk_gate or
+# u_rclk_gate of its bank_ram), and the gate's clock pin is hung on the
+# register tree after the build, so that the gate stands where a leaf
+# buffer would and the macro pin sees the same number of stages as the
+# registers that drive its inputs.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "fakeregfile_128x64" } {
     continue
   }
   foreach pin {wclk rclk} {
-    set iterm [$inst findITerm $pin]
-    lappend sram_clocks [list $inst $pin [$iterm getNet]]
-    $iterm disconnect
+    set gated_net [[$inst findITerm $pin] getNet]
+    set gate [[$gated_net getFirstOutput] getInst]
+    if { ![string match ICG* [[$gate getMaster] getName]] } {
+      error "[$inst getName]/$pin is driven by [$gate getName], not by a clock gate"
+    }
+    if { [llength [$gated_net getITerms]] != 2 } {
+      error "[$gated_net getName] reaches more than its macro pin"
+    }
+    set clock_iterm [$gate findITerm CLK]
+    lappend sram_gates [list $inst $pin $gate [$clock_iterm getNet]]
+    $clock_iterm disconnect
   }
 }
+puts "[llength $sram_gates] SRAM clock gates taken off the trees"
 
 # ----------------------------------------------------------------------
 # Wire model and routing rule
@@ -191,14 +203,18 @@ foreach net $tree_nets {
 }
 
 # ----------------------------------------------------------------------
-# SRAM clock pins onto the register trees
+# SRAM clock gates onto the register trees
 # ----------------------------------------------------------------------
-# Each pin gets a clock buffer of its own beside it, fed from the net
-# above the nearest leaf buffer of its tree, so that the pin and the
-# registers of that leaf see the same number of stages, and their load
-# stays as the tree builder left it. Fed two stages up, the pins led the
-# registers by up to 100 ps with extracted wires, beyond the skew limit.
-# Delay cells from hold repair cover the macro's 50 ps.
+# Each gate takes the place of a sibling of its enable register's leaf
+# buffer: it is fed from the net above that leaf buffer, so that its
+# clock pin leads the enable register by about one buffer and the macro
+# pin, one gate later, lands among the registers. The gates that share
+# such a net get a buffer of their own beside them, fed from one net
+# higher in parallel with the net's own driver. Hung straight on the
+# net, eight gates and their wires slowed one in_clk net to a 204 ps
+# slew, and its leaves and macro pins to 96 ps of skew. Fed from the
+# nearest leaf instead of the enable register's, gates led their enable
+# registers by up to 63 ps.
 proc upstream { net } {
   set driver [[$net getFirstOutput] getInst]
   if { ![is_tree_buffer $driver] } {
@@ -207,47 +223,79 @@ proc upstream { net } {
   return [[$driver findITerm A] getNet]
 }
 
-proc distance { inst macro pin } {
-  lassign [[$macro findITerm $pin] getAvgXY] found pin_x pin_y
-  lassign [$inst getLocation] x y
-  return [ord::dbu_to_microns [expr { abs($x - $pin_x) + abs($y - $pin_y) }]]
+proc enable_register { gate } {
+  set net [[$gate findITerm ENA] getNet]
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match {DFF*} $master] || [string match {SDF*} $master] } {
+      return $inst
+    }
+    if { ![regexp {^(BUF|HB|INV|CKINV)} $master] } {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "[$gate getName]: no register found behind its enable"
 }
 
-set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-set index 0
-foreach entry $sram_clocks {
-  lassign $entry inst pin root
-  set nearest ""
-  set best 1e9
-  foreach net $leaves([$root getName]) {
-    set driver [[$net getFirstOutput] getInst]
-    if { ![is_tree_buffer $driver] } {
-      continue
-    }
-    set reach [distance $driver $inst $pin]
-    if { $reach < $best } {
-      set best $reach
-      set nearest $net
-    }
-  }
-  set feed $root
-  if { $nearest ne "" } {
-    set feed [upstream $nearest]
-  }
-
-  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm $pin] connect $net
+set groups [dict create]
+foreach entry $sram_gates {
+  lassign $entry inst pin gate root
+  set register [enable_register $gate]
+  set leaf [[$register findITerm CLK] getNet]
+  set feed [upstream $leaf]
   lassign [[$inst findITerm $pin] getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr index
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  dict lappend groups [$feed getName] [list $gate $inst $pin [$register getName]]
+}
 
-  puts [format "SRAM %-40s %s fed from %-30s nearest leaf buffer %5.1f um away" \
-    [$inst getName] $pin [$feed getName] $best]
+# The gates take the SLVT flavor, as the tree buffers do, which cuts
+# their delay into the macro pin by about a third at SS.
+set gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+foreach entry $sram_gates {
+  [lindex $entry 2] swapMaster $gate_master
+}
+
+# Each buffer is sized to its gates, about 1.5 drive units a gate, so that
+# a buffer of two gates does not run ahead of one of eleven.
+set index 0
+dict for {feed_name members} $groups {
+  set feed [$block findNet $feed_name]
+  set gate_buffer ""
+  foreach name $::env(SRAM_GATE_BUFFERS) {
+    regexp {BUFx([0-9]+)} $name -> drive
+    set gate_buffer $name
+    if { $drive >= 1.5 * [llength $members] } {
+      break
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_buffer] sram_gate_buffer_$index]
+  set net [odb::dbNet_create $block sram_gate_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [upstream $feed]
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign $member gate inst pin register
+    [$gate findITerm CLK] connect $net
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    puts [format "SRAM %-40s %s gate %-50s buffer %d, enable %s" \
+      [$inst getName] $pin [$gate getName] $index $register]
+  }
+  $buffer setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
+  $buffer setPlacementStatus PLACED
+  puts [format "Gate buffer %d: %s, %d gates, fed from %s beside %s" $index $gate_buffer \
+    [llength $members] [[upstream $feed] getName] $feed_name]
+  incr index
 }
 global_connect
 

@@ -36,6 +36,8 @@ export GDS_ALLOW_EMPTY       = fakeregfile.*
 # Outline, keep-out and SRAM block come from flow/floorplan.py.
 -include $(WORK_HOME)/floorplan.mk
 export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/floorplan.tcl
+# Die and pins of release 1.1, which revision 2 keeps
+export FLOORPLAN_PINS        = $(PROJECT_DIR)/flow/release_1.1_pins.def
 export PRE_MACRO_PLACE_TCL   = $(PROJECT_DIR)/flow/scan.tcl
 # Taps are placed and checked by the floorplan hook.
 export TAPCELL_TCL           = $(SCRIPTS_DIR)/noop.tcl
@@ -64,14 +66,18 @@ export PLACE_DENSITY         = 0.60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(PROJECT_DIR)/flow/cts.tcl
 export LAYOUT_SDC            = $(SDC_FILE)
-# Register spread of each fast tree. The SRAM lead of one buffer stage
-# comes on top, within the 60 ps skew limit.
+# Register spread of each fast tree. The SRAM clock gates stand where a
+# leaf buffer would, and their delay comes on top, within the 60 ps limit.
 export CLOCK_MAX_SKEW        = 30
 # Slew aim at the slow corner. The stock aim of 33 ps gave every 32-flop
 # map row of the ring a tree of six buffers and crowded global routing.
 # Sign-off holds clock pins to 60 ps at the typical corner.
 export CLOCK_MAX_SLEW        = 50
-export SRAM_CLOCK_BUFFER     = BUFx16f_ASAP7_75t_SL
+# SRAM clock gates and the buffers that drive the gates of one leaf net,
+# smallest first
+export SRAM_GATE_CELL        = ICGx8DC_ASAP7_75t_SL
+export SRAM_GATE_BUFFERS     = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                               BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 # Nine in ten hold repairs are scan links between neighbouring flops on
 # one leaf. A margin of 20 ps padded them with over 10,000 delay cells,
 # which crowded global routing.
@@ -103,4 +109,10 @@ export ROUTE_EXTRA_ROUNDS    = 3
 # keep from placement repair, so that it takes the few port and crossing
 # paths that routing left short and not the thousands of links.
 export ECO_HOLD_MARGIN       = 8
+# Each round grows or adds one delay cell an endpoint, about 10 ps at
+# the fast corner, so ten rounds cover a shortfall of some 100 ps.
+export ECO_HOLD_ROUNDS       = 10
+# Setup that the threshold swap leaves at the slow corner in each mode,
+# kept for the spread between the flow's extraction and sign-off's.
+export VT_SWAP_SETUP_MARGIN  = 15
 export SKIP_REPORT_METRICS   = 1

@@ -217,22 +217,41 @@ for { set port 0 } { $port < 4 } { incr port } {
 place_port_pins $ingress_order 0 $core_y0 $core_y1
 place_port_pins $egress_order $die_x $core_y0 [expr { $below - 1.0 }]
 
-set ring {}
-set test {}
-foreach term [$block getBTerms] {
-  set name [$term getName]
-  switch -glob -- $name {
-    in_*    -
-    out_*   { }
-    ring_*  { lappend ring $name }
-    default { lappend test $name }
-  }
+# Resets, ring and test ports at release 1.1's places
+# Revision 2 replaces release 1.1 in the bridge, so the pins that the pin
+# placer spread there are fixed at the places of its final DEF, from the
+# committed list of its die and pins. The plan above gives the data and
+# clock pins the same places, which the floorplan check compares too.
+set pin_list [open $::env(FLOORPLAN_PINS)]
+set pin_text [read $pin_list]
+close $pin_list
+if { ![regexp {\nPINS [0-9]+ ;(.*)\nEND PINS} $pin_text -> pin_section] } {
+  error "$::env(FLOORPLAN_PINS) has no PINS section"
 }
-set test [lsearch -all -inline -not -exact $test scan_clk]
-
-set ring_end   [expr { 0.45 * $die_x }]
-set test_start [expr { 0.55 * $die_x }]
-set_io_pin_constraint -pin_names in_rst_n  -region left:*
-set_io_pin_constraint -pin_names out_rst_n -region right:$core_y0-[expr { $below - 1.0 }]
-set_io_pin_constraint -pin_names $ring     -region bottom:$core_y0-$ring_end
-set_io_pin_constraint -pin_names $test     -region bottom:$test_start-[expr { $die_x - $core_y0 }]
+set dbu [$block getDbUnitsPerMicron]
+set fixed 0
+foreach statement [split $pin_section ";"] {
+  set statement [string trim [regsub -all {\s+} $statement " "]]
+  if { $statement eq "" } {
+    continue
+  }
+  set shape {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N$}
+  if { [string match "*USE POWER*" $statement] || [string match "*USE GROUND*" $statement] } {
+    continue
+  }
+  if { ![regexp $shape $statement -> name layer x0 y0 x1 y1 x y] } {
+    error "pin list: cannot read '$statement'"
+  }
+  if { [string match in_* $name] || [string match out_* $name] || $name eq "scan_clk" } {
+    if { ![string match *_rst_n $name] } {
+      continue
+    }
+  }
+  set center_x [expr { ($x + ($x0 + $x1) / 2.0) / $dbu }]
+  set center_y [expr { ($y + ($y0 + $y1) / 2.0) / $dbu }]
+  place_pin -pin_name $name -layer $layer -location [list $center_x $center_y] \
+    -pin_size [list [expr { double($x1 - $x0) / $dbu }] [expr { double($y1 - $y0) / $dbu }]] \
+    -force_to_die_boundary
+  incr fixed
+}
+puts "Pins fixed from the list of release 1.1: $fixed"
