@@ -65,7 +65,7 @@ $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILE) $(wildcard c
 # Floorplan: outline, keep-out, SRAMs, taps, pins, scan swap, grid
 # ----------------------------------------------------------------------
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_DIR)/floorplan.mk \
-                                   $(addprefix $(LAYOUT_FLOW)/, floorplan.tcl scan.tcl pdn.tcl keepout.tcl)
+                                   $(addprefix $(LAYOUT_FLOW)/, floorplan.tcl scan.tcl pdn.tcl keepout.tcl release_1.1_pins.def)
 	$(LAYOUT_MAKE) do-floorplan
 
 $(LAYOUT_DIR)/euanthe_xbar.floorplan.def: $(LAYOUT_RESULTS)/2_floorplan.odb
@@ -156,11 +156,24 @@ $(LAYOUT_RESULTS)/5_2_1_droute.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_FLOW)
 # ----------------------------------------------------------------------
 # Shift-mode hold read on the extracted wires, repaired, and the touched
 # nets routed again (flow/eco_hold.tcl).
-$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_2_1_droute.odb $(LAYOUT_FLOW)/eco_hold.tcl \
-                                 $(wildcard constraints/*.sdc)
+$(LAYOUT_RESULTS)/5_2_2_eco_hold.odb: $(LAYOUT_RESULTS)/5_2_1_droute.odb $(LAYOUT_FLOW)/eco_hold.tcl \
+                                      $(LAYOUT_CONFIG) $(wildcard constraints/*.sdc)
 	rm -f $@
 	echo "set ::clock_tree_built 1; source $(abspath constraints/shift.sdc)" > $(LAYOUT_RESULTS)/5_2_eco.sdc
 	$(call LAYOUT_RUN,eco_hold,5_2_2_eco_hold)
+	test -f $@
+
+# ----------------------------------------------------------------------
+# Threshold swap for leakage
+# ----------------------------------------------------------------------
+# Cells off the clock paths go to a higher threshold where setup in the
+# flow, capture and shift modes keeps its margin. No cell moves and no
+# wire changes (flow/vt_swap.tcl).
+$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_2_2_eco_hold.odb $(LAYOUT_FLOW)/vt_swap.tcl \
+                                 $(LAYOUT_CONFIG) $(wildcard constraints/*.sdc)
+	rm -f $@
+	echo "set ::clock_tree_built 1; source $(abspath constraints/capture.sdc)" > $(LAYOUT_RESULTS)/5_2_capture.sdc
+	$(call LAYOUT_RUN,vt_swap,5_2_3_vt_swap)
 	test -f $@
 
 # ----------------------------------------------------------------------
