@@ -6,7 +6,7 @@
 """Check a floorplan DEF, a placed DEF and the flow settings.
 
 Usage: check_floorplan.py --floorplan DEF --placed DEF --settings MK
-                          [--fragment MK] [--chains N|FILE] --lef LEF...
+                          [--fragment MK] [--chains N|FILE] [--pins DEF] --lef LEF...
 Exits 1 on any miss, and on any input that can't be read.
 """
 
@@ -126,6 +126,7 @@ def main():
     parser.add_argument("--chains", default="16",
                         help="chain count, or the chains file that the flow writes")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pins", help="DEF whose die and pins the placed DEF must keep")
     options = parser.parse_args()
     if options.chains.isdigit():
         options.chains = int(options.chains)
@@ -233,6 +234,39 @@ def main():
         turns = sum(1 for low, high in zip(order, order[1:]) if high <= low)
         if turns:
             misses.append(f"{port} pins out of slot order ({turns} of {len(order)})")
+
+    # ------------------------------------------------------------------
+    # Die and pins of the earlier release
+    # ------------------------------------------------------------------
+    # Each pin statement (net, direction, use, layer, shape, place) and the
+    # order of the statements must be the reference's. A pin that the flow
+    # fixed is written FIXED until the final stage writes it PLACED, so the
+    # status is not compared.
+    def pin_statements(text):
+        return [re.sub(r"\+ (?:FIXED|PLACED) \(", "+ PLACED (", " ".join(item.split()))
+                for item in statements(text, "PINS")]
+
+    if options.pins:
+        with open(options.pins) as handle:
+            reference_text = handle.read()
+        with open(options.placed) as handle:
+            placed_text = handle.read()
+        reference = pin_statements(reference_text)
+        current = pin_statements(placed_text)
+        if not reference:
+            misses.append(f"{options.pins} holds no pins")
+        if read_def(options.pins)["die"] != die:
+            misses.append("die differs from the reference")
+        if [item.split()[1] for item in reference] != [item.split()[1] for item in current]:
+            misses.append("pin names or pin order differ from the reference")
+        else:
+            moved = [old.split()[1] for old, new in zip(reference, current) if old != new]
+            for name in moved[:10]:
+                misses.append(f"pin {name} differs from the reference")
+            if len(moved) > 10:
+                misses.append(f"{len(moved) - 10} more pins differ from the reference")
+        print(f"pins kept from reference  {len(reference) - len(set(reference) - set(current)):6d}"
+              f" of {len(reference)}")
 
     # ------------------------------------------------------------------
     # Macros

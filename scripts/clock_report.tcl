@@ -16,7 +16,9 @@ set modes       [setting CLOCK_REPORT_MODES "func shift capture"]
 set out_dir     [setting CLOCK_REPORT_OUT build/checks/clock]
 set skew_limit  [setting SKEW_LIMIT_PS 60]
 set insert_limit [setting INSERTION_LIMIT_PS 380]
-set corners     {slow fast}
+set slew_limit  [setting GATED_SLEW_LIMIT_PS 60]
+set gate_count  [setting SRAM_GATE_COUNT 32]
+set corners     {slow typical fast}
 set fast_clocks {in_clk out_clk}
 set controllers {u_in_clock u_out_clock}
 set pair_kinds  {reg_reg reg_sram sram_reg port_reg reg_port}
@@ -167,7 +169,7 @@ proc measure {mode corner} {
   set libraries $kit/lib/NLDM
 
   # Libraries of the corner
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach flavor {RVT LVT SLVT} {
     foreach pattern [list asap7sc7p5t_*_${flavor}_${process}_nldm_*.lib* \
                           asap7sc7p5t_SEQ_${flavor}_${process}_nldm_*.lib] {
@@ -179,7 +181,7 @@ proc measure {mode corner} {
     }
   }
 
-  # The macro has one typical view, used at both corners
+  # The macro has one typical view, used at every corner
   read_liberty $libraries/fakeregfile_128x64.lib
 
   # Design
@@ -287,6 +289,54 @@ proc measure {mode corner} {
         dict set worst $clock_name $kind $check [worst_path $clock_name $from $to $delay]
       }
     }
+  }
+
+  # SRAM clock gates
+  # Each gate's clock pin leads its macro pin by the gate's delay. The
+  # enable register and the gate's clock pin form a launch-capture pair
+  # with the skew of the gate's clock pin against the register's.
+  set gates {}
+  foreach macro_pin $sram_pins {
+    set net [get_nets -of_objects $macro_pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set gate [get_cells -of_objects $driver]
+    if {![string match ICG* [get_property $gate ref_name]]} {
+      continue
+    }
+    set gate_name [get_full_name $gate]
+    set gate_clock [get_pins $gate_name/CLK]
+    set enable [get_pins $gate_name/ENA]
+    set gate_arrival [arrival $gate_clock]
+    set macro_arrival [arrival $macro_pin]
+    set slew [get_property $macro_pin slew_max]
+    set registers [get_fanin -to $enable -flat -startpoints_only]
+    set enable_skew {}
+    set enable_register ""
+    foreach register $registers {
+      set register_clock [clock_pin_of $register]
+      if {$register_clock eq "" || $gate_arrival eq ""} {
+        continue
+      }
+      set launch [arrival $register_clock]
+      if {$launch eq ""} {
+        continue
+      }
+      lappend enable_skew [expr {$gate_arrival - $launch}]
+      set enable_register [get_full_name [get_cells -of_objects $register_clock]]
+    }
+    set setup [get_property $enable slack_max]
+    if {![string is double -strict $setup] || abs($setup) > 1e9} {
+      set setup ""
+    }
+    lappend gates [dict create gate $gate_name macro_pin [get_full_name $macro_pin] \
+      register $enable_register registers [llength $enable_skew] \
+      gate_ps $gate_arrival macro_ps $macro_arrival slew_ps $slew \
+      pair_skew_ps [expr {[llength $enable_skew] ? [lindex [lsort -real $enable_skew] end] : ""}] \
+      pair_skew_min_ps [expr {[llength $enable_skew] ? [lindex [lsort -real $enable_skew] 0] : ""}] \
+      setup_ps $setup]
   }
 
   set entries {}
@@ -416,7 +466,8 @@ proc measure {mode corner} {
   puts $handle "{\"mode\": \"$mode\", \"corner\": \"$corner\", \"parasitics\": [json_string $parasitics], \"clocks\": {[join $entries ", "]}, \"worst_paths\": {[join $path_entries ", "]}}"
   close $handle
   set handle [open $out_dir/${mode}_${corner}.dict w]
-  puts $handle [list mode $mode corner $corner parasitics $parasitics clocks $record worst_paths $worst]
+  puts $handle [list mode $mode corner $corner parasitics $parasitics clocks $record worst_paths $worst \
+    gates $gates]
   close $handle
 
   # Path-based skew for the record
@@ -527,11 +578,74 @@ foreach result $results {
   }
 }
 
+proc extreme {values which} {
+  if {[llength $values] == 0} {
+    return -
+  }
+  set sorted [lsort -real $values]
+  return [format %.1f [lindex $sorted [expr {$which eq "min" ? 0 : "end"}]]]
+}
+
+# SRAM clock gates: pair skew against the enable register, gated pin
+# slew (held at the typical corner) and enable setup slack (slow corner)
+lappend table ""
+lappend table [format "%-8s %-7s %5s %9s %9s %9s %9s %9s  %s" \
+  mode corner gates pair_min pair_max slew_max setup_min gate_lead result]
+foreach result $results {
+  set mode [dict get $result mode]
+  set corner [dict get $result corner]
+  set gates [dict get $result gates]
+  if {[llength $gates] != $gate_count} {
+    lappend failures "$mode $corner: [llength $gates] SRAM clock gates found, not $gate_count"
+  }
+  set pair_values {}
+  set slews {}
+  set setups {}
+  set leads {}
+  set verdict PASS
+  foreach entry $gates {
+    dict with entry {
+      if {$pair_skew_ps eq "" || $registers == 0} {
+        set verdict FAIL
+        lappend failures "$mode $corner $gate: no enable register found"
+        continue
+      }
+      lappend pair_values $pair_skew_ps $pair_skew_min_ps
+      if {abs($pair_skew_ps) > $skew_limit || abs($pair_skew_min_ps) > $skew_limit} {
+        set verdict FAIL
+        lappend failures "$mode $corner $gate: skew to its enable register over $skew_limit ps"
+      }
+      lappend slews $slew_ps
+      if {$corner eq "typical" && $slew_ps > $slew_limit} {
+        set verdict FAIL
+        lappend failures "$mode $corner $macro_pin: slew $slew_ps ps over $slew_limit ps"
+      }
+      if {$setup_ps ne ""} {
+        lappend setups $setup_ps
+      } elseif {$mode ne "shift"} {
+        set verdict FAIL
+        lappend failures "$mode $corner $gate: enable not timed"
+      }
+      if {$corner eq "slow" && $setup_ps ne "" && $setup_ps < 0} {
+        set verdict FAIL
+        lappend failures "$mode $corner $gate: enable setup slack $setup_ps ps"
+      }
+      if {$gate_ps ne "" && $macro_ps ne ""} {
+        lappend leads [expr {$macro_ps - $gate_ps}]
+      }
+    }
+  }
+  lappend table [format "%-8s %-7s %5d %9s %9s %9s %9s %9s  %s" $mode $corner [llength $gates] \
+    [extreme $pair_values min] [extreme $pair_values max] [extreme $slews max] \
+    [extreme $setups min] [extreme $leads max] $verdict]
+}
+
 set read {}
 foreach result $results {
   dict set read [dict get $result corner] [dict get $result parasitics]
 }
-lappend table "" "limits: skew $skew_limit ps per fast domain, insertion $insert_limit ps"
+lappend table "" "limits: skew $skew_limit ps per fast domain and per gate pair, insertion $insert_limit ps,\
+  gated pin slew $slew_limit ps at typical, enable setup slack 0 ps at slow"
 dict for {corner parasitics} $read {
   lappend table "parasitics $corner: $parasitics"
 }

@@ -205,22 +205,22 @@ def net_key(expression):
 # ----------------------------------------------------------------------
 # Simulator runs
 # ----------------------------------------------------------------------
-def simulator_command(top, file_list):
-    """The command comes from SIMULATOR, with {top} and {filelist} filled in."""
+def simulator_command(top, file_list, plusargs=()):
+    """The command comes from SIMULATOR, with {top} and {filelist} filled in, plusargs last."""
     template = os.environ.get("SIMULATOR")
     if not template:
         raise SystemExit("error: SIMULATOR is not set (see tools/checks.mk)")
     words = []
     for word in shlex.split(template):
         words.append(word.replace("{top}", top).replace("{filelist}", str(file_list)))
-    return words
+    return words + list(plusargs)
 
 
-def run_simulator(work, top, files, log_name, timeout_s=3600):
+def run_simulator(work, top, files, log_name, timeout_s=3600, plusargs=()):
     work = Path(work)
     file_list = (work / f"{log_name}.f").resolve()
     file_list.write_text("".join(f"{Path(f).resolve()}\n" for f in files))
-    command = simulator_command(top, file_list)
+    command = simulator_command(top, file_list, plusargs)
     log = work / f"{log_name}.log"
     try:
         result = subprocess.run(command, cwd=work, stdout=subprocess.PIPE,

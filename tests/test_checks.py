@@ -186,6 +186,7 @@ def test_power_up_fails_on_gate_open_before_shift(power_up_netlist, tmp_path):
 # ----------------------------------------------------------------------
 def clock_report(netlist, folder, **limits):
     environment = {"CLOCK_REPORT_DESIGN": str(netlist), "CLOCK_REPORT_TOP": "check_case",
+                   "SRAM_GATE_COUNT": "0",
                    "CLOCK_REPORT_SDC_DIR": str(CASES / "clock_case"),
                    "CLOCK_REPORT_OUT": str(folder), **limits}
     return run(command("TIMING_SHELL") + [str(ROOT / "scripts" / "clock_report.tcl")], environment)
@@ -196,6 +197,12 @@ def test_clock_report_passes(netlist, tmp_path):
     assert result.returncode == 0
     assert "clock report: PASS" in result.stdout
     assert (tmp_path / "clock_report.json").is_file()
+
+
+def test_clock_report_fails_without_its_sram_gates(netlist, tmp_path):
+    result = clock_report(netlist, tmp_path, SRAM_GATE_COUNT="32", CLOCK_REPORT_MODES="func")
+    assert result.returncode == 1
+    assert "func slow: 0 SRAM clock gates found, not 32" in result.stdout
 
 
 def test_clock_report_fails_over_insertion_limit(netlist, tmp_path):

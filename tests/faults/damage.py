@@ -156,6 +156,20 @@ def drop_controller_reset(arguments):
     print(f"reset branch of pulse_count and capture_enable removed from {path}")
 
 
+# ----------------------------------------------------------------------
+# SRAM clock gate opened by scan_en
+# ----------------------------------------------------------------------
+def scan_enable_sram_gate(arguments):
+    path = Path(arguments.netlist)
+    text = path.read_text()
+    gate = re.compile(r"(\\(\S+\.u_wclk_gate)\s+\((?:(?!;).)*?\.SE\()([^)]*)\)", re.S)
+    found = gate.search(text)
+    if not found:
+        raise SystemExit(f"error: no write clock gate in {path}")
+    path.write_text(text[:found.start(3)] + "scan_en" + text[found.end(3):])
+    print(f"test enable of {found.group(2)} moved from {found.group(3).strip()} to scan_en")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
@@ -184,9 +198,14 @@ def main():
     command.add_argument("--design", default="build/layout/euanthe_xbar.placed.def")
     command.set_defaults(run=swap_to_slvt)
 
+    command = commands.add_parser("scan-enable-sram-gate",
+                                  help="drive the test enable of one write clock gate from scan_en")
+    command.add_argument("--netlist", default="build/layout/final/euanthe_xbar.v")
+    command.set_defaults(run=scan_enable_sram_gate)
+
     command = commands.add_parser("drop-controller-reset",
-                                  help="take the reset out of the patched clock controller")
-    command.add_argument("--source", default="build/eco/rtl/clock_controller.sv")
+                                  help="take the reset out of the clock controller")
+    command.add_argument("--source", default="rtl/clock_controller.sv")
     command.set_defaults(run=drop_controller_reset)
 
     arguments = parser.parse_args()
