@@ -17,9 +17,6 @@ all: final handoff
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
-include eco/eco.mk
-include flow/eco1.mk
-include tools/eco.mk
 
 # ----------------------------------------------------------------------
 # Unit tests of the model and of the project's own checks
@@ -42,7 +39,8 @@ vt-share-placed: $(LAYOUT_DIR)/euanthe_xbar.placed.def
 floorplan-check: $(LAYOUT_DIR)/euanthe_xbar.floorplan.def $(LAYOUT_DIR)/euanthe_xbar.placed.def
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/euanthe_xbar.floorplan.def \
 	  --placed $(LAYOUT_DIR)/euanthe_xbar.placed.def --settings $(LAYOUT_CONFIG) \
-	  --fragment $(LAYOUT_DIR)/floorplan.mk --chains $(LAYOUT_DIR)/chains.txt --lef $(LAYOUT_LEFS)
+	  --fragment $(LAYOUT_DIR)/floorplan.mk --chains $(LAYOUT_DIR)/chains.txt \
+	  --pins $(LAYOUT_FLOW)/release_1.1_pins.def --lef $(LAYOUT_LEFS)
 
 # Router violations and final slack, unless the pending list holds them
 route-check: $(LAYOUT_FINAL)/euanthe_xbar.def
@@ -53,36 +51,35 @@ route-check: $(LAYOUT_FINAL)/euanthe_xbar.def
 # Continuous integration
 # ----------------------------------------------------------------------
 ci: test bench synth vt-share place groute vt-share-placed early floorplan-check \
-    route final route-check equiv-final \
-    eco1-bench eco1-final eco1-route-check eco1-equiv-final
+    route final route-check equiv-final
 
 # ----------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------
-# The own checks cover the targets that the command doesn't measure
-# The clock and scan-enable reports read the extracted parasitics that the
+# The own checks cover the targets that the command doesn't measure. The
+# clock and scan-enable reports read the extracted parasitics that the
 # hand-off writes.
+OWN_CHECKS := check-scan check-capture check-power-up check-sram-edges check-xcheck check-clock \
+              check-scan-enable vt-share-placed floorplan-check route-check ir-drop handoff-check
+
 own-checks: final layout-handoff
-	$(MAKE) -k check-scan check-capture check-xcheck check-clock check-scan-enable vt-share-placed \
-	  floorplan-check route-check ir-drop handoff-check
+	$(MAKE) -k $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------
-# Hand-off views of release 1.1, from the database of ECO 1
+# Hand-off views
 # ----------------------------------------------------------------------
-handoff: eco1-handoff
+handoff: layout-handoff
 
-# The release run builds release 1.0's database, applies ECO 1 to it and
-# writes the views, then runs the command with the release bars on both
-# configurations and the own checks on the ECO's views. Each run compares
-# its figures with runs/signoff.csv, which a run of its own must have
-# written (the command refuses --record with --release). The own checks
-# run even where a command fails, and any failure fails. The planted
-# faults copy the floorplan and placed DEF and the block's extracted
-# parasitics (needs = in the sign-off configurations), so `place` and the
-# block's hand-off write them before the command runs.
-signoff: synth place final layout-handoff eco1-handoff
+# The release run builds the block and its hand-off views, runs the
+# command with the release bars, which compares its figures with
+# runs/signoff.csv (written by a run of its own with --record, since the
+# command refuses --record with --release), and then the own checks. The
+# own checks run even where the command fails, and any failure fails. The
+# planted faults copy the floorplan and placed DEF and the extracted
+# parasitics (needs = in the sign-off configuration), so `place` and the
+# hand-off write them before the command runs.
+signoff: synth place final layout-handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) || status=1; \
-	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k eco1-own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status

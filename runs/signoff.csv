@@ -14,18 +14,3 @@ euanthe_xbar,setup_slack_ns,0.020823
 euanthe_xbar,synth_cells,79215
 euanthe_xbar,timed_endpoints,130822
 euanthe_xbar,wire_length_um,1.11002e+06
-euanthe_xbar_eco1,bench_cycles,6173
-euanthe_xbar_eco1,bench_samples_per_cycle_per_channel,4
-euanthe_xbar_eco1,cell_area_um2,16313.6
-euanthe_xbar_eco1,core_area_um2,34739.2
-euanthe_xbar_eco1,die_area_um2,36374.9
-euanthe_xbar_eco1,excepted_endpoints,17356
-euanthe_xbar_eco1,exceptions,56
-euanthe_xbar_eco1,hold_slack_ns,0.01571
-euanthe_xbar_eco1,max_delays_ns,16.306
-euanthe_xbar_eco1,period_ns,0.666
-euanthe_xbar_eco1,power_mw,240.687
-euanthe_xbar_eco1,setup_slack_ns,0.02049
-euanthe_xbar_eco1,synth_cells,79030
-euanthe_xbar_eco1,timed_endpoints,130822
-euanthe_xbar_eco1,wire_length_um,1.1096e+06

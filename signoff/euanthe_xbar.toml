@@ -13,6 +13,15 @@ def   = "build/layout/final/euanthe_xbar.def"
 gds   = "build/layout/final/euanthe_xbar.gds"
 
 # ----------------------------------------------------------------------
+# Power of revision 2
+# ----------------------------------------------------------------------
+# 25 % below release 1.1's 240.7 mW on the same workload, corner and
+# activity rules (specification, section "Power")
+[[goal]]
+figure = "power_mw"
+max    = 180.0
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 [[mode]]
@@ -216,3 +225,30 @@ needs   = ["build/layout/results/asap7/euanthe_xbar/base/1_synth.odb",
 [[fault]]
 patch   = "tests/faults/late_bank_read.patch"
 fails   = "bench"
+
+# Capture controllers without their reset: the power-up capture check
+# sees unknown pulse counts when test_mode rises
+[[fault]]
+name    = "drop_controller_reset"
+build   = "python3 tests/faults/damage.py drop-controller-reset"
+command = "make check-power-up-rtl"
+says    = "LEVEL u_in_clock.pulse_count xx when test_mode rose"
+
+# SRAM clock gates: a gate held open, a gate a cycle late, and a gate
+# that scan_en opens during the chain shift
+[[fault]]
+patch   = "tests/faults/ungated_write_clock.patch"
+command = "make check-sram-edges-rtl"
+says    = "the clock is not gated"
+
+[[fault]]
+patch   = "tests/faults/late_write_gate.patch"
+fails   = "bench"
+
+[[fault]]
+name    = "scan_enable_sram_gate"
+build   = "python3 tests/faults/damage.py scan-enable-sram-gate"
+command = "make check-sram-edges-final"
+says    = "edges without wen_in"
+needs   = ["build/layout/final/euanthe_xbar.v", "build/layout/chains.txt"]
+
