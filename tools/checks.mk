@@ -57,14 +57,14 @@ check-scan-enable:
 	  $(TIMING_SHELL) scripts/scan_enable_report.tcl
 
 check-tests:
-	python3 -m pytest -q tests/test_checks.py
+	python3 -m pytest -q tests/test_checks.py tests/test_sram_edges.py
 
 # ----------------------------------------------------------------------
-# Capture from power-up, on the ECO's views
+# Capture from power-up
 # ----------------------------------------------------------------------
-POWER_UP_DESIGN ?= $(or $(ECO_DESIGN),build/eco/design.json)
-POWER_UP_SYNTH  ?= $(or $(ECO_SYNTH_DIR),build/eco/synth)/euanthe_xbar.v
-POWER_UP_FINAL  ?= $(or $(ECO_FINAL),build/eco/layout/final)/euanthe_xbar.v
+POWER_UP_DESIGN ?= design.json
+POWER_UP_SYNTH  ?= $(SYNTH_NETLIST)
+POWER_UP_FINAL  ?= $(FINAL_NETLIST)
 
 .PHONY: check-power-up check-power-up-rtl check-power-up-synth check-power-up-final
 
@@ -76,8 +76,7 @@ check-power-up:
 	done; \
 	exit $$status
 
-# The RTL is read where it stands, with no prerequisite, so that make never
-# copies and patches it again (run eco1-source first).
+# The RTL is read where it stands, with no prerequisite
 check-power-up-rtl:
 	python3 scripts/power_up_capture_sim --work build/checks/power_up_rtl --design $(POWER_UP_DESIGN)
 
@@ -86,3 +85,32 @@ check-power-up-synth:
 
 check-power-up-final:
 	python3 scripts/power_up_capture_sim --work build/checks/power_up_final $(POWER_UP_FINAL)
+
+# ----------------------------------------------------------------------
+# SRAM clock edges against the access enables
+# ----------------------------------------------------------------------
+SRAM_EDGES_DESIGN ?= design.json
+SRAM_EDGES_SYNTH  ?= $(SYNTH_NETLIST)
+SRAM_EDGES_FINAL  ?= $(FINAL_NETLIST)
+SRAM_EDGES_CHAINS ?= $(CHAIN_FILE)
+
+.PHONY: check-sram-edges check-sram-edges-rtl check-sram-edges-synth check-sram-edges-final
+
+# One view at a time, and every view even after a failure
+check-sram-edges:
+	status=0; \
+	for view in rtl synth final; do \
+	  $(MAKE) --no-print-directory check-sram-edges-$$view || status=1; \
+	done; \
+	exit $$status
+
+check-sram-edges-rtl:
+	python3 scripts/sram_edges_sim --work build/checks/sram_edges_rtl --design $(SRAM_EDGES_DESIGN)
+
+check-sram-edges-synth:
+	python3 scripts/sram_edges_sim --work build/checks/sram_edges_synth --bench $(SRAM_EDGES_DESIGN) \
+	  $(SRAM_EDGES_SYNTH)
+
+check-sram-edges-final:
+	python3 scripts/sram_edges_sim --work build/checks/sram_edges_final --bench $(SRAM_EDGES_DESIGN) \
+	  --chains $(SRAM_EDGES_CHAINS) $(SRAM_EDGES_FINAL)
