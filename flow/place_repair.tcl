@@ -11,7 +11,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_5_place_dp.odb 3_place.sdc
 estimate_parasitics -placement
 
-repair_timing -setup -verbose
+# The repair sizes every cell together unless told otherwise, and on the
+# revision 2 netlist, which met timing before it, that sweep swapped
+# 22,288 cells and left a quarter of them SLVT, past the 25 % limit. It
+# changes only the cells of failing paths here.
+repair_timing -setup -few_cells -verbose
 detailed_placement
 check_placement
 
