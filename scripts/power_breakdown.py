@@ -41,8 +41,8 @@ UNIT_ORDER = [unit for _, unit in UNITS]
 CLASSES = (
     (re.compile(r"^_\d+_$"), "unnamed logic"),
     (re.compile(r"^clkbuf_\w+$"), "clock tree buffers"),
-    (re.compile(r"^sram_clock_buffer_\d+$"), "SRAM clock buffers"),
-    (re.compile(r"^hold\d+$"), "hold buffers"),
+    (re.compile(r"^sram_(clock|gate)_buffer_\d+$"), "SRAM clock buffers"),
+    (re.compile(r"^(eco_)?hold_?\d+$"), "hold buffers"),
     (re.compile(r"^(rebuffer|split|load_slew)\d+$"), "repair buffers"),
     (re.compile(r"^remap\d+$"), "rebuilt logic"),
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
