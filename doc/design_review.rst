@@ -197,3 +197,40 @@ pair*). For R11 the flow's drop
 with 2.5 mW added to each SRAM is 1.01 % on VDD and 1.26 % on VSS in
 route-10, and the sign-off ir check passed with 1.77 % and 2.13 % on
 the same layout (run signoff-05).
+Revision 2
+==========
+
+The power-recovery plan of revision 2 was reviewed in one round by one
+reviewer who had only the requirements, the block's plan and the
+revision's plan. The plan carries each fix below, and the specification
+carries the plan (sections 3.1, 11 and 12.5). The table below gives each
+finding with the run that covers it.
+
+=====  ==========================================  ========  =====================================================  ===========================================
+Item   Failing case                                Severity  Fix                                                    Covered by
+=====  ==========================================  ========  =====================================================  ===========================================
+P1     Each wclk and rclk pin loads 25 fF, and     major     The gate is an ICGx8DC, in its SLVT flavor in the      The sign-off clocks check (clock-pin slew)
+       ICGx2 gives it 121 ps of transition at                layout, beside its macro pin.                          on revision 2, and the 32 gated pins'
+       TT against the 60 ps clock-pin limit.                                                                        slews in the clock report (run route-12)
+P2     ICGx2 has 115 ps of delay at SS on 27 fF,   major     An ICGx8DC-class gate beside the macro pin, the macro  The clock report's gate pairs at SS on the
+       so with the macro pin balanced to the                 pin balanced with the registers, and each gate fed     extracted views (run route-12), and the
+       registers the gate's clock pin leads its              beside its enable register's leaf, so that the gate    sign-off slack check's gating items
+       enable register by 115 to 135 ps.                     pairs stay within 60 ps.                               (run signoff-06)
+P3     The power arithmetic left out the fixed     minor     The target is 180 mW, and the fixed 40 mW stands       The breakdown of release 1.1 (run
+       2.5 mW of each of the 16 SRAMs, so the                apart in the budget (section 12.5).                    power-01), and the sign-off power figure
+       first target of 205 mW asked for too                                                                         with its goal on revision 2 (run
+       little.                                                                                                      signoff-06)
+P4     The planted fault of a test enable on       minor     The edge check also runs over the capture run and the  The planted fault ``scan_enable_sram_gate``,
+       scan_en could not fail, because the edge              chain shift simulation, where a macro may see an edge  caught by the edge check in the shift
+       count ran over the workload alone, where              only in a cycle whose enable register holds 1.         simulation (faults check of run
+       scan_en stays 0.                                                                                             signoff-06)
+=====  ==========================================  ========  =====================================================  ===========================================
+
+The review also worked through these cases and found them sound, each
+because the gate latches the same register that the macro samples on
+that edge: the enable timing at SS, a write in the cycle after a bank
+switch, a straddling read, a flush, a reset of one domain in mid-traffic,
+power-up, the capture pulses and scan shift with the test enable tied
+low. The bench's twelve runs on the RTL and on both netlists, the SRAM
+clock edge check on all three views, and the power-up and four-state
+reset checks cover them on revision 2.

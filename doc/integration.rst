@@ -99,6 +99,15 @@ The tester must keep to the following rules.
 * The resets stay released during shift and capture. A domain reset
   asserted in test mode holds its clock controller clear and stops the
   capture pulses of that domain.
+* The SRAMs are on no chain, and their contents after a scan test are
+  undefined. Each macro clock passes its access gate only in a cycle
+  whose write or read enable register holds 1 (revision 2). In shift
+  those registers hold the shifted data, so a macro is written at the
+  address and with the data that the chains hold in each such cycle, and
+  in capture wherever the captured enable is 1. The gates' test enables
+  are tied low, so ``scan_en`` opens none of them. Resetting both fast
+  domains after the scan test clears the pointers and the enables, which
+  empties the FIFOs as at power-up.
 
 Power-up for scan test
 ----------------------

@@ -254,7 +254,8 @@ Clock controllers
 Each fast clock reaches its domain through a clock controller, whose
 registers are listed in the table below. They are clocked by the port
 clock, are not reached from the register ring and are not on the scan
-chains. The reset values hold from release 1.1 (ECO 1). In release 1.0
+chains. The reset values hold from release 1.1, where ECO 1 added them to
+the routed block, and are part of the RTL from revision 2. In release 1.0
 neither register had a reset.
 
 ===============  ==================  =====  =====  ===============

@@ -138,7 +138,9 @@ Carry selects at E1    2 banks x lanes 1 to 3              every cycle, from the
 A word is read in the cycle that its samples need it, apart from the
 read-ahead of section 5. A word whose samples straddle two output cycles
 is read again in the second one. An invalid slot drives 0 on its data
-bits.
+bits. Revision 2 keeps this rule. On the workload no word is read twice
+and every word read leaves the block (run power-01), so dropping reads
+would save no clock edge there, and the read planning is unchanged.
 
 A carried word is addressed at E0 in the cycle before its phase. It reaches
 the carry register on the E2 edge of that read, which is one edge before
@@ -173,6 +175,27 @@ synchronized read pointer less than 128 (8-bit arithmetic). Otherwise the
 FIFO is full, the samples of that cycle are discarded, the converter's
 overflow bit is set in ``STATUS`` and its egress group is flushed
 (section 6).
+
+SRAM clocking
+-------------
+
+The macro's Liberty charges every edge of wclk and of rclk, whether or
+not the port is enabled (section 12.5). In revision 2 each clock
+therefore passes a kit clock gate in its ``bank_ram``, ``u_wclk_gate``
+and ``u_rclk_gate`` (ICGx8DC, sized for the 25 fF clock pin). The gate's
+enable is the registered enable that the macro samples as ``wen_in`` or
+``ren_in`` on the same edge (``bank_wen`` of the ingress crossbar and
+``bank_ren`` of the scheduler, both reset), so that a macro sees a rising
+edge exactly in the cycles in which it writes or reads. The gate's latch
+holds the enable through the high phase, so a change of the enable after
+the edge cannot cut the pulse. The test enable is tied low and the
+macros stay off the scan chains, so in shift and capture the macro
+clocks follow the enable registers as well.
+
+Between reads no rclk edge reaches a macro, and its outputs hold the
+last word read. The read planning uses a word only in the cycle of its
+read, as before. The simulation model of the macro still turns out a new
+word at an rclk edge without a read, but the gate passes no such edge.
 
 Link maps
 =========
@@ -496,8 +519,8 @@ exactly that many cycles, then closed until scan_en rises and falls again.
 count (0 for one pulse, 1 for two). No flop is clocked by scan_clk, and the
 controller's flops stay off the scan chains.
 
-From release 1.1 (ECO 1) the count (``pulse_count``) and the capture
-enable (``capture_enable``) are cleared by the synchronized reset of the
+From release 1.1 the count (``pulse_count``) and the capture enable
+(``capture_enable``) are cleared by the synchronized reset of the
 domain, ``in_rst_n_sync`` for ``u_in_clock`` and ``out_rst_n_sync`` for
 ``u_out_clock``. In func mode that is the output of the domain's
 two-flop ``reset_sync``. In test mode, in shift and capture alike, the
@@ -510,7 +533,9 @@ domain sees no clock edge before the first shift. The release of the
 reset needs no synchronization in test mode, because with scan_en low
 the count and the enable stay 0 whether or not an edge sees it. The
 power-up sequence of the tester is given in the integration notes,
-section 3.1. In release 1.0 neither register had a reset. Each took an
+section 3.1. Release 1.1 added the clear to the routed block by ECO 1,
+and revision 2 carries it in the RTL. In release 1.0 neither register had
+a reset. Each took an
 arbitrary value at power-up, and in test mode a count other than 0 ran
 down with the gate open, so a tester that raised test_mode straight from power-up
 could see stray pulses on either fast domain before the first shift. A
@@ -768,42 +793,59 @@ Clock trees
 
 Each fast tree starts at its controller's clock mux. Before the build
 each controller moves to the median of its registers, so that the long
-wire from the clock port becomes one buffered trunk. In route-10
-``u_in_clock`` stands at (36.4, 115.4) um and ``u_out_clock`` at (114.0,
-80.3) um, in channel B of the SRAM block. The trees are built of SLVT
+wire from the clock port becomes one buffered trunk. In route-12
+``u_in_clock`` stands at (34.4, 63.3) um and ``u_out_clock`` at (114.9,
+79.8) um, in channel B of the SRAM block. The trees are built of SLVT
 clock buffers, BUFx4 to BUFx16f with a BUFx16f root, a register spread
 aim of 30 ps and a slew aim of 50 ps at the slow corner. The root buffer
 of each fast tree is then moved beside its clock mux, so that the mux
 drives a short wire and the root buffer drives the trunk. In route-09
 the root buffers stood in the middle of their trees, and the slow edge
 from the mux took the out_clk insertion to 380.4 ps at SS. Nets that
-drive tree buffers alone take a double-width, double-spacing rule (522
-nets in route-10). In route-10 the router wrote 22,819 um of their wire
-as taper, at the least width and without the rule's spacing, on every
-layer from M2 to M7. The tree wires are estimated on M5, but no layer
-range is set for them, and the router put the trunks on every layer from
-M1 to M7. The ring tree reaches the map rows through their 256 row clock
-gates.
+drive tree buffers alone take a double-width, double-spacing rule (507
+nets in route-12). The router writes their wire as taper, at the least
+width and without the rule's spacing: in route-12 all 17,603.8 um of it,
+on M2 to M7 (``scripts/clock_rule_wire.py`` on the final DEF), and in
+route-10 22,819 um. Revision 2 keeps the rule and the router as they
+were, so the trunks are routed at single width and spacing. The tree wires are estimated on M5, but no layer range is set
+for them, and the router put the trunks on every layer from M1 to M7.
+The ring tree reaches the map rows through their 256 row clock gates.
 
-Each SRAM clock pin is hung on its register tree after the build. It gets
-a ``BUFx16f_ASAP7_75t_SL`` of its own beside the pin, fed from the net
-above the nearest leaf buffer, so that the pin sees as many stages as
-the registers of that leaf. Fed one stage higher, as in route-03, the
-pins led their registers by up to 100 ps with extracted wires (run
-clock-01). The macros' 50 ps hold (an estimate from the typical-only
-view) is left to the delay cells of hold repair. The table below gives
-the tree budgets beside the figures of route-10 at SS.
+Each SRAM clock pin is driven by its access gate (section 3.1), which
+stands beside the pin and drives it alone. The gates are taken off the
+trees for the build and hung on them after it, in the place of a sibling
+of the enable register's leaf buffer. The gates whose enable registers
+share one leaf's feed net get a clock buffer of their own beside them,
+fed from one net higher in parallel with that net's driver and sized at
+about 1.5 drive units a gate (BUFx4 to BUFx16f, six buffers for the 32
+gates in route-12). A gate's clock pin thus leads its enable register by
+about one buffer, and the macro pin, one gate later, lands among the
+registers. The gates take the SLVT flavor, as the tree buffers do, which
+cuts their delay into the 25 fF pin by about a third at SS. Two earlier
+ways failed the limits in the layout of revision 2 (run record *Runs
+route-11, route-12 and signoff-06: closing revision 2*, section 2). Hung
+straight on the net above the nearest leaf buffer, eight
+gates and their wires slowed one in_clk net to a 204 ps slew and the
+domain to 96.1 ps of skew, and fed through buffers from the nearest
+leaf instead of the enable register's, some gates led their enable
+registers by 63.2 ps. The macros' 50 ps hold (an estimate from the
+typical-only view) is left to the delay cells of hold repair. The table
+below gives the tree budgets beside the figures of route-12 at SS.
 
 ======================================  ==============  ===========================================
-Item                                    Budget          Route-10, SS
+Item                                    Budget          Route-12, SS
 ======================================  ==============  ===========================================
-Skew per fast domain, SRAM pins in      at most 60 ps   in_clk 36.5 ps, out_clk 31.4 ps
-Insertion from the clock port,          at most 380 ps  in_clk 309.4 ps, out_clk 342.1 ps,
-controller included, every mode                         scan_clk 324.9 ps
-SRAM wclk after its write registers     in the skew     -19.3 to +15.2 ps
-SRAM rclk after its read address        in the skew     -20.2 to +2.7 ps
-registers
-Read-data registers after their rclk    in the skew     -7.7 to +22.2 ps
+Skew per fast domain, SRAM pins in      at most 60 ps   in_clk 29.6 ps, out_clk 21.5 ps
+Insertion from the clock port,          at most 380 ps  in_clk 318.1 ps, out_clk 323.8 ps,
+controller included, every mode                         scan_clk 319.1 ps
+Gate clock pin after its enable         at most 60 ps   -41.7 to -6.6 ps
+register
+Gated SRAM pin slew                     at most 60 ps   31.7 ps (22.8 ps at typical)
+                                        at typical
+Gate delay into the macro pin           in the skew     at most 35.2 ps
+Gate enable setup slack                 at least 0      126.6 ps
+SRAM wclk after its write registers     in the skew     at most 22.0 ps
+Read-data registers after their rclk    in the skew     at most 0.7 ps
 ======================================  ==============  ===========================================
 
 The clock report reads each fast tree by launch and capture pairs. For
@@ -811,7 +853,7 @@ the worst setup path and the worst hold path of each pair kind it gives
 the launch latency, the capture latency and their skew, which is the
 capture latency less the launch latency after the reconvergence credit.
 The table below gives these figures in ps at the slow corner for the
-built block (run route-10), with its extracted parasitics, beside the
+built block (run route-12), with its extracted parasitics, beside the
 skew and insertion of each domain. in_clk and out_clk are timed in func,
 where capture gives the same figures, and scan_clk in shift. A pair that
 a domain does not have is marked none, because no output is timed on
@@ -822,34 +864,31 @@ out_clk.
 Clock      Pair                  Setup launch,         Hold launch,          Domain  Insertion
                                  capture, skew         capture, skew         skew
 =========  ====================  ====================  ====================  ======  =========
-in_clk     register to register  285.6, 234.9, -10.3   49.9, 59.5, +0.1      36.5    309.4
-in_clk     register to SRAM      287.8, 237.3, -17.2   235.5, 286.6, +17.7
+in_clk     register to register  297.2, 248.5, -15.0   251.2, 299.3, +14.4   29.6    318.1
+in_clk     register to SRAM      297.9, 260.6, -3.7    248.2, 288.6, +6.7
 in_clk     SRAM to register      none                  none
-in_clk     port to register      286.5, 238.2, -48.3   234.5, 282.9, +48.4
+in_clk     port to register      300.0, 247.7, -52.3   249.4, 299.7, +50.4
 in_clk     register to port      none                  none
-out_clk    register to register  340.0, 271.6, -32.5   263.7, 322.5, +13.5   31.4    342.1
-out_clk    register to SRAM      329.2, 260.9, -32.5   276.9, 312.7, -5.3
-out_clk    SRAM to register      323.6, 268.2, -15.3   271.7, 341.8, +34.3
+out_clk    register to register  322.3, 260.9, -15.9   251.7, 304.1, -0.1    21.5    323.8
+out_clk    register to SRAM      309.7, 258.4, -11.5   261.9, 311.1, +14.1
+out_clk    SRAM to register      319.5, 252.6, -31.8   259.9, 312.3, +17.3
 out_clk    port to register      none                  none
-out_clk    register to port      322.3, 273.0, -3.4    275.6, 328.2, +11.1
-scan_clk   register to register  322.8, 238.0, -32.5   230.0, 305.2, +13.5   48.9    324.9
-scan_clk   register to SRAM      290.9, 222.0, -17.2   220.3, 289.7, +17.7
-scan_clk   SRAM to register      306.4, 234.5, -15.2   238.0, 324.6, +34.3
-scan_clk   port to register      301.2, 222.9, -78.3   231.0, 292.7, +61.7
-scan_clk   register to port      305.1, 231.0, -21.8   221.1, 301.2, +69.5
+out_clk    register to port      318.6, 256.9, -26.5   257.8, 309.3, +16.3
+scan_clk   register to register  284.1, 218.0, -15.0   217.3, 285.2, -0.1    37.0    319.1
+scan_clk   register to SRAM      284.9, 230.1, -3.7    217.8, 275.5, +6.7
+scan_clk   SRAM to register      300.6, 218.3, -31.8   225.6, 293.4, +17.3
+scan_clk   port to register      289.2, 221.6, -67.6   220.8, 286.6, +65.8
+scan_clk   register to port      285.6, 220.8, -54.7   223.5, 289.2, +55.6
 Limit                                                                        60      380
 =========  ====================  ====================  ====================  ======  =========
 
 The skew limit applies to in_clk and out_clk, so the scan_clk skew is
-given for information. Both limits are met at both corners. At the fast
-corner the skew is 27.3 ps on in_clk and 21.5 ps on out_clk, and the
-insertion is at most 213.0 ps. The ring tree, which the report holds to
-neither limit, has 165.4 ps of skew and 294.2 ps of insertion at SS. The
-worst in_clk hold path between registers runs between the two flops of
-the controller's scan_en synchronizer, which are clocked from the port
-ahead of the mux, so its latencies are those of the controller and not
-of the tree. The trees of route-03 missed both limits at SS (run
-clock-01), with 85.8 ps of skew on in_clk and up to 433.9 ps of
+given for information, as is the skew of port pairs. Both limits are met
+at all three corners. At the fast corner the skew is 31.0 ps on in_clk
+and 19.5 ps on out_clk, and the insertion is at most 204.3 ps. The ring
+tree, which the report holds to neither limit, has 118.2 ps of skew and
+301.4 ps of insertion at SS. The trees of route-03 missed both limits at
+SS (run clock-01), with 85.8 ps of skew on in_clk and up to 433.9 ps of
 insertion.
 
 Budgets
@@ -1031,7 +1070,86 @@ Routing layers                 M1 to M7
 Static IR drop                 within 3 % per rail, 2.5 mW per SRAM added
 Egress read latency            at most 6 egress cycles (4 used, 5 for a carried word)
 Throughput                     4 samples per ingress cycle per converter
+Power on the workload          at most 180 mW at the typical corner (revision 2)
 =============================  ==============================================
+
+Power
+-----
+
+The block's power is the sign-off figure ``power_mw``. It is measured on
+the final netlist at the typical corner in func mode, with extracted
+parasitics and the switching activity of the testbench's workload run
+(``test=workload``), which lasts 4,111.3 ns, 6,173 in_clk and 6,423
+out_clk cycles. Revision 2 must draw at most 180 mW on that run, 25 %
+below the 240.7 mW of release 1.1.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 draws 240.7 mW on the workload (run power-01), split as the
+table below gives. Every ``fakeregfile_128x64`` is charged 2.5 mW by the
+locked sign-off limits. Its Liberty charges 1.345 pJ on every rising and
+falling edge of wclk and of rclk, whether the port is enabled or not, so
+the free-running SRAM clocks take more than half of the block, although
+each port works in about one cycle of three on this workload.
+
+======================================  ========================================  ======
+Part                                    Derivation                                mW
+======================================  ========================================  ======
+Fixed SRAM power                        16 x 2.5 mW                               40.0
+SRAM clock pins                         403,088 edges x 1.345 pJ in 4,111.3 ns    131.9
+SRAM leakage, outputs and other pins    SRAM instances less their clock pins      3.2
+Standard cells                          clock 10.6, sequential 29.3,              65.6
+                                        combinational 25.6
+Total                                                                             240.7
+======================================  ========================================  ======
+
+Budget of revision 2
+~~~~~~~~~~~~~~~~~~~~
+
+In revision 2 each SRAM clock pin is gated by its port's enable, so that
+wclk gives one pulse, two edges, for each write and rclk one for each
+read. The edge count then follows from the accesses of the workload, as
+the table below gives.
+
+=================================  ========================================  =========
+Quantity                           Derivation                                Value
+=================================  ========================================  =========
+Writes, 16 SRAMs                   duty of wen_in x wclk cycles              32,463
+Reads, 16 SRAMs                    duty of ren_in x rclk cycles              32,410
+Share of cycles with an access     2,029 of 6,173 writes, 2,026 of 6,423     32.9 %,
+                                   reads per SRAM                            31.5 %
+Gated SRAM clock edges             2 x (32,463 + 32,410)                     129,746
+Gated SRAM clock power             129,746 x 1.345 pJ in 4,111.3 ns          42.4 mW
+=================================  ========================================  =========
+
+The budget is derived in the table below, with the standard cells at
+release 1.1's figure.
+
+======================================  ========================================  ======
+Part                                    Derivation                                mW
+======================================  ========================================  ======
+Fixed SRAM power                        16 x 2.5 mW                               40.0
+SRAM clock pins, gated                  as above                                  42.4
+SRAM leakage, outputs and other pins    as release 1.1                            3.2
+Standard cells                          as release 1.1                            65.6
+Estimate                                                                          151.3
+Margin                                  16 % of the budget                        28.7
+Budget                                  75 % of 240.7 mW, rounded down            180
+======================================  ========================================  ======
+
+The margin covers the 32 clock gates and their enables (about 0.1 mW)
+and the changes of the layout. Hold repair that stops at its margin and
+a swap of LVT and SLVT cells to RVT after routing can save at most
+1.6 mW, which the estimate does not count. Clock gates on register
+groups and the removal of unused reads are not needed for the budget.
+The run record *Run power-01: power of release 1.1 by unit and cell*,
+sections 4 and 7, gives the count for each SRAM and the weighing of
+these changes.
+
+The budget holds for the workload run only. At the full rate of
+section 1 each port works in one cycle of two, and the gated SRAM clocks
+alone would then take about 64.6 mW.
 
 Sign-off names
 ==============

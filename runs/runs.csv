@@ -27,3 +27,7 @@ power-up-01,2026-12-23,53b8c1c,power-up capture check over four sequences on rel
 faults-02,2026-12-23,fa58ed2,ECO configuration faults check alone (--only faults) on the working build with 53b8c1c's power-up check: 9 of 9 passed,,,,,,,,
 ci-01,2026-12-23,fa58ed2,.ci/run from a fresh clone with an empty build folder and an empty HOME: make ci exit 0 in 1206.8 s,,,,,,,,
 power-01,2026-12-23,4428ec1,sign-off power check alone (--only power) on release 1.1's database: 240.69 mW; SRAM clock pins 131.87 mW of it,,,,,,,,
+bench-04,2026-12-23,94f416a,"bench, coverage and mutants of revision 2's RTL (--only lock,design,bench,coverage,mutants): 18 of 18 items, lines 99.5 %, branches 99.4 %, mutants 29 of 30, control 20 of 20",,,,,,,,
+route-11,2026-12-23,9215038,"final (detailed route; flow setup +13.2 ps; clock report PASS; placed SLVT share 25.2 %, FAIL)",,,0,8.9,,0,,
+route-12,2026-12-23,71cab41,final (detailed route; flow setup +14.5 ps),,,0,18.9,48,0,20671.0,97271
+frozen-01,2026-12-23,71cab41,"[frozen] of ports, pins, pin_order and outline with release 1.1's die-and-pins DEF as start (--only frozen, scratch configuration): ERROR, start.v holds no cell; the floorplan check holds the pins",,,,,,,,
