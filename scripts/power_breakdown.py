@@ -56,6 +56,10 @@ PHYSICAL_MASTER = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
+# The access gates of revision 2 in front of each SRAM clock pin
+SRAM_GATE = re.compile(r"\.u_(wclk|rclk)_gate$")
+# The clock port of the domain that registers each SRAM port's enable
+DOMAIN_PORTS = {"wclk": "in_clk", "rclk": "out_clk"}
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 FLAVOURS = ("R", "L", "SL")
 
@@ -591,6 +595,11 @@ def breakdown(run, liberty, limits, macro):
     lines, sums, pair_reads = [], collections.Counter(), collections.Counter()
     per_edge = {pin_name: (energy[pin_name]["rise_power"] + energy[pin_name]["fall_power"]) / 2
                 for pin_name in ("wclk", "rclk")}
+    cycles = {}
+    for pin_name, port in DOMAIN_PORTS.items():
+        if port not in activity:
+            raise BreakdownError(f"no activity for clock port {port}")
+        cycles[pin_name] = activity[port][0] * workload_s / 2
     for row in macros:
         found = {}
         for pin_name in ("wclk", "rclk", "wen_in", "ren_in"):
@@ -600,8 +609,10 @@ def breakdown(run, liberty, limits, macro):
             found[pin_name] = activity[key]
         wclk_edges = found["wclk"][0] * workload_s
         rclk_edges = found["rclk"][0] * workload_s
-        writes = found["wen_in"][1] * wclk_edges / 2
-        reads = found["ren_in"][1] * rclk_edges / 2
+        # The enables are registered on the domain clock, whose cycles the
+        # clock port gives; a gated pin has fewer edges than the domain
+        writes = found["wen_in"][1] * cycles["wclk"]
+        reads = found["ren_in"][1] * cycles["rclk"]
         write_pulses = found["wen_in"][0] * workload_s / 2
         read_pulses = found["ren_in"][0] * workload_s / 2
         wclk_mw = found["wclk"][0] * per_edge["wclk"] * 1e-9
@@ -629,8 +640,10 @@ def breakdown(run, liberty, limits, macro):
           ("macro", "wclk", "rclk", "wclk mW", "rclk mW", "writes", "reads", "wen", "ren",
            "r-w", "gated mW", "macro mW"), lines)
     print("Edges are the pin's toggles over the workload. Writes and reads are the enable's duty")
-    print("times the clock cycles, the rising edges that see it high; wen and ren are its pulses,")
-    print("half its toggles, which equal them when every access is a single-cycle pulse.")
+    print(f"times the domain's cycles ({cycles['wclk']:.0f} on {DOMAIN_PORTS['wclk']}, "
+          f"{cycles['rclk']:.0f} on {DOMAIN_PORTS['rclk']}), the cycles that see it high;")
+    print("wen and ren are its pulses, half its toggles, which equal them when every access")
+    print("is a single-cycle pulse.")
     print("gated mW is the clock power with two wclk edges a write and two rclk edges a read;")
     print("macro mW is the instance's own power, without the fixed power.")
 
@@ -668,9 +681,18 @@ def breakdown(run, liberty, limits, macro):
         elif row["kind"] == "SRAM clock buffers":
             loads = [pin for net in output_nets(netlist, name)
                      for _, pin in netlist["loads"].get(net, [])]
-            if len(loads) != 1 or loads[0] not in ("wclk", "rclk"):
-                raise BreakdownError(f"{name} does not drive exactly one SRAM clock pin")
-            groups[f"SRAM {loads[0]} buffers"].append(row)
+            gates = [load for net in output_nets(netlist, name)
+                     for load, _ in netlist["loads"].get(net, [])]
+            if len(loads) == 1 and loads[0] in ("wclk", "rclk"):
+                groups[f"SRAM {loads[0]} buffers"].append(row)
+            elif loads and all(pin == "CLK" for pin in loads) \
+                    and all(SRAM_GATE.search(gate) for gate in gates):
+                groups["SRAM gate buffers"].append(row)
+            else:
+                raise BreakdownError(f"{name} drives neither one SRAM clock pin nor SRAM clock "
+                                     f"gates alone")
+        elif SRAM_GATE.search(name):
+            groups[f"SRAM {SRAM_GATE.search(name).group(1)} gates"].append(row)
         elif CLOCK_GATE.match(cell):
             owner = row["unit"] or row["home"]
             groups[f"clock gates of {owner}"].append(row)
