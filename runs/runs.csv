@@ -31,3 +31,6 @@ bench-04,2026-12-23,94f416a,"bench, coverage and mutants of revision 2's RTL (--
 route-11,2026-12-23,9215038,"final (detailed route; flow setup +13.2 ps; clock report PASS; placed SLVT share 25.2 %, FAIL)",,,0,8.9,,0,,
 route-12,2026-12-23,71cab41,final (detailed route; flow setup +14.5 ps),,,0,18.9,48,0,20671.0,97271
 frozen-01,2026-12-23,71cab41,"[frozen] of ports, pins, pin_order and outline with release 1.1's die-and-pins DEF as start (--only frozen, scratch configuration): ERROR, start.v holds no cell; the floorplan check holds the pins",,,,,,,,
+signoff-06,2026-12-23,71cab41,"whole sign-off --record -j 8 of route-12's build: SIGNOFF FAIL on faults 10 of 12 (two clean copies lacked built files), every other check passed; power 135.38 mW (goal at most 180); record written",,,0,16.6,,0,,97271
+faults-03,2026-12-23,71cab41,faults check alone (--only faults) with the two faults' needs lists mended: 12 of 12 passed,,,,,,,,
+ci-02,2026-12-23,9ded7bf,.ci/run from a fresh clone with an empty build folder and an empty HOME: make ci exit 0 in 1761.4 s,,,,,,,,

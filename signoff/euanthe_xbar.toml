@@ -179,7 +179,8 @@ build   = "python3 tests/faults/damage.py slow-clock-leaf"
 command = "make check-clock"
 says    = "in_clk: skew"
 needs   = ["build/layout/final/euanthe_xbar.def", "build/layout/chains.txt",
-           "build/layout/final/euanthe_xbar_slow.spef", "build/layout/final/euanthe_xbar_fast.spef"]
+           "build/layout/final/euanthe_xbar_slow.spef", "build/layout/final/euanthe_xbar_typical.spef",
+           "build/layout/final/euanthe_xbar_fast.spef"]
 
 [[fault]]
 name    = "turn_sram"
@@ -216,6 +217,7 @@ needs   = ["build/layout/results/asap7/euanthe_xbar/base/1_synth.odb",
            "build/layout/results/asap7/euanthe_xbar/base/4_cts.odb",
            "build/layout/results/asap7/euanthe_xbar/base/5_1_grt.odb",
            "build/layout/results/asap7/euanthe_xbar/base/5_2_1_droute.odb",
+           "build/layout/results/asap7/euanthe_xbar/base/5_2_2_eco_hold.odb",
            "build/layout/results/asap7/euanthe_xbar/base/5_2_route.odb",
            "build/layout/results/asap7/euanthe_xbar/base/5_route.odb",
            "build/layout/results/asap7/euanthe_xbar/base/6_final.odb",
