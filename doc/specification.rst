@@ -1151,6 +1151,28 @@ The budget holds for the workload run only. At the full rate of
 section 1 each port works in one cycle of two, and the gated SRAM clocks
 alone would then take about 64.6 mW.
 
+Revision 2 as built
+~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of route-12 (run signoff-06) measured 135.4 mW on the
+workload, as the table below gives. The gated SRAM clock pins drew
+42.4 mW, as estimated. The standard cells drew 15.3 mW less than in
+release 1.1, mostly in the egress crossbar, because the SRAM model's
+outputs no longer change at every rclk edge and the read data stands
+still between reads (run record *Runs route-11, route-12 and signoff-06:
+closing revision 2*, section 5).
+
+======================================  ========================================  ======
+Part                                    Derivation                                mW
+======================================  ========================================  ======
+Fixed SRAM power                        16 x 2.5 mW                               40.0
+SRAM clock pins, gated                  129,752 edges x 1.345 pJ in 4,111.3 ns    42.4
+SRAM leakage, outputs and other pins    SRAM instances less their clock pins      2.6
+Standard cells                          clock 9.8, sequential 26.9,               50.3
+                                        combinational 13.6
+Total                                                                             135.4
+======================================  ========================================  ======
+
 Sign-off names
 ==============
 

@@ -9,180 +9,232 @@ a frame scheduler reads it out through a 64-lane egress crossbar to four
 egress ports of eight slots each, in its configured frame position. A
 register-ring node holds the link maps. The block has 8 converter
 channels, 16 SRAMs and about 91,000 placed cells, and runs in three
-modes (func, shift, capture). Release 1.1 is the routed block of release
-1.0 with ECO 1, which gives the two capture clock controllers a reset.
+modes (func, shift, capture).
+
+Revision 2 is a power-recovery revision of release 1.1 and a drop-in
+replacement for it in the bridge: the same function, ports, pin
+positions and order, outline, clocks, modes, port budgets and targets.
+It gates each SRAM clock by its access enable, so that a macro's wclk and
+rclk pins see an edge only in a cycle that writes or reads it, and it
+carries ECO 1's reset of the capture controllers in its RTL. Release 2.0
+is revision 2's release.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture, drawn by `flow/picture.py` from the ECO's final DEF of run
-release-1.1b (commit 4428ec1), shows the routed block of release 1.1 with
+The picture, drawn by `flow/picture.py` from the final DEF of run
+route-12 (commit 71cab41), shows the routed block of revision 2 with
 each cell coloured by its unit: ingress crossbar (blue), ingress maps
-(light blue), bank-pair registers in the SRAM channels (green), frame
-scheduler (yellow), egress crossbar (red), egress maps (orange). The
-SRAMs are grey, the keep-out is in the northeast corner, and the strips
-south and north of the SRAM block are kept free of cells for the wires
-that cross it. The specification, the interface, the integration notes
-and the review table are in `doc/`.
+(light blue), bank-pair registers and the SRAM clock gates in the SRAM
+channels (green), frame scheduler (yellow), egress crossbar (red), egress
+maps (orange). The SRAMs are grey, the keep-out is in the northeast
+corner, and the strips south and north of the SRAM block are kept free
+of cells for the wires that cross it. The specification, the interface,
+the integration notes and the review table are in `doc/`.
+
+## Status
+
+Revision 2 is not yet released. Release 1.1 (commit 4428ec1) stays the
+signed-off release until a release run of revision 2 gives SIGNOFF PASS.
+
+The whole sign-off of revision 2's build with `--record` (signoff-06,
+commit 71cab41) passed every check but the planted faults, which ended
+in ERROR with 10 of 12: two faults' clean copies, without the fault,
+failed because the files that they name to the copy lacked two built
+files of revision 2's flow (the routed hold repair's database and the
+typical corner's parasitics). The lists now name them, and the faults
+check alone then passed 12 of 12 (run faults-03). The power goal passed
+at 135.4 mW against at most 180 mW, and the 15 recorded figures are in
+`runs/signoff.csv`. All own checks passed on the same build.
 
 ## Targets and measured results
 
 Each figure names the commit of the sources and the run that measured
 it. The runs are recorded in `runs/`, with their table in
-`runs/runs.csv`. Release 1.1 is release 1.0's routed database with ECO 1
-applied as a scripted stage (run record *Run eco-1: reset of the capture
-pulse counters by ECO*). Run release-1.1b is its release run: `time make
-signoff` from a fresh clone of commit 4428ec1 with an empty build
-folder, which rebuilt release 1.0 and the ECO, ran the whole sign-off
-with the release bars on both configurations and then the own checks on
-the ECO's views ("release-1.1b own checks"; run record *Release 1.1:
-the release run*). Its figures equal those of runs eco1-b and
-eco1-own-b (commit f5662cf), the ECO's whole sign-off with `--record`
-and its own checks, which wrote the record. Figures of the layout that
-the ECO kept (placement, global route, utilization) stand with route-10,
-the flow of commit 44758fd whose layout sources release 1.0 and 1.1 keep
-(run record *Runs route-08 to route-10: closing the routed block*).
-Bench-03 is the bench, coverage and mutant record of the bench changes
-(run record *Run bench-03: capture run, SRAM read port and carried
-formats*).
+`runs/runs.csv`. Route-12 is the layout flow of commit 71cab41, and
+signoff-06 the whole sign-off of that build with `--record`, which wrote
+`runs/signoff.csv` (run record *Runs route-11, route-12 and signoff-06:
+closing revision 2*). The own checks of route-12 ran on the same build.
+Bench-04 is the bench, coverage and mutant record of revision 2's RTL
+(commit 94f416a), which the layout commits do not change.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 4428ec1, release-1.1b (bench) |
-| Bench runs | 12 pass, under 40 s | 12 pass, and 24 of 24 gate-level items (synthesized and final netlist, four starts each) | 4428ec1, release-1.1b |
-| Coverage | 90 % of lines and branches | lines 568 of 571 (99.5 %), branches 175 of 176 (99.4 %) | 4428ec1, release-1.1b |
-| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20 | 4428ec1, release-1.1b |
-| Synthesized cells | at most 110,000 to fit sign-off | 79,030 by the record (78,864 by the size check, buffers and ties aside; 79,046 in the synthesis report of the patched RTL) | 4428ec1, release-1.1b |
-| Placed cells | about 80,000, within 25 % | 90,675 placed, 103,450 final after the ECO | 44758fd, route-10; 4428ec1, release-1.1b own checks |
-| SLVT share | at most 25 % of cells | 5.4 % synthesized, 5.3 % placed, 11.3 % final | 44758fd, route-10; final share 4428ec1, release-1.1b own checks |
-| Die area | at most 36,375 um2, frozen | 36,374.9 um2 | 4428ec1, release-1.1b (goals, frozen outline) |
-| Utilization at floorplan | 56 % | 56.78 % (56.98 % after the scan swap, check band 55 to 57 %) | 44758fd, route-10; floorplan check again in 4428ec1, release-1.1b own checks |
-| Setup slack at placement, in_clk | at least -33 ps | +43.0 ps | 44758fd, route-10 |
-| Setup slack at placement, out_clk | at least -32 ps | +18.3 ps | 44758fd, route-10 |
-| Global-route overflow after the tree | at most 100 tracks over the derated capacity | 46 tracks | 44758fd, route-10 |
-| Router violations | none | 0 after the ECO's route; DRC and LVS pass at sign-off | 4428ec1, release-1.1b own checks (route check); release-1.1b (drc, lvs) |
-| Final setup and hold (flow, slow and fast) | no negative slack | setup +18.0 ps, hold +16.7 ps | 4428ec1, release-1.1b own checks (route check) |
-| Setup and hold, three modes, three corners | no negative slack | worst setup +20.5 ps (func and capture, SS), worst hold +15.7 ps (FF) | 4428ec1, release-1.1b |
-| Frozen layout of the ECO | ports, pins, pin order, outline, clock tree and placement kept; figures within the patch's bounds | all kept (19 removed cone cells excepted); 14 cells added (bound 14), 19 removed (19), 0 resized (0), 0 moved (0), 48 nets rerouted (50) | 4428ec1, release-1.1b (frozen, goals) |
-| Clock skew per fast domain | at most 60 ps, SRAM pins included | in_clk 36.5 ps, out_clk 31.4 ps (scan_clk 48.9 ps, not held to the limit), slow corner, extracted | 4428ec1, release-1.1b own checks (clock report) |
-| Insertion delay | at most 380 ps, controller included | in_clk 309.4 ps, out_clk 342.2 ps, scan_clk 324.9 ps (slow corner, extracted) | 4428ec1, release-1.1b own checks (clock report) |
-| Scan enable before the first capture pulse | positive margin | in_clk +801.6 ps, out_clk +719.6 ps (slow corner) | 4428ec1, release-1.1b own checks (scan-enable report) |
-| Scan enable settling, ring_clk capture and first shift | within the tester's 5.0 ns | 1,394.8 ps for the fall, 1,743.1 ps for the rise (slow corner) | 4428ec1, release-1.1b own checks (scan-enable report) |
-| Static IR drop per rail | at most 3 % | VDD 1.77 %, VSS 2.13 % (sign-off, workload activity); VDD 1.54 %, VSS 1.98 % (flow, gate enables held high) | 4428ec1, release-1.1b; release-1.1b own checks |
-| Power | none set | 240.7 mW (typical corner, workload; the SRAM figures are estimates) | 4428ec1, release-1.1b |
+| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 71cab41, signoff-06 (bench, goals) |
+| Bench runs | 12 pass, under 40 s | 12 pass (18 of 18 items), and 24 of 24 gate-level items (synthesized and final netlist, four starts each) | 71cab41, signoff-06 |
+| Coverage | 90 % of lines and branches | lines 568 of 571 (99.5 %), branches 175 of 176 (99.4 %) | 71cab41, signoff-06 |
+| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20, a gate enable's clock pin among the draw | 71cab41, signoff-06; 94f416a, bench-04 |
+| Synthesized cells | at most 110,000 to fit sign-off | 78,968 by the record (78,797 by the size check, buffers and ties aside; 78,984 in the synthesis report) | 71cab41, signoff-06 |
+| Placed cells | about 80,000, within 25 % | 90,537 placed, 97,271 final | 71cab41, route-12 |
+| SLVT share | at most 25 % of cells | 4.5 % synthesized, 6.0 % placed, 4.3 % final | 71cab41, route-12 |
+| Die area | at most 36,375 um2, release 1.1's outline | 36,374.9 um2 | 71cab41, signoff-06 (goals) |
+| Pins | release 1.1's ports, pins, layers and order | 1,183 of 1,183 kept (floorplan check against `flow/release_1.1_pins.def`) | 71cab41, route-12 own checks |
+| Utilization at floorplan | 56 % | 56.76 % (check band 55 to 57 %) | 71cab41, route-12 own checks (floorplan check) |
+| Global-route overflow after the tree | at most 100 tracks over the derated capacity | 48 tracks | 71cab41, route-12 |
+| Router violations | none | 0; DRC and LVS pass at sign-off | 71cab41, route-12; signoff-06 (drc, lvs) |
+| Final setup and hold (flow, slow and fast) | no negative slack | setup +14.5 ps, hold +18.9 ps | 71cab41, route-12 (route check) |
+| Setup and hold, three modes, three corners | no negative slack | worst setup +17.6 ps (func and capture, SS), worst hold +16.6 ps (shift, FF) | 71cab41, signoff-06 |
+| Clock skew per fast domain | at most 60 ps, SRAM pins behind their gates included | in_clk 29.6 ps, out_clk 21.5 ps (scan_clk 37.0 ps, not held to the limit), SS, extracted | 71cab41, route-12 own checks (clock report) |
+| Insertion delay | at most 380 ps, controller included | in_clk 318.1 ps, out_clk 323.8 ps, scan_clk 319.1 ps (SS, extracted) | 71cab41, route-12 own checks (clock report) |
+| SRAM clock gate pairs | within 60 ps of the enable register | -41.7 to -3.9 ps over the modes and corners (SS -41.7 to -6.6 ps) | 71cab41, route-12 own checks (clock report) |
+| Gated SRAM clock pin slew | at most 60 ps at typical | 22.8 ps at typical (31.7 ps at SS); clock pin slews pass the sign-off clocks check | 71cab41, route-12 own checks; signoff-06 (clocks) |
+| Gate enable setup slack | at least 0 at SS | at least +126.6 ps | 71cab41, route-12 own checks (clock report) |
+| SRAM clock edges | an edge only in a cycle whose enable register holds 1 | no edge without its enable on any macro over the workload, the capture run and the chain shift, on the RTL, synthesized and final netlist; in the sign-off's workload activity, two wclk edges a write and two rclk edges a read (32,463 writes, 32,410 reads) | 71cab41, route-12 own checks (SRAM edge check); signoff-06 (power activity) |
+| Scan enable before the first capture pulse | positive margin | in_clk +1,202.1 ps, out_clk +834.2 ps (SS) | 71cab41, route-12 own checks (scan-enable report) |
+| Scan enable settling, ring_clk capture and first shift | within the tester's 5.0 ns | 1,730.1 ps for the fall, 1,753.6 ps for the rise (SS) | 71cab41, route-12 own checks (scan-enable report) |
+| Static IR drop per rail | at most 3 % | VDD 1.87 %, VSS 1.86 % (sign-off, workload activity); VDD 1.70 %, VSS 1.99 % (flow, gate enables held high) | 71cab41, signoff-06; route-12 own checks |
+| Power | at most 180 mW (goal of revision 2) | 135.4 mW (typical corner, workload; the SRAM figures are estimates) | 71cab41, signoff-06 (power, goals) |
 | Egress read latency | at most 6 egress cycles | 4 cycles, 5 for a carried word; the read-to-port assertion held in a build with assertions on in all 12 runs | 3eb4582, bench-03 |
-| Equivalence, final netlist | proven | the ECO's final netlist equals the patched RTL (make eco1-equiv-final) and its resynthesized netlist (sign-off equiv) | 4428ec1, release-1.1b (equiv, rtl); make eco1-equiv-final in the continuous-integration run of 4428ec1 |
-| Scan chains | 16, every chain flushes | 16 pass | 4428ec1, release-1.1b own checks |
-| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 4428ec1, release-1.1b own checks |
-| Capture from power-up, four states | no unknown or edge on a fast clock before the first shift, programmed counts | four tester sequences (test_mode raised in each phase pair of the fast clocks, resets released together or one at a time): all four pass on the ECO's RTL, synthesized and final netlist, and all four fail on each of release 1.0's | 53b8c1c, power-up-01 on release-1.1b's views; the one sequence of 4428ec1 passed in release-1.1b own checks |
-| Hand-off views read back | within 2 ps | pass, model within 0.41 ps of the block | 4428ec1, release-1.1b own checks (make eco1-handoff-check) |
-| Continuous integration | about 30 minutes, at most 180 | exit 0 in 1,286 s (21.4 minutes) on a clean checkout with an empty HOME, the ECO's stages included (1,361 s for 4428ec1); 1,206.8 s for `.ci/run` from a fresh clone on the build machine | 5808884 and 4428ec1, their continuous-integration runs; fa58ed2, ci-01 |
+| Equivalence, final netlist | proven | the final netlist equals the synthesized netlist (sign-off equiv) and the RTL (sign-off rtl, 28 of 65,167 points on random cycles) | 71cab41, signoff-06 (equiv, rtl) |
+| Scan chains | 16, every chain flushes | 16 pass | 71cab41, route-12 own checks |
+| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 71cab41, route-12 own checks |
+| Capture from power-up, four states | no unknown or edge on a fast clock before the first shift, programmed counts | four tester sequences pass on the RTL, synthesized and final netlist | 71cab41, route-12 own checks |
+| Hand-off views read back | within 2 ps | pass, model within 1.19 ps of the block | 71cab41, route-12 own checks |
+| Continuous integration | about 30 minutes, at most 180 | `.ci/run` exit 0 in 1,761.4 s (29.4 minutes) from a fresh clone with an empty HOME | 9ded7bf, ci-02 |
 
-## Status
+## Power of release 1.1 and revision 2
 
-Release 1.1 is commit 4428ec1, SIGNOFF PASS on both configurations.
-Its release run (release-1.1b, `time make signoff` from a fresh clone
-with an empty build folder, 108 min 2 s, make exit 0) rebuilt release
-1.0's routed block and the ECO to the same final DEFs as the working
-build, and ran the command with the release bars on both: the block's
-configuration on release 1.0's database gave SIGNOFF PASS with 30 checks,
-and the ECO's configuration on the ECO's database SIGNOFF PASS with 31
-(frozen 7 of 7, goals 7 of 7, faults 9 of 9, record 17 of 17). Each
-command's 17 recorded figures equalled `runs/signoff.csv`, and every own
-check then passed on the ECO's views (run record *Release 1.1: the
-release run*).
+Both figures are the sign-off power check on the same workload run
+(`test=workload`, 4,111.3 ns), at the typical corner in func mode, with
+the same activity rules: release 1.1 in run power-01 (commit 4428ec1,
+the ECO's database of release-1.1b), revision 2 in signoff-06 (commit
+71cab41). The groups are the check's, in mW. The fixed 2.5 mW of each
+SRAM from the locked limits is part of the total and of the macro group
+only. The units are the sums of the per-instance report by
+`scripts/power_breakdown.py`, each cell in the unit whose registers it
+drives; they leave the fixed 40 mW out. The run record *Runs route-11,
+route-12 and signoff-06: closing revision 2*, section 5, gives the
+classes and what each lever gave.
 
-The first release run (release-1.1, commit d6a3103) had failed the
-block's faults check on one item, because `make signoff` at that commit
-did not write the block's hand-off views that the clean run of the
-planted fault slow_clock_leaf reads; commit 1c86952 mended the recipe.
-Commit 4428ec1 adds only documents to 1c86952. Release 1.0 (commit
-41b12c9) stays signed off as well.
+| Group | Release 1.1 (mW) | Revision 2 (mW) | Change (mW) |
+|---|---|---|---|
+| Internal | 168.120 | 74.150 | -93.970 |
+| Switching | 30.233 | 19.003 | -11.230 |
+| Leakage | 2.335 | 2.230 | -0.105 |
+| Fixed SRAM power | 40.000 | 40.000 | 0 |
+| **Total** | **240.687** | **135.383** | **-105.304** |
+| Clock | 10.620 | 9.786 | -0.834 |
+| Sequential | 29.319 | 26.935 | -2.384 |
+| Combinational | 25.641 | 13.566 | -12.075 |
+| Macro (SRAMs and fixed) | 175.107 | 85.097 | -90.010 |
 
-Since the release, commit 53b8c1c runs the power-up capture check over
-four tester sequences instead of one (run power-up-01, on the views of
-release-1.1b's build: all pass on the ECO's views and all fail on
-release 1.0's). No design, layout or sign-off file changed.
+| Unit | Release 1.1 (mW) | Revision 2 (mW) | Change (mW) |
+|---|---|---|---|
+| Bank pairs (16 SRAMs, their registers and gates) | 144.146 | 52.868 | -91.278 |
+| Egress crossbar | 23.113 | 11.708 | -11.405 |
+| Ingress crossbar | 21.380 | 21.418 | +0.038 |
+| Frame scheduler | 5.760 | 6.670 | +0.910 |
+| Map banks | 0.221 | 0.204 | -0.017 |
+| Ring node | 0.037 | 0.037 | 0 |
+| Clock controllers | 0.130 | 0.108 | -0.022 |
+| Reset synchronizers | 0.009 | 0.010 | +0.001 |
+| Output ports | 0.225 | 0.262 | +0.037 |
+| Several units | 5.667 | 2.097 | -3.570 |
+| All instances | 200.687 | 95.383 | -105.304 |
 
-Since release 1.0 the changes are these. ECO 1 (`eco/controller_reset.patch`)
-clears each controller's pulse count and capture enable from its
-domain's synchronized reset, which in test mode is the reset pin, so the
-clock gates pass nothing from the rise of test_mode to the first scan_en
-pulse. It was applied to release 1.0's routed database as a scripted
-stage (`flow/eco1.tcl`): 13 cells of the new cones and one slew buffer
-added, 19 cells of the old cones removed, no cell of the block moved or
-resized, 48 nets routed again. `rtl/` and the layout scripts of release
-1.0 are unchanged, so `make` still rebuilds its database. A four-state
-capture check from power-up was added and fails on release 1.0's views.
-The scan-enable report now also times scan_en settling before the
-ring_clk capture edge and the first shift edge. The flow's drop analysis
-holds the clock gate enables high, and reads 1.54 % and 1.98 % on both
-layouts where release 1.0's record gave 1.01 % and 1.26 % (run record
-*Run eco-1*, section 5).
+The 32 SRAM clock pins drew 131.9 mW in release 1.1 and draw 42.4 mW
+behind their gates. The egress crossbar's fall comes from read data that
+now changes only on a read: the SRAM model turns out a new word at an
+rclk edge without a read, and release 1.1's free-running rclk gave one
+in every out_clk cycle.
 
-Release 1.0 is commit 41b12c9, SIGNOFF PASS. Its release run
-(release-1.0, `time make signoff` from a fresh clone with an empty build
-folder, 49 min 24 s, make exit 0) rebuilt the block to the same final DEF
-as route-10, wrote the hand-off views, and ran
-`signoff run signoff/euanthe_xbar.toml --release -j 8`, which ended in
-SIGNOFF PASS with 30 checks passed (lock and record included) and
-frozen, antenna, rebuilt and levels not applicable. All 17 recorded
-figures equalled `runs/signoff.csv`, and every figure of the table above
-equalled the README's earlier figures from signoff-05 and route-10. All
-own checks then passed on the same build (run record *Release 1.0: the
-release run*).
+## What changed since release 1.1
 
-The first release attempt (release-1a, commit 16fbc20) failed only the
-planted faults, 6 of 8: two faults copy the placed DEF, which
-`make signoff` then built after the command. Commit 41b12c9 builds the
-floorplan and placed DEF before the command, and the release run passed
-all 8 faults.
+- RTL: the capture controllers' pulse counts and capture enables clear
+  from their domain's synchronized reset (commit 5f0f0fe), as ECO 1 did
+  on release 1.0's routed block. Each `bank_ram` gates its macro's wclk
+  and rclk by the registered write and read enables that the macro
+  samples (`u_wclk_gate`, `u_rclk_gate`, ICGx8DC, test enable tied low,
+  commit 94f416a). The function, the ports, the model and the bench are
+  unchanged (specification, sections "SRAM clocking" and "Power").
+- Clock trees: the 32 gates' clock pins are taken off the trees for the
+  build and hung afterwards on the leaf net of their enable register,
+  through buffers sized to their gates, and the SLVT flavour of the gate
+  drives the macro pin (commit d8d4252; run record *Runs route-11,
+  route-12 and signoff-06: closing revision 2*, section 2). The clock
+  report lists each gate's pair with its enable register, the gated pins'
+  slews and the enables' setup slack (commit 66e77bc).
+- Layout: the pins are fixed from release 1.1's final DEF
+  (`flow/release_1.1_pins.def`, written by `scripts/pins_def.py` and
+  saying so), and the floorplan and SRAM placement are release 1.1's. The
+  routed hold repair is the project's own per-endpoint stage, which stops
+  at its margin, and a threshold swap to higher Vt follows it where slack
+  at SS and FF allows (commit 9215038). The setup repair after placement
+  touches only the cells of failing paths (commit 71cab41).
+- Checks: an own check counts each macro's wclk and rclk edges against
+  its writes and reads over the workload run, the capture run and the
+  chain shift simulation, on the RTL, synthesized and final netlists
+  (`make check-sram-edges`), with three planted faults in the sign-off's
+  faults check. The configuration holds the power goal of at most
+  180 mW.
+- Main line: ECO 1's stage, its patch (`eco/`), its flow files, its
+  sign-off configuration, its make targets and its rows of
+  `runs/signoff.csv` left the main line (commit 3a5b59b).
 
-The whole sign-off with `--record` (signoff-05, on the same layout) had
-written the record that the release run compares with. Since the whole
-run of commit 522c559 (signoff-04, SIGNOFF FAIL), the carry registers are
-numbered from bit 0 (commit c421b39), a hold ECO on the routed block
-repairs shift-mode hold on the extracted wires, a setup repair follows
-placement, and each fast tree's root buffer stands beside its clock mux
-(run record *Runs route-08 to route-10: closing the routed block*).
+## Release 1.1
+
+Release 1.1 is commit 4428ec1, SIGNOFF PASS by its release run
+release-1.1b (run record *Release 1.1: the release run*). It is release
+1.0's routed block with ECO 1 applied as a scripted stage, and it is
+rebuilt from that commit with `make signoff`, which builds release 1.0,
+applies the ECO, and runs both of that commit's sign-off configurations
+and the ECO's own checks. The main line no longer holds the ECO's files.
+`signoff/euanthe_xbar_eco1.limits.toml` stays in the tree because the
+sign-off lock holds it for commit 4428ec1, whose ECO configuration
+includes it; revision 2's configuration does not read it. Release 1.0 is
+commit 41b12c9, SIGNOFF PASS by run release-1.0.
+
+## Pending items and weaknesses
 
 The pending list (`signoff/pending`) holds one row, which no check
-fails, in either configuration: mutant 14 of the mutant check survives (29 of 30 caught, above the
+fails: mutant 14 of the mutant check survives (29 of 30 caught, above the
 bar). It changes no output, because the carry register already holds the
 word that its idle read-ahead repeats. Only the read-to-port assertion
 catches it, and the mutant check runs without assertions.
 
+The pins of release 1.1 are held by the floorplan check, not by the
+command's `[frozen]` check. A `[frozen]` table with
+`keep = ["ports", "pins", "pin_order", "outline"]` and release 1.1's
+die-and-pins DEF (`flow/release_1.1_pins.def`) as its start was tried on
+the working build (run frozen-01, `--only frozen`), and the command
+refused the start: `start.v holds no cell in euanthe_xbar`, since it
+writes a netlist from the start and needs its cells. The floorplan check
+(`make floorplan-check`) therefore compares every pin of the placed DEF
+with that list, by name, layer, shape, position and order along its edge,
+together with the die and core.
+
 Weaknesses found on the way, which no check fails:
 
-- The rtl check proved 20,750 of 20,778 register next states, and left 28
-  registers of the scheduler's plan ranks to 64 random runs of 20,000
+- Power is an estimate. The SRAM's Liberty gives each clock edge one
+  energy whether or not the port is enabled, and nothing for its array,
+  so the macro figures are the Liberty's pin energies plus the locked
+  2.5 mW a macro. The activity comes from a simulation without cell
+  delays, so glitch power is left out (notes of the sign-off power check).
+- The rtl check proved all but 28 of 65,167 compare points, and left the
+  28 registers of the scheduler's plan ranks to random runs of 20,000
   cycles, which found no difference. The equivalence check proves the
   final netlist equal to the synthesized one.
-- The ECO's cones are matched to the routed netlist by structure and by
-  function over at most eight register outputs and ports. Each new cell
-  starts on the nearest free filler to the mean of its neighbours, which
-  left one joined port net 100 um long and took a slew buffer (run record
-  *Run eco-1*, section 3).
-- Release 1.0's flow drop (1.01 % and 1.26 %) was read with each fast
-  tree at the guessed activity of its gate enable. Read with the enables
-  held high it is 1.54 % and 1.98 %. Sign-off's drop with the workload's
-  activity was not affected.
-- The power-up capture check runs without delays: the cell models carry
-  no timing, so it judges the order of events, not the widths of pulses
-  near the rise of test_mode. It raises test_mode only while the resets
-  are asserted, as the integration notes' sequence requires, and its
-  four sequences are fixed, not drawn at random (since commit 53b8c1c;
-  before it, one sequence released the three resets together and raised
-  test_mode in the low phase of both fast clocks only).
+- The SRAM clock edge check and the power-up capture check run without
+  delays: the cell models carry no timing, so they judge which cycles
+  carry an edge, not the widths of pulses. The power-up check's four
+  tester sequences are fixed, not drawn at random.
+- Part of revision 2's saving, about 11 mW in the egress crossbar, rests
+  on the SRAM model's choice to turn out a new word at an rclk edge
+  without a read, which release 1.1's free-running rclk gave in every
+  cycle. No view of the macro says what its outputs do then.
+- The macros' 50 ps hold at their inputs comes from a typical-only
+  timing view (the sign-off slack check notes that paths that touch the
+  macro are estimates).
 - The scheduler's idle read-ahead and the carry register's load enable
   each make the other redundant, so a fault in either one is seen only by
   the read-to-port assertion (run record of bench-03).
-- The router's hold repair does not stop at its margin: the ECO of
-  route-10 had lifted the worst shift hold to +13.2 ps after 17 cells and
-  went on to 852 (*Tools*, section 5, "Known tool behaviour").
-- The router writes the double-width clock rule as taper on 22,819 um of
-  the 522 ruled trunk nets, at the least width and without the rule's
-  spacing (specification, *Euanthe-XBAR converter-sample router*, section
-  "Clock trees").
+- The router writes the double-width clock rule as taper: all 17,603.8 um
+  of the 507 ruled trunk nets' wire in route-12, at the least width and
+  without the rule's spacing (specification, *Euanthe-XBAR
+  converter-sample router*, section "Clock trees").
+- The router's own hold repair does not stop at its margin (*Tools*,
+  section 5, "Known tool behaviour"), so the routed hold repair is the
+  project's own stage (`flow/eco_hold.tcl`), which added one delay cell in
+  route-12.
 
 ## RTL freeze
 
@@ -197,16 +249,19 @@ Commit 64ff2aa then decoded the three-frame test, for a placed path of
 numbered the carry registers from bit 0, for the rtl check of the whole
 sign-off signoff-04, which had misread the declared bits 63 to 16
 (run record *Runs route-08 to route-10: closing the routed block*,
-section 2). RTL freeze now stands at commit
-c421b39. The outline stays as frozen at 07820a9, and is locked as a
-goal.
+section 2). Revision 2 changed the RTL twice, each for run power-01
+(run record *Run power-01: power of release 1.1 by unit and cell*):
+commit 5f0f0fe takes ECO 1's controller reset into the RTL, and commit
+94f416a gates the SRAM clocks by their access enables. RTL freeze of
+revision 2 stands at commit 94f416a. The outline stays as frozen at
+07820a9.
 
 | Item | Value |
 |---|---|
 | Die | 208.548 x 174.420 um (36,375 um2) |
 | Core | 204.228 x 170.100 um, 2.16 um from each die edge |
 | Keep-out | from (166.860, 130.716) um to the northeast corner |
-| Utilization at floorplan | 56.78 % by the floorplan script, 56.98 % by the floorplan check (after the scan swap) |
+| Utilization at floorplan | 56.76 % by the floorplan check of route-12 (56.78 % for release 1.1) |
 | SRAM columns | x = 59.616, 84.176, 92.536, 117.096 um; channels 16.2 um |
 
 ## Building and testing
@@ -220,27 +275,24 @@ sign-off command's lock, design, bench, coverage and mutant checks,
 synthesis, the layout flow at full size through detailed routing, the
 early sign-off check on the placed design, the floorplan check, the check
 of the routed block against the pending list, and the equivalence of the
-final netlist with the RTL. It then runs the same sign-off groups on the
-ECO's configuration, applies ECO 1 to the routed block through its final
-views, checks the ECO's routed block against the pending list and proves
-its final netlist equal to the patched RTL.
+final netlist with the RTL.
 
-`make signoff` builds release 1.0's database from a clean checkout,
-applies ECO 1 and writes the ECO's hand-off views, runs the whole
-sign-off with the release bars on both configurations
-(`signoff/euanthe_xbar.toml` on release 1.0's database,
-`signoff/euanthe_xbar_eco1.toml` on the ECO's), each of which compares its
-figures with `runs/signoff.csv`, and then the project's own checks on the
-ECO's views (`make eco1-own-checks`: scan shift, capture pulses, capture
-from power-up on the RTL, synthesized and final netlist, four-state reset,
-clock skew and insertion, scan enable at the first capture pulse and its
-settling, SLVT share, floorplan, routed slack, static drop per rail, and
-the read-back of the hand-off views). `make handoff` writes release 1.1's
-hand-off views (merged GDS, abstract LEF, Liberty, SPEF and SDC per corner
-and mode, netlist) from the ECO's database into `build/eco/layout/final`,
-and `make eco1-handoff-check` reads them back against the routed block.
-`make layout-handoff` and `make own-checks` do the same for release 1.0's
-database in `build/layout/final`.
+`make signoff` builds the block from a clean checkout and writes its
+hand-off views, runs the whole sign-off with the release bars
+(`signoff run signoff/euanthe_xbar.toml --release -j 8`), which compares
+its figures with `runs/signoff.csv`, and then the project's own checks
+(`make own-checks`: scan shift, capture pulses, capture from power-up on
+the RTL, synthesized and final netlist, the SRAM clock edges on the same
+three views, four-state reset, the clock report, scan enable at the first
+capture pulse and its settling, SLVT share, floorplan and pins, routed
+slack, static drop per rail, and the read-back of the hand-off views).
+The own checks run even where the command fails, and any failure fails
+the target. `runs/signoff.csv` is written by a run of its own with
+`--record`, since the command refuses `--record` with `--release`.
+`make handoff` writes the hand-off views (merged GDS, abstract LEF,
+Liberty, SPEF and SDC per corner and mode, netlist) into
+`build/layout/final`, and `make handoff-check` reads them back against
+the routed block.
 
 The project needs the `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with its ASAP7 platform, KLayout,
@@ -257,10 +309,9 @@ and the step that each one runs, are listed in *Tools* in `tools/`.
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model |
 | `constraints/` | SDC per mode over a common file |
-| `flow/` | floorplan, power grid, scan, placement, clock-tree, routing, ECO, final-stage and hand-off scripts |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of the block and of ECO 1, locked limits and pending items |
-| `eco/` | RTL patch of ECO 1 and the make include that applies it to a copy |
+| `flow/` | floorplan, release 1.1's pins, power grid, scan, placement, clock-tree, routing, hold-repair, threshold-swap, final-stage and hand-off scripts |
+| `scripts/` | the project's own checks and the power breakdown |
+| `signoff/` | sign-off configuration of the block, locked limits (release 1.1's ECO limits among them) and pending items |
 | `tools/` | tool commands and their notes |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | table and records of the runs |
