@@ -33,63 +33,78 @@ the integration notes and the review table are in `doc/`.
 
 ## Status
 
-Revision 2 is not yet released. Release 1.1 (commit 4428ec1) stays the
-signed-off release until a release run of revision 2 gives SIGNOFF PASS.
+Release 2.0 is commit 16ab30f, SIGNOFF PASS. Its release run
+(release-2.0, `make signoff` from a fresh clone with an empty build
+folder, 2 h 19 min 20 s, make exit 0) rebuilt the block to the same
+synthesized netlist, final DEF and final netlist as route-12, and ran
+`signoff run signoff/euanthe_xbar.toml --release -j 8`, which ended in
+SIGNOFF PASS with 30 checks passed (lock, goals 3 of 3, faults 12 of 12
+and record 17 of 17 included; frozen, antenna, rebuilt and levels not
+applicable). The power goal passed at 135.38 mW against at most 180 mW,
+44 % below release 1.1's 240.69 mW. Every own check then passed on the
+same build, and every figure equalled the README's earlier figures from
+signoff-06 and route-12 (run record *Release 2.0: the release run*).
+Release 1.1 (commit 4428ec1) and release 1.0 (commit 41b12c9) stay
+signed off as well.
 
-The whole sign-off of revision 2's build with `--record` (signoff-06,
-commit 71cab41) passed every check but the planted faults, which ended
-in ERROR with 10 of 12: two faults' clean copies, without the fault,
-failed because the files that they name to the copy lacked two built
-files of revision 2's flow (the routed hold repair's database and the
-typical corner's parasitics). The lists now name them, and the faults
-check alone then passed 12 of 12 (run faults-03). The power goal passed
-at 135.4 mW against at most 180 mW, and the 15 recorded figures are in
-`runs/signoff.csv`. All own checks passed on the same build.
+The whole sign-off with `--record` (signoff-06, commit 71cab41), which
+wrote `runs/signoff.csv`, passed every check but the planted faults,
+which ended in ERROR with 10 of 12: two faults' clean copies, without the
+fault, failed because the files that they name to the copy lacked two
+built files of revision 2's flow (the routed hold repair's database and
+the typical corner's parasitics). Commit 0d72c73 names them, and the
+faults check alone then passed 12 of 12 (run faults-03), as it did in the
+release run. A whole `--record` run of the mended configuration has not
+been made since, and stays open.
 
 ## Targets and measured results
 
 Each figure names the commit of the sources and the run that measured
 it. The runs are recorded in `runs/`, with their table in
-`runs/runs.csv`. Route-12 is the layout flow of commit 71cab41, and
-signoff-06 the whole sign-off of that build with `--record`, which wrote
-`runs/signoff.csv` (run record *Runs route-11, route-12 and signoff-06:
-closing revision 2*). The own checks of route-12 ran on the same build.
-Bench-04 is the bench, coverage and mutant record of revision 2's RTL
-(commit 94f416a), which the layout commits do not change.
+`runs/runs.csv`. Release-2.0 is the release run of commit 16ab30f: `make
+signoff` from a fresh clone with an empty build folder, which built the
+block, ran the whole sign-off with the release bars and then the own
+checks ("release-2.0 own checks"; run record *Release 2.0: the release
+run*). Its layout is that of route-12 (commit 71cab41), whose flow
+figures (placement, global route, cell counts) it rebuilt to the same
+files, and its figures equal those of signoff-06, the whole sign-off of
+route-12 with `--record` (run record *Runs route-11, route-12 and
+signoff-06: closing revision 2*). Bench-04 is the bench, coverage and
+mutant record of revision 2's RTL (commit 94f416a).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 71cab41, signoff-06 (bench, goals) |
-| Bench runs | 12 pass, under 40 s | 12 pass (18 of 18 items), and 24 of 24 gate-level items (synthesized and final netlist, four starts each) | 71cab41, signoff-06 |
-| Coverage | 90 % of lines and branches | lines 568 of 571 (99.5 %), branches 175 of 176 (99.4 %) | 71cab41, signoff-06 |
-| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20, a gate enable's clock pin among the draw | 71cab41, signoff-06; 94f416a, bench-04 |
-| Synthesized cells | at most 110,000 to fit sign-off | 78,968 by the record (78,797 by the size check, buffers and ties aside; 78,984 in the synthesis report) | 71cab41, signoff-06 |
+| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 16ab30f, release-2.0 (bench, goals) |
+| Bench runs | 12 pass, under 40 s | 12 pass (18 of 18 items), and 24 of 24 gate-level items (synthesized and final netlist, four starts each) | 16ab30f, release-2.0 |
+| Coverage | 90 % of lines and branches | lines 568 of 571 (99.5 %), branches 175 of 176 (99.4 %) | 16ab30f, release-2.0 |
+| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20, a gate enable's clock pin among the draw | 16ab30f, release-2.0; 94f416a, bench-04 |
+| Synthesized cells | at most 110,000 to fit sign-off | 78,968 by the record (78,797 by the size check, buffers and ties aside; 78,984 in the synthesis report) | 16ab30f, release-2.0 |
 | Placed cells | about 80,000, within 25 % | 90,537 placed, 97,271 final | 71cab41, route-12 |
 | SLVT share | at most 25 % of cells | 4.5 % synthesized, 6.0 % placed, 4.3 % final | 71cab41, route-12 |
-| Die area | at most 36,375 um2, release 1.1's outline | 36,374.9 um2 | 71cab41, signoff-06 (goals) |
-| Pins | release 1.1's ports, pins, layers and order | 1,183 of 1,183 kept (floorplan check against `flow/release_1.1_pins.def`) | 71cab41, route-12 own checks |
-| Utilization at floorplan | 56 % | 56.76 % (check band 55 to 57 %) | 71cab41, route-12 own checks (floorplan check) |
+| Die area | at most 36,375 um2, release 1.1's outline | 36,374.9 um2 | 16ab30f, release-2.0 (goals) |
+| Pins | release 1.1's ports, pins, layers and order | 1,183 of 1,183 kept (floorplan check against `flow/release_1.1_pins.def`) | 16ab30f, release-2.0 own checks |
+| Utilization at floorplan | 56 % | 56.76 % (check band 55 to 57 %) | 16ab30f, release-2.0 own checks (floorplan check) |
 | Global-route overflow after the tree | at most 100 tracks over the derated capacity | 48 tracks | 71cab41, route-12 |
-| Router violations | none | 0; DRC and LVS pass at sign-off | 71cab41, route-12; signoff-06 (drc, lvs) |
-| Final setup and hold (flow, slow and fast) | no negative slack | setup +14.5 ps, hold +18.9 ps | 71cab41, route-12 (route check) |
-| Setup and hold, three modes, three corners | no negative slack | worst setup +17.6 ps (func and capture, SS), worst hold +16.6 ps (shift, FF) | 71cab41, signoff-06 |
-| Clock skew per fast domain | at most 60 ps, SRAM pins behind their gates included | in_clk 29.6 ps, out_clk 21.5 ps (scan_clk 37.0 ps, not held to the limit), SS, extracted | 71cab41, route-12 own checks (clock report) |
-| Insertion delay | at most 380 ps, controller included | in_clk 318.1 ps, out_clk 323.8 ps, scan_clk 319.1 ps (SS, extracted) | 71cab41, route-12 own checks (clock report) |
-| SRAM clock gate pairs | within 60 ps of the enable register | -41.7 to -3.9 ps over the modes and corners (SS -41.7 to -6.6 ps) | 71cab41, route-12 own checks (clock report) |
-| Gated SRAM clock pin slew | at most 60 ps at typical | 22.8 ps at typical (31.7 ps at SS); clock pin slews pass the sign-off clocks check | 71cab41, route-12 own checks; signoff-06 (clocks) |
-| Gate enable setup slack | at least 0 at SS | at least +126.6 ps | 71cab41, route-12 own checks (clock report) |
-| SRAM clock edges | an edge only in a cycle whose enable register holds 1 | no edge without its enable on any macro over the workload, the capture run and the chain shift, on the RTL, synthesized and final netlist; in the sign-off's workload activity, two wclk edges a write and two rclk edges a read (32,463 writes, 32,410 reads) | 71cab41, route-12 own checks (SRAM edge check); signoff-06 (power activity) |
-| Scan enable before the first capture pulse | positive margin | in_clk +1,202.1 ps, out_clk +834.2 ps (SS) | 71cab41, route-12 own checks (scan-enable report) |
-| Scan enable settling, ring_clk capture and first shift | within the tester's 5.0 ns | 1,730.1 ps for the fall, 1,753.6 ps for the rise (SS) | 71cab41, route-12 own checks (scan-enable report) |
-| Static IR drop per rail | at most 3 % | VDD 1.87 %, VSS 1.86 % (sign-off, workload activity); VDD 1.70 %, VSS 1.99 % (flow, gate enables held high) | 71cab41, signoff-06; route-12 own checks |
-| Power | at most 180 mW (goal of revision 2) | 135.4 mW (typical corner, workload; the SRAM figures are estimates) | 71cab41, signoff-06 (power, goals) |
+| Router violations | none | 0; DRC and LVS pass at sign-off | 16ab30f, release-2.0 own checks (route check); release-2.0 (drc, lvs) |
+| Final setup and hold (flow, slow and fast) | no negative slack | setup +14.5 ps, hold +18.9 ps | 16ab30f, release-2.0 own checks (route check) |
+| Setup and hold, three modes, three corners | no negative slack | worst setup +17.6 ps (func and capture, SS), worst hold +16.6 ps (shift, FF) | 16ab30f, release-2.0 |
+| Clock skew per fast domain | at most 60 ps, SRAM pins behind their gates included | in_clk 29.6 ps, out_clk 21.5 ps (scan_clk 37.0 ps, not held to the limit), SS, extracted | 16ab30f, release-2.0 own checks (clock report) |
+| Insertion delay | at most 380 ps, controller included | in_clk 318.1 ps, out_clk 323.8 ps, scan_clk 319.1 ps (SS, extracted) | 16ab30f, release-2.0 own checks (clock report) |
+| SRAM clock gate pairs | within 60 ps of the enable register | -41.7 to -3.9 ps over the modes and corners (SS -41.7 to -6.6 ps) | 16ab30f, release-2.0 own checks (clock report) |
+| Gated SRAM clock pin slew | at most 60 ps at typical | 22.8 ps at typical (31.7 ps at SS); clock pin slews pass the sign-off clocks check | 16ab30f, release-2.0 own checks; release-2.0 (clocks) |
+| Gate enable setup slack | at least 0 at SS | at least +126.6 ps | 16ab30f, release-2.0 own checks (clock report) |
+| SRAM clock edges | an edge only in a cycle whose enable register holds 1 | no edge without its enable on any macro over the workload, the capture run and the chain shift, on the RTL, synthesized and final netlist; in the sign-off's workload activity, two wclk edges a write and two rclk edges a read (32,463 writes, 32,410 reads) | 16ab30f, release-2.0 own checks (SRAM edge check); 71cab41, signoff-06 (power activity) |
+| Scan enable before the first capture pulse | positive margin | in_clk +1,202.1 ps, out_clk +834.2 ps (SS) | 16ab30f, release-2.0 own checks (scan-enable report) |
+| Scan enable settling, ring_clk capture and first shift | within the tester's 5.0 ns | 1,730.1 ps for the fall, 1,753.6 ps for the rise (SS) | 16ab30f, release-2.0 own checks (scan-enable report) |
+| Static IR drop per rail | at most 3 % | VDD 1.87 %, VSS 1.86 % (sign-off, workload activity); VDD 1.70 %, VSS 1.99 % (flow, gate enables held high) | 16ab30f, release-2.0; release-2.0 own checks |
+| Power | at most 180 mW (goal of revision 2) | 135.4 mW (typical corner, workload; the SRAM figures are estimates) | 16ab30f, release-2.0 (power, goals) |
 | Egress read latency | at most 6 egress cycles | 4 cycles, 5 for a carried word; the read-to-port assertion held in a build with assertions on in all 12 runs | 3eb4582, bench-03 |
-| Equivalence, final netlist | proven | the final netlist equals the synthesized netlist (sign-off equiv) and the RTL (sign-off rtl, 28 of 65,167 points on random cycles) | 71cab41, signoff-06 (equiv, rtl) |
-| Scan chains | 16, every chain flushes | 16 pass | 71cab41, route-12 own checks |
-| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 71cab41, route-12 own checks |
-| Capture from power-up, four states | no unknown or edge on a fast clock before the first shift, programmed counts | four tester sequences pass on the RTL, synthesized and final netlist | 71cab41, route-12 own checks |
-| Hand-off views read back | within 2 ps | pass, model within 1.19 ps of the block | 71cab41, route-12 own checks |
-| Continuous integration | about 30 minutes, at most 180 | `.ci/run` exit 0 in 1,761.4 s (29.4 minutes) from a fresh clone with an empty HOME | 9ded7bf, ci-02 |
+| Equivalence, final netlist | proven | the final netlist equals the synthesized netlist (sign-off equiv) and the RTL (sign-off rtl, 28 of 65,167 points on random cycles) | 16ab30f, release-2.0 (equiv, rtl) |
+| Scan chains | 16, every chain flushes | 16 pass | 16ab30f, release-2.0 own checks |
+| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 16ab30f, release-2.0 own checks |
+| Capture from power-up, four states | no unknown or edge on a fast clock before the first shift, programmed counts | four tester sequences pass on the RTL, synthesized and final netlist | 16ab30f, release-2.0 own checks |
+| Hand-off views read back | within 2 ps | pass, model within 1.19 ps of the block | 16ab30f, release-2.0 own checks |
+| Continuous integration | about 30 minutes, at most 180 | `.ci/run` exit 0 in 1,761.4 s (29.4 minutes) from a fresh clone with an empty HOME; the later commits change no step that it runs but the power script, and were not timed | 9ded7bf, ci-02 |
 
 ## Power of release 1.1 and revision 2
 
@@ -97,7 +112,7 @@ Both figures are the sign-off power check on the same workload run
 (`test=workload`, 4,111.3 ns), at the typical corner in func mode, with
 the same activity rules: release 1.1 in run power-01 (commit 4428ec1,
 the ECO's database of release-1.1b), revision 2 in signoff-06 (commit
-71cab41). The groups are the check's, in mW. The fixed 2.5 mW of each
+71cab41), whose power figures release-2.0 gave again to the last digit. The groups are the check's, in mW. The fixed 2.5 mW of each
 SRAM from the locked limits is part of the total and of the macro group
 only. The units are the sums of the per-instance report by
 `scripts/power_breakdown.py`, each cell in the unit whose registers it
@@ -198,9 +213,11 @@ die-and-pins DEF (`flow/release_1.1_pins.def`) as its start was tried on
 the working build (run frozen-01, `--only frozen`), and the command
 refused the start: `start.v holds no cell in euanthe_xbar`, since it
 writes a netlist from the start and needs its cells. The floorplan check
-(`make floorplan-check`) therefore compares every pin of the placed DEF
-with that list, by name, layer, shape, position and order along its edge,
-together with the die and core.
+(`make floorplan-check`) therefore compares each pin statement of the
+placed DEF with that list (net, direction, use, layer, shape and place)
+and the order of the statements, together with the die. The core is the
+layout settings' and measures 34,739.2 um2 at sign-off, as in release
+1.1's record.
 
 Weaknesses found on the way, which no check fails:
 
