@@ -7,6 +7,13 @@ FLOW_HOME      ?= /opt/orfs/flow
 export FLOW_HOME
 
 SIGNOFF_CONFIG := signoff/euanthe_xbar.toml
+SIGNOFF_CONFIG_GRADE2 := signoff/euanthe_xbar_grade2.toml
+
+# Speed grade that synthesis and layout close at. Sign-off judges the one
+# layout at both grades (specification, section "Speed grades").
+SPEED_GRADE    ?= 2
+SPEED_GRADES   := 1 2
+export SPEED_GRADE
 SIGNOFF_CORES  ?= 8
 EARLY_CORES    ?= 9
 

@@ -54,7 +54,7 @@
   "model": "model/euanthe_model.py",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/grade1/func.sdc"]},
   "goal": {"figure": "bench_samples_per_cycle_per_channel", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -6,10 +6,13 @@
 # ----------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------
-create_clock -name in_clk   -period   666 [get_ports in_clk]
-create_clock -name out_clk  -period   640 [get_ports out_clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+# Periods of the grade that the reading file names
+source [file join [file dirname [info script]] speed_grades.sdc]
+
+create_clock -name in_clk   -period $in_clk_period   [get_ports in_clk]
+create_clock -name out_clk  -period $out_clk_period  [get_ports out_clk]
+create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
+create_clock -name scan_clk -period $scan_clk_period [get_ports scan_clk]
 
 set_clock_uncertainty -setup  20 [get_clocks {in_clk out_clk}]
 set_clock_uncertainty -setup 200 [get_clocks {ring_clk scan_clk}]
@@ -60,9 +63,9 @@ set reset_ports [get_ports {in_rst_n out_rst_n ring_rst_n}]
 # Reset assertion is asynchronous and release is synchronized in
 # reset_sync, so the pin only needs to reach the pair within one period
 # of its own domain clock
-set_max_delay   666 -ignore_clock_latency -from [get_ports in_rst_n]   -to [get_pins u_in_reset.stage_*/RESETN]
-set_max_delay   640 -ignore_clock_latency -from [get_ports out_rst_n]  -to [get_pins u_out_reset.stage_*/RESETN]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_ring_reset.stage_*/RESETN]
+set_max_delay $in_clk_period   -ignore_clock_latency -from [get_ports in_rst_n]   -to [get_pins u_in_reset.stage_*/RESETN]
+set_max_delay $out_clk_period  -ignore_clock_latency -from [get_ports out_rst_n]  -to [get_pins u_out_reset.stage_*/RESETN]
+set_max_delay $ring_clk_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_ring_reset.stage_*/RESETN]
 set_false_path -hold                      -from $reset_ports
 
 # ----------------------------------------------------------------------
@@ -70,8 +73,8 @@ set_false_path -hold                      -from $reset_ports
 # ----------------------------------------------------------------------
 # The tester sets test_pulses before scan_en falls and holds it through
 # capture, so one period of the controller clock bounds the static input
-set_max_delay 666 -ignore_clock_latency -from [get_ports {test_pulses[0]}] -to [get_pins u_in_clock.pulse_count*/D]
-set_max_delay 640 -ignore_clock_latency -from [get_ports {test_pulses[1]}] -to [get_pins u_out_clock.pulse_count*/D]
+set_max_delay $in_clk_period  -ignore_clock_latency -from [get_ports {test_pulses[0]}] -to [get_pins u_in_clock.pulse_count*/D]
+set_max_delay $out_clk_period -ignore_clock_latency -from [get_ports {test_pulses[1]}] -to [get_pins u_out_clock.pulse_count*/D]
 set_false_path -hold                    -from [get_ports test_pulses*]
 
 # ----------------------------------------------------------------------
@@ -83,8 +86,8 @@ set enables              [get_pins {u_ring.in_port_enable*/CLK u_ring.out_port_e
 
 # Port and converter enables enter each fast domain through two-flop
 # synchronizers, so one period of the receiving clock bounds them
-set_max_delay 666 -ignore_clock_latency -from $enables -to $ingress_enables_seen
-set_max_delay 640 -ignore_clock_latency -from $enables -to $egress_enables_seen
+set_max_delay $in_clk_period  -ignore_clock_latency -from $enables -to $ingress_enables_seen
+set_max_delay $out_clk_period -ignore_clock_latency -from $enables -to $egress_enables_seen
 set_false_path -hold                    -from $enables -to [concat $ingress_enables_seen $egress_enables_seen]
 
 set held_config [get_pins {u_ring.u_*_maps.g_map*.row_value*/CLK u_ring.in_frame_len*/CLK u_ring.out_frame_len*/CLK u_ring.out_release*/CLK
@@ -96,7 +99,7 @@ set held_config [get_pins {u_ring.u_*_maps.g_map*.row_value*/CLK u_ring.in_frame
 # synchronizer. The enable is written at least one packet (two ring_clk
 # cycles) after the last configuration write, so one ring_clk period lets
 # the held data settle before the enable even leaves the ring node
-set_max_delay 10000 -ignore_clock_latency -from $held_config -to [get_clocks {in_clk out_clk scan_clk}]
+set_max_delay $ring_clk_period -ignore_clock_latency -from $held_config -to [get_clocks {in_clk out_clk scan_clk}]
 set_false_path -hold                      -from $held_config -to [get_clocks {in_clk out_clk scan_clk}]
 
 # ----------------------------------------------------------------------
@@ -109,7 +112,7 @@ set map_errors_seen  [get_pins u_ring.g_illegal_sync*.u_sync.meta*/D]
 
 # Overflow toggles and map error flags pass two-flop synchronizers on
 # ring_clk, so one period of the sending clock bounds them
-set_max_delay 666 -ignore_clock_latency -from $overflow_toggles -to $overflow_seen
+set_max_delay $in_clk_period  -ignore_clock_latency -from $overflow_toggles -to $overflow_seen
 set_false_path -hold                    -from $overflow_toggles -to $overflow_seen
-set_max_delay 640 -ignore_clock_latency -from $map_errors       -to $map_errors_seen
+set_max_delay $out_clk_period -ignore_clock_latency -from $map_errors       -to $map_errors_seen
 set_false_path -hold                    -from $map_errors       -to $map_errors_seen

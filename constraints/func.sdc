@@ -57,9 +57,9 @@ set read_pointer_seen  [get_pins u_ingress.g_converter*.u_read_pointer_sync.g_bi
 
 # Gray pointers change one bit per cycle of the sending clock, so each bus
 # stays coherent if its skew is held under the shorter fast period
-set_max_delay 640 -ignore_clock_latency -from $write_pointer -to $write_pointer_seen
+set_max_delay $fast_crossing_bound -ignore_clock_latency -from $write_pointer -to $write_pointer_seen
 set_false_path -hold                    -from $write_pointer -to $write_pointer_seen
-set_max_delay 640 -ignore_clock_latency -from $read_pointer  -to $read_pointer_seen
+set_max_delay $fast_crossing_bound -ignore_clock_latency -from $read_pointer  -to $read_pointer_seen
 set_false_path -hold                    -from $read_pointer  -to $read_pointer_seen
 
 set flush_request      [get_pins u_ingress.in_flush_req*/CLK]
@@ -71,9 +71,9 @@ set flush_ack_seen     [get_pins u_ingress.g_converter*.u_ack_sync.meta*/D]
 
 # Flush handshake bits are levels from registers that each pass a two-flop
 # synchronizer, so the shorter fast period bounds them
-set_max_delay 640 -ignore_clock_latency -from $flush_request -to $flush_request_seen
+set_max_delay $fast_crossing_bound -ignore_clock_latency -from $flush_request -to $flush_request_seen
 set_false_path -hold                    -from $flush_request -to $flush_request_seen
-set_max_delay 640 -ignore_clock_latency -from $flush_need    -to $flush_need_seen
+set_max_delay $fast_crossing_bound -ignore_clock_latency -from $flush_need    -to $flush_need_seen
 set_false_path -hold                    -from $flush_need    -to $flush_need_seen
-set_max_delay 640 -ignore_clock_latency -from $flush_ack     -to $flush_ack_seen
+set_max_delay $fast_crossing_bound -ignore_clock_latency -from $flush_ack     -to $flush_ack_seen
 set_false_path -hold                    -from $flush_ack     -to $flush_ack_seen

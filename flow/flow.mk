@@ -17,6 +17,10 @@ ROUTE_OVERFLOW_LIMIT ?= 100
 LAYOUT_NETLIST  ?= build/synth/euanthe_xbar.v
 LAYOUT_SDC_FILE ?= flow/flow.sdc
 LAYOUT_CONFIG   := $(LAYOUT_FLOW)/config.mk
+# Shared mode files, the periods of each grade and each grade's mode files
+LAYOUT_CONSTRAINTS = $(wildcard constraints/*.sdc constraints/grade*/*.sdc)
+# Mode files of the grade that the layout closes at
+LAYOUT_GRADE_SDC = $(abspath constraints/grade$(SPEED_GRADE))
 LAYOUT_LEFS      = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
                      asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
                      asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
@@ -54,7 +58,7 @@ $(LAYOUT_DIR)/floorplan.mk: $(LAYOUT_FLOW)/floorplan.py $(LAYOUT_NETLIST)
 # ----------------------------------------------------------------------
 # The constraints are sourced from their own folder, so that the mode
 # files find the common file beside them.
-$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILE) $(wildcard constraints/*.sdc) \
+$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILE) $(LAYOUT_CONSTRAINTS) \
                               $(LAYOUT_CONFIG)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
@@ -116,9 +120,9 @@ $(LAYOUT_RESULTS)/4_1_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_CONFIG) \
 
 # Shift-mode hold, under the sign-off mode's own constraints
 $(LAYOUT_RESULTS)/4_2_shift_hold.odb: $(LAYOUT_RESULTS)/4_1_cts.odb $(LAYOUT_FLOW)/shift_hold.tcl \
-                                      $(wildcard constraints/*.sdc)
+                                      $(LAYOUT_CONSTRAINTS)
 	rm -f $@
-	echo "set ::clock_tree_built 1; source $(abspath constraints/shift.sdc)" > $(LAYOUT_RESULTS)/4_2_shift.sdc
+	echo "set ::clock_tree_built 1; source $(LAYOUT_GRADE_SDC)/shift.sdc" > $(LAYOUT_RESULTS)/4_2_shift.sdc
 	$(call LAYOUT_RUN,shift_hold,4_2_shift_hold)
 	test -f $@
 
@@ -157,9 +161,9 @@ $(LAYOUT_RESULTS)/5_2_1_droute.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_FLOW)
 # Shift-mode hold read on the extracted wires, repaired, and the touched
 # nets routed again (flow/eco_hold.tcl).
 $(LAYOUT_RESULTS)/5_2_2_eco_hold.odb: $(LAYOUT_RESULTS)/5_2_1_droute.odb $(LAYOUT_FLOW)/eco_hold.tcl \
-                                      $(LAYOUT_CONFIG) $(wildcard constraints/*.sdc)
+                                      $(LAYOUT_CONFIG) $(LAYOUT_CONSTRAINTS)
 	rm -f $@
-	echo "set ::clock_tree_built 1; source $(abspath constraints/shift.sdc)" > $(LAYOUT_RESULTS)/5_2_eco.sdc
+	echo "set ::clock_tree_built 1; source $(LAYOUT_GRADE_SDC)/shift.sdc" > $(LAYOUT_RESULTS)/5_2_eco.sdc
 	$(call LAYOUT_RUN,eco_hold,5_2_2_eco_hold)
 	test -f $@
 
@@ -170,9 +174,9 @@ $(LAYOUT_RESULTS)/5_2_2_eco_hold.odb: $(LAYOUT_RESULTS)/5_2_1_droute.odb $(LAYOU
 # flow, capture and shift modes keeps its margin. No cell moves and no
 # wire changes (flow/vt_swap.tcl).
 $(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_2_2_eco_hold.odb $(LAYOUT_FLOW)/vt_swap.tcl \
-                                 $(LAYOUT_CONFIG) $(wildcard constraints/*.sdc)
+                                 $(LAYOUT_CONFIG) $(LAYOUT_CONSTRAINTS)
 	rm -f $@
-	echo "set ::clock_tree_built 1; source $(abspath constraints/capture.sdc)" > $(LAYOUT_RESULTS)/5_2_capture.sdc
+	echo "set ::clock_tree_built 1; source $(LAYOUT_GRADE_SDC)/capture.sdc" > $(LAYOUT_RESULTS)/5_2_capture.sdc
 	$(call LAYOUT_RUN,vt_swap,5_2_3_vt_swap)
 	test -f $@
 
@@ -238,34 +242,34 @@ HANDOFF_RUN      = $(call LAYOUT_RUN,$(1),$(2)) HANDOFF_DIR=$(abspath $(LAYOUT_F
 
 # The model is written from a copy of the constraints without port
 # drivers, so that a top counts its own driver once.
-$(HANDOFF_SDC_DIR)/func.sdc: $(wildcard constraints/*.sdc)
+$(HANDOFF_SDC_DIR)/grade1/func.sdc: $(LAYOUT_CONSTRAINTS)
 	rm -rf $(HANDOFF_SDC_DIR) && mkdir -p $(HANDOFF_SDC_DIR)
-	cp constraints/*.sdc $(HANDOFF_SDC_DIR)/
+	cp -r constraints/. $(HANDOFF_SDC_DIR)/
 	sed -i '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_SDC_DIR)/*.sdc
-	! grep -n set_driving_cell $(HANDOFF_SDC_DIR)/*.sdc
+	! grep -rn set_driving_cell $(HANDOFF_SDC_DIR)
 
 # Each run pipes its log, so each view proves itself by its file. One
 # session a corner for the slack by clock and the model, so that no view
 # mixes the libraries of two corners. The constraints of each mode are
 # written with every corner loaded.
-$(LAYOUT_FINAL)/handoff.done: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_SDC_DIR)/func.sdc \
-                              $(wildcard constraints/*.sdc) \
+$(LAYOUT_FINAL)/handoff.done: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_SDC_DIR)/grade1/func.sdc \
+                              $(LAYOUT_CONSTRAINTS) \
                               $(addprefix $(LAYOUT_FLOW)/, handoff.tcl handoff_model.tcl handoff_views.tcl)
 	mkdir -p $(LAYOUT_FINAL)
 	rm -f $@ $(HANDOFF_VIEWS) $(LAYOUT_FINAL)/timing_*.txt
 	set -e; for corner in $(HANDOFF_CORNERS); do \
 	  cp $(LAYOUT_RESULTS)/6_final.spef $(LAYOUT_FINAL)/euanthe_xbar_$$corner.spef; \
-	  HANDOFF_SDC=$(abspath $(HANDOFF_SDC_DIR)/func.sdc) \
+	  HANDOFF_SDC=$(abspath $(HANDOFF_SDC_DIR)/grade1/func.sdc) \
 	    $(call HANDOFF_RUN,handoff_model,6_handoff_model_$$corner) CORNERS=$$corner; \
 	  test -s $(LAYOUT_FINAL)/euanthe_xbar_$$corner.lib; \
 	  for mode in $(HANDOFF_MODES); do \
-	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints/$$mode.sdc) \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints/grade1/$$mode.sdc) \
 	      $(call HANDOFF_RUN,handoff,6_handoff_$${corner}_$${mode}) CORNERS=$$corner; \
 	    test -s $(LAYOUT_FINAL)/timing_$${corner}_$${mode}.txt; \
 	  done; \
 	done
 	set -e; for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints/$$mode.sdc) \
+	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints/grade1/$$mode.sdc) \
 	    $(call HANDOFF_RUN,handoff_views,6_handoff_views_$$mode) CORNERS='$(HANDOFF_CORNERS)'; \
 	  test -s $(LAYOUT_FINAL)/euanthe_xbar_$$mode.sdc; \
 	done

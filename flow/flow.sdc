@@ -3,6 +3,14 @@
 # Layout constraints over the functional constraints
 # ----------------------------------------------------------------------
 
+# The layout closes at the grade of its setting SPEED_GRADE (2, the
+# faster, by default in flow/flow.mk), and sign-off then judges the same
+# layout at each grade.
+if {![info exists ::env(SPEED_GRADE)]} {
+  error "flow.sdc: SPEED_GRADE is not set"
+}
+set ::speed_grade $::env(SPEED_GRADE)
+
 # The functional mode brings the port budgets and the crossing bounds
 # between the fast clocks, which the common file leaves to the modes.
 source [file join [file dirname [info script]] .. constraints func.sdc]

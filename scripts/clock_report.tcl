@@ -11,7 +11,7 @@ proc setting {name default} {
 
 set design      [setting CLOCK_REPORT_DESIGN build/layout/final/euanthe_xbar.def]
 set top         [setting CLOCK_REPORT_TOP euanthe_xbar]
-set sdc_dir     [setting CLOCK_REPORT_SDC_DIR constraints]
+set sdc_dir     [setting CLOCK_REPORT_SDC_DIR constraints/grade1]
 set modes       [setting CLOCK_REPORT_MODES "func shift capture"]
 set out_dir     [setting CLOCK_REPORT_OUT build/checks/clock]
 set skew_limit  [setting SKEW_LIMIT_PS 60]

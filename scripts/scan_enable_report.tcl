@@ -11,7 +11,7 @@ proc setting {name default} {
 
 set design       [setting SCAN_ENABLE_DESIGN build/layout/final/euanthe_xbar.def]
 set top          [setting SCAN_ENABLE_TOP euanthe_xbar]
-set sdc          [setting SCAN_ENABLE_SDC constraints/capture.sdc]
+set sdc          [setting SCAN_ENABLE_SDC constraints/grade1/capture.sdc]
 set corners      [setting SCAN_ENABLE_CORNERS "slow fast"]
 set out_dir      [setting SCAN_ENABLE_OUT build/checks/scan_enable]
 set margin_limit [setting SCAN_ENABLE_MARGIN_PS 0]

@@ -1,16 +1,11 @@
 # ----------------------------------------------------------------------
 # euanthe_xbar.toml
-# Sign-off configuration of the flat block
+# Sign-off configuration of the flat block at speed grade 1
 # ----------------------------------------------------------------------
+# Grade 1 runs the requirements' clocks (in_clk 666 ps, out_clk 640 ps).
+# The settings that both grades share stand in euanthe_xbar_shared.toml.
 
-include = "signoff/euanthe_xbar.limits.toml"
-design  = "design.json"
-patience = 3
-
-[files]
-synth = "build/synth/euanthe_xbar.v"
-def   = "build/layout/final/euanthe_xbar.def"
-gds   = "build/layout/final/euanthe_xbar.gds"
+include = ["signoff/euanthe_xbar.limits.toml", "signoff/euanthe_xbar_shared.toml"]
 
 # ----------------------------------------------------------------------
 # Power of revision 2
@@ -26,127 +21,15 @@ max    = 180.0
 # ----------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/grade1/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/grade1/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-# ----------------------------------------------------------------------
-# Memories
-# ----------------------------------------------------------------------
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
-
-# ----------------------------------------------------------------------
-# Ports that the specification's limits leave out
-# ----------------------------------------------------------------------
-# Clock, reset and pulse-count ports carry the same driver as every other
-# input. In shift the tester holds the ingress and egress ports, which
-# then reach only registers on scan_clk, so they take the scan ports'
-# budgets.
-[[timing.port]]
-name   = "*_clk"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name   = "*_rst_n"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name   = "test_pulses*"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name     = "in_*"
-modes    = ["shift"]
-input_ns = [0.0, 5.0]
-driver   = "BUFx2_ASAP7_75t_R"
-load_ff  = 5.0
-
-[[timing.port]]
-name      = "out_*"
-modes     = ["shift"]
-output_ns = [0.0, 5.0]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5.0
-
-# Outside shift the scan ports are held by the tester and bounded by a
-# maximum delay alone, with the scan ports' driver and load.
-[[timing.port]]
-name   = "scan_in*"
-modes  = ["func", "capture"]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name    = "scan_out*"
-modes   = ["func", "capture"]
-driver  = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-# ----------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------
-# Test modes bypass the reset synchronizers, so this entry comes first there
-[[crossing]]
-scheme = "other"
-from   = ["in_rst_n", "out_rst_n", "ring_rst_n"]
-modes  = ["shift", "capture"]
-reason = "in test mode each reset pin drives its domain past reset_sync; the tester holds it steady through shift and capture"
-
-[[crossing]]
-scheme = "reset"
-from   = ["in_rst_n", "out_rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "asynchronous assertion, release through the two-flop reset_sync of each domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ingress.wr_ptr_gray*", "u_scheduler.rd_ptr_gray*"]
-reason = "Gray-coded FIFO pointers, one bit changes per cycle of the sending clock; gray_sync re-times each bit"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ingress.in_flush_req*", "u_scheduler.flush_need*", "u_scheduler.flush_ack*"]
-reason = "flush handshake levels from registers, each through its own sync_cell"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.in_port_enable*", "u_ring.out_port_enable*", "u_ring.conv_enable*"]
-reason = "port and converter enables, synchronized bit by bit in each fast domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ingress.overflow_toggle*", "u_scheduler.map_illegal*"]
-reason = "overflow toggles and map error levels into ring_clk through sync_cell"
-
-# The fast domains copy parts of the held configuration into registers
-# every cycle, with no enable, so the scheme is static and rests on the
-# reason; the bench's reconfiguration run exercises it.
-[[crossing]]
-scheme = "static"
-from   = ["u_ring.u_*_maps.g_map*.row_value*", "u_ring.in_frame_len*", "u_ring.out_frame_len*", "u_ring.out_release*",
-          "u_ring.conv_in_port*", "u_ring.conv_out_port*"]
-reason = "held configuration: software changes it only while the covering enable is clear, and a fast domain uses it only after that enable has passed its synchronizer"
-
-[[crossing]]
-scheme = "static"
-from   = ["test_pulses"]
-reason = "capture pulse count, set by the tester before scan_en falls and held through capture"
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are added by the layout; the RTL leaves scan_in open and ties scan_out low"
+sdc  = ["constraints/grade1/capture.sdc"]
 
 # ----------------------------------------------------------------------
 # Planted faults of the own checks
