@@ -6,14 +6,14 @@
 TOP           ?= euanthe_xbar
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_DIR     ?= build/synth
-SYNTH_SDC     ?= constraints/func.sdc
+SYNTH_SDC     ?= constraints/grade$(SPEED_GRADE)/func.sdc
 SYNTH_THREADS ?= 4
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
-SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc constraints/grade*/*.sdc) tools/synth.tcl
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_INPUTS)
 	mkdir -p $(SYNTH_DIR)
