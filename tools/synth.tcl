@@ -49,7 +49,8 @@ if {$keep_units} {
   set_keep_hierarchy {ring_node ingress_xbar bank_pair frame_scheduler egress_xbar clock_controller reset_sync}
 }
 
-read_sdc -read_dir /opt/signoff $sdc_file
+# The grade's mode file reads the shared mode files one folder up
+read_sdc -read_dir /opt/signoff -read_dir [file normalize [file dirname [file dirname $sdc_file]]] $sdc_file
 
 # Inside a kept module a pin is named after a slash until the netlist is
 # written flat, so the held-configuration bound of the constraints is
