@@ -93,7 +93,7 @@ $(LAYOUT_DIR)/euanthe_xbar.placed.def: $(LAYOUT_RESULTS)/3_place.odb
 # Global route of the placed block, judged before any detailed routing
 # ----------------------------------------------------------------------
 $(LAYOUT_RESULTS)/3_6_groute.odb: $(LAYOUT_RESULTS)/3_place.odb \
-                                  $(addprefix $(LAYOUT_FLOW)/, groute.tcl route_layers.tcl)
+                                  $(addprefix $(LAYOUT_FLOW)/, groute.tcl route_layers.tcl path_classes.tcl)
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW)/groute.tcl) RUN_LOG_NAME_STEM=3_6_groute
 
 # ----------------------------------------------------------------------

@@ -36,3 +36,9 @@ write_db $::env(RESULTS_DIR)/3_6_groute.odb
 
 estimate_parasitics -global_routing
 report_clock_slacks routed
+
+# ----------------------------------------------------------------------
+# Near-critical paths by class
+# ----------------------------------------------------------------------
+set ::env(PATH_CLASS_REPORT) $::env(REPORTS_DIR)/3_6_groute_paths.txt
+source [file join [file dirname [info script]] path_classes.tcl]
