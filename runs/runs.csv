@@ -35,3 +35,4 @@ signoff-06,2026-12-23,71cab41,"whole sign-off --record -j 8 of route-12's build:
 faults-03,2026-12-23,71cab41,faults check alone (--only faults) with the two faults' needs lists mended: 12 of 12 passed,,,,,,,,
 ci-02,2026-12-23,9ded7bf,.ci/run from a fresh clone with an empty build folder and an empty HOME: make ci exit 0 in 1761.4 s,,,,,,,,
 release-2.0,2026-12-23,16ab30f,"release run make signoff from a fresh clone with an empty build folder: SIGNOFF PASS with 30 checks (record 17 of 17, goals 3 of 3, power 135.38 mW), every own check passed; make exit 0 in 2 h 19 min 20 s",,,0,16.6,48,0,,97271
+grade2-01,2026-12-23,6b179d9,"grade 2 baseline: release 2.0 RTL synthesized, placed and globally routed at grade 2; placed +27.4/-37.9, global route before the trees -9.0/-114.4, after the trees and repair (shown here)",34.2,13.0,0,,52,,,98913
