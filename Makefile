@@ -37,8 +37,11 @@ test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_CORES)
 
+# The placed block is judged against the constraints of the grade that it
+# closes at
 early: $(LAYOUT_DIR)/euanthe_xbar.placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early -j $(EARLY_CORES)
+	signoff run signoff/euanthe_xbar$(if $(filter 2,$(SPEED_GRADE)),_grade2).toml --early $< \
+	  --out build/signoff/early -j $(EARLY_CORES)
 
 vt-share-placed: $(LAYOUT_DIR)/euanthe_xbar.placed.def
 	python3 scripts/vt_share.py $<
@@ -85,8 +88,12 @@ handoff: layout-handoff
 # planted faults copy the floorplan and placed DEF and the extracted
 # parasitics (needs = in the sign-off configuration), so `place` and the
 # hand-off write them before the command runs.
+#
+# Both grades judge the one build, one configuration after the other,
+# since a whole run takes most of the machine's memory.
 signoff: synth place final layout-handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_GRADE2) --release -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status

@@ -10,17 +10,28 @@ Clocks
 The router takes four clocks, asynchronous to each other, as the table
 below gives with the pin positions of route-10. Each fast clock enters
 its own clock controller, which drives the whole tree of that domain, so
-the chip provides only the port clock.
+the chip provides only the port clock. One netlist and one layout serve
+two speed grades. Grade 1 runs the requirements' clocks, and grade 2 the
+bridge's faster product, with converters at 6.4 GS/s and transmit lanes
+at 27.5 Gb/s. The ratio of the two fast clocks is the same at both
+grades, so every frame plan, latency and throughput in cycles is the
+same.
 
-============  ==========  ============================================  ================================
-Clock         Frequency   Source                                        Enters
-============  ==========  ============================================  ================================
-``in_clk``    1.5 GHz     receive device clock, 6 GS/s / 4              west edge, y = 87.228 um
-``out_clk``   1.5625 GHz  transmit PLL, 25 Gb/s lane payload / 16       east edge, y = 129.708 um, below
-                                                                        the keep-out
-``ring_clk``  100 MHz     register ring                                 south edge, x = 36.780 um
-``scan_clk``  100 MHz     tester, shift only                            south edge, x = 104.268 um
-============  ==========  ============================================  ================================
+============  ===========  ===========  ============================================  ================================
+Clock         Grade 1      Grade 2      Source                                        Enters
+============  ===========  ===========  ============================================  ================================
+``in_clk``    1.5 GHz      1.6 GHz      receive device clock, 6 GS/s / 4 at grade 1,  west edge, y = 87.228 um
+              (666 ps)     (625 ps)     6.4 GS/s / 4 at grade 2
+``out_clk``   1.5625 GHz   1.6667 GHz   transmit PLL, lane payload / 16 (25 Gb/s at   east edge, y = 129.708 um, below
+              (640 ps)     (600 ps)     grade 1, 26.667 Gb/s at grade 2)              the keep-out
+``ring_clk``  100 MHz      100 MHz      register ring                                 south edge, x = 36.780 um
+``scan_clk``  100 MHz      100 MHz      tester, shift only                            south edge, x = 104.268 um
+============  ===========  ===========  ============================================  ================================
+
+The port budgets of section 6 are the same in nanoseconds at both
+grades, so the block's own share of each port path is 41 ps (ingress) or
+40 ps (egress) shorter at grade 2. The crossing bounds of the constraints
+follow the period of their clock at each grade.
 
 The insertion delay from each clock port to the registers is at most 380
 ps in every mode, controller included. In the built block (run route-10)

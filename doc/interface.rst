@@ -15,13 +15,13 @@ table below.
 ===================  =====  =====  ==========  ===============================================================
 Name                 Dir    Width  Clock       Meaning
 ===================  =====  =====  ==========  ===============================================================
-``in_clk``           in     1                  ingress clock, 1.5 GHz
+``in_clk``           in     1                  ingress clock, 1.5 GHz at speed grade 1, 1.6 GHz at grade 2
 ``in_rst_n``         in     1                  ingress reset, low active, asserted asynchronously
 ``in_data``          in     512    in_clk      8 slots of 16 bits per ingress port
 ``in_valid``         in     4      in_clk      port p carries samples in all 8 slots this cycle
 ``in_frame_start``   in     4      in_clk      first cycle of a frame of port p, qualified by ``in_valid``
 ``in_emb_start``     in     4      in_clk      first cycle of an extended multiblock, always also a frame start
-``out_clk``          in     1                  egress clock, 1.5625 GHz
+``out_clk``          in     1                  egress clock, 1.5625 GHz at grade 1, 1.6667 GHz at grade 2
 ``out_rst_n``        in     1                  egress reset, low active, asserted asynchronously
 ``out_data``         out    512    out_clk     8 slots of 16 bits per egress port, 0 in an invalid slot
 ``out_valid``        out    32     out_clk     slot g = 8q + s carries a sample
