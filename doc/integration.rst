@@ -283,38 +283,51 @@ the top should not count on the flow figure.
 Hand-off views
 ==============
 
-The views are written from the final layout into ``build/layout/final``,
-as the table below gives. ``make final`` writes the DEF, the netlist and
+The views are written from the final layout into ``build/layout/final``.
+``make final`` writes the DEF, the netlist and
 the merged GDS. ``make handoff`` then writes the rest, and
 ``make handoff-check`` reads them back (section 7). The figures of this
 section come from run route-10, the built block (commit 44758fd).
 
-===========  ====================================  ===============================================
-View         Files                                 Contents
-===========  ====================================  ===============================================
-GDS          ``euanthe_xbar.gds``                  layout with the cells merged, the 16 SRAMs as
-                                                   empty cells
-Netlist      ``euanthe_xbar.v``                    final Verilog netlist with 103,471 instances,
-                                                   without fill, tap and decap cells
-DEF          ``euanthe_xbar.def``                  final layout with every cell and wire
-SPEF         ``euanthe_xbar_slow.spef``,           parasitics of the final layout, one file for
-             ``_typical.spef``, ``_fast.spef``     each corner
-LEF          ``euanthe_xbar.lef``                  abstract with pins, supply straps and
-                                                   obstructions
-Liberty      ``euanthe_xbar_slow.lib``,            timing model of the block in func mode, one
-             ``_typical.lib``, ``_fast.lib``       file for each corner
-SDC          ``euanthe_xbar_func.sdc``,            constraints of each mode with every value
-             ``_shift.sdc``, ``_capture.sdc``      resolved
-===========  ====================================  ===============================================
+One netlist and one layout serve both speed grades. Grade 1 runs
+``in_clk`` at 666 ps and ``out_clk`` at 640 ps, and grade 2 runs them at
+625 ps and 600 ps. Every view but the constraints therefore serves both
+grades. The constraints are written once for each grade and mode, and
+grade 1 keeps the file names of release 2.0, so a top that reads the
+views of release 2.0 needs no change. The table below gives the views and
+the grades that each one serves.
+
+===========  ======  ========================================  ===============================================
+View         Grade   Files                                     Contents
+===========  ======  ========================================  ===============================================
+GDS          1, 2    ``euanthe_xbar.gds``                      layout with the cells merged, the 16 SRAMs as
+                                                               empty cells
+Netlist      1, 2    ``euanthe_xbar.v``                        final Verilog netlist with 103,471 instances,
+                                                               without fill, tap and decap cells
+DEF          1, 2    ``euanthe_xbar.def``                      final layout with every cell and wire
+SPEF         1, 2    ``euanthe_xbar_slow.spef``,               parasitics of the final layout, one file for
+                     ``_typical.spef``, ``_fast.spef``         each corner
+LEF          1, 2    ``euanthe_xbar.lef``                      abstract with pins, supply straps and
+                                                               obstructions
+Liberty      1, 2    ``euanthe_xbar_slow.lib``,                timing model of the block in func mode, one
+                     ``_typical.lib``, ``_fast.lib``           file for each corner
+SDC          1       ``euanthe_xbar_func.sdc``,                constraints of each mode with every value
+                     ``_shift.sdc``, ``_capture.sdc``          resolved, at the clocks of grade 1
+SDC          2       ``euanthe_xbar_grade2_func.sdc``,         constraints of each mode with every value
+                     ``_grade2_shift.sdc``,                    resolved, at the clocks of grade 2
+                     ``_grade2_capture.sdc``
+===========  ======  ========================================  ===============================================
 
 ``make handoff`` runs the router on the final database in one session
 for each step, so that no view mixes the libraries of two corners. For
 each corner it copies the final extraction under the corner's name,
 writes the model (``flow/handoff_model.tcl``) and writes the slack by
-clock of each mode (``flow/handoff.tcl``) into
-``timing_<corner>_<mode>.txt``. For each mode it then writes the SDC view
-with all three corners loaded (``flow/handoff_views.tcl``), and in func
-the abstract. The kit's register file has an abstract and a typical
+clock of each grade and mode (``flow/handoff.tcl``) into
+``timing_<corner>_<mode>.txt`` for grade 1 and
+``timing_grade2_<corner>_<mode>.txt`` for grade 2. For each grade and
+mode it then writes the SDC view with all three corners loaded
+(``flow/handoff_views.tcl``), and in grade 1's func session the
+abstract. The kit's register file has an abstract and a typical
 Liberty view but no layout, so the SRAMs in the GDS hold no shapes. The
 kit has one set of extraction rules, so the three SPEF files hold the same
 extraction. They are named for the corners so that a top can read one for
@@ -344,9 +357,12 @@ Timing models
 -------------
 
 Each model is written by the router in a session with only its corner
-loaded, from the func constraints without the port drivers, so that a top
-counts its own driver once. The clock source latency is set to 0, so it
-belongs to the top as well. The corners are given in the table below.
+loaded, from grade 1's func constraints without the port drivers, so that
+a top counts its own driver once. The clock source latency is set to 0, so
+it belongs to the top as well. The arcs of a model do not depend on the
+clock periods, so the one model of each corner serves both grades, and a
+top times it under the clocks of its grade. The corners are given in
+the table below.
 
 =========  ===================  ========  ============
 Corner     Kit libraries        Supply    Temperature
@@ -379,13 +395,16 @@ at the slow corner without them (run handoff-01).
 Constraints
 -----------
 
-The SDC of each mode is written by the router from the project's
-constraints with all three corners loaded. It is flat and holds only
-plain commands with resolved values, so it needs no procedure, variable
-or sourced file. Each port budget counts from the mean clock arrival at the
-registers, which the file gives as the arrival at one register with
-``-reference_pin``. That register is the one nearest the mean at all
-three corners, as the table below gives for route-10.
+The SDC of each grade and mode is written by the router from the
+project's constraints of that grade with all three corners loaded. Each
+view is flat and holds only plain commands with resolved values, so it
+needs no procedure, variable or sourced file. The views of the two grades
+differ only in the periods of ``in_clk`` and ``out_clk`` and in the
+bounds that follow from them. Each port budget counts from the mean clock
+arrival at the registers, which the file gives as the arrival at one
+register with ``-reference_pin``. That register is the one nearest the
+mean at all three corners, as the table below gives for route-10, and it
+is the same at both grades.
 
 ==================  =========  ==========  ==========================================================
 Ports               Clock      Modes       Reference register
@@ -415,6 +434,12 @@ agree within 2 ps on setup and hold of every port group. The check also
 holds each model to the supply and temperature of its corner and to the
 pins of the abstract, each SDC view to resolved values, and the abstract
 to the pins and obstructions of section 6.1.
+
+Each grade is read back under the SDC views of that grade, against the
+one model and abstract, and gets a separate report (``readback_grade1.txt`` and
+``readback_grade2.txt`` in ``build/layout/handoff/readback``). The check
+also holds each SDC view to the ``in_clk`` and ``out_clk`` periods of its
+grade. The target fails where either grade fails.
 
 The read-back of route-10 passed, and the release run release-1.0
 (commit 41b12c9, same final DEF) gave the same figures in every row. The table below gives its slack in func
@@ -482,6 +507,7 @@ The following was not run or not checked on the built block.
 * Shift is not in the Liberty model, whose func constraints hold
   ``scan_clk`` low. Its SDC view is only read and timed on the block.
 * The models were read by the router only, not by another timer.
+* The read-back figures of section 7 are of grade 1 only.
 * The read-back does not open the GDS.
 * The port slack of this section is the router's. On the layout of
   07820a9 the router read less port slack than sign-off (run

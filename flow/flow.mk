@@ -229,11 +229,18 @@ ir-drop: $(LAYOUT_FINAL)/ir_drop.txt
 # ----------------------------------------------------------------------
 HANDOFF_MODES   ?= func shift capture
 HANDOFF_CORNERS ?= slow typical fast
+HANDOFF_GRADES  ?= $(SPEED_GRADES)
 HANDOFF_WORK     = $(LAYOUT_DIR)/handoff
 HANDOFF_SDC_DIR  = $(HANDOFF_WORK)/constraints
+
+# Grade 1 keeps the view names of release 2.0. The views of any other
+# grade carry it after the block name (euanthe_xbar_grade2_func.sdc).
+handoff_tag      = $(if $(filter 1,$(1)),,grade$(1)_)
 HANDOFF_VIEWS    = $(addprefix $(LAYOUT_FINAL)/euanthe_xbar, .lef \
                      $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-                     $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+                     $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES), \
+                       _$(call handoff_tag,$(grade))$(mode).sdc)))
+HANDOFF_TAG_SH   = tag=$$(test $$grade = 1 || echo grade$${grade}_)
 
 # The layout runs the slow and fast corners only. The typical one takes
 # the kit's TT libraries and the SRAM's only view.
@@ -252,6 +259,10 @@ $(HANDOFF_SDC_DIR)/grade1/func.sdc: $(LAYOUT_CONSTRAINTS)
 # session a corner for the slack by clock and the model, so that no view
 # mixes the libraries of two corners. The constraints of each mode are
 # written with every corner loaded.
+#
+# The model's arcs do not depend on the clock periods, so one model a
+# corner, written from grade 1's func constraints, serves every grade.
+# The slack and the constraints are written at each grade.
 $(LAYOUT_FINAL)/handoff.done: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_SDC_DIR)/grade1/func.sdc \
                               $(LAYOUT_CONSTRAINTS) \
                               $(addprefix $(LAYOUT_FLOW)/, handoff.tcl handoff_model.tcl handoff_views.tcl)
@@ -262,17 +273,17 @@ $(LAYOUT_FINAL)/handoff.done: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_SDC_DIR)/g
 	  HANDOFF_SDC=$(abspath $(HANDOFF_SDC_DIR)/grade1/func.sdc) \
 	    $(call HANDOFF_RUN,handoff_model,6_handoff_model_$$corner) CORNERS=$$corner; \
 	  test -s $(LAYOUT_FINAL)/euanthe_xbar_$$corner.lib; \
-	  for mode in $(HANDOFF_MODES); do \
-	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints/grade1/$$mode.sdc) \
-	      $(call HANDOFF_RUN,handoff,6_handoff_$${corner}_$${mode}) CORNERS=$$corner; \
-	    test -s $(LAYOUT_FINAL)/timing_$${corner}_$${mode}.txt; \
-	  done; \
+	  for grade in $(HANDOFF_GRADES); do $(HANDOFF_TAG_SH); for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_GRADE=$$grade HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints)/grade$$grade/$$mode.sdc \
+	      $(call HANDOFF_RUN,handoff,6_handoff_$${tag}$${corner}_$${mode}) CORNERS=$$corner; \
+	    test -s $(LAYOUT_FINAL)/timing_$${tag}$${corner}_$${mode}.txt; \
+	  done; done; \
 	done
-	set -e; for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints/grade1/$$mode.sdc) \
-	    $(call HANDOFF_RUN,handoff_views,6_handoff_views_$$mode) CORNERS='$(HANDOFF_CORNERS)'; \
-	  test -s $(LAYOUT_FINAL)/euanthe_xbar_$$mode.sdc; \
-	done
+	set -e; for grade in $(HANDOFF_GRADES); do $(HANDOFF_TAG_SH); for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_GRADE=$$grade HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints)/grade$$grade/$$mode.sdc \
+	    $(call HANDOFF_RUN,handoff_views,6_handoff_views_$${tag}$$mode) CORNERS='$(HANDOFF_CORNERS)'; \
+	  test -s $(LAYOUT_FINAL)/euanthe_xbar_$${tag}$$mode.sdc; \
+	done; done
 	test -s $(LAYOUT_FINAL)/euanthe_xbar.lef
 	touch $@
 
@@ -282,7 +293,9 @@ $(LAYOUT_FINAL)/handoff.done: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_SDC_DIR)/g
 # The model is timed in a top of its own against the routed block with
 # its parasitics. It is written in func mode, so shift, whose ports run
 # on scan_clk, is timed on the block alone, which still reads its
-# constraints at every corner.
+# constraints at every corner. Each grade is read back under the
+# constraint views of that grade, against the one model, and gets a
+# separate report.
 HANDOFF_CHECK_DIR    ?= $(HANDOFF_WORK)/readback
 HANDOFF_CHECK_VIEWS  ?= $(LAYOUT_FINAL)
 HANDOFF_CHECK_MODES  ?= func capture
@@ -290,20 +303,27 @@ HANDOFF_TOLERANCE_PS ?= 2
 
 .PHONY: handoff-check
 handoff-check: $(LAYOUT_FINAL)/handoff.done scripts/handoff_readback.tcl scripts/handoff_readback.py
+	test -n "$(strip $(HANDOFF_GRADES))"
 	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	for grade in $(HANDOFF_GRADES); do $(HANDOFF_TAG_SH); \
 	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
 	  sides=block; case " $(HANDOFF_CHECK_MODES) " in *" $$mode "*) sides="block model";; esac; \
 	  for side in $$sides; do \
-	    READBACK_SIDE=$$side READBACK_CORNER=$$corner READBACK_MODE=$$mode \
+	    READBACK_GRADE=$$grade READBACK_SIDE=$$side READBACK_CORNER=$$corner READBACK_MODE=$$mode \
 	    READBACK_VIEWS=$(HANDOFF_CHECK_VIEWS) READBACK_OUT=$(HANDOFF_CHECK_DIR) \
-	      $(TIMING_SHELL) scripts/handoff_readback.tcl > $(HANDOFF_CHECK_DIR)/$${corner}_$${mode}.$$side.log 2>&1 \
-	      || echo "$$corner $$mode $$side: the session failed, see its log"; \
+	      $(TIMING_SHELL) scripts/handoff_readback.tcl \
+	      > $(HANDOFF_CHECK_DIR)/$${tag}$${corner}_$${mode}.$$side.log 2>&1 \
+	      || echo "grade $$grade $$corner $$mode $$side: the session failed, see its log"; \
 	  done; \
-	done; done
-	python3 scripts/handoff_readback.py --figures $(HANDOFF_CHECK_DIR) --views $(HANDOFF_CHECK_VIEWS) \
-	  --kit $(FLOW_HOME)/platforms/asap7 --floorplan $(LAYOUT_DIR)/floorplan.mk \
-	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_CHECK_MODES) --sdc-modes $(HANDOFF_MODES) \
-	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) --report $(HANDOFF_CHECK_DIR)/readback.txt
+	done; done; done
+	status=0; for grade in $(HANDOFF_GRADES); do \
+	  python3 scripts/handoff_readback.py --grade $$grade --speed-grades constraints/speed_grades.sdc \
+	    --figures $(HANDOFF_CHECK_DIR) --views $(HANDOFF_CHECK_VIEWS) \
+	    --kit $(FLOW_HOME)/platforms/asap7 --floorplan $(LAYOUT_DIR)/floorplan.mk \
+	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_CHECK_MODES) --sdc-modes $(HANDOFF_MODES) \
+	    --tolerance-ps $(HANDOFF_TOLERANCE_PS) --report $(HANDOFF_CHECK_DIR)/readback_grade$$grade.txt \
+	    || status=1; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------
 # Picture of the routed layout

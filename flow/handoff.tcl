@@ -8,6 +8,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set corner $::env(CORNERS)
 set mode   $::env(HANDOFF_MODE)
+set grade  $::env(HANDOFF_GRADE)
 set out    $::env(HANDOFF_DIR)
 
 # Port budgets count from the mean arrival of the built tree, so the
@@ -43,7 +44,9 @@ lappend lines [format "%-8s %-7s %-10s %10.1f %10.1f" $mode $corner worst \
 lappend lines [format "%-8s %-7s %-10s %10.1f %10.1f" $mode $corner total \
   [total_negative_slack -max] [total_negative_slack -min]]
 
-set handle [open $out/timing_${corner}_${mode}.txt w]
+# Grade 1 keeps the names of release 2.0
+set tag [expr {$grade == 1 ? "" : "grade${grade}_"}]
+set handle [open $out/timing_${tag}${corner}_${mode}.txt w]
 puts $handle [join $lines "\n"]
 close $handle
 puts [join $lines "\n"]

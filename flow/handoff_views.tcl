@@ -6,8 +6,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-set mode $::env(HANDOFF_MODE)
-set out  $::env(HANDOFF_DIR)
+set mode  $::env(HANDOFF_MODE)
+set grade $::env(HANDOFF_GRADE)
+set out   $::env(HANDOFF_DIR)
 
 # Every corner is loaded, so that each port budget's reference pin is
 # the register nearest the mean clock arrival at all of them.
@@ -17,8 +18,10 @@ set ::clock_tree_built 1
 read_sdc  $::env(HANDOFF_SDC)
 
 # Written flat, with every value resolved, so the file needs nothing of
-# the project or of the sign-off install
-set path $out/euanthe_xbar_${mode}.sdc
+# the project or of the sign-off install. Grade 1 keeps the names of
+# release 2.0.
+set tag  [expr {$grade == 1 ? "" : "grade${grade}_"}]
+set path $out/euanthe_xbar_${tag}${mode}.sdc
 write_sdc $path
 
 # With several corners loaded, the writer names the first corner's
@@ -47,7 +50,8 @@ puts $handle [join $kept "\n"]
 close $handle
 
 # Pins on their edges, and every layer up to M7 closed over the whole
-# outline, keep-out and SRAM block included
-if { $mode eq "func" } {
+# outline, keep-out and SRAM block included. The one abstract serves
+# every grade.
+if { $mode eq "func" && $grade == 1 } {
   write_abstract_lef -bloat_occupied_layers $out/euanthe_xbar.lef
 }

@@ -19,15 +19,40 @@ PORT_SIDES = [
 
 
 # ----------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------
+def grade_tag(grade):
+    """Grade 1 keeps the view names of release 2.0."""
+    return "" if grade == 1 else f"grade{grade}_"
+
+
+def fast_periods(path, grade, problems):
+    if not path.is_file():
+        problems.append(f"{path} is missing")
+        return None
+    table = re.search(r"array\s+set\s+speed_grade_fast_periods\s*\{(.*?)\n\}", path.read_text(), re.S)
+    grades = {int(number): (float(in_clk), float(out_clk)) for number, in_clk, out_clk
+              in re.findall(r"(\d+)\s*\{\s*([0-9.]+)\s+([0-9.]+)\s*\}", table.group(1))} if table else {}
+    if grade not in grades:
+        problems.append(f"{path.name} gives no periods for grade {grade}")
+        return None
+    return dict(zip(("in_clk", "out_clk"), grades[grade]))
+
+
+# ----------------------------------------------------------------------
 # Timing figures
 # ----------------------------------------------------------------------
-def read_figures(path, problems):
+def read_figures(path, periods, problems):
     figures = {}
     if not path.is_file():
         problems.append(f"{path.name} is missing")
         return figures
+    timed = {}
     for line in path.read_text().splitlines():
         words = line.split()
+        if len(words) == 3 and words[0] == "clock":
+            timed[words[1]] = float(words[2])
+            continue
         if len(words) != 9:
             problems.append(f"{path.name}: unparsed line '{line}'")
             continue
@@ -35,14 +60,19 @@ def read_figures(path, problems):
         figures[(form, group, check)] = (float(slack), sram == "yes", int(ports))
     if not figures:
         problems.append(f"{path.name} holds no figure")
+    for clock, period in (periods or {}).items():
+        if clock not in timed:
+            problems.append(f"{path.name} gives no period of {clock}")
+        elif abs(timed[clock] - period) > 1e-3:
+            problems.append(f"{path.name}: timed with {clock} at {timed[clock]:g} ps, the grade's is {period:g} ps")
     return figures
 
 
-def block_only(folder, corners, modes, problems):
+def block_only(folder, tag, periods, corners, modes, problems):
     notes = []
     for corner in corners:
         for mode in modes:
-            block = read_figures(folder / f"{corner}_{mode}.block.txt", problems)
+            block = read_figures(folder / f"{tag}{corner}_{mode}.block.txt", periods, problems)
             worst = {}
             for (form, group, check), (slack, _, _) in block.items():
                 if form == "budget":
@@ -53,12 +83,12 @@ def block_only(folder, corners, modes, problems):
     return notes
 
 
-def compare_timing(folder, corners, modes, tolerance, problems):
+def compare_timing(folder, tag, periods, corners, modes, tolerance, problems):
     rows = []
     for corner in corners:
         for mode in modes:
-            block = read_figures(folder / f"{corner}_{mode}.block.txt", problems)
-            model = read_figures(folder / f"{corner}_{mode}.model.txt", problems)
+            block = read_figures(folder / f"{tag}{corner}_{mode}.block.txt", periods, problems)
+            model = read_figures(folder / f"{tag}{corner}_{mode}.model.txt", periods, problems)
             keys = sorted({(group, check) for form, group, check in block if form == "budget"})
             for group, check in keys:
                 budget, sram, ports = block[("budget", group, check)]
@@ -115,9 +145,9 @@ def check_liberty(views, kit, corners, lef_pins, problems):
 # ----------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------
-def check_sdc(views, modes, problems):
+def check_sdc(views, tag, modes, periods, problems):
     for mode in modes:
-        view = views / f"euanthe_xbar_{mode}.sdc"
+        view = views / f"euanthe_xbar_{tag}{mode}.sdc"
         if not view.is_file():
             problems.append(f"{view.name} is missing")
             continue
@@ -128,6 +158,13 @@ def check_sdc(views, modes, problems):
             line = plain[:found.start()].count("\n") + 1
             problems.append(f"{view.name}:{line}: not resolved ({found.group(0).strip()})")
             break
+        for clock, period in (periods or {}).items():
+            found = re.search(rf"^create_clock -name {clock} -period ([0-9.]+) ", text, re.M)
+            if not found:
+                problems.append(f"{view.name}: no clock {clock}")
+            elif abs(float(found.group(1)) - period) > 1e-3:
+                problems.append(f"{view.name}: {clock} period {float(found.group(1)):g} ps, "
+                                f"the grade's is {period:g} ps")
 
 
 # ----------------------------------------------------------------------
@@ -253,8 +290,11 @@ def check_lef(views, keepout, sram, problems):
 # ----------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------
-def table(rows, tolerance):
-    lines = [f"Slack in ps. 'budget' is the block under the constraints as written, 'port' "
+def table(grade, periods, rows, tolerance):
+    clocks = ", ".join(f"{clock} {period:g} ps" for clock, period in (periods or {}).items())
+    lines = [f"Speed grade {grade}" + (f" ({clocks})" if clocks else ""),
+             "",
+             f"Slack in ps. 'budget' is the block under the constraints as written, 'port' "
              f"with each delay counted from the clock port; limit |model - block| <= {tolerance} ps.",
              "",
              f"{'corner':<8} {'mode':<8} {'ports':<16} {'check':<6} {'count':>5} {'budget':>9} "
@@ -268,6 +308,8 @@ def table(rows, tolerance):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--grade", required=True, type=int)
+    parser.add_argument("--speed-grades", required=True, type=Path)
     parser.add_argument("--figures", required=True, type=Path)
     parser.add_argument("--views", required=True, type=Path)
     parser.add_argument("--kit", required=True, type=Path)
@@ -280,6 +322,8 @@ def main():
     arguments = parser.parse_args()
 
     problems = []
+    tag = grade_tag(arguments.grade)
+    periods = fast_periods(arguments.speed_grades, arguments.grade, problems)
     keepout = None
     if arguments.floorplan.is_file():
         found = re.search(r"FLOORPLAN_KEEPOUT\s*=\s*([-0-9. ]+)", arguments.floorplan.read_text())
@@ -292,20 +336,20 @@ def main():
     if sram is None:
         problems.append("no SRAM placed in euanthe_xbar.def")
 
-    rows = compare_timing(arguments.figures, arguments.corners, arguments.modes, arguments.tolerance_ps, problems)
+    rows = compare_timing(arguments.figures, tag, periods, arguments.corners, arguments.modes, arguments.tolerance_ps, problems)
     lef_notes, lef_pins = check_lef(arguments.views, keepout, sram, problems) if keepout and sram else ([], {})
     check_liberty(arguments.views, arguments.kit, arguments.corners, lef_pins, problems)
-    check_sdc(arguments.views, arguments.sdc_modes, problems)
+    check_sdc(arguments.views, tag, arguments.sdc_modes, periods, problems)
 
     unmodelled = [mode for mode in arguments.sdc_modes if mode not in arguments.modes]
     notes = [f"abstract: {note}" for note in lef_notes]
     notes += [f"SRAM block of {count} macros"] if sram else []
-    notes += block_only(arguments.figures, arguments.corners, unmodelled, problems)
+    notes += block_only(arguments.figures, tag, periods, arguments.corners, unmodelled, problems)
 
-    report = [table(rows, arguments.tolerance_ps), ""]
+    report = [table(arguments.grade, periods, rows, arguments.tolerance_ps), ""]
     report += notes
     report += [f"FAIL: {problem}" for problem in problems]
-    report.append(f"hand-off read-back: {'FAIL' if problems else 'PASS'}")
+    report.append(f"hand-off read-back at grade {arguments.grade}: {'FAIL' if problems else 'PASS'}")
     text = "\n".join(report)
     print(text)
     if arguments.report:

@@ -15,10 +15,14 @@ set corner  [setting READBACK_CORNER slow]
 set mode    [setting READBACK_MODE func]
 set out_dir [setting READBACK_OUT build/layout/handoff/readback]
 set top     [setting READBACK_TOP euanthe_xbar]
+set grade   [setting READBACK_GRADE 1]
 set kit     $::env(FLOW_HOME)/platforms/asap7
 
+# Grade 1 keeps the names of release 2.0, and the model, abstract and
+# parasitics serve every grade
+set tag [expr {$grade == 1 ? "" : "grade${grade}_"}]
 file mkdir $out_dir
-set stem $out_dir/${corner}_${mode}
+set stem $out_dir/${tag}${corner}_${mode}
 
 # ----------------------------------------------------------------------
 # Kit libraries of the corner
@@ -131,7 +135,15 @@ proc write_figures {handle form groups} {
   }
 }
 
-set sdc_path $views/${top}_$mode.sdc
+# Periods of the fast clocks as timed, so that figures filed under the
+# wrong grade fail the comparison
+proc write_periods {handle} {
+  foreach clock {in_clk out_clk} {
+    puts $handle [format "clock %s %.2f" $clock [get_property [get_clocks $clock] period]]
+  }
+}
+
+set sdc_path $views/${top}_$tag$mode.sdc
 set entries  [port_delays $sdc_path]
 set groups   [port_groups $entries]
 
@@ -153,6 +165,7 @@ if {$side eq "block"} {
   read_sdc $sdc_path
 
   set handle [open $stem.block.txt w]
+  write_periods $handle
   write_figures $handle budget $groups
 
   set folded {}
@@ -241,8 +254,9 @@ if {$side eq "model"} {
   read_sdc $stem.ports.sdc
 
   set handle [open $stem.model.txt w]
+  write_periods $handle
   write_figures $handle port $groups
   close $handle
 }
 
-puts "read-back $side $corner $mode: written"
+puts "read-back grade $grade $side $corner $mode: written"

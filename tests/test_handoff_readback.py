@@ -22,11 +22,12 @@ def case(tmp_path):
     return folder
 
 
-def read_back(folder):
+def read_back(folder, grade=1):
     if not os.environ.get("FLOW_HOME"):
         pytest.fail("FLOW_HOME is not set; run through the Makefile")
     result = subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "handoff_readback.py"),
+         "--grade", str(grade), "--speed-grades", str(ROOT / "constraints" / "speed_grades.sdc"),
          "--figures", str(folder / "figures"), "--views", str(folder / "views"),
          "--kit", str(Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"),
          "--floorplan", str(folder / "floorplan.mk"), "--corners", "slow", "--modes", "func",
@@ -102,3 +103,72 @@ def test_missing_figures_fail(case):
     result = read_back(case)
     assert result.returncode == 1
     assert "slow_func.model.txt is missing" in result.stdout
+
+
+# ----------------------------------------------------------------------
+# Speed grade 2
+# ----------------------------------------------------------------------
+def test_grade2_views_pass(case):
+    result = read_back(case, grade=2)
+    assert result.returncode == 0
+    assert "Speed grade 2 (in_clk 625 ps, out_clk 600 ps)" in result.stdout
+    assert re.search(r"outputs_out_clk\s+setup\s+1\s+19.16\s+-30.89\s+-31.31\s+-0.42", result.stdout)
+    assert result.stdout.strip().endswith("at grade 2: PASS")
+
+
+def test_grade2_without_its_constraints_fails(case):
+    (case / "views" / "euanthe_xbar_grade2_func.sdc").unlink()
+    result = read_back(case, grade=2)
+    assert result.returncode == 1
+    assert "euanthe_xbar_grade2_func.sdc is missing" in result.stdout
+
+
+def test_grade2_constraints_of_grade1_fail(case):
+    shutil.copy(case / "views" / "euanthe_xbar_func.sdc", case / "views" / "euanthe_xbar_grade2_func.sdc")
+    result = read_back(case, grade=2)
+    assert result.returncode == 1
+    assert "euanthe_xbar_grade2_func.sdc: in_clk period 666 ps, the grade's is 625 ps" in result.stdout
+    assert "euanthe_xbar_grade2_func.sdc: out_clk period 640 ps, the grade's is 600 ps" in result.stdout
+
+
+def test_grade1_constraints_of_grade2_fail(case):
+    shutil.copy(case / "views" / "euanthe_xbar_grade2_func.sdc", case / "views" / "euanthe_xbar_func.sdc")
+    result = read_back(case)
+    assert result.returncode == 1
+    assert "euanthe_xbar_func.sdc: in_clk period 625 ps, the grade's is 666 ps" in result.stdout
+
+
+def test_grade2_without_its_figures_fails(case):
+    (case / "figures" / "grade2_slow_func.model.txt").unlink()
+    result = read_back(case, grade=2)
+    assert result.returncode == 1
+    assert "grade2_slow_func.model.txt is missing" in result.stdout
+
+
+def test_grade1_figures_filed_as_grade2_fail(case):
+    for side in ("block", "model"):
+        shutil.copy(case / "figures" / f"slow_func.{side}.txt", case / "figures" / f"grade2_slow_func.{side}.txt")
+    result = read_back(case, grade=2)
+    assert result.returncode == 1
+    assert "grade2_slow_func.block.txt: timed with in_clk at 666 ps, the grade's is 625 ps" in result.stdout
+    assert "grade2_slow_func.model.txt: timed with out_clk at 640 ps, the grade's is 600 ps" in result.stdout
+
+
+def test_figures_without_periods_fail(case):
+    edit(case / "figures" / "slow_func.model.txt", "clock out_clk 640.00\n", "")
+    result = read_back(case)
+    assert result.returncode == 1
+    assert "slow_func.model.txt gives no period of out_clk" in result.stdout
+
+
+def test_grade2_model_off_the_block_fails(case):
+    edit(case / "figures" / "grade2_slow_func.model.txt", "-31.31", "-34.31")
+    result = read_back(case, grade=2)
+    assert result.returncode == 1
+    assert "outputs_out_clk setup: model -34.31 ps, block -30.89 ps" in result.stdout
+
+
+def test_unknown_grade_fails(case):
+    result = read_back(case, grade=3)
+    assert result.returncode == 1
+    assert "speed_grades.sdc gives no periods for grade 3" in result.stdout
