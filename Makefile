@@ -32,6 +32,20 @@ test:
 	python3 -m pytest -q tests
 
 # ----------------------------------------------------------------------
+# Bench runs with the RTL assertions on
+# ----------------------------------------------------------------------
+# A patch, for a deliberate test bug, is applied to a copy of the RTL.
+READ_LATENCY_WORK  ?= build/checks/read_latency
+READ_LATENCY_RUNS  ?=
+READ_LATENCY_PATCH ?=
+
+.PHONY: check-read-latency
+check-read-latency:
+	SIMULATOR='$(ASSERTION_SIMULATOR)' python3 scripts/read_latency_sim --design design.json \
+	  --work $(READ_LATENCY_WORK) $(if $(READ_LATENCY_RUNS),--runs $(READ_LATENCY_RUNS)) \
+	  $(if $(READ_LATENCY_PATCH),--patch $(READ_LATENCY_PATCH))
+
+# ----------------------------------------------------------------------
 # Sign-off groups run at every landing
 # ----------------------------------------------------------------------
 bench:

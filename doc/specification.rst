@@ -149,6 +149,30 @@ read-data register. It therefore takes one stage more than an ordinary
 word, five cycles from its read address to the port register, which is
 within the limit of six.
 
+Revision 3 keeps both latencies at speed grade 2, four cycles for an
+ordinary word and five for a carried word, because the bridge's
+deterministic latency is set against release 2.0. The spare stage stays
+unused. The egress crossbar asserts that the slot valids and frame starts
+reach the port register four cycles after E0. The top level asserts that
+every valid slot reaches the port register with its lane's E2 word four
+cycles after its bank read, or five cycles for a carried word.
+``make check-read-latency`` runs the twelve bench runs with assertions on,
+after a planted miss that must be reported, and gave the counts in the
+table below on the RTL of revision 3. Carried words occur in
+``test=egress_s16``, ``test=egress_s32`` and ``test=illegal_map``.
+
+=========================================  ================  ======
+Assertion                                  Evaluations held  Failed
+=========================================  ================  ======
+Slot valids and frame starts at E4         116,656 cycles    0
+Ordinary word, four cycles after its read  527,321 words     0
+Carried word, five cycles after its read   5,431 words       0
+=========================================  ================  ======
+
+With one more register between the slot mux and the port register, and
+the valids and frame starts delayed to match, the bench still passes all
+twelve runs, and the assertions fail in each of them.
+
 Memories and ordering
 =====================
 

@@ -240,4 +240,37 @@ module euanthe_xbar #(
     .out_frame_start (out_frame_start)
   );
 
+  // ----------------------------------------------------------------------
+  // Read-to-port latency check
+  // ----------------------------------------------------------------------
+  // A valid slot reaches the port register four cycles after the read of
+  // its bank at E0, with the word that its lane held at E2. A lane taken
+  // from a carry register was read one cycle before the slot plan, five
+  // cycles before the port register.
+  logic [15:0]   bank_read;
+  logic [63:0]   carried_lane;
+  logic [1023:0] lane_word;
+
+  assign bank_read = 16'(bank_ren);
+  assign carried_lane = 64'(lane_carry);
+  assign lane_word = 1024'(lanes);
+
+  for (genvar slot = 0; slot < 32; slot++) begin : g_latency_check
+    always_ff @(posedge out_clk_tree) begin
+      if (out_rst_n_sync && $past(out_rst_n_sync, 1) && $past(out_rst_n_sync, 2) && $past(out_rst_n_sync, 3)
+          && $past(out_rst_n_sync, 4) && $past(out_rst_n_sync, 5)) begin
+        if ($past(slot_valid[slot] && !carried_lane[lane_sel[6*slot +: 6]], 4)) begin
+          word_latency: assert (out_valid[slot]
+                                && out_data[16*slot +: 16] == 16'($past(lane_word, 2) >> 16*$past(lane_sel[6*slot +: 6], 4))
+                                && $past(bank_read[lane_sel[6*slot+2 +: 4]], 4));
+        end
+        if ($past(slot_valid[slot] && carried_lane[lane_sel[6*slot +: 6]], 4)) begin
+          carried_word_latency: assert (out_valid[slot]
+                                        && out_data[16*slot +: 16] == 16'($past(lane_word, 2) >> 16*$past(lane_sel[6*slot +: 6], 4))
+                                        && |($past(bank_read, 5) & $past(16'd1 << lane_sel[6*slot+2 +: 4], 4)));
+        end
+      end
+    end
+  end
+
 endmodule
