@@ -18,7 +18,11 @@ CASE_SYNTHESIS ?= gatesyn --threads $(CHECK_THREADS) --same-polarity --dont-use 
                     $(CASE_LIBS) --top {top} -o {output} {files}
 TIMING_SHELL   ?= laypnr -threads $(CHECK_THREADS) -no_init -exit
 
-export SIMULATOR CASE_SYNTHESIS TIMING_SHELL
+# Assertion runs: a failed assertion sets the exit status and the run
+# goes on, so that every miss is reported
+ASSERTION_SIMULATOR ?= $(SIMULATOR) --build-threads $(CHECK_THREADS) --error-exit 1
+
+export SIMULATOR CASE_SYNTHESIS TIMING_SHELL ASSERTION_SIMULATOR
 
 # ----------------------------------------------------------------------
 # Inputs
