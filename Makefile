@@ -74,7 +74,7 @@ route-check: $(LAYOUT_FINAL)/euanthe_xbar.def
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: test bench synth vt-share place groute vt-share-placed early floorplan-check \
+ci: test bench check-read-latency synth vt-share place groute vt-share-placed early floorplan-check \
     route final route-check equiv-final
 
 # ----------------------------------------------------------------------
@@ -84,7 +84,7 @@ ci: test bench synth vt-share place groute vt-share-placed early floorplan-check
 # clock and scan-enable reports read the extracted parasitics that the
 # hand-off writes.
 OWN_CHECKS := check-scan check-capture check-power-up check-sram-edges check-xcheck check-clock \
-              check-scan-enable vt-share-placed floorplan-check route-check ir-drop handoff-check
+              check-scan-enable check-read-latency vt-share-placed floorplan-check route-check ir-drop handoff-check
 
 own-checks: final layout-handoff
 	$(MAKE) -k $(OWN_CHECKS)
