@@ -32,6 +32,12 @@ SLOW_SPEF      ?= build/layout/final/euanthe_xbar_slow.spef
 FAST_SPEF      ?= build/layout/final/euanthe_xbar_fast.spef
 XCHECK_DESIGN  ?= design.json
 
+# Speed grades of the timing reports, each with its own mode files
+CLOCK_GRADES       ?= 1 2
+SCAN_ENABLE_GRADES ?= $(CLOCK_GRADES)
+CLOCK_OUT          ?= build/checks/clock
+SCAN_ENABLE_OUT    ?= build/checks/scan_enable
+
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
@@ -49,12 +55,25 @@ check-capture-synth:
 check-xcheck:
 	python3 scripts/xcheck_sim --design $(XCHECK_DESIGN)
 
+# Both timing reports run every grade, even after a failure
 check-clock:
-	CLOCK_REPORT_DESIGN=$(CLOCK_DESIGN) $(TIMING_SHELL) scripts/clock_report.tcl
+	status=0; \
+	for grade in $(CLOCK_GRADES); do \
+	  CLOCK_REPORT_DESIGN=$(CLOCK_DESIGN) CLOCK_REPORT_GRADE=$$grade \
+	    CLOCK_REPORT_SDC_DIR=constraints/grade$$grade CLOCK_REPORT_OUT=$(CLOCK_OUT)/grade$$grade \
+	    $(TIMING_SHELL) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 check-scan-enable:
-	SCAN_ENABLE_DESIGN=$(FINAL_DEF) SCAN_ENABLE_SPEF_SLOW=$(SLOW_SPEF) SCAN_ENABLE_SPEF_FAST=$(FAST_SPEF) \
-	  $(TIMING_SHELL) scripts/scan_enable_report.tcl
+	status=0; \
+	for grade in $(SCAN_ENABLE_GRADES); do \
+	  SCAN_ENABLE_DESIGN=$(FINAL_DEF) SCAN_ENABLE_SPEF_SLOW=$(SLOW_SPEF) SCAN_ENABLE_SPEF_FAST=$(FAST_SPEF) \
+	    SCAN_ENABLE_GRADE=$$grade SCAN_ENABLE_SDC=constraints/grade$$grade/capture.sdc \
+	    SCAN_ENABLE_OUT=$(SCAN_ENABLE_OUT)/grade$$grade \
+	    $(TIMING_SHELL) scripts/scan_enable_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 check-tests:
 	python3 -m pytest -q tests/test_checks.py tests/test_sram_edges.py
