@@ -11,6 +11,7 @@ proc setting {name default} {
 
 set design      [setting CLOCK_REPORT_DESIGN build/layout/final/euanthe_xbar.def]
 set top         [setting CLOCK_REPORT_TOP euanthe_xbar]
+set grade       [setting CLOCK_REPORT_GRADE ""]
 set sdc_dir     [setting CLOCK_REPORT_SDC_DIR constraints/grade1]
 set modes       [setting CLOCK_REPORT_MODES "func shift capture"]
 set out_dir     [setting CLOCK_REPORT_OUT build/checks/clock]
@@ -27,6 +28,45 @@ set pair_kinds  {reg_reg reg_sram sram_reg port_reg reg_port}
 set insertion_clocks(func)    {in_clk out_clk}
 set insertion_clocks(capture) {in_clk out_clk}
 set insertion_clocks(shift)   {scan_clk}
+
+# ----------------------------------------------------------------------
+# Crossing bounds
+# ----------------------------------------------------------------------
+# Crossing, clock, share of its period, modes that must bound it, sources
+# and sinks. The clock "fast" is the shorter of in_clk and out_clk. An
+# empty source or sink list stands for a bound with no -from or -to. A
+# bracket in a name is escaped inside its own braces, so that the match
+# takes it literally.
+set crossing_rules {
+  {in reset}          in_clk   1.0 {func shift capture} {in_rst_n}   {u_in_reset.stage_*/RESETN}
+  {out reset}         out_clk  1.0 {func shift capture} {out_rst_n}  {u_out_reset.stage_*/RESETN}
+  {ring reset}        ring_clk 1.0 {func shift capture} {ring_rst_n} {u_ring_reset.stage_*/RESETN}
+  {in pulse count}    in_clk   1.0 {func shift capture} {{test_pulses\[0\]}} {u_in_clock.pulse_count*/D}
+  {out pulse count}   out_clk  1.0 {func shift capture} {{test_pulses\[1\]}} {u_out_clock.pulse_count*/D}
+  {ingress enables}   in_clk   1.0 {func shift capture}
+    {u_ring.in_port_enable*/CLK u_ring.out_port_enable*/CLK u_ring.conv_enable*/CLK}
+    {u_ingress.*.meta*/D}
+  {egress enables}    out_clk  1.0 {func shift capture}
+    {u_ring.in_port_enable*/CLK u_ring.out_port_enable*/CLK u_ring.conv_enable*/CLK}
+    {u_scheduler.*.meta*/D}
+  {held configuration} ring_clk 1.0 {func shift capture}
+    {u_ring.u_*_maps.g_map*.row_value*/CLK u_ring.in_frame_len*/CLK u_ring.out_frame_len*/CLK
+     u_ring.out_release*/CLK u_ring.conv_in_port*/CLK u_ring.conv_out_port*/CLK}
+    {in_clk out_clk scan_clk}
+  {overflow toggles}  in_clk   1.0 {func shift capture} {u_ingress.overflow_toggle*/CLK} {u_ring.*.meta*/D}
+  {map errors}        out_clk  1.0 {func shift capture} {u_scheduler.map_illegal*/CLK}   {u_ring.*.meta*/D}
+  {write pointer}     fast     1.0 {func capture}       {u_ingress.wr_ptr_gray*/CLK}     {u_scheduler.*.meta*/D}
+  {read pointer}      fast     1.0 {func capture}       {u_scheduler.rd_ptr_gray*/CLK}   {u_ingress.*.meta*/D}
+  {flush request}     fast     1.0 {func capture}       {u_ingress.in_flush_req*/CLK}    {u_scheduler.*.meta*/D}
+  {flush need}        fast     1.0 {func capture}       {u_scheduler.flush_need*/CLK}    {u_ingress.*.meta*/D}
+  {flush ack}         fast     1.0 {func capture}       {u_scheduler.flush_ack*/CLK}     {u_ingress.*.meta*/D}
+  {scan inputs}       scan_clk 0.5 {func capture}       {scan_in*}                       {}
+  {scan outputs}      scan_clk 0.5 {func capture}       {}                               {scan_out*}
+  {reset bypass}      scan_clk 0.5 {shift capture}      {in_rst_n out_rst_n ring_rst_n}  {}
+}
+
+# Crossings that the design has, by name and comma-separated, or all
+set crossings   [setting CLOCK_REPORT_CROSSINGS ""]
 
 file mkdir $out_dir
 
@@ -163,6 +203,47 @@ proc path_json {figures} {
   }
 }
 
+# Names of the objects in one option value, or its words as written
+proc object_names {value} {
+  set names {}
+  foreach item $value {
+    switch [sta::object_type $item] {
+      Clock {
+        lappend names [get_name $item]
+      }
+      Pin -
+      Port -
+      Instance -
+      Net {
+        lappend names [string trimleft [get_full_name $item] \\]
+      }
+      default {
+        lappend names $item
+      }
+    }
+  }
+  return $names
+}
+
+proc bound_record {arguments} {
+  set fields {-from from -rise_from from -fall_from from -to to -rise_to to -fall_to to
+              -through "" -rise_through "" -fall_through "" -comment ""}
+  set record [dict create delay "" from {} to {}]
+  while {[llength $arguments]} {
+    set arguments [lassign $arguments word]
+    if {[dict exists $fields $word]} {
+      set arguments [lassign $arguments value]
+      set field [dict get $fields $word]
+      if {$field ne ""} {
+        dict lappend record $field {*}[object_names $value]
+      }
+    } elseif {![string match -* $word] || [string is double -strict $word]} {
+      dict set record delay $word
+    }
+  }
+  return $record
+}
+
 proc measure {mode corner} {
   global design top sdc_dir out_dir controllers pair_kinds insertion_clocks
   set kit $::env(FLOW_HOME)/platforms/asap7
@@ -220,7 +301,25 @@ proc measure {mode corner} {
     read_spef $spef
   }
   set ::clock_tree_built 1
+
+  # Crossing bounds do not depend on the corner, so the slow session alone
+  # records them. The SDC command is wrapped to see each bound after the
+  # constraints have evaluated their period variables.
+  set ::bounds {}
+  if {$corner eq "slow"} {
+    rename ::set_max_delay ::sdc_set_max_delay
+    proc ::set_max_delay {args} {
+      lappend ::bounds [bound_record $args]
+      uplevel 1 [list ::sdc_set_max_delay {*}$args]
+    }
+  }
   read_sdc $sdc_dir/$mode.sdc
+
+  set periods [dict create]
+  foreach clock [all_clocks] {
+    dict set periods [get_name $clock] [get_property $clock period]
+  }
+  set speed_grade [expr {[info exists ::speed_grade] ? $::speed_grade : ""}]
   set_propagated_clock [all_clocks]
 
   # Sinks of each clock
@@ -467,7 +566,7 @@ proc measure {mode corner} {
   close $handle
   set handle [open $out_dir/${mode}_${corner}.dict w]
   puts $handle [list mode $mode corner $corner parasitics $parasitics clocks $record worst_paths $worst \
-    gates $gates]
+    gates $gates speed_grade $speed_grade periods $periods bounds $::bounds]
   close $handle
 
   # Path-based skew for the record
@@ -487,16 +586,57 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
 # ----------------------------------------------------------------------
 # A session holds one mode's constraints and one corner's libraries, so
 # that no figure mixes corners or modes.
+set started [clock seconds]
 set results {}
 set failures {}
+
+# Sessions at once and threads in each
+set jobs    [setting CLOCK_REPORT_JOBS 2]
+set threads [setting CLOCK_REPORT_THREADS 2]
+if {![string is integer -strict $jobs] || $jobs < 1} {
+  error "CLOCK_REPORT_JOBS is $jobs, not a count of sessions"
+}
+
+proc session_output {channel log run} {
+  puts -nonewline $log [read $channel]
+  if {![eof $channel]} {
+    return
+  }
+  fconfigure $channel -blocking 1
+  dict set ::session_failed $run [catch {close $channel}]
+  close $log
+  incr ::running -1
+  set ::session_done $run
+}
+
+set waiting {}
 foreach mode $modes {
   foreach corner $corners {
+    lappend waiting [list $mode $corner]
+    file delete -force $out_dir/${mode}_${corner}.json $out_dir/${mode}_${corner}.dict
+  }
+}
+set session_failed [dict create]
+set running 0
+while {[llength $waiting] || $running} {
+  while {[llength $waiting] && $running < $jobs} {
+    set waiting [lassign $waiting run]
+    lassign $run mode corner
     set ::env(CLOCK_REPORT_MODE) $mode
     set ::env(CLOCK_REPORT_CORNER) $corner
+    set channel [open |[list [info nameofexecutable] -threads $threads -no_init -exit [info script] 2>@1] r]
+    fconfigure $channel -blocking 0
+    fileevent $channel readable [list session_output $channel [open $out_dir/${mode}_${corner}.log w] $run]
+    incr running
+  }
+  vwait ::session_done
+}
+unset ::env(CLOCK_REPORT_MODE) ::env(CLOCK_REPORT_CORNER)
+
+foreach mode $modes {
+  foreach corner $corners {
     set log $out_dir/${mode}_${corner}.log
-    file delete -force $out_dir/${mode}_${corner}.json $out_dir/${mode}_${corner}.dict
-    if {[catch {exec [info nameofexecutable] -threads 2 -no_init -exit [info script] >& $log}]
-        || ![file exists $out_dir/${mode}_${corner}.dict]} {
+    if {[dict get $session_failed [list $mode $corner]] || ![file exists $out_dir/${mode}_${corner}.dict]} {
       lappend failures "$mode $corner: the session failed, see $log"
       continue
     }
@@ -505,12 +645,33 @@ foreach mode $modes {
     close $handle
   }
 }
-unset ::env(CLOCK_REPORT_MODE) ::env(CLOCK_REPORT_CORNER)
+
+# ----------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------
+# The grade files set ::speed_grade, and constraints of another grade
+# than the one asked for fail
+set grades_read [lsort -unique [lmap result $results {dict get $result speed_grade}]]
+if {$grade eq "" && [llength $grades_read] == 1} {
+  set grade [lindex $grades_read 0]
+}
+foreach read_grade $grades_read {
+  if {$read_grade eq $grade} {
+    continue
+  }
+  if {$read_grade eq ""} {
+    lappend failures "the constraints in $sdc_dir set no speed grade, where grade $grade is asked for"
+  } else {
+    lappend failures "the constraints in $sdc_dir set speed grade $read_grade, where grade $grade is asked for"
+  }
+}
+set grade_name [expr {$grade eq "" ? "none named" : $grade}]
 
 # ----------------------------------------------------------------------
 # Table and limits
 # ----------------------------------------------------------------------
 set table {}
+lappend table "clock report, speed grade $grade_name" "design $design" "constraints $sdc_dir" ""
 lappend table [format "%-8s %-5s %-9s %6s %7s %7s %7s %7s %7s %7s %7s %7s  %s" \
   mode corner clock sinks min mean max skew sram_lo sram_hi wr_skew rd_skew result]
 set summary {}
@@ -640,6 +801,142 @@ foreach result $results {
     [extreme $setups min] [extreme $leads max] $verdict]
 }
 
+# ----------------------------------------------------------------------
+# Crossing bounds against their clocks
+# ----------------------------------------------------------------------
+proc names_match {names patterns} {
+  if {[llength $names] == 0 || [llength $patterns] == 0} {
+    return [expr {[llength $names] == [llength $patterns]}]
+  }
+  foreach name $names {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc names_brief {names} {
+  if {[llength $names] == 0} {
+    return "-"
+  }
+  if {[llength $names] == 1} {
+    return [lindex $names 0]
+  }
+  return "[lindex $names 0] and [expr {[llength $names] - 1}] more"
+}
+
+set rule_names {}
+foreach {name clock share rule_modes sources sinks} $crossing_rules {
+  lappend rule_names $name
+}
+set expected $rule_names
+if {$crossings ne ""} {
+  set expected [lmap name [split $crossings ,] {string trim $name}]
+}
+foreach name $expected {
+  if {$name ni $rule_names} {
+    lappend failures "CLOCK_REPORT_CROSSINGS names $name, which is no crossing rule"
+  }
+}
+
+set crossing_rows {}
+foreach mode $modes {
+  set recorded ""
+  foreach result $results {
+    if {[dict get $result mode] eq $mode && [dict get $result corner] eq "slow"} {
+      set recorded $result
+    }
+  }
+  if {$recorded eq ""} {
+    lappend failures "$mode: crossing bounds not read, because the slow session failed"
+    continue
+  }
+  set periods [dict get $recorded periods]
+  set found [dict create]
+  foreach bound [dict get $recorded bounds] {
+    set delay [dict get $bound delay]
+    set from [dict get $bound from]
+    set to [dict get $bound to]
+    if {![string is double -strict $delay]} {
+      lappend failures "$mode: set_max_delay from [names_brief $from] to [names_brief $to] has no delay"
+      lappend crossing_rows [list $mode unparsed - "" "" "" FAIL]
+      continue
+    }
+
+    # First rule whose sources and sinks hold every object of the bound
+    set crossing ""
+    foreach {name clock share rule_modes sources sinks} $crossing_rules {
+      if {$mode in $rule_modes && [names_match $from $sources] && [names_match $to $sinks]} {
+        set crossing $name
+        break
+      }
+    }
+    if {$crossing eq ""} {
+      set ends ""
+      if {[llength $from]} {
+        append ends " from [names_brief $from]"
+      }
+      if {[llength $to]} {
+        append ends " to [names_brief $to]"
+      }
+      lappend failures [format "%s: set_max_delay %.1f ps%s matches no crossing rule" $mode $delay $ends]
+      lappend crossing_rows [list $mode unclassified - "" "" $delay FAIL]
+      continue
+    }
+    dict incr found $crossing
+
+    if {$clock eq "fast"} {
+      set clock in_clk
+      if {[dict exists $periods out_clk] && [dict exists $periods in_clk]
+          && [dict get $periods out_clk] < [dict get $periods in_clk]} {
+        set clock out_clk
+      }
+    }
+    if {![dict exists $periods $clock]} {
+      lappend failures "$mode $crossing: the constraints create no clock $clock"
+      lappend crossing_rows [list $mode $crossing $clock "" "" $delay FAIL]
+      continue
+    }
+    set period [dict get $periods $clock]
+    set limit [expr {$share * $period}]
+    set outcome PASS
+    if {$delay > $limit + 1e-6} {
+      set outcome FAIL
+      set share_name [dict get {1.0 "" 0.5 "half "} $share]
+      lappend failures [format "%s %s: bound %.1f ps over %s%s's %.1f ps" \
+        $mode $crossing $delay $share_name $clock $period]
+    }
+    lappend crossing_rows [list $mode $crossing $clock $period $limit $delay $outcome]
+  }
+
+  foreach {name clock share rule_modes sources sinks} $crossing_rules {
+    if {$mode in $rule_modes && $name in $expected && ![dict exists $found $name]} {
+      lappend failures "$mode $name: no bound set"
+      lappend crossing_rows [list $mode $name $clock "" "" "" FAIL]
+    }
+  }
+}
+
+proc figure {value} {
+  return [expr {$value eq "" ? "-" : [format %.1f $value]}]
+}
+
+lappend table ""
+lappend table [format "%-8s %-19s %-9s %9s %9s %9s  %s" mode crossing clock period limit bound result]
+foreach row $crossing_rows {
+  lassign $row mode crossing clock period limit delay outcome
+  lappend table [format "%-8s %-19s %-9s %9s %9s %9s  %s" $mode $crossing $clock \
+    [figure $period] [figure $limit] [figure $delay] $outcome]
+}
+
 set read {}
 foreach result $results {
   dict set read [dict get $result corner] [dict get $result parasitics]
@@ -650,8 +947,9 @@ dict for {corner parasitics} $read {
   lappend table "parasitics $corner: $parasitics"
 }
 
+set run_time [expr {[clock seconds] - $started}]
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-lappend table "" {*}$failures "clock report: $verdict"
+lappend table "" {*}$failures "run time $run_time s, $jobs sessions at once" "clock report: $verdict"
 
 set handle [open $out_dir/clock_report.txt w]
 puts $handle [join $table "\n"]
@@ -666,9 +964,23 @@ foreach result $results {
   lappend pieces [string trim [read $handle]]
   close $handle
 }
+proc json_figure {value} {
+  return [expr {$value eq "" ? "null" : [format %.1f $value]}]
+}
+
+set crossing_entries {}
+foreach row $crossing_rows {
+  lassign $row mode crossing clock period limit delay outcome
+  lappend crossing_entries [format {{"mode": %s, "crossing": %s, "clock": %s, "period_ps": %s, "limit_ps": %s, "bound_ps": %s, "result": %s}} \
+    [json_string $mode] [json_string $crossing] [json_string $clock] [json_figure $period] \
+    [json_figure $limit] [json_figure $delay] [json_string $outcome]]
+}
+
 set handle [open $out_dir/clock_report.json w]
-puts $handle "{\"skew_limit_ps\": $skew_limit, \"insertion_limit_ps\": $insert_limit, \"result\": \"$verdict\","
-puts $handle " \"failures\": \[[join [lmap item $failures {json_string $item}] ", "]\],"
+puts $handle "{\"speed_grade\": [json_string $grade], \"design\": [json_string $design], \"constraints\": [json_string $sdc_dir],"
+puts $handle " \"skew_limit_ps\": $skew_limit, \"insertion_limit_ps\": $insert_limit, \"result\": \"$verdict\","
+puts $handle " \"run_time_s\": $run_time, \"failures\": \[[join [lmap item $failures {json_string $item}] ", "]\],"
+puts $handle " \"crossings\": \[\n  [join $crossing_entries ",\n  "]\n \],"
 puts $handle " \"runs\": \[\n  [join $pieces ",\n  "]\n \]}"
 close $handle
 

@@ -11,6 +11,7 @@ proc setting {name default} {
 
 set design       [setting SCAN_ENABLE_DESIGN build/layout/final/euanthe_xbar.def]
 set top          [setting SCAN_ENABLE_TOP euanthe_xbar]
+set grade        [setting SCAN_ENABLE_GRADE ""]
 set sdc          [setting SCAN_ENABLE_SDC constraints/grade1/capture.sdc]
 set corners      [setting SCAN_ENABLE_CORNERS "slow fast"]
 set out_dir      [setting SCAN_ENABLE_OUT build/checks/scan_enable]
@@ -361,7 +362,8 @@ proc measure {corner} {
   }
 
   set handle [open $out_dir/$corner.dict w]
-  puts $handle [list corner $corner domains $record settle $settle problems $problems]
+  set speed_grade [expr {[info exists ::speed_grade] ? $::speed_grade : ""}]
+  puts $handle [list corner $corner domains $record settle $settle problems $problems speed_grade $speed_grade]
   close $handle
 
   # Worst paths for the record
@@ -493,8 +495,27 @@ foreach result $results {
   }
 }
 
+# The grade files set ::speed_grade, and constraints of another grade
+# than the one asked for fail
+set grades_read [lsort -unique [lmap result $results {dict get $result speed_grade}]]
+if {$grade eq "" && [llength $grades_read] == 1} {
+  set grade [lindex $grades_read 0]
+}
+foreach read_grade $grades_read {
+  if {$read_grade eq $grade} {
+    continue
+  }
+  if {$read_grade eq ""} {
+    lappend failures "$sdc sets no speed grade, where grade $grade is asked for"
+  } else {
+    lappend failures "$sdc sets speed grade $read_grade, where grade $grade is asked for"
+  }
+}
+
 set lines {}
-lappend lines "scan_en fall against the first capture edge, $design"
+lappend lines "scan enable report, speed grade [expr {$grade eq "" ? "none named" : $grade}]" \
+  "design $design" "constraints $sdc" ""
+lappend lines "scan_en fall against the first capture edge"
 foreach corner $corners {
   lappend lines "$corner parasitics: [dict get $parasitics $corner]"
 }

@@ -2,6 +2,7 @@
 # test_checks.py
 # Each own check passes a good case and fails a bad one
 # ----------------------------------------------------------------------
+import json
 import os
 import re
 import shlex
@@ -184,10 +185,15 @@ def test_power_up_fails_on_gate_open_before_shift(power_up_netlist, tmp_path):
 # ----------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------
+CASE_CROSSINGS = ("in reset", "out reset", "ring reset", "in pulse count", "out pulse count",
+                  "scan inputs", "scan outputs", "reset bypass")
+
+
 def clock_report(netlist, folder, **limits):
     environment = {"CLOCK_REPORT_DESIGN": str(netlist), "CLOCK_REPORT_TOP": "check_case",
                    "SRAM_GATE_COUNT": "0",
                    "CLOCK_REPORT_SDC_DIR": str(CASES / "clock_case"),
+                   "CLOCK_REPORT_CROSSINGS": ",".join(CASE_CROSSINGS),
                    "CLOCK_REPORT_OUT": str(folder), **limits}
     return run(command("TIMING_SHELL") + [str(ROOT / "scripts" / "clock_report.tcl")], environment)
 
@@ -196,7 +202,60 @@ def test_clock_report_passes(netlist, tmp_path):
     result = clock_report(netlist, tmp_path)
     assert result.returncode == 0
     assert "clock report: PASS" in result.stdout
-    assert (tmp_path / "clock_report.json").is_file()
+    assert re.search(r"^func +out reset +out_clk +640\.0 +640\.0 +640\.0 +PASS$", result.stdout, re.M)
+    assert re.search(r"^shift +reset bypass +scan_clk +10000\.0 +5000\.0 +5000\.0 +PASS$",
+                     result.stdout, re.M)
+    report = json.loads((tmp_path / "clock_report.json").read_text())
+    assert report["result"] == "PASS"
+    assert len(report["crossings"]) == 21
+    assert all(row["result"] == "PASS" for row in report["crossings"])
+
+
+def test_clock_report_fails_on_bound_over_period(netlist, tmp_path):
+    result = clock_report(netlist, tmp_path, CLOCK_REPORT_MODES="func",
+                          CLOCK_REPORT_SDC_DIR=str(CASES / "clock_case" / "long_bound"))
+    assert result.returncode == 1
+    assert "func out reset: bound 666.0 ps over out_clk's 640.0 ps" in result.stdout
+    assert re.search(r"^func +out reset +out_clk +640\.0 +640\.0 +666\.0 +FAIL$", result.stdout, re.M)
+    assert "func scan inputs: bound 10000.0 ps over half scan_clk's 10000.0 ps" in result.stdout
+
+
+def test_clock_report_fails_on_unclassified_bound(netlist, tmp_path):
+    result = clock_report(netlist, tmp_path, CLOCK_REPORT_MODES="func",
+                          CLOCK_REPORT_SDC_DIR=str(CASES / "clock_case" / "unclassified"))
+    assert result.returncode == 1
+    assert re.search(r"^func: set_max_delay 640\.0 ps from in_stage\[0\]\S* and 3 more to out_valid\[0\]\S* "
+                     r"and 3 more matches no crossing rule$", result.stdout, re.M)
+    assert re.search(r"^func: set_max_delay 5000\.0 ps from in_rst_n and 2 more matches no crossing rule$",
+                     result.stdout, re.M)
+
+
+# Without a list of its crossings, the case is held to every crossing of
+# the block
+def test_clock_report_fails_on_missing_bound(netlist, tmp_path):
+    result = clock_report(netlist, tmp_path, CLOCK_REPORT_MODES="func", CLOCK_REPORT_CROSSINGS="")
+    assert result.returncode == 1
+    assert "func read pointer: no bound set" in result.stdout
+    assert "func in reset: no bound set" not in result.stdout
+
+
+def test_clock_report_fails_on_other_grade(netlist, tmp_path):
+    result = clock_report(netlist, tmp_path, CLOCK_REPORT_MODES="func", CLOCK_REPORT_GRADE="2")
+    assert result.returncode == 1
+    assert re.search(r"^clock report, speed grade 2$", result.stdout, re.M)
+    assert "set no speed grade, where grade 2 is asked for" in result.stdout
+
+
+# The shorter fast period bounds a Gray pointer, here out_clk against a bound
+# at in_clk's period
+def test_clock_report_takes_shorter_period_for_pointer(tmp_path):
+    case = CASES / "crossing_case"
+    result = clock_report(case / "crossing_case.v", tmp_path, CLOCK_REPORT_TOP="crossing_case",
+                          CLOCK_REPORT_MODES="func", CLOCK_REPORT_SDC_DIR=str(case),
+                          CLOCK_REPORT_CROSSINGS="read pointer")
+    assert result.returncode == 1
+    assert re.search(r"^clock report, speed grade 1$", result.stdout, re.M)
+    assert "func read pointer: bound 666.0 ps over out_clk's 640.0 ps" in result.stdout
 
 
 def test_clock_report_fails_without_its_sram_gates(netlist, tmp_path):
@@ -228,6 +287,13 @@ def test_scan_enable_passes(netlist, tmp_path):
     assert result.returncode == 0
     assert re.search(r"^SE pins +2 +9 +2 +9$", result.stdout, re.M)
     assert "scan enable: PASS" in result.stdout
+
+
+def test_scan_enable_fails_on_other_grade(netlist, tmp_path):
+    result = scan_enable_report(netlist, tmp_path, SCAN_ENABLE_GRADE="2")
+    assert result.returncode == 1
+    assert re.search(r"^scan enable report, speed grade 2$", result.stdout, re.M)
+    assert "capture.sdc sets no speed grade, where grade 2 is asked for" in result.stdout
 
 
 def test_scan_enable_fails_over_settling_time(netlist, tmp_path):
