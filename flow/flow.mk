@@ -34,7 +34,7 @@ LAYOUT_RUN       = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW)/$(1).t
 LAYOUT_DEF       = LAYOUT_ODB=$(abspath $<) LAYOUT_DEF=$(abspath $@) \
                      $(ROUTER_EXE) -threads $(LAYOUT_THREADS) -exit $(LAYOUT_FLOW)/write_def.tcl
 
-.PHONY: floorplan place groute cts grt route eco final layout-handoff handoff-check ir-drop
+.PHONY: floorplan place groute cts grt route eco final layout-handoff handoff-check ir-drop final-paths
 
 floorplan: $(LAYOUT_DIR)/euanthe_xbar.floorplan.def
 place: $(LAYOUT_DIR)/euanthe_xbar.floorplan.def $(LAYOUT_DIR)/euanthe_xbar.placed.def
@@ -95,6 +95,15 @@ $(LAYOUT_DIR)/euanthe_xbar.placed.def: $(LAYOUT_RESULTS)/3_place.odb
 $(LAYOUT_RESULTS)/3_6_groute.odb: $(LAYOUT_RESULTS)/3_place.odb \
                                   $(addprefix $(LAYOUT_FLOW)/, groute.tcl route_layers.tcl path_classes.tcl)
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW)/groute.tcl) RUN_LOG_NAME_STEM=3_6_groute
+
+# Near-critical setup paths of the routed block by class, for the closure
+# record; nothing else reads the report
+final-paths: $(LAYOUT_DIR)/reports/asap7/euanthe_xbar/base/6_final_paths.txt
+
+$(LAYOUT_DIR)/reports/asap7/euanthe_xbar/base/6_final_paths.txt: $(LAYOUT_RESULTS)/6_final.odb \
+    $(addprefix $(LAYOUT_FLOW)/, final_paths.tcl path_classes.tcl)
+	$(call LAYOUT_RUN,final_paths,6_final_paths)
+	test -f $@
 
 # ----------------------------------------------------------------------
 # Pictures of the placed layout, bare and with global-route overflow
