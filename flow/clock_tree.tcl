@@ -262,8 +262,12 @@ foreach entry $sram_gates {
   [lindex $entry 2] swapMaster $gate_master
 }
 
-# Each buffer is sized to its gates, about 1.5 drive units a gate, so that
-# a buffer of two gates does not run ahead of one of eleven.
+# Each buffer is sized to its gates, about 2.5 drive units a gate, so that
+# a buffer of two gates does not run ahead of one of eleven. At 1.5 units
+# a gate, grade 2's placement gave out_clk a deeper tree and a BUFx8 fed
+# five gates spread over three SRAM columns from its second level: its
+# gates' clock pins came last among the domain's sinks, and the macro
+# pins one gate later set out_clk's skew at SS to 61.4 ps (run clock-02).
 set index 0
 dict for {feed_name members} $groups {
   set feed [$block findNet $feed_name]
@@ -271,7 +275,7 @@ dict for {feed_name members} $groups {
   foreach name $::env(SRAM_GATE_BUFFERS) {
     regexp {BUFx([0-9]+)} $name -> drive
     set gate_buffer $name
-    if { $drive >= 1.5 * [llength $members] } {
+    if { $drive >= 2.5 * [llength $members] } {
       break
     }
   }
