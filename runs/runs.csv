@@ -35,3 +35,4 @@ signoff-06,2026-12-23,71cab41,"whole sign-off --record -j 8 of route-12's build:
 faults-03,2026-12-23,71cab41,faults check alone (--only faults) with the two faults' needs lists mended: 12 of 12 passed,,,,,,,,
 ci-02,2026-12-23,9ded7bf,.ci/run from a fresh clone with an empty build folder and an empty HOME: make ci exit 0 in 1761.4 s,,,,,,,,
 release-2.0,2026-12-23,16ab30f,"release run make signoff from a fresh clone with an empty build folder: SIGNOFF PASS with 30 checks (record 17 of 17, goals 3 of 3, power 135.38 mW), every own check passed; make exit 0 in 2 h 19 min 20 s",,,0,16.6,48,0,,97271
+signoff-07,2026-12-23,8d32abc,"whole sign-off --record -j 8 of release 2.0's build (final DEF byte-identical to release-2.0): SIGNOFF PASS with 29 checks (faults 12 of 12, goals 3 of 3, power 135.38 mW), record written unchanged; 46 min",,,0,16.6,,0,,97271

@@ -54,8 +54,18 @@ fault, failed because the files that they name to the copy lacked two
 built files of revision 2's flow (the routed hold repair's database and
 the typical corner's parasitics). Commit 0d72c73 names them, and the
 faults check alone then passed 12 of 12 (run faults-03), as it did in the
-release run. A whole `--record` run of the mended configuration has not
-been made since, and stays open.
+release run. Run signoff-07 then ran the whole sign-off of release 2.0's
+build with `--record -j 8` (commit 8d32abc, which adds only the locked
+limits of speed grade 2 to release 2.0; the build's final DEF is
+byte-identical to release-2.0's). It ended in SIGNOFF PASS with 29
+checks passed (faults 12 of 12, goals 3 of 3, power 135.38 mW) in
+46 min, and wrote the same 15 figures to `runs/signoff.csv` as
+signoff-06, so the record now comes from a whole run that passed.
+
+The lock now also holds `signoff/euanthe_xbar_grade2.limits.toml`, the
+limits of speed grade 2. Commits before 8d32abc lack that file, so the
+lock check of the current `signoff` fails on releases 1.0, 1.1 and 2.0
+as committed, on that file alone.
 
 ## Targets and measured results
 
