@@ -54,6 +54,12 @@ CLASS_ORDER = ["named cells of the units", "SRAM macros"] + [name for _, name in
 PHYSICAL = "fill, tap and end cells"
 PHYSICAL_MASTER = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 
+# Fast clock periods of the workload (grade 1) and of grade 2, in ps
+GRADE1_PERIODS_PS = {"in_clk": 666, "out_clk": 640}
+GRADE2_PERIODS_PS = {"in_clk": 625, "out_clk": 600}
+RING_UNITS = ("map banks", "ring node", "reset synchronizers")
+FAST_RESETS = ("u_in_reset.", "u_out_reset.")
+
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 # The access gates of revision 2 in front of each SRAM clock pin
@@ -761,6 +767,22 @@ def breakdown(run, liberty, limits, macro):
                       f"{100 * summed(members)['leakage'] / total['leakage']:.1f}" if total["leakage"] else "0.0"))
     lines.append(("all", str(len(logic)), str(len(rows) - len(logic)), mw(total["leakage"]), "100.0"))
     table("Leakage by threshold", ("flavour", "cells", "physical", "mW", "%"), lines)
+
+    # Estimate at speed grade 2
+    # The workload runs the fast clocks at grade 1's periods. At grade 2
+    # each fast-domain edge comes 1.067 (out_clk) or 1.066 (in_clk) times
+    # as often, so the internal and switching power of every instance
+    # outside the ring domain is scaled by the larger ratio. Leakage, the
+    # fixed macro power and the ring domain stay as measured.
+    ratio = max(GRADE1_PERIODS_PS[clock] / GRADE2_PERIODS_PS[clock] for clock in GRADE1_PERIODS_PS)
+    fast = [row for row in rows if row["unit"] not in RING_UNITS or row["name"].startswith(FAST_RESETS)]
+    fast_dynamic = sum(row["internal"] + row["switching"] for row in fast)
+    estimate = figures["power_mw"] + (ratio - 1.0) * fast_dynamic
+    table("Estimate at speed grade 2", ("item", "mW"), [
+        ("measured at the workload's periods", mw(figures["power_mw"])),
+        ("internal and switching outside the ring domain", mw(fast_dynamic)),
+        (f"scaled by {ratio:.4f}", mw(ratio * fast_dynamic)),
+        ("estimate at grade 2's clocks", mw(estimate))])
 
     return failures
 
