@@ -66,10 +66,22 @@ floorplan-check: $(LAYOUT_DIR)/euanthe_xbar.floorplan.def $(LAYOUT_DIR)/euanthe_
 	  --fragment $(LAYOUT_DIR)/floorplan.mk --chains $(LAYOUT_DIR)/chains.txt \
 	  --pins $(LAYOUT_FLOW)/release_1.1_pins.def --lef $(LAYOUT_LEFS)
 
-# Router violations and final slack, unless the pending list holds them
-route-check: $(LAYOUT_FINAL)/euanthe_xbar.def
-	python3 scripts/check_route.py --drc $(LAYOUT_DIR)/reports/asap7/euanthe_xbar/base/5_route_drc.rpt \
-	  --report $(LAYOUT_LOGS)/6_report.log --pending signoff/pending
+# Router violations and final slack, unless the pending list holds them,
+# at every speed grade: the closing grade's slack from the final stage's
+# own report, each other grade's from a report of its own
+ROUTE_REPORT_GRADES = $(filter-out $(SPEED_GRADE),$(SPEED_GRADES))
+
+route-check: $(LAYOUT_FINAL)/euanthe_xbar.def \
+             $(foreach grade,$(ROUTE_REPORT_GRADES),$(LAYOUT_LOGS)/6_report_grade$(grade).log)
+	status=0; \
+	for grade in $(SPEED_GRADES); do \
+	  report=$(LAYOUT_LOGS)/6_report_grade$$grade.log; \
+	  if [ $$grade = $(SPEED_GRADE) ]; then report=$(LAYOUT_LOGS)/6_report.log; fi; \
+	  echo "route check at speed grade $$grade: $$report"; \
+	  python3 scripts/check_route.py --drc $(LAYOUT_DIR)/reports/asap7/euanthe_xbar/base/5_route_drc.rpt \
+	    --report $$report --pending signoff/pending || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Continuous integration

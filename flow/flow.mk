@@ -96,6 +96,14 @@ $(LAYOUT_RESULTS)/3_6_groute.odb: $(LAYOUT_RESULTS)/3_place.odb \
                                   $(addprefix $(LAYOUT_FLOW)/, groute.tcl route_layers.tcl path_classes.tcl)
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW)/groute.tcl) RUN_LOG_NAME_STEM=3_6_groute
 
+# Final timing at a grade other than the closing one, for the route check
+$(LAYOUT_LOGS)/6_report_grade%.log: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_FLOW)/final_grade.tcl \
+    $(LAYOUT_CONSTRAINTS)
+	echo "set ::clock_tree_built 1; source $(abspath constraints/grade$*)/func.sdc" \
+	  > $(LAYOUT_RESULTS)/6_grade$*_func.sdc
+	FINAL_GRADE=$* $(call LAYOUT_RUN,final_grade,6_report_grade$*)
+	grep -q "^worst slack min" $@
+
 # Near-critical setup paths of the routed block by class, for the closure
 # record; nothing else reads the report
 final-paths: $(LAYOUT_DIR)/reports/asap7/euanthe_xbar/base/6_final_paths.txt
