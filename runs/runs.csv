@@ -37,3 +37,4 @@ ci-02,2026-12-23,9ded7bf,.ci/run from a fresh clone with an empty build folder a
 release-2.0,2026-12-23,16ab30f,"release run make signoff from a fresh clone with an empty build folder: SIGNOFF PASS with 30 checks (record 17 of 17, goals 3 of 3, power 135.38 mW), every own check passed; make exit 0 in 2 h 19 min 20 s",,,0,16.6,48,0,,97271
 signoff-07,2026-12-23,8d32abc,"whole sign-off --record -j 8 of release 2.0's build (final DEF byte-identical to release-2.0): SIGNOFF PASS with 29 checks (faults 12 of 12, goals 3 of 3, power 135.38 mW), record written unchanged; 46 min",,,0,16.6,,0,,97271
 grade2-01,2026-12-23,6b179d9,"grade 2 baseline: release 2.0 RTL synthesized, placed and globally routed at grade 2; placed +27.4/-37.9, global route before the trees -9.0/-114.4, after the trees and repair (shown here)",34.2,13.0,0,,52,,,98913
+signoff-08,2026-12-23,2557c67,"whole sign-off --record -j 8 of the grade 2 configuration on the build of 6edd39c: SIGNOFF PASS with 29 checks (faults 1 of 1, goals 2 of 2), setup +12.8 ps (SS), hold +10.8 ps (FF), power 136.13 mW at grade 1 activity; record written; 65 min",,,0,10.8,,0,,99130
