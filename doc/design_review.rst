@@ -234,3 +234,52 @@ power-up, the capture pulses and scan shift with the test enable tied
 low. The bench's twelve runs on the RTL and on both netlists, the SRAM
 clock edge check on all three views, and the power-up and four-state
 reset checks cover them on revision 2.
+
+Revision 3
+==========
+
+The speed-grade plan of revision 3 was reviewed in one round by one
+reviewer who had only the requirements, the block's plan and
+specification, the revision's plan, and the locked limits and bench. The
+plan carries each fix below, and the specification carries the plan
+(section "Speed grades"). The table below gives each finding with the run
+that covers it.
+
+=====  ==========================================  ========  =====================================================  ===========================================
+Item   Failing case                                Severity  Fix                                                    Covered by
+=====  ==========================================  ========  =====================================================  ===========================================
+G1     The shared constraints gave 13 crossing     major     Every crossing bound is derived from its grade's       The clock report's list of crossing bounds
+       bounds as literal periods. With only the              period variables, and a report at both grades lists    against their periods at both grades (run
+       clocks changed, grade 2's read pointer                each bound against the period of its clock.            clock-03: 46 bounds a grade, all within);
+       kept a 640 ps bound against a 600 ps                                                                         the planted fault
+       launch period, so an in_clk edge could                                                                       ``literal_read_pointer_bound``, a read
+       sample a pointer between two Gray codes                                                                      pointer bound left at 640 ps, which the
+       and free a pair not yet read. No sign-off                                                                    report fails at grade 2 ("read pointer:
+       check judges a bound against its period.                                                                     bound 640.0 ps over out_clk's 600.0 ps"),
+                                                                                                                    in the faults check of grade 2's
+                                                                                                                    configuration ({G2_RUN}); the integration
+                                                                                                                    notes' crossing table by grade
+G2     Using the spare egress stage for closure    major     The read latency stays at four cycles, five for a      The read-to-port assertion in a bench build
+       would make an ordinary word take five                 carried word, and the spare stage stays unused.        with assertions on (``make
+       cycles and a carried word six, so every                                                                      check-read-latency``): 527,321 ordinary
+       output frame leaves one cycle later than                                                                     words at four cycles and 5,431 carried
+       release 2.0's; the locked bench, which                                                                       words at five held in the twelve runs, and
+       checks order and frame structure, still                                                                      a planted spare stage fails it; the
+       passes.                                                                                                      specification's egress pipeline table
+G3     The floorplan lever let the outline,        minor     The lever is limited to the inside of the core (SRAM   The die area goal ({G2_RUN}, goals) and the
+       keep-out and pins move, which fails the               columns, channels and unit regions); it was not used.  floorplan check against release 1.1's pins
+       locked die area and the 1,183 kept pins.                                                                     on the grade 2 layout (run grade2-03,
+                                                                                                                    1,183 of 1,183 kept)
+G4     The SLVT headroom was counted from the      minor     The share is budgeted against the highest of the       The SLVT share check on the synthesized,
+       final share after the swap to higher Vt               synthesized, placed and final counts and reported      placed and final netlists of revision 3
+       (4.3 %), where the placed share (6.0 %)               after each round of repair at grade 2.                 (run grade2-03: 6.1 %, 9.1 % and 8.2 %;
+       is the highest.                                                                                              13.2 % at most between rounds)
+=====  ==========================================  ========  =====================================================  ===========================================
+
+The review also worked through these and found them sound: the clock
+ratio and rates at grade 2, the stage budgets, the port budgets, the
+scan-enable margin after three periods' loss, the power workload's clock,
+the bench's periods from design.json, the IR estimate at grade 2 and the
+minimum pulse widths of the SRAM and the flops. Of these, the scan-enable
+margin at grade 2 was measured (section "Speed grades" of the
+specification); the others rest on the review.

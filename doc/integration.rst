@@ -31,7 +31,38 @@ Clock         Grade 1      Grade 2      Source                                  
 The port budgets of section 6 are the same in nanoseconds at both
 grades, so the block's own share of each port path is 41 ps (ingress) or
 40 ps (egress) shorter at grade 2. The crossing bounds of the constraints
-follow the period of their clock at each grade.
+follow the period of their clock at each grade, as the table below gives.
+Each is a ``set_max_delay`` with ``-ignore_clock_latency`` and no hold
+check, derived in the constraints from the grade's period variables
+(``constraints/speed_grades.sdc``). The Gray pointers and the flush
+handshake are held to the shorter fast period, out_clk's, so that a
+pointer's bits stay within one launch period of each other whichever
+side launches. The clock report lists every bound of each grade and mode
+against its clock's period and fails on any bound over it (run clock-03
+on the layout of commit 6edd39c: 17 bounds in func, 11 in shift and 18
+in capture at each grade, all within their periods).
+
+=========================================  ==========  ===========  ===========  ==================
+Crossing                                   Clock       Grade 1      Grade 2      Modes
+                                                       (ps)         (ps)
+=========================================  ==========  ===========  ===========  ==================
+``in_rst_n`` to its synchronizer           in_clk      666          625          all
+``out_rst_n`` to its synchronizer          out_clk     640          600          all
+``ring_rst_n`` to its synchronizer         ring_clk    10,000       10,000       all
+Test pulse counts, in_clk's controller     in_clk      666          625          all
+Test pulse counts, out_clk's controller    out_clk     640          600          all
+Ring enables into the ingress              in_clk      666          625          all
+Ring enables into the scheduler            out_clk     640          600          all
+Held ring configuration to the fast units  ring_clk    10,000       10,000       all
+Overflow toggles into the ring             in_clk      666          625          all
+Map errors into the ring                   out_clk     640          600          all
+Write pointer (Gray) to the scheduler      out_clk     640          600          func, capture
+Read pointer (Gray) to the ingress         out_clk     640          600          func, capture
+Flush request, need and acknowledge        out_clk     640          600          func, capture
+Scan inputs and outputs                    scan_clk    5,000 (half  5,000        func, capture
+                                                       a period)
+Reset pins bypassing their synchronizers   scan_clk    5,000        5,000        shift, capture
+=========================================  ==========  ===========  ===========  ==================
 
 The insertion delay from each clock port to the registers is at most 380
 ps in every mode, controller included. In the built block (run route-10)

@@ -38,3 +38,7 @@ release-2.0,2026-12-23,16ab30f,"release run make signoff from a fresh clone with
 signoff-07,2026-12-23,8d32abc,"whole sign-off --record -j 8 of release 2.0's build (final DEF byte-identical to release-2.0): SIGNOFF PASS with 29 checks (faults 12 of 12, goals 3 of 3, power 135.38 mW), record written unchanged; 46 min",,,0,16.6,,0,,97271
 grade2-01,2026-12-23,6b179d9,"grade 2 baseline: release 2.0 RTL synthesized, placed and globally routed at grade 2; placed +27.4/-37.9, global route before the trees -9.0/-114.4, after the trees and repair (shown here)",34.2,13.0,0,,52,,,98913
 signoff-08,2026-12-23,2557c67,"whole sign-off --record -j 8 of the grade 2 configuration on the build of 6edd39c: SIGNOFF PASS with 29 checks (faults 1 of 1, goals 2 of 2), setup +12.8 ps (SS), hold +10.8 ps (FF), power 136.13 mW at grade 1 activity; record written; 65 min",,,0,10.8,,0,,99130
+grade2-02,2026-12-23,45371b9,"grade 2 closure, first routed block: flow final setup +8.1 ps, hold +15.2 ps at grade 2, 0 router violations",14.9,8.1,0,15.2,,0,,
+clock-02,2026-12-23,45371b9,"clock report at both grades on grade2-02: FAIL, out_clk skew 61.4 ps at SS (limit 60), the read gates' macro pins last at 375.5 ps",,,,,,,,
+grade2-03,2026-12-23,6edd39c,"grade 2 closure with the SRAM gate buffers at 2.5 drive units a gate: flow final setup +1.7 ps, hold +14.1 ps at grade 2 (grade 1: +46.4 ps), 0 router violations, SLVT 6.1/9.1/8.2 % synthesized/placed/final",15.3,1.7,0,14.1,,0,,99130
+clock-03,2026-12-23,6edd39c,"clock report at both grades on grade2-03: PASS, skew in_clk 36.7 ps, out_clk 46.7 ps (SS), gate pairs within 52.6 ps, enable setup slack +143.3 ps (grade 1) and +102.3 ps (grade 2), 46 crossing bounds a grade within their periods",,,,,,,,
