@@ -1197,6 +1197,176 @@ Standard cells                          clock 9.8, sequential 26.9,             
 Total                                                                             135.4
 ======================================  ========================================  ======
 
+Speed grades
+============
+
+Revision 3 is one netlist and one layout for two speed grades, a drop-in
+replacement for release 2.0: the same function, ports, pin positions,
+layers and order, outline, modes, port budgets in nanoseconds and
+targets. Grade 1 runs the requirements' clocks. Grade 2 serves the
+bridge's faster product, which pairs converters at 6.4 GS/s with
+transmit lanes at 27.5 Gb/s (64b/66b payload 26.667 Gb/s). The ratio of
+the fast clocks is the same at both grades, so every frame plan, latency
+and throughput in cycles is unchanged.
+
+=========  ====================  ====================  =========  =========
+Grade      in_clk                out_clk               ring_clk   scan_clk
+=========  ====================  ====================  =========  =========
+1          1.5 GHz (666 ps)      1.5625 GHz (640 ps)   100 MHz    100 MHz
+2          1.6 GHz (625 ps)      1.6667 GHz (600 ps)   100 MHz    100 MHz
+=========  ====================  ====================  =========  =========
+
+Constraints
+-----------
+
+The fast periods of both grades stand in one file,
+``constraints/speed_grades.sdc``. The mode files (func, shift, capture)
+are shared, and each grade has a folder of three short files that set the
+grade and read them (``constraints/grade1/``, ``constraints/grade2/``).
+Every figure that follows a period is derived from the grade's period
+variables: the clocks, and each crossing bound, one period of its clock
+(the resets, the pulse counts, the enables, the overflow toggles and the
+map errors), or the shorter fast period for the Gray pointers and the
+flush handshake. The port budgets keep their nanosecond values at both
+grades, because the deframers' output timing and the framers' input
+timing do not shrink with the clock. The layout closes at the grade of
+its setting, ``SPEED_GRADE``, which is 2, the harder.
+
+Sign-off judges the one build at both grades:
+``signoff/euanthe_xbar.toml`` with the locked limits of grade 1 and
+``signoff/euanthe_xbar_grade2.toml`` with those of grade 2. Both read the
+same synthesized netlist, final netlist, DEF, GDS, parasitics and
+design.json, whose clock periods are the bench's (grade 1), and each its
+own mode files. The settings that both share stand in
+``signoff/euanthe_xbar_shared.toml``. The planted faults of checks that
+do not read the period stand in grade 1's configuration only; grade 2's
+holds the one fault whose check reads it, a crossing bound left at
+640 ps.
+
+Stage budgets
+-------------
+
+The fast stages are budgeted at SS with a 5 % derate and 20 ps of setup
+uncertainty at both grades, as the table below gives for an egress stage.
+The ingress stages lose 41 ps alike (625 against 666 ps).
+
+=====================================================  =======  =======
+Item                                                   Grade 1  Grade 2
+                                                       (ps)     (ps)
+=====================================================  =======  =======
+out_clk period                                         640      600
+Setup uncertainty                                      -20      -20
+Derate, 5 % of the rest                                -31      -29
+Left for clock-to-output, logic, wire and setup        589      551
+SRAM read stage, 218 plus 10 % on the typical-only     240      240
+view (estimate)
+Enable path of an SRAM clock gate, which leads its     536      498
+enable register by up to 52.6 ps (run clock-03)
+Ingress port register from the pin: period less        379      338
+uncertainty and the 267 ps input budget
+Egress port register to the pin: period less           332      292
+uncertainty and the 288 ps output budget
+=====================================================  =======  =======
+
+Release 2.0 met grade 1 with +17.6 ps of worst setup slack at sign-off,
+so grade 2 needed about 40 ps more on every path near critical before
+the swap to higher Vt: the ingress gather, the scheduler's readiness
+count and frame-start decision, and the egress slot mux.
+
+Closure
+-------
+
+The plan's levers, in order of cost, were threshold voltage on critical
+paths within the 25 % SLVT share, setup repair, placement of a stretched
+unit by query in the floorplan script, and RTL restructuring that
+changes nothing at the ports in cycles. The egress read latency stays at
+four cycles, five for a carried word, and the spare egress stage stays
+unused (section "Egress pipeline"). The floorplan inside the core was to
+change only if three runs of the other levers left a path class that
+missed by wire alone.
+
+Release 2.0's RTL at grade 2 (run grade2-01) missed by 209.5 ps after
+synthesis and by 114.4 ps after global route before the trees, in the
+scheduler's readiness count (eight levels with two full adders, 10.9 ps
+of wire) and the egress slot mux (a select register driving 15 loads
+through one BUFx3, 48.5 ps of wire). Neither missed by wire. The flow's
+setup repairs at grade 2's constraints, which take SLVT cells where they
+gain, closed every class after the trees (+13.0 ps on out_clk at the
+second global route, SLVT 13.4 %). No placement, RTL or floorplan change
+was needed.
+
+One change to the trees was needed. On the first routed block (run
+grade2-02) the clock report found out_clk's skew at SS at 61.4 ps, over
+the 60 ps limit: grade 2's placement gave out_clk a deeper tree, and a
+BUFx8 sized at 1.5 drive units a gate fed five read gates spread over
+three SRAM columns, so their macro pins came last. The gate buffers are
+now sized at 2.5 drive units a gate (run grade2-03), which gives 46.7 ps.
+The run record *Runs grade2-02 and grade2-03: closing revision 3 at speed
+grade 2* gives each lever and class before and after.
+
+=============================================  ==========================  ==========================
+Figure (run)                                   Grade 1                     Grade 2
+=============================================  ==========================  ==========================
+Worst setup, sign-off, SS                      +52.8 ps (signoff-09)       +12.8 ps (signoff-08)
+Worst hold, sign-off, FF                       +10.8 ps (signoff-09)       +10.8 ps (signoff-08)
+Flow's final setup and hold (grade2-03)        +46.4 ps, +14.1 ps (route   +1.7 ps, +14.1 ps
+                                               check)
+SLVT share, synthesized, placed, final         6.1 %, 9.1 %, 8.2 %         the same netlists
+(grade2-03)
+Clock skew at SS, in_clk and out_clk           36.7 ps, 46.7 ps            36.7 ps, 46.7 ps
+(clock-03)
+Gate enable setup slack at SS (clock-03)       +143.3 ps                   +102.3 ps
+Scan enable before the first capture pulse,    +1,377.9 ps, +870.5 ps      +1,255.0 ps, +750.5 ps
+in_clk and out_clk, SS (grade2-03)
+=============================================  ==========================  ==========================
+
+Capture is timed at grade 2 through the clock muxes, as func: each
+controller issues its pulses at the grade's clock.
+
+Power at grade 2
+----------------
+
+Sign-off's power check runs the workload with the clock that has the
+most registers at its SDC period and lets the others run slower. That is
+ring_clk (8,410 clock sinks against 6,846 on out_clk and 5,530 on in_clk
+in the clock report of run clock-03, SRAM pins included),
+so grade 2's check runs the same workload as grade 1's, with the fast
+clocks at the bench's grade 1 periods, and its figure is grade 1's
+activity on the same layout. The first grade 2 power check (run signoff-08) confirmed it: it ran
+ring_clk at its SDC period of 10 ns, and in_clk and out_clk at the
+bench's 0.666 and 0.64 ns against grade 2's 0.625 and 0.6 ns, as its
+notes say.
+
+The power at grade 2's clocks is therefore an estimate, from the
+per-instance report of the power check (``scripts/power_breakdown.py``):
+the internal and switching power of every instance outside the ring
+domain is scaled by the larger clock ratio, 640 / 600 = 1.0667 (in_clk's
+is 666 / 625 = 1.0656), and the leakage, the fixed SRAM power and the
+ring domain stay as measured. The SRAM clock pins count in the scaled
+part, since a gated pin gives two edges an access and the accesses come
+per fast cycle.
+
+The table below gives the figures in mW, each from the power check of
+the run named and the breakdown of its per-instance report.
+
+============================================  ==================  ==================
+Figure                                        Release 2.0         Revision 3
+                                              (signoff-07)        (signoff-08, -09)
+============================================  ==================  ==================
+Sign-off power, workload at grade 1's         135.38              136.13 at both
+periods (grade 1's goal: at most 180)                             grades
+Internal and switching power outside the      93.08               93.77
+ring domain
+Estimate at grade 2's clocks                  141.59              142.38
+============================================  ==================  ==================
+
+The static IR drop of sign-off on revision 3, with the workload's
+activity, is 1.51 % on VDD and 1.44 % on VSS (signoff-08, limit 3 %).
+Scaled as if all of the block's current rose by the clock ratio, an
+upper bound of the estimate, it stays below 1.62 % and 1.54 % at grade
+2's clocks. Neither estimate was measured: the bench runs the fast
+clocks at grade 1's periods only.
+
 Sign-off names
 ==============
 

@@ -40,6 +40,7 @@ grade2-01,2026-12-23,6b179d9,"grade 2 baseline: release 2.0 RTL synthesized, pla
 signoff-08,2026-12-23,2557c67,"whole sign-off --record -j 8 of the grade 2 configuration on the build of 6edd39c: SIGNOFF PASS with 29 checks (faults 1 of 1, goals 2 of 2), setup +12.8 ps (SS), hold +10.8 ps (FF), power 136.13 mW at grade 1 activity; record written; 65 min",,,0,10.8,,0,,99130
 grade2-02,2026-12-23,45371b9,"grade 2 closure, first routed block: flow final setup +8.1 ps, hold +15.2 ps at grade 2, 0 router violations",14.9,8.1,0,15.2,,0,,
 clock-02,2026-12-23,45371b9,"clock report at both grades on grade2-02: FAIL, out_clk skew 61.4 ps at SS (limit 60), the read gates' macro pins last at 375.5 ps",,,,,,,,
-grade2-03,2026-12-23,6edd39c,"grade 2 closure with the SRAM gate buffers at 2.5 drive units a gate: flow final setup +1.7 ps, hold +14.1 ps at grade 2 (grade 1: +46.4 ps), 0 router violations, SLVT 6.1/9.1/8.2 % synthesized/placed/final",15.3,1.7,0,14.1,,0,,99130
+grade2-03,2026-12-23,6edd39c,"grade 2 closure with the SRAM gate buffers at 2.5 drive units a gate: flow final setup +1.7 ps, hold +14.1 ps at grade 2 (grade 1: +46.4 ps), 0 router violations, SLVT 6.1/9.1/8.2 % synthesized/placed/final; own checks on this build all pass at both grades (scan, capture, power-up, SRAM edges, xcheck, clock, scan enable, read latency, SLVT, floorplan, route, IR, hand-off read-back)",15.3,1.7,0,14.1,,0,,99130
 clock-03,2026-12-23,6edd39c,"clock report at both grades on grade2-03: PASS, skew in_clk 36.7 ps, out_clk 46.7 ps (SS), gate pairs within 52.6 ps, enable setup slack +143.3 ps (grade 1) and +102.3 ps (grade 2), 46 crossing bounds a grade within their periods",,,,,,,,
 signoff-09,2026-12-23,d492a88,"whole sign-off --record -j 8 of the grade 1 configuration on the build of 6edd39c: SIGNOFF PASS with 29 checks (faults 12 of 12, goals 3 of 3), setup +52.8 ps (SS), hold +10.8 ps (FF), power 136.13 mW (goal at most 180); record written; 56 min",,,0,10.8,,0,,99130
+ci-03,2026-12-23,7fcf40f,".ci/run from a fresh clone with an empty HOME: make ci exit 0 in 1131.5 s; flow at grade 2 through detailed routing, early check of grade 2, route check at both grades (grade 1 +46.4 ps, grade 2 +1.7 ps)",,,,,,,,
