@@ -11,18 +11,22 @@ register-ring node holds the link maps. The block has 8 converter
 channels, 16 SRAMs and about 91,000 placed cells, and runs in three
 modes (func, shift, capture).
 
-Revision 2 is a power-recovery revision of release 1.1 and a drop-in
-replacement for it in the bridge: the same function, ports, pin
-positions and order, outline, clocks, modes, port budgets and targets.
-It gates each SRAM clock by its access enable, so that a macro's wclk and
-rclk pins see an edge only in a cycle that writes or reads it, and it
-carries ECO 1's reset of the capture controllers in its RTL. Release 2.0
-is revision 2's release.
+Revision 3 adds speed grade 2 for the bridge's faster product: in_clk at
+1.6 GHz (625 ps) and out_clk at 1.6667 GHz (600 ps), against the
+requirements' 1.5 GHz (666 ps) and 1.5625 GHz (640 ps) of grade 1. It is
+one netlist and one layout, closed at grade 2 and signed off at both
+grades, and a drop-in replacement for release 2.0: the same function,
+ports, pin positions, layers and order, outline, modes, port budgets in
+nanoseconds and targets. The clock ratio is unchanged, so every frame
+plan, latency and throughput in cycles stays as it is (specification,
+section "Speed grades"). Revision 2, whose release is 2.0, gated each
+SRAM clock by its access enable and carried ECO 1's reset of the capture
+controllers in its RTL; revision 3 keeps both.
 
 ![Routed layout](doc/layout_routed.png)
 
 The picture, drawn by `flow/picture.py` from the final DEF of run
-route-12 (commit 71cab41), shows the routed block of revision 2 with
+grade2-03 (commit 6edd39c), shows the routed block of revision 3 with
 each cell coloured by its unit: ingress crossbar (blue), ingress maps
 (light blue), bank-pair registers and the SRAM clock gates in the SRAM
 channels (green), frame scheduler (yellow), egress crossbar (red), egress
@@ -33,90 +37,111 @@ the integration notes and the review table are in `doc/`.
 
 ## Status
 
-Release 2.0 is commit 16ab30f, SIGNOFF PASS. Its release run
-(release-2.0, `make signoff` from a fresh clone with an empty build
-folder, 2 h 19 min 20 s, make exit 0) rebuilt the block to the same
-synthesized netlist, final DEF and final netlist as route-12, and ran
-`signoff run signoff/euanthe_xbar.toml --release -j 8`, which ended in
-SIGNOFF PASS with 30 checks passed (lock, goals 3 of 3, faults 12 of 12
-and record 17 of 17 included; frozen, antenna, rebuilt and levels not
-applicable). The power goal passed at 135.38 mW against at most 180 mW,
-44 % below release 1.1's 240.69 mW. Every own check then passed on the
-same build, and every figure equalled the README's earlier figures from
-signoff-06 and route-12 (run record *Release 2.0: the release run*).
-Release 1.1 (commit 4428ec1) and release 1.0 (commit 41b12c9) stay
-signed off as well.
+Revision 3 gives SIGNOFF PASS at both speed grades on one build, in
+whole runs with `--record -j 8`: signoff-09 for grade 1 (29 checks,
+faults 12 of 12, goals 3 of 3, power 136.13 mW against at most 180 mW,
+worst setup +52.8 ps) and signoff-08 for grade 2 (29 checks, faults 1 of
+1, goals 2 of 2, worst setup +12.8 ps, worst hold +10.8 ps). Every own
+check passed at both grades on the same build (grade2-03 own checks,
+clock-03), and CI passed from a fresh clone with an empty HOME in
+18.9 minutes (ci-03).
 
-The whole sign-off with `--record` (signoff-06, commit 71cab41), which
-wrote `runs/signoff.csv`, passed every check but the planted faults,
-which ended in ERROR with 10 of 12: two faults' clean copies, without the
-fault, failed because the files that they name to the copy lacked two
-built files of revision 2's flow (the routed hold repair's database and
-the typical corner's parasitics). Commit 0d72c73 names them, and the
-faults check alone then passed 12 of 12 (run faults-03), as it did in the
-release run. Run signoff-07 then ran the whole sign-off of release 2.0's
-build with `--record -j 8` (commit 8d32abc, which adds only the locked
-limits of speed grade 2 to release 2.0; the build's final DEF is
-byte-identical to release-2.0's). It ended in SIGNOFF PASS with 29
-checks passed (faults 12 of 12, goals 3 of 3, power 135.38 mW) in
-46 min, and wrote the same 15 figures to `runs/signoff.csv` as
-signoff-06, so the record now comes from a whole run that passed.
+Release 3.0 is not yet made. Its release run (release-3.0, `make
+signoff` from a fresh clone of commit deb42d6 with an empty build
+folder) was started and rebuilt the synthesized netlist, the final DEF
+and the final netlist to the same files as grade2-03's build; its
+sign-off runs take about two hours for the two grades together and had
+not ended when this was written. Until it passes, release 2.0 (commit
+16ab30f) stays the signed-off release.
 
-The lock now also holds `signoff/euanthe_xbar_grade2.limits.toml`, the
-limits of speed grade 2. Commits before 8d32abc lack that file, so the
-lock check of the current `signoff` fails on releases 1.0, 1.1 and 2.0
-as committed, on that file alone.
+Release 2.0's record now comes from a whole run that passed: run
+signoff-07 (commit 8d32abc, release 2.0's sources with the grade 2
+limits added to the lock; its build's final DEF byte-identical to
+release-2.0's) gave SIGNOFF PASS with 29 checks (faults 12 of 12) and
+wrote the same 15 figures as signoff-06, whose faults check had ended
+10 of 12 before commit 0d72c73 named two built files in the faults'
+needs.
 
 ## Targets and measured results
 
 Each figure names the commit of the sources and the run that measured
 it. The runs are recorded in `runs/`, with their table in
-`runs/runs.csv`. Release-2.0 is the release run of commit 16ab30f: `make
-signoff` from a fresh clone with an empty build folder, which built the
-block, ran the whole sign-off with the release bars and then the own
-checks ("release-2.0 own checks"; run record *Release 2.0: the release
-run*). Its layout is that of route-12 (commit 71cab41), whose flow
-figures (placement, global route, cell counts) it rebuilt to the same
-files, and its figures equal those of signoff-06, the whole sign-off of
-route-12 with `--record` (run record *Runs route-11, route-12 and
-signoff-06: closing revision 2*). Bench-04 is the bench, coverage and
-mutant record of revision 2's RTL (commit 94f416a).
+`runs/runs.csv`. The sign-off figures of revision 3 come from its two
+whole `--record` runs on one build (grade2-03, commit 6edd39c): signoff-09
+for grade 1 (`signoff/euanthe_xbar.toml`, at commit d492a88) and
+signoff-08 for grade 2 (`signoff/euanthe_xbar_grade2.toml`, at commit
+2557c67); both ran the committed configuration and build, and the
+commits between them change records and documents only. The own checks
+ran on the same build ("grade2-03 own checks", clock-03, commits 6edd39c
+to 2f2c8c6). Figures that do not depend on the period are given once,
+under grade 1.
 
-| Target | Limit | Measured | Commit, run |
-|---|---|---|---|
-| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 16ab30f, release-2.0 (bench, goals) |
-| Bench runs | 12 pass, under 40 s | 12 pass (18 of 18 items), and 24 of 24 gate-level items (synthesized and final netlist, four starts each) | 16ab30f, release-2.0 |
-| Coverage | 90 % of lines and branches | lines 568 of 571 (99.5 %), branches 175 of 176 (99.4 %) | 16ab30f, release-2.0 |
-| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20, a gate enable's clock pin among the draw | 16ab30f, release-2.0; 94f416a, bench-04 |
-| Synthesized cells | at most 110,000 to fit sign-off | 78,968 by the record (78,797 by the size check, buffers and ties aside; 78,984 in the synthesis report) | 16ab30f, release-2.0 |
-| Placed cells | about 80,000, within 25 % | 90,537 placed, 97,271 final | 71cab41, route-12 |
-| SLVT share | at most 25 % of cells | 4.5 % synthesized, 6.0 % placed, 4.3 % final | 71cab41, route-12 |
-| Die area | at most 36,375 um2, release 1.1's outline | 36,374.9 um2 | 16ab30f, release-2.0 (goals) |
-| Pins | release 1.1's ports, pins, layers and order | 1,183 of 1,183 kept (floorplan check against `flow/release_1.1_pins.def`) | 16ab30f, release-2.0 own checks |
-| Utilization at floorplan | 56 % | 56.76 % (check band 55 to 57 %) | 16ab30f, release-2.0 own checks (floorplan check) |
-| Global-route overflow after the tree | at most 100 tracks over the derated capacity | 48 tracks | 71cab41, route-12 |
-| Router violations | none | 0; DRC and LVS pass at sign-off | 16ab30f, release-2.0 own checks (route check); release-2.0 (drc, lvs) |
-| Final setup and hold (flow, slow and fast) | no negative slack | setup +14.5 ps, hold +18.9 ps | 16ab30f, release-2.0 own checks (route check) |
-| Setup and hold, three modes, three corners | no negative slack | worst setup +17.6 ps (func and capture, SS), worst hold +16.6 ps (shift, FF) | 16ab30f, release-2.0 |
-| Clock skew per fast domain | at most 60 ps, SRAM pins behind their gates included | in_clk 29.6 ps, out_clk 21.5 ps (scan_clk 37.0 ps, not held to the limit), SS, extracted | 16ab30f, release-2.0 own checks (clock report) |
-| Insertion delay | at most 380 ps, controller included | in_clk 318.1 ps, out_clk 323.8 ps, scan_clk 319.1 ps (SS, extracted) | 16ab30f, release-2.0 own checks (clock report) |
-| SRAM clock gate pairs | within 60 ps of the enable register | -41.7 to -3.9 ps over the modes and corners (SS -41.7 to -6.6 ps) | 16ab30f, release-2.0 own checks (clock report) |
-| Gated SRAM clock pin slew | at most 60 ps at typical | 22.8 ps at typical (31.7 ps at SS); clock pin slews pass the sign-off clocks check | 16ab30f, release-2.0 own checks; release-2.0 (clocks) |
-| Gate enable setup slack | at least 0 at SS | at least +126.6 ps | 16ab30f, release-2.0 own checks (clock report) |
-| SRAM clock edges | an edge only in a cycle whose enable register holds 1 | no edge without its enable on any macro over the workload, the capture run and the chain shift, on the RTL, synthesized and final netlist; in the sign-off's workload activity, two wclk edges a write and two rclk edges a read (32,463 writes, 32,410 reads) | 16ab30f, release-2.0 own checks (SRAM edge check); 71cab41, signoff-06 (power activity) |
-| Scan enable before the first capture pulse | positive margin | in_clk +1,202.1 ps, out_clk +834.2 ps (SS) | 16ab30f, release-2.0 own checks (scan-enable report) |
-| Scan enable settling, ring_clk capture and first shift | within the tester's 5.0 ns | 1,730.1 ps for the fall, 1,753.6 ps for the rise (SS) | 16ab30f, release-2.0 own checks (scan-enable report) |
-| Static IR drop per rail | at most 3 % | VDD 1.87 %, VSS 1.86 % (sign-off, workload activity); VDD 1.70 %, VSS 1.99 % (flow, gate enables held high) | 16ab30f, release-2.0; release-2.0 own checks |
-| Power | at most 180 mW (goal of revision 2) | 135.4 mW (typical corner, workload; the SRAM figures are estimates) | 16ab30f, release-2.0 (power, goals) |
-| Egress read latency | at most 6 egress cycles | 4 cycles, 5 for a carried word; the read-to-port assertion held in a build with assertions on in all 12 runs | 3eb4582, bench-03 |
-| Equivalence, final netlist | proven | the final netlist equals the synthesized netlist (sign-off equiv) and the RTL (sign-off rtl, 28 of 65,167 points on random cycles) | 16ab30f, release-2.0 (equiv, rtl) |
-| Scan chains | 16, every chain flushes | 16 pass | 16ab30f, release-2.0 own checks |
-| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | 16ab30f, release-2.0 own checks |
-| Capture from power-up, four states | no unknown or edge on a fast clock before the first shift, programmed counts | four tester sequences pass on the RTL, synthesized and final netlist | 16ab30f, release-2.0 own checks |
-| Hand-off views read back | within 2 ps | pass, model within 1.19 ps of the block | 16ab30f, release-2.0 own checks |
-| Continuous integration | about 30 minutes, at most 180 | `.ci/run` exit 0 in 1,761.4 s (29.4 minutes) from a fresh clone with an empty HOME; the later commits change no step that it runs but the power script, and were not timed | 9ded7bf, ci-02 |
+| Target | Limit | Grade 1 (666 / 640 ps) | Grade 2 (625 / 600 ps) | Commit, run |
+|---|---|---|---|---|
+| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 4.000 (the bench's grade 1 clocks) | 2557c67 and d492a88, signoff-08 and signoff-09 (bench, goals) |
+| Bench runs | 12 pass, under 40 s | 12 pass (18 of 18 items); 24 of 24 gate-level items (synthesized and final netlist, four starts each) | as grade 1 | d492a88, signoff-09; 2557c67, signoff-08 |
+| Coverage | 90 % of lines and branches | lines 577 of 580 (99.5 %), branches 181 of 182 (99.5 %) | as grade 1 | d492a88, signoff-09; 2557c67, signoff-08 |
+| Mutants | the command's bars (85 %, control 70 %) | 29 of 30, control 20 of 20 | as grade 1 | d492a88, signoff-09; 2557c67, signoff-08 |
+| Synthesized cells | at most 110,000 to fit sign-off | 79,431 by the record (79,234 by the size check, buffers and ties aside) | one netlist | d492a88, signoff-09; 2557c67, signoff-08 |
+| Placed cells | about 80,000, within 25 % | 91,662 placed, 99,130 final | one layout | 6edd39c, grade2-03 |
+| SLVT share | at most 25 % of cells | 6.1 % synthesized, 9.1 % placed, 8.2 % final (13.2 % at most between rounds of repair) | one netlist | 6edd39c, grade2-03 (vt_share) |
+| Die area | at most 36,375 um2, release 1.1's outline | 36,374.9 um2 | 36,374.9 um2 | 2557c67 and d492a88, signoff-08 and signoff-09 (goals) |
+| Pins | release 1.1's ports, pins, layers and order | 1,183 of 1,183 kept (floorplan check against `flow/release_1.1_pins.def`) | one layout | 6edd39c, grade2-03 (floorplan check) |
+| Utilization at floorplan | 56 % | 56.98 % (check band 55 to 57 %) | one layout | 6edd39c, grade2-03 (floorplan check) |
+| Global-route overflow after the tree | at most 100 tracks over the derated capacity | 52 tracks (closed at grade 2) | 52 tracks | 6edd39c, grade2-03 |
+| Router violations | none | 0; DRC and LVS pass at sign-off | 0; DRC and LVS pass | 6edd39c, grade2-03 (route check); signoff-09, signoff-08 (drc, lvs) |
+| Final setup and hold (flow, slow and fast) | no negative slack | setup +46.4 ps, hold +14.1 ps | setup +1.7 ps, hold +14.1 ps | 2f2c8c6, grade2-03 own checks (route check at both grades) |
+| Setup and hold, three modes, three corners | no negative slack | worst setup +52.8 ps (func and capture, SS, the same egress select path), worst hold +10.8 ps (shift, FF, `scan_in[8]` to its first flop) | worst setup +12.8 ps (func and capture, SS, a select path into an egress port register), worst hold +10.8 ps (shift, FF, `scan_in[8]` to its first flop) | d492a88, signoff-09; 2557c67, signoff-08 |
+| Clock skew per fast domain | at most 60 ps, SRAM pins behind their gates included | in_clk 36.7 ps, out_clk 46.7 ps (scan_clk 69.0 ps, not held to the limit), SS, extracted | as grade 1 (the trees do not depend on the period) | 6edd39c, clock-03 |
+| Insertion delay | at most 380 ps, controller included | in_clk 304.2 ps, out_clk 356.9 ps, scan_clk 348.7 ps (SS, extracted) | as grade 1 | 6edd39c, clock-03 |
+| SRAM clock gate pairs | within 60 ps of the enable register | -52.6 to +3.0 ps over the modes and corners (SS -52.6 to -13.3 ps) | as grade 1 | 6edd39c, clock-03 |
+| Gated SRAM clock pin slew | at most 60 ps at typical | 22.7 ps at typical (31.6 ps at SS); clock pin slews pass the sign-off clocks check | as grade 1 | 6edd39c, clock-03; signoff-09, signoff-08 (clocks) |
+| Gate enable setup slack | at least 0 at SS | +143.3 ps | +102.3 ps | 6edd39c, clock-03 |
+| Crossing bounds | each within one period of its clock (the shorter fast period for the Gray pointers and flush handshake) | 46 of 46 bounds over the three modes within 666 / 640 ps | 46 of 46 within 625 / 600 ps | 6edd39c, clock-03 |
+| SRAM clock edges | an edge only in a cycle whose enable register holds 1 | no edge without its enable on any macro over the workload, the capture run and the chain shift, on the RTL, synthesized and final netlist | not period-dependent | 6edd39c, grade2-03 own checks |
+| Scan enable before the first capture pulse | positive margin | in_clk +1,377.9 ps, out_clk +870.5 ps (SS) | in_clk +1,255.0 ps, out_clk +750.5 ps (SS) | 6edd39c, grade2-03 own checks (scan-enable report) |
+| Scan enable settling, ring_clk capture and first shift | within the tester's 5.0 ns | 1,431.3 ps for the fall, 1,530.6 ps for the rise (SS) | as grade 1 | 6edd39c, grade2-03 own checks (scan-enable report) |
+| Static IR drop per rail | at most 3 % | VDD 1.51 %, VSS 1.44 % (sign-off, workload activity); VDD 1.63 %, VSS 1.81 % (flow, gate enables held high) | VDD 1.51 %, VSS 1.44 % at the workload's activity; below 1.62 % and 1.54 % at grade 2's clocks (estimate) | d492a88, signoff-09; 2557c67, signoff-08; 6edd39c, grade2-03 own checks (flow drop) |
+| Power | at most 180 mW at grade 1 (goal of revision 2) | 136.1 mW (typical corner, workload; the SRAM figures are estimates) | 136.1 mW at grade 1's activity (no goal); 142.4 mW at grade 2's clocks (estimate) | d492a88, signoff-09 (power, goals); 2557c67, signoff-08 |
+| Egress read latency | at most 6 egress cycles; 4, and 5 for a carried word, as release 2.0 | 4 cycles, 5 for a carried word: 527,321 ordinary and 5,431 carried words held in the twelve runs with assertions on | the same cycles | 45371b9, read-latency check |
+| Equivalence, final netlist | proven | the final netlist equals the synthesized netlist (sign-off equiv) and the RTL (sign-off rtl, 28 of 65,167 compare points on random cycles; `make equiv-final` EQUIVALENT) | as grade 1 | d492a88, signoff-09; 2557c67, signoff-08; 6edd39c, grade2-03 |
+| Scan chains | 16, every chain flushes | 16 pass | not period-dependent | 6edd39c, grade2-03 own checks |
+| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | not period-dependent | 6edd39c, grade2-03 own checks |
+| Capture from power-up, four states | no unknown or edge on a fast clock before the first shift, programmed counts | four tester sequences pass on the RTL, synthesized and final netlist | not period-dependent | 6edd39c, grade2-03 own checks |
+| Hand-off views read back | within 2 ps | pass, model within 0.82 ps of the block | pass, model within 0.82 ps of the block | 6edd39c, grade2-03 own checks (hand-off read-back) |
+| Continuous integration | about 30 minutes, at most 180 | `.ci/run` exit 0 in 1,131.5 s (18.9 minutes) from a fresh clone with an empty HOME, flow at grade 2 through detailed routing, early check of grade 2, route check at both grades | (CI runs the flow at grade 2) | 7fcf40f, ci-03 |
 
-## Power of release 1.1 and revision 2
+## Power of release 2.0 and revision 3
+
+The sign-off power check runs the workload (`test=workload`, 4,111.3 ns)
+at the typical corner in func mode, with the clock that has the most
+registers at its SDC period: ring_clk, as the first grade 2 power check
+(signoff-08) confirmed. The bench runs in_clk and out_clk at grade 1's
+periods, so the check gives grade 1's activity at both grades, and grade
+1's configuration holds the goal of at most 180 mW. The power at grade
+2's clocks is an estimate by `scripts/power_breakdown.py`: the internal
+and switching power of every instance outside the ring domain scaled by
+the larger fast clock ratio, 640 / 600 = 1.0667, with the leakage, the
+fixed 2.5 mW a macro and the ring domain as measured (specification,
+section "Speed grades", "Power at grade 2"). Figures in mW.
+
+| Figure | Release 2.0 (signoff-07, commit 8d32abc) | Revision 3 (signoff-09 and signoff-08, build of 6edd39c) |
+|---|---|---|
+| Sign-off power, workload at grade 1's periods | 135.383 | 136.129 (both grades) |
+| Internal | 74.150 | 74.699 |
+| Switching | 19.003 | 19.141 |
+| Leakage | 2.230 | 2.288 |
+| Fixed SRAM power | 40.000 | 40.000 |
+| Internal and switching outside the ring domain | 93.077 | 93.765 |
+| Estimate at grade 2's clocks | 141.588 | 142.379 |
+| Static IR drop, VDD and VSS, workload activity | 1.87 %, 1.86 % | 1.51 %, 1.44 % |
+| IR drop at grade 2's clocks (estimate: the drop scaled by 1.0667) | about 2.0 %, 2.0 % | below 1.62 %, 1.54 % |
+
+Revision 3 draws 0.75 mW more than release 2.0 at grade 1's activity,
+from the cells that the repairs at grade 2 added or sized up (99,130 final
+cells against 97,271).
+
+## Power of release 1.1 and revision 2 (release 2.0)
 
 Both figures are the sign-off power check on the same workload run
 (`test=workload`, 4,111.3 ns), at the typical corner in func mode, with
@@ -162,7 +187,44 @@ now changes only on a read: the SRAM model turns out a new word at an
 rclk edge without a read, and release 1.1's free-running rclk gave one
 in every out_clk cycle.
 
-## What changed since release 1.1
+## What changed since release 2.0
+
+- Constraints: the fast periods of grades 1 and 2 stand in
+  `constraints/speed_grades.sdc`; the mode files are shared and read
+  through one folder a grade (`constraints/grade1/`,
+  `constraints/grade2/`), and the 13 crossing bounds that were literal
+  666 or 640 ps now follow their grade's periods (commit 8e42286). Grade
+  1's constraints resolve to the same SDC as release 2.0's.
+- Layout: the flow closes at grade 2 (`SPEED_GRADE ?= 2`). The buffers
+  in front of the SRAM clock gates are sized at about 2.5 drive units a
+  gate, up from 1.5, after out_clk's skew came out at 61.4 ps on grade
+  2's first routed block (commit 6edd39c, runs clock-02 and clock-03).
+  The outline, keep-out, pins, SRAM columns, channels, unit regions and
+  trees are release 2.0's; no RTL, placement or floorplan lever was
+  needed (run record *Runs grade2-02 and grade2-03: closing revision 3 at
+  speed grade 2*).
+- RTL: assertions only (commit f79d1b0, for review finding G2): the
+  egress crossbar and the top level assert the read latency of four
+  cycles, five for a carried word, in a bench build with assertions on.
+  Synthesis drops them; the synthesized netlist at grade 2 is the same
+  file with and without them.
+- Sign-off: `signoff/euanthe_xbar_grade2.toml` judges the same build at
+  grade 2 with the locked limits of grade 2, and holds the one planted
+  fault whose check reads the period; the settings that both grades
+  share stand in `signoff/euanthe_xbar_shared.toml`. `make signoff` runs
+  both configurations with the release bars, one after the other, then
+  the own checks.
+- Own checks at both grades: the clock report (with each crossing bound
+  against its clock's period), the scan-enable report, the route check
+  and the hand-off read-back; the hand-off views carry an SDC and a
+  slack table per grade and mode. A read-latency check
+  (`make check-read-latency`) runs the twelve bench runs with assertions
+  on, in CI and among the own checks.
+- Records: the power breakdown gives an estimate at grade 2's clocks;
+  `make final-paths` groups the routed block's near-critical paths by
+  class.
+
+## What changed in revision 2 (release 2.0) since release 1.1
 
 - RTL: the capture controllers' pulse counts and capture enables clear
   from their domain's synchronized reset (commit 5f0f0fe), as ECO 1 did
@@ -195,18 +257,28 @@ in every out_clk cycle.
   sign-off configuration, its make targets and its rows of
   `runs/signoff.csv` left the main line (commit 3a5b59b).
 
-## Release 1.1
+## Releases
 
-Release 1.1 is commit 4428ec1, SIGNOFF PASS by its release run
-release-1.1b (run record *Release 1.1: the release run*). It is release
-1.0's routed block with ECO 1 applied as a scripted stage, and it is
-rebuilt from that commit with `make signoff`, which builds release 1.0,
-applies the ECO, and runs both of that commit's sign-off configurations
-and the ECO's own checks. The main line no longer holds the ECO's files.
-`signoff/euanthe_xbar_eco1.limits.toml` stays in the tree because the
-sign-off lock holds it for commit 4428ec1, whose ECO configuration
-includes it; revision 2's configuration does not read it. Release 1.0 is
-commit 41b12c9, SIGNOFF PASS by run release-1.0.
+| Release | Commit | Verdict | Release run |
+|---|---|---|---|
+| 3.0 | not yet made (revision 3 at deb42d6) | SIGNOFF PASS of both grades in the `--record` runs signoff-09 and signoff-08; release run open | release-3.0 open |
+| 2.0 | 16ab30f | SIGNOFF PASS (grade 1 configuration) | release-2.0 (run record *Release 2.0: the release run*); whole `--record` run signoff-07 on 8d32abc, SIGNOFF PASS |
+| 1.1 | 4428ec1 | SIGNOFF PASS (block and ECO configurations) | release-1.1b (run record *Release 1.1: the release run*) |
+| 1.0 | 41b12c9 | SIGNOFF PASS | release-1.0 |
+
+The lock now holds `signoff/euanthe_xbar_grade2.limits.toml`, which the
+commits before 8d32abc lack, so the current `signoff` command's lock
+check fails on releases 1.0, 1.1 and 2.0 as committed, on that file
+alone. Their records and release runs stand as they were made.
+
+Release 1.1 is release 1.0's routed block with ECO 1 applied as a
+scripted stage, and it is rebuilt from its commit with `make signoff`,
+which builds release 1.0, applies the ECO, and runs both of that
+commit's sign-off configurations and the ECO's own checks. The main line
+no longer holds the ECO's files. `signoff/euanthe_xbar_eco1.limits.toml`
+stays in the tree because the sign-off lock holds it for commit 4428ec1,
+whose ECO configuration includes it; neither configuration of revision 3
+reads it.
 
 ## Pending items and weaknesses
 
@@ -230,6 +302,30 @@ layout settings' and measures 34,739.2 um2 at sign-off, as in release
 1.1's record.
 
 Weaknesses found on the way, which no check fails:
+
+- Grade 2's power and IR drop are estimates. The bench runs the fast
+  clocks at grade 1's periods only, and sign-off's power check runs the
+  workload with ring_clk at its period, so its figure at grade 2 is
+  grade 1's activity. The estimate scales the internal and switching
+  power outside the ring domain by the larger clock ratio, and the drop
+  as if all current scaled.
+- Grade 2 closed with +1.7 ps of worst setup slack at the flow's
+  estimate (an egress port path) and +12.8 ps at sign-off. The setup
+  repairs size all cells of the block together, the router's default;
+  the setting for failing paths only was not tried, because the SLVT
+  share stayed at or below 13.2 % at every stage.
+- Both configurations read the same design.json, whose clock periods
+  are the bench's (grade 1). Grade 2's sign-off notes that its workload
+  runs the fast clocks slower than grade 2's SDC; the command asked for
+  nothing more of it.
+- The SRAM gate buffers are sized by a rule of drive units a gate, and
+  the clock report found the first grade 2 layout 1.4 ps over the skew
+  limit before the rule was raised (runs clock-02, clock-03). The gates
+  now lead their enable registers by up to 52.6 ps at SS, against the
+  limit of 60 ps.
+- The power-up, scan shift, capture, SRAM edge and four-state checks run
+  once, since they do not read the period; the bench and the gate-level
+  runs run the fast clocks at grade 1's periods.
 
 - Power is an estimate. The SRAM's Liberty gives each clock edge one
   energy whether or not the port is enabled, and nothing for its array,
@@ -280,15 +376,20 @@ section 2). Revision 2 changed the RTL twice, each for run power-01
 (run record *Run power-01: power of release 1.1 by unit and cell*):
 commit 5f0f0fe takes ECO 1's controller reset into the RTL, and commit
 94f416a gates the SRAM clocks by their access enables. RTL freeze of
-revision 2 stands at commit 94f416a. The outline stays as frozen at
-07820a9.
+revision 2 stands at commit 94f416a. Revision 3 adds assertions only
+(commit f79d1b0, for review finding G2, *Euanthe-XBAR design review*,
+section "Revision 3"): the egress crossbar and the top level assert the
+read latency in a bench build with assertions on; synthesis drops them,
+and the synthesized netlist at grade 2 is the same file with and without
+them. RTL freeze of revision 3 stands at commit f79d1b0. The outline
+stays as frozen at 07820a9.
 
 | Item | Value |
 |---|---|
 | Die | 208.548 x 174.420 um (36,375 um2) |
 | Core | 204.228 x 170.100 um, 2.16 um from each die edge |
 | Keep-out | from (166.860, 130.716) um to the northeast corner |
-| Utilization at floorplan | 56.76 % by the floorplan check of route-12 (56.78 % for release 1.1) |
+| Utilization at floorplan | 56.98 % by the floorplan check of grade2-03 (56.76 % for release 2.0, 56.78 % for release 1.1) |
 | SRAM columns | x = 59.616, 84.176, 92.536, 117.096 um; channels 16.2 um |
 
 ## Building and testing
@@ -298,28 +399,32 @@ The continuous-integration command, which `.ci/run` calls, is
     make ci
 
 It runs the unit tests of the model and of the project's own checks, the
-sign-off command's lock, design, bench, coverage and mutant checks,
-synthesis, the layout flow at full size through detailed routing, the
-early sign-off check on the placed design, the floorplan check, the check
-of the routed block against the pending list, and the equivalence of the
-final netlist with the RTL.
+sign-off command's lock, design, bench, coverage and mutant checks, the
+read-latency check with assertions on, synthesis, the layout flow at full
+size through detailed routing at the closing grade (`SPEED_GRADE`, 2),
+the early sign-off check of grade 2's configuration on the placed design,
+the floorplan check, the check of the routed block against the pending
+list at both grades, and the equivalence of the final netlist with the
+RTL.
 
-`make signoff` builds the block from a clean checkout and writes its
-hand-off views, runs the whole sign-off with the release bars
-(`signoff run signoff/euanthe_xbar.toml --release -j 8`), which compares
-its figures with `runs/signoff.csv`, and then the project's own checks
-(`make own-checks`: scan shift, capture pulses, capture from power-up on
-the RTL, synthesized and final netlist, the SRAM clock edges on the same
-three views, four-state reset, the clock report, scan enable at the first
-capture pulse and its settling, SLVT share, floorplan and pins, routed
-slack, static drop per rail, and the read-back of the hand-off views).
-The own checks run even where the command fails, and any failure fails
-the target. `runs/signoff.csv` is written by a run of its own with
+`make signoff` builds the block once from a clean checkout and writes its
+hand-off views, runs the whole sign-off of both grades with the release
+bars, one after the other (`signoff run signoff/euanthe_xbar.toml
+--release -j 8`, then `signoff/euanthe_xbar_grade2.toml`), each of which
+compares its figures with its rows of `runs/signoff.csv`, and then the
+project's own checks (`make own-checks`: scan shift, capture pulses,
+capture from power-up on the RTL, synthesized and final netlist, the SRAM
+clock edges on the same three views, four-state reset, the clock report
+and the scan-enable report at both grades, the read-latency check, SLVT
+share, floorplan and pins, routed slack at both grades, static drop per
+rail, and the read-back of the hand-off views at both grades). The own
+checks run even where the command fails, and any failure fails the
+target. `runs/signoff.csv` is written by runs of their own with
 `--record`, since the command refuses `--record` with `--release`.
 `make handoff` writes the hand-off views (merged GDS, abstract LEF,
-Liberty, SPEF and SDC per corner and mode, netlist) into
-`build/layout/final`, and `make handoff-check` reads them back against
-the routed block.
+Liberty, SPEF per corner, SDC and slack tables per grade and mode,
+netlist) into `build/layout/final`, and `make handoff-check` reads them
+back against the routed block at both grades.
 
 The project needs the `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with its ASAP7 platform, KLayout,
@@ -335,7 +440,7 @@ and the step that each one runs, are listed in *Tools* in `tools/`.
 | `sim/` | simulation model of the SRAM macro |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model |
-| `constraints/` | SDC per mode over a common file |
+| `constraints/` | the periods of both speed grades, shared SDC per mode over a common file, and a folder of mode files per grade |
 | `flow/` | floorplan, release 1.1's pins, power grid, scan, placement, clock-tree, routing, hold-repair, threshold-swap, final-stage and hand-off scripts |
 | `scripts/` | the project's own checks and the power breakdown |
 | `signoff/` | sign-off configuration of the block, locked limits (release 1.1's ECO limits among them) and pending items |
