@@ -44,3 +44,5 @@ grade2-03,2026-12-23,6edd39c,"grade 2 closure with the SRAM gate buffers at 2.5 
 clock-03,2026-12-23,6edd39c,"clock report at both grades on grade2-03: PASS, skew in_clk 36.7 ps, out_clk 46.7 ps (SS), gate pairs within 52.6 ps, enable setup slack +143.3 ps (grade 1) and +102.3 ps (grade 2), 46 crossing bounds a grade within their periods",,,,,,,,
 signoff-09,2026-12-23,d492a88,"whole sign-off --record -j 8 of the grade 1 configuration on the build of 6edd39c: SIGNOFF PASS with 29 checks (faults 12 of 12, goals 3 of 3), setup +52.8 ps (SS), hold +10.8 ps (FF), power 136.13 mW (goal at most 180); record written; 56 min",,,0,10.8,,0,,99130
 ci-03,2026-12-23,7fcf40f,".ci/run from a fresh clone with an empty HOME: make ci exit 0 in 1131.5 s; flow at grade 2 through detailed routing, early check of grade 2, route check at both grades (grade 1 +46.4 ps, grade 2 +1.7 ps)",,,,,,,,
+lock-01,2026-12-23,705c0b5,"signoff run --only lock of both configurations in the working tree (signoff/ and tb/ the same files as deb42d6): 3 of 3 items passed each",,,,,,,,
+release-3.0,2026-12-23,deb42d6,"release run make signoff from a fresh clone with an empty build folder: grade 1 SIGNOFF PASS (29 checks, record 17 of 17, goals 3 of 3, faults 12 of 12, power 136.13 mW), grade 2 SIGNOFF PASS (29 checks, record 17 of 17, goals 2 of 2, faults 1 of 1), every own check passed at both grades; make exit 0 in 2 h 14 min 6 s",,,0,10.8,52,0,,99130

@@ -46,13 +46,19 @@ check passed at both grades on the same build (grade2-03 own checks,
 clock-03), and CI passed from a fresh clone with an empty HOME in
 18.9 minutes (ci-03).
 
-Release 3.0 is not yet made. Its release run (release-3.0, `make
-signoff` from a fresh clone of commit deb42d6 with an empty build
-folder) was started and rebuilt the synthesized netlist, the final DEF
-and the final netlist to the same files as grade2-03's build; its
-sign-off runs take about two hours for the two grades together and had
-not ended when this was written. Until it passes, release 2.0 (commit
-16ab30f) stays the signed-off release.
+Release 3.0 is commit deb42d6, SIGNOFF PASS at grade 1 and at grade 2.
+Its release run (release-3.0, `make signoff` from a fresh clone with an
+empty build folder, 2 h 14 min 6 s, make exit 0) rebuilt the synthesized
+netlist, the final DEF and the final netlist to the same files as
+grade2-03's build, ran both configurations with the release bars (grade
+1: 29 checks passed, record 17 of 17, goals 3 of 3, faults 12 of 12;
+grade 2: 29 checks passed, record 17 of 17, goals 2 of 2, faults 1 of 1)
+and then every own check at both grades, which all passed. Every figure
+equals the README's and runs/signoff.csv's (run record *Release 3.0: the
+release run*). The command's lock check was not applicable in the clone,
+which has no locked copy beside it; run lock-01 passed it on both
+configurations in the working tree, on the same files. Release 2.0
+(commit 16ab30f), 1.1 (4428ec1) and 1.0 (41b12c9) stay signed off.
 
 Release 2.0's record now comes from a whole run that passed: run
 signoff-07 (commit 8d32abc, release 2.0's sources with the grade 2
@@ -74,7 +80,9 @@ signoff-08 for grade 2 (`signoff/euanthe_xbar_grade2.toml`, at commit
 commits between them change records and documents only. The own checks
 ran on the same build ("grade2-03 own checks", clock-03, commits 6edd39c
 to 2f2c8c6). Figures that do not depend on the period are given once,
-under grade 1.
+under grade 1. The release run release-3.0 (commit deb42d6) rebuilt the
+same files and gave the same sign-off figures at both grades (record 17
+of 17 for each) and the same own-check figures.
 
 | Target | Limit | Grade 1 (666 / 640 ps) | Grade 2 (625 / 600 ps) | Commit, run |
 |---|---|---|---|---|
@@ -261,7 +269,7 @@ in every out_clk cycle.
 
 | Release | Commit | Verdict | Release run |
 |---|---|---|---|
-| 3.0 | not yet made (revision 3 at deb42d6) | SIGNOFF PASS of both grades in the `--record` runs signoff-09 and signoff-08; release run open | release-3.0 open |
+| 3.0 | deb42d6 | SIGNOFF PASS at grade 1 and grade 2 | release-3.0 (run record *Release 3.0: the release run*); whole `--record` runs signoff-09 (grade 1) and signoff-08 (grade 2) |
 | 2.0 | 16ab30f | SIGNOFF PASS (grade 1 configuration) | release-2.0 (run record *Release 2.0: the release run*); whole `--record` run signoff-07 on 8d32abc, SIGNOFF PASS |
 | 1.1 | 4428ec1 | SIGNOFF PASS (block and ECO configurations) | release-1.1b (run record *Release 1.1: the release run*) |
 | 1.0 | 41b12c9 | SIGNOFF PASS | release-1.0 |
