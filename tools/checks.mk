@@ -22,7 +22,11 @@ TIMING_SHELL   ?= laypnr -threads $(CHECK_THREADS) -no_init -exit
 # goes on, so that every miss is reported
 ASSERTION_SIMULATOR ?= $(SIMULATOR) --build-threads $(CHECK_THREADS) --error-exit 1
 
-export SIMULATOR CASE_SYNTHESIS TIMING_SHELL ASSERTION_SIMULATOR
+# Two-state runs from random register values in one module, which the
+# check fills in as {module}, with the seed as {seed}
+TWO_STATE_OPTIONS ?= --two-state=random:{seed} --two-state-module {module}
+
+export SIMULATOR CASE_SYNTHESIS TIMING_SHELL ASSERTION_SIMULATOR TWO_STATE_OPTIONS
 
 # ----------------------------------------------------------------------
 # Inputs

@@ -49,12 +49,14 @@ if {$keep_units} {
   set_keep_hierarchy {ring_node ingress_xbar bank_pair frame_scheduler egress_xbar clock_controller reset_sync}
 }
 
-# The grade's mode file reads the shared mode files one folder up
+# The grade's mode file reads the shared mode files one folder up. The
+# map rows' bound is set below under the kept banks' names
+set ::map_banks_kept 1
 read_sdc -read_dir /opt/signoff -read_dir [file normalize [file dirname [file dirname $sdc_file]]] $sdc_file
 
 # Inside a kept module a pin is named after a slash until the netlist is
-# written flat, so the held-configuration bound of the constraints is
-# repeated here under the synthesis names of the map rows
+# written flat, so the map rows' bound of the constraints stands here
+# under their synthesis names
 set map_rows [get_pins u_ring.u_*_maps/g_map*.row_value*/CLK]
 set_max_delay 10000 -ignore_clock_latency -from $map_rows -to [get_clocks {in_clk out_clk scan_clk}]
 set_false_path -hold                      -from $map_rows -to [get_clocks {in_clk out_clk scan_clk}]
