@@ -46,6 +46,32 @@ check-read-latency:
 	  $(if $(READ_LATENCY_PATCH),--patch $(READ_LATENCY_PATCH))
 
 # ----------------------------------------------------------------------
+# Repairs of release 3.0
+# ----------------------------------------------------------------------
+REPAIRS_DESIGN  ?= design.json
+REPAIRS_FINAL   ?= $(FINAL_NETLIST)
+REPAIRS_OPTIONS ?=
+REPAIRS_WORK    ?= build/checks/repairs
+
+.PHONY: check-repairs check-repairs-rtl check-repairs-final
+
+# One view at a time, and every view even after a failure
+check-repairs:
+	status=0; \
+	for view in rtl final; do \
+	  $(MAKE) --no-print-directory check-repairs-$$view || status=1; \
+	done; \
+	exit $$status
+
+check-repairs-rtl:
+	SIMULATOR='$(ASSERTION_SIMULATOR)' python3 scripts/repair_sim --design $(REPAIRS_DESIGN) \
+	  --work $(REPAIRS_WORK)_rtl $(REPAIRS_OPTIONS)
+
+check-repairs-final:
+	SIMULATOR='$(ASSERTION_SIMULATOR)' python3 scripts/repair_sim --netlist $(REPAIRS_FINAL) \
+	  --work $(REPAIRS_WORK)_final $(REPAIRS_OPTIONS)
+
+# ----------------------------------------------------------------------
 # Sign-off groups run at every landing
 # ----------------------------------------------------------------------
 bench:
@@ -86,8 +112,8 @@ route-check: $(LAYOUT_FINAL)/euanthe_xbar.def \
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: test bench check-read-latency synth vt-share place groute vt-share-placed early floorplan-check \
-    route final route-check equiv-final
+ci: test bench check-read-latency check-repairs-rtl synth vt-share place groute vt-share-placed early \
+    floorplan-check route final route-check equiv-final
 
 # ----------------------------------------------------------------------
 # Whole sign-off
@@ -96,7 +122,8 @@ ci: test bench check-read-latency synth vt-share place groute vt-share-placed ea
 # clock and scan-enable reports read the extracted parasitics that the
 # hand-off writes.
 OWN_CHECKS := check-scan check-capture check-power-up check-sram-edges check-xcheck check-clock \
-              check-scan-enable check-read-latency vt-share-placed floorplan-check route-check ir-drop handoff-check
+              check-scan-enable check-read-latency check-repairs vt-share-placed floorplan-check route-check \
+              ir-drop handoff-check
 
 own-checks: final layout-handoff
 	$(MAKE) -k $(OWN_CHECKS)
