@@ -90,29 +90,50 @@ set_max_delay $in_clk_period  -ignore_clock_latency -from $enables -to $ingress_
 set_max_delay $out_clk_period -ignore_clock_latency -from $enables -to $egress_enables_seen
 set_false_path -hold                    -from $enables -to [concat $ingress_enables_seen $egress_enables_seen]
 
-set held_config [get_pins {u_ring.u_*_maps.g_map*.row_value*/CLK u_ring.in_frame_len*/CLK u_ring.out_frame_len*/CLK u_ring.out_release*/CLK
+set overflow_acks      [get_pins u_ring.overflow_ack*/CLK]
+set overflow_acks_seen [get_pins u_ingress.g_converter*.u_overflow_ack_sync.meta*/D]
+
+# Overflow acknowledges enter in_clk through two-flop synchronizers like
+# the enables, so one period of the receiving clock bounds them
+set_max_delay $in_clk_period  -ignore_clock_latency -from $overflow_acks -to $overflow_acks_seen
+set_false_path -hold                    -from $overflow_acks -to $overflow_acks_seen
+
+# The maps are held data. Software changes them only while the covering
+# enable is clear, and writes the enable at least one packet (two ring_clk
+# cycles) after the last map write, so one ring_clk period lets the rows
+# settle before a fast domain reads them. Synthesis keeps the map banks as
+# modules, whose pins these names miss, and sets the bound itself
+if {![info exists ::map_banks_kept]} {
+  set held_maps [get_pins u_ring.u_*_maps.g_map*.row_value*/CLK]
+  set_max_delay $ring_clk_period -ignore_clock_latency -from $held_maps -to [get_clocks {in_clk out_clk scan_clk}]
+  set_false_path -hold                      -from $held_maps -to [get_clocks {in_clk out_clk scan_clk}]
+}
+
+set held_fields [get_pins {u_ring.in_frame_len*/CLK u_ring.out_frame_len*/CLK u_ring.out_release*/CLK
                            u_ring.conv_in_port*/CLK u_ring.conv_out_port*/CLK}]
 
-# Maps, frame lengths, release depths and converter ports are held data.
-# Software changes them only while the covering enable is clear, and a
-# fast domain reads them only after that enable has passed its
-# synchronizer. The enable is written at least one packet (two ring_clk
-# cycles) after the last configuration write, so one ring_clk period lets
-# the held data settle before the enable even leaves the ring node
-set_max_delay $ring_clk_period -ignore_clock_latency -from $held_config -to [get_clocks {in_clk out_clk scan_clk}]
-set_false_path -hold                      -from $held_config -to [get_clocks {in_clk out_clk scan_clk}]
+# Frame lengths, release depths and converter ports reach each fast domain
+# as copies that load only while the covering synchronized enable is
+# clear, so a ring reset, which clears a field with its enable on one
+# edge, leaves them alone until the enable has crossed. A field may be
+# written in the same packet as its enable, so it must reach the copies
+# within one period of their clock, like the enable, before they hold
+set_max_delay $in_clk_period   -ignore_clock_latency -from $held_fields -to [get_clocks in_clk]
+set_max_delay $out_clk_period  -ignore_clock_latency -from $held_fields -to [get_clocks out_clk]
+set_max_delay $ring_clk_period -ignore_clock_latency -from $held_fields -to [get_clocks scan_clk]
+set_false_path -hold                      -from $held_fields -to [get_clocks {in_clk out_clk scan_clk}]
 
 # ----------------------------------------------------------------------
 # Fast domains to register ring
 # ----------------------------------------------------------------------
-set overflow_toggles [get_pins u_ingress.overflow_toggle*/CLK]
-set overflow_seen    [get_pins u_ring.g_overflow_sync*.u_sync.meta*/D]
-set map_errors       [get_pins u_scheduler.map_illegal*/CLK]
-set map_errors_seen  [get_pins u_ring.g_illegal_sync*.u_sync.meta*/D]
+set overflow_requests [get_pins u_ingress.overflow_request*/CLK]
+set overflow_seen     [get_pins u_ring.g_overflow_sync*.u_sync.meta*/D]
+set map_errors        [get_pins u_scheduler.map_illegal*/CLK]
+set map_errors_seen   [get_pins u_ring.g_illegal_sync*.u_sync.meta*/D]
 
-# Overflow toggles and map error flags pass two-flop synchronizers on
+# Overflow requests and map error flags pass two-flop synchronizers on
 # ring_clk, so one period of the sending clock bounds them
-set_max_delay $in_clk_period  -ignore_clock_latency -from $overflow_toggles -to $overflow_seen
-set_false_path -hold                    -from $overflow_toggles -to $overflow_seen
+set_max_delay $in_clk_period  -ignore_clock_latency -from $overflow_requests -to $overflow_seen
+set_false_path -hold                    -from $overflow_requests -to $overflow_seen
 set_max_delay $out_clk_period -ignore_clock_latency -from $map_errors       -to $map_errors_seen
 set_false_path -hold                    -from $map_errors       -to $map_errors_seen

@@ -104,31 +104,33 @@ module euanthe_xbar #(
   logic [CONVERTERS-1:0]   conv_enable;
   logic [2*CONVERTERS-1:0] conv_in_port;
   logic [2*CONVERTERS-1:0] conv_out_port;
-  logic [CONVERTERS-1:0]   overflow_toggle;
+  logic [CONVERTERS-1:0]   overflow_request;
+  logic [CONVERTERS-1:0]   overflow_ack;
   logic [3:0]              map_illegal;
 
   ring_node #(
     .CONVERTERS (CONVERTERS)
   ) u_ring (
-    .clk             (ring_clk),
-    .rst_n           (ring_rst_n_sync),
-    .scan_en         (scan_en),
-    .ring_in_valid   (ring_in_valid),
-    .ring_in_data    (ring_in_data),
-    .ring_out_valid  (ring_out_valid),
-    .ring_out_data   (ring_out_data),
-    .in_map          (in_map),
-    .out_map         (out_map),
-    .in_port_enable  (in_port_enable),
-    .in_frame_len    (in_frame_len),
-    .out_port_enable (out_port_enable),
-    .out_frame_len   (out_frame_len),
-    .out_release     (out_release),
-    .conv_enable     (conv_enable),
-    .conv_in_port    (conv_in_port),
-    .conv_out_port   (conv_out_port),
-    .overflow_toggle (overflow_toggle),
-    .map_illegal     (map_illegal)
+    .clk              (ring_clk),
+    .rst_n            (ring_rst_n_sync),
+    .scan_en          (scan_en),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .in_map           (in_map),
+    .out_map          (out_map),
+    .in_port_enable   (in_port_enable),
+    .in_frame_len     (in_frame_len),
+    .out_port_enable  (out_port_enable),
+    .out_frame_len    (out_frame_len),
+    .out_release      (out_release),
+    .conv_enable      (conv_enable),
+    .conv_in_port     (conv_in_port),
+    .conv_out_port    (conv_out_port),
+    .overflow_request (overflow_request),
+    .overflow_ack     (overflow_ack),
+    .map_illegal      (map_illegal)
   );
 
   // ----------------------------------------------------------------------
@@ -146,28 +148,29 @@ module euanthe_xbar #(
   ingress_xbar #(
     .CONVERTERS (CONVERTERS)
   ) u_ingress (
-    .in_clk          (in_clk_tree),
-    .in_rst_n        (in_rst_n_sync),
-    .in_data         (in_data),
-    .in_valid        (in_valid),
-    .in_frame_start  (in_frame_start),
-    .in_emb_start    (in_emb_start),
-    .in_map          (in_map),
-    .in_port_enable  (in_port_enable),
-    .in_frame_len    (in_frame_len),
-    .out_port_enable (out_port_enable),
-    .conv_enable     (conv_enable),
-    .conv_in_port    (conv_in_port),
-    .conv_out_port   (conv_out_port),
-    .bank_wen        (bank_wen),
-    .bank_waddr      (bank_waddr),
-    .bank_wdata      (bank_wdata),
-    .wr_ptr_gray     (wr_ptr_gray),
-    .in_flush_req    (in_flush_req),
-    .rd_ptr_gray     (rd_ptr_gray),
-    .out_flush_need  (out_flush_need),
-    .out_flush_ack   (out_flush_ack),
-    .overflow_toggle (overflow_toggle)
+    .in_clk           (in_clk_tree),
+    .in_rst_n         (in_rst_n_sync),
+    .in_data          (in_data),
+    .in_valid         (in_valid),
+    .in_frame_start   (in_frame_start),
+    .in_emb_start     (in_emb_start),
+    .in_map           (in_map),
+    .in_port_enable   (in_port_enable),
+    .in_frame_len     (in_frame_len),
+    .out_port_enable  (out_port_enable),
+    .conv_enable      (conv_enable),
+    .conv_in_port     (conv_in_port),
+    .conv_out_port    (conv_out_port),
+    .bank_wen         (bank_wen),
+    .bank_waddr       (bank_waddr),
+    .bank_wdata       (bank_wdata),
+    .wr_ptr_gray      (wr_ptr_gray),
+    .in_flush_req     (in_flush_req),
+    .rd_ptr_gray      (rd_ptr_gray),
+    .out_flush_need   (out_flush_need),
+    .out_flush_ack    (out_flush_ack),
+    .overflow_request (overflow_request),
+    .overflow_ack     (overflow_ack)
   );
 
   // ----------------------------------------------------------------------

@@ -48,6 +48,10 @@ module frame_scheduler #(
   localparam int GROUPS       = 4;
   localparam int GROUP_PHASES = PHASES / GROUPS;
 
+  // Largest start threshold that the pointer loop allows (specification,
+  // section "Sizes")
+  localparam logic [10:0] START_LIMIT = 11'd896;
+
   typedef enum logic [1:0] {
     PORT_OFF,
     PORT_WALK,
@@ -131,6 +135,9 @@ module frame_scheduler #(
   logic [NAMES-1:0] row_present    [PORTS];
   logic [NAMES-1:0] member         [PORTS];
   logic [NAMES-1:0] assigned       [PORTS];
+  logic [4:0]       frame_length   [PORTS];
+  logic [9:0]       port_depth     [PORTS];
+  logic [PORTS-1:0] ingress_line   [CONVERTERS];
   logic [PORTS-1:0] egress_line    [CONVERTERS];
   logic [PORTS-1:0] running;
   logic [PORTS-1:0] walking;
@@ -172,16 +179,30 @@ module frame_scheduler #(
       active <= '0;
     end else begin
       for (int c = 0; c < CONVERTERS; c++) begin
-        active[c] <= converter_enable[c] & in_enable[conv_in_port[2*c +: 2]] & out_enable[conv_out_port[2*c +: 2]];
+        active[c] <= converter_enable[c] & |(in_enable & ingress_line[c]) & |(out_enable & egress_line[c]);
       end
     end
   end
 
-  // The egress port of each converter is held data. A local copy keeps the
-  // ring register and its fanout off the group and port selects.
+  // ----------------------------------------------------------------------
+  // Held configuration
+  // ----------------------------------------------------------------------
+  // Local copies load only while their port's synchronized enable is clear,
+  // or while their converter is inactive. A ring reset clears the fields
+  // and the enables on one ring_clk edge, and the copies hold until the
+  // enables have crossed.
   always_ff @(posedge clk) begin
+    for (int q = 0; q < PORTS; q++) begin
+      if (!out_enable[q]) begin
+        frame_length[q] <= out_frame_len[5*q +: 5];
+        port_depth[q] <= out_release[10*q +: 10];
+      end
+    end
     for (int c = 0; c < CONVERTERS; c++) begin
-      egress_line[c] <= 4'd1 << conv_out_port[2*c +: 2];
+      if (!active[c]) begin
+        ingress_line[c] <= 4'd1 << conv_in_port[2*c +: 2];
+        egress_line[c] <= 4'd1 << conv_out_port[2*c +: 2];
+      end
     end
   end
 
@@ -287,9 +308,19 @@ module frame_scheduler #(
   // that advanced. A port stalls only at phase 0 (waiting to start, or
   // after its walk), and after a stall the row stage takes phase 2 of the
   // frame straight from the map.
+  // The resume select is registered from the held length, which changes
+  // only while the port is disabled, so only a flop drives its fanout.
+  logic [PORTS-1:0] resume_first;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < PORTS; q++) begin
+      resume_first[q] <= frame_length[q] <= 5'd1;
+    end
+  end
+
   for (genvar q = 0; q < PORTS; q++) begin : g_resume
-    assign resume_row[q] = (out_frame_len[5*q +: 5] <= 5'd1) ? map_row[q][0] : map_row[q][2];
-    assign fetch_last[q] = fetch_phase[q] == out_frame_len[5*q +: 5];
+    assign resume_row[q] = resume_first[q] ? map_row[q][0] : map_row[q][2];
+    assign fetch_last[q] = fetch_phase[q] == frame_length[q];
   end
 
   always_comb begin
@@ -393,7 +424,7 @@ module frame_scheduler #(
       port_release = '0;
       for (int q = 0; q < PORTS; q++) begin
         match = match | (row_match[q][c] & {SLOTS{port_line[q]}});
-        port_release = port_release | (out_release[10*q +: 10] & {10{port_line[q]}});
+        port_release = port_release | (port_depth[q] & {10{port_line[q]}});
       end
       count = '0;
       for (int s = 0; s < SLOTS; s++) begin
@@ -446,9 +477,14 @@ module frame_scheduler #(
     end
 
     // Sample totals change only during a walk, so the threshold follows
-    // them without a load enable and is settled before the port runs.
+    // them without a load enable and is settled before the port runs. The
+    // limit keeps the fill that a start lets build up within the FIFO.
+    logic [10:0] start_sum;
+
+    assign start_sum = 11'(release_depth[c]) + 11'(sample_total[c]);
+
     always_ff @(posedge clk) begin
-      threshold[c] <= 11'(release_depth[c]) + 11'(sample_total[c]);
+      threshold[c] <= (start_sum > START_LIMIT) ? START_LIMIT : start_sum;
     end
   end
 

@@ -32,7 +32,8 @@ module ingress_xbar #(
 
   output logic [8*CONVERTERS-1:0]   wr_ptr_gray,
   output logic [CONVERTERS-1:0]     in_flush_req,
-  output logic [CONVERTERS-1:0]     overflow_toggle
+  output logic [CONVERTERS-1:0]     overflow_request,
+  input  logic [CONVERTERS-1:0]     overflow_ack
 );
 
   localparam int PORTS        = 4;
@@ -42,7 +43,6 @@ module ingress_xbar #(
   localparam int GROUPS       = 4;
   localparam int GROUP_PHASES = PHASES / GROUPS;
 
-  // ARM and RUN share the upper bit, which group readiness reads
   localparam logic [1:0] STATE_REQ  = 2'd0;
   localparam logic [1:0] STATE_DROP = 2'd1;
   localparam logic [1:0] STATE_ARM  = 2'd2;
@@ -68,6 +68,22 @@ module ingress_xbar #(
       .d   (out_port_enable[p]),
       .q   (out_port_enable_sync[p])
     );
+  end
+
+  // ----------------------------------------------------------------------
+  // Held frame lengths
+  // ----------------------------------------------------------------------
+  // Each copy loads only while its port's synchronized enable is clear, so
+  // a ring reset, which clears the field and the enable on one ring_clk
+  // edge, cannot change it under a port that still runs.
+  logic [4:0] frame_length [PORTS];
+
+  always_ff @(posedge in_clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!in_port_enable_sync[p]) begin
+        frame_length[p] <= in_frame_len[5*p +: 5];
+      end
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -106,7 +122,7 @@ module ingress_xbar #(
   for (genvar p = 0; p < PORTS; p++) begin : g_phase
     assign phase[p] = port_frame_start[p] ? 5'd0 : phase_next[p];
     assign phase_line[p] = port_frame_start[p] ? 32'd1 : phase_next_line[p];
-    assign phase_last[p] = phase[p] == in_frame_len[5*p +: 5];
+    assign phase_last[p] = phase[p] == frame_length[p];
 
     always_ff @(posedge in_clk) begin
       if (!in_rst_n) begin
@@ -194,23 +210,31 @@ module ingress_xbar #(
   logic [CONVERTERS-1:0] active;
   logic [CONVERTERS-1:0] overflow_now;
   logic [CONVERTERS-1:0] overflow_seen;
-  logic [CONVERTERS-1:0] armed_or_running;
+  logic [CONVERTERS-1:0] armed;
+  logic [CONVERTERS-1:0] need_seen;
+  logic [PORTS-1:0]      port_marker;
 
   always_ff @(posedge in_clk) begin
     overflow_seen <= overflow_now;
   end
 
   // The converter ports are held data. Local copies keep the ring registers
-  // and their fanout off the port and group selects.
+  // and their fanout off the port and group selects, and load only while
+  // the converter is inactive, so that a ring reset cannot change them
+  // under a running converter.
   always_ff @(posedge in_clk) begin
     for (int c = 0; c < CONVERTERS; c++) begin
-      ingress_line[c] <= 4'd1 << conv_in_port[2*c +: 2];
-      egress_port[c] <= conv_out_port[2*c +: 2];
+      if (!active[c]) begin
+        ingress_line[c] <= 4'd1 << conv_in_port[2*c +: 2];
+        egress_port[c] <= conv_out_port[2*c +: 2];
+      end
       for (int m = 0; m < CONVERTERS; m++) begin
-        same_group[c][m] <= conv_out_port[2*m +: 2] == conv_out_port[2*c +: 2];
+        same_group[c][m] <= egress_port[m] == egress_port[c];
       end
     end
   end
+
+  assign port_marker = delay_valid & delay_emb_start;
 
   // ----------------------------------------------------------------------
   // Converters
@@ -223,7 +247,6 @@ module ingress_xbar #(
     assign out_port = egress_port[c];
 
     // Crossing cells
-    logic       need_seen;
     logic       ack_seen;
     logic [7:0] read_gray;
     logic [7:0] read_pairs;
@@ -238,7 +261,7 @@ module ingress_xbar #(
     sync_cell u_need_sync (
       .clk (in_clk),
       .d   (out_flush_need[c]),
-      .q   (need_seen)
+      .q   (need_seen[c])
     );
 
     sync_cell u_ack_sync (
@@ -264,7 +287,11 @@ module ingress_xbar #(
     // Activity and group
     logic [CONVERTERS-1:0] group_member;
     logic                  group_overflow;
-    logic                  group_ready;
+    logic                  group_armed;
+    logic                  group_need;
+    logic [PORTS-1:0]      group_lines_next;
+    logic [PORTS-1:0]      group_lines;
+    logic                  group_marker;
     logic                  cause;
 
     always_ff @(posedge in_clk) begin
@@ -276,23 +303,38 @@ module ingress_xbar #(
     end
 
     assign group_overflow = |(group_member & overflow_seen);
-    assign cause = !active[c] || need_seen || group_overflow;
+    assign cause = !active[c] || need_seen[c] || group_overflow;
 
-    always_ff @(posedge in_clk) begin
-      group_ready <= &(~group_member | armed_or_running);
+    // Group start
+    // The start is one decision for the whole group. Every active member
+    // must be in ARM with no flush need, and every member's ingress port
+    // must carry a marker in the same cycle, so that all members take the
+    // same edge and the group cannot split across markers.
+    always_comb begin
+      group_lines_next = '0;
+      for (int m = 0; m < CONVERTERS; m++) begin
+        group_lines_next = group_lines_next | (ingress_line[m] & {PORTS{group_member[m]}});
+      end
     end
 
-    // Start marker
+    // A member joins only from REQ, so the registered port set is settled
+    // long before that member can be armed.
+    always_ff @(posedge in_clk) begin
+      group_lines <= group_lines_next;
+    end
+
+    assign group_armed = &(~group_member | armed);
+    assign group_need = |(group_member & need_seen);
+    assign group_marker = &(~group_lines | port_marker);
+
     logic port_valid_seen;
-    logic marker;
     logic start;
     logic accept;
 
     assign port_valid_seen = |(delay_valid & ingress_line[c]);
-    assign marker = port_valid_seen & |(delay_emb_start & ingress_line[c]);
-    assign start = state[c] == STATE_ARM && group_ready && !cause && marker;
+    assign start = state[c] == STATE_ARM && !cause && group_armed && !group_need && group_marker;
     assign accept = state[c] == STATE_RUN || start;
-    assign armed_or_running[c] = state[c][1];
+    assign armed[c] = state[c] == STATE_ARM;
 
     // I2 slot mask
     logic [31:0]      port_row;
@@ -483,11 +525,33 @@ module ingress_xbar #(
       end
     end
 
-    // No reset, because clearing a toggle that stands at 1 would read as an
-    // overflow on the ring side.
+    // Overflow request
+    // A four-phase handshake with the ring node. The request rises on an
+    // overflow and falls once its acknowledge is seen. An overflow while
+    // the acknowledge is still high waits in the pending flag, and one
+    // while the request stands merges with it. A reset withdraws the
+    // request, and a falling request is no event.
+    logic overflow_ack_seen;
+    logic overflow_event;
+    logic overflow_pending;
+    logic overflow_raise;
+
+    sync_cell u_overflow_ack_sync (
+      .clk (in_clk),
+      .d   (overflow_ack[c]),
+      .q   (overflow_ack_seen)
+    );
+
+    assign overflow_event = overflow_now[c] && !overflow_seen[c];
+    assign overflow_raise = (overflow_event || overflow_pending) && !overflow_request[c] && !overflow_ack_seen;
+
     always_ff @(posedge in_clk) begin
-      if (overflow_now[c] && !overflow_seen[c]) begin
-        overflow_toggle[c] <= !overflow_toggle[c];
+      if (!in_rst_n) begin
+        overflow_request[c] <= 1'b0;
+        overflow_pending <= 1'b0;
+      end else begin
+        overflow_request[c] <= overflow_raise || (overflow_request[c] && !overflow_ack_seen);
+        overflow_pending <= !overflow_raise && (overflow_pending || (overflow_event && overflow_ack_seen));
       end
     end
 

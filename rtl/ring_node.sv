@@ -25,7 +25,8 @@ module ring_node #(
   output logic [2*CONVERTERS-1:0] conv_in_port,
   output logic [2*CONVERTERS-1:0] conv_out_port,
 
-  input  logic [CONVERTERS-1:0]   overflow_toggle,
+  input  logic [CONVERTERS-1:0]   overflow_request,
+  output logic [CONVERTERS-1:0]   overflow_ack,
   input  logic [3:0]              map_illegal
 );
 
@@ -197,28 +198,30 @@ module ring_node #(
   // Status
   // ----------------------------------------------------------------------
   logic [CONVERTERS-1:0] overflow_sync;
-  logic [CONVERTERS-1:0] overflow_previous;
   logic [CONVERTERS-1:0] overflow_event;
   logic [CONVERTERS-1:0] overflow_clear;
   logic [CONVERTERS-1:0] overflow_sticky;
   logic [3:0]            map_illegal_sync;
 
-  // Overflow toggle crossing
+  // Overflow request crossing
   for (genvar converter = 0; converter < CONVERTERS; converter++) begin : g_overflow_sync
     sync_cell u_sync (
       .clk (clk),
-      .d   (overflow_toggle[converter]),
+      .d   (overflow_request[converter]),
       .q   (overflow_sync[converter])
     );
   end
 
-  // The edge detector has no reset so that it tracks the toggles through a
-  // ring reset and never reports a false overflow when the reset ends.
+  // The acknowledge is also the edge detector's previous value. It has no
+  // reset, so a request standing through a ring reset is not counted
+  // again. Only a rising request counts, and the two edges of the reset
+  // synchronizer load the synchronizer first, so after power-up, when the
+  // ingress side holds every request at 0, no start state reads as an event.
   always_ff @(posedge clk) begin
-    overflow_previous <= overflow_sync;
+    overflow_ack <= overflow_sync;
   end
 
-  assign overflow_event = overflow_sync ^ overflow_previous;
+  assign overflow_event = overflow_sync & ~overflow_ack;
 
   // Sticky bits, a new event wins over a clear in the same cycle
   assign overflow_clear = (write_strobe & (address == ADDRESS_STATUS)) ? ring_in_data[CONVERTERS-1:0] : '0;

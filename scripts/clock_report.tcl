@@ -49,11 +49,19 @@ set crossing_rules {
   {egress enables}    out_clk  1.0 {func shift capture}
     {u_ring.in_port_enable*/CLK u_ring.out_port_enable*/CLK u_ring.conv_enable*/CLK}
     {u_scheduler.*.meta*/D}
-  {held configuration} ring_clk 1.0 {func shift capture}
-    {u_ring.u_*_maps.g_map*.row_value*/CLK u_ring.in_frame_len*/CLK u_ring.out_frame_len*/CLK
-     u_ring.out_release*/CLK u_ring.conv_in_port*/CLK u_ring.conv_out_port*/CLK}
-    {in_clk out_clk scan_clk}
-  {overflow toggles}  in_clk   1.0 {func shift capture} {u_ingress.overflow_toggle*/CLK} {u_ring.*.meta*/D}
+  {held maps}         ring_clk 1.0 {func shift capture}
+    {u_ring.u_*_maps.g_map*.row_value*/CLK} {in_clk out_clk scan_clk}
+  {held fields in}    in_clk   1.0 {func shift capture}
+    {u_ring.in_frame_len*/CLK u_ring.out_frame_len*/CLK u_ring.out_release*/CLK
+     u_ring.conv_in_port*/CLK u_ring.conv_out_port*/CLK} {in_clk}
+  {held fields out}   out_clk  1.0 {func shift capture}
+    {u_ring.in_frame_len*/CLK u_ring.out_frame_len*/CLK u_ring.out_release*/CLK
+     u_ring.conv_in_port*/CLK u_ring.conv_out_port*/CLK} {out_clk}
+  {held fields scan}  ring_clk 1.0 {func shift capture}
+    {u_ring.in_frame_len*/CLK u_ring.out_frame_len*/CLK u_ring.out_release*/CLK
+     u_ring.conv_in_port*/CLK u_ring.conv_out_port*/CLK} {scan_clk}
+  {overflow requests} in_clk   1.0 {func shift capture} {u_ingress.overflow_request*/CLK} {u_ring.*.meta*/D}
+  {overflow acks}     in_clk   1.0 {func shift capture} {u_ring.overflow_ack*/CLK}      {u_ingress.*.meta*/D}
   {map errors}        out_clk  1.0 {func shift capture} {u_scheduler.map_illegal*/CLK}   {u_ring.*.meta*/D}
   {write pointer}     fast     1.0 {func capture}       {u_ingress.wr_ptr_gray*/CLK}     {u_scheduler.*.meta*/D}
   {read pointer}      fast     1.0 {func capture}       {u_scheduler.rd_ptr_gray*/CLK}   {u_ingress.*.meta*/D}

@@ -100,17 +100,24 @@ reason = "port and converter enables, synchronized bit by bit in each fast domai
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ingress.overflow_toggle*", "u_scheduler.map_illegal*"]
-reason = "overflow toggles and map error levels into ring_clk through sync_cell"
+from   = ["u_ingress.overflow_request*", "u_scheduler.map_illegal*"]
+reason = "overflow request and map error levels into ring_clk through sync_cell"
 
-# The fast domains copy parts of the held configuration into registers
-# every cycle, with no enable, so the scheme is static and rests on the
-# reason; the bench's reconfiguration run exercises it.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.overflow_ack*"]
+reason = "overflow acknowledge levels into in_clk through sync_cell, the return half of the four-phase request handshake"
+
+# The fast domains read the map rows in every cycle, and copy the lengths,
+# release depths and converter ports into registers that load only while
+# the covering synchronized enable is clear, so the scheme is static and
+# rests on the reason. The bench's reconfiguration and ring reset runs
+# exercise it.
 [[crossing]]
 scheme = "static"
 from   = ["u_ring.u_*_maps.g_map*.row_value*", "u_ring.in_frame_len*", "u_ring.out_frame_len*", "u_ring.out_release*",
           "u_ring.conv_in_port*", "u_ring.conv_out_port*"]
-reason = "held configuration: software changes it only while the covering enable is clear, and a fast domain uses it only after that enable has passed its synchronizer"
+reason = "held configuration: software changes it only while the covering enable is clear, a ring reset clears it with the enable on one edge and the maps not at all, and each fast domain's copies load only while that enable, past its synchronizer, is clear"
 
 [[crossing]]
 scheme = "static"
