@@ -22,6 +22,7 @@ STAGING_LIMIT = 11
 IN_PERIOD_PS = 666
 OUT_PERIOD_PS = 640
 READ_LATENCY = 4
+START_LIMIT = 896
 
 # Register map
 ADDRESS_IN_MAP = 0x000
@@ -399,7 +400,10 @@ class System:
     Each slot records the cycle in which its word was read.  Faulty
     variants are kept to show that the checks catch them: flush_rule
     "pointer" drops a request on a zero pointer alone, overflow_scope
-    "converter" flushes only the converter that overflowed, and
+    "converter" flushes only the converter that overflowed, start_rule
+    "own_marker" starts each armed converter at a marker of its own
+    ingress port once every member is in ARM or RUN, start_limit
+    above 1,024 lets a large release depth overflow the FIFO, and
     reset_clears_pointer makes a domain reset clear its own pointer
     register.  Of the read variants, reads "hold" keeps the carried lanes
     in the read-data registers instead of taking the carry, "no_ahead"
@@ -409,12 +413,16 @@ class System:
     """
 
     def __init__(self, config, stream, seed=1, flush_rule="handshake",
-                 overflow_scope="group", reset_clears_pointer=False, reads="carry"):
+                 overflow_scope="group", reset_clears_pointer=False, reads="carry",
+                 start_rule="group", start_limit=START_LIMIT):
         self.config = config
         self.stream = stream
         self.rng = random.Random(seed)
         self.flush_rule = flush_rule
         self.overflow_scope = overflow_scope
+        self.start_rule = start_rule
+        self.start_limit = start_limit
+        self.group_ready = [False] * PORTS
         self.reset_clears_pointer = reset_clears_pointer
         self.reads = reads
         converters = config.converters
@@ -440,8 +448,7 @@ class System:
         self.state = [REQ] * converters
         self.staging = [Staging() for _ in range(converters)]
         self.epoch = [0] * converters
-        self.group_ready = [False] * PORTS
-        self.overflow_toggle = [0] * converters
+        self.overflows = [0] * converters
         self.starts = [dict() for _ in range(converters)]
         self.request = [Crossing(1, 1, self.rng) for _ in range(converters)]
         self.write_pointer = [Crossing(0, 8, self.rng) for _ in range(converters)]
@@ -532,14 +539,23 @@ class System:
                 if (frame // 2 - read_seen[converter]) % POINTER_MODULUS >= BANK_WORDS:
                     overflow_groups.add(config.conv_out[converter])
                     overflowed.add(converter)
-                    self.overflow_toggle[converter] ^= 1
+                    self.overflows[converter] += 1
                     break
 
-        # Flush state machines
-        ready = self.group_ready
+        # Flush state machines. A group starts on one decision: every active
+        # member in ARM with no flush need, and a marker on every member's
+        # ingress port in the same cycle.
         groups = self._groups(enables)
+        ready = self.group_ready
         self.group_ready = [all(self.state[c] in (ARM, RUN) for c in groups[port])
                             for port in range(PORTS)]
+        start = []
+        for port in range(PORTS):
+            members = groups[port]
+            start.append(bool(members)
+                         and all(self.state[c] == ARM and not need_seen[c] for c in members)
+                         and all(marker[config.conv_in[c]] for c in members)
+                         and not (self.overflow_scope == "group" and port in overflow_groups))
         for converter in range(config.converters):
             active = self._active(enables, converter)
             group = config.conv_out[converter]
@@ -570,7 +586,8 @@ class System:
             elif state == ARM:
                 if cause:
                     state = REQ
-                elif marker[config.conv_in[converter]] and ready[group]:
+                elif start[group] if self.start_rule == "group" else \
+                        (marker[config.conv_in[converter]] and ready[group]):
                     state = RUN
                     self.starts[converter][self.epoch[converter]] = cycle
                     self.staging[converter].clear()
@@ -680,7 +697,8 @@ class System:
             self._wait_at_start(port, group, cycle, flushing)
             return
         if not self.running[port]:
-            ready = all(available[c] >= config.release[port] + counts.get(c, 0) for c in group)
+            ready = all(available[c] >= min(config.release[port] + counts.get(c, 0), self.start_limit)
+                        for c in group)
             if not ready:
                 self._wait_at_start(port, group, cycle, flushing)
                 return

@@ -607,17 +607,24 @@ def test_overflow_flushes_the_group():
 
 
 def test_faulty_variants_are_caught():
-    # Overflow of one converter alone leaves its partner out of step
+    # Overflow of one converter alone, with each converter starting at its
+    # own marker, leaves its partner out of step
     config = two_converter_group(first_slots=6)
     system = model.System(config, model.full_rate_stream(config, multiblock=8), seed=6,
-                          overflow_scope="converter")
+                          overflow_scope="converter", start_rule="own_marker")
     with pytest.raises(model.ModelError, match="out of step"):
         system.run_until(int(1.5 * US))
+
+    # The group start alone holds the group in step through such overflows
+    system = model.System(config, model.full_rate_stream(config, multiblock=8), seed=6,
+                          overflow_scope="converter")
+    system.run_until(int(1.5 * US))
+    check_values(system)
 
     # A request dropped on a zero read pointer alone
     config = two_converter_group(release=1023)
     system = model.System(config, model.full_rate_stream(config, multiblock=8), seed=6,
-                          flush_rule="pointer")
+                          flush_rule="pointer", start_limit=2048)
     with pytest.raises(model.ModelError, match="while the egress reads"):
         system.run_until(int(1.5 * US))
 
@@ -631,11 +638,22 @@ def test_faulty_variants_are_caught():
 
 
 def test_overflow_with_release_beyond_fifo_keeps_flushing():
+    # Without the start limit, a release depth beyond the FIFO overflows
     config = two_converter_group(release=1023)
-    system = model.System(config, model.full_rate_stream(config, multiblock=8), seed=6)
+    system = model.System(config, model.full_rate_stream(config, multiblock=8), seed=6,
+                          start_limit=2048)
     system.run_until(1 * US)
     assert system.handshakes[0] >= 2
     assert not system.output
+
+
+def test_release_beyond_the_limit_starts_at_the_limit():
+    config = two_converter_group(release=1023)
+    system = model.System(config, model.full_rate_stream(config, multiblock=8), seed=6)
+    system.run_until(2 * US)
+    assert system.handshakes[0] == 1
+    assert system.output
+    check_values(system)
 
 
 # ----------------------------------------------------------------------
