@@ -90,7 +90,7 @@ floorplan-check: $(LAYOUT_DIR)/euanthe_xbar.floorplan.def $(LAYOUT_DIR)/euanthe_
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/euanthe_xbar.floorplan.def \
 	  --placed $(LAYOUT_DIR)/euanthe_xbar.placed.def --settings $(LAYOUT_CONFIG) \
 	  --fragment $(LAYOUT_DIR)/floorplan.mk --chains $(LAYOUT_DIR)/chains.txt \
-	  --pins $(LAYOUT_FLOW)/release_1.1_pins.def --lef $(LAYOUT_LEFS)
+	  --pins $(LAYOUT_FLOW)/release_1.1_pins.def --pending signoff/pending --lef $(LAYOUT_LEFS)
 
 # Router violations and final slack, unless the pending list holds them,
 # at every speed grade: the closing grade's slack from the final stage's

@@ -6,8 +6,11 @@
 """Check a floorplan DEF, a placed DEF and the flow settings.
 
 Usage: check_floorplan.py --floorplan DEF --placed DEF --settings MK
-                          [--fragment MK] [--chains N|FILE] [--pins DEF] --lef LEF...
-Exits 1 on any miss, and on any input that can't be read.
+                          [--fragment MK] [--chains N|FILE] [--pins DEF]
+                          [--pending LIST] --lef LEF...
+Exits 1 on any miss, and on any input that can't be read. A utilization
+miss is left open, not failed, where the pending list holds a row
+floorplan_utilization.
 """
 
 import argparse
@@ -21,6 +24,7 @@ ORIENTS     = {"N": "R0", "FN": "MY"}
 LAYERS      = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CHANNEL_MIN = 14.0
 NO_AREA     = ("TAPCELL", "FILLER", "DECAP")
+PENDING_KEY = "floorplan_utilization"
 
 
 def read_lef_sizes(paths):
@@ -35,6 +39,16 @@ def read_lef_sizes(paths):
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def pending_keys(path):
+    keys = set()
+    with open(path) as listing:
+        for line in listing:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
 
 
 def statements(text, section):
@@ -127,6 +141,7 @@ def main():
                         help="chain count, or the chains file that the flow writes")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pins", help="DEF whose die and pins the placed DEF must keep")
+    parser.add_argument("--pending", help="pending list whose rows may leave the utilization open")
     options = parser.parse_args()
     if options.chains.isdigit():
         options.chains = int(options.chains)
@@ -180,7 +195,11 @@ def main():
     utilization = 100 * area / free
     print(f"utilization at floorplan  {utilization:6.2f} %")
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        misses.append(f"utilization {utilization:.2f} % outside {UTILIZATION}")
+        miss = f"utilization {utilization:.2f} % outside {UTILIZATION}"
+        if options.pending and PENDING_KEY in pending_keys(options.pending):
+            print(f"OPEN {miss}, listed as {PENDING_KEY}")
+        else:
+            misses.append(miss)
 
     # ------------------------------------------------------------------
     # Keep-out

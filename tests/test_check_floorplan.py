@@ -80,3 +80,24 @@ def test_pin_list_of_a_cut_design_fails(tmp_path):
          "--source", "a cut case"], capture_output=True, text=True)
     assert result.returncode != 0
     assert "PINS has no end" in result.stderr
+
+
+def test_listed_utilization_stays_open(tmp_path):
+    listing = tmp_path / "pending"
+    listing.write_text("floorplan_utilization  utilization above the band\n")
+    result = run_check(CASES / "check_floorplan_bad.def", CASES / "check_floorplan_bad.mk",
+                       "--pending", str(listing))
+    print(result.stdout)
+    assert result.returncode == 1
+    assert "OPEN utilization 964.29 %" in result.stdout
+    assert "MISS utilization" not in result.stdout
+    assert "MISS stray lies in the keep-out" in result.stdout
+
+
+def test_unlisted_utilization_fails(tmp_path):
+    listing = tmp_path / "pending"
+    listing.write_text("route_setup  a row for another check\n")
+    result = run_check(CASES / "check_floorplan_bad.def", CASES / "check_floorplan_bad.mk",
+                       "--pending", str(listing))
+    assert result.returncode == 1
+    assert "MISS utilization 964.29 %" in result.stdout
