@@ -97,7 +97,9 @@ C1     With M=4, S=15 on port 0, clearing the      major     No RTL change. Soft
        converters 1 and 2, or no restart while               port is walked again when it is enabled (Euanthe-XBAR  1 and expects its map flagged
        converter 3 is off. Enabled again,                    interface, section 2.2). The specification states
        converter 3 restarts alone, more than a               this rule where readiness relies on it, and the
-       frame above the release depth.                        outcome of breaking it (section 5).
+       frame above the release depth.                        outcome of breaking it (section 5). Since the
+                                                             repairs of release 3.0, a returning converter
+                                                             waits for its group (F2).
 C2     The illegal-map flag was specified as       major     No RTL change. The programming order of the interface  ``test=reconfig`` (a converter or ingress
        taken once at the walk. Enabling the                  (maps and lengths, then converter and ingress port     port disabled under a running port flags
        egress port before its converters then                enables, the egress port enable last, and a port       its map), ``test=illegal_map``
@@ -106,8 +108,10 @@ C2     The illegal-map flag was specified as       major     No RTL change. The 
        misses the flag, so both ports read one               takes, that the named converters are compared with
        bank pair.                                            the active group in every running cycle, and names
                                                              that order (section 4.2). As the RTL is written, the
-                                                             false flag clears once the converters are active and
-                                                             a moved converter flags the port it left. This was
+                                                             false flag clears once the converters are active, and
+                                                             since the repairs of release 3.0 a converter moved
+                                                             while active stays with the port that it left, so a
+                                                             running port that it joins flags its map. This was
                                                              read from the RTL, and the move was not run.
 C3     The specification cleared only the egress   minor     Specification fixed (section 7). The RTL already       ``test=reset_out`` (a one-cycle pulse), and
        port registers on an egress reset, so a               resets the slot valids and frame starts of every       the egress assertion that ``out_valid``
@@ -257,7 +261,7 @@ G1     The shared constraints gave 13 crossing     major     Every crossing boun
        and free a pair not yet read. No sign-off                                                                    report fails at grade 2 ("read pointer:
        check judges a bound against its period.                                                                     bound 640.0 ps over out_clk's 600.0 ps"),
                                                                                                                     in the faults check of grade 2's
-                                                                                                                    configuration ({G2_RUN}); the integration
+                                                                                                                    configuration (run signoff-08); the integration
                                                                                                                     notes' crossing table by grade
 G2     Using the spare egress stage for closure    major     The read latency stays at four cycles, five for a      The read-to-port assertion in a bench build
        would make an ordinary word take five                 carried word, and the spare stage stays unused.        with assertions on (``make
@@ -266,7 +270,7 @@ G2     Using the spare egress stage for closure    major     The read latency st
        release 2.0's; the locked bench, which                                                                       words at five held in the twelve runs, and
        checks order and frame structure, still                                                                      a planted spare stage fails it; the
        passes.                                                                                                      specification's egress pipeline table
-G3     The floorplan lever let the outline,        minor     The lever is limited to the inside of the core (SRAM   The die area goal ({G2_RUN}, goals) and the
+G3     The floorplan lever let the outline,        minor     The lever is limited to the inside of the core (SRAM   The die area goal (run signoff-08, goals) and the
        keep-out and pins move, which fails the               columns, channels and unit regions); it was not used.  floorplan check against release 1.1's pins
        locked die area and the 1,183 kept pins.                                                                     on the grade 2 layout (run grade2-03,
                                                                                                                     1,183 of 1,183 kept)
@@ -283,3 +287,39 @@ the bench's periods from design.json, the IR estimate at grade 2 and the
 minimum pulse widths of the SRAM and the flops. Of these, the scan-enable
 margin at grade 2 was measured (section "Speed grades" of the
 specification); the others rest on the review.
+
+Repairs of release 3.0
+======================
+
+The RTL of release 3.0 (commit 8860311) has the four faults in the table
+below. Each is repaired in the RTL, and the specification and the
+interface describe the repaired design. The table gives each finding
+with its fix and the check that covers it. The repair bench runs one
+case for each finding.
+
+=====  ==========================================  ========  =====================================================  ===========================================
+Item   Failing case                                Severity  Fix                                                    Covered by
+=====  ==========================================  ========  =====================================================  ===========================================
+F1     With D + fs = 984 and 4 and 8 samples per   critical  The start threshold is min(D + fs, 896), from a loop   ``make check-repairs`` (case 1) on the RTL
+       cycle, the FIFO overflowed and the group              of 6 in_clk and 9 out_clk periods with the crossings'  and the final netlist
+       restarted for ever. The limit of 984                  wires and late resolution, under 15 ingress cycles
+       counted a pointer lag of 4 cycles, where              (specification, section 12.1). A sum above 896 starts
+       the loop from the full check back to                  at 896.
+       itself holds 11 registers.
+F2     After a link dropped out, the group         critical  A converter starts only in a cycle in which every      ``make check-repairs`` (case 2) on the RTL
+       restarted with its members 704 samples                active member of its group is in ARM with no cause     and the final netlist
+       apart. Each member started at a marker of             and no N seen, and every member's ingress port
+       its own ingress port once the group was               carries a marker, so the group takes one edge. The
+       armed, and a returning converter could                links of one group must deliver their markers in one
+       start alone.                                          ingress cycle (specification, section 6).
+F3     A ring reset cleared the held fields under  major     Each fast domain copies the held fields that it uses   ``make check-repairs`` (case 3) on the RTL
+       a running port before the fast domains saw            and loads a copy only while its port's synchronized    and the final netlist
+       the enables fall, and one frame showed row            enable is clear or its converter inactive, so a copy
+       0 at phase 2.                                         holds until the enable has crossed (specification,
+                                                             section 4.3).
+F4     ``STATUS`` read overflow bits after         major     A four-phase request and acknowledge per converter.    ``make check-repairs`` (case 4) on the RTL
+       power-up when ring_clk started late, and              Only a rising request sets a bit, and the ingress      and the final netlist
+       unknown bits in four-state simulation,                reset holds every request at 0, so ``STATUS`` reads 0
+       because neither the overflow toggle nor               after power-up (specification, section 3.2).
+       the edge detector had a reset.
+=====  ==========================================  ========  =====================================================  ===========================================

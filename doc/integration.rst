@@ -7,15 +7,15 @@ Euanthe-XBAR integration notes
 Clocks
 ======
 
-The router takes four clocks, asynchronous to each other, as the table
-below gives with the pin positions of route-10. Each fast clock enters
-its own clock controller, which drives the whole tree of that domain, so
-the chip provides only the port clock. One netlist and one layout serve
-two speed grades. Grade 1 runs the requirements' clocks, and grade 2 the
-bridge's faster product, with converters at 6.4 GS/s and transmit lanes
-at 27.5 Gb/s. The ratio of the two fast clocks is the same at both
-grades, so every frame plan, latency and throughput in cycles is the
-same.
+The router takes four clocks, asynchronous to each other in func and
+capture mode, as the table below gives with the pin positions of
+route-10. Each fast clock enters its own clock controller, which drives
+the whole tree of that domain, so the chip provides only the port clock.
+One netlist and one layout serve two speed grades. Grade 1 runs the
+requirements' clocks, and grade 2 the bridge's faster product, with
+converters at 6.4 GS/s and transmit lanes at 27.5 Gb/s. The ratio of the
+two fast clocks is the same at both grades, so every frame plan, latency
+and throughput in cycles is the same.
 
 ============  ===========  ===========  ============================================  ================================
 Clock         Grade 1      Grade 2      Source                                        Enters
@@ -38,8 +38,8 @@ check, derived in the constraints from the grade's period variables
 handshake are held to the shorter fast period, out_clk's, so that a
 pointer's bits stay within one launch period of each other whichever
 side launches. The clock report lists every bound of each grade and mode
-against its clock's period and fails on any bound over it (run clock-03
-on the layout of commit 6edd39c: 17 bounds in func, 11 in shift and 18
+against its clock's period and fails on any bound over it (run clock-04
+on the layout of commit 9f2573c: 21 bounds in func, 15 in shift and 22
 in capture at each grade, all within their periods).
 
 =========================================  ==========  ===========  ===========  ==================
@@ -53,8 +53,15 @@ Test pulse counts, in_clk's controller     in_clk      666          625         
 Test pulse counts, out_clk's controller    out_clk     640          600          all
 Ring enables into the ingress              in_clk      666          625          all
 Ring enables into the scheduler            out_clk     640          600          all
-Held ring configuration to the fast units  ring_clk    10,000       10,000       all
-Overflow toggles into the ring             in_clk      666          625          all
+Held maps to the fast units                ring_clk    10,000       10,000       all
+Held lengths, depths and converter ports   in_clk      666          625          all
+to the ingress copies
+Held lengths, depths and converter ports   out_clk     640          600          all
+to the scheduler copies
+Held lengths, depths and converter ports   ring_clk    10,000       10,000       all
+to registers on scan_clk
+Overflow requests into the ring            in_clk      666          625          all
+Overflow acknowledges into the ingress     in_clk      666          625          all
 Map errors into the ring                   out_clk     640          600          all
 Write pointer (Gray) to the scheduler      out_clk     640          600          func, capture
 Read pointer (Gray) to the ingress         out_clk     640          600          func, capture
@@ -86,8 +93,9 @@ clock controller of their domain, on edges of its port clock (section
 3.1). In release 1.0 the controllers had no reset.
 
 Each reset may be asserted alone in mid-traffic. The router then flushes
-the affected converters and restarts them at the next extended-multiblock
-marker, as the specification, section 7, gives. After ``ring_rst_n`` the
+the affected converters and restarts each group at the next
+extended-multiblock marker that all its ingress ports carry in one cycle,
+as the specification, sections 6 and 7, gives. After ``ring_rst_n`` the
 ring software must write the control registers again, because they reset
 to 0. The maps keep their values.
 
@@ -135,9 +143,14 @@ The tester must keep to the following rules.
 * ``test_mode`` changes only while ``scan_en`` is low.
 * ``test_pulses`` is set before ``scan_en`` falls and held through
   capture.
-* ``ring_clk`` runs during shift, because the ring domain shifts on it.
-* After a scan test the maps and control registers are written again,
-  because shift passes through all of them.
+* During shift, ``ring_clk`` has the same edges as ``scan_clk``, because
+  the ring chains take their scan inputs on it. The shift constraints
+  time every ``scan_in``, ``scan_out`` and ``scan_en`` against
+  ``scan_clk`` alone.
+* Shift passes through every map and control register, and while
+  ``scan_en`` is high every map row's clock gate is open, so every row
+  changes on each ``ring_clk`` edge. The configuration is therefore
+  written again after a scan test (section 3.1).
 * The resets stay released during shift and capture. A domain reset
   asserted in test mode holds its clock controller clear and stops the
   capture pulses of that domain.
@@ -166,6 +179,10 @@ below, so that both clock controllers start cleared.
 4. The resets are released.
 5. Shift may begin. ``scan_en`` rises, and the first ``scan_clk`` edge
    follows after the settling time of section 3.2.
+
+Every scan test begins with this sequence. The functional outputs are
+undefined from then until both fast domains have been reset and the
+configuration written again.
 
 Each ``reset_sync`` asserts its output as soon as its pin falls,
 because its flops are reset asynchronously, but the controller and the

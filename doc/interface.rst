@@ -128,18 +128,37 @@ Register        Bits    Field        Meaning
 
 A converter is active when ``CONV[c].enable``, the enable of its ingress
 port and the enable of its egress port are all set. The maps, lengths,
-release depths and port fields are held data. Software must change them
-only while the enable that covers them is clear, and must disable a
-converter's egress port before it changes the membership of that port's
-group. The release depth plus the converter's samples per output frame
-must not exceed 984 samples (the specification, section 12).
+release depths and converter ports are held data. ``IN_PORT[p].enable``
+covers ``IN_MAP[p]`` and the port's length, ``OUT_PORT[q].enable`` covers
+``OUT_MAP[q]``, the port's length and its release depth, and the
+converter's activity covers its ``in_port`` and ``out_port``. The fast
+domains read the maps in every cycle. Each keeps copies of the other held
+fields and loads them only while the covering enable, as synchronized in
+that domain, is clear or the converter is inactive. A write of a length,
+release depth or converter port while it is covered is therefore not seen
+until the port is disabled or the converter inactive (the specification,
+section 4.3).
 
-Software writes the maps and lengths first, then the converter and
-ingress port enables, and the egress port enable last, at least one packet
-after the last configuration write. The egress port's map walk then sees
-every converter of its group active, and every member starts together.
-Scan shift passes through every map and control register, so the whole
+Software must change a map only while the enable that covers it is
+clear, and must disable a converter's egress port before it changes the
+membership of that port's group. It writes the maps, lengths, release
+depths and converter ports first, then the converter and ingress port
+enables, and the egress port enable last, at least one packet after the
+last configuration write. An enable may be written in the same packet as
+the fields that it covers. The egress port's map walk then sees every
+converter of its group active, and every member starts together. Scan
+shift passes through every map and control register, so the whole
 configuration is written again after a scan test.
+
+An egress port starts a frame when every member of its group holds its
+start threshold, the release depth plus the converter's samples per
+output frame, limited to 896 samples (the specification, section 5). No
+release depth loses data, and a sum above 896 acts as 896.
+
+``ring_rst_n`` clears the control registers and the overflow bits of
+``STATUS``, and the maps keep their values. ``STATUS`` reads 0 after
+power-up whether or not ring_clk ran during the reset, provided that the
+ingress reset was applied with in_clk running.
 
 Order of events
 ===============
@@ -150,14 +169,17 @@ address or resource.
 ==========================================  ==========================================================
 Case                                        Outcome
 ==========================================  ==========================================================
-Ring write to a map or port field while     The register takes the value at once. The fast domain
-the port is enabled                         reads the rows while it runs, so its output is undefined
-                                            from then on, and the count of samples per frame and the
-                                            converters that the map names are not recomputed. A
-                                            converter moved to another port stops this port with its
-                                            illegal flag set (the specification, section 4.2).
-                                            Disabling the port and enabling it again flushes its
-                                            converters and restores defined operation.
+Ring write to a map row or a held field     The register takes the value at once. A length or release
+while it is covered                         depth is not seen by the fast domain until the port's
+                                            enable is cleared, and a converter port not until the
+                                            converter is inactive. A map row is read at once, so the
+                                            port's output is undefined from then on, and the count of
+                                            samples per frame and the converters that the map names
+                                            are not recomputed. Disabling the port and enabling it
+                                            again flushes its converters and restores defined
+                                            operation. A converter moved to another port with its
+                                            egress port running keeps its old port in the fast
+                                            domains until it is inactive.
 Write, then read of one register in         The read returns the written value.
 back-to-back packets
 Read, then write of one register in         The read returns the old value.
@@ -170,32 +192,39 @@ Overflow event and the data flit of a       The read returns the bit as it was b
 Overflows of several converters in one      Every overflow bit is set, and every group with an
 cycle                                       overflowing member is flushed.
 Full FIFO (overflow)                        The samples of that cycle are discarded, the overflow bit
-                                            of the converter is set, and every active converter of
-                                            the same egress group is flushed. The group's egress port
+                                            of the converter is set, and every active converter of the
+                                            same egress group is flushed. The group's egress port
                                             abandons its current frame and goes idle, and the group
-                                            restarts together at one extended-multiblock marker.
+                                            restarts together at one extended-multiblock marker, an
+                                            ingress cycle in which every ingress port of the group
+                                            carries one (the specification, section 6).
 Illegal egress map                          A map is illegal while a valid entry names a converter
                                             that is not an active member of port q's group, because
                                             the converter or its ingress port is disabled or the
                                             converter belongs to another egress port. Every format
-                                            that the eight slots can hold is otherwise legal. While
-                                            port q runs with an illegal map, ``STATUS[16+q]`` is set
-                                            and the port abandons any frame, drives every slot invalid
-                                            and takes no sample. The FIFOs of its group then fill and
-                                            overflow and set their overflow bits. The flag is clear
-                                            during a map walk.
+                                            that the eight slots can hold is otherwise legal, provided
+                                            that every member of the group has the same fs and
+                                            receives samples at the same rate (the specification,
+                                            section 4.1), which is not checked. While port q runs with
+                                            an illegal map, ``STATUS[16+q]`` is set and the port
+                                            abandons any frame, drives every slot invalid and takes no
+                                            sample. The FIFOs of its group then fill and overflow and
+                                            set their overflow bits. The flag is clear during a map
+                                            walk.
 Flush begins during a frame                 The egress port abandons the frame at once. Every slot is
                                             invalid from that cycle until a new frame starts, and no
                                             frame start is given for the abandoned frame's remainder.
 Converter disabled during a frame           The ingress discards its samples from the cycle that the
                                             synchronized enable falls, and the egress treats it as
                                             flushing, so its port abandons the frame as above.
-                                            Software must disable the egress port first, which
-                                            flushes the rest of the group with it. If the port still
-                                            runs, it also flags its map, and the group can restart
-                                            out of step until its egress port is disabled and enabled
-                                            (the specification, section 5). Disabling one ingress
-                                            port that feeds part of a group has the same outcome.
+                                            Software must disable the egress port first, which flushes
+                                            the rest of the group with it. If the port still runs, it
+                                            flags its map and reads none of the other members, which
+                                            fill and overflow. The converter, enabled again, cannot
+                                            start alone, and the whole group restarts together after
+                                            that overflow (the specification, section 5). Disabling
+                                            one ingress port that feeds part of a group has the same
+                                            outcome.
 ``in_frame_start`` without ``in_valid``     Ignored. The phase counter holds.
 ``in_frame_start`` before the frame         The phase restarts at 0 in that cycle. Samples already
 length has run out                          taken from the cut frame stay in the FIFO.
@@ -207,6 +236,8 @@ converter                                   samples.
 Slots of two ingress ports naming one       Only the slots of the port in ``CONV[c].in_port`` are
 converter                                   taken. The slots of the other port are discarded.
 ``in_emb_start`` without                    The marker is still taken (qualified by ``in_valid``
+``in_frame_start``                          only), so an armed group starts there, at the current
+                                            phase. The source must not send it.
 ``in_frame_start``                          only), so an arming converter starts there, at the current
                                             phase. The source must not send it.
 Read request to an unmapped address         The response carries 0.
@@ -239,14 +270,87 @@ ends. No port accepts a transfer while the logic behind it is in reset.
 Reset           First access
 ==============  =============================================================================
 ``in_rst_n``    Samples in the first cycle after the synchronized reset ends are discarded,
-                because every converter is in REQ. A converter takes samples again from the
-                first extended-multiblock marker after its flush handshake ends.
+                because every converter is in REQ. A group takes samples again from the first
+                extended-multiblock marker of the group after the flush handshakes of all its
+                members end.
 ``out_rst_n``   Every slot is invalid until the map walk and the flush handshake end and every
-                converter of the group holds its release depth plus one frame.
+                converter of the group holds its start threshold (section 2.2).
 ``ring_rst_n``  A flit is accepted at any ring_clk edge at which the synchronized reset is high,
                 which is from the third rising edge after ``ring_rst_n`` rises. A flit before
                 that is ignored, so a packet must begin at or after that edge.
 ==============  =============================================================================
+
+Response times
+==============
+
+The table below gives the worst-case times from an event to its effect,
+in cycles of the clocks named, as the registers of the RTL set them. A
+count starts at the edge named in the first column and ends at the edge
+that loads the register of the second. A two-flop synchronizer counts as
+two cycles of its receiving clock, its first flop taking the value on
+the first edge after the launch. Each synchronizer in the last column
+can add one more cycle of its receiving clock where the wire of the
+crossing delays the value past that edge, and one more where its first
+flop resolves late. len is the egress frame length in cycles.
+
+==================================  ===============================  =====================  ==============
+From                                To                               Worst case             Synchronizers
+==================================  ===============================  =====================  ==============
+Data flit of a write that clears    last valid slot of the port      7 out_clk              enable
+the egress port's enable, or that
+of a converter that its map names
+or of the converter's ingress port
+Fall of ``ring_rst_n``              last valid slot of every port    1 ring_clk, 7 out_clk  enable
+Overflow, from the in_clk edge      last valid slot of the group's   1 in_clk, 7 out_clk    R
+that ends its cycle                 port
+Fall of ``in_rst_n``                last valid slot of every port    1 in_clk, 7 out_clk    R
+Fall of ``out_rst_n``               every slot invalid               1 out_clk              none
+End of a flush cause, at worst on   ingress port registers take the  6 out_clk, 6 in_clk    R, A or read
+the in_clk edge that raises R       first marker that can start the                         pointer, R, A
+                                    group
+Data flit of the egress port        port waiting at phase 0 of its   len + 7 out_clk        enable
+enable                              first frame
+Write of the pair that brings the   first frame start at the port    1 in_clk, 9 out_clk    write pointer
+last member to its threshold, from  register, the port waiting at
+the in_clk edge that loads its      phase 0
+write enables
+Overflow, from the in_clk edge      ``STATUS[c]`` set                3 ring_clk             request
+that ends its cycle
+Data flit of a write that makes a   ``map_illegal[q]`` set           4 out_clk              enable
+named converter inactive
+Data flit of the egress port        ``map_illegal[q]`` set           len + 8 out_clk        enable
+enable, illegal map
+``map_illegal[q]`` set              ``STATUS[16+q]`` readable        2 ring_clk             flag
+==================================  ===============================  =====================  ==============
+
+A write that clears an enable reaches the scheduler after the enable's
+synchronizer. The port state or the converter's activity follows on the
+next edge, which also loads the last slot plan at E0, and E1 to E4 take
+four more edges. A ring reset clears the control registers on the first
+ring_clk edge after ``ring_rst_n`` falls and then acts as such a write.
+An overflow or an ingress reset raises R on the next in_clk edge, and
+the scheduler loads its last slot plan one edge after it sees R.
+
+The flush handshake takes two out_clk cycles for R to be seen and one
+for A and the cleared read pointer. The read pointer then takes three
+in_clk cycles to be seen as 0 (its synchronizer and ``read_pairs``),
+one more than A, and the step from REQ to DROP one more. The fall of R
+takes three out_clk cycles to clear A, and the fall of A two in_clk
+cycles to be seen. The step to ARM follows on the next edge, and the
+start reads the marker one stage behind the port registers, so a marker
+that they take on the edge at which the fall of A is seen already starts
+the group, if every member is in ARM.
+
+The members of a port's group are inactive while the port is disabled,
+so they start to fill only after the enable, and the first frame
+normally waits for the fill rather than for the map walk. The walk
+counts len + 3 steps after the enable's synchronizer and one step into
+the walk, and the check cycle follows. The write pointer reaches the
+available count after its synchronizer and ``write_pairs``, and the frame
+start enters E0 on the next edge and the port register four edges later.
+An overflow bit of ``STATUS`` is set one ring_clk edge after the
+request's synchronizer, and the map bits are read from their
+synchronizers directly. A data flit on a later edge reads either.
 
 Clock controllers
 =================

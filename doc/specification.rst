@@ -197,8 +197,8 @@ and the SRAMs are the only paths between in_clk and out_clk.
 To write frame n, its pair a = n div 2 must satisfy a minus the
 synchronized read pointer less than 128 (8-bit arithmetic). Otherwise the
 FIFO is full, the samples of that cycle are discarded, the converter's
-overflow bit is set in ``STATUS`` and its egress group is flushed
-(section 6).
+overflow bit is set in ``STATUS`` (section 3.2) and its egress group is
+flushed (section 6).
 
 SRAM clocking
 -------------
@@ -221,6 +221,43 @@ last word read. The read planning uses a word only in the cycle of its
 read, as before. The simulation model of the macro still turns out a new
 word at an rclk edge without a read, but the gate passes no such edge.
 
+Overflow status
+---------------
+
+Each converter reports its overflows to the ring node by a four-phase
+handshake on the two registers in the table below, each crossed by a
+two-flop ``sync_cell`` on the receiving clock.
+
+===========  ====================================  ==================  =====================================
+Signal       Register                              Direction           Meaning
+===========  ====================================  ==================  =====================================
+Request      ``overflow_request`` in the ingress   in_clk to ring_clk  an overflow waits to be counted, reset
+             crossbar                                                  to 0 by the ingress reset
+Acknowledge  ``overflow_ack`` in the ring node     ring_clk to in_clk  the synchronized request, registered,
+                                                                       with no reset
+===========  ====================================  ==================  =====================================
+
+The ingress side raises the request on an overflow and lowers it when
+it sees the acknowledge. An overflow while the request stands and its
+acknowledge is not yet seen merges with it. An overflow while the
+acknowledge is seen high waits in a pending flag and raises the request
+once the acknowledge has fallen. The acknowledge also serves the ring
+node as the edge detector's previous value, and only a rising request
+sets the converter's bit in ``STATUS``.
+
+``STATUS`` therefore reads 0 after power-up whether or not ring_clk ran
+during the reset, because the two edges that release the ring reset load
+the synchronizer from the requests, which the ingress reset holds at 0.
+An ingress reset alone never sets a bit, since a falling request is no
+event. It does withdraw a request that the ring node has not yet taken.
+The request rises on the in_clk edge that ends the overflow cycle and is
+cleared on the first in_clk edge after ``in_rst_n`` falls, and the ring
+node takes it only at a ring_clk edge at which the first synchronizer
+flop resolves high. An overflow less than about one ring_clk period
+(10 ns) before ``in_rst_n`` falls can therefore go unreported. A request
+that stands through a ring reset is not counted after it, because neither
+the synchronizer nor the acknowledge is reset.
+
 Link maps
 =========
 
@@ -241,7 +278,11 @@ The map of egress port q is legal when every valid entry names an active
 converter whose egress port is q. Let fs be the number of entries of the
 map naming converter c over phases 0 to len - 1. Output frame n starts c
 at read index n x fs (modulo 2048), so the frame offset n x fs mod 4
-changes from frame to frame unless fs is a multiple of 4. Every map that
+changes from frame to frame unless fs is a multiple of 4. Every member of
+an egress group has the same fs and receives samples at the same rate. A
+port starts a frame only when its slowest member holds the start threshold
+(section 5), so a member at k times that rate would hold about k times as
+much and overflow. The scheduler does not check this rule. Every map that
 the 8 slots can hold is read correctly by the read planning of section 5,
 whatever its M, S, slot order and frame offset, as shown below.
 
@@ -318,8 +359,43 @@ writes the maps and lengths first, then the converter and ingress port
 enables, and the egress port enable last, at least one packet after the
 last configuration write. It disables an egress port before it changes
 the membership of the port's group. Out of that order the flag shows
-while the converters are still being enabled, and a port whose converter
-is moved to another port stops with its flag set.
+while the converters are still being enabled, and a converter moved to
+another port while it is active stays with the port that it left
+(section 4.3), so a running port that it joins flags its map.
+
+Held configuration
+------------------
+
+The maps, frame lengths, release depths and converter ports are held
+configuration, each covered by an enable (Euanthe-XBAR interface,
+section 2.2). The fast domains read the map rows from the ring node in
+every cycle. Each fast domain keeps copies of the other held fields that
+it uses, as the table below gives. A port's copies load only while the
+port's synchronized enable is clear, and a converter's only while the
+converter is inactive in that domain.
+
+==================  ===============================================  ========================
+Unit                Copies                                           Held while
+==================  ===============================================  ========================
+Ingress crossbar    frame length of each ingress port p              ``IN_PORT[p].enable``
+Ingress crossbar    ingress and egress port of each converter c      converter c active
+Frame scheduler     frame length and release depth of each egress    ``OUT_PORT[q].enable``
+                    port q
+Frame scheduler     ingress and egress port of each converter c      converter c active
+==================  ===============================================  ========================
+
+A write of a copied field while its port runs or its converter is active
+therefore reaches the ring node's register but not the fast domain until
+the port is disabled or the converter inactive. A ring reset clears a
+field and its enable on one ring_clk edge, and the copy holds its value
+until the enable has passed its synchronizer, two or three cycles of the
+fast clock later, so no fast domain sees a held field change while it
+uses it. The constraints bound each field's path to the copies by one
+period of the copies' clock, like the enable's path to its synchronizer,
+so a field written in the same packet as its enable is in place before
+the copy holds. The maps keep their values through a ring reset, so a
+started frame's rows follow the map walked for it until the port
+abandons the frame.
 
 Release depth and frame readiness
 =================================
@@ -327,14 +403,21 @@ Release depth and frame readiness
 An output frame lasts 1 to 32 egress cycles. Each converter of the port's
 group has an available count, the synchronized write pointer times 8 less
 its read sample index (11 bits), which reads 0 while the converter is
-flushing. At phase 0 a port starts a frame only if every active converter
-of its group has an available count of at least the port's release depth
-plus its fs, and none is flushing. Otherwise the port has one idle cycle
-with every slot invalid and tries again at the next cycle. Once started, a
-frame runs all its phases unless a member starts flushing, in which case
-it is abandoned at once. The release depth is programmed in samples, so
-the FIFO fill, and with it the latency, is held within one frame of the
-release depth.
+flushing. Its start threshold is the port's release depth D plus its fs,
+limited to 896 samples (section 12.1), that is min(D + fs, 896). At phase
+0 a port starts a frame only if every active converter of its group has an
+available count of at least its start threshold, and none is flushing.
+Otherwise the port has one idle cycle with every slot invalid and tries
+again at the next cycle. Once started, a frame runs all its phases unless
+a member starts flushing, in which case it is abandoned at once.
+
+The release depth is programmed in samples. The available count uses a
+write pointer several cycles old and counts whole pairs, so the fill of
+each member, and with it the latency, stays between D and D + fs plus one
+pair (8 samples) plus the samples that arrive during the pointer loop of
+section 12.1 (at most 120). With D + fs above 896 the threshold of 896
+takes the place of D + fs, so the fill and the latency are then lower
+than the release depth asks. No release depth loses data.
 
 Readiness keeps the members of a group in step because every flush that
 reaches one member reaches them all. An overflow flushes the whole group
@@ -347,12 +430,12 @@ member, flushed by the disable, restarts from read index 0.
 
 If a named converter leaves the group while its port runs, the port
 abandons its frame and flags its map while the converter is not an
-active member (section 4.2). The other members are not read, and they
-keep the read indices of the abandoned frame until their FIFOs overflow.
-A converter that returns then restarts alone, so the group can run out of
-step, with the other members' fill and latency more than one frame above
-the release depth, until software disables the egress port and enables it
-again.
+active member (section 4.2). The other members are not read, so their
+FIFOs fill and overflow, which flushes the group. A converter that
+returns cannot start alone, because a group starts only when every
+active member is in ARM (section 6). It waits until the overflow of the
+others flushes the whole group, and the group then restarts together at
+one marker.
 
 Read planning takes place at E0. For converter c with k samples in the
 current phase, starting at read index r, the scheduler reads frames
@@ -384,9 +467,6 @@ with the read enables at E0 and delayed one stage beside the SRAMs. The
 RTL carries eight select bits per bank pair, and synthesis removes the
 two of lane 0, which drive nothing.
 
-The release depth plus fs must not exceed 984 samples. The derivation is
-in section 12.
-
 Flush handshake
 ===============
 
@@ -404,7 +484,8 @@ A       ``out_flush_ack``   out_clk to in_clk   egress has stopped and cleared
 
 A converter is active when its own enable, its ingress port enable and its
 egress port enable are all set. Each fast domain synchronizes the three
-enable vectors bit by bit and computes active itself. On the ingress side,
+enable vectors bit by bit and computes active itself, from its own copies
+of the converter's ports (section 4.3). On the ingress side,
 a cause is an inactive converter, N seen 1, or an overflow in its egress
 group, which reaches every member through a register one cycle after the
 full check fails. Writes stay blocked while the FIFO is full.
@@ -420,16 +501,25 @@ REQ    1    no      DROP when no cause is present, A is seen 1 and the synchroni
                     read pointer is 0, clearing the write pointer and the
                     staging on this step
 DROP   0    no      REQ on a cause, otherwise ARM when A is seen 0
-ARM    0    no      REQ on a cause, otherwise RUN at the first cycle with
-                    ``in_valid`` and ``in_emb_start`` on the converter's ingress
-                    port at which ``group_ready`` is set, with frame 0 and the
-                    staging empty
+ARM    0    no      REQ on a cause, otherwise RUN, with frame 0 and the staging
+                    empty, at the first cycle in which every active member of the
+                    egress group is in ARM with no cause and no N seen 1, and the
+                    ingress port of every member carries ``in_valid`` and
+                    ``in_emb_start``
 =====  ===  ======  ===============================================================
 
-``group_ready`` is a register, set when every active converter of the same
-egress group is in ARM or RUN. The converters of one group therefore start
-at one extended-multiblock marker. Samples of a converter outside RUN are
-discarded.
+The start is one decision for the whole group, so every member takes the
+same in_clk edge. The set of ingress ports that carry the members is held
+in a register, ``group_lines``, and the states of the members are read
+directly. Samples of a converter outside RUN are discarded.
+
+One marker for a group means one ingress cycle in which every ingress
+port of the group carries an extended-multiblock marker. The links that
+feed one group must therefore deliver their markers on one ingress
+cycle, as links aligned to one local extended-multiblock clock do. If
+their markers never coincide, the group stays in ARM and takes no
+samples, and its egress port stays idle with every slot invalid. No
+status bit shows this.
 
 The egress side drives N and A as follows:
 
@@ -472,16 +562,18 @@ below gives the effect of each reset asserted alone.
 Reset           Own domain                                      Other domains
 ==============  ==============================================  ==============================================
 ``in_rst_n``    ports ignore input, staging clears, every       egress sees R, every egress port goes idle at
-                converter goes to REQ, the pulse count and      once, frames restart when data returns
-                capture enable of ``u_in_clock`` clear
+                converter goes to REQ, overflow requests        once, frames restart when data returns, and
+                clear, the pulse count and capture enable of    no overflow bit is set
+                ``u_in_clock`` clear
 ``out_rst_n``   slot valids and frame starts clear at every     ingress sees N, goes to REQ and discards
                 stage, port data clears, N = 1 for every        samples until the handshake ends
                 converter, every map walk restarts, the pulse
                 count and capture enable of ``u_out_clock``
                 clear
-``ring_rst_n``  control registers clear, so every port and      both fast domains see their enables fall and
-                converter is disabled, ``ring_out_valid`` is    flush every converter, and maps keep their values
-                0 and input flits are ignored
+``ring_rst_n``  control registers and overflow bits clear,      both fast domains see their enables fall and
+                so every port and converter is disabled,        flush every converter, each keeps its copies
+                ``ring_out_valid`` is 0, input flits are        of the held fields until the enables have
+                ignored, and the maps keep their values         passed their synchronizers (section 4.3)
 ==============  ==============================================  ==============================================
 
 An egress reset clears the slot valids and frame starts of every egress
@@ -499,8 +591,9 @@ description, section 4.
 Clocks and modes
 ================
 
-The four clocks are asynchronous to each other in every mode. They are
-listed in the table below.
+The four clocks are asynchronous to each other in func and capture mode.
+In shift mode ring_clk has the same edges as scan_clk (the integration
+notes, section 3). The clocks are listed in the table below.
 
 ============  ===========  ==========  ==========================  ===========================================
 Clock         Port         Period      Enters                      Reaches
@@ -935,11 +1028,34 @@ FIFO per converter            2 banks x 128 words x 4 samples                  1
 FIFO time at the full rate    256 frames at one frame per ingress cycle        171 ns
 Pointer width                 128 pairs need 8 bits to tell full from empty    8 bits
 Read sample index             8-bit pair pointer x 8 samples                   11 bits
-Release depth plus fs limit   1,024 - 8 (pair granularity) - 32 (pointer       984 samples
-                              lag of 4 cycles at 8 samples per cycle)
+Pointer loop                  6 in_clk + 9 out_clk periods, out_clk the        under 15
+                              faster clock                                     ingress cycles
+Arrivals during the loop      15 ingress cycles x 8 samples                    120 samples
+Start threshold limit         1,024 - 8 (pair) - 120 (loop)                    896 samples
 Carry registers               8 converters x 2 banks x 3 lanes x 16 bits       768 flops
 Map storage                   2 x 4 ports x 32 phases x 32 bits                8,192 bits
 ============================  ===============================================  ==============
+
+The start threshold of section 5 is limited so that no release depth can
+overflow the FIFO. The loop from the ingress full check back to itself
+holds five in_clk registers (the I5 write enables ``bank_wen``, the Gray
+write pointer ``wr_ptr_gray``, the two flops of the read pointer's
+synchronizer and the binary read pointer ``read_pairs``) and six out_clk
+registers (the two flops of the write pointer's synchronizer, the binary
+write pointer ``write_pairs``, the available count, the read sample index
+``read_sample`` at E0 and the Gray read pointer ``rd_ptr_gray``). Each
+register adds at most one period of its clock. Each of the two crossings
+adds the wire to its first flop, bounded by one out_clk period in the
+constraints, and one period of the receiving clock for a first flop that
+resolves late. The loop therefore lasts at most 6 in_clk and 9 out_clk
+periods, which is under 15 ingress cycles at both grades because out_clk
+is the faster clock (9,756 against 9,990 ps at grade 1, 9,150 against
+9,375 ps at grade 2). A converter receives at most 8 samples per ingress
+cycle, so at most 120 samples arrive in that time. The ingress sees a fill
+of up to the threshold plus one pair (8 samples), because the pointers
+count whole pairs, plus those 120, which gives the limit of 896 samples
+(``START_LIMIT`` in the frame scheduler). The arrivals are counted at 8
+samples in every cycle of the loop, twice the sustained rate of section 1.
 
 Cells and flops
 ---------------
@@ -1225,10 +1341,11 @@ are shared, and each grade has a folder of three short files that set the
 grade and read them (``constraints/grade1/``, ``constraints/grade2/``).
 Every figure that follows a period is derived from the grade's period
 variables: the clocks, and each crossing bound, one period of its clock
-(the resets, the pulse counts, the enables, the overflow toggles and the
-map errors), or the shorter fast period for the Gray pointers and the
-flush handshake. The port budgets keep their nanosecond values at both
-grades, because the deframers' output timing and the framers' input
+(the resets, the pulse counts, the enables, the held lengths, release
+depths and converter ports, the overflow requests and acknowledges, and
+the map errors), or the shorter fast period for the Gray pointers and
+the flush handshake. The port budgets keep their nanosecond values at
+both grades, because the deframers' output timing and the framers' input
 timing do not shrink with the clock. The layout closes at the grade of
 its setting, ``SPEED_GRADE``, which is 2, the harder.
 
