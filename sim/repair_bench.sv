@@ -94,6 +94,15 @@ module repair_bench;
     $display("REPAIR NOTE %s", text);
   endfunction
 
+  // The last line is the sign-off bench's verdict
+  function automatic void report_end();
+    $display("REPAIR END checks %0d failures %0d", checks, failures);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d of %0d checks", failures, checks);
+  endfunction
+
   function automatic int draw(int limit);
     return int'($unsigned($random(seed)) % limit);
   endfunction
@@ -638,6 +647,14 @@ module repair_bench;
           $sformatf("%0d rows in the last %0.0f ns (%0d ingress cycles), %0d out of step",
                     rows_window, end_time - window_start, int'((end_time - window_start) / in_period),
                     skew_window));
+
+    // Ingress port 1 disabled under the running egress port: converter 1
+    // leaves the group while the map names it, so the map is flagged
+    ring_write(IN_PORT_BASE + 12'd1, port_word(1, 0, 1'b0));
+    ring_cycles(10);
+    ring_read(STATUS_WORD, value, answered);
+    judge(answered && value[16] === 1'b1, "map flagged after ingress port 1 is disabled",
+          $sformatf("STATUS %s, bit 16 expected", hex(value)));
   endtask
 
   // ====================================================================
@@ -715,34 +732,45 @@ module repair_bench;
     ring_read(STATUS_WORD, value, answered);
   endtask
 
-  // Converter 2 on ingress port 1, egress port 3 with converter 5 named
-  // too. Converter 5 stays inactive, so the map is illegal, the port
-  // never reads and each marker ends in one overflow 257 frames later.
+  // All eight converters on ingress port 1, one slot each, in the group
+  // of egress port 3, whose map names none of them. The port reads none,
+  // so each marker ends in one overflow of every converter 1,024 cycles
+  // later, and every overflow bit must be set.
   task automatic overflow_round(int count, int round);
     logic [31:0] value;
     bit          answered;
     string       label;
+    logic [11:0] address [$];
+    logic [31:0] word [$];
 
     label = $sformatf("overflow round %0d", round);
-    write_controls('{IN_PORT_BASE + 12'd1, CONV_BASE + 12'd2, OUT_PORT_BASE + 12'd3},
-                   '{port_word(1, 0, 1'b1), conv_word(1, 3, 1'b1), port_word(1, 0, 1'b1)});
+    address = '{IN_PORT_BASE + 12'd1};
+    word    = '{port_word(1, 0, 1'b1)};
+    for (int c = 0; c < 8; c++) begin
+      address.push_back(CONV_BASE + 12'(c));
+      word.push_back(conv_word(1, 3, 1'b1));
+    end
+    address.push_back(OUT_PORT_BASE + 12'd3);
+    word.push_back(port_word(1, 0, 1'b1));
+    write_controls(address, word);
     in_cycles(300);
     for (int k = 0; k < count; k++) begin
       @(negedge in_clk);
       emb_request[1] = 1'b1;
-      in_cycles(400);
+      in_cycles(1300);
     end
 
     read_status(value, answered);
-    judge(answered && value[7:0] === 8'h04, $sformatf("%s, %0d overflows", label, count),
-          $sformatf("STATUS %s, overflow 0x04 expected", hex(value)));
-    ring_write(STATUS_WORD, 32'h0000_0004);
+    judge(answered && value[7:0] === 8'hff, $sformatf("%s, %0d overflows", label, count),
+          $sformatf("STATUS %s, overflow 0xff expected", hex(value)));
+    ring_write(STATUS_WORD, 32'h0000_00ff);
     read_status(value, answered);
     judge(answered && value[7:0] === 8'h00, $sformatf("%s, cleared", label),
-          $sformatf("STATUS %s after writing 1 to bit 2", hex(value)));
+          $sformatf("STATUS %s after writing 1 to bits 0 to 7", hex(value)));
 
     ring_write(OUT_PORT_BASE + 3, 32'h0);
-    ring_write(CONV_BASE + 2, 32'h0);
+    for (int c = 0; c < 8; c++)
+      ring_write(CONV_BASE + 12'(c), 32'h0);
     ring_write(IN_PORT_BASE + 1, 32'h0);
     in_cycles(100);
 
@@ -791,10 +819,11 @@ module repair_bench;
     // Real overflows, cleared, then the ingress reset alone
     in_length[1]   = 1;
     emb_frames[1]  = 0;
-    conv_port[2]   = 1;
+    for (int c = 0; c < 8; c++)
+      conv_port[c] = 1;
     feed[1]        = 1'b1;
-    write_in_map(1, 0, 32'h0000_aaaa);
-    ring_write(OUT_MAP_BASE + 32 * 3, 32'h0000_00da);
+    write_in_map(1, 0, 32'hfedc_ba98);
+    ring_write(OUT_MAP_BASE + 32 * 3, 32'h0000_0000);
     overflow_round(1, 1);
     overflow_round(1, 2);
     overflow_round(2, 3);
@@ -855,7 +884,7 @@ module repair_bench;
       begin
         #(limit);
         judge(1'b0, "watchdog", $sformatf("case %0d still running at %0.0f ns", case_number, limit));
-        $display("REPAIR END checks %0d failures %0d", checks, failures);
+        report_end();
         $finish;
       end
     join_none
@@ -872,7 +901,7 @@ module repair_bench;
       default: judge(1'b0, "setup", $sformatf("no case %0d", case_number));
     endcase
 
-    $display("REPAIR END checks %0d failures %0d", checks, failures);
+    report_end();
     $finish;
   end
 
