@@ -46,3 +46,10 @@ signoff-09,2026-12-23,d492a88,"whole sign-off --record -j 8 of the grade 1 confi
 ci-03,2026-12-23,7fcf40f,".ci/run from a fresh clone with an empty HOME: make ci exit 0 in 1131.5 s; flow at grade 2 through detailed routing, early check of grade 2, route check at both grades (grade 1 +46.4 ps, grade 2 +1.7 ps)",,,,,,,,
 lock-01,2026-12-23,705c0b5,"signoff run --only lock of both configurations in the working tree (signoff/ and tb/ the same files as deb42d6): 3 of 3 items passed each",,,,,,,,
 release-3.0,2026-12-23,deb42d6,"release run make signoff from a fresh clone with an empty build folder: grade 1 SIGNOFF PASS (29 checks, record 17 of 17, goals 3 of 3, faults 12 of 12, power 136.13 mW), grade 2 SIGNOFF PASS (29 checks, record 17 of 17, goals 2 of 2, faults 1 of 1), every own check passed at both grades; make exit 0 in 2 h 14 min 6 s",,,0,10.8,52,0,,99130
+bench-r3,2026-12-24,9f2573c,"locked bench (signoff --only design,bench) on the repaired RTL: 18 of 18 items; the first repair of the held converter ports (frozen on the converter enable) had failed egress_s16, egress_s32 and illegal_map (bench-r1), fixed by loading the copies while the converter is inactive",,,,,,,,
+repairs-rtl,2026-12-24,26f66db,"repair bench (make check-repairs-rtl): cases 1 to 4 pass on the RTL of 9f2573c at both grades; every case fails on release 3.0 (--rtl-commit 8860311)",,,,,,,,
+repair-01,2026-12-24,9f2573c,"repairs of release 3.0 laid out once at grade 2 (make final layout-handoff LAYOUT_THREADS=8): flow final setup +5.3 ps at grade 2, +45.3 ps at grade 1, hold +12.9 ps, 0 router violations, overflow 17 tracks, SLVT 6.3/7.9/7.4 % synthesized/placed/final, utilization at floorplan 57.30 % (listed as floorplan_utilization); own checks on this build pass (scan, capture, power-up, SRAM edges, xcheck, scan enable, read latency, repairs on the final netlist, route, IR, hand-off)",45.3,5.3,0,12.9,17,0,,98591
+clock-04,2026-12-24,9f2573c,"clock report at both grades on repair-01: PASS, skew in_clk 25.2 ps, out_clk 47.7 ps (SS), 58 crossing bounds a grade (21 func, 15 shift, 22 capture) within their periods",,,,,,,,
+signoff-10,2026-12-24,70245e0,"whole sign-off --record -j 8 of the grade 2 configuration on the build of repair-01: SIGNOFF PASS with 29 checks (faults 1 of 1, goals 2 of 2), setup +15.9 ps (SS), hold +10.5 ps (FF), power 136.00 mW at grade 1 activity, mutants 28 of 30 and control 19 of 20 (survivors 14, 26, 93); record written; 58 min",,,0,10.5,,0,,98591
+signoff-11,2026-12-24,70245e0,"whole sign-off --record -j 8 of the grade 1 configuration on the build of repair-01: SIGNOFF PASS with 29 checks (faults 12 of 12, goals 3 of 3), setup +55.9 ps (SS), hold +10.5 ps (FF), power 136.00 mW (goal at most 180), mutants 28 of 30 and control 19 of 20; record written; 65 min",,,0,10.5,,0,,98591
+repairs-02,2026-12-24,c77a4f3,"repair bench with case 2 ending on a disabled ingress port and case 4 overflowing all eight converters: make check-repairs passes on the RTL and the final netlist of repair-01 (794 s for the netlist); every case fails on release 3.0; mutants 26 and 93, put into copies of the RTL by hand, fail cases 4 and 2 in Verilator",,,,,,,,
