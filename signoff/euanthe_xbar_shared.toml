@@ -26,13 +26,14 @@ model = ["sim/fakeregfile_128x64.sv"]
 # ----------------------------------------------------------------------
 # The repair cases of release 3.0 run beside the locked bench for the
 # coverage and mutant checks, at grade 1's clocks. Case 2 also disables
-# an ingress port under a running egress port, and case 4 overflows every
-# converter, so that the overflow handshake and the held converter ports
-# of every converter are observed.
+# an ingress port under a running egress port, case 4 overflows every
+# converter and case 5 writes every converter's ports while it is active,
+# so that the overflow handshake and the held converter ports of every
+# converter are observed.
 [[extra_bench]]
 top      = "repair_bench"
 files    = ["sim/repair_bench.sv"]
-plusargs = ["+case=1", "+case=1 +fs=8 +release=976", "+case=2", "+case=3", "+case=4"]
+plusargs = ["+case=1", "+case=1 +fs=8 +release=976", "+case=2", "+case=3", "+case=4", "+case=5"]
 
 # ----------------------------------------------------------------------
 # Ports that the specification's limits leave out

@@ -648,6 +648,15 @@ module repair_bench;
                     rows_window, end_time - window_start, int'((end_time - window_start) / in_period),
                     skew_window));
 
+    // A converter port written while the converter is active is not seen
+    // until the converter is inactive, so the map stays legal
+    ring_write(CONV_BASE + 12'd1, conv_word(2, 0, 1'b1));
+    ring_cycles(10);
+    ring_read(STATUS_WORD, value, answered);
+    judge(answered && value[16] === 1'b0, "converter port held while active",
+          $sformatf("STATUS %s, bit 16 clear expected", hex(value)));
+    ring_write(CONV_BASE + 12'd1, conv_word(1, 0, 1'b1));
+
     // Ingress port 1 disabled under the running egress port: converter 1
     // leaves the group while the map names it, so the map is flagged
     ring_write(IN_PORT_BASE + 12'd1, port_word(1, 0, 1'b0));
@@ -785,6 +794,59 @@ module repair_bench;
           $sformatf("STATUS %s after in_rst_n alone", hex(value)));
   endtask
 
+  // ====================================================================
+  // Case 5: converter ports held while the converters are active
+  // ====================================================================
+  // All eight converters on ingress port 1, one slot each in the map of
+  // egress port 3. Each converter's ports are written in turn while it is
+  // active. The fast domains keep the old ports until it is inactive, so
+  // the map must stay legal.
+  task automatic run_held_ports();
+    logic [31:0] value;
+    bit          answered;
+    logic [11:0] address [$];
+    logic [31:0] word [$];
+    int          flagged;
+    string       first_flag;
+
+    in_length[1] = 1;
+    feed[1]      = 1'b1;
+    for (int c = 0; c < 8; c++)
+      conv_port[c] = 1;
+    write_in_map(1, 0, 32'hfedc_ba98);
+    ring_write(OUT_MAP_BASE + 32 * 3, 32'hfedc_ba98);
+    address = '{IN_PORT_BASE + 12'd1};
+    word    = '{port_word(1, 0, 1'b1)};
+    for (int c = 0; c < 8; c++) begin
+      address.push_back(CONV_BASE + 12'(c));
+      word.push_back(conv_word(1, 3, 1'b1));
+    end
+    address.push_back(OUT_PORT_BASE + 12'd3);
+    word.push_back(port_word(1, 0, 1'b1));
+    write_controls(address, word);
+    ring_cycles(20);
+    read_status(value, answered);
+    judge(answered && value[19] === 1'b0, "map legal before the writes",
+          $sformatf("STATUS %s, bit 19 clear expected", hex(value)));
+
+    flagged    = 0;
+    first_flag = "";
+    for (int c = 0; c < 8; c++) begin
+      ring_write(CONV_BASE + 12'(c), conv_word(2, 2, 1'b1));
+      ring_cycles(10);
+      read_status(value, answered);
+      if (!answered || value[19] !== 1'b0) begin
+        flagged++;
+        if (first_flag == "")
+          first_flag = $sformatf("converter %0d, STATUS %s", c, hex(value));
+      end
+      ring_write(CONV_BASE + 12'(c), conv_word(1, 3, 1'b1));
+      ring_cycles(10);
+    end
+    judge(flagged == 0, "converter ports held while active",
+          $sformatf("the map of port 3 flagged after %0d of 8 writes, first %s", flagged, first_flag));
+  endtask
+
   task automatic run_power_up();
     logic [31:0] value;
     bit          answered;
@@ -898,6 +960,7 @@ module repair_bench;
       2: run_link_drop();
       3: run_ring_resets();
       4: run_power_up();
+      5: run_held_ports();
       default: judge(1'b0, "setup", $sformatf("no case %0d", case_number));
     endcase
 
