@@ -295,7 +295,8 @@ The RTL of release 3.0 (commit 8860311) has the four faults in the table
 below. Each is repaired in the RTL, and the specification and the
 interface describe the repaired design. The table gives each finding
 with its fix and the check that covers it. The repair bench runs one
-case for each finding.
+case for each finding, and a fifth that writes every converter's ports
+while it is active.
 
 =====  ==========================================  ========  =====================================================  ===========================================
 Item   Failing case                                Severity  Fix                                                    Covered by
@@ -312,8 +313,8 @@ F2     After a link dropped out, the group         critical  A converter starts 
        its own ingress port once the group was               carries a marker, so the group takes one edge. The
        armed, and a returning converter could                links of one group must deliver their markers in one
        start alone.                                          ingress cycle (specification, section 6).
-F3     A ring reset cleared the held fields under  major     Each fast domain copies the held fields that it uses   ``make check-repairs`` (case 3) on the RTL
-       a running port before the fast domains saw            and loads a copy only while its port's synchronized    and the final netlist
+F3     A ring reset cleared the held fields under  major     Each fast domain copies the held fields that it uses   ``make check-repairs`` (cases 3 and 5) on
+       a running port before the fast domains saw            and loads a copy only while its port's synchronized    the RTL and the final netlist
        the enables fall, and one frame showed row            enable is clear or its converter inactive, so a copy
        0 at phase 2.                                         holds until the enable has crossed (specification,
                                                              section 4.3).

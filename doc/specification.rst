@@ -1421,20 +1421,25 @@ now sized at 2.5 drive units a gate (run grade2-03), which gives 46.7 ps.
 The run record *Runs grade2-02 and grade2-03: closing revision 3 at speed
 grade 2* gives each lever and class before and after.
 
+The repairs of release 3.0 were laid out once with the same floorplan,
+trees, settings and closure steps (run repair-01). The table below gives
+that build's figures.
+
 =============================================  ==========================  ==========================
 Figure (run)                                   Grade 1                     Grade 2
 =============================================  ==========================  ==========================
-Worst setup, sign-off, SS                      +52.8 ps (signoff-09)       +12.8 ps (signoff-08)
-Worst hold, sign-off, FF                       +10.8 ps (signoff-09)       +10.8 ps (signoff-08)
-Flow's final setup and hold (grade2-03)        +46.4 ps, +14.1 ps (route   +1.7 ps, +14.1 ps
+Worst setup, sign-off, SS                      +55.9 ps (signoff-11)       +15.9 ps (signoff-10)
+Worst hold, sign-off, FF                       +10.5 ps (signoff-11)       +10.5 ps (signoff-10)
+Flow's final setup and hold (repair-01)        +45.3 ps, +12.9 ps (route   +5.3 ps, +12.9 ps
                                                check)
-SLVT share, synthesized, placed, final         6.1 %, 9.1 %, 8.2 %         the same netlists
-(grade2-03)
-Clock skew at SS, in_clk and out_clk           36.7 ps, 46.7 ps            36.7 ps, 46.7 ps
-(clock-03)
-Gate enable setup slack at SS (clock-03)       +143.3 ps                   +102.3 ps
-Scan enable before the first capture pulse,    +1,377.9 ps, +870.5 ps      +1,255.0 ps, +750.5 ps
-in_clk and out_clk, SS (grade2-03)
+SLVT share, synthesized, placed, final         6.3 %, 7.9 %, 7.4 %         the same netlists
+(repair-01)
+Clock skew at SS, in_clk and out_clk           25.2 ps, 47.7 ps            25.2 ps, 47.7 ps
+(clock-04)
+Gate enable setup slack at SS (clock-04)       +163.1 ps                   +123.1 ps
+Scan enable before the first capture pulse,    +720.1 ps, +453.0 ps        +597.2 ps, +333.0 ps
+in_clk and out_clk, SS, worst flop
+(repair-01)
 =============================================  ==========================  ==========================
 
 Capture is timed at grade 2 through the clock muxes, as func: each
@@ -1445,8 +1450,8 @@ Power at grade 2
 
 Sign-off's power check runs the workload with the clock that has the
 most registers at its SDC period and lets the others run slower. That is
-ring_clk (8,410 clock sinks against 6,846 on out_clk and 5,530 on in_clk
-in the clock report of run clock-03, SRAM pins included),
+ring_clk (8,410 clock sinks against 6,942 on out_clk and 5,598 on in_clk
+in the clock report of run clock-04, SRAM pins included),
 so grade 2's check runs the same workload as grade 1's, with the fast
 clocks at the bench's grade 1 periods, and its figure is grade 1's
 activity on the same layout. The first grade 2 power check (run signoff-08) confirmed it: it ran
@@ -1466,23 +1471,23 @@ per fast cycle.
 The table below gives the figures in mW, each from the power check of
 the run named and the breakdown of its per-instance report.
 
-============================================  ==================  ==================
-Figure                                        Release 2.0         Revision 3
-                                              (signoff-07)        (signoff-08, -09)
-============================================  ==================  ==================
-Sign-off power, workload at grade 1's         135.38              136.13 at both
-periods (grade 1's goal: at most 180)                             grades
-Internal and switching power outside the      93.08               93.77
+============================================  ==================  ==================  ==================
+Figure                                        Release 2.0         Revision 3          Repairs of 3.0
+                                              (signoff-07)        (signoff-08, -09)   (signoff-10, -11)
+============================================  ==================  ==================  ==================
+Sign-off power, workload at grade 1's         135.38              136.13 at both      136.00 at both
+periods (grade 1's goal: at most 180)                             grades              grades
+Internal and switching power outside the      93.08               93.77               93.67
 ring domain
-Estimate at grade 2's clocks                  141.59              142.38
-============================================  ==================  ==================
+Estimate at grade 2's clocks                  141.59              142.38              142.25
+============================================  ==================  ==================  ==================
 
-The static IR drop of sign-off on revision 3, with the workload's
-activity, is 1.51 % on VDD and 1.44 % on VSS (signoff-08, limit 3 %).
-Scaled as if all of the block's current rose by the clock ratio, an
-upper bound of the estimate, it stays below 1.62 % and 1.54 % at grade
-2's clocks. Neither estimate was measured: the bench runs the fast
-clocks at grade 1's periods only.
+The static IR drop of sign-off on the repaired build, with the
+workload's activity, is 1.87 % on VDD and 1.73 % on VSS (signoff-10,
+limit 3 %). Scaled as if all of the block's current rose by the clock
+ratio, an upper bound of the estimate, it stays below 2.00 % and 1.85 %
+at grade 2's clocks. Neither estimate was measured: the bench runs the
+fast clocks at grade 1's periods only.
 
 Sign-off names
 ==============

@@ -53,3 +53,7 @@ clock-04,2026-12-24,9f2573c,"clock report at both grades on repair-01: PASS, ske
 signoff-10,2026-12-24,70245e0,"whole sign-off --record -j 8 of the grade 2 configuration on the build of repair-01: SIGNOFF PASS with 29 checks (faults 1 of 1, goals 2 of 2), setup +15.9 ps (SS), hold +10.5 ps (FF), power 136.00 mW at grade 1 activity, mutants 28 of 30 and control 19 of 20 (survivors 14, 26, 93); record written; 58 min",,,0,10.5,,0,,98591
 signoff-11,2026-12-24,70245e0,"whole sign-off --record -j 8 of the grade 1 configuration on the build of repair-01: SIGNOFF PASS with 29 checks (faults 12 of 12, goals 3 of 3), setup +55.9 ps (SS), hold +10.5 ps (FF), power 136.00 mW (goal at most 180), mutants 28 of 30 and control 19 of 20; record written; 65 min",,,0,10.5,,0,,98591
 repairs-02,2026-12-24,c77a4f3,"repair bench with case 2 ending on a disabled ingress port and case 4 overflowing all eight converters: make check-repairs passes on the RTL and the final netlist of repair-01 (794 s for the netlist); every case fails on release 3.0; mutants 26 and 93, put into copies of the RTL by hand, fail cases 4 and 2 in Verilator",,,,,,,,
+mutants-01,2026-12-24,c77a4f3,"signoff --only bench,coverage,mutants (grade 1 configuration) with the repair bench as an extra bench: mutants 29 of 30 (26 now caught), control 19 of 20 (93 survives: the draw is converter 3's load enable, not the copy's value); branches 191 of 192",,,,,,,,
+mutants-02,2026-12-24,c77a4f3,"the same with case 2's held-port check (converter 1) in the working tree: mutant 93 still survives, since it touches converter 3 only",,,,,,,,
+mutants-03,2026-12-24,26f04c1,"the same with case 5 (every converter's ports written while active): mutants 29 of 30 (survivor 14, listed), control 20 of 20; lines 599 of 602, branches 191 of 192",,,,,,,,
+repairs-03,2026-12-24,26f04c1,"repair bench case 5: passes on the RTL and the final netlist of repair-01, fails on release 3.0 (map flagged after 8 of 8 writes), fails with mutant 93 put into a copy of the RTL",,,,,,,,
