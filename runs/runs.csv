@@ -57,3 +57,5 @@ mutants-01,2026-12-24,c77a4f3,"signoff --only bench,coverage,mutants (grade 1 co
 mutants-02,2026-12-24,c77a4f3,"the same with case 2's held-port check (converter 1) in the working tree: mutant 93 still survives, since it touches converter 3 only",,,,,,,,
 mutants-03,2026-12-24,26f04c1,"the same with case 5 (every converter's ports written while active): mutants 29 of 30 (survivor 14, listed), control 20 of 20; lines 599 of 602, branches 191 of 192",,,,,,,,
 repairs-03,2026-12-24,26f04c1,"repair bench case 5: passes on the RTL and the final netlist of repair-01, fails on release 3.0 (map flagged after 8 of 8 writes), fails with mutant 93 put into a copy of the RTL",,,,,,,,
+lock-02,2026-12-24,80f59b0,"signoff run --only lock of both configurations in the working tree: 3 of 3 items passed each",,,,,,,,
+release-3.1,2026-12-24,976559e,"release run make signoff from a fresh clone with an empty build folder: grade 1 SIGNOFF PASS (29 checks, record 17 of 17, goals 3 of 3, faults 12 of 12), grade 2 SIGNOFF PASS (29 checks, record 17 of 17, goals 2 of 2, faults 1 of 1), every own check passed (utilization left open by its pending row); netlists and DEF identical to repair-01; make exit 0 in 2 h 23 min 56 s",,,0,10.5,17,0,,98591

@@ -62,6 +62,22 @@ the check's band of 55 to 57 %, because the repairs add 164 registers
 inside the outline that is locked since RTL freeze (section "Pending
 items and weaknesses").
 
+Release 3.1 is commit 976559e, the repaired RTL with SIGNOFF PASS at
+grade 1 and at grade 2. Its release run (release-3.1, `make signoff`
+from a fresh clone with an empty build folder, 2 h 23 min 56 s, make
+exit 0) rebuilt the synthesized netlist, the final DEF and the final
+netlist to the same files as repair-01's build, ran both configurations
+with the release bars (grade 1: 29 checks, record 17 of 17, goals 3 of 3,
+faults 12 of 12; grade 2: 29 checks, record 17 of 17, goals 2 of 2,
+faults 1 of 1) and then every own check, which all passed, with the
+utilization left open by its pending row (run record *Release 3.1: the
+release run*). The lock check was not applicable in the clone; run
+lock-02 passed it on both configurations in the working tree. The
+repair bench's fifth case and its use as an extra bench came after
+976559e (commits c77a4f3 and 26f04c1), and a release does not count an
+extra bench, so the release run's mutant check shows 28 of 30 and 19 of
+20, above the bars.
+
 Release 3.0 (commit deb42d6) stays signed off as it was released, with
 the four faults that the repairs mend. Release 2.0 (commit 16ab30f), 1.1
 (4428ec1) and 1.0 (41b12c9) stay signed off.
@@ -308,6 +324,7 @@ in every out_clk cycle.
 
 | Release | Commit | Verdict | Release run |
 |---|---|---|---|
+| 3.1 | 976559e | SIGNOFF PASS at grade 1 and grade 2 | release-3.1 (run record *Release 3.1: the release run*); whole `--record` runs signoff-11 (grade 1) and signoff-10 (grade 2) |
 | 3.0 | deb42d6 | SIGNOFF PASS at grade 1 and grade 2 | release-3.0 (run record *Release 3.0: the release run*); whole `--record` runs signoff-09 (grade 1) and signoff-08 (grade 2) |
 | 2.0 | 16ab30f | SIGNOFF PASS (grade 1 configuration) | release-2.0 (run record *Release 2.0: the release run*); whole `--record` run signoff-07 on 8d32abc, SIGNOFF PASS |
 | 1.1 | 4428ec1 | SIGNOFF PASS (block and ECO configurations) | release-1.1b (run record *Release 1.1: the release run*) |
