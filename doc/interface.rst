@@ -238,8 +238,6 @@ converter                                   taken. The slots of the other port a
 ``in_emb_start`` without                    The marker is still taken (qualified by ``in_valid``
 ``in_frame_start``                          only), so an armed group starts there, at the current
                                             phase. The source must not send it.
-``in_frame_start``                          only), so an arming converter starts there, at the current
-                                            phase. The source must not send it.
 Read request to an unmapped address         The response carries 0.
 Write request to an unmapped address        The write is ignored and a response returns as usual.
 Half packet cut by ring reset               The node forgets the header. A response header already sent
