@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // repair_bench.sv
-// Checks of the four repairs of release 3.0
+// Checks of the repairs of releases 3.0 and 3.1
 // ----------------------------------------------------------------------
 `timescale 1ns/1ps
 
@@ -847,6 +847,106 @@ module repair_bench;
           $sformatf("the map of port 3 flagged after %0d of 8 writes, first %s", flagged, first_flag));
   endtask
 
+  // ====================================================================
+  // Case 6: an overflow shortly before an ingress reset
+  // ====================================================================
+  // Converter 0 takes all eight slots of ingress port 0 in every cycle,
+  // and egress port 0 reads four, so the FIFO overflows about 180 ns after
+  // each start and the group is flushed. When the egress port goes idle
+  // for the flush, in_rst_n falls 0 to 4 ns later for 2 to 6 in_clk
+  // cycles, with every clock running. The source pauses through the reset
+  // and the STATUS read and clear that follow, and restarts after them.
+  // Each overflow must be in STATUS (interface, section 2.2).
+  localparam int OVERFLOW_ROUNDS = 48;
+
+  bit      idle_watch  = 1'b0;
+  int      busy_cycles = 0;
+  int      idle_count  = 0;
+
+  always @(negedge out_clk) begin
+    if (!idle_watch) begin
+      busy_cycles = 0;
+    end else if (out_valid[7:0] !== 8'h00) begin
+      busy_cycles++;
+    end else begin
+      if (busy_cycles >= 50)
+        idle_count++;
+      busy_cycles = 0;
+    end
+  end
+
+  task automatic run_overflow_reset();
+    logic [31:0] value;
+    bit          answered;
+    int          seen;
+    int          lost;
+    int          uncleared;
+    int          idle_before;
+    int          hold_cycles;
+    realtime     deadline;
+    realtime     idle_at;
+    realtime     reset_at;
+    string       first_lost;
+
+    in_length[0]  = 1;
+    emb_frames[0] = 4;
+    conv_port[0]  = 0;
+    write_in_map(0, 0, 32'h8888_8888);
+    ring_write(OUT_MAP_BASE, 32'h0000_8888);
+    write_controls('{IN_PORT_BASE, CONV_BASE, OUT_PORT_BASE},
+                   '{port_word(1, 0, 1'b1), conv_word(0, 0, 1'b1), port_word(1, 0, 1'b1)});
+    ring_write(STATUS_WORD, 32'h0000_00ff);
+
+    seen       = 0;
+    lost       = 0;
+    uncleared  = 0;
+    first_lost = "";
+    for (int round = 0; round < OVERFLOW_ROUNDS; round++) begin
+      idle_before = idle_count;
+      deadline   = $realtime + 3000.0;
+      feed[0]    = 1'b1;
+      idle_watch = 1'b1;
+      while (idle_count == idle_before && $realtime < deadline)
+        @(negedge out_clk);
+      idle_watch = 1'b0;
+      if (idle_count == idle_before) begin
+        note($sformatf("round %0d: no flush of egress port 0 within 3000 ns", round));
+        break;
+      end
+      seen++;
+      idle_at = $realtime;
+
+      // The ingress reset, 0 to 4 ns after the port went idle
+      #(0.001 * draw(4001));
+      reset_at    = $realtime;
+      hold_cycles = 2 + draw(5);
+      in_rst_n    = 1'b0;
+      feed[0]     = 1'b0;
+      in_cycles(hold_cycles);
+      in_rst_n    = 1'b1;
+
+      #80.0;
+      read_status(value, answered);
+      if (!answered || value[0] !== 1'b1) begin
+        lost++;
+        if (first_lost == "")
+          first_lost = $sformatf("round %0d: port idle at %0.3f ns, in_rst_n low at %0.3f ns for %0d cycles, STATUS %s",
+                                 round, idle_at, reset_at, hold_cycles, answered ? hex(value) : "not answered");
+      end
+      ring_write(STATUS_WORD, 32'h0000_0001);
+      read_status(value, answered);
+      if (!answered || value[0] !== 1'b0)
+        uncleared++;
+    end
+
+    judge(seen == OVERFLOW_ROUNDS, "overflows",
+          $sformatf("%0d of %0d rounds ended in a flush", seen, OVERFLOW_ROUNDS));
+    judge(seen > 0 && lost == 0, "every overflow before an ingress reset in STATUS",
+          $sformatf("%0d of %0d overflows not reported, first %s", lost, seen, first_lost));
+    judge(uncleared == 0, "STATUS cleared before each overflow",
+          $sformatf("bit 0 still set after its clear in %0d of %0d rounds", uncleared, seen));
+  endtask
+
   task automatic run_power_up();
     logic [31:0] value;
     bit          answered;
@@ -941,7 +1041,7 @@ module repair_bench;
 
     fast_clocks();
     ring_clock();
-    limit = (case_number == 3) ? 150000.0 : 20000.0;
+    limit = (case_number == 3) ? 150000.0 : (case_number == 6) ? 60000.0 : 20000.0;
     fork
       begin
         #(limit);
@@ -961,6 +1061,7 @@ module repair_bench;
       3: run_ring_resets();
       4: run_power_up();
       5: run_held_ports();
+      6: run_overflow_reset();
       default: judge(1'b0, "setup", $sformatf("no case %0d", case_number));
     endcase
 
