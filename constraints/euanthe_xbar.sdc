@@ -62,10 +62,12 @@ set reset_ports [get_ports {in_rst_n out_rst_n ring_rst_n}]
 
 # Reset assertion is asynchronous and release is synchronized in
 # reset_sync, so the pin only needs to reach the pair within one period
-# of its own domain clock
+# of the pair's clock. The ring reset has a second pair in in_clk, which
+# clears the overflow requests (specification, section 3.2).
 set_max_delay $in_clk_period   -ignore_clock_latency -from [get_ports in_rst_n]   -to [get_pins u_in_reset.stage_*/RESETN]
 set_max_delay $out_clk_period  -ignore_clock_latency -from [get_ports out_rst_n]  -to [get_pins u_out_reset.stage_*/RESETN]
 set_max_delay $ring_clk_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_ring_reset.stage_*/RESETN]
+set_max_delay $in_clk_period   -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_in_ring_reset.stage_*/RESETN]
 set_false_path -hold                      -from $reset_ports
 
 # ----------------------------------------------------------------------

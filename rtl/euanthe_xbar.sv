@@ -49,6 +49,7 @@ module euanthe_xbar #(
   logic in_rst_n_sync;
   logic out_rst_n_sync;
   logic ring_rst_n_sync;
+  logic in_ring_rst_n_sync;
 
   clock_controller u_in_clock (
     .fast_clk  (in_clk),
@@ -89,6 +90,15 @@ module euanthe_xbar #(
     .rst_n      (ring_rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (ring_rst_n_sync)
+  );
+
+  // The ring reset in in_clk clears the overflow requests, which the
+  // ingress reset leaves standing (specification, section 3.2)
+  reset_sync u_in_ring_reset (
+    .clk        (in_clk_tree),
+    .rst_n      (ring_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (in_ring_rst_n_sync)
   );
 
   // ----------------------------------------------------------------------
@@ -150,6 +160,7 @@ module euanthe_xbar #(
   ) u_ingress (
     .in_clk           (in_clk_tree),
     .in_rst_n         (in_rst_n_sync),
+    .in_ring_rst_n    (in_ring_rst_n_sync),
     .in_data          (in_data),
     .in_valid         (in_valid),
     .in_frame_start   (in_frame_start),

@@ -8,6 +8,7 @@ module ingress_xbar #(
 ) (
   input  logic                      in_clk,
   input  logic                      in_rst_n,
+  input  logic                      in_ring_rst_n,
 
   input  logic [511:0]              in_data,
   input  logic [3:0]                in_valid,
@@ -529,8 +530,10 @@ module ingress_xbar #(
     // A four-phase handshake with the ring node. The request rises on an
     // overflow and falls once its acknowledge is seen. An overflow while
     // the acknowledge is still high waits in the pending flag, and one
-    // while the request stands merges with it. A reset withdraws the
-    // request, and a falling request is no event.
+    // while the request stands merges with it. The ingress reset leaves
+    // the request and the pending flag alone, so an overflow before it is
+    // still counted. The ring reset, which also clears STATUS, clears
+    // them, and a falling request is no event.
     logic overflow_ack_seen;
     logic overflow_event;
     logic overflow_pending;
@@ -546,7 +549,7 @@ module ingress_xbar #(
     assign overflow_raise = (overflow_event || overflow_pending) && !overflow_request[c] && !overflow_ack_seen;
 
     always_ff @(posedge in_clk) begin
-      if (!in_rst_n) begin
+      if (!in_ring_rst_n) begin
         overflow_request[c] <= 1'b0;
         overflow_pending <= 1'b0;
       end else begin

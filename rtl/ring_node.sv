@@ -215,8 +215,9 @@ module ring_node #(
   // The acknowledge is also the edge detector's previous value. It has no
   // reset, so a request standing through a ring reset is not counted
   // again. Only a rising request counts, and the two edges of the reset
-  // synchronizer load the synchronizer first, so after power-up, when the
-  // ingress side holds every request at 0, no start state reads as an event.
+  // synchronizer load the synchronizer first. The ring reset also holds
+  // every request at 0 on the ingress side, so after power-up no start
+  // state reads as an event.
   always_ff @(posedge clk) begin
     overflow_ack <= overflow_sync;
   end

@@ -41,6 +41,7 @@ set crossing_rules {
   {in reset}          in_clk   1.0 {func shift capture} {in_rst_n}   {u_in_reset.stage_*/RESETN}
   {out reset}         out_clk  1.0 {func shift capture} {out_rst_n}  {u_out_reset.stage_*/RESETN}
   {ring reset}        ring_clk 1.0 {func shift capture} {ring_rst_n} {u_ring_reset.stage_*/RESETN}
+  {ring reset in}     in_clk   1.0 {func shift capture} {ring_rst_n} {u_in_ring_reset.stage_*/RESETN}
   {in pulse count}    in_clk   1.0 {func shift capture} {{test_pulses\[0\]}} {u_in_clock.pulse_count*/D}
   {out pulse count}   out_clk  1.0 {func shift capture} {{test_pulses\[1\]}} {u_out_clock.pulse_count*/D}
   {ingress enables}   in_clk   1.0 {func shift capture}

@@ -33,7 +33,7 @@ UNITS = (
     (re.compile(r"^u_ring\."), "ring node"),
     (re.compile(r"^g_bank\[\d+\]\."), "bank pairs"),
     (re.compile(r"^u_(in|out)_clock\."), "clock controllers"),
-    (re.compile(r"^u_(in|out|ring)_reset\."), "reset synchronizers"),
+    (re.compile(r"^u_(in|out|ring|in_ring)_reset\."), "reset synchronizers"),
 )
 UNIT_ORDER = [unit for _, unit in UNITS]
 
@@ -58,7 +58,7 @@ PHYSICAL_MASTER = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 GRADE1_PERIODS_PS = {"in_clk": 666, "out_clk": 640}
 GRADE2_PERIODS_PS = {"in_clk": 625, "out_clk": 600}
 RING_UNITS = ("map banks", "ring node", "reset synchronizers")
-FAST_RESETS = ("u_in_reset.", "u_out_reset.")
+FAST_RESETS = ("u_in_reset.", "u_out_reset.", "u_in_ring_reset.")
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
