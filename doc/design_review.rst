@@ -291,12 +291,12 @@ specification); the others rest on the review.
 Repairs of release 3.0
 ======================
 
-The RTL of release 3.0 (commit 8860311) has the four faults in the table
-below. Each is repaired in the RTL, and the specification and the
-interface describe the repaired design. The table gives each finding
-with its fix and the check that covers it. The repair bench runs one
-case for each finding, and a fifth that writes every converter's ports
-while it is active.
+The RTL of release 3.0 (commit 8860311) has the four faults F1 to F4 in
+the table below, and that of release 3.1 (commit 976559e) the fault F5.
+Each is repaired in the RTL, and the specification and the interface
+describe the repaired design. The table gives each finding with its fix
+and the check that covers it. The repair bench runs one case for each
+finding, and case 5 writes every converter's ports while it is active.
 
 =====  ==========================================  ========  =====================================================  ===========================================
 Item   Failing case                                Severity  Fix                                                    Covered by
@@ -319,8 +319,12 @@ F3     A ring reset cleared the held fields under  major     Each fast domain co
        0 at phase 2.                                         holds until the enable has crossed (specification,
                                                              section 4.3).
 F4     ``STATUS`` read overflow bits after         major     A four-phase request and acknowledge per converter.    ``make check-repairs`` (case 4) on the RTL
-       power-up when ring_clk started late, and              Only a rising request sets a bit, and the ingress      and the final netlist
-       unknown bits in four-state simulation,                reset holds every request at 0, so ``STATUS`` reads 0
-       because neither the overflow toggle nor               after power-up (specification, section 3.2).
+       power-up when ring_clk started late, and              Only a rising request sets a bit, and the ring reset   and the final netlist
+       unknown bits in four-state simulation,                holds every request at 0, so ``STATUS`` reads 0 after
+       because neither the overflow toggle nor               power-up (specification, section 3.2).
        the edge detector had a reset.
+F5     An overflow shortly before ``in_rst_n``     major     The ring reset, through a second ``reset_sync`` on     ``make check-repairs`` (case 6) on the RTL
+       fell was missing from ``STATUS`` (release             in_clk, clears the requests, and the ingress reset     and the final netlist
+       3.1): the ingress reset cleared a request             leaves them standing until acknowledged
+       that the ring node had not yet taken.                 (specification, section 3.2).
 =====  ==========================================  ========  =====================================================  ===========================================

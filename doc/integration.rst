@@ -49,6 +49,7 @@ Crossing                                   Clock       Grade 1      Grade 2     
 ``in_rst_n`` to its synchronizer           in_clk      666          625          all
 ``out_rst_n`` to its synchronizer          out_clk     640          600          all
 ``ring_rst_n`` to its synchronizer         ring_clk    10,000       10,000       all
+``ring_rst_n`` to its in_clk synchronizer  in_clk      666          625          all
 Test pulse counts, in_clk's controller     in_clk      666          625          all
 Test pulse counts, out_clk's controller    out_clk     640          600          all
 Ring enables into the ingress              in_clk      666          625          all
@@ -83,10 +84,11 @@ Resets
 
 ``in_rst_n``, ``out_rst_n`` and ``ring_rst_n`` are low active, asserted
 asynchronously and released inside the router through two flops on the
-clock of its domain, so each may be driven from any source. In test mode
-the synchronizers pass the raw pins. A reset pin must reach its
-synchronizer within one period of its own clock, and no hold is timed on
-it.
+clock of its domain, so each may be driven from any source.
+``ring_rst_n`` also passes two flops on in_clk, which clear the overflow
+requests of the ingress crossbar. In test mode the synchronizers pass
+the raw pins. A reset pin must reach each of its synchronizers within
+one period of that synchronizer's clock, and no hold is timed on it.
 
 From release 1.1 (ECO 1), ``in_rst_n`` and ``out_rst_n`` also clear the
 clock controller of their domain, on edges of its port clock (section

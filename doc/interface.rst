@@ -157,8 +157,9 @@ release depth loses data, and a sum above 896 acts as 896.
 
 ``ring_rst_n`` clears the control registers and the overflow bits of
 ``STATUS``, and the maps keep their values. ``STATUS`` reads 0 after
-power-up whether or not ring_clk ran during the reset, provided that the
-ingress reset was applied with in_clk running.
+power-up whether or not ring_clk ran during the reset, provided that
+in_clk ran while the ring reset was applied. ``in_rst_n`` clears no bit
+of ``STATUS``, and an overflow just before it is still reported.
 
 Order of events
 ===============
@@ -348,7 +349,10 @@ available count after its synchronizer and ``write_pairs``, and the frame
 start enters E0 on the next edge and the port register four edges later.
 An overflow bit of ``STATUS`` is set one ring_clk edge after the
 request's synchronizer, and the map bits are read from their
-synchronizers directly. A data flit on a later edge reads either.
+synchronizers directly. A data flit on a later edge reads either. The
+overflow request stands until the ring node has taken it, and
+``in_rst_n`` does not clear it, so the time to ``STATUS[c]`` holds also
+when the ingress reset falls within it (the specification, section 3.2).
 
 Clock controllers
 =================

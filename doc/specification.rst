@@ -231,8 +231,9 @@ two-flop ``sync_cell`` on the receiving clock.
 ===========  ====================================  ==================  =====================================
 Signal       Register                              Direction           Meaning
 ===========  ====================================  ==================  =====================================
-Request      ``overflow_request`` in the ingress   in_clk to ring_clk  an overflow waits to be counted, reset
-             crossbar                                                  to 0 by the ingress reset
+Request      ``overflow_request`` in the ingress   in_clk to ring_clk  an overflow waits to be counted,
+             crossbar                                                  cleared by the ring reset and kept
+                                                                       through the ingress reset
 Acknowledge  ``overflow_ack`` in the ring node     ring_clk to in_clk  the synchronized request, registered,
                                                                        with no reset
 ===========  ====================================  ==================  =====================================
@@ -245,18 +246,24 @@ once the acknowledge has fallen. The acknowledge also serves the ring
 node as the edge detector's previous value, and only a rising request
 sets the converter's bit in ``STATUS``.
 
-``STATUS`` therefore reads 0 after power-up whether or not ring_clk ran
-during the reset, because the two edges that release the ring reset load
-the synchronizer from the requests, which the ingress reset holds at 0.
-An ingress reset alone never sets a bit, since a falling request is no
-event. It does withdraw a request that the ring node has not yet taken.
-The request rises on the in_clk edge that ends the overflow cycle and is
-cleared on the first in_clk edge after ``in_rst_n`` falls, and the ring
-node takes it only at a ring_clk edge at which the first synchronizer
-flop resolves high. An overflow less than about one ring_clk period
-(10 ns) before ``in_rst_n`` falls can therefore go unreported. A request
-that stands through a ring reset is not counted after it, because neither
-the synchronizer nor the acknowledge is reset.
+The request and the pending flag are cleared by the ring reset, through
+a second ``reset_sync`` of ``ring_rst_n`` on in_clk (``u_in_ring_reset``),
+and not by the ingress reset. A request stands until its acknowledge is
+seen, whatever ``in_rst_n`` does meanwhile, so every overflow sets its
+bit within the response time of the interface description, section 5,
+also when the ingress reset follows it at once. An ingress reset alone
+never sets a bit, since it raises no request and a falling request is no
+event.
+
+``STATUS`` reads 0 after power-up whether or not ring_clk ran during the
+reset. The ring reset holds every request at 0 from the first in_clk
+edge, because its in_clk synchronizer asserts as soon as the pin falls,
+and the two ring_clk edges that release the ring reset load the ring
+node's synchronizer from those requests. A ring reset clears ``STATUS``
+and withdraws the requests, so an overflow before it is not counted
+after it. A request that still stands through a ring reset, with in_clk
+stopped, is not counted after it either, because neither the
+synchronizer nor the acknowledge is reset.
 
 Link maps
 =========
@@ -553,18 +560,20 @@ Resets
 ======
 
 Each domain has its own reset input, asserted asynchronously and released
-through a two-flop ``reset_sync``. In test mode the synchronizer passes the
-raw pin. Every other functional register has a synchronous reset or none.
-No port accepts a transfer while the logic behind it is in reset. The table
-below gives the effect of each reset asserted alone.
+through a two-flop ``reset_sync``. The ring reset has a second
+``reset_sync`` on in_clk, which clears the overflow requests (section
+3.2). In test mode each synchronizer passes the raw pin. Every other
+functional register has a synchronous reset or none. No port accepts a
+transfer while the logic behind it is in reset. The table below gives
+the effect of each reset asserted alone.
 
 ==============  ==============================================  ==============================================
 Reset           Own domain                                      Other domains
 ==============  ==============================================  ==============================================
 ``in_rst_n``    ports ignore input, staging clears, every       egress sees R, every egress port goes idle at
-                converter goes to REQ, overflow requests        once, frames restart when data returns, and
-                clear, the pulse count and capture enable of    no overflow bit is set
-                ``u_in_clock`` clear
+                converter goes to REQ, the pulse count and      once, frames restart when data returns; an
+                capture enable of ``u_in_clock`` clear, and     overflow before the reset is still counted,
+                overflow requests stand until acknowledged      and the reset itself sets no overflow bit
 ``out_rst_n``   slot valids and frame starts clear at every     ingress sees N, goes to REQ and discards
                 stage, port data clears, N = 1 for every        samples until the handshake ends
                 converter, every map walk restarts, the pulse
@@ -573,7 +582,8 @@ Reset           Own domain                                      Other domains
 ``ring_rst_n``  control registers and overflow bits clear,      both fast domains see their enables fall and
                 so every port and converter is disabled,        flush every converter, each keeps its copies
                 ``ring_out_valid`` is 0, input flits are        of the held fields until the enables have
-                ignored, and the maps keep their values         passed their synchronizers (section 4.3)
+                ignored, and the maps keep their values         passed their synchronizers (section 4.3), and
+                                                                the ingress clears its overflow requests
 ==============  ==============================================  ==============================================
 
 An egress reset clears the slot valids and frame starts of every egress

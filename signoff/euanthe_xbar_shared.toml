@@ -33,7 +33,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[extra_bench]]
 top      = "repair_bench"
 files    = ["sim/repair_bench.sv"]
-plusargs = ["+case=1", "+case=1 +fs=8 +release=976", "+case=2", "+case=3", "+case=4", "+case=5"]
+plusargs = ["+case=1", "+case=1 +fs=8 +release=976", "+case=2", "+case=3", "+case=4", "+case=5", "+case=6"]
 
 # ----------------------------------------------------------------------
 # Ports that the specification's limits leave out
@@ -95,7 +95,7 @@ reason = "in test mode each reset pin drives its domain past reset_sync; the tes
 scheme = "reset"
 from   = ["in_rst_n", "out_rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "asynchronous assertion, release through the two-flop reset_sync of each domain"
+reason = "asynchronous assertion, release through the two-flop reset_sync of each domain; ring_rst_n has a second pair in in_clk, which clears the overflow requests"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -115,7 +115,7 @@ reason = "port and converter enables, synchronized bit by bit in each fast domai
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ingress.overflow_request*", "u_scheduler.map_illegal*"]
-reason = "overflow request and map error levels into ring_clk through sync_cell"
+reason = "overflow request and map error levels into ring_clk through sync_cell; the requests stand through an ingress reset and the ring reset clears them"
 
 [[crossing]]
 scheme = "synchroniser"

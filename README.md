@@ -399,9 +399,6 @@ Weaknesses found on the way, which no check fails:
 - A group whose links never carry their extended-multiblock markers on
   one ingress cycle never starts, and no status bit shows it. The bench
   runs only links whose markers coincide.
-- An overflow in about the last ring_clk period before an ingress reset
-  can go unreported, because the reset withdraws the overflow request
-  before the ring node takes it (specification, section 3.2).
 - The scan-enable margin before the first capture pulse fell from
   +1,377.9 ps (release 3.0) to +720.1 ps at grade 1 and +597.2 ps at
   grade 2 on in_clk, and the settling time of scan_en from 1,530.6 to
