@@ -59,3 +59,8 @@ mutants-03,2026-12-24,26f04c1,"the same with case 5 (every converter's ports wri
 repairs-03,2026-12-24,26f04c1,"repair bench case 5: passes on the RTL and the final netlist of repair-01, fails on release 3.0 (map flagged after 8 of 8 writes), fails with mutant 93 put into a copy of the RTL",,,,,,,,
 lock-02,2026-12-24,80f59b0,"signoff run --only lock of both configurations in the working tree: 3 of 3 items passed each",,,,,,,,
 release-3.1,2026-12-24,976559e,"release run make signoff from a fresh clone with an empty build folder: grade 1 SIGNOFF PASS (29 checks, record 17 of 17, goals 3 of 3, faults 12 of 12), grade 2 SIGNOFF PASS (29 checks, record 17 of 17, goals 2 of 2, faults 1 of 1), every own check passed (utilization left open by its pending row); netlists and DEF identical to repair-01; make exit 0 in 2 h 23 min 56 s",,,0,10.5,17,0,,98591
+repairs-04,2026-12-24,7d2b26c,"repair bench case 6 (48 overflows, each followed 0 to 4 ns after its flush by an ingress reset of 2 to 6 in_clk cycles): fails on release 3.1's RTL (976559e) with 20 of 48 reports lost at grade 1 and 20 of 48 at grade 2; fails on release 3.0's RTL (8860311) with STATUS unknown from its power-up fault; passes at both grades on the RTL of 7d2b26c, where cases 1 to 5 pass too (case 4 four-state and two-state, seeds 1 to 3)",,,,,,,,
+repair-02,2026-12-24,7d2b26c,"repair of release 3.1's overflow report laid out once at grade 2 (make final layout-handoff LAYOUT_THREADS=8, 9 min 17 s): flow final setup +5.4 ps at grade 2, +45.1 ps at grade 1, hold +15.6 ps (grade 2) and +9.7 ps (grade 1), 0 router violations, overflow 22 tracks, SLVT 6.6/8.3/6.1 % synthesized/placed/final, utilization at floorplan 57.46 % (listed as floorplan_utilization); make -k own-checks passes every check (clock report: skew in_clk 40.4 ps, out_clk 49.1 ps, gate pairs -57.9 to +12.4 ps, 61 crossing bounds a grade; scan-enable margin +1,123.3/+773.1 ps at grade 1; repair bench cases 1 to 6 on the RTL and the final netlist; flow drop 2.52/2.43 %)",45.1,5.4,0,15.6,22,0,,100773
+bench-r4,2026-12-24,6c4cde0,"make bench (signoff --only lock,design,bench,coverage,mutants -j 6) with repair bench case 6 as an extra bench: PASS; bench 18 of 18, lines 599 of 602, branches 191 of 192, mutants 29 of 30 (survivor 14, listed), control 20 of 20; 5 min 40 s",,,,,,,,
+signoff-12,2026-12-24,6c4cde0,"whole sign-off --record -j 8 of the grade 2 configuration on the build of repair-02: SIGNOFF PASS with 29 checks (faults 1 of 1, goals 2 of 2), setup +17.0 ps (SS, output port out_data[234]), hold +12.9 ps (FF, shift), power 136.47 mW at grade 1 activity, IR 1.86/2.00 %, mutants 29 of 30 and control 20 of 20 with the extra bench; record written; 61 min 20 s",,,0,12.9,,0,,100773
+signoff-13,2026-12-24,6c4cde0,"whole sign-off --record -j 8 of the grade 1 configuration on the build of repair-02: SIGNOFF PASS with 29 checks (faults 12 of 12, goals 3 of 3), setup +57.0 ps (SS, output port out_data[234]), hold +12.9 ps (FF, shift), power 136.47 mW (goal at most 180), IR 1.86/2.00 %, mutants 29 of 30 and control 20 of 20 with the extra bench; record written; 64 min 22 s",,,0,12.9,,0,,100773
