@@ -38,9 +38,10 @@ check, derived in the constraints from the grade's period variables
 handshake are held to the shorter fast period, out_clk's, so that a
 pointer's bits stay within one launch period of each other whichever
 side launches. The clock report lists every bound of each grade and mode
-against its clock's period and fails on any bound over it (run clock-04
-on the layout of commit 9f2573c: 21 bounds in func, 15 in shift and 22
-in capture at each grade, all within their periods).
+against its clock's period and fails on any bound over it (the own
+checks of run repair-02, on the layout of commit 7d2b26c: 22 bounds in
+func, 16 in shift and 23 in capture at each grade, all within their
+periods).
 
 =========================================  ==========  ===========  ===========  ==================
 Crossing                                   Clock       Grade 1      Grade 2      Modes
@@ -73,9 +74,9 @@ Reset pins bypassing their synchronizers   scan_clk    5,000        5,000       
 =========================================  ==========  ===========  ===========  ==================
 
 The insertion delay from each clock port to the registers is at most 380
-ps in every mode, controller included. In the built block (run route-10)
-it is at most 309.4 ps on in_clk, 342.1 ps on out_clk and 324.9 ps on
-scan_clk at SS, and 294.2 ps on ring_clk. ``scan_clk`` should be held
+ps in every mode, controller included. In the built block (run
+repair-02) it is at most 322.0 ps on in_clk, 363.4 ps on out_clk and
+338.4 ps on scan_clk at SS, and 303.4 ps on ring_clk. ``scan_clk`` should be held
 low outside shift, because the func and capture constraints stop it at
 its port.
 

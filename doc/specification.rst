@@ -1431,25 +1431,25 @@ now sized at 2.5 drive units a gate (run grade2-03), which gives 46.7 ps.
 The run record *Runs grade2-02 and grade2-03: closing revision 3 at speed
 grade 2* gives each lever and class before and after.
 
-The repairs of release 3.0 were laid out once with the same floorplan,
-trees, settings and closure steps (run repair-01). The table below gives
-that build's figures.
+The repairs of releases 3.0 and 3.1 were laid out with the same
+floorplan, trees, settings and closure steps, each once; the current
+build is run repair-02. The table below gives its figures.
 
 =============================================  ==========================  ==========================
 Figure (run)                                   Grade 1                     Grade 2
 =============================================  ==========================  ==========================
-Worst setup, sign-off, SS                      +55.9 ps (signoff-11)       +15.9 ps (signoff-10)
-Worst hold, sign-off, FF                       +10.5 ps (signoff-11)       +10.5 ps (signoff-10)
-Flow's final setup and hold (repair-01)        +45.3 ps, +12.9 ps (route   +5.3 ps, +12.9 ps
+Worst setup, sign-off, SS                      +57.0 ps (signoff-13)       +17.0 ps (signoff-12)
+Worst hold, sign-off, FF                       +12.9 ps (signoff-13)       +12.9 ps (signoff-12)
+Flow's final setup and hold (repair-02)        +45.1 ps, +9.7 ps (route    +5.4 ps, +15.6 ps
                                                check)
-SLVT share, synthesized, placed, final         6.3 %, 7.9 %, 7.4 %         the same netlists
-(repair-01)
-Clock skew at SS, in_clk and out_clk           25.2 ps, 47.7 ps            25.2 ps, 47.7 ps
-(clock-04)
-Gate enable setup slack at SS (clock-04)       +163.1 ps                   +123.1 ps
-Scan enable before the first capture pulse,    +720.1 ps, +453.0 ps        +597.2 ps, +333.0 ps
+SLVT share, synthesized, placed, final         6.6 %, 8.3 %, 6.1 %         the same netlists
+(repair-02)
+Clock skew at SS, in_clk and out_clk           40.4 ps, 49.1 ps            40.4 ps, 49.1 ps
+(repair-02)
+Gate enable setup slack at SS (repair-02)      +170.5 ps                   +129.5 ps
+Scan enable before the first capture pulse,    +1,123.3 ps, +773.1 ps      +1,000.2 ps, +653.1 ps
 in_clk and out_clk, SS, worst flop
-(repair-01)
+(repair-02)
 =============================================  ==========================  ==========================
 
 Capture is timed at grade 2 through the clock muxes, as func: each
@@ -1460,8 +1460,8 @@ Power at grade 2
 
 Sign-off's power check runs the workload with the clock that has the
 most registers at its SDC period and lets the others run slower. That is
-ring_clk (8,410 clock sinks against 6,942 on out_clk and 5,598 on in_clk
-in the clock report of run clock-04, SRAM pins included),
+ring_clk (8,410 clock sinks against 6,942 on out_clk and 5,600 on in_clk
+in the clock report of run repair-02, SRAM pins included),
 so grade 2's check runs the same workload as grade 1's, with the fast
 clocks at the bench's grade 1 periods, and its figure is grade 1's
 activity on the same layout. The first grade 2 power check (run signoff-08) confirmed it: it ran
@@ -1481,21 +1481,21 @@ per fast cycle.
 The table below gives the figures in mW, each from the power check of
 the run named and the breakdown of its per-instance report.
 
-============================================  ==================  ==================  ==================
-Figure                                        Release 2.0         Revision 3          Repairs of 3.0
-                                              (signoff-07)        (signoff-08, -09)   (signoff-10, -11)
-============================================  ==================  ==================  ==================
-Sign-off power, workload at grade 1's         135.38              136.13 at both      136.00 at both
-periods (grade 1's goal: at most 180)                             grades              grades
-Internal and switching power outside the      93.08               93.77               93.67
+============================================  ==================  ==================  ==================  ==================
+Figure                                        Release 2.0         Revision 3          Release 3.1         Repair of 3.1
+                                              (signoff-07)        (signoff-08, -09)   (signoff-10, -11)   (signoff-12, -13)
+============================================  ==================  ==================  ==================  ==================
+Sign-off power, workload at grade 1's         135.38              136.13 at both      136.00 at both      136.47 at both
+periods (grade 1's goal: at most 180)                             grades              grades              grades
+Internal and switching power outside the      93.08               93.77               93.67               94.14
 ring domain
-Estimate at grade 2's clocks                  141.59              142.38              142.25
-============================================  ==================  ==================  ==================
+Estimate at grade 2's clocks                  141.59              142.38              142.25              142.74
+============================================  ==================  ==================  ==================  ==================
 
-The static IR drop of sign-off on the repaired build, with the
-workload's activity, is 1.87 % on VDD and 1.73 % on VSS (signoff-10,
+The static IR drop of sign-off on the current build, with the
+workload's activity, is 1.86 % on VDD and 2.00 % on VSS (signoff-12,
 limit 3 %). Scaled as if all of the block's current rose by the clock
-ratio, an upper bound of the estimate, it stays below 2.00 % and 1.85 %
+ratio, an upper bound of the estimate, it stays below 1.98 % and 2.13 %
 at grade 2's clocks. Neither estimate was measured: the bench runs the
 fast clocks at grade 1's periods only.
 

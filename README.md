@@ -25,12 +25,14 @@ controllers in its RTL; revision 3 keeps both. The repairs of release
 3.0 mend four faults of its RTL (the start threshold, the start of a
 group, the held configuration under a ring reset and STATUS after
 power-up) in one new layout of the same outline and flow, signed off
-again at both grades.
+again at both grades. A repair after release 3.1 keeps an overflow
+report through an ingress reset, again in one new layout (run
+repair-02) signed off at both grades.
 
 ![Routed layout](doc/layout_routed.png)
 
 The picture, drawn by `flow/picture.py` from the final DEF of run
-repair-01 (commit 9f2573c), shows the routed block of the repaired RTL with
+repair-02 (commit 7d2b26c), shows the routed block of the repaired RTL with
 each cell coloured by its unit: ingress crossbar (blue), ingress maps
 (light blue), bank-pair registers and the SRAM clock gates in the SRAM
 channels (green), frame scheduler (yellow), egress crossbar (red), egress
@@ -41,26 +43,30 @@ the integration notes and the review table are in `doc/`.
 
 ## Status
 
-The repaired RTL of release 3.0 gives SIGNOFF PASS at both speed grades
-on one new layout (run repair-01, commit 9f2573c), in whole runs with
-`--record -j 8` at commit 70245e0: signoff-11 for grade 1 (29 checks,
-faults 12 of 12, goals 3 of 3, power 136.00 mW against at most 180 mW,
-worst setup +55.9 ps) and signoff-10 for grade 2 (29 checks, faults 1 of
-1, goals 2 of 2, worst setup +15.9 ps, worst hold +10.5 ps). Every own
-check passed on that build (repair-01's own checks, clock-04, the repair
-bench on the RTL and the final netlist). The repair bench
+The RTL of commit 7d2b26c, release 3.1 with its overflow report kept
+through an ingress reset, gives SIGNOFF PASS at both speed grades on one
+new layout (run repair-02), in whole runs with `--record -j 8` at commit
+6c4cde0: signoff-13 for grade 1 (29 checks, faults 12 of 12, goals 3 of 3, power 136.47 mW against at most 180 mW, worst setup +57.0 ps) and signoff-12 for grade 2
+(29 checks, faults 1 of 1, goals 2 of 2, worst setup +17.0 ps, worst
+hold +12.9 ps). Every own check passed on that build. The repair bench
 (`make check-repairs`, `sim/repair_bench.sv`) has one case for each
-fault and a fifth that writes every converter's ports while it is
-active; every case fails on release 3.0's RTL and passes on the repaired
-RTL and on the final netlist (runs repairs-rtl, repairs-02 and
-repairs-03, run record *Run repair-01: the repairs of release 3.0, laid
-out once*).
+fault of release 3.0, a fifth that writes every converter's ports while
+it is active, and a sixth that resets the ingress just after each of 48
+overflows; cases 1 to 5 fail on release 3.0's RTL, case 6 fails on
+release 3.1's (20 of 48 reports lost at each grade), and every case
+passes on the RTL and on the final netlist of repair-02 (run record
+*Run repair-02: the overflow report through an ingress reset, laid
+out*).
 
 One own check misses its band and is listed in the pending list: the
-utilization at the floorplan is 57.30 %, against the starting 56 % and
-the check's band of 55 to 57 %, because the repairs add 164 registers
+utilization at the floorplan is 57.46 %, against the starting 56 % and
+the check's band of 55 to 57 %, because the repairs add 166 registers
 inside the outline that is locked since RTL freeze (section "Pending
 items and weaknesses").
+
+The repair after release 3.1 has no release run of its own: it is
+signed off by the whole `--record` runs above, and no release number
+was given to it.
 
 Release 3.1 is commit 976559e, the repaired RTL with SIGNOFF PASS at
 grade 1 and at grade 2. Its release run (release-3.1, `make signoff`
@@ -78,8 +84,10 @@ repair bench's fifth case and its use as an extra bench came after
 extra bench, so the release run's mutant check shows 28 of 30 and 19 of
 20, above the bars.
 
-Release 3.0 (commit deb42d6) stays signed off as it was released, with
-the four faults that the repairs mend. Release 2.0 (commit 16ab30f), 1.1
+Release 3.1 stays signed off as it was released, with the lost
+overflow report that commit 7d2b26c mends. Release 3.0 (commit deb42d6)
+stays signed off as it was released, with the four faults that the
+repairs mend. Release 2.0 (commit 16ab30f), 1.1
 (4428ec1) and 1.0 (41b12c9) stay signed off.
 
 ## Targets and measured results
@@ -87,51 +95,52 @@ the four faults that the repairs mend. Release 2.0 (commit 16ab30f), 1.1
 Each figure names the commit of the sources and the run that measured
 it. The runs are recorded in `runs/`, with their table in
 `runs/runs.csv`. The sign-off figures come from the two whole `--record`
-runs on the build of repair-01 (commit 9f2573c): signoff-11 for grade 1
-(`signoff/euanthe_xbar.toml`) and signoff-10 for grade 2
-(`signoff/euanthe_xbar_grade2.toml`), both at commit 70245e0, whose
-commits after 9f2573c change the model, the documents and the
-floorplan check's pending rule only. The own checks ran on the same
-build (repair-01, clock-04, repairs-02). Figures that do not depend on
-the period are given once, under grade 1.
+runs on the build of repair-02 (commit 7d2b26c): signoff-13 for grade 1
+(`signoff/euanthe_xbar.toml`) and signoff-12 for grade 2
+(`signoff/euanthe_xbar_grade2.toml`), both at commit 6c4cde0, whose
+commits after 7d2b26c change the documents and the shared
+configuration's reasons and extra bench only. The own checks ran on the
+same build (repair-02's own checks, with the clock and scan-enable
+reports). Figures that do not depend on the period are given once,
+under grade 1.
 
 | Target | Limit | Grade 1 (666 / 640 ps) | Grade 2 (625 / 600 ps) | Commit, run |
 |---|---|---|---|---|
-| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 4.000 (the bench's grade 1 clocks) | 70245e0, signoff-10 and signoff-11 (bench, goals) |
-| Bench runs | 12 pass, under 40 s | 12 pass (18 of 18 items); 24 of 24 gate-level items (synthesized and final netlist, four starts each) | as grade 1 | 70245e0, signoff-11; signoff-10 |
-| Repair cases | each case passes, and fails on release 3.0 | 5 of 5 on the RTL and the final netlist (cases 1 and 2 at both grades' clocks, case 4 four-state and two-state); 5 of 5 fail on 8860311 | as grade 1 | 9f2573c with the bench of 26f04c1, repairs-rtl, repairs-02, repairs-03 |
-| Coverage | 90 % of lines and branches | lines 599 of 602 (99.5 %), branches 190 of 192 (99.0 %); with the repair bench as an extra bench, branches 191 of 192 | as grade 1 | 70245e0, signoff-11; 26f04c1, mutants-03 |
-| Mutants | the command's bars (85 %, control 70 %) | 28 of 30, control 19 of 20 (survivors 14, 26 and 93) in the whole runs; with the repair bench as an extra bench, 29 of 30 and control 20 of 20 (survivor 14, listed) | as grade 1 | 70245e0, signoff-11, signoff-10; 26f04c1, mutants-03 |
-| Synthesized cells | at most 110,000 to fit sign-off | 79,677 by the record (79,476 by the size check, buffers and ties aside) | one netlist | 70245e0, signoff-11; signoff-10 |
-| Placed cells | about 80,000, within 25 % | 91,501 placed, 98,591 final | one layout | 9f2573c, repair-01 |
-| SLVT share | at most 25 % of cells | 6.3 % synthesized, 7.9 % placed, 7.4 % final | one netlist | 9f2573c, repair-01 (vt_share) |
-| Die area | at most 36,375 um2, release 1.1's outline | 36,374.9 um2 | 36,374.9 um2 | 70245e0, signoff-10 and signoff-11 (goals) |
-| Pins | release 1.1's ports, pins, layers and order | 1,183 of 1,183 kept (floorplan check against `flow/release_1.1_pins.def`) | one layout | 9f2573c, repair-01 (floorplan check) |
-| Utilization at floorplan | 56 % | **57.30 %, outside the check's band of 55 to 57 %; listed as `floorplan_utilization`** | one layout | 9f2573c, repair-01 (floorplan check) |
-| Global-route overflow after the tree | at most 100 tracks over the derated capacity | 17 tracks (closed at grade 2) | 17 tracks | 9f2573c, repair-01 |
-| Router violations | none | 0; DRC and LVS pass at sign-off | 0; DRC and LVS pass | 9f2573c, repair-01 (route check); signoff-11, signoff-10 (drc, lvs) |
-| Final setup and hold (flow, slow and fast) | no negative slack | setup +45.3 ps, hold +12.9 ps | setup +5.3 ps, hold +12.9 ps | 9f2573c, repair-01 (route check at both grades) |
-| Setup and hold, three modes, three corners | no negative slack | worst setup +55.9 ps (func and capture, SS, an egress transport register to an egress port register), worst hold +10.5 ps (func, shift and capture, FF, a bank read-data register to a transport register) | worst setup +15.9 ps (the same path), worst hold +10.5 ps (the same path) | 70245e0, signoff-11; signoff-10 |
-| Clock skew per fast domain | at most 60 ps, SRAM pins behind their gates included | in_clk 25.2 ps, out_clk 47.7 ps (scan_clk 54.5 ps, not held to the limit), SS, extracted | as grade 1 (the trees do not depend on the period) | 9f2573c, clock-04 |
-| Insertion delay | at most 380 ps, controller included | in_clk 304.2 ps, out_clk 350.9 ps, scan_clk 332.9 ps (SS, extracted) | as grade 1 | 9f2573c, clock-04 |
-| SRAM clock gate pairs | within 60 ps of the enable register | -42.5 to +9.4 ps over the modes and corners (SS -42.5 to -11.9 ps) | as grade 1 | 9f2573c, clock-04 |
-| Gated SRAM clock pin slew | at most 60 ps at typical | 24.2 ps at typical (33.7 ps at SS); clock pin slews pass the sign-off clocks check | as grade 1 | 9f2573c, clock-04; signoff-11, signoff-10 (clocks) |
-| Gate enable setup slack | at least 0 at SS | +163.1 ps | +123.1 ps | 9f2573c, clock-04 |
-| Crossing bounds | each within one period of its clock (the shorter fast period for the Gray pointers and flush handshake) | 58 of 58 bounds over the three modes within 666 / 640 ps | 58 of 58 within 625 / 600 ps | 9f2573c, clock-04 |
-| SRAM clock edges | an edge only in a cycle whose enable register holds 1 | no edge without its enable on any macro over the workload, the capture run and the chain shift, on the RTL, synthesized and final netlist | not period-dependent | 9f2573c, repair-01 own checks |
-| Scan enable before the first capture pulse | positive margin | in_clk +720.1 ps, out_clk +453.0 ps (SS, worst flop) | in_clk +597.2 ps, out_clk +333.0 ps (SS, worst flop) | 9f2573c, repair-01 own checks (scan-enable report) |
-| Scan enable settling, ring_clk capture and first shift | within the tester's 5.0 ns | 1,835.0 ps for the fall, 1,924.3 ps for the rise (SS) | as grade 1 | 9f2573c, repair-01 own checks (scan-enable report) |
-| Static IR drop per rail | at most 3 % | VDD 1.87 %, VSS 1.73 % (sign-off, workload activity); VDD 2.05 %, VSS 1.99 % (flow, gate enables held high) | VDD 1.87 %, VSS 1.73 % at the workload's activity; below 2.00 % and 1.85 % at grade 2's clocks (estimate) | 70245e0, signoff-11; signoff-10; 9f2573c, repair-01 own checks (flow drop) |
-| Power | at most 180 mW at grade 1 (goal of revision 2) | 136.0 mW (typical corner, workload; the SRAM figures are estimates) | 136.0 mW at grade 1's activity (no goal); 142.2 mW at grade 2's clocks (estimate) | 70245e0, signoff-11 (power, goals); signoff-10 |
-| Egress read latency | at most 6 egress cycles; 4, and 5 for a carried word, as release 2.0 | 4 cycles, 5 for a carried word: 531,580 ordinary and 5,432 carried words held in the twelve runs with assertions on | the same cycles | 9f2573c, repair-01 own checks (read-latency check) |
-| Equivalence, final netlist | proven | the final netlist equals the synthesized netlist (sign-off equiv) and the RTL (sign-off rtl) | as grade 1 | 70245e0, signoff-11; signoff-10 |
-| Scan chains | 16, every chain flushes | 16 pass | not period-dependent | 9f2573c, repair-01 own checks |
-| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | not period-dependent | 9f2573c, repair-01 own checks |
-| Capture from power-up, four states | no unknown or edge on a fast clock before the first shift, programmed counts | four tester sequences pass on the RTL, synthesized and final netlist | not period-dependent | 9f2573c, repair-01 own checks |
-| Hand-off views read back | within 2 ps | pass at both grades | pass | 9f2573c, repair-01 own checks (hand-off read-back) |
-| Continuous integration | about 30 minutes, at most 180 | `.ci/run` was last timed at 7fcf40f (ci-03, 1,131.5 s); `make ci` now adds the repair bench on the RTL (about 30 s) | (CI runs the flow at grade 2) | 7fcf40f, ci-03 |
+| Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 4.000 (the bench's grade 1 clocks) | 6c4cde0, signoff-13 and signoff-12 (bench, goals) |
+| Bench runs | 12 pass, under 40 s | 12 pass (18 of 18 items); 24 of 24 gate-level items (synthesized and final netlist, four starts each) | as grade 1 | 6c4cde0, signoff-13; signoff-12 |
+| Repair cases | each case passes, and fails on the release whose fault it covers | 6 of 6 on the RTL and the final netlist (cases 1, 2 and 6 at both grades' clocks, case 4 four-state and two-state); cases 1 to 5 fail on 8860311 (release 3.0), case 6 on 976559e (release 3.1) | as grade 1 | 7d2b26c, repair-02 (own checks); repairs-04 |
+| Coverage | 90 % of lines and branches | lines 599 of 602 (99.5 %), branches 190 of 192 (99.0 %) by the design's bench; with the repair bench as an extra bench, branches 191 of 192 | as grade 1 | 6c4cde0, signoff-13; signoff-12 |
+| Mutants | the command's bars (85 %, control 70 %) | with the repair bench as an extra bench, 29 of 30 and control 20 of 20 (survivor 14, listed); 28 of 30 and 19 of 20 by the design's bench alone | as grade 1 | 6c4cde0, signoff-13; signoff-12 |
+| Synthesized cells | at most 110,000 to fit sign-off | 80,470 by the record (80,272 by the size check, buffers and ties aside) | one netlist | 6c4cde0, signoff-13; signoff-12 |
+| Placed cells | about 80,000, within 25 % | 92,498 placed, 100,773 final | one layout | 7d2b26c, repair-02 |
+| SLVT share | at most 25 % of cells | 6.6 % synthesized, 8.3 % placed, 6.1 % final | one netlist | 7d2b26c, repair-02 (vt_share) |
+| Die area | at most 36,375 um2, release 1.1's outline | 36,374.9 um2 | 36,374.9 um2 | 6c4cde0, signoff-13 and signoff-12 (goals) |
+| Pins | release 1.1's ports, pins, layers and order | 1,183 of 1,183 kept (floorplan check against `flow/release_1.1_pins.def`) | one layout | 7d2b26c, repair-02 (floorplan check) |
+| Utilization at floorplan | 56 % | **57.46 %, outside the check's band of 55 to 57 %; listed as `floorplan_utilization`** | one layout | 7d2b26c, repair-02 (floorplan check) |
+| Global-route overflow after the tree | at most 100 tracks over the derated capacity | 22 tracks (closed at grade 2) | 22 tracks | 7d2b26c, repair-02 |
+| Router violations | none | 0; DRC and LVS pass at sign-off | 0; DRC and LVS pass | 7d2b26c, repair-02 (route check); signoff-13, signoff-12 (drc, lvs) |
+| Final setup and hold (flow, slow and fast) | no negative slack | setup +45.1 ps, hold +9.7 ps | setup +5.4 ps, hold +15.6 ps | 7d2b26c, repair-02 (route check at both grades) |
+| Setup and hold, three modes, three corners | no negative slack | worst setup +57.0 ps (func and capture, SS, an egress port register to its port, `out_data[234]`; register to register +57.7 ps), worst hold +12.9 ps (shift, FF, the Gray write pointer to the scheduler's synchronizer) | worst setup +17.0 ps (func, SS, an egress port register to its port, `out_data[234]`; register to register +17.7 ps), worst hold +12.9 ps (shift, FF, the Gray write pointer to the scheduler's synchronizer) | 6c4cde0, signoff-13; signoff-12 |
+| Clock skew per fast domain | at most 60 ps, SRAM pins behind their gates included | in_clk 40.4 ps, out_clk 49.1 ps (scan_clk 65.0 ps, not held to the limit), SS, extracted | as grade 1 (the trees do not depend on the period) | 7d2b26c, repair-02 (clock report) |
+| Insertion delay | at most 380 ps, controller included | in_clk 322.0 ps, out_clk 363.4 ps, scan_clk 338.4 ps (SS, extracted) | as grade 1 | 7d2b26c, repair-02 (clock report) |
+| SRAM clock gate pairs | within 60 ps of the enable register | -57.9 to +12.4 ps over the modes and corners (SS -57.9 to -2.5 ps) | as grade 1 | 7d2b26c, repair-02 (clock report) |
+| Gated SRAM clock pin slew | at most 60 ps at typical | 23.7 ps at typical (33.0 ps at SS); clock pin slews pass the sign-off clocks check | as grade 1 | 7d2b26c, repair-02 (clock report); signoff-13, signoff-12 (clocks) |
+| Gate enable setup slack | at least 0 at SS | +170.5 ps | +129.5 ps | 7d2b26c, repair-02 (clock report) |
+| Crossing bounds | each within one period of its clock (the shorter fast period for the Gray pointers and flush handshake) | 61 of 61 bounds over the three modes within 666 / 640 ps | 61 of 61 within 625 / 600 ps | 7d2b26c, repair-02 (clock report) |
+| SRAM clock edges | an edge only in a cycle whose enable register holds 1 | no edge without its enable on any macro over the workload, the capture run and the chain shift, on the RTL, synthesized and final netlist | not period-dependent | 7d2b26c, repair-02 own checks |
+| Scan enable before the first capture pulse | positive margin | in_clk +1,123.3 ps, out_clk +773.1 ps (SS, worst flop) | in_clk +1,000.2 ps, out_clk +653.1 ps (SS, worst flop) | 7d2b26c, repair-02 own checks (scan-enable report) |
+| Scan enable settling, ring_clk capture and first shift | within the tester's 5.0 ns | 1,761.6 ps for the fall, 1,902.6 ps for the rise (SS) | as grade 1 | 7d2b26c, repair-02 own checks (scan-enable report) |
+| Static IR drop per rail | at most 3 % | VDD 1.86 %, VSS 2.00 % (sign-off, workload activity); VDD 2.52 %, VSS 2.43 % (flow, gate enables held high) | VDD 1.86 %, VSS 2.00 % at the workload's activity; below 1.98 % and 2.13 % at grade 2's clocks (estimate) | 6c4cde0, signoff-13; signoff-12; 7d2b26c, repair-02 own checks (flow drop) |
+| Power | at most 180 mW at grade 1 (goal of revision 2) | 136.5 mW (typical corner, workload; the SRAM figures are estimates) | 136.5 mW at grade 1's activity (no goal); 142.7 mW at grade 2's clocks (estimate) | 6c4cde0, signoff-13 (power, goals); signoff-12 |
+| Egress read latency | at most 6 egress cycles; 4, and 5 for a carried word, as release 2.0 | 4 cycles, 5 for a carried word: 531,580 ordinary and 5,432 carried words held in the twelve runs with assertions on | the same cycles | 7d2b26c, repair-02 own checks (read-latency check) |
+| Equivalence, final netlist | proven | the final netlist equals the synthesized netlist (sign-off equiv) and the RTL (sign-off rtl) | as grade 1 | 6c4cde0, signoff-13; signoff-12 |
+| Scan chains | 16, every chain flushes | 16 pass | not period-dependent | 7d2b26c, repair-02 own checks |
+| Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | not period-dependent | 7d2b26c, repair-02 own checks |
+| Capture from power-up, four states | no unknown or edge on a fast clock before the first shift, programmed counts | four tester sequences pass on the RTL, synthesized and final netlist | not period-dependent | 7d2b26c, repair-02 own checks |
+| Hand-off views read back | within 2 ps | pass at both grades | pass | 7d2b26c, repair-02 own checks (hand-off read-back) |
+| Continuous integration | about 30 minutes, at most 180 | CI_ROW | (CI runs the flow at grade 2) | CI_RUN |
 
-## Power of release 2.0, revision 3 and the repairs
+## Power of release 2.0, revision 3 and the repaired builds
 
 The sign-off power check runs the workload (`test=workload`, 4,111.3 ns)
 at the typical corner in func mode, with the clock that has the most
@@ -145,24 +154,26 @@ the larger fast clock ratio, 640 / 600 = 1.0667, with the leakage, the
 fixed 2.5 mW a macro and the ring domain as measured (specification,
 section "Speed grades", "Power at grade 2"). Figures in mW.
 
-| Figure | Release 2.0 (signoff-07, commit 8d32abc) | Revision 3 (signoff-09 and signoff-08, build of 6edd39c) | Repairs (signoff-11 and signoff-10, build of 9f2573c) |
-|---|---|---|---|
-| Sign-off power, workload at grade 1's periods | 135.383 | 136.129 (both grades) | 136.003 (both grades) |
-| Internal | 74.150 | 74.699 | 74.783 |
-| Switching | 19.003 | 19.141 | 18.958 |
-| Leakage | 2.230 | 2.288 | 2.261 |
-| Fixed SRAM power | 40.000 | 40.000 | 40.000 |
-| Internal and switching outside the ring domain | 93.077 | 93.765 | 93.665 |
-| Estimate at grade 2's clocks | 141.588 | 142.379 | 142.247 |
-| Static IR drop, VDD and VSS, workload activity | 1.87 %, 1.86 % | 1.51 %, 1.44 % | 1.87 %, 1.73 % |
-| IR drop at grade 2's clocks (estimate: the drop scaled by 1.0667) | about 2.0 %, 2.0 % | below 1.62 %, 1.54 % | below 2.00 %, 1.85 % |
+| Figure | Release 2.0 (signoff-07, commit 8d32abc) | Revision 3 (signoff-09 and signoff-08, build of 6edd39c) | Release 3.1 (signoff-11 and signoff-10, build of 9f2573c) | Repair of 3.1 (signoff-13 and signoff-12, build of 7d2b26c) |
+|---|---|---|---|---|
+| Sign-off power, workload at grade 1's periods | 135.383 | 136.129 (both grades) | 136.003 (both grades) | 136.467 (both grades) |
+| Internal | 74.150 | 74.699 | 74.783 | 74.996 |
+| Switching | 19.003 | 19.141 | 18.958 | 19.218 |
+| Leakage | 2.230 | 2.288 | 2.261 | 2.253 |
+| Fixed SRAM power | 40.000 | 40.000 | 40.000 | 40.000 |
+| Internal and switching outside the ring domain | 93.077 | 93.765 | 93.665 | 94.137 |
+| Estimate at grade 2's clocks | 141.588 | 142.379 | 142.247 | 142.742 |
+| Static IR drop, VDD and VSS, workload activity | 1.87 %, 1.86 % | 1.51 %, 1.44 % | 1.87 %, 1.73 % | 1.86 %, 2.00 % |
+| IR drop at grade 2's clocks (estimate: the drop scaled by 1.0667) | about 2.0 %, 2.0 % | below 1.62 %, 1.54 % | below 2.00 %, 1.85 % | below 1.98 %, 2.13 % |
 
 Revision 3 draws 0.75 mW more than release 2.0 at grade 1's activity,
 from the cells that the repairs at grade 2 added or sized up (99,130 final
-cells against 97,271). The repaired build draws 0.13 mW less than
-revision 3's, with 98,591 final cells. Its drop is higher (1.87 % against
-1.51 % on VDD), at one SRAM gate buffer (`sram_gate_buffer_1`), and
-within the 3 % limit.
+cells against 97,271). Release 3.1's build draws 0.13 mW less than
+revision 3's, with 98,591 final cells, and the build of the repair after
+it 0.46 mW more than release 3.1's, with 100,773. The drop of both
+repaired builds is higher than revision 3's (1.86 % against 1.51 % on
+VDD, 2.00 % against 1.44 % on VSS), at one SRAM gate buffer
+(`sram_gate_buffer_1`), and within the 3 % limit.
 
 ## Power of release 1.1 and revision 2 (release 2.0)
 
@@ -210,7 +221,31 @@ now changes only on a read: the SRAM model turns out a new word at an
 rclk edge without a read, and release 1.1's free-running rclk gave one
 in every out_clk cycle.
 
-## What changed since release 3.0
+## What changed since release 3.1
+
+- RTL (commit 7d2b26c, for repair bench case 6): the overflow request
+  and pending flag of each converter are cleared by the ring reset,
+  through a second `reset_sync` of `ring_rst_n` on in_clk
+  (`u_in_ring_reset`), and no longer by the ingress reset, so an
+  overflow just before `in_rst_n` falls is still reported in `STATUS`
+  (specification, section 3.2, and the reset table of section 7).
+- Constraints: the path from `ring_rst_n` to the new pair is bounded by
+  one in_clk period, and the clock report has a rule for it (61 crossing
+  bounds a grade). The shared sign-off configuration's reset and request
+  crossing reasons describe the new pair.
+- Checks: repair bench case 6 (48 overflows, each followed 0 to 4 ns
+  after its flush by an ingress reset of 2 to 6 in_clk cycles) runs in
+  `make check-repairs` and as an extra bench of the coverage and mutant
+  checks.
+- Layout: one new build of the same floorplan, flow and settings
+  (repair-02), closed at grade 2 with +5.4 ps at the flow's estimate. No
+  ECO or metal change was made.
+- Documents: the interface's `STATUS` reset text and response times,
+  the integration notes' reset text and crossing table, the review's
+  finding F5, and the order-of-events table, whose row for
+  `in_emb_start` without `in_frame_start` has one outcome.
+
+## What changed from release 3.0 to release 3.1
 
 - RTL (commit 9f2573c, each change for a failing case of the repair
   bench): the scheduler limits its start threshold to min(D + fs, 896)
@@ -348,23 +383,25 @@ reads it.
 
 The pending list (`signoff/pending`) holds two rows:
 
-- `floorplan_utilization`: the utilization at the floorplan is 57.30 %
-  (run repair-01), against the starting utilization of 56 % and the
-  floorplan check's band of 55 to 57 %. The repairs add 164 registers
-  and about 87 um2 of synthesized area (79,693 cells against release
-  3.0's 79,447) inside the outline that is locked since RTL freeze;
-  release 3.0 stood at 56.98 %. No area of that size could be taken out
+- `floorplan_utilization`: the utilization at the floorplan is 57.46 %
+  (run repair-02), against the starting utilization of 56 % and the
+  floorplan check's band of 55 to 57 %. The repairs of releases 3.0 and
+  3.1 add 166 registers and about 140 um2 of synthesized area (80,486
+  cells against release 3.0's 79,447) inside the outline that is locked
+  since RTL freeze; release 3.0 stood at 56.98 % and release 3.1 at
+  57.30 %. No area of that size could be taken out
   without cutting function. The floorplan check reads this row for the
   utilization alone and fails on any other miss. The sign-off command
   passes, since it has no utilization check.
 - `idle_read_ahead_mutant`, which no check fails: mutant 14 of the
-  mutant check survives (28 of 30 caught in signoff-10 and signoff-11,
-  above the bar). It changes no output, because the carry register
+  mutant check survives (29 of 30 caught in signoff-12 and signoff-13
+  with the repair bench as an extra bench, 28 of 30 by the design's
+  bench alone, above the bar). It changes no output, because the carry register
   already holds the word that its idle read-ahead repeats. Only the
   read-to-port assertion catches it, and the mutant check runs without
   assertions.
 
-The two other survivors of signoff-10 and signoff-11 are answered by the
+The two other survivors of the design's bench alone are answered by the
 repair bench, which runs as an extra bench of the coverage and mutant
 checks since commit c77a4f3: mutant 26 (converter 4's overflow
 acknowledge synchronizer inverted) by case 4, which overflows every
@@ -399,11 +436,19 @@ Weaknesses found on the way, which no check fails:
 - A group whose links never carry their extended-multiblock markers on
   one ingress cycle never starts, and no status bit shows it. The bench
   runs only links whose markers coincide.
-- The scan-enable margin before the first capture pulse fell from
-  +1,377.9 ps (release 3.0) to +720.1 ps at grade 1 and +597.2 ps at
-  grade 2 on in_clk, and the settling time of scan_en from 1,530.6 to
-  1,924.3 ps, on repair-01's layout. Both pass; the cause in the scan
-  enable's buffer tree was not analysed.
+- The scan-enable margin before the first capture pulse moves from
+  layout to layout: +1,377.9 ps on in_clk at grade 1 in release 3.0,
+  +720.1 ps on repair-01's layout and +1,123.3 ps on repair-02's, with
+  the settling time of scan_en at 1,530.6, 1,924.3 and 1,902.6 ps. All
+  pass; the cause in the scan enable's buffer tree was not analysed.
+- The SRAM clock gate pairs reach -57.9 ps at SS on repair-02's layout,
+  2.1 ps inside the 60 ps limit (repair-01: -42.5 ps), and in_clk's skew
+  40.4 ps (repair-01: 25.2 ps). Both pass; the trees were built by the
+  same steps, and the spread was not analysed.
+- No case reads `STATUS` after a ring reset that cuts a standing
+  overflow request, or with in_clk stopped through a ring reset; that
+  such a request is not counted after the reset rests on the RTL's
+  registers (specification, section 3.2).
 - The response times of the interface, section 5, were derived from the
   RTL's registers and were not measured in simulation.
 
@@ -413,8 +458,8 @@ Weaknesses found on the way, which no check fails:
   grade 1's activity. The estimate scales the internal and switching
   power outside the ring domain by the larger clock ratio, and the drop
   as if all current scaled.
-- Grade 2 closed with +5.3 ps of worst setup slack at the flow's
-  estimate and +15.9 ps at sign-off (an egress port path). The setup
+- Grade 2 closed with +5.4 ps of worst setup slack at the flow's
+  estimate and +17.0 ps at sign-off (an egress port path). The setup
   repairs size all cells of the block together, the router's default;
   the setting for failing paths only was not tried, because the SLVT
   share stayed at or below 13.2 % at every stage.
@@ -425,8 +470,8 @@ Weaknesses found on the way, which no check fails:
 - The SRAM gate buffers are sized by a rule of drive units a gate, and
   the clock report found the first grade 2 layout 1.4 ps over the skew
   limit before the rule was raised (runs clock-02, clock-03). The gates
-  now lead their enable registers by up to 42.5 ps at SS (clock-04),
-  against the limit of 60 ps.
+  now lead their enable registers by up to 57.9 ps at SS (repair-02's
+  clock report), against the limit of 60 ps.
 - The power-up, scan shift, capture, SRAM edge and four-state checks run
   once, since they do not read the period; the bench and the gate-level
   runs run the fast clocks at grade 1's periods.
@@ -439,7 +484,7 @@ Weaknesses found on the way, which no check fails:
 - The rtl check of release 3.0 proved all but 28 of 65,167 compare
   points, and left the 28 registers of the scheduler's plan ranks to
   random runs of 20,000 cycles, which found no difference; on the
-  repaired build it passed 7 of 7 items (signoff-10, signoff-11). The equivalence check proves the
+  build of repair-02 it passed 7 of 7 items (signoff-12, signoff-13). The equivalence check proves the
   final netlist equal to the synthesized one.
 - The SRAM clock edge check and the power-up capture check run without
   delays: the cell models carry no timing, so they judge which cycles
@@ -490,14 +535,17 @@ them. RTL freeze of revision 3 stands at commit f79d1b0. The repairs of
 release 3.0 change the RTL at commit 9f2573c, each change for a failing
 case of the repair bench (run record *Run repair-01: the repairs of
 release 3.0, laid out once*; *Euanthe-XBAR design review*, section
-"Repairs of release 3.0"). The outline stays as frozen at 07820a9.
+"Repairs of release 3.0"). The repair of release 3.1 changes it at
+commit 7d2b26c, for repair bench case 6 (run record *Run repair-02: the
+overflow report through an ingress reset, laid out*; review finding
+F5). The outline stays as frozen at 07820a9.
 
 | Item | Value |
 |---|---|
 | Die | 208.548 x 174.420 um (36,375 um2) |
 | Core | 204.228 x 170.100 um, 2.16 um from each die edge |
 | Keep-out | from (166.860, 130.716) um to the northeast corner |
-| Utilization at floorplan | 57.30 % by the floorplan check of repair-01, listed as a miss (56.98 % for release 3.0, 56.76 % for release 2.0, 56.78 % for release 1.1) |
+| Utilization at floorplan | 57.46 % by the floorplan check of repair-02, listed as a miss (57.30 % for release 3.1, 56.98 % for release 3.0, 56.76 % for release 2.0, 56.78 % for release 1.1) |
 | SRAM columns | x = 59.616, 84.176, 92.536, 117.096 um; channels 16.2 um |
 
 ## Building and testing
