@@ -46,9 +46,10 @@ the integration notes and the review table are in `doc/`.
 The RTL of commit 7d2b26c, release 3.1 with its overflow report kept
 through an ingress reset, gives SIGNOFF PASS at both speed grades on one
 new layout (run repair-02), in whole runs with `--record -j 8` at commit
-6c4cde0: signoff-13 for grade 1 (29 checks, faults 12 of 12, goals 3 of 3, power 136.47 mW against at most 180 mW, worst setup +57.0 ps) and signoff-12 for grade 2
-(29 checks, faults 1 of 1, goals 2 of 2, worst setup +17.0 ps, worst
-hold +12.9 ps). Every own check passed on that build. The repair bench
+6c4cde0: signoff-13 for grade 1 (29 checks, faults 12 of 12, goals 3
+of 3, power 136.47 mW against at most 180 mW, worst setup +57.0 ps) and
+signoff-12 for grade 2 (29 checks, faults 1 of 1, goals 2 of 2, worst
+setup +17.0 ps, worst hold +12.9 ps). Every own check passed on that build. The repair bench
 (`make check-repairs`, `sim/repair_bench.sv`) has one case for each
 fault of release 3.0, a fifth that writes every converter's ports while
 it is active, and a sixth that resets the ingress just after each of 48
@@ -138,7 +139,7 @@ under grade 1.
 | Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | not period-dependent | 7d2b26c, repair-02 own checks |
 | Capture from power-up, four states | no unknown or edge on a fast clock before the first shift, programmed counts | four tester sequences pass on the RTL, synthesized and final netlist | not period-dependent | 7d2b26c, repair-02 own checks |
 | Hand-off views read back | within 2 ps | pass at both grades | pass | 7d2b26c, repair-02 own checks (hand-off read-back) |
-| Continuous integration | about 30 minutes, at most 180 | CI_ROW | (CI runs the flow at grade 2) | CI_RUN |
+| Continuous integration | about 30 minutes, at most 180 | `.ci/run` from a fresh clone with an empty HOME and build folder passed in 1,222.6 s (ci-05); it rebuilt the synthesized netlist, final DEF and final netlist to the same files as repair-02's | (CI runs the flow at grade 2) | f0068f8, ci-05 |
 
 ## Power of release 2.0, revision 3 and the repaired builds
 
