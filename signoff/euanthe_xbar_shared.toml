@@ -33,7 +33,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[extra_bench]]
 top      = "repair_bench"
 files    = ["sim/repair_bench.sv"]
-plusargs = ["+case=1", "+case=1 +fs=8 +release=976", "+case=2", "+case=3", "+case=4", "+case=5", "+case=6"]
+plusargs = ["+case=1", "+case=1 +fs=8 +release=976", "+case=2", "+case=3", "+case=4", "+case=5", "+case=6", "+case=7"]
 
 # ----------------------------------------------------------------------
 # Ports that the specification's limits leave out

@@ -875,26 +875,52 @@ module repair_bench;
     end
   end
 
-  task automatic run_overflow_reset();
-    logic [31:0] value;
-    bit          answered;
-    int          seen;
-    int          lost;
-    int          uncleared;
-    int          idle_before;
-    int          hold_cycles;
-    realtime     deadline;
-    realtime     idle_at;
-    realtime     reset_at;
-    string       first_lost;
-
+  // The traffic of cases 6 and 7; the maps keep their values through a
+  // ring reset, and the control registers are written again after one
+  task automatic overflow_maps();
     in_length[0]  = 1;
     emb_frames[0] = 4;
     conv_port[0]  = 0;
     write_in_map(0, 0, 32'h8888_8888);
     ring_write(OUT_MAP_BASE, 32'h0000_8888);
+  endtask
+
+  task automatic overflow_controls();
     write_controls('{IN_PORT_BASE, CONV_BASE, OUT_PORT_BASE},
                    '{port_word(1, 0, 1'b1), conv_word(0, 0, 1'b1), port_word(1, 0, 1'b1)});
+  endtask
+
+  // The source runs until egress port 0 goes idle for a flush; 0 when it
+  // does not within 3000 ns
+  task automatic overflow_flush(int round, output bit flushed);
+    int      idle_before;
+    realtime deadline;
+    idle_before = idle_count;
+    deadline    = $realtime + 3000.0;
+    feed[0]     = 1'b1;
+    idle_watch  = 1'b1;
+    while (idle_count == idle_before && $realtime < deadline)
+      @(negedge out_clk);
+    idle_watch = 1'b0;
+    flushed    = idle_count != idle_before;
+    if (!flushed)
+      note($sformatf("round %0d: no flush of egress port 0 within 3000 ns", round));
+  endtask
+
+  task automatic run_overflow_reset();
+    logic [31:0] value;
+    bit          answered;
+    bit          flushed;
+    int          seen;
+    int          lost;
+    int          uncleared;
+    int          hold_cycles;
+    realtime     idle_at;
+    realtime     reset_at;
+    string       first_lost;
+
+    overflow_maps();
+    overflow_controls();
     ring_write(STATUS_WORD, 32'h0000_00ff);
 
     seen       = 0;
@@ -902,17 +928,9 @@ module repair_bench;
     uncleared  = 0;
     first_lost = "";
     for (int round = 0; round < OVERFLOW_ROUNDS; round++) begin
-      idle_before = idle_count;
-      deadline   = $realtime + 3000.0;
-      feed[0]    = 1'b1;
-      idle_watch = 1'b1;
-      while (idle_count == idle_before && $realtime < deadline)
-        @(negedge out_clk);
-      idle_watch = 1'b0;
-      if (idle_count == idle_before) begin
-        note($sformatf("round %0d: no flush of egress port 0 within 3000 ns", round));
+      overflow_flush(round, flushed);
+      if (!flushed)
         break;
-      end
       seen++;
       idle_at = $realtime;
 
@@ -945,6 +963,64 @@ module repair_bench;
           $sformatf("%0d of %0d overflows not reported, first %s", lost, seen, first_lost));
     judge(uncleared == 0, "STATUS cleared before each overflow",
           $sformatf("bit 0 still set after its clear in %0d of %0d rounds", uncleared, seen));
+  endtask
+
+  // ====================================================================
+  // Case 7: an overflow shortly before a ring reset
+  // ====================================================================
+  // The traffic of case 6. When egress port 0 goes idle for the flush,
+  // ring_rst_n falls 0 to 12 ns later for three ring_clk cycles, so the
+  // ring node has taken the overflow's request in some rounds and not in
+  // others. The ring reset clears STATUS, and the overflow before it must
+  // not be counted after it (specification, section 3.2): STATUS reads 0
+  // after the reset. The control registers are written again after each
+  // reset; the maps keep their values.
+  localparam int RING_RESET_ROUNDS = 16;
+
+  task automatic run_overflow_ring_reset();
+    logic [31:0] value;
+    bit          answered;
+    bit          flushed;
+    int          seen;
+    int          counted;
+    realtime     idle_at;
+    realtime     reset_at;
+    string       first_counted;
+
+    overflow_maps();
+    seen          = 0;
+    counted       = 0;
+    first_counted = "";
+    for (int round = 0; round < RING_RESET_ROUNDS; round++) begin
+      overflow_controls();
+      ring_write(STATUS_WORD, 32'h0000_00ff);
+      overflow_flush(round, flushed);
+      if (!flushed)
+        break;
+      seen++;
+      idle_at = $realtime;
+
+      #(0.001 * draw(12001));
+      reset_at   = $realtime;
+      ring_rst_n = 1'b0;
+      feed[0]    = 1'b0;
+      ring_cycles(3);
+      ring_rst_n = 1'b1;
+      ring_cycles(10);
+
+      read_status(value, answered);
+      if (!answered || value[7:0] !== 8'h00) begin
+        counted++;
+        if (first_counted == "")
+          first_counted = $sformatf("round %0d: port idle at %0.3f ns, ring_rst_n low at %0.3f ns, STATUS %s",
+                                    round, idle_at, reset_at, answered ? hex(value) : "not answered");
+      end
+    end
+
+    judge(seen == RING_RESET_ROUNDS, "overflows",
+          $sformatf("%0d of %0d rounds ended in a flush", seen, RING_RESET_ROUNDS));
+    judge(seen > 0 && counted == 0, "no overflow before a ring reset in STATUS after it",
+          $sformatf("STATUS not 0 after %0d of %0d ring resets, first %s", counted, seen, first_counted));
   endtask
 
   task automatic run_power_up();
@@ -1041,7 +1117,7 @@ module repair_bench;
 
     fast_clocks();
     ring_clock();
-    limit = (case_number == 3) ? 150000.0 : (case_number == 6) ? 60000.0 : 20000.0;
+    limit = (case_number == 3) ? 150000.0 : (case_number >= 6) ? 60000.0 : 20000.0;
     fork
       begin
         #(limit);
@@ -1062,6 +1138,7 @@ module repair_bench;
       4: run_power_up();
       5: run_held_ports();
       6: run_overflow_reset();
+      7: run_overflow_ring_reset();
       default: judge(1'b0, "setup", $sformatf("no case %0d", case_number));
     endcase
 
