@@ -296,7 +296,9 @@ the table below, and that of release 3.1 (commit 976559e) the fault F5.
 Each is repaired in the RTL, and the specification and the interface
 describe the repaired design. The table gives each finding with its fix
 and the check that covers it. The repair bench runs one case for each
-finding, and case 5 writes every converter's ports while it is active.
+finding, case 5 writes every converter's ports while it is active, and
+case 7 checks that an overflow before a ring reset is not counted after
+it.
 
 =====  ==========================================  ========  =====================================================  ===========================================
 Item   Failing case                                Severity  Fix                                                    Covered by
@@ -323,8 +325,8 @@ F4     ``STATUS`` read overflow bits after         major     A four-phase reques
        unknown bits in four-state simulation,                holds every request at 0, so ``STATUS`` reads 0 after
        because neither the overflow toggle nor               power-up (specification, section 3.2).
        the edge detector had a reset.
-F5     An overflow shortly before ``in_rst_n``     major     The ring reset, through a second ``reset_sync`` on     ``make check-repairs`` (case 6) on the RTL
-       fell was missing from ``STATUS`` (release             in_clk, clears the requests, and the ingress reset     and the final netlist
+F5     An overflow shortly before ``in_rst_n``     major     The ring reset, through a second ``reset_sync`` on     ``make check-repairs`` (cases 6 and 7) on
+       fell was missing from ``STATUS`` (release             in_clk, clears the requests, and the ingress reset     the RTL and the final netlist
        3.1): the ingress reset cleared a request             leaves them standing until acknowledged
        that the ring node had not yet taken.                 (specification, section 3.2).
 =====  ==========================================  ========  =====================================================  ===========================================

@@ -32,9 +32,8 @@ reset, and only a rising request counts. What release 3.1 fixed holds:
   event, so it sets no bit (case 4's ingress resets after each overflow
   round).
 * A ring reset clears ``STATUS`` and withdraws the requests, so an
-  overflow before it is not counted after it. No case reads ``STATUS``
-  after a ring reset that cuts a standing request, so this rests on the
-  RTL's registers (section 6).
+  overflow before it is not counted after it (repair bench case 7,
+  section 2).
 
 The pin's path to the new pair is bounded by one in_clk period in every
 mode (``constraints/euanthe_xbar.sdc``), and the clock report has a rule
@@ -70,6 +69,20 @@ Final netlist of repair-02             PASS at both grades
 Cases 1 to 5 pass on the RTL and the final netlist as before
 (``make check-repairs``: 16 runs, 34.6 s on the RTL, 930.4 s on the
 final netlist).
+
+Case 7 (commit 40698bc, after the sign-off runs of section 5) keeps an
+outcome of release 3.1: with case 6's traffic, ``ring_rst_n`` falls 0 to
+12 ns after each of 16 flushes for three ring_clk cycles, so the ring
+node has taken the overflow's request in some rounds and not in others,
+and ``STATUS`` must read 0 after the reset. It passes on the RTL of
+7d2b26c and on release 3.1's RTL, and fails in 16 of 16 rounds (first
+``STATUS`` 0x00000001) on a copy of the RTL, changed by hand and not
+committed, whose acknowledge the ring reset clears and whose requests
+only the ingress reset clears, so that a request stands through the ring
+reset. Run repairs-05 (``make check-repairs`` at 40698bc's bench) passed
+cases 1 to 7 on the RTL (17 runs, 33.5 s) and on the final netlist of
+repair-02 (877.5 s). Run bench-r5 (``make bench`` with case 7 as an
+extra bench) gave the same coverage and mutant figures as bench-r4.
 
 3. Layout
 =========
@@ -124,7 +137,7 @@ Scan-enable report                         pass; worst flop margin in_clk +1,123
                                            +773.1 ps at grade 1, +1,000.2 and +653.1 ps at grade 2
                                            (SS); settling 1,761.6 ps (fall), 1,902.6 ps (rise)
 Read latency                               pass, 531,580 ordinary and 5,432 carried words
-Repair bench, RTL and final netlist        cases 1 to 6 pass
+Repair bench, RTL and final netlist        cases 1 to 6 pass (case 7: run repairs-05)
 Floorplan                                  pass with utilization 57.46 % open by its pending row;
                                            1,183 of 1,183 pins kept, 16 chains stitched
 Route check, both grades                   0 violations, setup +45.1 and +5.4 ps
@@ -175,9 +188,8 @@ power outside the ring domain, scaled by 1.0667.
 ===================
 
 * The utilization at the floorplan misses the check's band (section 3).
-* No case reads ``STATUS`` after a ring reset that cuts a standing
-  request; that outcome rests on the RTL's registers.
-* No run stops in_clk with a request standing through a ring reset.
+* No run stops in_clk with a request standing through a ring reset; that
+  such a request is not counted after it rests on the RTL's registers.
 * The response times of the interface, section 5, were derived from the
   RTL's registers and were not measured in simulation.
 * The scan-enable margin and the gate pairs' spread move from layout to

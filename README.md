@@ -49,15 +49,18 @@ new layout (run repair-02), in whole runs with `--record -j 8` at commit
 6c4cde0: signoff-13 for grade 1 (29 checks, faults 12 of 12, goals 3
 of 3, power 136.47 mW against at most 180 mW, worst setup +57.0 ps) and
 signoff-12 for grade 2 (29 checks, faults 1 of 1, goals 2 of 2, worst
-setup +17.0 ps, worst hold +12.9 ps). Every own check passed on that build. The repair bench
-(`make check-repairs`, `sim/repair_bench.sv`) has one case for each
-fault of release 3.0, a fifth that writes every converter's ports while
-it is active, and a sixth that resets the ingress just after each of 48
-overflows; cases 1 to 5 fail on release 3.0's RTL, case 6 fails on
-release 3.1's (20 of 48 reports lost at each grade), and every case
+setup +17.0 ps, worst hold +12.9 ps). Every own check passed on that
+build. The repair bench (`make check-repairs`, `sim/repair_bench.sv`)
+has one case for each fault of release 3.0, a fifth that writes every
+converter's ports while it is active, a sixth that resets the ingress
+just after each of 48 overflows, and a seventh that resets the ring just
+after each of 16; cases 1 to 5 fail on release 3.0's RTL, case 6 fails
+on release 3.1's (20 of 48 reports lost at each grade), case 7 fails on
+a variant whose requests stand through the ring reset, and every case
 passes on the RTL and on the final netlist of repair-02 (run record
 *Run repair-02: the overflow report through an ingress reset, laid
-out*).
+out*). Case 7 came after the sign-off runs (commit 40698bc), and runs
+repairs-05 and bench-r5 give its results.
 
 One own check misses its band and is listed in the pending list: the
 utilization at the floorplan is 57.46 %, against the starting 56 % and
@@ -109,9 +112,9 @@ under grade 1.
 |---|---|---|---|---|
 | Sustained throughput | at least 4.0 samples per ingress cycle per converter | 4.000 | 4.000 (the bench's grade 1 clocks) | 6c4cde0, signoff-13 and signoff-12 (bench, goals) |
 | Bench runs | 12 pass, under 40 s | 12 pass (18 of 18 items); 24 of 24 gate-level items (synthesized and final netlist, four starts each) | as grade 1 | 6c4cde0, signoff-13; signoff-12 |
-| Repair cases | each case passes, and fails on the release whose fault it covers | 6 of 6 on the RTL and the final netlist (cases 1, 2 and 6 at both grades' clocks, case 4 four-state and two-state); cases 1 to 5 fail on 8860311 (release 3.0), case 6 on 976559e (release 3.1) | as grade 1 | 7d2b26c, repair-02 (own checks); repairs-04 |
-| Coverage | 90 % of lines and branches | lines 599 of 602 (99.5 %), branches 190 of 192 (99.0 %) by the design's bench; with the repair bench as an extra bench, branches 191 of 192 | as grade 1 | 6c4cde0, signoff-13; signoff-12 |
-| Mutants | the command's bars (85 %, control 70 %) | with the repair bench as an extra bench, 29 of 30 and control 20 of 20 (survivor 14, listed); 28 of 30 and 19 of 20 by the design's bench alone | as grade 1 | 6c4cde0, signoff-13; signoff-12 |
+| Repair cases | each case passes, and fails on the release whose fault it covers | 7 of 7 on the RTL and the final netlist (cases 1, 2 and 6 at both grades' clocks, case 4 four-state and two-state); cases 1 to 5 fail on 8860311 (release 3.0), case 6 on 976559e (release 3.1); case 7, which keeps an outcome of release 3.1, passes there and fails on a variant with requests standing through the ring reset | as grade 1 | 7d2b26c, repair-02 (own checks), repairs-04; 40698bc, repairs-05 |
+| Coverage | 90 % of lines and branches | lines 599 of 602 (99.5 %), branches 190 of 192 (99.0 %) by the design's bench; with the repair bench as an extra bench, branches 191 of 192 | as grade 1 | 6c4cde0, signoff-13; signoff-12; 40698bc (case 7 added), bench-r5, the same figures |
+| Mutants | the command's bars (85 %, control 70 %) | with the repair bench as an extra bench, 29 of 30 and control 20 of 20 (survivor 14, listed); 28 of 30 and 19 of 20 by the design's bench alone | as grade 1 | 6c4cde0, signoff-13; signoff-12; 40698bc (case 7 added), bench-r5, the same figures |
 | Synthesized cells | at most 110,000 to fit sign-off | 80,470 by the record (80,272 by the size check, buffers and ties aside) | one netlist | 6c4cde0, signoff-13; signoff-12 |
 | Placed cells | about 80,000, within 25 % | 92,498 placed, 100,773 final | one layout | 7d2b26c, repair-02 |
 | SLVT share | at most 25 % of cells | 6.6 % synthesized, 8.3 % placed, 6.1 % final | one netlist | 7d2b26c, repair-02 (vt_share) |
@@ -235,9 +238,10 @@ in every out_clk cycle.
   bounds a grade). The shared sign-off configuration's reset and request
   crossing reasons describe the new pair.
 - Checks: repair bench case 6 (48 overflows, each followed 0 to 4 ns
-  after its flush by an ingress reset of 2 to 6 in_clk cycles) runs in
-  `make check-repairs` and as an extra bench of the coverage and mutant
-  checks.
+  after its flush by an ingress reset of 2 to 6 in_clk cycles) and case
+  7 (16 overflows, each followed 0 to 12 ns after its flush by a ring
+  reset, after which `STATUS` must read 0) run in `make check-repairs`
+  and as extra benches of the coverage and mutant checks.
 - Layout: one new build of the same floorplan, flow and settings
   (repair-02), closed at grade 2 with +5.4 ps at the flow's estimate. No
   ECO or metal change was made.
@@ -446,10 +450,11 @@ Weaknesses found on the way, which no check fails:
   2.1 ps inside the 60 ps limit (repair-01: -42.5 ps), and in_clk's skew
   40.4 ps (repair-01: 25.2 ps). Both pass; the trees were built by the
   same steps, and the spread was not analysed.
-- No case reads `STATUS` after a ring reset that cuts a standing
-  overflow request, or with in_clk stopped through a ring reset; that
-  such a request is not counted after the reset rests on the RTL's
-  registers (specification, section 3.2).
+- No run stops in_clk with an overflow request standing through a ring
+  reset; that such a request is not counted after the reset rests on
+  the RTL's registers (specification, section 3.2). With in_clk running,
+  repair bench case 7 reads `STATUS` after ring resets that follow an
+  overflow within 0 to 12 ns.
 - The response times of the interface, section 5, were derived from the
   RTL's registers and were not measured in simulation.
 
