@@ -67,3 +67,4 @@ signoff-13,2026-12-24,6c4cde0,"whole sign-off --record -j 8 of the grade 1 confi
 ci-05,2026-12-24,f0068f8,".ci/run in a fresh clone with an empty HOME and an empty build folder: exit 0 in 1,222.6 s (make ci: tests, bench with mutants, read latency, repair bench on the RTL, synthesis, layout to the final netlist, early sign-off, floorplan and route checks, equivalence of the final netlist); synthesized netlist, final DEF and final netlist identical to repair-02's",,,,,,,,
 repairs-05,2026-12-24,40698bc,"make check-repairs with repair bench case 7 (16 overflows, each followed 0 to 12 ns after its flush by a ring reset; STATUS must read 0 after it): cases 1 to 7 pass on the RTL (17 runs, 33.5 s) and on the final netlist of repair-02 (877.5 s); case 7 passes on release 3.1's RTL and fails in 16 of 16 rounds on a hand-made copy of the RTL whose requests stand through the ring reset and whose acknowledge the ring reset clears",,,,,,,,
 bench-r5,2026-12-24,40698bc,"make bench (signoff --only lock,design,bench,coverage,mutants -j 6) with repair bench cases 6 and 7 as extra benches: PASS; bench 18 of 18, lines 599 of 602, branches 191 of 192, mutants 29 of 30 (survivor 14, listed), control 20 of 20; 6 min 17 s",,,,,,,,
+ci-06,2026-12-24,4eadc9f,".ci/run in a fresh clone with an empty HOME and an empty build folder, with repair bench case 7: exit 0 in 1,206.5 s; synthesized netlist, final DEF and final netlist identical to repair-02's",,,,,,,,

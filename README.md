@@ -142,7 +142,7 @@ under grade 1.
 | Capture pulses | programmed count, no runt | 1 and 2 pulses on both controllers | not period-dependent | 7d2b26c, repair-02 own checks |
 | Capture from power-up, four states | no unknown or edge on a fast clock before the first shift, programmed counts | four tester sequences pass on the RTL, synthesized and final netlist | not period-dependent | 7d2b26c, repair-02 own checks |
 | Hand-off views read back | within 2 ps | pass at both grades | pass | 7d2b26c, repair-02 own checks (hand-off read-back) |
-| Continuous integration | about 30 minutes, at most 180 | `.ci/run` from a fresh clone with an empty HOME and build folder passed in 1,222.6 s (ci-05); it rebuilt the synthesized netlist, final DEF and final netlist to the same files as repair-02's | (CI runs the flow at grade 2) | f0068f8, ci-05 |
+| Continuous integration | about 30 minutes, at most 180 | `.ci/run` from a fresh clone with an empty HOME and build folder passed in 1,206.5 s (ci-06, with repair bench case 7; 1,222.6 s in ci-05 at f0068f8); both rebuilt the synthesized netlist, final DEF and final netlist to the same files as repair-02's | (CI runs the flow at grade 2) | 4eadc9f, ci-06; f0068f8, ci-05 |
 
 ## Power of release 2.0, revision 3 and the repaired builds
 
